@@ -1,0 +1,108 @@
+# Wendover-LRB top level: capture, sequencer, tag allocator, exit prediction,
+# recovery and control registers, with eight hardened lrb_lane instances.
+kind = "block"
+kit = "asap7"
+
+# planned size of the top's own logic 16,000 cells; ceiling twice that
+cells = 32000
+
+# 3% per rail at 1.25 times peak-workload power, shared as 2.375% top and 0.625% lane;
+# static drop scales with current, so the top's share at the workload's power is 1.9%
+[limits]
+ir_drop_pct = 1.9
+
+# top signals to M7; M8 and M9 carry only power, from the bumps
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# core and fabric clocks are asynchronous; crossings are bounded to one core period
+[timing]
+max_delay_ns = 1.25
+
+# functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.010, 0.075]
+
+# scan shift at 100 MHz on both clocks
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.075]
+
+# west edge, AHB-Lite on the fabric clock
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# east edge, exit resolution from the branch unit
+[[timing.port]]
+name = "bru_*"
+modes = ["func"]
+input_ns = [0.0, 0.69]
+
+# south edge, exit map to the renamer
+[[timing.port]]
+name = "ren_exit_*"
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+# south edge, renamed micro-ops out, credits, entry map and tag release in
+[[timing.port]]
+name = "ren_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.56]
+
+# north edge, micro-ops from the decoders
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.56]
+
+# every other port in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# every port in scan shift, 10 ns tester cycle
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# sustained replay of a four-micro-op loop, printed by the workload run
+[[goal]]
+figure = "bench_replay_uops_per_cycle"
+min = 8.0
+
+# exit mispredict in to restored exit map out, worst case over all runs
+[[goal]]
+figure = "bench_max_recovery_cycles"
+max = 6
