@@ -453,3 +453,584 @@ including those in the lanes, uses the synchronized reset as a synchronous
 input, since the kit's scan flops have no asynchronous reset. In
 ``test_mode`` the synchronizer is bypassed, so the tester drives the reset
 directly.
+
+Operation
+---------
+
+Edges are numbered from the one at which the top registers a command (S0 for
+a replayed row, C0 for a taken group). The lane registers every input bus at its
+edge one cycle later, except the address and enable of a replay or copy read,
+which go straight from the port to the macros so that the word is out in the
+next cycle.
+
+Pass-through pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+====== ======================================== ================================================
+Edge   Top                                      Lane
+====== ======================================== ================================================
+t      group taken, ``cmd_pass`` registered     slot register loaded
+t+1                                             command registered, pass stage holds the slot
+t+2    earliest ``cmd_pop`` for this row        S2 register loaded (tags zero); capture write into A and B
+t+3                                             pushed into the skid queue; pop registered
+t+4                                             output register loaded from the queue head
+t+5                                             renamer samples the group
+====== ======================================== ================================================
+
+A group therefore reaches the renamer four cycles after it is taken when a
+credit is free. The groups taken at ``t`` are the same ones on all eight lanes
+(``dec_ready`` and any ``dec_valid``), and an invalid slot travels as an invalid
+entry of the row.
+
+Replay pipeline
+~~~~~~~~~~~~~~~
+
+====== ===== ============================================================================================
+Edge   Stage Work
+====== ===== ============================================================================================
+e0     S0    sequencer picks the row and iteration pair, bases from the allocator, command registered
+e1     S1    command crosses the corridor; the three macros capture the row address; lane registers the command
+e2     S2    macro words, map reads, tag sums and loop field formed; S2 register loaded; map rewritten if ``cmd_last``
+e3     S3    S2 register pushed into the skid queue
+e4           output register loaded from the head (pop registered in the top at e2 or later)
+====== ===== ============================================================================================
+
+A replayed row reaches the renamer at the same point as a pass-through group.
+The latency costs a cycle at session start and nothing in throughput.
+
+Example: a 4-micro-op loop in pair mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take the loop of the Function section (``N`` = 4, ``D`` = 3) with ``P`` = 9 and
+the reset pool (base 256, 256 tags, pointer 0). The renamer's map after the
+captured pass holds r1 = 40, r2 = 41, r3 = 42 and the live-in r4 = 77.
+Iterations 1 to 8 go out as four pair rows, and the last one carries
+``cmd_exit_mark`` = ``2'b10``.
+
+====== ================================================================
+Edge   Top command register (S0)
+====== ================================================================
+e0     row 0, pair, iterations 1 and 2, bases 256 and 259, lanes 0xFF, last
+e1     iterations 3 and 4, bases 262 and 265
+e2     iterations 5 and 6, bases 268 and 271
+e3     iterations 7 and 8, bases 274 and 277, exit mark on the second
+====== ================================================================
+
+The S2 register at e2 holds iterations 1 and 2.
+
+====== ========= ==================== ======================================================
+Lane   Iteration Destination tag      Source tags
+====== ========= ==================== ======================================================
+0      1         256 (r1)             r2 = 41 (map)
+1      1         257 (r3)             r3 = 42 (map), r1 = 256 (local)
+2      1         258 (r2)             r2 = 41 (map)
+3      1         256 (base)           r2 = 258 (local), r4 = 77 (map)
+4      2         259 (r1)             r2 = 258 (first iteration of the row)
+5      2         260 (r3)             r3 = 257 (first iteration), r1 = 259 (local)
+6      2         261 (r2)             r2 = 258 (first iteration)
+7      2         259 (base)           r2 = 261 (local), r4 = 77 (map)
+====== ========= ==================== ======================================================
+
+At e2 the map is rewritten from base 259 (r1 = 259, r3 = 260, r2 = 261), so in
+the next cycle lane 0 of iteration 3 reads r2 = 261 and lane 4 of iteration 4
+reads r2 = ``tag(262, 2)`` = 264. Eight micro-ops leave every cycle.
+
+Capture
+~~~~~~~
+
+Capture runs at decode speed, one group a cycle, through the C0 to C5 stages of
+the capture pipeline. The loop end group closes the capture, and the top then
+checks ``2D`` against the pool and the alignment of that group. Meanwhile every
+captured group also passes through to the renamer.
+
+Session start
+~~~~~~~~~~~~~
+
+Once the loop end group's dependence entries are written, and the short-body
+copy is done for ``N <= 4``, a successful capture starts the session:
+
+#. The top waits until the captured pass has been presented on ``ren_*`` (skid
+   queues empty and nothing in flight).
+#. It pulses ``ren_map_request`` and sends the eight offset table beats
+   (``cmd_load_beat`` 8 to 15) from ``lw``.
+#. Each ``ren_map`` beat, in whatever order the renamer sends them, is
+   forwarded as a map beat (``cmd_load_beat`` 0 to 7) with ``cmd_checkpoint``
+   set to the session. Each lane loads the map entries and forms the image
+   entries.
+#. After the eighth map beat ``SESSIONS`` counts up, ``dec_replay`` rises and
+   the first row of iteration 1 is issued, at the earliest in the next cycle.
+
+The renamer's map at this point holds the last writers of iteration 0 and the
+live-ins, which is exactly what iteration 1's loop-carried and live-in sources
+need. A flush or restore during the session start frees the record and gives
+no answer, since the decoders follow the core's redirect.
+
+Exit
+~~~~
+
+After the last row of iteration ``P - 1`` has been issued, the top sends
+``cmd_exit`` no earlier than the next cycle, so that the exit register reads
+the map after that row's update. Once the last replayed group has been
+presented, the top in one cycle strobes ``ren_exit_valid`` (restore 0, the
+session, iteration ``P - 1``) and lets ``dec_replay`` fall with both resume
+bits low, and the decoders resume at the loop exit. The record stays live until
+the session's last closing branch retires.
+
+====== ===========================================================
+Edge   Work
+====== ===========================================================
+e0     last row of iteration ``P - 1`` in S0
+e1     ``cmd_exit`` registered (earliest)
+e2     map rewritten by the last row; lane holds ``cmd_exit``
+e3     exit registers loaded
+e4     last group in the output registers (earliest)
+e5     ``ren_exit_valid`` strobed, ``dec_replay`` falls (earliest)
+====== ===========================================================
+
+Tag stop
+~~~~~~~~
+
+When no range has been found for the next iteration for ``TAGWAIT`` cycles (a
+value of 0 acts as 1), the session ends after the last iteration that got tags,
+in the same way as a normal exit but with ``dec_resume_loop`` = 1 and
+``ren_exit_iteration`` set to that iteration. The decoders resume at the loop
+start. Pending tags of the abandoned iteration are freed. If not even
+iteration 1 got tags, no closing branch was sent, so the top strobes the
+renamer's own map with iteration 0 and frees the record at once.
+
+Flush
+~~~~~
+
+====== ==============================================================================================
+Edge   Work
+====== ==============================================================================================
+E0     ``bru_flush_*`` sampled by the east-edge registers; the group taken at E0 is already in flight
+E1     ``cmd_flush`` registered with no row; the group taken at E1 is dropped; ``dec_ready`` falls;
+       ``dec_replay`` falls with ``dec_resume_redirect`` if a session was replaying; records killed;
+       pending tags freed
+E2     lanes hold ``cmd_flush``
+E3     S2 registers invalid, skid queues empty, no pop; ``dec_ready`` may rise from here
+====== ==============================================================================================
+
+No group is taken at E2 or E3, so the first group of the new path is taken at
+E4 at the earliest. A group popped by a command registered at E0 is still
+presented in the cycle that ends at E3, and the renamer counts it as usual.
+
+Recovery
+~~~~~~~~
+
+====== ============================================================================================
+Edge   Work
+====== ============================================================================================
+E0     ``bru_*`` sampled by the east-edge registers
+E1     record matched, ``base(k)`` by one subtraction; ``cmd_restore``, ``cmd_flush``, ``cmd_base``,
+       ``cmd_checkpoint`` registered; younger sessions killed, pending tags freed, pointer rolled back
+E2     lanes register the restore; top registers ``cmd_exit``
+E3     every map copy holds the restored map; pipeline and skid queues empty
+E4     exit registers loaded; top registers ``ren_exit_valid`` (restore 1, session, ``k``); ``dec_replay``
+       falls with ``dec_resume_redirect`` if the session or a killed one was replaying
+E5     renamer samples the restored map
+====== ============================================================================================
+
+Recovery takes 5 cycles from the edge that samples ``bru_valid`` to the edge at
+which the renamer samples the map, against the bound of 6. A count of 4, with the lanes acting on the restore
+straight from the corridor, would leave out the lane-edge command register at
+E2. That register is needed because the restore command may reach a lane 400 ps into the cycle (its input
+budget), and the 64 restore selections and 9-bit sums of the map copy would not
+fit behind it. The groups taken at E0 and E1 are dropped and ``dec_ready`` is
+low from E1 to E3, as for a flush.
+
+A second resolution one cycle later is handled one cycle later in the same
+way. The top may register its ``cmd_restore`` together with the first one's
+``cmd_exit``, because a lane with both reads the exit map from the flops before
+the restore lands. The renamer then sees two strobes in consecutive cycles and
+the second map is final.
+
+Example: a restore after the pool wraps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pool is 384 to 511 (``POOL.BASE`` = 384, ``SIZE_LOG2`` = 7, mask 127), the
+loop is that of the Function section with ``D`` = 3, and iteration 3 got base
+510, so its tags are 510, 511 and 384. The session's image holds r1 =
+``{1, 0}``, r2 = ``{1, 2}``, r3 = ``{1, 1}`` and r4 = ``{0, 77}``. Iteration 3's
+closing branch falls through while it carried no exit mark, and the branch unit
+sends ``bru_iteration`` = 3, ``bru_exit`` = 1 and ``bru_tag`` = 510.
+
+* The branch writes no register, so ``base(3)`` = 510.
+* r1 = ``tag(510, 0)`` = 510, r3 = ``tag(510, 1)`` = 511, r2 = ``tag(510, 2)``
+  = 384 | (512 & 127) = 384, r4 = 77.
+* The pointer goes back to (510 + 3) & 127 = 1, so the next range starts at 385.
+* The predictor entry gets count 4 and confidence 0.
+
+Had the closing branch written a register at offset 2, ``bru_tag`` would be
+384 and the recovery unit would compute 384 | ((384 - 2) & 127) = 510. No
+division or knowledge of skipped ranges is needed, which is why the branch's
+own tag comes back on ``bru_tag``.
+
+Rules at the boundary with the core
+-----------------------------------
+
+Five cases between the buffer and the core need a rule that the RTL, the
+reference model and the testbench all follow.
+
+Which closing branch was predicted to exit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every replayed closing branch looks alike to the branch unit unless it is told
+which one the buffer predicted as the last. The buffer sets the predicted exit
+mark (loop field bit 90) on the closing branch of iteration ``P - 1`` only. The
+branch unit reports ``bru_valid`` when the mark and the outcome disagree: a
+marked branch that is taken, or an unmarked one that falls through. A tag
+stop's last iteration carries no mark, so a branch that is taken there is
+correct and the decoders, sent to the loop start, are on the right path.
+
+The decoders wait for an answer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If the decoders ran on after a loop end group, micro-ops of the next iteration
+would be decoded and then replayed as well. After presenting a group that holds
+a loop end mark, the decoders therefore present nothing until the buffer
+answers with ``dec_continue`` or a rising ``dec_replay``. Every taken loop end
+group gets exactly one answer unless a flush or restore comes first:
+
+* ``dec_continue`` two edges after the group is taken, when no capture is in
+  progress (including the case that capture could not start because no record
+  or checkpoint was free),
+* ``dec_continue`` after the group's dependence entries are written, when the
+  capture that it ends has aborted,
+* a rising ``dec_replay`` at the end of a successful session start.
+
+The testbench checks the one-answer rule on every loop end group and the
+two-edge timing of the first case.
+
+A late wrong-path resolution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a restore to iteration ``k``, closing branches of iterations after ``k``
+are on the wrong path, and their resolutions can still arrive. The record keeps
+the oldest iteration it was restored to. A resolution for that session at that
+iteration or a later one is ignored, and so is any resolution for a younger
+session, since those were killed. A resolution for an older iteration restores
+again.
+
+A session that never sends a closing branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is freed only by a retire, a flush that kills it or a restore of an
+older session, so a session whose last closing branch can never retire would
+hold its checkpoint for good. The buffer frees a session itself when it ends
+before any closing branch was sent (a tag stop before iteration 1). For every
+other session ``ren_exit_iteration`` tells the core the last iteration emitted,
+and the core sends ``bru_retire_valid`` when the last surviving closing branch
+of the session retires, which after a restore is that of iteration ``k``.
+
+Where the decoders resume after a flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a flush or a restore ends a replaying session, neither the loop exit nor
+the loop start is the right place to resume. ``dec_replay`` then falls with
+``dec_resume_redirect`` = 1, and the decoders follow the core's redirect. The
+resume bits are read in the first cycle in which ``dec_replay`` is low.
+
+Clocking
+--------
+
+======== ========== ============ ============ ===================== ===================
+Clock    Port       Functional   Scan shift   Setup uncertainty     Hold uncertainty
+======== ========== ============ ============ ===================== ===================
+core     ``clk``    1.25 ns      10 ns        35 ps                 10 ps
+fabric   ``hclk``   2.5 ns       10 ns        75 ps                 10 ps
+======== ========== ============ ============ ===================== ===================
+
+The two clocks are asynchronous. The only crossings are the handshake's
+``req``, ``ack`` and ready flag through ``lrb_sync``, the address and data that
+the handshake qualifies, and the two reset synchronizers. Each is bounded by a
+maximum delay of one core period (1.25 ns) with latency ignored and hold
+unchecked, so the qualified buses settle before the synchronized strobe can
+use them. Both clocks run at 100 MHz in scan shift, with ``scan_en`` and
+``test_mode`` at 1. The lanes run on ``clk`` only.
+
+Resets
+------
+
+The interface document gives the minimum lengths (``rst_n`` 4 ``clk`` cycles,
+``hresetn`` 3 ``hclk`` cycles) and the effect of each reset alone. Here is
+where the lengths come from.
+
+``rst_n`` clears the core domain through the synchronous resets, which need only
+one edge once the synchronizer's output has fallen. The length is set by the
+crossing. The fabric side has to see the core's ready flag low through its own
+two-flop synchronizer whatever the phase of ``hclk``, so that an outstanding
+transfer is answered with ERROR rather than waiting for an acknowledge that the
+reset cleared. Four core cycles are 5 ns, two fabric cycles, which is more than
+one ``hclk`` period plus the sampling window. The ready flag then stays low
+until two core edges after the release and until the request has been seen low.
+
+``hresetn`` clears the fabric side, which drops its request at the first
+``hclk`` edge of the reset (at most 2.5 ns). The core sees the request fall
+through its synchronizer within three core edges (3.75 ns) and drops its
+acknowledge. Three fabric cycles (7.5 ns) cover that, so when the slave leaves
+reset the core side has already settled and the slave only waits for the
+acknowledge to read low through its synchronizer.
+
+A reset of one domain alone leaves the other running. A core reset answers
+AHB transfers with ERROR and keeps ``dec_ready`` low, and a fabric reset leaves
+sessions, counters and the registers untouched.
+
+DFT
+---
+
+Every flop is scanned except the synchronizer stages of ``lrb_sync`` and
+``lrb_reset_sync``. Chains hold one clock domain each and at most about 1,000
+flops. Scan ports stand in the RTL with ``scan_out`` tied low, and the flow
+stitches the chains by location after the first global placement.
+
+=================== ========== ================= ===============================================
+Chains              Ports      Domain            Contents (flops, estimate at ``CHECKPOINTS`` = 2)
+=================== ========== ================= ===============================================
+0 to 31             4 a lane   ``clk``           lane ``l`` on chains ``4l`` to ``4l + 3``, about 4,200 flops, 1,050 a chain
+32 to 35            4          ``clk``           top: capture, allocator, predictor, records, registers, east-edge registers, about 3,000 flops
+36                  1          ``hclk``          AHB slave, about 80 flops
+=================== ========== ================= ===============================================
+
+A lane's flops are the checkpoint images (1,280), the skid queue (1,040), the
+map copy (576), the offset table (576), and about 730 in the slot, pass, command,
+dependence, S2, output and exit registers. Every further checkpoint adds 640
+flops, 160 to each lane chain.
+
+Clock gates are ICG cells behind ``lrb_clock_gate`` with ``scan_en`` on the test
+enable, so every gated flop shifts. They gate the checkpoint images (one gate
+an image, enabled by a map beat for that image), the offset table (offset table
+beats), the skid entries (one gate an entry, enabled by a push to it) and the
+top's capture registers (``lw`` and the C1 and C2 stages, enabled while a
+capture runs). ``test_mode`` bypasses both reset synchronizers, so the tester
+controls the resets directly, and it is held at 0 in functional mode.
+
+Memories
+--------
+
+The fakeram_32x46 is 6.08 x 11.2 um, single port, with every pin on one edge on
+M4. Its only view is typical, with 218 ps clock to data and 50 ps setup and
+hold, so it carries the 10% derate for a typical-only view, and every figure
+that rests on its timing or power is an estimate. It has no GDS, so DRC and LVS
+see it as a black box.
+
+The kit's Liberty for the macro also holds clock-pin energy and leakage worth
+2.15 mW at 800 MHz. The flow and the sign-off therefore read a run-time copy of
+the macro's Liberty with its power groups removed, and the 0.35 mW per macro
+(an estimate) stands as the whole SRAM power. No copy of the Liberty is kept in
+the repository.
+
+Floorplan
+---------
+
+The block is a 5:1 strip, long side east-west, first estimated at 545 x 109 um
+(see Outline) and fixed at RTL freeze. Lanes run the full height, and the top
+region sits in the middle so that the broadcast reaches four lanes each way.
+
+================ ================ ==============================================================
+Region           x (um)           Contents
+================ ================ ==============================================================
+west channel     0 to 10          AHB pins, repeaters
+lanes 0 to 3     10 to 245        55 um each, 5 um channels between them, mirrored (MY)
+channel          245 to 255       repeaters, track jogs, lane 3's pin escape
+top region       255 to 290       top logic, ``clk`` and ``rst_n`` entry
+channel          290 to 300       as on the west side
+lanes 4 to 7     300 to 535       55 um each, 5 um channels between them, unmirrored (R0)
+east channel     535 to 545       ``bru_*`` pins and the east-edge registers
+================ ================ ==============================================================
+
+Lanes 0 to 3 are mirrored about the y axis so that every lane's inner edge faces
+the top region. The narrow channels between neighbouring lanes are needed
+because a wire for lane 2 arrives over lane 3 on M6 and has to drop to lane 2's
+M4 pin outside both lanes. Repeaters and the jogs between tracks also go in the
+channels. Every channel is at most 10 um.
+
+Lane
+~~~~
+
+The lane abstract is drawn in R0, with its inner edge on the west side.
+
+* ``dec_*`` pins are on the north edge under the slot's decoder, and ``ren_*``
+  pins on the south edge. ``scan_in`` and ``scan_out`` are on the north edge
+  under their top-level ports.
+* ``cmd_*``, ``dep_*``, ``cap_data``, ``clk``, ``rst_n``, ``lane_index``,
+  ``scan_en`` and ``test_mode`` (253 pins) are on the inner edge on M4, inside
+  the corridor's band. That is about 0.2 um, or four M4 tracks, a pin.
+* The three macros are stacked along the outer edge in the north half (y from
+  about 67 to 105 um), in R0 so that their pins face the inner edge, with a
+  2 um halo for hold buffers at their inputs.
+* The map copy, offset table and checkpoint images sit at mid-height next to
+  the inner-edge pins. The slot registers are along the north edge and the
+  skid queue and output registers along the south edge.
+* Lane signals route on M1 to M6. The M6 band from y = 29.5 to 79.5 um is the
+  corridor, kept free of lane routing and of M6 straps. The lane still places
+  cells and routes M1 to M5 under it, and its macros sit partly under it
+  because they block only M1 to M4.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Top signals use M1 to M7, with M6 over a lane only inside its corridor and M7
+in the channels and over the top region. M8 and M9 carry only power. Inside a
+lane the top's wires stay on M6, so a wire for a farther lane passes over the
+nearer lanes' M4 pins without touching them.
+
+Power grid
+----------
+
+The supply enters only through bumps on a 50 um pitch. Two rows fall on the
+strip, at y = 29.5 and 79.5 um, with sites at x = 22.5 to 522.5 um, eleven a
+row. VDD and VSS alternate along a row and between the rows, so every column
+holds both rails and each rail's bumps are 100 um apart along a row.
+
+======== ============================================================================================
+Layer    Use
+======== ============================================================================================
+M9       a landing pad at each bump site, drawn by the project and used as the block's supply pin; nothing else
+M8       east-west straps, VDD and VSS alternating at a fine pitch over the whole strip, with V8 vias under every pad of their own net; the spreading layer
+M7       north-south straps over the lanes and the top region, down to the lanes' M6 supply pins, with gaps in the channels for the top's vertical wiring
+M6       lane straps outside the corridor, the lane's supply pins
+M5       lane straps, north-south
+M1, M2   standard-cell rails
+======== ============================================================================================
+
+An M9 strap down a column would short the rails at every bump, so M9 holds only
+the pads and M8 does the spreading.
+
+Derivations
+-----------
+
+Outline
+~~~~~~~
+
+A lane has about 4,200 flops in 23,000 cells. With the kit's scan flop at
+0.36 um2 and the other cells at about 0.07 um2, the average is about 0.125 um2,
+or 2,875 um2 a lane. Placement adds about 5% for buffers, taps and the clock
+tree, giving 3,020 um2. At 52% utilization (cell area over the core area less
+the macros) a lane needs 5,800 um2, plus 204 um2 for its three macros, about
+6,000 um2.
+
+The strip's length is ``L = 8W + 105`` um for lane width ``W`` (70 um of
+channels and the 35 um top region) and its height is ``H = L/5``. Solving
+``W x H = 6,000`` gives ``W`` = 55 um, ``L`` = 545 um and ``H`` = 109 um. The
+top region then holds about 2,100 um2 of cells in 3,815 um2, roughly 55%, with
+the channels beside it for repeaters. These figures are estimates. The outline
+is fixed from the first synthesis's cell areas at RTL freeze.
+
+Corridor
+~~~~~~~~
+
+The widest point is lane 3, which has the west side's broadcast, three lanes'
+private buses and the whole AHB interface passing over it. The per-bit list in
+the interface document counts it.
+
+=========================================== ======= ======
+Wiring over lane 3                          Wires   Tracks
+=========================================== ======= ======
+broadcast ``cmd_*``, one bus                146     146
+``dep_*`` of lanes 0 to 2                   162     162
+``cap_data`` of lanes 0 to 2                138     138
+``clk`` to lanes 0 to 2, shielded           3       9
+synchronized ``rst_n``, ``scan_en``,        3       3
+``test_mode``
+AHB inputs with a load, and outputs         82      82
+``hclk`` (shielded) and ``hresetn``         2       4
+total                                       536     544
+=========================================== ======= ======
+
+The east side over lane 4 carries the same broadcast and private buses, the 32
+registered ``bru_*`` signals, a clock branch and a scan segment to the east
+channel, 487 wires and 495 tracks, so the west side sets the width. ASAP7's M6
+pitch is 0.064 um. At no more than 75% of its tracks the corridor needs
+544 / 0.75 = 725 tracks, or 46.4 um. We make it 50 um (781 tracks, 70% used).
+If the first placement's congestion map shows the corridor over 75%, the
+capture buses carry a row in two beats.
+
+IR drop
+~~~~~~~
+
+The requirement allows 3% per rail at 1.25 times the peak workload's power.
+Static drop scales with current, so at the workload's own power the whole
+design may drop 3% / 1.25 = 2.4%. The drops of the two levels add, and we share
+them as 0.625% for the lane and 2.375% for the top at 1.25 times, which is
+0.5% (3.5 mV of 0.7 V) for the lane and 1.9% (13.3 mV) for the top at the
+workload's power. The lane's share is small because its grid is short, with
+every cell within about 27 um of an M6 supply pin, while the top carries the
+current of all eight lanes from two bump rows.
+
+For the top, a peak of about 70 mW (an estimate until the workload's activity
+is read) puts about 9 mA on each of the eleven VDD bumps. Each bump feeds a
+100 x 50 um cell of the strip. Spread by M8 and M7 at an effective 1 ohm a
+square, its farthest point is about one square away with the load spread along
+the path, so the drop is a few mV before vias and the top region's own rails,
+against 13.3 mV.
+
+Port budgets of the lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's budgets follow from the top's port budgets and the corridor. The
+replay command's path from the top's register to the farthest lane's edge
+register is budgeted at about 400 ps of the 1,250 ps cycle.
+
+============================================= ======
+Part of the corridor path (SS, estimate)      ps
+============================================= ======
+clock to output of the top's register         60
+buffer and two repeaters in the channels      90
+about 220 um of M6 in three segments          60
+lane pin to edge register                     40
+setup                                         30
+uncertainty                                   35
+5% derate                                     15
+clock skew between the top and the lane       70
+total                                         400
+============================================= ======
+
+This leaves a full cycle's margin for the replay row's macro address, which
+goes from the pin to the macro inside the lane with 55 ps of setup (50 ps and
+the typical-view derate).
+
+================================== ============= ============ =================================================
+Lane ports                         Input (max)   Output (max) Derivation
+================================== ============= ============ =================================================
+``cmd_*``, ``dep_*``, ``rst_n``,   0.40 ns                    corridor path above, less the lane's own part
+``lane_index``, ``scan_en``,
+``test_mode``
+``cap_data``                                     0.40 ns      the same corridor back to the top's C1 register
+``dec_valid``, ``dec_uop``         0.55 ns                    top's 500 ps and the port buffer above the lane
+``ren_valid``, ``ren_uop``                       0.61 ns      top's 560 ps and the port buffer below the lane
+``ren_exit_map``                                 0.675 ns     top's 625 ps and the port buffer below the lane
+================================== ============= ============ =================================================
+
+Minimum delays are 0 on every lane port, as at the top, and scan shift uses
+3 ns each way at 10 ns. The flat timing of the top with all eight lanes checks
+that the budgets hold together.
+
+Cell budget
+~~~~~~~~~~~
+
+At ``CHECKPOINTS`` = 2 a lane is about 23,000 cells and the top about 16,000 of
+its own, 8 x 23,000 + 16,000 = 200,000 in all. Each checkpoint adds 2,300 to
+2,600 cells to every lane (640 flops with their write and read selection), so
+about 19,600 to the whole design. After the first synthesis we set
+``CHECKPOINTS`` to the value from 1 to 4 that brings the total nearest 200,000.
+For example, a lane of 21,000 and a top of 15,000 at 2 checkpoints give 183,000,
+and 3 checkpoints give about 202,600, so 3 is chosen. No logic is added or
+removed to reach a size. Every figure in this section is an estimate until
+that synthesis. SLVT cells are at most 28% of the cells at each level and over
+the whole design.
+
+Verification figures
+--------------------
+
+The testbench's workload run is sustained replay of the 4-micro-op loop with
+all lanes emitting and all map copies updating. It prints
+``FIGURE replay_uops_per_cycle X`` over its steady-state window, which must be
+8. Every run that injects exit mispredicts prints ``FIGURE recovery_cycles N``,
+its worst case from the edge sampling ``bru_valid`` to the renamer's sampling
+edge, which must be 5. The allocator's choice of range depends on when
+releases arrive, so the reference model takes each iteration's base from the
+iteration itself (its first destination tag, or the closing branch's tag) and
+checks every other tag against it, together with the rule that a range is
+taken only when all of its tags are free.
