@@ -362,12 +362,18 @@ Resets
 least 3 ``hclk`` cycles. Each is released through a two-flop synchronizer, so
 its domain leaves reset at the second edge of its clock after the release.
 
-================ =================================================================================================
-Reset            Effect
-================ =================================================================================================
-``rst_n`` alone  Every core-domain register, the lanes and the control registers return to their reset values. Sessions, checkpoints, credits (back to 8), the free bitmap (all free), the predictor and counters are cleared. ``dec_ready`` is low in reset and rises at the earliest in the second cycle after the domain leaves reset. AHB transfers get ERROR meanwhile (see above). The macros keep their contents, which are never read before capture writes them again.
-``hresetn`` alone The AHB slave returns to idle. A transfer whose handshake had reached the core domain may complete there. The core domain and its registers are unaffected, and the slave takes no new transfer until the handshake of the old one has settled.
-================ =================================================================================================
+================== =================================================================================================
+Reset              Effect
+================== =================================================================================================
+``rst_n`` alone    Every core-domain register, the lanes and the control registers return to their reset values.
+                   Sessions, checkpoints, credits (back to 8), the free bitmap (all free), the predictor and
+                   counters are cleared. ``dec_ready`` is low in reset and rises at the earliest in the second
+                   cycle after the domain leaves reset. AHB transfers get ERROR meanwhile (see above). The macros
+                   keep their contents, which are never read before capture writes them again.
+``hresetn`` alone  The AHB slave returns to idle. A transfer whose handshake had reached the core domain may
+                   complete there. The core domain and its registers are unaffected, and the slave takes no new
+                   transfer until the handshake of the old one has settled.
+================== =================================================================================================
 
 Flush timing
 ------------
@@ -377,3 +383,85 @@ at E0 or E1 is dropped, ``dec_ready`` is low at least from E1 to E3, and the
 pipeline and skid queues are empty from E3 on. The decoders present no group
 of the new path for two cycles after the cycle in which ``bru_flush_valid`` is
 asserted.
+
+Corridor wiring
+---------------
+
+Between the top region and the lanes every signal runs on M6 in the lanes'
+corridors, and each lane takes its inner-edge pins on M4 below them. The lists
+below give every wire that passes over lane 3 (the west side) and over lane 4
+(the east side). Wires that end at lane 3's or lane 4's own pins don't pass over
+that lane and are not listed. The broadcast is one bus on each side, tapped by
+every lane it passes.
+
+Over lane 3, toward lanes 0 to 2 and the west edge:
+
+================================================ ========================= ======
+Signal                                           Bits                      Wires
+================================================ ========================= ======
+``cmd_pass``, ``cmd_capture``, ``cmd_replay``    1 each                    3
+``cmd_row``                                      4:0                       5
+``cmd_lanes``                                    7:0                       8
+``cmd_pair``, ``cmd_last``                       1 each                    2
+``cmd_base``, ``cmd_base_next``                  8:0 each                  18
+``cmd_iteration``                                11:0                      12
+``cmd_session``, ``cmd_exit_mark``               1:0 each                  4
+``cmd_pop``, ``cmd_flush``, ``cmd_load``         1 each                    3
+``cmd_load_beat``                                3:0                       4
+``cmd_load_data``                                71:0                      72
+``cmd_checkpoint``                               1:0                       2
+``cmd_restore``, ``cmd_exit``, ``cmd_copy``      1 each                    3
+``cmd_copy_select``                              1:0                       2
+``cmd_pool_mask``                                7:0                       8
+``dep_write``, lanes 0 to 2                      1 each                    3
+``dep_select``, lanes 0 to 2                     1:0 each                  6
+``dep_row``, lanes 0 to 2                        4:0 each                  15
+``dep_data``, lanes 0 to 2                       45:0 each                 138
+``cap_data``, lanes 0 to 2                       45:0 each                 138
+``clk``, one branch for each of lanes 0 to 2     1 each                    3
+synchronized ``rst_n``, ``scan_en``,             1 each                    3
+``test_mode``
+``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``     1 each                    3
+``ahb_haddr``                                    7:0                       8
+``ahb_htrans``                                   1:0                       2
+``ahb_hsize``                                    2:0                       3
+``ahb_hwdata``, ``ahb_hrdata``                   31:0 each                 64
+``ahb_hreadyout``, ``ahb_hresp``                 1 each                    2
+``hclk``, ``hresetn``                            1 each                    2
+total                                                                      536
+================================================ ========================= ======
+
+``ahb_haddr[31:8]``, ``ahb_hburst`` and ``ahb_hprot`` have no load and are not
+routed past their pins. The AHB slave sits in the top region next to the
+register file.
+
+Over lane 4, toward lanes 5 to 7 and the east channel:
+
+================================================ ========================= ======
+Signal                                           Bits                      Wires
+================================================ ========================= ======
+``cmd_*``, as on the west side                   all                       146
+``dep_*``, lanes 5 to 7                          54 each                   162
+``cap_data``, lanes 5 to 7                       45:0 each                 138
+``clk``, lanes 5 to 7 and the east channel       1 each                    4
+synchronized ``rst_n``, ``scan_en``,             1 each                    3
+``test_mode``
+``bru_valid``, ``bru_exit``                      1 each                    2
+``bru_session``                                  1:0                       2
+``bru_iteration``                                11:0                      12
+``bru_tag``                                      8:0                       9
+``bru_flush_valid``, ``bru_flush_kill``          1 each                    2
+``bru_flush_session``                            1:0                       2
+``bru_retire_valid``                             1                         1
+``bru_retire_session``                           1:0                       2
+scan chain through the east-edge registers       in and out                2
+total                                                                      487
+================================================ ========================= ======
+
+The ``bru_*`` wires carry the outputs of the east-edge registers (edge E0), not
+the ports.
+
+A lane's inner edge holds 253 pins: ``cmd_*`` (146), ``dep_*`` (54),
+``cap_data`` (46), ``lane_index`` (3), ``clk``, ``rst_n``, ``scan_en`` and
+``test_mode``. Its ``dec_*``, ``scan_in`` and ``scan_out`` pins are on the north
+edge and its ``ren_*`` pins on the south edge.
