@@ -1,0 +1,170 @@
+Wendover-LRB design review
+==========================
+
+Before design work the plan was reviewed by working concrete cases through it,
+recomputing its area, pin, timing and power budgets and following its hazards
+step by step. R1 to R10 were found in the plan, R11 to R15 in a second pass over
+the revised plan, and every one is fixed in the specification as listed here.
+
+Bench runs are named by the testbench's ``+test=NAME`` plusarg. Records under
+``runs/`` hold the placement and synthesis results that close the budget
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An older branch or an exception flushes the core while a session replays
+       the wrong path. The buffer is never told, replays to the predicted count,
+       overwrites the renamer's recovered map and keeps its checkpoint, so two
+       such flushes stop replay for good. A loop that exits right after its
+       captured pass is the same case.
+     - high
+     - ``bru_flush_*`` ends capture and replay, empties the pipeline and skid
+       queues and frees the killed sessions. No exit map is sent, because the
+       renamer rebuilds its own map.
+     - ``flush``: during capture, replay in both modes, after the captured
+       pass, more flushes than checkpoints, during session start
+   * - R2
+     - Session A (loop X) ends unresolved and session B (loop Y) reloads the
+       single offset table. A's exit mispredict then restores through Y's
+       offsets and gives wrong tags.
+     - high
+     - Checkpoint images of 10-bit entries hold the tag of an unwritten register
+       or the offset of a written one, so a restore needs the image alone.
+     - ``mispredict``: two loops, the first mispredicted after the second
+       started
+   * - R3
+     - With in-order tag release a live-out held by the core blocks every later
+       release, the pool runs dry and the sequencer stalls with the decoders
+       held. A body with ``D`` over half the pool overlaps its own previous
+       iteration.
+     - high
+     - Release by identity into a free bitmap, an aligned power-of-two pool
+       with wrapping ranges, an allocator that steps past held tags, an abort
+       when ``2D`` exceeds the pool, and a tag stop after ``TAGWAIT`` cycles.
+     - ``tags``: held live-out across two loops in a small pool, ``D`` at half
+       the pool and one over, tag stop and resume
+   * - R4
+     - Once ranges are skipped, the base of iteration ``k`` no longer follows
+       from the session's first base (pool 384 to 511, ``D`` = 3, start 508,
+       ``k`` = 3 gives tag 2), and a remainder does not fit in recovery's
+       single cycle.
+     - high
+     - The closing branch carries its own tag, or its iteration's base when it
+       writes no register, and recovery gets ``base(k)`` by one subtraction.
+     - ``mispredict``: exits after the pool wraps, against the model;
+       ``recovery_cycles`` figure
+   * - R5
+     - In pair mode the command for iterations 5 and 6 rewrites the map in S1,
+       so lane 0's loop-carried source in S2 reads base 5 or 6 where it needs
+       base 4. One iteration a cycle fails the same way.
+     - medium
+     - Bases are registered at the lane's edge and the map is rewritten at the
+       end of S2 from the lane's own register, so the one-cycle loop stays in
+       the lane.
+     - ``bodies``: 1 to 4, 8, 9, 12, 16 and 256 micro-ops, loop-carried
+       registers, a register written twice
+   * - R6
+     - Resolutions arrive out of order. Freeing session A's checkpoint on its
+       correct iteration 10 lets session B take it, and A's iteration 4
+       mispredict then finds no record or restores B.
+     - high
+     - A record is freed only by the retire of the session's last surviving
+       closing branch or by a flush or restore that kills it. An older
+       mispredict restores again.
+     - ``mispredict``: out of order within one session and across two
+   * - R7
+     - A 40 um M6 corridor gives 469 usable tracks against about 546 wires at
+       lane 3's inner edge, and with one abstract for every lane a wire for
+       lane 2 on M6 runs into lane 3's pin on the same track.
+     - high
+     - Corridor of 50 um sized from the per-bit list at 75% of its tracks,
+       inner-edge pins on M4 below it, repeaters and jogs in channels between
+       the lanes, two-beat capture buses as the fallback.
+     - ``runs/top_place.rst``: corridor congestion and overflow at the first
+       top-level placement and global route
+   * - R8
+     - The macro's Liberty carries 2.15 mW of clock energy and leakage at
+       800 MHz, and the 0.35 mW of the limits comes on top, so every macro
+       counts about 2.5 mW.
+     - high
+     - The flow and the sign-off read a run-time copy of the Liberty with the
+       power groups removed, and 0.35 mW is the whole SRAM power.
+     - ``runs/lane_place.rst``: macro power per instance in the lane's power
+       report
+   * - R9
+     - Bumps alternate in both directions, so an M9 strap down a column
+       shorts VDD to VSS at every bump. The top's 1.9% share had not been
+       derived for a real grid.
+     - medium
+     - M9 holds only the pads, alternating M8 straps spread the supply along
+       the strip, and M7 takes it down to the lanes. The estimate is a few mV
+       of the 13.3 mV allowed.
+     - ``runs/top_place.rst``: grid, routing and IR checks, and the IR map at
+       peak workload
+   * - R10
+     - The cell ceilings of 46,000 and 32,000 admit three times the planned
+       sizes.
+     - medium
+     - None. Each ceiling is twice its level's estimate because synthesis
+       settings alone move the count by half. ``CHECKPOINTS`` steers the total
+       toward 200,000, and a design far from the estimate is reviewed, never
+       padded or cut.
+     - ``runs/synthesis.rst``: cell counts per level and in total at every
+       synthesis
+   * - R11
+     - The branch unit cannot tell which replayed closing branch the buffer
+       predicted as the last, so it cannot report an exit mispredict.
+     - high
+     - The predicted exit mark (loop field bit 90) is set on the closing branch
+       of iteration ``P - 1`` only, and the branch unit reports a branch whose
+       outcome disagrees with its mark.
+     - ``mispredict``: early and late exits in both modes
+   * - R12
+     - Micro-ops that the decoders send after a loop end group are executed
+       twice once replay starts, or the decoders wait for an answer that an
+       abort never gives.
+     - high
+     - The decoders pause after a loop end group until ``dec_continue`` or a
+       rising ``dec_replay``. The buffer answers every taken loop end group,
+       including after an abort and when no checkpoint is free.
+     - ``bodies``: 257 abort, misaligned capture; ``flush``: more flushes than
+       checkpoints
+   * - R13
+     - A wrong-path closing branch of a later iteration resolves after the
+       true exit has been restored and overwrites the restored map.
+     - high
+     - The record keeps the oldest iteration it was restored to. Later
+       iterations of that session and every younger session are ignored.
+     - ``mispredict``: wrong-path resolution after the true exit
+   * - R14
+     - A session whose last closing branch can never retire holds its
+       checkpoint for good, for example one that a tag stop ends before any
+       closing branch was sent.
+     - medium
+     - The buffer frees such a session itself. For the others
+       ``ren_exit_iteration`` tells the core the last iteration emitted, and the
+       retire names the last surviving closing branch.
+     - ``tags``: a session that ends before any branch
+   * - R15
+     - After a core flush ends a replaying session, a plain fall of
+       ``dec_replay`` sends the decoders to the loop exit, which is the wrong
+       address.
+     - high
+     - ``dec_replay`` falls with ``dec_resume_redirect`` and the decoders
+       follow the core's redirect.
+     - ``flush``: replay in both modes; ``mispredict``: early and late exits
+
+The recovery latency was also counted edge by edge. With the lane-edge command
+register it is 5 cycles from the edge that samples ``bru_valid`` to the
+renamer's sampling edge, within the bound of 6, and every ``mispredict`` run
+prints it as ``recovery_cycles``. The runs ``workload``, ``credits``,
+``registers`` and ``resets`` cover the normal path, the credit loop, the
+control registers and the resets, which raised no finding.
