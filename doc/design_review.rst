@@ -81,9 +81,9 @@ findings.
        mispredict restores again.
      - ``mispredict``: out of order within one session and across two
    * - R7
-     - A 40 um M6 corridor gives 469 usable tracks against about 546 wires at
-       lane 3's inner edge, and with one abstract for every lane a wire for
-       lane 2 on M6 runs into lane 3's pin on the same track.
+     - A 40 um M6 corridor has 625 tracks, 469 of them at 75%, against the 544
+       that the wiring over lane 3 needs. With one abstract for every lane, a
+       wire for lane 2 on M6 would also run into lane 3's pin on the same track.
      - high
      - Corridor of 50 um sized from the per-bit list at 75% of its tracks,
        inner-edge pins on M4 below it, repeaters and jogs in channels between

@@ -213,7 +213,7 @@ identifier ``X`` when all of these hold:
 * a session record is free (the lowest-numbered free record is taken),
 * the predictor entry of ``X`` is valid with a matching tag, its confidence is
   at least ``CTRL.THRESHOLD`` and its predicted count ``P`` is at least 2, and
-* no flush arrives in the same cycle.
+* no flush is sampled at the same edge.
 
 The record is taken at capture start and ``CAPTURES`` counts up. Group ``g``
 of the capture is written into row ``g`` with ``cmd_capture``. The captured
@@ -223,8 +223,8 @@ are exactly 0 to ``e`` (``e`` being the slot of the loop end mark). Capture
 aborts on any of these:
 
 * a group that breaks the alignment rule,
-* a loop start mark in any group after the first, or any loop start mark other
-  than in slot 0 of the first,
+* a loop start mark in any later group, or a second one in the group that
+  holds the loop end mark,
 * a 33rd row (a body over 256 micro-ops),
 * ``2D`` larger than the pool, or
 * a flush or a restore.
@@ -613,8 +613,9 @@ E3     S2 registers invalid, skid queues empty, no pop; ``dec_ready`` may rise f
 ====== ==============================================================================================
 
 No group is taken at E2 or E3, so the first group of the new path is taken at
-E4 at the earliest. A group popped by a command registered at E0 is still
-presented in the cycle that ends at E3, and the renamer counts it as usual.
+E4 at the earliest. The top sends no pop with ``cmd_flush``, but a group popped
+by a command registered at E0 is still presented in the cycle that ends at E3
+and spends its credit as usual.
 
 Recovery
 ~~~~~~~~
@@ -635,9 +636,9 @@ E5     renamer samples the restored map
 Recovery takes 5 cycles from the edge that samples ``bru_valid`` to the edge at
 which the renamer samples the map, against the bound of 6. A count of 4, with the lanes acting on the restore
 straight from the corridor, would leave out the lane-edge command register at
-E2. That register is needed because the restore command may reach a lane 400 ps into the cycle (its input
-budget), and the 64 restore selections and 9-bit sums of the map copy would not
-fit behind it. The groups taken at E0 and E1 are dropped and ``dec_ready`` is
+E2. That register is needed because the restore command may reach a lane
+400 ps into the cycle (its input budget), and the 64 restore selections and
+9-bit sums of the map copy would not fit behind it. The groups taken at E0 and E1 are dropped and ``dec_ready`` is
 low from E1 to E3, as for a flush.
 
 A second resolution one cycle later is handled one cycle later in the same
@@ -987,14 +988,15 @@ clock skew between the top and the lane       70
 total                                         400
 ============================================= ======
 
-This leaves a full cycle's margin for the replay row's macro address, which
-goes from the pin to the macro inside the lane with 55 ps of setup (50 ps and
-the typical-view derate).
+Up to the lane's pin the path takes about 290 ps, which we round up to a
+400 ps input budget. That leaves about 800 ps for the replay row's macro
+address, which goes from the pin to the three macros inside the lane against
+55 ps of setup (50 ps and the typical-view derate).
 
 ================================== ============= ============ =================================================
 Lane ports                         Input (max)   Output (max) Derivation
 ================================== ============= ============ =================================================
-``cmd_*``, ``dep_*``, ``rst_n``,   0.40 ns                    corridor path above, less the lane's own part
+``cmd_*``, ``dep_*``, ``rst_n``,   0.40 ns                    corridor path up to the pin, with margin
 ``lane_index``, ``scan_en``,
 ``test_mode``
 ``cap_data``                                     0.40 ns      the same corridor back to the top's C1 register
@@ -1029,7 +1031,7 @@ all lanes emitting and all map copies updating. It prints
 ``FIGURE replay_uops_per_cycle X`` over its steady-state window, which must be
 8. Every run that injects exit mispredicts prints ``FIGURE recovery_cycles N``,
 its worst case from the edge sampling ``bru_valid`` to the renamer's sampling
-edge, which must be 5. The allocator's choice of range depends on when
+edge, which is 5 in this design against the bound of 6. The allocator's choice of range depends on when
 releases arrive, so the reference model takes each iteration's base from the
 iteration itself (its first destination tag, or the closing branch's tag) and
 checks every other tag against it, together with the rule that a range is
