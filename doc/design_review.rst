@@ -59,7 +59,7 @@ findings.
      - high
      - The closing branch carries its own tag, or its iteration's base when it
        writes no register, and recovery gets ``base(k)`` by one subtraction.
-     - ``mispredict``: exits after the pool wraps, against the model;
+     - ``mispredict``: exits after the pool wraps, against the model,
        ``recovery_cycles`` figure
    * - R5
      - In pair mode the command for iterations 5 and 6 rewrites the map in S1,
@@ -135,7 +135,7 @@ findings.
      - The decoders pause after a loop end group until ``dec_continue`` or a
        rising ``dec_replay``. The buffer answers every taken loop end group,
        including after an abort and when no checkpoint is free.
-     - ``bodies``: 257 abort, misaligned capture; ``flush``: more flushes than
+     - ``bodies``: 257 abort, misaligned capture, ``flush``: more flushes than
        checkpoints
    * - R13
      - A wrong-path closing branch of a later iteration resolves after the
@@ -160,7 +160,7 @@ findings.
      - high
      - ``dec_replay`` falls with ``dec_resume_redirect`` and the decoders
        follow the core's redirect.
-     - ``flush``: replay in both modes; ``mispredict``: early and late exits
+     - ``flush``: replay in both modes, ``mispredict``: early and late exits
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the

@@ -163,7 +163,7 @@ exit mark            ``cmd_exit_mark[half]``, written only on the closing branch
 destination tag      ``dest_valid ? tag(my base, dest_offset)``, else my base on the closing branch, else 0
 source tag           ``src_local ? tag(my base, src_offset)``
                      else, if half and the offset table entry is written, ``tag(cmd_base, offset)``
-                     else ``map[src]``; 0 when the source is not valid
+                     else ``map[src]``, and 0 when the source is not valid
 loop field           ``[91]`` = 1, ``[90]`` = exit mark, ``[89:88]`` = ``cmd_session``, ``[87:76]`` = iteration
 ==================== ===========================================================================
 
@@ -216,7 +216,17 @@ identifier ``X`` when all of these hold:
 * no flush is sampled at the same edge.
 
 The record is taken at capture start and ``CAPTURES`` counts up. Group ``g``
-of the capture is written into row ``g`` with ``cmd_capture``. The captured
+of the capture is written into row ``g`` with ``cmd_capture``.
+
+The top sees a group's contents only on ``cap_data``, in the cycle after the
+group is taken, while ``cmd_capture`` and ``cmd_row`` for that group are
+registered at the edge that takes it. Outside a capture the top therefore marks
+every taken group with ``cmd_capture`` and row 0. The group after one whose
+lane 0 ``cap_data`` shows a loop start mark goes to row 1, a decision made from
+that single bit in the cycle it arrives. The full start condition is evaluated
+from the registered ``cap_data`` one cycle later, in time for the third group.
+A row written for a group that starts no capture is simply overwritten later,
+and no replay reads the macros while this happens. The captured
 pass must be aligned, with body micro-op ``p`` in slot ``p mod 8``. Every
 group must be full except the one holding the loop end mark, whose valid slots
 are exactly 0 to ``e`` (``e`` being the slot of the loop end mark). Capture
@@ -284,7 +294,7 @@ pass) and puts the predicted exit mark on iteration ``P - 1``.
 Mode          Rows
 ============= ===========================================================================================
 single        ``N > 4``: ``ceil(N/8)`` rows per iteration, row ``r`` with ``cmd_lanes`` bit ``l`` set when ``8r + l < N``
-pair          ``N <= 4``: row 0 every cycle, iteration ``j`` on lanes 0 to ``N - 1`` and ``j + 1`` on lanes 4 to ``N + 3``; the final row is single when ``P - 1`` is odd
+pair          ``N <= 4``: row 0 every cycle, iteration ``j`` on lanes 0 to ``N - 1`` and ``j + 1`` on lanes 4 to ``N + 3``, the final row single when ``P - 1`` is odd
 ============= ===========================================================================================
 
 Every iteration needs its tag range at its first row, and a pair row needs both
@@ -332,8 +342,8 @@ Exit predictor
 ~~~~~~~~~~~~~~
 
 The predictor has 16 entries indexed by loop identifier bits 3:0 and tagged
-with bits 7:4. An entry is ``{valid, tag, count[11:0], confidence[1:0]}``; all
-entries are invalid after reset. ``P`` is the entry's count.
+with bits 7:4. An entry is ``{valid, tag, count[11:0], confidence[1:0]}``, and
+all entries are invalid after reset. ``P`` is the entry's count.
 
 It trains on taken groups that are not dropped, by counting loop end marks in a
 run of one loop:
@@ -366,7 +376,7 @@ There is one record per checkpoint image.
 =================== ======================================================
 Field               Meaning
 =================== ======================================================
-live                record in use; ``STATUS[7:4]`` shows the live bits
+live                record in use, shown in ``STATUS[7:4]``
 loop                loop identifier, for predictor training
 ``N``, ``D``, ``P`` body length, destinations per iteration, predicted count
 branch offset       closing branch's destination offset, or none
@@ -471,8 +481,8 @@ Edge   Top                                      Lane
 ====== ======================================== ================================================
 t      group taken, ``cmd_pass`` registered     slot register loaded
 t+1                                             command registered, pass stage holds the slot
-t+2    earliest ``cmd_pop`` for this row        S2 register loaded (tags zero); capture write into A and B
-t+3                                             pushed into the skid queue; pop registered
+t+2    earliest ``cmd_pop`` for this row        S2 register loaded with zero tags, capture write into A and B
+t+3                                             pushed into the skid queue, pop registered
 t+4                                             output register loaded from the queue head
 t+5                                             renamer samples the group
 ====== ======================================== ================================================
@@ -489,8 +499,8 @@ Replay pipeline
 Edge   Stage Work
 ====== ===== ============================================================================================
 e0     S0    sequencer picks the row and iteration pair, bases from the allocator, command registered
-e1     S1    command crosses the corridor; the three macros capture the row address; lane registers the command
-e2     S2    macro words, map reads, tag sums and loop field formed; S2 register loaded; map rewritten if ``cmd_last``
+e1     S1    command crosses the corridor, macros capture the row address, lane registers the command
+e2     S2    macro words, map reads and tag sums, S2 register loaded, map rewritten if ``cmd_last``
 e3     S3    S2 register pushed into the skid queue
 e4           output register loaded from the head (pop registered in the top at e2 or later)
 ====== ===== ============================================================================================
@@ -581,7 +591,7 @@ Edge   Work
 ====== ===========================================================
 e0     last row of iteration ``P - 1`` in S0
 e1     ``cmd_exit`` registered (earliest)
-e2     map rewritten by the last row; lane holds ``cmd_exit``
+e2     map rewritten by the last row, lane holds ``cmd_exit``
 e3     exit registers loaded
 e4     last group in the output registers (earliest)
 e5     ``ren_exit_valid`` strobed, ``dec_replay`` falls (earliest)
@@ -604,12 +614,12 @@ Flush
 ====== ==============================================================================================
 Edge   Work
 ====== ==============================================================================================
-E0     ``bru_flush_*`` sampled by the east-edge registers; the group taken at E0 is already in flight
-E1     ``cmd_flush`` registered with no row; the group taken at E1 is dropped; ``dec_ready`` falls;
-       ``dec_replay`` falls with ``dec_resume_redirect`` if a session was replaying; records killed;
+E0     ``bru_flush_*`` sampled by the east-edge registers, the group taken at E0 already in flight
+E1     ``cmd_flush`` registered with no row, the group taken at E1 dropped, ``dec_ready`` low,
+       ``dec_replay`` low with ``dec_resume_redirect`` if a session was replaying, records killed,
        pending tags freed
 E2     lanes hold ``cmd_flush``
-E3     S2 registers invalid, skid queues empty, no pop; ``dec_ready`` may rise from here
+E3     S2 registers invalid, skid queues empty, no pop, ``dec_ready`` may rise
 ====== ==============================================================================================
 
 No group is taken at E2 or E3, so the first group of the new path is taken at
@@ -624,19 +634,19 @@ Recovery
 Edge   Work
 ====== ============================================================================================
 E0     ``bru_*`` sampled by the east-edge registers
-E1     record matched, ``base(k)`` by one subtraction; ``cmd_restore``, ``cmd_flush``, ``cmd_base``,
-       ``cmd_checkpoint`` registered; younger sessions killed, pending tags freed, pointer rolled back
-E2     lanes register the restore; top registers ``cmd_exit``
-E3     every map copy holds the restored map; pipeline and skid queues empty
-E4     exit registers loaded; top registers ``ren_exit_valid`` (restore 1, session, ``k``); ``dec_replay``
+E1     record matched, ``base(k)`` by one subtraction, ``cmd_restore``, ``cmd_flush``, ``cmd_base`` and
+       ``cmd_checkpoint`` registered, younger sessions killed, pending tags freed, pointer rolled back
+E2     lanes register the restore, top registers ``cmd_exit``
+E3     every map copy holds the restored map, pipeline and skid queues empty
+E4     exit registers loaded, top registers ``ren_exit_valid`` (restore 1, session, ``k``), ``dec_replay``
        falls with ``dec_resume_redirect`` if the session or a killed one was replaying
 E5     renamer samples the restored map
 ====== ============================================================================================
 
 Recovery takes 5 cycles from the edge that samples ``bru_valid`` to the edge at
-which the renamer samples the map, against the bound of 6. A count of 4, with the lanes acting on the restore
-straight from the corridor, would leave out the lane-edge command register at
-E2. That register is needed because the restore command may reach a lane
+which the renamer samples the map, against the bound of 6. A count of 4, with
+the lanes acting on the restore straight from the corridor, would leave out the
+lane-edge command register at E2. That register is needed because the restore command may reach a lane
 400 ps into the cycle (its input budget), and the 64 restore selections and
 9-bit sums of the map copy would not fit behind it. The groups taken at E0 and E1 are dropped and ``dec_ready`` is
 low from E1 to E3, as for a flush.
@@ -888,8 +898,8 @@ holds both rails and each rail's bumps are 100 um apart along a row.
 ======== ============================================================================================
 Layer    Use
 ======== ============================================================================================
-M9       a landing pad at each bump site, drawn by the project and used as the block's supply pin; nothing else
-M8       east-west straps, VDD and VSS alternating at a fine pitch over the whole strip, with V8 vias under every pad of their own net; the spreading layer
+M9       a landing pad at each bump site, drawn by the project as the block's supply pin, and nothing else
+M8       east-west straps, VDD and VSS alternating at a fine pitch over the whole strip, with V8 vias under every pad of their own net, as the spreading layer
 M7       north-south straps over the lanes and the top region, down to the lanes' M6 supply pins, with gaps in the channels for the top's vertical wiring
 M6       lane straps outside the corridor, the lane's supply pins
 M5       lane straps, north-south
