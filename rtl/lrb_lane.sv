@@ -63,9 +63,17 @@ module lrb_lane
 
   assign scan_out = '0;
 
+  // lane number
+  // The index is tied at the top, but the pin still carries the inner edge's input
+  // budget, so it is registered to keep it off the S2 and macro address paths.
+  logic [2:0] lane_q;
+
+  always_ff @(posedge clk) begin
+    lane_q <= lane_index;
+  end
+
   // command register
   logic cmd_pass_q;
-  logic cmd_capture_q;
   logic cmd_replay_q;
   logic cmd_pop_q;
   logic cmd_flush_q;
@@ -91,7 +99,6 @@ module lrb_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_pass_q <= 1'b0;
-      cmd_capture_q <= 1'b0;
       cmd_replay_q <= 1'b0;
       cmd_pop_q <= 1'b0;
       cmd_flush_q <= 1'b0;
@@ -101,7 +108,6 @@ module lrb_lane
       cmd_copy_q <= 1'b0;
     end else begin
       cmd_pass_q <= cmd_pass;
-      cmd_capture_q <= cmd_capture;
       cmd_replay_q <= cmd_replay;
       cmd_pop_q <= cmd_pop;
       cmd_flush_q <= cmd_flush;
@@ -154,6 +160,7 @@ module lrb_lane
   logic [UOP_BITS-1:0] north_uop_q;
   logic pass_valid_q;
   logic [UOP_BITS-1:0] pass_uop_q;
+  logic capture_write_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,6 +169,16 @@ module lrb_lane
     end else begin
       north_valid_q <= dec_valid;
       pass_valid_q <= north_valid_q;
+    end
+  end
+
+  // The capture write is decided one stage early, so that the select of the 92 data
+  // bits and of the write row starts at a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_write_q <= 1'b0;
+    end else begin
+      capture_write_q <= cmd_capture && cmd_pass && north_valid_q;
     end
   end
 
@@ -177,7 +194,6 @@ module lrb_lane
   logic replay_read;
   logic copy_read;
   logic [4:0] read_row;
-  logic capture_write;
   logic [4:0] write_row;
   logic [2:0] macro_write;
   logic [2:0] macro_read;
@@ -185,23 +201,22 @@ module lrb_lane
   logic [2:0][WORD_BITS-1:0] macro_wdata;
   logic [2:0][WORD_BITS-1:0] macro_rdata;
 
-  assign replay_read = cmd_replay && cmd_lanes[lane_index];
-  assign copy_read = cmd_copy && !lane_index[2];
+  assign replay_read = cmd_replay && cmd_lanes[lane_q];
+  assign copy_read = cmd_copy && !lane_q[2];
   assign read_row = replay_read ? cmd_row : 5'd0;
 
-  assign capture_write = cmd_capture_q && cmd_pass_q && pass_valid_q;
-  assign write_row = capture_write ? cmd_row_q : dep_row_q;
+  assign write_row = capture_write_q ? cmd_row_q : dep_row_q;
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
       macro_write[m] = dep_write_q && dep_select_q == m[1:0];
       macro_read[m] = replay_read || (copy_read && cmd_copy_select == m[1:0]);
     end
-    macro_write[SELECT_UOP_LOW] = macro_write[SELECT_UOP_LOW] || capture_write;
-    macro_write[SELECT_UOP_HIGH] = macro_write[SELECT_UOP_HIGH] || capture_write;
+    macro_write[SELECT_UOP_LOW] = macro_write[SELECT_UOP_LOW] || capture_write_q;
+    macro_write[SELECT_UOP_HIGH] = macro_write[SELECT_UOP_HIGH] || capture_write_q;
 
-    macro_wdata[SELECT_UOP_LOW] = capture_write ? pass_uop_q[WORD_BITS-1:0] : dep_data_q;
-    macro_wdata[SELECT_UOP_HIGH] = capture_write ? pass_uop_q[UOP_BITS-1:WORD_BITS] : dep_data_q;
+    macro_wdata[SELECT_UOP_LOW] = capture_write_q ? pass_uop_q[WORD_BITS-1:0] : dep_data_q;
+    macro_wdata[SELECT_UOP_HIGH] = capture_write_q ? pass_uop_q[UOP_BITS-1:WORD_BITS] : dep_data_q;
     macro_wdata[SELECT_DEPENDENCE] = dep_data_q;
 
     for (int m = 0; m < 3; m++) begin
@@ -239,7 +254,7 @@ module lrb_lane
   // copy and capture fields to the top
   always_comb begin
     cap_data = {1'b0, north_valid_q, north_uop_q[UOP_BITS-1:SRC0_LSB]};
-    if (cmd_copy_q && !lane_index[2]) begin
+    if (cmd_copy_q && !lane_q[2]) begin
       case (cmd_copy_select_q)
         SELECT_UOP_LOW: cap_data = macro_rdata[SELECT_UOP_LOW];
         SELECT_UOP_HIGH: cap_data = macro_rdata[SELECT_UOP_HIGH];
@@ -262,7 +277,7 @@ module lrb_lane
   assign loop_end = uop[LOOP_END_BIT];
 
   // In a pair row lanes 4 to 7 emit the second iteration of the row.
-  assign half = cmd_pair_q && lane_index[2];
+  assign half = cmd_pair_q && lane_q[2];
   assign base = half ? cmd_base_next_q : cmd_base_q;
   assign iteration = cmd_iteration_q + {{(ITERATION_BITS-1){1'b0}}, half};
   assign exit_mark = half ? cmd_exit_mark_q[1] : cmd_exit_mark_q[0];
@@ -283,7 +298,7 @@ module lrb_lane
   lrb_lane_map u_map (
     .clk(clk),
     .scan_en(scan_en),
-    .lane_index(lane_index),
+    .lane_index(lane_q),
     .load(cmd_load_q),
     .load_beat(cmd_load_beat_q),
     .load_data(cmd_load_data_q),
@@ -365,7 +380,7 @@ module lrb_lane
   // Loaded every cycle, since the row valid bit qualifies it.
   always_ff @(posedge clk) begin
     if (cmd_replay_q) begin
-      s2_valid <= cmd_lanes_q[lane_index];
+      s2_valid <= cmd_lanes_q[lane_q];
       s2_uop <= replay_uop;
     end else begin
       s2_valid <= pass_valid_q;
