@@ -21,6 +21,7 @@ class lrb_model;
     int iteration;
     bit branch;
     bit replayed;
+    int cycle;
     bit [64*9-1:0] snapshot;
   } history_t;
 
@@ -623,6 +624,7 @@ class lrb_model;
     entry.iteration = iteration;
     entry.branch = branch;
     entry.replayed = replayed;
+    entry.cycle = now;
     if (reg_index >= 0)
       map[reg_index] = tag;
     entry.snapshot = branch ? map_image() : '0;

@@ -1,0 +1,1634 @@
+// Top-level testbench of lrb_top: decoders, renamer, branch unit and AHB master against the reference model
+
+module lrb_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CHECKPOINTS = lrb_pkg::CHECKPOINTS;
+
+  // decoder program segments
+  localparam int STRAIGHT = 0;
+  localparam int LOOP = 1;
+
+  // decoder states
+  localparam int RUN = 0;
+  localparam int WAIT_ANSWER = 1;
+  localparam int HELD = 2;
+  localparam int WAIT_REDIRECT = 3;
+  localparam int DONE = 4;
+
+  // misaligned presentation of a loop
+  localparam int ALIGNED = 0;
+  localparam int SPLIT = 1;
+  localparam int TAIL = 2;
+
+  // credit return
+  localparam int CREDIT_STEADY = 0;
+  localparam int CREDIT_HOLD = 1;
+  localparam int CREDIT_WITH_GROUP = 2;
+
+  // ports
+  logic clk = 0;
+  logic rst_n = 0;
+  logic hclk = 0;
+  logic hresetn = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [36:0] scan_in = '0;
+  wire [36:0] scan_out;
+
+  logic [7:0] dec_valid = '0;
+  logic [8*92-1:0] dec_uop = '0;
+  wire dec_ready;
+  wire dec_continue;
+  wire dec_replay;
+  wire dec_resume_loop;
+  wire dec_resume_redirect;
+
+  wire [7:0] ren_valid;
+  wire [8*128-1:0] ren_uop;
+  logic ren_credit = 0;
+  wire ren_exit_valid;
+  wire ren_exit_restore;
+  wire [1:0] ren_exit_session;
+  wire [11:0] ren_exit_iteration;
+  wire [64*9-1:0] ren_exit_map;
+  wire ren_map_request;
+  logic ren_map_valid = 0;
+  logic [2:0] ren_map_beat = '0;
+  logic [71:0] ren_map_data = '0;
+  logic [7:0] ren_release_valid = '0;
+  logic [71:0] ren_release_tag = '0;
+
+  logic bru_valid = 0;
+  logic [1:0] bru_session = '0;
+  logic [11:0] bru_iteration = '0;
+  logic bru_exit = 0;
+  logic [8:0] bru_tag = '0;
+  logic bru_flush_valid = 0;
+  logic [1:0] bru_flush_session = '0;
+  logic bru_flush_kill = 0;
+  logic bru_retire_valid = 0;
+  logic [1:0] bru_retire_session = '0;
+
+  logic ahb_hsel = 0;
+  logic [31:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = '0;
+  logic [3:0] ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  lrb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .dec_valid(dec_valid),
+    .dec_uop(dec_uop),
+    .dec_ready(dec_ready),
+    .dec_continue(dec_continue),
+    .dec_replay(dec_replay),
+    .dec_resume_loop(dec_resume_loop),
+    .dec_resume_redirect(dec_resume_redirect),
+    .ren_valid(ren_valid),
+    .ren_uop(ren_uop),
+    .ren_credit(ren_credit),
+    .ren_exit_valid(ren_exit_valid),
+    .ren_exit_restore(ren_exit_restore),
+    .ren_exit_session(ren_exit_session),
+    .ren_exit_iteration(ren_exit_iteration),
+    .ren_exit_map(ren_exit_map),
+    .ren_map_request(ren_map_request),
+    .ren_map_valid(ren_map_valid),
+    .ren_map_beat(ren_map_beat),
+    .ren_map_data(ren_map_data),
+    .ren_release_valid(ren_release_valid),
+    .ren_release_tag(ren_release_tag),
+    .bru_valid(bru_valid),
+    .bru_session(bru_session),
+    .bru_iteration(bru_iteration),
+    .bru_exit(bru_exit),
+    .bru_tag(bru_tag),
+    .bru_flush_valid(bru_flush_valid),
+    .bru_flush_session(bru_flush_session),
+    .bru_flush_kill(bru_flush_kill),
+    .bru_retire_valid(bru_retire_valid),
+    .bru_retire_session(bru_retire_session),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  // clocks
+  real period_ns = 1.25;
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #1.25 hclk = ~hclk;
+
+  int cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  lrb_model model;
+  string test_name;
+  int seed = 1;
+
+  // environment state
+  bit env_on = 0;
+  bit core_in_reset = 1;
+  int reset_release_cycle = -100;
+
+  // loops and program
+  bit [91:0] loop_body[16][264];
+  int loop_n[16];
+  int loop_misalign[16];
+  int program_kind[$];
+  int program_loop[$];
+  int program_trips[$];
+  int segment;
+  int iteration;
+  int group_index;
+  int decoder_mode = DONE;
+  int pause_until = 0;
+  bit target_pending = 0;
+  int target_segment;
+  int target_iteration;
+  bit decoders_wait_for_pending = 1;
+  int bubble_percent = 0;
+  int last_record_change = -100;
+  int held_serial = 0;
+  int exit_iteration_seen = 0;
+
+  // sessions as the branch unit sees them
+  int session_segment[int];
+  int session_offset[int];
+  int session_trips[int];
+  int pending_count[int];
+  bit pending_branch[int];
+
+  // resolutions waiting to be driven
+  int bru_due[$];
+  int bru_sess[$];
+  int bru_iter[$];
+  bit bru_exit_q[$];
+  int bru_tag_q[$];
+  int bru_serial_q[$];
+  int bru_delay = 3;
+  bit wrong_path_resolve = 0;
+  bit younger_first = 0;
+  bit hold_until_next_session = 0;
+  int held_true_index = -1;
+  int true_due = 0;
+
+  // flush request from a test
+  bit flush_request = 0;
+  bit flush_kill = 0;
+  int flush_session = 0;
+  int flush_target = 0;
+
+  // renamer
+  int credits = 8;
+  int renamer_queue = 0;
+  int credit_mode = CREDIT_STEADY;
+  bit commit_on = 1;
+  int commit_lag = 6;
+  bit extra_releases = 0;
+  int beat_order[8];
+  int beats_sent = 8;
+  int beat_next = 0;
+  int beat_hold = 0;
+  bit [64*9-1:0] beat_map;
+  int last_present = 0;
+  int last_take = 0;
+  bit stall_reported = 0;
+
+  // figures
+  int replay_uops_at[$];
+  int replay_cycle_at[$];
+  bit previous_replay = 0;
+
+  // AHB master
+  bit ahb_go = 0;
+  bit ahb_write_request = 0;
+  logic [31:0] ahb_address = '0;
+  logic [2:0] ahb_size = 3'd2;
+  logic [31:0] ahb_wdata = '0;
+  bit ahb_done = 0;
+  bit ahb_error = 0;
+  bit ahb_aborted = 0;
+  logic [31:0] ahb_rdata = '0;
+  int ahb_state = 0;
+  int ahb_wait = 0;
+  bit ahb_error_first = 0;
+  int fabric_reset_edges = 0;
+
+  function automatic void fail(string text);
+    model.mismatch(text);
+  endfunction
+
+  // micro-op construction
+
+  function automatic int mix(int a, int b, int c);
+    int h = a * 1103515245 + b * 12345 + c * 2654435761 + seed * 97;
+    h = h ^ (h >>> 13);
+    h = h * 1274126177;
+    return h ^ (h >>> 16);
+  endfunction
+
+  function automatic bit [91:0] make_uop(int payload, bit s0v, int s0, bit s1v, int s1, bit s2v, int s2, bit dv, int dest,
+                                          bit start_mark, bit end_mark, int loop_id);
+    bit [91:0] uop = '0;
+    uop[47:0] = {16'(payload >>> 7), 32'(payload)};
+    uop[53:48] = 6'(s0);
+    uop[54] = s0v;
+    uop[60:55] = 6'(s1);
+    uop[61] = s1v;
+    uop[67:62] = 6'(s2);
+    uop[68] = s2v;
+    uop[74:69] = 6'(dest);
+    uop[75] = dv;
+    uop[76] = start_mark;
+    uop[77] = end_mark;
+    uop[85:78] = 8'(loop_id);
+    return uop;
+  endfunction
+
+  // a body of n micro-ops with d destination writers; registers 1 to 7 are rewritten so that
+  // several are written twice and read across iterations, and registers 8 to 15 are live-ins
+  function automatic void build_loop(int index, int loop_id, int n, int d, bit branch_writes, int misalign);
+    int writers = 0;
+    int plain = n - 1;
+    int plain_writers = branch_writes ? d - 1 : d;
+    int modulus = (d > 7) ? 7 : ((d > 2) ? d - 1 : 1);
+    loop_n[index] = n;
+    loop_misalign[index] = misalign;
+    for (int p = 0; p < n; p++) begin
+      int h = mix(index, p, loop_id);
+      bit closing = (p == n - 1);
+      bit writes;
+      int dest;
+      if (closing)
+        writes = branch_writes;
+      else
+        writes = (plain > 0) && (((p + 1) * plain_writers) / plain != (p * plain_writers) / plain);
+      dest = 1 + (writers % modulus);
+      if (writes)
+        writers++;
+      loop_body[index][p] = make_uop(h, 1, 1 + ((h >>> 3) & 7), (h & 3) != 0, 8 + ((h >>> 6) & 7), (h & 12) == 12, (h >>> 9) & 63,
+                                     writes, closing ? 9 : dest, p == 0, closing, loop_id);
+    end
+  endfunction
+
+  function automatic bit [91:0] filler_uop(int where, int s);
+    int h = mix(where, s, 77);
+    return make_uop(h, 1, (h >>> 4) & 63, 1, (h >>> 10) & 63, 0, 0, (h & 1), 16 + ((h >>> 16) & 15), 0, 0, 0);
+  endfunction
+
+  // groups of the current program position
+
+  function automatic int groups_in_iteration(int index);
+    int rows = (loop_n[index] + 7) / 8;
+    return rows + ((loop_misalign[index] == SPLIT && loop_n[index] > 8) ? 1 : 0);
+  endfunction
+
+  function automatic void loop_group(int index, int g, output bit [7:0] valid, output bit [8*92-1:0] uop, output bit last);
+    int n = loop_n[index];
+    int rows = (n + 7) / 8;
+    int row = g;
+    bit [7:0] keep = 8'hFF;
+    bit split = (loop_misalign[index] == SPLIT && n > 8);
+    if (split) begin
+      row = (g == 0) ? 0 : g - 1;
+      keep = (g == 0) ? 8'h0F : ((g == 1) ? 8'hF0 : 8'hFF);
+    end
+    valid = '0;
+    uop = '0;
+    for (int l = 0; l < 8; l++)
+      if (8 * row + l < n && keep[l]) begin
+        valid[l] = 1;
+        uop[92*l +: 92] = loop_body[index][8 * row + l];
+      end
+    last = (row == rows - 1);
+    if (last && loop_misalign[index] == TAIL && n % 8 != 0) begin
+      valid[n % 8] = 1;
+      uop[92*(n % 8) +: 92] = filler_uop(index, 99);
+    end
+  endfunction
+
+  function automatic void straight_group(int where, int g, output bit [7:0] valid, output bit [8*92-1:0] uop);
+    valid = 8'hFF;
+    for (int l = 0; l < 8; l++)
+      uop[92*l +: 92] = filler_uop(where * 64 + g, l);
+  endfunction
+
+  // program set-up from the tests
+
+  function automatic void add_straight(int groups);
+    program_kind.push_back(STRAIGHT);
+    program_loop.push_back(0);
+    program_trips.push_back(groups);
+  endfunction
+
+  function automatic void add_loop(int index, int trips);
+    program_kind.push_back(LOOP);
+    program_loop.push_back(index);
+    program_trips.push_back(trips);
+  endfunction
+
+  function automatic void start_program();
+    if (decoder_mode == DONE) begin
+      decoder_mode = RUN;
+      if (segment >= program_kind.size())
+        decoder_mode = DONE;
+    end
+  endfunction
+
+  function automatic void next_segment();
+    segment++;
+    iteration = 0;
+    group_index = 0;
+    if (segment >= program_kind.size())
+      decoder_mode = DONE;
+  endfunction
+
+  function automatic void go_to(int seg, int iter);
+    segment = seg;
+    iteration = iter;
+    group_index = 0;
+    decoder_mode = RUN;
+    if (segment < program_kind.size() && program_kind[segment] == LOOP && iteration >= program_trips[segment])
+      next_segment();
+    if (segment >= program_kind.size())
+      decoder_mode = DONE;
+  endfunction
+
+  // the core redirects fetch; the decoders start there after the two quiet cycles
+  function automatic void redirect(int seg, int iter);
+    target_pending = 1;
+    target_segment = seg;
+    target_iteration = iter;
+    pause_until = cycle + 3;
+  endfunction
+
+  // observation at the falling edge
+
+  function automatic void observe();
+    bit strobe = ren_exit_valid;
+    bit falling = previous_replay && !dec_replay;
+
+    if (ren_valid != 0) begin
+      int uops = 0;
+      bit replayed = 0;
+      if (credits <= 0)
+        fail($sformatf("group presented with no credit (valid %02h)", ren_valid));
+      credits--;
+      renamer_queue++;
+      last_present = cycle;
+      for (int s = 0; s < 8; s++)
+        if (ren_valid[s]) begin
+          uops++;
+          if (ren_uop[128*s + 91])
+            replayed = 1;
+        end
+      if (replayed) begin
+        replay_uops_at.push_back(uops);
+        replay_cycle_at.push_back(cycle);
+      end
+      model.present(ren_valid, ren_uop, cycle);
+    end
+
+    // branches presented this cycle
+    while (model.branch_serial.size() > 0)
+      branch_seen(model.branch_serial.pop_front(), model.branch_session.pop_front(), model.branch_iteration.pop_front(),
+                  model.branch_tag.pop_front(), model.branch_marked.pop_front());
+
+    if (strobe) begin
+      if (!ren_exit_restore)
+        exit_iteration_seen = ren_exit_iteration;
+      model.exit_strobe(ren_exit_restore, ren_exit_session, ren_exit_iteration, ren_exit_map, falling, dec_resume_loop,
+                        dec_resume_redirect, cycle);
+    end
+
+    if (falling) begin
+      model.replay_fall(cycle, dec_resume_loop, dec_resume_redirect, strobe, strobe && ren_exit_restore);
+      if (decoder_mode == HELD)
+        decoders_resume(dec_resume_loop, dec_resume_redirect);
+    end
+
+    if (dec_replay && !previous_replay) begin
+      model.replay_rise(cycle);
+      if (decoder_mode != WAIT_ANSWER)
+        fail("dec_replay rose while the decoders were not waiting for an answer");
+      decoder_mode = HELD;
+      held_serial = model.generator_serial;
+      session_segment[held_serial] = segment;
+      session_offset[held_serial] = iteration;
+      session_trips[held_serial] = program_trips[segment];
+      pending_count[held_serial] = 0;
+      if (hold_until_next_session && held_true_index >= 0) begin
+        bru_due[held_true_index] = cycle + 8;
+        held_true_index = -1;
+      end
+    end
+    previous_replay = dec_replay;
+
+    if (dec_continue) begin
+      model.answer_continue(cycle);
+      if (decoder_mode == WAIT_ANSWER) begin
+        iteration++;
+        group_index = 0;
+        decoder_mode = RUN;
+        if (iteration >= program_trips[segment])
+          next_segment();
+      end
+    end
+
+    if (ren_map_request) begin
+      model.map_request(cycle);
+      beat_map = model.map_image();
+      for (int i = 0; i < 8; i++)
+        beat_order[i] = i;
+      for (int i = 7; i > 0; i--) begin
+        int j = $urandom_range(i, 0);
+        int t = beat_order[i];
+        beat_order[i] = beat_order[j];
+        beat_order[j] = t;
+      end
+      beats_sent = 0;
+      beat_next = cycle + 1 + beat_hold;
+    end
+
+    // liveness: a waiting group with a credit left must move
+    if (credits > 0 && model.pass_queue.size() > 0 && !model.pass_queue[0].optional
+        && cycle - last_present > 60 && cycle - last_take > 60 && !stall_reported) begin
+      fail("a taken group was not presented within 60 cycles with a credit left");
+      stall_reported = 1;
+    end
+
+    model.tick(cycle);
+  endfunction
+
+  function automatic void decoders_resume(bit resume_loop, bit resume_redirect);
+    int serial = held_serial;
+    bit pending = pending_count.exists(serial) && pending_count[serial] > 0;
+    if (resume_redirect) begin
+      decoder_mode = WAIT_REDIRECT;
+      return;
+    end
+    if (pending && decoders_wait_for_pending) begin
+      decoder_mode = WAIT_REDIRECT;
+      return;
+    end
+    if (resume_loop)
+      go_to(session_segment[serial], session_offset[serial] + exit_iteration_seen + 1);
+    else
+      go_to(session_segment[serial] + 1, 0);
+  endfunction
+
+  // the branch unit reports closing branches whose outcome differs from their mark
+  function automatic void branch_seen(int serial, int session, int iter, int tag, bit marked);
+    int l = session_offset[serial] + iter;
+    int trips = session_trips[serial];
+    if (l <= trips - 1) begin
+      bit outcome_exit = (l == trips - 1);
+      if (marked != outcome_exit) begin
+        bru_due.push_back(cycle + bru_delay);
+        bru_sess.push_back(session);
+        bru_iter.push_back(iter);
+        bru_exit_q.push_back(outcome_exit);
+        bru_tag_q.push_back(tag);
+        bru_serial_q.push_back(serial);
+        pending_count[serial]++;
+        pending_branch[serial * 4096 + iter] = 1;
+        true_due = cycle + bru_delay;
+        if (younger_first || hold_until_next_session) begin
+          bru_due[bru_due.size() - 1] = 1 << 30;
+          held_true_index = bru_due.size() - 1;
+        end
+      end
+    end else if (!marked && ((wrong_path_resolve && l == trips) || (younger_first && l == trips + 2))) begin
+      int due = younger_first ? cycle + 2 : ((true_due + 1 > cycle + bru_delay) ? true_due + 1 : cycle + bru_delay);
+      bru_due.push_back(due);
+      bru_sess.push_back(session);
+      bru_iter.push_back(iter);
+      bru_exit_q.push_back(1);
+      bru_tag_q.push_back(tag);
+      bru_serial_q.push_back(serial);
+      if (younger_first && held_true_index >= 0) begin
+        bru_due[held_true_index] = cycle + 4;
+        held_true_index = -1;
+      end
+    end
+  endfunction
+
+  // branch unit drive: flushes first, then one resolution, then retires
+
+  function automatic void branch_drive();
+    int pick = -1;
+    bru_valid = 0;
+    bru_flush_valid = 0;
+    bru_flush_kill = 0;
+    bru_retire_valid = 0;
+
+    if (flush_request) begin
+      flush_request = 0;
+      bru_flush_valid = 1;
+      bru_flush_kill = flush_kill;
+      bru_flush_session = 2'(flush_session);
+      model.flush(cycle, flush_kill, flush_session);
+      beats_sent = 8;
+      last_record_change = cycle;
+      redirect(flush_target, 0);
+      return;
+    end
+
+    for (int i = 0; i < bru_due.size(); i++)
+      if (bru_due[i] <= cycle && (pick < 0 || bru_due[i] < bru_due[pick]))
+        pick = i;
+    if (pick >= 0) begin
+      int serial = bru_serial_q[pick];
+      int session = bru_sess[pick];
+      int iter = bru_iter[pick];
+      bit exit_taken = bru_exit_q[pick];
+      bit restores;
+      bru_valid = 1;
+      bru_session = 2'(session);
+      bru_iteration = 12'(iter);
+      bru_exit = exit_taken;
+      bru_tag = 9'(bru_tag_q[pick]);
+      if (pending_branch.exists(serial * 4096 + iter)) begin
+        pending_branch.delete(serial * 4096 + iter);
+        pending_count[serial]--;
+      end
+      restores = model.resolve(cycle, session, iter, exit_taken, bru_tag_q[pick]);
+      if (held_true_index > pick)
+        held_true_index--;
+      bru_due.delete(pick);
+      bru_sess.delete(pick);
+      bru_iter.delete(pick);
+      bru_exit_q.delete(pick);
+      bru_tag_q.delete(pick);
+      bru_serial_q.delete(pick);
+      if (restores) begin
+        beats_sent = 8;
+        last_record_change = cycle;
+        if (exit_taken)
+          redirect(session_segment[serial] + 1, 0);
+        else
+          redirect(session_segment[serial], session_offset[serial] + iter + 1);
+      end
+      return;
+    end
+
+    begin
+      int session = model.retire_ready();
+      if (session >= 0) begin
+        bru_retire_valid = 1;
+        bru_retire_session = 2'(session);
+        model.retire(cycle, session);
+        last_record_change = cycle;
+      end
+    end
+  endfunction
+
+  // decoder drive
+
+  function automatic void decoder_drive();
+    bit [7:0] valid = '0;
+    bit [8*92-1:0] uop = '0;
+    bit last = 0;
+    bit taken;
+
+    if (target_pending && decoder_mode != HELD) begin
+      target_pending = 0;
+      go_to(target_segment, target_iteration);
+    end
+    dec_valid = '0;
+    if (decoder_mode != RUN || cycle < pause_until)
+      return;
+    if (bubble_percent > 0 && $urandom_range(99, 0) < bubble_percent)
+      return;
+
+    if (program_kind[segment] == STRAIGHT)
+      straight_group(segment, group_index, valid, uop);
+    else begin
+      int index = program_loop[segment];
+      loop_group(index, group_index, valid, uop, last);
+      // records freed in the last few cycles make the capture decision ambiguous, so wait
+      if (group_index == 0 && cycle - last_record_change < 8)
+        return;
+    end
+    dec_valid = valid;
+    dec_uop = uop;
+    taken = dec_ready && (valid != 0);
+    if (!taken)
+      return;
+    last_take = cycle;
+    if (model.take(valid, uop, cycle)) begin
+      decoder_mode = WAIT_ANSWER;
+      return;
+    end
+    group_index++;
+    if (program_kind[segment] == STRAIGHT) begin
+      if (group_index >= program_trips[segment])
+        next_segment();
+    end else if (group_index >= groups_in_iteration(program_loop[segment])) begin
+      // the loop end group was dropped by a flush
+      group_index = 0;
+    end
+  endfunction
+
+  // renamer drive: credits, map beats, releases
+
+  function automatic void renamer_drive();
+    int slot_count = 0;
+    ren_credit = 0;
+    case (credit_mode)
+      CREDIT_STEADY:
+        if (renamer_queue > 0) begin
+          ren_credit = 1;
+          renamer_queue--;
+          credits++;
+        end
+      CREDIT_WITH_GROUP:
+        if (renamer_queue > 0 && ren_valid != 0) begin
+          ren_credit = 1;
+          renamer_queue--;
+          credits++;
+        end
+      default: ;
+    endcase
+
+    ren_map_valid = 0;
+    if (beats_sent < 8 && cycle >= beat_next) begin
+      int b = beat_order[beats_sent];
+      ren_map_valid = 1;
+      ren_map_beat = 3'(b);
+      ren_map_data = beat_map[72*b +: 72];
+      beats_sent++;
+      beat_next = cycle + 1 + $urandom_range(2, 0);
+    end
+
+    ren_release_valid = '0;
+    ren_release_tag = '0;
+    while (slot_count < 8 && model.release_queue.size() > 0) begin
+      int tag = model.release_queue.pop_front();
+      ren_release_valid[slot_count] = 1;
+      ren_release_tag[9*slot_count +: 9] = 9'(tag);
+      model.released(tag, cycle);
+      slot_count++;
+    end
+    while (commit_on && slot_count < 8 && model.history.size() > 0 && model.history[0].cycle <= cycle - commit_lag) begin
+      int tag;
+      if (model.history[0].branch && pending_branch.exists(model.history[0].serial * 4096 + model.history[0].iteration))
+        break;
+      tag = model.commit_oldest();
+      if (tag >= 0) begin
+        ren_release_valid[slot_count] = 1;
+        ren_release_tag[9*slot_count +: 9] = 9'(tag);
+        model.released(tag, cycle);
+        slot_count++;
+      end
+    end
+    // a tag twice in one cycle and a tag outside the pool are both ignored
+    if (extra_releases && slot_count > 0 && slot_count < 7) begin
+      ren_release_valid[slot_count] = 1;
+      ren_release_tag[9*slot_count +: 9] = ren_release_tag[8:0];
+      ren_release_valid[slot_count + 1] = 1;
+      ren_release_tag[9*(slot_count + 1) +: 9] = 9'(model.pool_base ^ 9'h100);
+    end
+  endfunction
+
+  // one core cycle of the environment
+  always @(negedge clk) begin
+    if (env_on) begin
+      if (!rst_n || core_in_reset) begin
+        if (dec_ready === 1'b1)
+          fail("dec_ready high while the core domain is in reset");
+        dec_valid <= '0;
+      end else begin
+        observe();
+        branch_drive();
+        decoder_drive();
+        renamer_drive();
+      end
+    end
+  end
+
+  // AHB-Lite master on the fabric clock
+  always @(negedge hclk) begin
+    if (!hresetn) begin
+      // the slave's flops take the synchronized reset at the first fabric edge of the reset
+      if (env_on && fabric_reset_edges > 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail("AHB outputs not idle and OKAY while hresetn is low");
+      fabric_reset_edges++;
+      if (ahb_state != 0 || ahb_go) begin
+        ahb_aborted = 1;
+        ahb_done = 1;
+        ahb_go = 0;
+      end
+      ahb_state = 0;
+      ahb_hsel <= 0;
+      ahb_htrans <= 2'b00;
+    end else begin
+      fabric_reset_edges = 0;
+      case (ahb_state)
+        0:
+          if (ahb_go) begin
+            ahb_go = 0;
+            ahb_done = 0;
+            ahb_aborted = 0;
+            ahb_error = 0;
+            ahb_error_first = 0;
+            ahb_hsel <= 1;
+            ahb_htrans <= 2'b10;
+            ahb_haddr <= ahb_address;
+            ahb_hwrite <= ahb_write_request;
+            ahb_hsize <= ahb_size;
+            ahb_state = 1;
+            ahb_wait = 0;
+          end
+        1: begin
+          ahb_hsel <= 0;
+          ahb_htrans <= 2'b00;
+          ahb_hwdata <= ahb_wdata;
+          ahb_state = 2;
+          if (ahb_hresp) begin
+            if (ahb_hreadyout)
+              fail("AHB ERROR response without its first cycle");
+            ahb_error_first = 1;
+          end else if (ahb_hreadyout) begin
+            ahb_rdata = ahb_hrdata;
+            ahb_done = 1;
+            ahb_state = 0;
+          end
+        end
+        default: begin
+          ahb_wait++;
+          if (ahb_hreadyout) begin
+            if (ahb_hresp && !ahb_error_first)
+              fail("AHB ERROR response without its first cycle");
+            if (ahb_error_first && !ahb_hresp)
+              fail("AHB ERROR response not held for its second cycle");
+            ahb_error = ahb_hresp;
+            ahb_rdata = ahb_hrdata;
+            ahb_done = 1;
+            ahb_state = 0;
+          end else if (ahb_hresp)
+            ahb_error_first = 1;
+          else if (ahb_error_first)
+            fail("AHB ERROR response dropped before its second cycle");
+          if (ahb_wait > 400) begin
+            fail("AHB transfer not answered within 400 fabric cycles");
+            ahb_done = 1;
+            ahb_state = 0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // test helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic ahb_access(bit write, int address, int size, int wdata, output int rdata, output bit error, output bit aborted);
+    @(negedge hclk);
+    ahb_write_request = write;
+    ahb_address = address;
+    ahb_size = 3'(size);
+    ahb_wdata = wdata;
+    ahb_done = 0;
+    ahb_go = 1;
+    @(negedge hclk);
+    while (!ahb_done)
+      @(negedge hclk);
+    rdata = ahb_rdata;
+    error = ahb_error;
+    aborted = ahb_aborted;
+  endtask
+
+  task automatic write_register(int address, int value);
+    int data;
+    bit error;
+    bit aborted;
+    ahb_access(1, address, 2, value, data, error, aborted);
+    if (error || aborted)
+      fail($sformatf("write of %08h to register %02h answered ERROR", value, address));
+  endtask
+
+  task automatic read_register(int address, output int value);
+    bit error;
+    bit aborted;
+    ahb_access(0, address, 2, 0, value, error, aborted);
+    if (error || aborted)
+      fail($sformatf("read of register %02h answered ERROR", address));
+  endtask
+
+  task automatic expect_register(int address, int value, string what);
+    int data;
+    read_register(address, data);
+    if (data != value)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, data, value));
+  endtask
+
+  // register settings reach the model once the write has crossed
+  task automatic set_control(bit enable, int threshold);
+    write_register(8'h00, {29'd0, 2'(threshold), enable});
+    wait_cycles(4);
+    model.set_control(enable, threshold);
+  endtask
+
+  task automatic set_pool(int base, int size_log2);
+    set_control(0, model.threshold);
+    write_register(8'h04, (size_log2 << 16) | base);
+    wait_cycles(4);
+    model.set_pool(base, size_log2, cycle);
+    set_control(1, model.threshold);
+  endtask
+
+  task automatic set_tag_wait(int value);
+    write_register(8'h08, value);
+    wait_cycles(4);
+    model.set_tag_wait(value);
+  endtask
+
+  // run the program to its end and wait for the buffer to settle
+  task automatic run_program(int limit);
+    int start = cycle;
+    start_program();
+    while (cycle - start < limit) begin
+      @(negedge clk);
+      if (decoder_mode == DONE && model.quiet() && bru_due.size() == 0 && renamer_queue == 0
+          && model.pass_queue.size() == 0 && !target_pending)
+        break;
+    end
+    if (cycle - start >= limit)
+      fail($sformatf("program not finished after %0d cycles (decoders in state %0d, segment %0d, iteration %0d)",
+                     limit, decoder_mode, segment, iteration));
+    wait_cycles(12);
+  endtask
+
+  // wait until every live session has retired
+  task automatic drain(int limit);
+    int start = cycle;
+    while (model.live_mask() != 0 && cycle - start < limit)
+      @(negedge clk);
+    if (model.live_mask() != 0)
+      fail($sformatf("session records %0h still live after %0d cycles", model.live_mask(), limit));
+    wait_cycles(8);
+  endtask
+
+  task automatic flush_now(bit kill, int session, int target);
+    flush_kill = kill;
+    flush_session = session;
+    flush_target = target;
+    flush_request = 1;
+    @(negedge clk);
+    while (flush_request)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_for_replay(int limit);
+    int start = cycle;
+    while (!dec_replay && cycle - start < limit)
+      @(negedge clk);
+    if (!dec_replay)
+      fail("replay did not start");
+  endtask
+
+  task automatic check_counters(string what);
+    int data;
+    read_register(8'h10, data);
+    if (data != model.captures)
+      fail($sformatf("%s: CAPTURES %0d, expected %0d", what, data, model.captures));
+    read_register(8'h14, data);
+    if (data != model.aborts)
+      fail($sformatf("%s: ABORTS %0d, expected %0d", what, data, model.aborts));
+    read_register(8'h18, data);
+    if (data != model.sessions)
+      fail($sformatf("%s: SESSIONS %0d, expected %0d", what, data, model.sessions));
+    read_register(8'h1C, data);
+    if (model.replayed_exact ? data != model.replayed_presented : data < model.replayed_presented)
+      fail($sformatf("%s: REPLAYED %0d, expected %s%0d", what, data, model.replayed_exact ? "" : "at least ", model.replayed_presented));
+    read_register(8'h20, data);
+    if (data != model.restores)
+      fail($sformatf("%s: RESTORES %0d, expected %0d", what, data, model.restores));
+    read_register(8'h0C, data);
+    if (data[7:4] != 4'(model.live_mask()))
+      fail($sformatf("%s: STATUS live records %0h, expected %0h", what, data[7:4], model.live_mask()));
+  endtask
+
+  // resets
+
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_n = 0;
+    core_in_reset = 1;
+    decoder_mode = DONE;
+    dec_valid = '0;
+    bru_valid = 0;
+    bru_flush_valid = 0;
+    bru_retire_valid = 0;
+    ren_credit = 0;
+    ren_map_valid = 0;
+    ren_release_valid = '0;
+    wait_cycles(length);
+    rst_n = 1;
+    reset_release_cycle = cycle;
+    environment_reset();
+    // the domain leaves reset at the second edge; dec_ready stays low until the cycle after that
+    repeat (2) begin
+      @(negedge clk);
+      if (dec_ready !== 1'b0)
+        fail($sformatf("dec_ready %b in cycle %0d after rst_n was released", dec_ready, cycle - reset_release_cycle));
+    end
+    core_in_reset = 0;
+    if ($isunknown({dec_ready, dec_continue, dec_replay, dec_resume_loop, dec_resume_redirect, ren_valid, ren_exit_valid,
+                    ren_map_request}))
+      fail("a control output is unknown after the core reset");
+  endtask
+
+  function automatic void environment_reset();
+    model.reset(cycle);
+    credits = 8;
+    renamer_queue = 0;
+    beats_sent = 8;
+    bru_due.delete();
+    bru_sess.delete();
+    bru_iter.delete();
+    bru_exit_q.delete();
+    bru_tag_q.delete();
+    bru_serial_q.delete();
+    pending_count.delete();
+    pending_branch.delete();
+    held_true_index = -1;
+    target_pending = 0;
+    flush_request = 0;
+    previous_replay = 0;
+    decoder_mode = DONE;
+    stall_reported = 0;
+  endfunction
+
+  task automatic fabric_reset(int length);
+    @(negedge hclk);
+    hresetn = 0;
+    repeat (length) @(negedge hclk);
+    hresetn = 1;
+    repeat (2) @(posedge hclk);
+    if ($isunknown({ahb_hreadyout, ahb_hresp}))
+      fail("an AHB output is unknown after the fabric reset");
+  endtask
+
+  // loops used by several runs
+
+  function automatic void clear_program();
+    program_kind.delete();
+    program_loop.delete();
+    program_trips.delete();
+    segment = 0;
+    iteration = 0;
+    group_index = 0;
+    decoder_mode = DONE;
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    int first;
+    int last;
+    int low;
+    int high;
+    int uops = 0;
+    real figure;
+    set_control(1, 0);
+    build_loop(0, 8'h21, 4, 3, 0, ALIGNED);
+    clear_program();
+    add_straight(2);
+    add_loop(0, 241);
+    add_straight(2);
+    add_loop(0, 241);
+    add_straight(4);
+    run_program(6000);
+    drain(400);
+    check_counters("workload");
+
+    // steady state: the middle half of the replay session
+    if (replay_cycle_at.size() < 40)
+      fail("workload: the four-micro-op loop was not replayed");
+    else begin
+      first = replay_cycle_at[0];
+      last = replay_cycle_at[replay_cycle_at.size() - 1];
+      low = first + (last - first) / 4;
+      high = last - (last - first) / 4;
+      foreach (replay_cycle_at[i])
+        if (replay_cycle_at[i] >= low && replay_cycle_at[i] < high)
+          uops += replay_uops_at[i];
+      figure = real'(uops) / real'(high - low);
+      $display("FIGURE replay_uops_per_cycle %0.2f", figure);
+      if (figure < 8.0)
+        fail($sformatf("replay throughput %0.2f micro-ops a cycle, the specification gives 8", figure));
+    end
+  endtask
+
+  task automatic run_bodies();
+    int sizes[10] = '{1, 2, 3, 4, 8, 9, 12, 16, 24, 256};
+    int dests[10] = '{0, 1, 3, 3, 5, 8, 9, 12, 10, 100};
+    set_control(1, 0);
+    clear_program();
+    foreach (sizes[i]) begin
+      build_loop(i, 8'h30 + i, sizes[i], dests[i], 0, ALIGNED);
+      add_straight(2);
+      add_loop(i, sizes[i] > 100 ? 3 : 6);
+      add_straight(2);
+      add_loop(i, sizes[i] > 100 ? 3 : 6);
+    end
+    // a body over 256 micro-ops, and two misaligned passes
+    build_loop(10, 8'h3A, 257, 60, 0, ALIGNED);
+    build_loop(11, 8'h3B, 20, 6, 0, SPLIT);
+    build_loop(12, 8'h3C, 13, 5, 0, TAIL);
+    // a closing branch that writes a register
+    build_loop(13, 8'h3D, 6, 4, 1, ALIGNED);
+    for (int i = 10; i < 14; i++) begin
+      add_straight(2);
+      add_loop(i, 3);
+      add_straight(2);
+      add_loop(i, 3);
+    end
+    add_straight(3);
+    run_program(20000);
+    drain(400);
+    check_counters("bodies");
+    if (model.aborts < 6)
+      fail($sformatf("bodies: %0d aborts, the 257-micro-op body and the misaligned passes must abort", model.aborts));
+  endtask
+
+  task automatic run_mispredict();
+    set_control(1, 0);
+
+    // pair mode, early exit and a late exit
+    build_loop(0, 8'h41, 4, 3, 0, ALIGNED);
+    clear_program();
+    add_loop(0, 9);
+    add_straight(2);
+    add_loop(0, 5);
+    add_straight(2);
+    run_program(3000);
+    drain(300);
+    clear_program();
+    add_loop(0, 7);
+    add_straight(2);
+    add_loop(0, 7);
+    add_straight(2);
+    add_loop(0, 10);
+    add_straight(2);
+    run_program(3000);
+    drain(300);
+
+    // single mode with a writing closing branch, early and late
+    build_loop(1, 8'h42, 12, 6, 1, ALIGNED);
+    clear_program();
+    add_loop(1, 10);
+    add_straight(2);
+    add_loop(1, 6);
+    add_straight(2);
+    add_loop(1, 6);
+    add_straight(2);
+    add_loop(1, 9);
+    add_straight(2);
+    run_program(4000);
+    drain(300);
+
+    // out of order: a younger wrong-path resolution first, then the true exit
+    build_loop(2, 8'h43, 12, 5, 0, ALIGNED);
+    younger_first = 1;
+    clear_program();
+    add_loop(2, 12);
+    add_straight(2);
+    add_loop(2, 4);
+    add_straight(2);
+    run_program(4000);
+    younger_first = 0;
+    drain(300);
+
+    // a wrong-path resolution one cycle after the true exit is ignored
+    build_loop(3, 8'h44, 4, 3, 0, ALIGNED);
+    wrong_path_resolve = 1;
+    bru_delay = 1;
+    clear_program();
+    add_loop(3, 20);
+    add_straight(2);
+    add_loop(3, 11);
+    add_straight(2);
+    run_program(4000);
+    wrong_path_resolve = 0;
+    bru_delay = 3;
+    drain(300);
+
+    // exit mispredict after the pool has wrapped
+    set_pool(9'h1E0, 5);
+    build_loop(4, 8'h45, 9, 5, 0, ALIGNED);
+    clear_program();
+    add_loop(4, 14);
+    add_straight(2);
+    add_loop(4, 11);
+    add_straight(2);
+    run_program(4000);
+    drain(300);
+    set_pool(9'h100, 8);
+
+    // two loops: the first one's exit resolves after the second has started
+    build_loop(5, 8'h46, 4, 3, 0, ALIGNED);
+    build_loop(6, 8'h47, 9, 4, 0, ALIGNED);
+    clear_program();
+    add_loop(6, 8);
+    add_straight(2);
+    add_loop(5, 8);
+    add_straight(2);
+    add_loop(5, 5);
+    add_straight(2);
+    add_loop(6, 8);
+    add_straight(3);
+    hold_until_next_session = 1;
+    decoders_wait_for_pending = 0;
+    run_program(5000);
+    hold_until_next_session = 0;
+    decoders_wait_for_pending = 1;
+    drain(400);
+    check_counters("mispredict");
+    if (model.restores < 8)
+      fail($sformatf("mispredict: only %0d restores", model.restores));
+  endtask
+
+  task automatic run_tags();
+    set_control(1, 0);
+    set_tag_wait(8);
+
+    // a held live-out across two loops in a small pool, then D at half the pool and one over
+    set_pool(9'h1F0, 4);
+    build_loop(0, 8'h51, 4, 3, 0, ALIGNED);
+    build_loop(1, 8'h52, 9, 4, 0, ALIGNED);
+    build_loop(2, 8'h53, 9, 8, 0, ALIGNED);
+    build_loop(3, 8'h54, 10, 9, 0, ALIGNED);
+    clear_program();
+    add_loop(0, 6);
+    add_straight(1);
+    add_loop(0, 6);
+    add_straight(1);
+    add_loop(1, 6);
+    add_straight(1);
+    add_loop(1, 6);
+    add_straight(1);
+    add_loop(2, 5);
+    add_straight(1);
+    add_loop(2, 5);
+    add_straight(1);
+    add_loop(3, 4);
+    add_straight(1);
+    add_loop(3, 4);
+    add_straight(1);
+    run_program(5000);
+    drain(300);
+
+    // a tag stop and its resume: nothing is retired, so the pool runs dry mid-session
+    commit_on = 0;
+    clear_program();
+    add_loop(0, 12);
+    add_straight(1);
+    run_program(3000);
+    commit_on = 1;
+    drain(300);
+
+    // sessions that end before any closing branch, more of them than checkpoints
+    commit_on = 0;
+    clear_program();
+    add_loop(2, 5);
+    add_straight(1);
+    add_loop(2, 8);
+    add_straight(1);
+    run_program(4000);
+    commit_on = 1;
+    wait_cycles(40);
+    clear_program();
+    add_loop(2, 5);
+    add_straight(2);
+    run_program(2000);
+    drain(300);
+    check_counters("tags");
+    set_pool(9'h100, 8);
+  endtask
+
+  task automatic run_flush();
+    set_control(1, 0);
+    build_loop(0, 8'h61, 24, 8, 0, ALIGNED);
+    build_loop(1, 8'h62, 12, 5, 0, ALIGNED);
+    build_loop(2, 8'h63, 4, 3, 0, ALIGNED);
+
+    // during capture: flush after the second group of the captured pass
+    clear_program();
+    add_loop(0, 4);
+    add_straight(1);
+    add_loop(0, 4);
+    add_straight(2);
+    start_program();
+    while (!(segment == 2 && group_index == 2))
+      @(negedge clk);
+    flush_now(0, 0, 3);
+    run_program(3000);
+    drain(300);
+
+    // during replay, both modes, three times each; with and without killing the session
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 1; index <= 2; index++) begin
+        clear_program();
+        add_loop(index, 30);
+        add_straight(1);
+        add_loop(index, 30);
+        add_straight(2);
+        start_program();
+        wait_for_replay(2000);
+        wait_cycles(4 + round);
+        flush_now(round != 1, model.generator_record, 3);
+        run_program(3000);
+        drain(300);
+      end
+    end
+
+    // after the captured pass, while the session waits for the renamer's map
+    for (int round = 0; round < 3; round++) begin
+      beat_hold = 20;
+      clear_program();
+      add_loop(2, 8);
+      add_straight(1);
+      add_loop(2, 8);
+      add_straight(2);
+      start_program();
+      while (model.state != lrb_model::START)
+        @(negedge clk);
+      while (!model.request_seen && model.state == lrb_model::START)
+        @(negedge clk);
+      wait_cycles(round == 2 ? 22 : 3);
+      flush_now(0, 0, 3);
+      beat_hold = 0;
+      run_program(3000);
+      drain(300);
+    end
+    check_counters("flush");
+  endtask
+
+  task automatic run_credits();
+    set_control(1, 0);
+    build_loop(0, 8'h71, 8, 5, 0, ALIGNED);
+    build_loop(1, 8'h72, 4, 3, 0, ALIGNED);
+    extra_releases = 1;
+
+    // starve the renamer's credits in pass-through and in replay
+    clear_program();
+    add_straight(20);
+    add_loop(0, 40);
+    add_straight(2);
+    add_loop(0, 40);
+    add_straight(2);
+    start_program();
+    wait_cycles(10);
+    credit_mode = CREDIT_HOLD;
+    wait_cycles(40);
+    if (credits != 0)
+      fail($sformatf("credits: %0d credits left unused while groups waited", credits));
+    credit_mode = CREDIT_STEADY;
+    wait_for_replay(3000);
+    wait_cycles(6);
+    credit_mode = CREDIT_HOLD;
+    wait_cycles(30);
+    if (credits != 0)
+      fail($sformatf("credits: %0d credits left unused in replay", credits));
+    // one credit back, then a credit only in the cycle of each presented group
+    credit_mode = CREDIT_STEADY;
+    wait_cycles(1);
+    credit_mode = CREDIT_WITH_GROUP;
+    wait_cycles(60);
+    credit_mode = CREDIT_STEADY;
+    run_program(4000);
+
+    // a credit in every cycle of a pop, in pair mode
+    clear_program();
+    add_loop(1, 40);
+    add_straight(1);
+    add_loop(1, 40);
+    add_straight(2);
+    credit_mode = CREDIT_WITH_GROUP;
+    start_program();
+    wait_for_replay(3000);
+    wait_cycles(20);
+    credit_mode = CREDIT_STEADY;
+    run_program(3000);
+    drain(300);
+    extra_releases = 0;
+    check_counters("credits");
+  endtask
+
+  task automatic run_registers();
+    int data;
+    bit error;
+    bit aborted;
+
+    // reset values
+    expect_register(8'h00, 32'h0000_0005, "reset value of CTRL");
+    expect_register(8'h04, 32'h0008_0100, "reset value of POOL");
+    expect_register(8'h08, 32'h0000_0010, "reset value of TAGWAIT");
+    expect_register(8'h0C, 32'h0, "reset value of STATUS");
+    for (int a = 8'h10; a <= 8'h20; a += 4)
+      expect_register(a, 0, "reset value of a counter");
+    expect_register(8'h24, 0, "unused offset");
+    expect_register(8'hFC, 0, "unused offset");
+
+    // writes and read-back
+    write_register(8'h08, 32'h0000_00A5);
+    expect_register(8'h08, 32'h0000_00A5, "TAGWAIT");
+    write_register(8'h08, 0);
+    expect_register(8'h08, 32'h0000_0001, "TAGWAIT written with 0");
+    write_register(8'h08, 32'hFFFF_FF10);
+    expect_register(8'h08, 32'h0000_0010, "TAGWAIT upper bits");
+    write_register(8'h00, 32'hFFFF_FFF3);
+    expect_register(8'h00, 32'h0000_0003, "CTRL");
+    write_register(8'h0C, 32'hFFFF_FFFF);
+    expect_register(8'h0C, 0, "STATUS after a write");
+    write_register(8'h40, 32'h1234_5678);
+    expect_register(8'h40, 0, "unused offset after a write");
+
+    // POOL: refused while enabled, applied when disabled, low base bits read as zero, size outside 4 to 8 ignored
+    write_register(8'h04, 32'h0005_01E0);
+    expect_register(8'h04, 32'h0008_0100, "POOL written while enabled");
+    write_register(8'h00, 32'h0000_0004);
+    write_register(8'h04, 32'h0005_01E7);
+    expect_register(8'h04, 32'h0005_01E0, "POOL written while disabled");
+    write_register(8'h04, 32'h0009_0000);
+    expect_register(8'h04, 32'h0005_01E0, "POOL with SIZE_LOG2 9");
+    write_register(8'h04, 32'h0003_0000);
+    expect_register(8'h04, 32'h0005_01E0, "POOL with SIZE_LOG2 3");
+    write_register(8'h04, 32'h0008_0100);
+    write_register(8'h00, 32'h0000_0001);
+    model.set_pool(9'h100, 8, cycle);
+    model.set_control(1, 0);
+
+    // non-word transfers get ERROR and have no effect
+    ahb_access(1, 8'h08, 1, 32'h0000_0033, data, error, aborted);
+    if (!error)
+      fail("a halfword write was not answered ERROR");
+    ahb_access(1, 8'h0A, 2, 32'h0000_0044, data, error, aborted);
+    if (!error)
+      fail("a misaligned word write was not answered ERROR");
+    ahb_access(0, 8'h01, 2, 0, data, error, aborted);
+    if (!error)
+      fail("a misaligned word read was not answered ERROR");
+    ahb_access(0, 8'h00, 0, 0, data, error, aborted);
+    if (!error)
+      fail("a byte read was not answered ERROR");
+    expect_register(8'h08, 32'h0000_0010, "TAGWAIT after refused writes");
+
+    // counters after traffic, and a counter written while it counts
+    build_loop(0, 8'h81, 8, 4, 0, ALIGNED);
+    clear_program();
+    add_loop(0, 6);
+    add_straight(1);
+    add_loop(0, 6);
+    add_straight(1);
+    add_loop(0, 40);
+    add_straight(1);
+    run_program(4000);
+    drain(300);
+    check_counters("registers");
+    write_register(8'h10, 32'h0000_0100);
+    expect_register(8'h10, 32'h0000_0100, "CAPTURES written");
+    write_register(8'h10, model.captures);
+    write_register(8'h1C, 0);
+    model.replayed_presented = 0;
+    build_loop(1, 8'h82, 8, 4, 0, ALIGNED);
+    clear_program();
+    add_loop(1, 300);
+    add_straight(1);
+    add_loop(1, 300);
+    add_straight(1);
+    start_program();
+    wait_for_replay(3000);
+    wait_cycles(30);
+    write_register(8'h1C, 32'h8000_0000);
+    begin
+      int at_write = model.replayed_presented;
+      run_program(6000);
+      read_register(8'h1C, data);
+      if (data < 32'h8000_0000 || data > 32'h8000_0000 + (model.replayed_presented - at_write) + 64)
+        fail($sformatf("REPLAYED written during replay reads %08h", data));
+      if (data == 32'h8000_0000)
+        fail("REPLAYED did not count after the write");
+    end
+    drain(300);
+    write_register(8'h1C, 32'hFFFF_FFFF);
+    expect_register(8'h1C, 32'hFFFF_FFFF, "REPLAYED written");
+  endtask
+
+  task automatic run_resets();
+    int data;
+    bit error;
+    bit aborted;
+    set_control(1, 0);
+    build_loop(0, 8'h91, 4, 3, 0, ALIGNED);
+
+    // core reset alone in mid-replay, then a group in the first cycle after
+    clear_program();
+    add_loop(0, 60);
+    add_straight(1);
+    add_loop(0, 60);
+    add_straight(1);
+    start_program();
+    wait_for_replay(3000);
+    wait_cycles(7);
+    core_reset(4);
+    clear_program();
+    add_straight(4);
+    start_program();
+    ahb_access(0, 8'h00, 2, 0, data, error, aborted);
+    run_program(400);
+    expect_register(8'h00, 32'h0000_0005, "CTRL after the core reset");
+    expect_register(8'h18, 0, "SESSIONS after the core reset");
+    set_control(1, 0);
+
+    // an AHB transfer while the core domain is in reset
+    fork
+      core_reset(12);
+      begin
+        wait_cycles(3);
+        ahb_access(0, 8'h00, 2, 0, data, error, aborted);
+        if (!error && !rst_n)
+          fail("an AHB read during the core reset was answered OKAY");
+      end
+    join
+    wait_cycles(10);
+    set_control(1, 0);
+
+    // fabric reset alone in mid-replay: the session completes and the registers keep their values
+    write_register(8'h08, 32'h0000_0021);
+    model.set_tag_wait(32'h21);
+    clear_program();
+    add_loop(0, 40);
+    add_straight(1);
+    add_loop(0, 40);
+    add_straight(2);
+    start_program();
+    wait_for_replay(3000);
+    fabric_reset(3);
+    // first fabric cycle after the domain leaves reset
+    ahb_access(0, 8'h08, 2, 0, data, error, aborted);
+    if (error || data != 32'h21)
+      fail($sformatf("first read after the fabric reset: %08h, error %0b", data, error));
+    run_program(3000);
+    drain(300);
+    expect_register(8'h00, 32'h0000_0001, "CTRL after the fabric reset");
+
+    // the fabric reset in each cycle of a write across the crossing
+    for (int offset = 0; offset < 8; offset++) begin
+      int value = 32'h40 + offset;
+      fork
+        ahb_access(1, 8'h08, 2, value, data, error, aborted);
+        begin
+          @(negedge hclk);
+          repeat (offset) @(negedge hclk);
+          fabric_reset(3);
+        end
+      join
+      repeat (2) @(negedge hclk);
+      read_register(8'h08, data);
+      if (data != value && data != value - 1 && !(offset == 0 && data == 32'h21))
+        fail($sformatf("TAGWAIT %08h after a fabric reset in cycle %0d of a write of %08h", data, offset, value));
+      write_register(8'h08, value);
+      expect_register(8'h08, value, "TAGWAIT after a fabric reset");
+    end
+
+    // the core reset in each core cycle of a write across the crossing
+    for (int offset = 0; offset < 14; offset++) begin
+      fork
+        ahb_access(1, 8'h08, 2, 32'h77, data, error, aborted);
+        begin
+          wait_cycles(1 + offset);
+          core_reset(4);
+        end
+      join
+      wait_cycles(6);
+      expect_register(8'h08, 32'h10, $sformatf("TAGWAIT after a core reset in cycle %0d of a write", offset));
+    end
+    model.set_control(1, 2);
+
+    // both resets at their minimum length, together, from traffic in flight
+    for (int round = 0; round < 3; round++) begin
+      set_control(1, 0);
+      clear_program();
+      add_loop(0, 30);
+      add_straight(1);
+      add_loop(0, 30);
+      add_straight(3);
+      start_program();
+      wait_cycles($urandom_range(200, 20));
+      fork
+        core_reset(4);
+        fabric_reset(3);
+        begin
+          wait_cycles(round);
+          ahb_access(0, 8'h0C, 2, 0, data, error, aborted);
+        end
+      join
+      clear_program();
+      add_straight(3);
+      start_program();
+      ahb_access(0, 8'h00, 2, 0, data, error, aborted);
+      if (!error && data != 32'h5)
+        fail($sformatf("CTRL %08h after both resets", data));
+      run_program(400);
+      expect_register(8'h00, 32'h5, "CTRL after both resets");
+      expect_register(8'h0C, 0, "STATUS after both resets");
+    end
+    model.set_control(1, 2);
+  endtask
+
+  // watchdog
+  initial begin
+    #400us;
+    $display("MISMATCH watchdog: the run did not finish in 400 us of simulated time");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    void'($urandom(seed));
+    model = new(CHECKPOINTS);
+
+    // both resets at the start
+    rst_n = 0;
+    hresetn = 0;
+    repeat (4) @(negedge hclk);
+    hresetn = 1;
+    @(negedge clk);
+    rst_n = 1;
+    reset_release_cycle = cycle;
+    repeat (3) @(negedge clk);
+    env_on = 1;
+    core_in_reset = 0;
+    model.reset(cycle);
+    repeat (4) @(negedge clk);
+
+    case (test_name)
+      "workload": run_workload();
+      "bodies": run_bodies();
+      "mispredict": run_mispredict();
+      "tags": run_tags();
+      "flush": run_flush();
+      "credits": run_credits();
+      "registers": run_registers();
+      "resets": run_resets();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    if (model.worst_recovery >= 0)
+      $display("FIGURE recovery_cycles %0d", model.worst_recovery);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d mismatches", model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,22 @@
+// Behavioural model of the kit's fakeram_32x46: a write replaces the word, a read returns the old one
+
+module fakeram_32x46 (
+  output logic [45:0] rd_out,
+  input  logic [4:0]  addr_in,
+  input  logic        we_in,
+  input  logic [45:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [45:0] memory [0:31];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
