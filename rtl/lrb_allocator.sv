@@ -1,0 +1,207 @@
+// Tag-range allocator. The masks of the next two candidate ranges are built a
+// cycle ahead from registered positions, so a cycle only checks them against
+// the free bitmap and takes one or two ranges. Released tags come back by
+// identity, and tags allocated to rows that were never presented are held in
+// a pending bitmap until a flush or restore frees them.
+module lrb_allocator
+  import lrb_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic [TAG_BITS-1:0]    pool_base,
+  input  logic [OFFSET_BITS-1:0] pool_mask,
+  input  logic                   pool_reset,
+
+  input  logic                   prepare,
+  input  logic [OFFSET_BITS-1:0] count,
+  input  logic                   rollback,
+  input  logic [OFFSET_BITS-1:0] rollback_base,
+  input  logic [OFFSET_BITS-1:0] rollback_count,
+
+  input  logic                   request_first,
+  input  logic                   request_second,
+  output logic                   grant_first,
+  output logic                   grant_second,
+  output logic [TAG_BITS-1:0]    base_first,
+  output logic [TAG_BITS-1:0]    base_second,
+
+  input  logic                   present_valid,
+  input  logic [OFFSET_BITS-1:0] present_start,
+  input  logic [3:0]             present_length,
+  input  logic                   free_pending,
+
+  input  logic [LANES-1:0]       release_valid,
+  input  logic [LANES*TAG_BITS-1:0] release_tag
+);
+
+  localparam int POOL = 256;
+
+  // tags from start to start + length - 1, wrapping inside the pool
+  function automatic logic [POOL-1:0] range_mask(
+    input logic [OFFSET_BITS-1:0] start,
+    input logic [8:0]             length,
+    input logic [OFFSET_BITS-1:0] mask
+  );
+    logic [8:0] stop;
+    logic       wrap;
+    logic [8:0] limit;
+    logic [8:0] index;
+    stop = {1'b0, start} + length;
+    wrap = stop > {1'b0, mask};
+    limit = wrap ? {1'b0, stop[7:0] & mask} : stop;
+    for (int i = 0; i < POOL; i++) begin
+      index = 9'(i);
+      range_mask[i] = ((index[7:0] & ~mask) == 8'd0)
+                      && (wrap ? (index >= {1'b0, start} || index < limit)
+                               : (index >= {1'b0, start} && index < limit));
+    end
+  endfunction
+
+  function automatic logic [OFFSET_BITS-1:0] advance(
+    input logic [OFFSET_BITS-1:0] position,
+    input logic [OFFSET_BITS-1:0] step,
+    input logic [OFFSET_BITS-1:0] mask
+  );
+    advance = (position + step) & mask;
+  endfunction
+
+  logic [POOL-1:0]        free;
+  logic [POOL-1:0]        pending;
+
+  // candidate positions p0 to p3 are D apart; masks of p0 and p1 are registered
+  logic [OFFSET_BITS-1:0] position0;
+  logic [OFFSET_BITS-1:0] position1;
+  logic [OFFSET_BITS-1:0] position2;
+  logic [OFFSET_BITS-1:0] position3;
+  logic [POOL-1:0]        mask_first;
+  logic [POOL-1:0]        mask_second;
+  logic [8:0]             length;
+  logic [1:0]             setup;
+  logic                   ready;
+
+  logic [POOL-1:0]        mask_third;
+  logic [POOL-1:0]        mask_fourth;
+
+  assign mask_third = range_mask(position2, length, pool_mask);
+  assign mask_fourth = range_mask(position3, length, pool_mask);
+
+  // range check
+  logic first_free;
+  logic second_free;
+  logic step_past;
+  logic [1:0] taken;
+
+  assign first_free = &(free | ~mask_first);
+  assign second_free = &(free | ~mask_second);
+  assign grant_first = ready && request_first && first_free;
+  assign grant_second = grant_first && request_second && second_free;
+  assign step_past = ready && request_first && !first_free;
+  assign taken = grant_second ? 2'd2 : (grant_first || step_past) ? 2'd1 : 2'd0;
+
+  assign base_first = {pool_base[TAG_BITS-1], (pool_base[OFFSET_BITS-1:0] & ~pool_mask) | position0};
+  assign base_second = {pool_base[TAG_BITS-1], (pool_base[OFFSET_BITS-1:0] & ~pool_mask) | position1};
+
+  // candidate pipeline
+  // After a rollback only p0 is right. A prepare then rebuilds p1 to p3 and
+  // both masks in two cycles, long before the session's first row.
+  always_ff @(posedge clk) begin
+    if (!rst_n || pool_reset) begin
+      position0 <= '0;
+      ready <= 1'b0;
+      setup <= 2'd0;
+    end else if (rollback) begin
+      position0 <= advance(rollback_base, rollback_count, pool_mask);
+      ready <= 1'b0;
+      setup <= 2'd0;
+    end else if (prepare) begin
+      ready <= 1'b0;
+      setup <= 2'd1;
+    end else if (setup == 2'd1) begin
+      setup <= 2'd2;
+    end else if (setup == 2'd2 || taken == 2'd2) begin
+      position0 <= position2;
+      ready <= 1'b1;
+      setup <= 2'd0;
+    end else if (taken == 2'd1) begin
+      position0 <= position1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prepare) begin
+      length <= {1'b0, count};
+    end else if (setup == 2'd1) begin
+      position2 <= position0;
+      position3 <= advance(position0, length[7:0], pool_mask);
+    end else if (setup == 2'd2 || taken == 2'd2) begin
+      position1 <= position3;
+      position2 <= advance(position3, length[7:0], pool_mask);
+      position3 <= advance(position3, {length[6:0], 1'b0}, pool_mask);
+      mask_first <= mask_third;
+      mask_second <= mask_fourth;
+    end else if (taken == 2'd1) begin
+      position1 <= position2;
+      position2 <= position3;
+      position3 <= advance(position3, length[7:0], pool_mask);
+      mask_first <= mask_second;
+      mask_second <= mask_third;
+    end
+  end
+
+  // releases by identity
+  logic [POOL-1:0] release_mask;
+
+  always_comb begin
+    logic [TAG_BITS-1:0] tag;
+    release_mask = '0;
+    for (int s = 0; s < LANES; s++) begin
+      tag = release_tag[TAG_BITS*s +: TAG_BITS];
+      if (release_valid[s] && ((tag ^ pool_base) & {1'b1, ~pool_mask}) == '0)
+        release_mask[tag[OFFSET_BITS-1:0] & pool_mask] = 1'b1;
+    end
+  end
+
+  // presented rows leave the pending bitmap one cycle after their pop
+  logic                   present_q;
+  logic [OFFSET_BITS-1:0] present_start_q;
+  logic [3:0]             present_length_q;
+  logic [POOL-1:0]        present_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      present_q <= 1'b0;
+    else
+      present_q <= present_valid;
+    present_start_q <= present_start;
+    present_length_q <= present_length;
+  end
+
+  assign present_mask = present_q ? range_mask(present_start_q, {5'd0, present_length_q}, pool_mask) : '0;
+
+  // free and pending bitmaps
+  logic [POOL-1:0] allocated;
+  logic [POOL-1:0] unpresented;
+
+  assign allocated = (grant_first ? mask_first : '0) | (grant_second ? mask_second : '0);
+  assign unpresented = pending & ~present_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pool_reset) begin
+      free <= '1;
+      pending <= '0;
+    end else begin
+      free <= (free & ~allocated) | release_mask | (free_pending ? unpresented : '0);
+      pending <= free_pending ? '0 : (unpresented | allocated);
+    end
+  end
+
+  // a taken range is all free, and nothing is taken while pending tags are freed
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|(allocated & ~free)));
+      assert (!(free_pending && |allocated));
+    end
+  end
+
+endmodule

@@ -1,0 +1,325 @@
+// Capture and dependence analysis. A taken group's lane fields are registered
+// from cap_data (C1), and in the next cycle (C2) every source of the group is
+// resolved against the last-writer table and the earlier slots of the group,
+// while the table and D are updated, so that one group a cycle needs no bypass.
+// The entries go out on dep_* one cycle later (C3). The same path carries the
+// short-body copy from lanes 0 to 3 into lanes 4 to 7.
+module lrb_capture
+  import lrb_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  input  logic [LANES*WORD_BITS-1:0]  cap_data,
+  input  logic                        group_valid,
+  input  logic [4:0]                  group_row,
+  input  logic                        group_captured,
+  input  logic                        copy_valid,
+  input  logic [1:0]                  copy_select,
+  input  logic                        drop,
+
+  output logic                        stage_valid,
+  output logic [4:0]                  stage_row,
+  output logic                        stage_captured,
+  output logic                        stage_start,
+  output logic [7:0]                  stage_start_loop,
+  output logic                        stage_end,
+  output logic [7:0]                  stage_end_loop,
+  output logic                        stage_broken,
+  output logic                        stage_overfull,
+  input  logic                        stage_join,
+  input  logic [OFFSET_BITS-1:0]      pool_mask,
+
+  output logic [8:0]                  body_length,
+  output logic [OFFSET_BITS-1:0]      dests,
+  output logic                        branch_writes,
+  output logic [OFFSET_BITS-1:0]      branch_offset,
+
+  input  logic [2:0]                  table_beat,
+  output logic [8*TAG_BITS-1:0]       table_data,
+  input  logic [4:0]                  count_row,
+  output logic [3:0]                  row_dests,
+
+  output logic [LANES-1:0]            dep_write,
+  output logic [LANES*2-1:0]          dep_select,
+  output logic [LANES*5-1:0]          dep_row,
+  output logic [LANES*WORD_BITS-1:0]  dep_data
+);
+
+  // cap_data field positions: {1'b0, valid, uop[91:48]}
+  localparam int FIELD = 48;
+  localparam int VALID = 44;
+  localparam int SOURCE_LSB [3] = '{SRC0_LSB - FIELD, SRC1_LSB - FIELD, SRC2_LSB - FIELD};
+  localparam int DEST = DEST_LSB - FIELD;
+  localparam int START = LOOP_START_BIT - FIELD;
+  localparam int END = LOOP_END_BIT - FIELD;
+  localparam int LOOP = LOOP_ID_LSB - FIELD;
+
+  // C1: lane fields registered
+  logic                           group_clk;
+  logic [LANES*WORD_BITS-1:0]     word;
+  logic                           c1_valid;
+  logic [4:0]                     c1_row;
+  logic                           c1_captured;
+  logic                           c1_copy;
+  logic [1:0]                     c1_copy_select;
+
+  lrb_clock_gate u_group_gate (
+    .clk(clk),
+    .enable(group_valid || copy_valid),
+    .test_enable(scan_en),
+    .gated_clk(group_clk)
+  );
+
+  always_ff @(posedge group_clk)
+    word <= cap_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop) begin
+      c1_valid <= 1'b0;
+      c1_copy <= 1'b0;
+    end else begin
+      c1_valid <= group_valid;
+      c1_copy <= copy_valid;
+    end
+    c1_row <= group_row;
+    c1_captured <= group_captured;
+    c1_copy_select <= copy_select;
+  end
+
+  // C2: fields of the group
+  logic [LANES-1:0]  valid;
+  logic [LANES-1:0]  start;
+  logic [LANES-1:0]  loop_end;
+  logic [LANES-1:0]  writes;
+  logic [5:0]        dest [LANES];
+  logic [5:0]        source [LANES][3];
+  logic              source_valid [LANES][3];
+  logic [7:0]        loop_id [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      valid[l] = word[WORD_BITS*l + VALID];
+      start[l] = valid[l] && word[WORD_BITS*l + START];
+      loop_end[l] = valid[l] && word[WORD_BITS*l + END];
+      writes[l] = valid[l] && word[WORD_BITS*l + DEST + 6];
+      dest[l] = word[WORD_BITS*l + DEST +: 6];
+      loop_id[l] = word[WORD_BITS*l + LOOP +: 8];
+      for (int k = 0; k < 3; k++) begin
+        source[l][k] = word[WORD_BITS*l + SOURCE_LSB[k] +: 6];
+        source_valid[l][k] = valid[l] && word[WORD_BITS*l + SOURCE_LSB[k] + 6];
+      end
+    end
+  end
+
+  // alignment and marks
+  logic [2:0]       end_slot;
+  logic [LANES-1:0] expected;
+
+  always_comb begin
+    end_slot = 3'd0;
+    for (int l = LANES - 1; l >= 0; l--)
+      if (loop_end[l])
+        end_slot = 3'(l);
+    expected = |loop_end ? 8'((16'd2 << end_slot) - 16'd1) : 8'hff;
+  end
+
+  assign stage_valid = c1_valid;
+  assign stage_row = c1_row;
+  assign stage_captured = c1_captured;
+  assign stage_start = start[0];
+  assign stage_start_loop = loop_id[0];
+  assign stage_end = |loop_end;
+  assign stage_end_loop = loop_id[end_slot];
+
+  // A first group may hold further start marks unless it also ends the body.
+  logic first_row;
+  logic extra_start;
+
+  assign first_row = c1_row == 5'd0;
+  assign extra_start = first_row ? (|loop_end && |start[LANES-1:1]) : |start;
+  assign stage_broken = valid != expected || extra_start;
+
+  // destination offsets: D before the group plus a prefix count
+  logic [8:0]             dests_total;
+  logic [8:0]             dests_before;
+  logic [3:0]             prefix [LANES+1];
+  logic [OFFSET_BITS-1:0] offset [LANES];
+  logic [8:0]             dests_after;
+  logic [9:0]             pool_size;
+
+  assign dests_before = first_row ? 9'd0 : dests_total;
+
+  always_comb begin
+    prefix[0] = 4'd0;
+    for (int l = 0; l < LANES; l++)
+      prefix[l+1] = prefix[l] + {3'd0, writes[l]};
+    for (int l = 0; l < LANES; l++)
+      offset[l] = dests_before[OFFSET_BITS-1:0] + {4'd0, prefix[l]};
+  end
+
+  assign dests_after = dests_before + {5'd0, prefix[LANES]};
+  assign pool_size = {2'd0, pool_mask} + 10'd1;
+  assign stage_overfull = |loop_end && {dests_after, 1'b0} > pool_size;
+
+  // last-writer table
+  logic [ARCH_REGS-1:0]   table_written;
+  logic [OFFSET_BITS-1:0] table_offset [ARCH_REGS];
+
+  // sources: forwarding from earlier slots, else the table
+  logic [TAG_BITS-1:0]  resolved [LANES][3];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      for (int k = 0; k < 3; k++) begin
+        if (first_row || !table_written[source[l][k]])
+          resolved[l][k] = '0;
+        else
+          resolved[l][k] = {1'b1, table_offset[source[l][k]]};
+        for (int j = 0; j < l; j++)
+          if (writes[j] && dest[j] == source[l][k])
+            resolved[l][k] = {1'b1, offset[j]};
+        if (!source_valid[l][k])
+          resolved[l][k] = '0;
+      end
+  end
+
+  // the last writer of each register within the group
+  logic [LANES-1:0] last_writer;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      last_writer[l] = writes[l];
+      for (int j = l + 1; j < LANES; j++)
+        if (writes[j] && dest[j] == dest[l])
+          last_writer[l] = 1'b0;
+    end
+  end
+
+  // table update, cleared by the first group of a capture
+  logic                   table_clk;
+  logic [ARCH_REGS-1:0]   table_hit;
+  logic [OFFSET_BITS-1:0] table_value [ARCH_REGS];
+
+  always_comb begin
+    for (int r = 0; r < ARCH_REGS; r++) begin
+      table_hit[r] = 1'b0;
+      table_value[r] = table_offset[r];
+      for (int l = 0; l < LANES; l++)
+        if (last_writer[l] && dest[l] == 6'(r)) begin
+          table_hit[r] = 1'b1;
+          table_value[r] = offset[l];
+        end
+    end
+  end
+
+  lrb_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(stage_join),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk)
+    for (int r = 0; r < ARCH_REGS; r++)
+      table_offset[r] <= table_value[r];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      table_written <= '0;
+    else if (stage_join)
+      table_written <= first_row ? table_hit : (table_written | table_hit);
+  end
+
+  // body figures
+  logic [3:0] dests_in_row [ROWS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dests_total <= '0;
+    else if (stage_join)
+      dests_total <= dests_after;
+    if (stage_join) begin
+      dests_in_row[c1_row] <= prefix[LANES];
+      body_length <= {c1_row, 3'd0} + {6'd0, end_slot} + 9'd1;
+      branch_writes <= writes[end_slot];
+      branch_offset <= offset[end_slot];
+    end
+  end
+
+  assign row_dests = dests_in_row[count_row];
+  assign dests = dests_total[OFFSET_BITS-1:0];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++)
+      table_data[TAG_BITS*i +: TAG_BITS] = table_written[{table_beat, 3'(i)}]
+                                           ? {1'b1, table_offset[{table_beat, 3'(i)}]} : '0;
+  end
+
+  // C2 entry registers: dependence entries, or copy words for lanes 4 to 7
+  logic                         entry_clk;
+  logic [LANES-1:0]             entry_write;
+  logic [1:0]                   entry_select;
+  logic [4:0]                   entry_row;
+  logic [LANES*WORD_BITS-1:0]   entry_data;
+  logic [LANES*WORD_BITS-1:0]   entry_next;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      if (c1_copy)
+        entry_next[WORD_BITS*l +: WORD_BITS] = word[WORD_BITS*(l%4) +: WORD_BITS];
+      else
+        entry_next[WORD_BITS*l +: WORD_BITS] = {11'd0, writes[l] ? offset[l] : 8'd0,
+                                                resolved[l][2], resolved[l][1], resolved[l][0]};
+    end
+  end
+
+  lrb_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(stage_join || c1_copy),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_data <= entry_next;
+    entry_select <= c1_copy ? c1_copy_select : SELECT_DEPENDENCE;
+    entry_row <= c1_copy ? 5'd0 : c1_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop)
+      entry_write <= '0;
+    else if (c1_copy)
+      entry_write <= 8'hf0;
+    else
+      entry_write <= stage_join ? valid : '0;
+  end
+
+  // C3: dep_* outputs
+  logic dep_clk;
+
+  lrb_clock_gate u_dep_gate (
+    .clk(clk),
+    .enable(|entry_write),
+    .test_enable(scan_en),
+    .gated_clk(dep_clk)
+  );
+
+  always_ff @(posedge dep_clk) begin
+    dep_data <= entry_data;
+    for (int l = 0; l < LANES; l++) begin
+      dep_select[2*l +: 2] <= entry_select;
+      dep_row[5*l +: 5] <= entry_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop)
+      dep_write <= '0;
+    else
+      dep_write <= entry_write;
+  end
+
+endmodule

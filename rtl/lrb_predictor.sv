@@ -1,0 +1,130 @@
+// Trip-count predictor: 16 entries, trained by decode runs and by the branch unit
+module lrb_predictor (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [7:0]  lookup_loop,
+  output logic        lookup_hit,
+  output logic [11:0] lookup_count,
+  output logic [1:0]  lookup_confidence,
+
+  input  logic        group_valid,
+  input  logic        group_start,
+  input  logic [7:0]  group_start_loop,
+  input  logic        group_end,
+  input  logic [7:0]  group_end_loop,
+  input  logic        run_stop,
+
+  input  logic        restore_valid,
+  input  logic        restore_exit,
+  input  logic [7:0]  restore_loop,
+  input  logic [11:0] restore_iteration,
+
+  input  logic        retire_valid,
+  input  logic [7:0]  retire_loop
+);
+
+  logic [15:0] entry_valid;
+  logic [3:0]  entry_tag [16];
+  logic [11:0] entry_count [16];
+  logic [1:0]  entry_confidence [16];
+
+  // lookup
+  assign lookup_hit = entry_valid[lookup_loop[3:0]] && entry_tag[lookup_loop[3:0]] == lookup_loop[7:4];
+  assign lookup_count = entry_count[lookup_loop[3:0]];
+  assign lookup_confidence = entry_confidence[lookup_loop[3:0]];
+
+  // run of one loop in the decode stream
+  logic        run_active;
+  logic        after_end;
+  logic [7:0]  run_loop;
+  logic [11:0] run_count;
+  logic        run_continues;
+  logic        run_ends;
+  logic        run_alive;
+
+  assign run_continues = after_end && group_start && group_start_loop == run_loop;
+  assign run_ends = group_valid && after_end && !run_continues && !run_stop;
+  assign run_alive = run_active && !(after_end && !run_continues);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_active <= 1'b0;
+      after_end <= 1'b0;
+    end else if (run_stop) begin
+      run_active <= 1'b0;
+      after_end <= 1'b0;
+    end else if (group_valid) begin
+      if (group_end) begin
+        run_active <= 1'b1;
+        after_end <= 1'b1;
+      end else begin
+        run_active <= run_alive;
+        after_end <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_valid && group_end) begin
+      if (run_alive && group_end_loop == run_loop) begin
+        if (run_count != 12'hfff)
+          run_count <= run_count + 12'd1;
+      end else begin
+        run_loop <= group_end_loop;
+        run_count <= 12'd1;
+      end
+    end
+  end
+
+  // table updates
+  // A retire, the end of a decode run and a restore can meet on one entry in
+  // one cycle. They are applied in that order, so the restore wins.
+  logic [3:0] run_index;
+  logic [3:0] retire_index;
+  logic [3:0] restore_index;
+
+  assign run_index = run_loop[3:0];
+  assign retire_index = retire_loop[3:0];
+  assign restore_index = restore_loop[3:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 16'd0;
+    end else begin
+      if (run_ends && !entry_valid[run_index])
+        entry_valid[run_index] <= 1'b1;
+      if (restore_valid && restore_exit)
+        entry_valid[restore_index] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_valid && entry_valid[retire_index] && entry_tag[retire_index] == retire_loop[7:4]
+        && entry_confidence[retire_index] != 2'd3)
+      entry_confidence[retire_index] <= entry_confidence[retire_index] + 2'd1;
+
+    if (run_ends) begin
+      if (entry_valid[run_index] && entry_tag[run_index] == run_loop[7:4]
+          && entry_count[run_index] == run_count) begin
+        if (entry_confidence[run_index] != 2'd3)
+          entry_confidence[run_index] <= entry_confidence[run_index] + 2'd1;
+      end else begin
+        entry_tag[run_index] <= run_loop[7:4];
+        entry_count[run_index] <= run_count;
+        entry_confidence[run_index] <= 2'd0;
+      end
+    end
+
+    if (restore_valid) begin
+      if (restore_exit) begin
+        entry_tag[restore_index] <= restore_loop[7:4];
+        entry_count[restore_index] <= (restore_iteration == 12'hfff) ? 12'hfff : restore_iteration + 12'd1;
+        entry_confidence[restore_index] <= 2'd0;
+      end else if (entry_valid[restore_index] && entry_tag[restore_index] == restore_loop[7:4]) begin
+        entry_confidence[restore_index] <= 2'd0;
+      end
+    end
+  end
+
+endmodule
