@@ -164,24 +164,43 @@ module lrb_capture
   assign stage_overfull = |loop_end && {dests_after, 1'b0} > pool_size;
 
   // last-writer table
+  // Offsets are kept to 7 bits because a capture with D over 128 never fits
+  // two ranges into the largest pool and aborts anyway.
   logic [ARCH_REGS-1:0]   table_written;
-  logic [OFFSET_BITS-1:0] table_offset [ARCH_REGS];
+  logic [6:0]             table_offset [ARCH_REGS];
 
   // sources: forwarding from earlier slots, else the table
+  // Reads and writes of the table go through one-hot register selects, so
+  // that each of the 24 reads and 8 writes is a plain AND-OR over 64 entries.
+  logic [ARCH_REGS-1:0] source_select [LANES][3];
+  logic [TAG_BITS-1:0]  looked_up [LANES][3];
+  logic [LANES-1:0]     earlier [LANES][3];
+  logic [TAG_BITS-1:0]  forwarded [LANES][3];
   logic [TAG_BITS-1:0]  resolved [LANES][3];
 
   always_comb begin
     for (int l = 0; l < LANES; l++)
       for (int k = 0; k < 3; k++) begin
-        if (first_row || !table_written[source[l][k]])
-          resolved[l][k] = '0;
-        else
-          resolved[l][k] = {1'b1, table_offset[source[l][k]]};
-        for (int j = 0; j < l; j++)
-          if (writes[j] && dest[j] == source[l][k])
-            resolved[l][k] = {1'b1, offset[j]};
-        if (!source_valid[l][k])
-          resolved[l][k] = '0;
+        source_select[l][k] = ARCH_REGS'(1) << source[l][k];
+        looked_up[l][k] = '0;
+        for (int r = 0; r < ARCH_REGS; r++)
+          if (source_select[l][k][r] && table_written[r])
+            looked_up[l][k] = looked_up[l][k] | {2'b10, table_offset[r]};
+        if (first_row || !source_valid[l][k])
+          looked_up[l][k] = '0;
+      end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      for (int k = 0; k < 3; k++) begin
+        for (int j = 0; j < LANES; j++)
+          earlier[l][k][j] = j < l && writes[j] && dest[j] == source[l][k] && source_valid[l][k];
+        forwarded[l][k] = '0;
+        for (int j = 0; j < LANES; j++)
+          if (earlier[l][k][j] && (earlier[l][k] >> (j + 1)) == '0)
+            forwarded[l][k] = forwarded[l][k] | {1'b1, offset[j]};
+        resolved[l][k] = |earlier[l][k] ? forwarded[l][k] : looked_up[l][k];
       end
   end
 
@@ -199,18 +218,23 @@ module lrb_capture
 
   // table update, cleared by the first group of a capture
   logic                   table_clk;
+  logic [ARCH_REGS-1:0]   dest_select [LANES];
   logic [ARCH_REGS-1:0]   table_hit;
-  logic [OFFSET_BITS-1:0] table_value [ARCH_REGS];
+  logic [6:0]             table_value [ARCH_REGS];
 
   always_comb begin
+    for (int l = 0; l < LANES; l++)
+      dest_select[l] = last_writer[l] ? ARCH_REGS'(1) << dest[l] : '0;
     for (int r = 0; r < ARCH_REGS; r++) begin
       table_hit[r] = 1'b0;
-      table_value[r] = table_offset[r];
+      table_value[r] = '0;
       for (int l = 0; l < LANES; l++)
-        if (last_writer[l] && dest[l] == 6'(r)) begin
+        if (dest_select[l][r]) begin
           table_hit[r] = 1'b1;
-          table_value[r] = offset[l];
+          table_value[r] = table_value[r] | offset[l][6:0];
         end
+      if (!table_hit[r])
+        table_value[r] = table_offset[r];
     end
   end
 
@@ -254,72 +278,72 @@ module lrb_capture
   always_comb begin
     for (int i = 0; i < 8; i++)
       table_data[TAG_BITS*i +: TAG_BITS] = table_written[{table_beat, 3'(i)}]
-                                           ? {1'b1, table_offset[{table_beat, 3'(i)}]} : '0;
+                                           ? {2'b10, table_offset[{table_beat, 3'(i)}]} : '0;
   end
 
-  // C2 entry registers: dependence entries, or copy words for lanes 4 to 7
-  logic                         entry_clk;
-  logic [LANES-1:0]             entry_write;
-  logic [1:0]                   entry_select;
-  logic [4:0]                   entry_row;
-  logic [LANES*WORD_BITS-1:0]   entry_data;
-  logic [LANES*WORD_BITS-1:0]   entry_next;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      if (c1_copy)
-        entry_next[WORD_BITS*l +: WORD_BITS] = word[WORD_BITS*(l%4) +: WORD_BITS];
-      else
-        entry_next[WORD_BITS*l +: WORD_BITS] = {11'd0, writes[l] ? offset[l] : 8'd0,
-                                                resolved[l][2], resolved[l][1], resolved[l][0]};
-    end
-  end
+  // C2 entry registers
+  logic                  entry_clk;
+  logic [LANES-1:0]      entry_write;
+  logic [4:0]            entry_row;
+  logic [DEP_DEST_LSB+7:0] entry [LANES];
 
   lrb_clock_gate u_entry_gate (
     .clk(clk),
-    .enable(stage_join || c1_copy),
+    .enable(stage_join),
     .test_enable(scan_en),
     .gated_clk(entry_clk)
   );
 
   always_ff @(posedge entry_clk) begin
-    entry_data <= entry_next;
-    entry_select <= c1_copy ? c1_copy_select : SELECT_DEPENDENCE;
-    entry_row <= c1_copy ? 5'd0 : c1_row;
+    entry_row <= c1_row;
+    for (int l = 0; l < LANES; l++)
+      entry[l] <= {writes[l] ? offset[l] : 8'd0, resolved[l][2], resolved[l][1], resolved[l][0]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || drop)
       entry_write <= '0;
-    else if (c1_copy)
-      entry_write <= 8'hf0;
     else
       entry_write <= stage_join ? valid : '0;
   end
 
   // C3: dep_* outputs
-  logic dep_clk;
+  // A copy word goes from the C1 register straight to dep_*, a stage earlier
+  // than an entry, so that the word is taken before the next one replaces it.
+  // Copies come only after the last entry, so the two never meet.
+  logic                  dep_clk;
+  logic [1:0]            select;
+  logic [4:0]            row;
 
   lrb_clock_gate u_dep_gate (
     .clk(clk),
-    .enable(|entry_write),
+    .enable(|entry_write || c1_copy),
     .test_enable(scan_en),
     .gated_clk(dep_clk)
   );
 
   always_ff @(posedge dep_clk) begin
-    dep_data <= entry_data;
-    for (int l = 0; l < LANES; l++) begin
-      dep_select[2*l +: 2] <= entry_select;
-      dep_row[5*l +: 5] <= entry_row;
-    end
+    select <= c1_copy ? c1_copy_select : SELECT_DEPENDENCE;
+    row <= c1_copy ? 5'd0 : entry_row;
+    for (int l = 0; l < LANES; l++)
+      if (c1_copy && l >= 4)
+        dep_data[WORD_BITS*l +: WORD_BITS] <= word[WORD_BITS*(l-4) +: WORD_BITS];
+      else
+        dep_data[WORD_BITS*l +: WORD_BITS] <= {11'd0, entry[l]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || drop)
       dep_write <= '0;
     else
-      dep_write <= entry_write;
+      dep_write <= c1_copy ? 8'hf0 : entry_write;
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      dep_select[2*l +: 2] = select;
+      dep_row[5*l +: 5] = row;
+    end
   end
 
 endmodule
