@@ -1,0 +1,142 @@
+# lrb_top constraints in ps and fF, for the func and shift modes
+
+# mode
+set mode func
+foreach name {::env(SIGNOFF_MODE) ::SIGNOFF_MODE} {
+  if {[info exists $name]} {
+    set mode [set $name]
+  }
+}
+if {$mode ni {func shift}} {
+  error "lrb_top.sdc: unknown mode $mode"
+}
+
+# core clock
+if {$mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 1250
+}
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# fabric clock
+if {$mode eq "shift"} {
+  set fabric_period 10000
+} else {
+  set fabric_period 2500
+}
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# test controls
+# Case analysis holds scan_en and test_mode for the mode: both 0 in functional
+# operation, both 1 while the chains shift.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The macro has only a typical view, so its delays carry 10% instead of 5%.
+# It is seen here only when the lanes are timed flat.
+set rams [get_lib_cells -quiet */fakeram_32x46]
+if {[llength $rams]} {
+  set_timing_derate -early -cell_delay 0.90 $rams
+  set_timing_derate -late -cell_delay 1.10 $rams
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# clock domain crossings
+# The core and fabric clocks are asynchronous. Every path between them goes
+# through a two-flop synchronizer or is held stable by the request and
+# acknowledge handshake, so setup is bounded to one core period without clock
+# latency and hold is not checked.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Same reason, fabric to core.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Port delays count from the mean clock arrival at the top's registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+set resets [get_ports {rst_n hresetn}]
+set fabric_inputs [get_ports -filter "direction == input" ahb_*]
+set fabric_outputs [get_ports -filter "direction == output" ahb_*]
+set north_inputs [get_ports {dec_valid* dec_uop*}]
+set north_outputs [get_ports -filter "direction == output" dec_*]
+set south_inputs [get_ports -filter "direction == input" ren_*]
+set south_outputs [get_ports {ren_valid* ren_uop* ren_map_request}]
+set exit_outputs [get_ports ren_exit_*]
+set east_inputs [get_ports bru_*]
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_outputs [get_ports scan_out*]
+
+# resets
+# rst_n and hresetn are asserted asynchronously and released through the
+# two-flop reset synchronizers, so they have no clock of their own. Their
+# paths to the synchronizers and, in test mode, through the bypass are bounded
+# to one core period without clock latency, and hold is not checked.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
+set_max_delay 1250 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+if {$mode eq "shift"} {
+  # scan shift, 10 ns tester cycle on every port
+  set core_inputs [concat $north_inputs $south_inputs $east_inputs $test_inputs]
+  set core_outputs [concat $north_outputs $south_outputs $exit_outputs $test_outputs]
+  set_input_delay {*}$core -max 3000 $core_inputs
+  set_input_delay {*}$core -min 0 $core_inputs
+  set_output_delay {*}$core -max 3000 $core_outputs
+  set_output_delay {*}$core -min 0 $core_outputs
+  set_input_delay {*}$fabric -max 3000 $fabric_inputs
+  set_input_delay {*}$fabric -min 0 $fabric_inputs
+  set_output_delay {*}$fabric -max 3000 $fabric_outputs
+  set_output_delay {*}$fabric -min 0 $fabric_outputs
+} else {
+  # west edge, AHB-Lite on the fabric clock
+  set_input_delay {*}$fabric -max 1250 $fabric_inputs
+  set_input_delay {*}$fabric -min 0 $fabric_inputs
+  set_output_delay {*}$fabric -max 1250 $fabric_outputs
+  set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+  # north edge, decoders
+  set_input_delay {*}$core -max 500 $north_inputs
+  set_input_delay {*}$core -min 0 $north_inputs
+  set_output_delay {*}$core -max 560 $north_outputs
+  set_output_delay {*}$core -min 0 $north_outputs
+
+  # south edge, renamer
+  set_input_delay {*}$core -max 500 $south_inputs
+  set_input_delay {*}$core -min 0 $south_inputs
+  set_output_delay {*}$core -max 560 $south_outputs
+  set_output_delay {*}$core -min 0 $south_outputs
+  set_output_delay {*}$core -max 625 $exit_outputs
+  set_output_delay {*}$core -min 0 $exit_outputs
+
+  # east edge, branch unit
+  set_input_delay {*}$core -max 690 $east_inputs
+  set_input_delay {*}$core -min 0 $east_inputs
+
+  # scan ports
+  set_input_delay {*}$core -max 500 $test_inputs
+  set_input_delay {*}$core -min 0 $test_inputs
+  set_output_delay {*}$core -max 560 $test_outputs
+  set_output_delay {*}$core -min 0 $test_outputs
+}

@@ -1,0 +1,52 @@
+# lrb_top flow settings, read by the stock flow's Makefile
+
+export TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+export TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+export DESIGN_NAME = lrb_top
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES = $(TOP_ROOT)/rtl/lrb_pkg.sv $(filter-out %/lrb_pkg.sv,$(wildcard $(TOP_ROOT)/rtl/*.sv))
+export SDC_FILE = $(TOP_ROOT)/constraints/lrb_top.sdc
+
+# libraries
+# The lanes are hard macros with the trial abstract's LEF and Liberty. The
+# bump pads are cover cells with a LEF alone.
+export VIEWS ?= $(TOP_ROOT)/build/views
+export LANE_LEF ?= $(VIEWS)/lrb_lane.lef
+export LANE_SLOW_LIB ?= $(VIEWS)/lrb_lane_slow.lib
+export LANE_FAST_LIB ?= $(VIEWS)/lrb_lane_fast.lib
+export LANE_TYPICAL_LIB ?= $(VIEWS)/lrb_lane_typical.lib
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(LANE_LEF) $(VIEWS)/lrb_bump.lef
+export ADDITIONAL_LIBS = $(LANE_SLOW_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_TYPICAL_LIB)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+
+# floorplan
+# The strip is 564.678 x 112.32 um (10,457 sites by 416 rows): eight lanes,
+# the 35 um top region and the channels, as the specification's outline
+# derives.
+export DIE_AREA = 0 0 564.678 112.32
+export CORE_AREA = 0 0 564.678 112.32
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
+# power grid
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_done.tcl
+
+# placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

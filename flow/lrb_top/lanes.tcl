@@ -1,0 +1,48 @@
+# Lane placement along the strip
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+source [file join [file dirname [info script]] strip.tcl]
+set lanes [strip_lanes]
+
+set master [[dict get $lanes 0] getMaster]
+set lane_width [expr {[$master getWidth] / double($dbu)}]
+set lane_height [expr {[$master getHeight] / double($dbu)}]
+if {$lane_height > $core_y1 - $core_y0 + 1e-6} {
+  error "lanes.tcl: lane height $lane_height um exceeds the core height [expr {$core_y1 - $core_y0}] um"
+}
+
+# Lanes 0 to 3 count from the west edge, lanes 4 to 7 from the east edge, and
+# the top region takes what is left between the two inner channels.
+set lane_x {}
+for {set index 0} {$index < 4} {incr index} {
+  dict set lane_x $index [expr {$core_x0 + $::outer_channel + $index * ($lane_width + $::lane_channel)}]
+}
+for {set index 4} {$index < 8} {incr index} {
+  set from_east [expr {7 - $index}]
+  dict set lane_x $index [expr {$core_x1 - $::outer_channel - $lane_width - $from_east * ($lane_width + $::lane_channel)}]
+}
+
+set top_width [expr {[dict get $lane_x 4] - [dict get $lane_x 3] - $lane_width - 2 * $::inner_channel}]
+if {$top_width < 30.0} {
+  error "lanes.tcl: top region [format %.2f $top_width] um wide, under 30 um"
+}
+
+# Lanes 0 to 3 are mirrored so that every inner edge faces the top region.
+dict for {index inst} $lanes {
+  set orientation [expr {$index < 4 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list [dict get $lane_x $index] $core_y0] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# regions as placed, after the snap to the grid
+foreach region [strip_regions] {
+  lassign $region kind x0 x1
+  utl::report [format "%-8s x %8.3f to %8.3f um" $kind $x0 $x1]
+}

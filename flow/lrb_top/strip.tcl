@@ -1,0 +1,46 @@
+# Strip layout shared by the floorplan, pin and grid scripts
+
+# channel widths in um
+set ::outer_channel 10.0
+set ::lane_channel 5.0
+set ::inner_channel 10.0
+
+# Lane instances by index, found by their cell.
+proc strip_lanes {} {
+  set lanes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "lrb_lane" && [regexp {u_lane(\d)$} [$inst getName] -> index]} {
+      dict set lanes $index $inst
+    }
+  }
+  if {[dict size $lanes] != 8} {
+    error "strip.tcl: found [dict size $lanes] lane instances, expected u_lane0 to u_lane7"
+  }
+  return [lsort -stride 2 -integer -index 0 $lanes]
+}
+
+# Regions from west to east as {kind x0 x1} in um, read from the placed lanes:
+# channel, lane or top.
+proc strip_regions {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set regions {}
+  set x [expr {[$core xMin] / double($dbu)}]
+  dict for {index inst} [strip_lanes] {
+    set box [$inst getBBox]
+    set lane_x0 [expr {[$box xMin] / double($dbu)}]
+    set lane_x1 [expr {[$box xMax] / double($dbu)}]
+    if {$index == 4} {
+      lappend regions [list channel $x [expr {$x + $::inner_channel}]]
+      lappend regions [list top [expr {$x + $::inner_channel}] [expr {$lane_x0 - $::inner_channel}]]
+      lappend regions [list channel [expr {$lane_x0 - $::inner_channel}] $lane_x0]
+    } else {
+      lappend regions [list channel $x $lane_x0]
+    }
+    lappend regions [list lane $lane_x0 $lane_x1]
+    set x $lane_x1
+  }
+  lappend regions [list channel $x [expr {[$core xMax] / double($dbu)}]]
+  return $regions
+}
