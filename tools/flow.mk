@@ -1,0 +1,143 @@
+# Tool commands and stage rules for the hardened levels, included by the Makefile
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD := $(FLOW_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# Every run takes the same four threads, so that results repeat exactly.
+FLOW_THREADS := 4
+
+# tools
+GATESYN := gatesyn
+LAYPNR := $(shell command -v laypnr)
+EQCHECK := eqcheck
+OPENROAD := openroad
+LAYPNR_RUN := $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS)
+
+# run-time views
+VIEWS := $(BUILD)/views
+MACRO_LIB := $(VIEWS)/fakeram_32x46.lib
+
+$(MACRO_LIB): $(FLOW_ROOT)/flow/common/macro_lib.py
+	mkdir -p $(VIEWS)
+	$(PYTHON) $< $(ASAP7)/lib/NLDM/fakeram_32x46.lib $@
+
+# synthesis libraries
+# SS only, RVT first: the first library sets the units and the flavour that
+# ties and plain flops take.
+SYNTH_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells kept out of every netlist. The platform's list bars the slow
+# fractional drives, scan flops and clock gates (only the instantiated clock
+# gates and the flow's scan swap bring those in). DFFHQx4 has no scan twin,
+# and negative-edge, asynchronous and latch cells have no place in the design.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE))
+
+# Stage rules for one level $(1). The level gives $(1)_RTL (files, package
+# first), $(1)_SDC, and optionally $(1)_BLACKBOXES, $(1)_MACRO_LIBS and
+# $(1)_MACRO_LEFS; its stock-flow settings are flow/$(1)/config.mk.
+define flow_level
+
+$(1)_WORK := $(BUILD)/$(1)
+$(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_REPORTS := $(BUILD)/$(1)/reports/asap7/$(1)/base
+$(1)_LOGS := $(BUILD)/$(1)/logs/asap7/$(1)/base
+$(1)_NETLIST := $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v
+$(1)_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  PLATFORM_TCL=$(FLOW_ROOT)/tools/hooks/keep_sdc.tcl FLOW_SDC=$(FLOW_ROOT)/$$($(1)_SDC) \
+  -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
+  -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+
+# synthesis
+# A new netlist drops the flow's first database, so every stage after it is
+# rebuilt from the new netlist.
+$$($(1)_NETLIST): $$($(1)_RTL) $$($(1)_SDC) $(FLOW_ROOT)/tools/synth.tcl $(MACRO_LIB) $$($(1)_MACRO_LIBS)
+	mkdir -p $$($(1)_RESULTS) $$($(1)_REPORTS) $$($(1)_LOGS)
+	rm -f $$($(1)_RESULTS)/1_synth.odb $$($(1)_RESULTS)/1_synth.sdc
+	cd $(FLOW_ROOT) && DESIGN_NAME=$(1) \
+	  SYNTH_RESULTS=$$($(1)_RESULTS) SYNTH_REPORTS=$$($(1)_REPORTS) \
+	  SYNTH_STAGES=$$($(1)_WORK)/synth_stages SYNTH_THREADS=$(FLOW_THREADS) \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIB) $$($(1)_MACRO_LIBS)" \
+	  SYNTH_LEFS="$(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $$($(1)_MACRO_LEFS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	  $(GATESYN) tools/synth.tcl 2>&1 | tee $$($(1)_LOGS)/1_2_synth.log
+	cp $(FLOW_ROOT)/$$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$(PYTHON) $(FLOW_ROOT)/flow/common/cell_counts.py $$($(1)_REPORTS)/synth_cells.txt | tee $$($(1)_REPORTS)/synth_counts.txt
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-ci $(1)-check-test $(1)-eqcheck $(1)-abstract $(1)-images $(1)-orfs $(1)-clean
+$(1)-synth: $$($(1)_NETLIST)
+
+$(1)-floorplan: $$($(1)_NETLIST) $(MACRO_LIB)
+	$$($(1)_ORFS) floorplan
+
+# placement, then its timing report and pictures
+$(1)-place: $$($(1)_NETLIST) $(MACRO_LIB)
+	$$($(1)_ORFS) place
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=3_report FLOW_STAGE=3_place
+	$(MAKE) --no-print-directory $(1)-images
+
+# the placed design as DEF, drawn by the open tool
+$(1)-images:
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_def.tcl \
+	  RUN_LOG_NAME_STEM=3_def FLOW_STAGE=3_place
+	cd $$($(1)_RESULTS) && QT_QPA_PLATFORM=offscreen FLOW_STAGE=3_place \
+	  IMAGES=$$($(1)_REPORTS) PICTURE=$(FLOW_ROOT)/doc/images/$(1)_placed.png \
+	  LEFS="$(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $$($(1)_MACRO_LEFS)" \
+	  $(OPENROAD) -no_splash $(FLOW_ROOT)/flow/common/images.tcl
+
+# CI: through global placement, then the constraint and floorplan checks
+$(1)-ci: $$($(1)_NETLIST) $(MACRO_LIB)
+	$$($(1)_ORFS) $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/check_stage.tcl \
+	  RUN_LOG_NAME_STEM=3_3_checks FLOW_STAGE=3_3_place_gp
+	! grep -E "STA-(0366|0367|0368|0369|0471)|not found" $$($(1)_LOGS)/3_3_checks.log
+	$(PYTHON) $(FLOW_ROOT)/flow/check_floorplan.py $(1) $$($(1)_REPORTS)/3_3_place_gp.floorplan.json
+
+# the floorplan check must fail on its bad case
+$(1)-check-test:
+	! $(PYTHON) $(FLOW_ROOT)/flow/check_floorplan.py $(1) $(FLOW_ROOT)/tests/cases/$(1)_bad_floorplan.json
+
+# equivalence of the last netlist of the flow with the RTL
+$(1)-eqcheck:
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_netlist.tcl \
+	  RUN_LOG_NAME_STEM=eqcheck_netlist FLOW_STAGE=$$(or $$(STAGE),3_place)
+	cd $(FLOW_ROOT) && EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) TOP=$(1) \
+	  NETLIST=$$($(1)_RESULTS)/$$(or $$(STAGE),3_place).v STAGES=$$($(1)_WORK)/synth_stages \
+	  LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIB) $$($(1)_MACRO_LIBS)" \
+	  RTL="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" WORK=$$($(1)_WORK)/eqcheck \
+	  bash tools/eqcheck.sh
+
+# trial abstract for the level above: LEF and one Liberty view per corner,
+# each in a session of its own
+$(1)-abstract:
+	for corner in slow typical fast; do \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$$$corner FLOW_STAGE=3_place ABSTRACT_CORNER=$$$$corner \
+	    ABSTRACT_DIR=$(VIEWS) || exit 1; \
+	done
+
+# any target of the stock flow, such as clean_place
+$(1)-orfs:
+	$$($(1)_ORFS) $$(T)
+
+$(1)-clean:
+	rm -rf $$($(1)_WORK)
+
+endef
