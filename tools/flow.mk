@@ -80,7 +80,7 @@ $$($(1)_NETLIST): $$($(1)_RTL) $$($(1)_SDC) $(FLOW_ROOT)/tools/synth.tcl $(MACRO
 	cp $(FLOW_ROOT)/$$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
 	$(PYTHON) $(FLOW_ROOT)/flow/common/cell_counts.py $$($(1)_REPORTS)/synth_cells.txt | tee $$($(1)_REPORTS)/synth_counts.txt
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-ci $(1)-check-test $(1)-eqcheck $(1)-abstract $(1)-images $(1)-orfs $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-ci $(1)-check-test $(1)-equivalence $(1)-abstract $(1)-images $(1)-orfs $(1)-clean
 $(1)-synth: $$($(1)_NETLIST)
 
 $(1)-floorplan: $$($(1)_NETLIST) $(MACRO_LIB)
@@ -115,7 +115,7 @@ $(1)-check-test:
 	! $(PYTHON) $(FLOW_ROOT)/flow/check_floorplan.py $(1) $(FLOW_ROOT)/tests/cases/$(1)_bad_floorplan.json
 
 # equivalence of the last netlist of the flow with the RTL
-$(1)-eqcheck:
+$(1)-equivalence:
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_netlist.tcl \
 	  RUN_LOG_NAME_STEM=eqcheck_netlist FLOW_STAGE=$$(or $$(STAGE),3_place)
 	cd $(FLOW_ROOT) && EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) TOP=$(1) \
