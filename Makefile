@@ -1,0 +1,25 @@
+# Wendover-LRB build
+
+.PHONY: help
+help:
+	@echo "Flow targets for each hardened level L (lrb_lane):"
+	@echo "  L-synth       synthesis: netlist, flow SDC and cell counts"
+	@echo "  L-floorplan   floorplan, macros, taps and power grid"
+	@echo "  L-place       global and detailed placement, timing report and pictures"
+	@echo "  L-ci          flow through global placement with the constraint and floorplan checks"
+	@echo "  L-check-test  the floorplan check on its bad case in tests/cases, which must fail"
+	@echo "  L-equivalence equivalence of the last placed netlist with the RTL (STAGE=3_3_place_gp for CI)"
+	@echo "  L-abstract    trial LEF and Liberty views (slow, typical, fast) of the placed level"
+	@echo "  L-images      layout pictures of the placed level"
+	@echo "  L-orfs T=X    target X of the stock flow, such as clean_place"
+	@echo "  L-clean       remove the level's build folder"
+	@echo "See tools/README.rst for the tools behind each step."
+
+include tools/flow.mk
+
+# replay lane
+lrb_lane_RTL := rtl/lrb_pkg.sv rtl/lrb_lane.sv rtl/lrb_lane_map.sv rtl/lrb_lane_skid.sv \
+  rtl/lrb_sram_32x46.sv rtl/lrb_clock_gate.sv
+lrb_lane_SDC := constraints/lrb_lane.sdc
+
+$(eval $(call flow_level,lrb_lane))

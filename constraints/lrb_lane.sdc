@@ -1,0 +1,88 @@
+# lrb_lane constraints in ps and fF, for the func and shift modes
+
+# mode
+set mode func
+foreach mode_source {::env(SIGNOFF_MODE) ::SIGNOFF_MODE} {
+  if {[info exists $mode_source]} {
+    set mode [set $mode_source]
+  }
+}
+if {$mode ni {func shift}} {
+  error "lrb_lane.sdc: unknown mode $mode"
+}
+
+# core clock
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 1250
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# test controls
+# Case analysis holds scan_en and test_mode for the mode: both 0 in functional
+# operation, both 1 while the chains shift.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The macro has only a typical view, so its delays carry 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_32x46]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_32x46]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port delays count from the mean clock arrival at the lane's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set inner_inputs [get_ports {cmd_* dep_* rst_n lane_index* scan_en test_mode}]
+set north_inputs [get_ports {dec_valid dec_uop*}]
+set scan_inputs [get_ports scan_in*]
+set inner_outputs [get_ports cap_data*]
+set south_outputs [get_ports {ren_valid ren_uop*}]
+set exit_outputs [get_ports ren_exit_map*]
+set scan_outputs [get_ports scan_out*]
+
+# scan shift, 10 ns tester cycle on every port
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max 3000 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+} else {
+  # inner edge, from and to the top over the corridor
+  set_input_delay {*}$outside -max 400 $inner_inputs
+  set_input_delay {*}$outside -min 0 $inner_inputs
+  set_output_delay {*}$outside -max 400 $inner_outputs
+  set_output_delay {*}$outside -min 0 $inner_outputs
+
+  # north edge, decoder slot through the top's port buffer
+  set_input_delay {*}$outside -max 550 $north_inputs
+  set_input_delay {*}$outside -min 0 $north_inputs
+
+  # south edge, renamed micro-op and exit map slice to the top's port buffers
+  set_output_delay {*}$outside -max 610 $south_outputs
+  set_output_delay {*}$outside -min 0 $south_outputs
+  set_output_delay {*}$outside -max 675 $exit_outputs
+  set_output_delay {*}$outside -min 0 $exit_outputs
+
+  # scan ports, straight under the top's own scan ports
+  set_input_delay {*}$outside -max 500 $scan_inputs
+  set_input_delay {*}$outside -min 0 $scan_inputs
+  set_output_delay {*}$outside -max 560 $scan_outputs
+  set_output_delay {*}$outside -min 0 $scan_outputs
+}

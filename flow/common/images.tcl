@@ -1,0 +1,19 @@
+# Pictures of a placed level: the cells, their congestion estimate, and a small copy for the documents
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(FLOW_STAGE).def
+
+set stage $::env(FLOW_STAGE)
+set images $::env(IMAGES)
+set cells_only {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+
+save_image -width 1200 {*}$cells_only $images/$stage.layout.png
+save_image -width 240 {*}$cells_only $::env(PICTURE)
+
+# The RUDY estimate needs no routing, so it shows crowding straight after placement.
+save_image -width 1200 {*}$cells_only -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+  $images/$stage.congestion.png
+
+exit

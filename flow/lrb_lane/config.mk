@@ -1,0 +1,51 @@
+# lrb_lane flow settings, read by the stock flow's Makefile
+
+export LANE_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+export LANE_ROOT := $(abspath $(LANE_FLOW)/../..)
+
+export DESIGN_NAME = lrb_lane
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES = $(LANE_ROOT)/rtl/lrb_pkg.sv $(LANE_ROOT)/rtl/lrb_lane.sv
+export SDC_FILE = $(LANE_ROOT)/constraints/lrb_lane.sdc
+
+# libraries
+# RVT comes first, so flops, clock buffers, ties and fill are RVT. The macro's
+# view is the run-time copy without power groups.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+export ADDITIONAL_LIBS = $(LANE_ROOT)/build/views/fakeram_32x46.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(LANE_ROOT)/flow/common/layer_rc.tcl
+
+# floorplan
+# The outline is 57.456 x 112.32 um (1,064 sites by 416 rows); the lane
+# abstract's note in the specification derives it.
+export DIE_AREA = 0 0 57.456 112.32
+export CORE_AREA = 0 0 57.456 112.32
+export LANE_CORRIDOR_HEIGHT = 50
+export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# macros
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+export MACRO_HOLD_HALO = 2
+
+# power grid
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/common/scan_stitch.tcl

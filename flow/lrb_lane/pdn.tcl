@@ -1,0 +1,47 @@
+# Lane power grid: M1 and M2 rails, M5 straps, M6 straps outside the corridor as supply pins
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# corridor
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    set corridor_low [ord::dbu_to_microns [$box yMin]]
+    set corridor_high [ord::dbu_to_microns [$box yMax]]
+  }
+}
+if {![info exists corridor_low]} {
+  error "pdn: no corridor obstruction on M6"
+}
+set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+
+# standard cells
+define_pdn_grid -name lane -voltage_domains CORE -pins M6
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M6 supply pins
+# Pairs of straps at 5.4 um fill the bands south and north of the corridor.
+# The top's M7 straps land on them, and every cell is within 25 um of one.
+set pitch 5.4
+set south_pairs [expr {int(($corridor_low - 1.0) / $pitch)}]
+set north_pairs [expr {int(($height - $corridor_high - 1.0) / $pitch)}]
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.5 \
+  -number_of_straps $south_pairs
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch \
+  -offset [expr {$corridor_high + 0.5}] -number_of_straps $north_pairs
+
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
+
+# macros
+# The macro's supply pins are M4 bars across its width, met by the M5 straps.
+define_pdn_grid -name macro -voltage_domains CORE -macro -cells fakeram_32x46 -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid macro -layers {M4 M5}
