@@ -4,6 +4,7 @@ set -euo pipefail
 
 # eqcheck refuses paths through links and inputs in its own folder, so the
 # job runs in the real folder with its inputs one folder below.
+root=$(pwd)
 mkdir -p "$WORK/in"
 work=$(realpath "$WORK")
 cd "$work"
@@ -19,7 +20,7 @@ boxes=()
 for box in $BLACKBOXES; do
   boxes+=(--blackbox "$box")
 done
-(cd "$FLOW_ROOT" && $GATESYN ref --top "$TOP" "${libs[@]}" "${boxes[@]}" --remove-port scan_out \
+(cd "$root" && $GATESYN ref --top "$TOP" "${libs[@]}" "${boxes[@]}" --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL)
 
 # netlist copy without the scan outputs
@@ -42,7 +43,9 @@ fi
 
 lib_list=$(printf "'%s', " $LIBS $MACRO_LIBS)
 cat > job.yaml <<YAML
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [${lib_list%, }]
