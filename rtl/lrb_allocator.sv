@@ -28,7 +28,7 @@ module lrb_allocator
 
   input  logic                   present_valid,
   input  logic [OFFSET_BITS-1:0] present_start,
-  input  logic [3:0]             present_length,
+  input  logic [OFFSET_BITS-1:0] present_stop,
   input  logic                   free_pending,
 
   input  logic [LANES-1:0]       release_valid,
@@ -37,24 +37,22 @@ module lrb_allocator
 
   localparam int POOL = 256;
 
-  // tags from start to start + length - 1, wrapping inside the pool
+  // tags from start up to stop, wrapping inside the pool
+  // Both ends come from registers, so the mask is two comparisons a bit and
+  // no sum. A range is never as long as the pool, so stop below start means
+  // that it wraps, and stop equal to start that it is empty.
   function automatic logic [POOL-1:0] range_mask(
     input logic [OFFSET_BITS-1:0] start,
-    input logic [8:0]             length,
+    input logic [OFFSET_BITS-1:0] stop,
     input logic [OFFSET_BITS-1:0] mask
   );
-    logic [8:0] stop;
     logic       wrap;
-    logic [8:0] limit;
-    logic [8:0] index;
-    stop = {1'b0, start} + length;
-    wrap = stop > {1'b0, mask};
-    limit = wrap ? {1'b0, stop[7:0] & mask} : stop;
+    logic [7:0] index;
+    wrap = stop < start;
     for (int i = 0; i < POOL; i++) begin
-      index = 9'(i);
-      range_mask[i] = ((index[7:0] & ~mask) == 8'd0)
-                      && (wrap ? (index >= {1'b0, start} || index < limit)
-                               : (index >= {1'b0, start} && index < limit));
+      index = 8'(i);
+      range_mask[i] = ((index & ~mask) == 8'd0)
+                      && (wrap ? (index >= start || index < stop) : (index >= start && index < stop));
     end
   endfunction
 
@@ -74,17 +72,18 @@ module lrb_allocator
   logic [OFFSET_BITS-1:0] position1;
   logic [OFFSET_BITS-1:0] position2;
   logic [OFFSET_BITS-1:0] position3;
+  logic [OFFSET_BITS-1:0] position4;
   logic [POOL-1:0]        mask_first;
   logic [POOL-1:0]        mask_second;
-  logic [8:0]             length;
+  logic [OFFSET_BITS-1:0] length;
   logic [1:0]             setup;
   logic                   ready;
 
   logic [POOL-1:0]        mask_third;
   logic [POOL-1:0]        mask_fourth;
 
-  assign mask_third = range_mask(position2, length, pool_mask);
-  assign mask_fourth = range_mask(position3, length, pool_mask);
+  assign mask_third = range_mask(position2, position3, pool_mask);
+  assign mask_fourth = range_mask(position3, position4, pool_mask);
 
   // range check
   logic first_free;
@@ -130,20 +129,23 @@ module lrb_allocator
 
   always_ff @(posedge clk) begin
     if (prepare) begin
-      length <= {1'b0, count};
+      length <= count;
     end else if (setup == 2'd1) begin
       position2 <= position0;
-      position3 <= advance(position0, length[7:0], pool_mask);
+      position3 <= advance(position0, length, pool_mask);
+      position4 <= advance(position0, {length[6:0], 1'b0}, pool_mask);
     end else if (setup == 2'd2 || taken == 2'd2) begin
       position1 <= position3;
-      position2 <= advance(position3, length[7:0], pool_mask);
-      position3 <= advance(position3, {length[6:0], 1'b0}, pool_mask);
+      position2 <= position4;
+      position3 <= advance(position4, length, pool_mask);
+      position4 <= advance(position4, {length[6:0], 1'b0}, pool_mask);
       mask_first <= mask_third;
       mask_second <= mask_fourth;
     end else if (taken == 2'd1) begin
       position1 <= position2;
       position2 <= position3;
-      position3 <= advance(position3, length[7:0], pool_mask);
+      position3 <= position4;
+      position4 <= advance(position4, length, pool_mask);
       mask_first <= mask_second;
       mask_second <= mask_third;
     end
@@ -162,22 +164,34 @@ module lrb_allocator
     end
   end
 
-  // presented rows leave the pending bitmap one cycle after their pop
+  // presented rows leave the pending bitmap two cycles after their pop
+  // The mask of a presented row is registered before it clears the pending
+  // bitmap, so a flush or restore frees the pending tags one cycle late, when
+  // the mask of a pop at E0 has arrived. Nothing is allocated in between.
   logic                   present_q;
   logic [OFFSET_BITS-1:0] present_start_q;
-  logic [3:0]             present_length_q;
+  logic [OFFSET_BITS-1:0] present_stop_q;
   logic [POOL-1:0]        present_mask;
+  logic                   release_pending;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       present_q <= 1'b0;
-    else
+      release_pending <= 1'b0;
+    end else begin
       present_q <= present_valid;
+      release_pending <= free_pending;
+    end
     present_start_q <= present_start;
-    present_length_q <= present_length;
+    present_stop_q <= present_stop;
   end
 
-  assign present_mask = present_q ? range_mask(present_start_q, {5'd0, present_length_q}, pool_mask) : '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n || !present_q)
+      present_mask <= '0;
+    else
+      present_mask <= range_mask(present_start_q, present_stop_q, pool_mask);
+  end
 
   // free and pending bitmaps
   logic [POOL-1:0] allocated;
@@ -191,8 +205,8 @@ module lrb_allocator
       free <= '1;
       pending <= '0;
     end else begin
-      free <= (free & ~allocated) | release_mask | (free_pending ? unpresented : '0);
-      pending <= free_pending ? '0 : (unpresented | allocated);
+      free <= (free & ~allocated) | release_mask | (release_pending ? unpresented : '0);
+      pending <= release_pending ? '0 : (unpresented | allocated);
     end
   end
 
@@ -200,7 +214,7 @@ module lrb_allocator
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(|(allocated & ~free)));
-      assert (!(free_pending && |allocated));
+      assert (!(release_pending && |allocated));
     end
   end
 

@@ -162,7 +162,7 @@ module lrb_control
   logic                      drained;
   logic                      present_valid;
   logic [OFFSET_BITS-1:0]    present_start;
-  logic [3:0]                present_length;
+  logic [OFFSET_BITS-1:0]    present_stop;
 
   // flush or restore at this edge (E1)
   logic stop;
@@ -459,7 +459,7 @@ module lrb_control
     end else begin
       cmd_pass <= pass_issue;
       cmd_capture <= pass_issue && (chain_on ? row_now != 6'd32 : spare);
-      cmd_replay <= issue;
+      cmd_replay <= issue && !stop;
       cmd_pop <= pop;
       cmd_flush <= stop;
       cmd_load <= offset_beat || (map_beat && !stop);
@@ -523,7 +523,7 @@ module lrb_control
       count_abort <= abort;
       count_session <= replay_rise;
       count_restore <= restore;
-      count_replayed <= issue ? issue_replayed : 4'd0;
+      count_replayed <= (issue && !stop) ? issue_replayed : 4'd0;
     end
   end
 
@@ -638,7 +638,7 @@ module lrb_control
     .base_second(base_second),
     .present_valid(present_valid),
     .present_start(present_start),
-    .present_length(present_length),
+    .present_stop(present_stop),
     .free_pending(stop),
     .release_valid(ren_release_valid),
     .release_tag(ren_release_tag)
@@ -648,6 +648,7 @@ module lrb_control
     .clk(clk),
     .rst_n(rst_n),
     .stop(stop),
+    .stop_late(stop_1),
     .pass_issue(pass_issue),
     .load(replay_rise),
     .length(body_length),
@@ -684,7 +685,7 @@ module lrb_control
     .pop_sent(cmd_pop),
     .present_valid(present_valid),
     .present_start(present_start),
-    .present_length(present_length)
+    .present_stop(present_stop)
   );
 
   // decoder answers and resume bits
@@ -692,6 +693,7 @@ module lrb_control
     if (rst_n) begin
       assert (!(dec_resume_loop && dec_resume_redirect));
       assert (!(cmd_replay && cmd_pass));
+      assert (!(cmd_replay && !dec_replay));
       assert (!(cmd_flush && (cmd_pass || cmd_replay || cmd_pop)));
     end
   end

@@ -9,6 +9,7 @@ module lrb_sequencer
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      stop,
+  input  logic                      stop_late,
   input  logic                      pass_issue,
 
   input  logic                      load,
@@ -51,7 +52,7 @@ module lrb_sequencer
   input  logic                      pop_sent,
   output logic                      present_valid,
   output logic [OFFSET_BITS-1:0]    present_start,
-  output logic [3:0]                present_length
+  output logic [OFFSET_BITS-1:0]    present_stop
 );
 
   // session shape, set at session start
@@ -96,7 +97,9 @@ module lrb_sequencer
   // row issue
   logic want;
 
-  assign want = run && !stop && space && remaining != '0 && !tag_stop;
+  // A row that gets its tags at a flush or restore (E1) is not sent, and its
+  // tags are freed with the other pending ones.
+  assign want = run && space && remaining != '0 && !tag_stop;
   assign request_first = want && first_row;
   assign request_second = want && first_row && short_body && remaining != 12'd1;
   assign issue = first_row ? grant_first : want;
@@ -155,10 +158,13 @@ module lrb_sequencer
   // skid mirror
   // held counts rows from their command to their pop. A row can be popped at
   // the second edge after its command, when it is one edge from the queue.
+  // The mirror is cleared one cycle after a flush or restore, and no pop is
+  // sent in either cycle, which keeps the branch unit's inputs off the counters.
   logic [3:0] held;
   logic [3:0] queued;
   logic [3:0] credits;
   logic       any_issue;
+  logic       pop_ready;
   logic       issued_1;
   logic       issued_2;
   logic       pop_1;
@@ -166,7 +172,8 @@ module lrb_sequencer
   assign any_issue = issue || pass_issue;
   assign space = held < 4'd8;
   assign room = held < 4'd7;
-  assign pop = !stop && credits != 4'd0 && (queued != 4'd0 || issued_2);
+  assign pop_ready = credits != 4'd0 && (queued != 4'd0 || issued_2);
+  assign pop = pop_ready && !stop && !stop_late;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,14 +184,14 @@ module lrb_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || stop) begin
+    if (!rst_n || stop_late) begin
       held <= '0;
       queued <= '0;
       issued_1 <= 1'b0;
       issued_2 <= 1'b0;
     end else begin
-      held <= held + {3'd0, any_issue} - {3'd0, pop};
-      queued <= queued + {3'd0, issued_2} - {3'd0, pop};
+      held <= held + {3'd0, any_issue} - {3'd0, pop_ready};
+      queued <= queued + {3'd0, issued_2} - {3'd0, pop_ready};
       issued_1 <= any_issue;
       issued_2 <= issued_1;
     end
@@ -203,18 +210,18 @@ module lrb_sequencer
   // tag ranges of the rows between command and pop
   logic [TAG_BITS-1:0]    range_base [LANES];
   logic [OFFSET_BITS-1:0] range_offset [LANES];
-  logic [3:0]             range_length [LANES];
+  logic [OFFSET_BITS-1:0] range_stop [LANES];
   logic [2:0]             write_slot;
   logic [2:0]             read_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || stop) begin
+    if (!rst_n || stop_late) begin
       write_slot <= '0;
       read_slot <= '0;
     end else begin
       if (any_issue)
         write_slot <= write_slot + 3'd1;
-      if (pop)
+      if (pop_ready)
         read_slot <= read_slot + 3'd1;
     end
   end
@@ -223,23 +230,25 @@ module lrb_sequencer
     if (any_issue) begin
       range_base[write_slot] <= base;
       range_offset[write_slot] <= row_offset;
-      range_length[write_slot] <= !issue ? 4'd0 : pair ? pair_dests : row_dests;
+      range_stop[write_slot] <= row_offset + (!issue ? 8'd0 : pair ? {4'd0, pair_dests} : {4'd0, row_dests});
     end
   end
 
-  logic [OFFSET_BITS-1:0] range_sum;
+  logic [OFFSET_BITS-1:0] range_first;
+  logic [OFFSET_BITS-1:0] range_last;
 
-  assign range_sum = range_base[read_slot][OFFSET_BITS-1:0] + range_offset[read_slot];
+  assign range_first = range_base[read_slot][OFFSET_BITS-1:0] + range_offset[read_slot];
+  assign range_last = range_base[read_slot][OFFSET_BITS-1:0] + range_stop[read_slot];
   assign present_valid = pop;
-  assign present_start = range_sum & pool_mask;
-  assign present_length = range_length[read_slot];
+  assign present_start = range_first & pool_mask;
+  assign present_stop = range_last & pool_mask;
 
   // the queue never takes a ninth row and is never popped empty
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (held <= 4'd8);
       assert (!(pop && held == 4'd0));
-      assert (!(issue && pass_issue));
+      assert (!(issue && pass_issue && !stop));
       assert (credits <= 4'd8);
     end
   end
