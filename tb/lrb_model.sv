@@ -149,8 +149,11 @@ class lrb_model;
   int restores;
   int replayed_presented;
   bit replayed_exact;
+  int tag_stops;
+  int empty_stops;
 
   // results
+  bit verbose;
   int errors;
   int now;
 
@@ -163,7 +166,7 @@ class lrb_model;
 
   function void mismatch(string text);
     errors++;
-    if (errors <= 40)
+    if (errors <= 40 || verbose)
       $display("MISMATCH cycle %0d (%0t): %s", now, $time, text);
   endfunction
 
@@ -234,6 +237,8 @@ class lrb_model;
     restores = 0;
     replayed_presented = 0;
     replayed_exact = 1;
+    tag_stops = 0;
+    empty_stops = 0;
   endfunction
 
   // register settings once they have taken effect
@@ -272,7 +277,8 @@ class lrb_model;
   endfunction
 
   function int free_records();
-    int count = 0;
+    int count;
+    count = 0;
     for (int i = 0; i < checkpoints; i++)
       if (!records[i].live)
         count++;
@@ -307,34 +313,39 @@ class lrb_model;
   // predictor training on one taken group
 
   function void train(bit [7:0] valid, bit [8*92-1:0] group);
-    bit has_end = 0;
-    int end_loop = 0;
-    if (run_active && last_was_end) begin
-      bit [91:0] first = slot(group, 0);
-      if (!(valid[0] && is_start(first) && loop_of(first) == run_loop))
-        end_run();
-    end
+    bit has_end;
+    int end_loop;
+    bit [91:0] first;
+    has_end = 0;
+    end_loop = 0;
+    first = slot(group, 0);
+    if (run_active && last_was_end && !(valid[0] && is_start(first) && loop_of(first) == run_loop))
+      end_run();
     for (int s = 0; s < 8; s++)
       if (valid[s] && is_end(slot(group, s))) begin
         has_end = 1;
         end_loop = loop_of(slot(group, s));
       end
-    if (has_end) begin
-      if (run_active && run_loop == end_loop) begin
-        if (run_count < 4095)
-          run_count++;
-      end else begin
-        run_active = 1;
-        run_loop = end_loop;
-        run_count = 1;
-      end
+    if (has_end && run_active && run_loop == end_loop) begin
+      if (run_count < 4095)
+        run_count = run_count + 1;
+    end else if (has_end) begin
+      run_active = 1;
+      run_loop = end_loop;
+      run_count = 1;
     end
     last_was_end = has_end;
+    if (verbose)
+      $display("model %0d: train valid %02h end %0b run %0b loop %02h count %0d", now, valid, has_end, run_active, run_loop, run_count);
   endfunction
 
   function void end_run();
-    int index = run_loop & 15;
-    int tag = run_loop >> 4;
+    int index;
+    int tag;
+    index = run_loop & 15;
+    tag = run_loop >> 4;
+    if (verbose)
+      $display("model %0d: run of loop %02h ends at count %0d", now, run_loop, run_count);
     if (predictor_valid[index] && predictor_tag[index] == tag && predictor_count[index] == run_count) begin
       if (predictor_confidence[index] < 3)
         predictor_confidence[index]++;
@@ -351,10 +362,13 @@ class lrb_model;
   // a group taken by the buffer; returns 1 when the decoders must wait for an answer
 
   function bit take(bit [7:0] valid, bit [8*92-1:0] group, int cycle);
-    bit has_end = 0;
-    bit [91:0] first = slot(group, 0);
-    int taken_edge = cycle + 1;
+    bit has_end;
+    bit [91:0] first;
+    int taken_edge;
     bit capturing;
+    has_end = 0;
+    first = slot(group, 0);
+    taken_edge = cycle + 1;
     now = cycle;
     for (int s = 0; s < 8; s++)
       if (valid[s] && is_end(slot(group, s)))
@@ -368,8 +382,13 @@ class lrb_model;
 
     // capture start
     if (state == IDLE && valid[0] && is_start(first) && enable && free_records() > 0) begin
-      int id = loop_of(first);
-      int index = id & 15;
+      int id;
+      int index;
+      id = loop_of(first);
+      index = id & 15;
+      if (verbose)
+        $display("model %0d: loop start %02h, entry valid %0b tag %0h count %0d confidence %0d", now, id, predictor_valid[index],
+                 predictor_tag[index], predictor_count[index], predictor_confidence[index]);
       if (predictor_valid[index] && predictor_tag[index] == (id >> 4)
           && predictor_confidence[index] >= threshold && predictor_count[index] >= 2) begin
         current = lowest_free_record();
@@ -412,8 +431,10 @@ class lrb_model;
   endfunction
 
   function void capture_group(bit [7:0] valid, bit [8*92-1:0] group);
-    int end_slot = -1;
-    bit bad = 0;
+    int end_slot;
+    bit bad;
+    end_slot = -1;
+    bad = 0;
     for (int s = 0; s < 8; s++)
       if (valid[s] && is_end(slot(group, s)) && end_slot < 0)
         end_slot = s;
@@ -433,8 +454,10 @@ class lrb_model;
     end
     for (int s = 0; s < 8; s++)
       if (valid[s] && (end_slot < 0 || s <= end_slot)) begin
-        bit [91:0] uop = slot(group, s);
-        int p = capture_body.size();
+        bit [91:0] uop;
+        int p;
+        uop = slot(group, s);
+        p = capture_body.size();
         capture_body.push_back(uop);
         if (uop[75]) begin
           dest_offset[current][p] = capture_d;
@@ -557,7 +580,8 @@ class lrb_model;
   // groups presented on the south edge
 
   function void present(bit [7:0] valid, bit [8*128-1:0] group, int cycle);
-    bit replayed = 0;
+    bit replayed;
+    replayed = 0;
     now = cycle;
     for (int s = 0; s < 8; s++)
       if (valid[s] && group[128*s + 91])
@@ -597,9 +621,11 @@ class lrb_model;
       return;
     for (int s = 0; s < 8; s++)
       if (valid[s]) begin
-        bit [91:0] uop = group[128*s +: 92];
+        bit [91:0] uop;
+        uop = group[128*s +: 92];
         if (uop[75]) begin
-          int tag = own_next;
+          int tag;
+          tag = own_next;
           own_next = (own_next == 255) ? 64 : own_next + 1;
           rename(uop[74:69], tag, 0, 0, 0, 0);
         end
@@ -658,7 +684,8 @@ class lrb_model;
     // row shape
     pair = 0;
     if (n <= 4) begin
-      bit [7:0] low = 8'((9'd1 << n) - 1);
+      bit [7:0] low;
+      low = 8'((9'd1 << n) - 1);
       pair = (valid[7:4] != 0);
       if (pair && first_iteration + 1 > p - 1)
         mismatch($sformatf("pair row for iterations %0d and %0d beyond the predicted count %0d", first_iteration, first_iteration + 1, p));
@@ -706,13 +733,18 @@ class lrb_model;
   endfunction
 
   function void check_replayed_slot(int rec, int s, int index, int iteration, bit [127:0] out, bit squashed);
-    bit [91:0] stored = body[rec][index];
-    bit [91:0] expected = stored;
-    bit closing = stored[77];
-    int key = records[rec].serial * 4096 + iteration;
-    int dest_tag = out[100:92];
+    bit [91:0] stored;
+    bit [91:0] expected;
+    bit closing;
+    int key;
+    int dest_tag;
     int base;
     bit base_known;
+    stored = body[rec][index];
+    expected = stored;
+    closing = stored[77];
+    key = records[rec].serial * 4096 + iteration;
+    dest_tag = out[100:92];
     expected[91] = 1;
     expected[90] = closing && (iteration == records[rec].p - 1);
     expected[89:88] = 2'(rec);
@@ -734,8 +766,8 @@ class lrb_model;
         mismatch($sformatf("replayed slot %0d iteration %0d: destination tag %0d outside the pool", s, iteration, dest_tag));
       else if (iteration_base.exists(key)) begin
         if (dest_tag != pool_tag(iteration_base[key], dest_offset[rec][index]))
-          mismatch($sformatf("replayed slot %0d iteration %0d: destination tag %0d, expected base %0d + %0d",
-                             s, iteration, dest_tag, iteration_base[key], dest_offset[rec][index]));
+          mismatch($sformatf("replayed slot %0d iteration %0d of a %0d-micro-op body: destination tag %0d, expected base %0d + %0d",
+                             s, iteration, records[rec].n, dest_tag, iteration_base[key], dest_offset[rec][index]));
       end
       if (tag_state[dest_tag & mask] == TAG_HELD)
         mismatch($sformatf("replayed slot %0d iteration %0d: destination tag %0d is still held", s, iteration, dest_tag));
@@ -749,10 +781,14 @@ class lrb_model;
 
     // source tags against the renamer's map
     for (int k = 0; k < 3; k++) begin
-      bit source_valid = stored[54 + 7*k];
-      int source = stored[48 + 7*k +: 6];
-      int seen = out[101 + 9*k +: 9];
-      int want = source_valid ? map[source] : 0;
+      bit source_valid;
+      int source;
+      int seen;
+      int want;
+      source_valid = stored[54 + 7*k];
+      source = stored[48 + 7*k +: 6];
+      seen = out[101 + 9*k +: 9];
+      want = source_valid ? map[source] : 0;
       if (squashed)
         continue;
       if (seen != want)
@@ -778,14 +814,22 @@ class lrb_model;
 
   // the allocator takes the first range from its pointer whose tags are all free
   function void establish_base(int rec, int key, int base, bit squashed);
-    int d = records[rec].d;
-    int relative = base & mask;
+    int d;
+    int relative;
     int low_time;
+    d = records[rec].d;
+    relative = base & mask;
     iteration_base[key] = base;
+    if (verbose)
+      $display("model %0d: iteration %0d of session %0d at base %0d, pointer %0d%s", now, key % 4096, rec, base,
+               pool_base | pointer, pointer_known ? "" : " (unknown)");
     if (!in_pool(base)) begin
       mismatch($sformatf("iteration base %0d outside the pool %0d..%0d", base, pool_base, pool_base + mask));
       return;
     end
+    // rows presented after a flush or restore was driven are dropped by the core and move no pointer
+    if (squashed)
+      return;
     low_time = (row_times.size() >= 14) ? row_times[row_times.size() - 14] - 2 : session_start_cycle - 2;
     if (d == 0) begin
       if (pointer_known && relative != pointer)
@@ -795,22 +839,28 @@ class lrb_model;
       return;
     end
     for (int i = 0; i < d; i++) begin
-      int t = (relative + i) & mask;
+      int t;
+      t = (relative + i) & mask;
       if (tag_state[t] != TAG_FREE && tag_changed[t] < low_time)
         mismatch($sformatf("range at %0d (%0d tags) overlaps held tag %0d", base, d, pool_base | t));
     end
     if (pointer_known) begin
-      int candidate = pointer;
-      bit found = 0;
-      bit skipped_free = 0;
+      int candidate;
+      bit found;
+      bit skipped_free;
+      candidate = pointer;
+      found = 0;
+      skipped_free = 0;
       for (int attempt = 0; attempt < 4 * 256 + 2 && !found && !skipped_free; attempt++) begin
-        bit definitely_free = 1;
+        bit definitely_free;
+        definitely_free = 1;
         if (candidate == relative) begin
           found = 1;
           break;
         end
         for (int i = 0; i < d; i++) begin
-          int t = (candidate + i) & mask;
+          int t;
+          t = (candidate + i) & mask;
           if (tag_state[t] != TAG_FREE || tag_changed[t] >= low_time)
             definitely_free = 0;
         end
@@ -824,7 +874,8 @@ class lrb_model;
         mismatch($sformatf("base %0d not reachable from the pointer %0d in steps of %0d", base, pool_base | pointer, d));
     end
     for (int i = 0; i < d; i++) begin
-      int t = (relative + i) & mask;
+      int t;
+      t = (relative + i) & mask;
       if (tag_state[t] == TAG_FREE) begin
         tag_state[t] = TAG_ALLOCATED;
         tag_changed[t] = now;
@@ -884,8 +935,12 @@ class lrb_model;
         mismatch("normal session end with dec_resume_loop set");
     end else if (!resume_loop)
       mismatch($sformatf("session ended at iteration %0d before %0d without a tag stop", iteration, records[current].p - 1));
-    else
+    else begin
+      tag_stops++;
+      if (iteration == 0)
+        empty_stops++;
       check_tag_stop();
+    end
     compare_map(seen_map, map_image(), "session exit map");
     records[current].ended = 1;
     if (iteration == 0)
@@ -897,14 +952,18 @@ class lrb_model;
   endfunction
 
   function void check_tag_stop();
-    int d = records[current].d;
-    int candidate = pointer;
+    int d;
+    int candidate;
+    d = records[current].d;
+    candidate = pointer;
     if (!pointer_known || d == 0)
       return;
     for (int attempt = 0; attempt < pool_size; attempt++) begin
-      bit definitely_free = 1;
+      bit definitely_free;
+      definitely_free = 1;
       for (int i = 0; i < d; i++) begin
-        int t = (candidate + i) & mask;
+        int t;
+        t = (candidate + i) & mask;
         if (tag_state[t] != TAG_FREE || tag_changed[t] >= now - tag_wait - 12)
           definitely_free = 0;
       end
@@ -917,7 +976,8 @@ class lrb_model;
   endfunction
 
   function void compare_map(bit [64*9-1:0] seen, bit [64*9-1:0] want, string what);
-    int shown = 0;
+    int shown;
+    shown = 0;
     for (int r = 0; r < 64; r++)
       if (seen[9*r +: 9] != want[9*r +: 9]) begin
         if (shown < 4)
@@ -929,8 +989,9 @@ class lrb_model;
   // the core's flush, driven in the cycle before edge E0
 
   function void flush(int cycle, bit kill, int session);
-    int e0 = cycle + 1;
+    int e0;
     int keep;
+    e0 = cycle + 1;
     now = cycle;
     drop_until = e0 + 1;
     flush_quiet_until = e0 + 2;
@@ -943,10 +1004,14 @@ class lrb_model;
         pass_queue[i].cutoff = cycle + 3;
       end
     keep = kill ? history_start_of(records[session].serial) : history.size();
+    if (verbose)
+      $display("model %0d: flush, kill %0b session %0d, state %0d, live %0h", now, kill, session, state, live_mask());
     void'(stop_activity(cycle, cycle + 3, cycle + 4));
     if (kill) begin
-      int age = records[session].age;
-      bit alive = records[session].live;
+      int age;
+      bit alive;
+      age = records[session].age;
+      alive = records[session].live;
       for (int i = 0; i < checkpoints; i++)
         if (records[i].live && alive && records[i].age >= age)
           records[i].live = 0;
@@ -956,7 +1021,8 @@ class lrb_model;
 
   // capture, session start and replay stop; returns 1 when a replaying session was stopped
   function bit stop_activity(int cycle, int cutoff, int fall_by);
-    bit was_replaying = 0;
+    bit was_replaying;
+    was_replaying = 0;
     if (state == CAPTURE || state == START) begin
       aborts++;
       records[current].live = 0;
@@ -1053,6 +1119,9 @@ class lrb_model;
     squash_after(keep);
     pointer = ((iteration_base[records[session].serial * 4096 + iteration] & mask) + records[session].d) & mask;
     pointer_known = 1;
+    if (verbose)
+      $display("model %0d: restore session %0d to iteration %0d, tag %0d, base %0d, pointer %0d", now, session, iteration, tag,
+               iteration_base[records[session].serial * 4096 + iteration], pool_base | pointer);
     index = records[session].loop_id & 15;
     if (exit_taken)
       predictor_count[index] = iteration + 1;
@@ -1068,7 +1137,8 @@ class lrb_model;
 
   // a retire of the session's last surviving closing branch
   function void retire(int cycle, int session);
-    int index = records[session].loop_id & 15;
+    int index;
+    index = records[session].loop_id & 15;
     now = cycle;
     if (!records[session].live) begin
       mismatch($sformatf("bench retired session %0d that is not live", session));
@@ -1078,6 +1148,21 @@ class lrb_model;
         && predictor_confidence[index] < 3)
       predictor_confidence[index]++;
     records[session].live = 0;
+  endfunction
+
+  // the oldest live session that has no closing branch in the core, which a flush must name
+  function int oldest_without_branch();
+    int pick = -1;
+    for (int i = 0; i < checkpoints; i++) begin
+      int serial;
+      int count;
+      serial = records[i].serial;
+      count = (branches_open.exists(serial) ? branches_open[serial] : 0)
+            + (branches_committed.exists(serial) ? branches_committed[serial] : 0);
+      if (records[i].live && count == 0 && (pick < 0 || records[i].age < records[pick].age))
+        pick = i;
+    end
+    return pick;
   endfunction
 
   // the core retires the oldest renamed micro-op; returns its freed pool tag or -1
@@ -1097,7 +1182,8 @@ class lrb_model;
   // a session whose last surviving closing branch has retired and which the core may now retire
   function int retire_ready();
     for (int i = 0; i < checkpoints; i++) begin
-      int serial = records[i].serial;
+      int serial;
+      serial = records[i].serial;
       if (records[i].live && records[i].ended && branches_open.exists(serial) && branches_open[serial] == 0
           && branches_committed.exists(serial) && branches_committed[serial] > 0)
         return i;
@@ -1135,7 +1221,8 @@ class lrb_model;
   endfunction
 
   function int live_mask();
-    int bits = 0;
+    int bits;
+    bits = 0;
     for (int i = 0; i < 4; i++)
       if (records[i].live)
         bits |= 1 << i;

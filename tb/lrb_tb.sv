@@ -163,6 +163,7 @@ module lrb_tb;
   bit env_on = 0;
   bit core_in_reset = 1;
   int reset_release_cycle = -100;
+  int reset_assert_cycle = 0;
 
   // loops and program
   bit [91:0] loop_body[16][264];
@@ -255,7 +256,8 @@ module lrb_tb;
   // micro-op construction
 
   function automatic int mix(int a, int b, int c);
-    int h = a * 1103515245 + b * 12345 + c * 2654435761 + seed * 97;
+    int h;
+    h = a * 1103515245 + b * 12345 + c * 2654435761 + seed * 97;
     h = h ^ (h >>> 13);
     h = h * 1274126177;
     return h ^ (h >>> 16);
@@ -263,7 +265,8 @@ module lrb_tb;
 
   function automatic bit [91:0] make_uop(int payload, bit s0v, int s0, bit s1v, int s1, bit s2v, int s2, bit dv, int dest,
                                           bit start_mark, bit end_mark, int loop_id);
-    bit [91:0] uop = '0;
+    bit [91:0] uop;
+    uop = '0;
     uop[47:0] = {16'(payload >>> 7), 32'(payload)};
     uop[53:48] = 6'(s0);
     uop[54] = s0v;
@@ -282,17 +285,23 @@ module lrb_tb;
   // a body of n micro-ops with d destination writers; registers 1 to 7 are rewritten so that
   // several are written twice and read across iterations, and registers 8 to 15 are live-ins
   function automatic void build_loop(int index, int loop_id, int n, int d, bit branch_writes, int misalign);
-    int writers = 0;
-    int plain = n - 1;
-    int plain_writers = branch_writes ? d - 1 : d;
-    int modulus = (d > 7) ? 7 : ((d > 2) ? d - 1 : 1);
+    int writers;
+    int plain;
+    int plain_writers;
+    int modulus;
+    writers = 0;
+    plain = n - 1;
+    plain_writers = branch_writes ? d - 1 : d;
+    modulus = (d > 7) ? 7 : ((d > 2) ? d - 1 : 1);
     loop_n[index] = n;
     loop_misalign[index] = misalign;
     for (int p = 0; p < n; p++) begin
-      int h = mix(index, p, loop_id);
-      bit closing = (p == n - 1);
+      int h;
+      bit closing;
       bit writes;
       int dest;
+      h = mix(index, p, loop_id);
+      closing = (p == n - 1);
       if (closing)
         writes = branch_writes;
       else
@@ -306,23 +315,30 @@ module lrb_tb;
   endfunction
 
   function automatic bit [91:0] filler_uop(int where, int s);
-    int h = mix(where, s, 77);
+    int h;
+    h = mix(where, s, 77);
     return make_uop(h, 1, (h >>> 4) & 63, 1, (h >>> 10) & 63, 0, 0, (h & 1), 16 + ((h >>> 16) & 15), 0, 0, 0);
   endfunction
 
   // groups of the current program position
 
   function automatic int groups_in_iteration(int index);
-    int rows = (loop_n[index] + 7) / 8;
+    int rows;
+    rows = (loop_n[index] + 7) / 8;
     return rows + ((loop_misalign[index] == SPLIT && loop_n[index] > 8) ? 1 : 0);
   endfunction
 
   function automatic void loop_group(int index, int g, output bit [7:0] valid, output bit [8*92-1:0] uop, output bit last);
-    int n = loop_n[index];
-    int rows = (n + 7) / 8;
-    int row = g;
-    bit [7:0] keep = 8'hFF;
-    bit split = (loop_misalign[index] == SPLIT && n > 8);
+    int n;
+    int rows;
+    int row;
+    bit [7:0] keep;
+    bit split;
+    n = loop_n[index];
+    rows = (n + 7) / 8;
+    row = g;
+    keep = 8'hFF;
+    split = (loop_misalign[index] == SPLIT && n > 8);
     if (split) begin
       row = (g == 0) ? 0 : g - 1;
       keep = (g == 0) ? 8'h0F : ((g == 1) ? 8'hF0 : 8'hFF);
@@ -399,12 +415,16 @@ module lrb_tb;
   // observation at the falling edge
 
   function automatic void observe();
-    bit strobe = ren_exit_valid;
-    bit falling = previous_replay && !dec_replay;
+    bit strobe;
+    bit falling;
+    strobe = ren_exit_valid;
+    falling = previous_replay && !dec_replay;
 
     if (ren_valid != 0) begin
-      int uops = 0;
-      bit replayed = 0;
+      int uops;
+      bit replayed;
+      uops = 0;
+      replayed = 0;
       if (credits <= 0)
         fail($sformatf("group presented with no credit (valid %02h)", ren_valid));
       credits--;
@@ -475,8 +495,10 @@ module lrb_tb;
       for (int i = 0; i < 8; i++)
         beat_order[i] = i;
       for (int i = 7; i > 0; i--) begin
-        int j = $urandom_range(i, 0);
-        int t = beat_order[i];
+        int j;
+        int t;
+        j = $urandom_range(i, 0);
+        t = beat_order[i];
         beat_order[i] = beat_order[j];
         beat_order[j] = t;
       end
@@ -495,8 +517,10 @@ module lrb_tb;
   endfunction
 
   function automatic void decoders_resume(bit resume_loop, bit resume_redirect);
-    int serial = held_serial;
-    bit pending = pending_count.exists(serial) && pending_count[serial] > 0;
+    int serial;
+    bit pending;
+    serial = held_serial;
+    pending = pending_count.exists(serial) && pending_count[serial] > 0;
     if (resume_redirect) begin
       decoder_mode = WAIT_REDIRECT;
       return;
@@ -513,10 +537,13 @@ module lrb_tb;
 
   // the branch unit reports closing branches whose outcome differs from their mark
   function automatic void branch_seen(int serial, int session, int iter, int tag, bit marked);
-    int l = session_offset[serial] + iter;
-    int trips = session_trips[serial];
+    int l;
+    int trips;
+    l = session_offset[serial] + iter;
+    trips = session_trips[serial];
     if (l <= trips - 1) begin
-      bit outcome_exit = (l == trips - 1);
+      bit outcome_exit;
+      outcome_exit = (l == trips - 1);
       if (marked != outcome_exit) begin
         bru_due.push_back(cycle + bru_delay);
         bru_sess.push_back(session);
@@ -533,7 +560,8 @@ module lrb_tb;
         end
       end
     end else if (!marked && ((wrong_path_resolve && l == trips) || (younger_first && l == trips + 2))) begin
-      int due = younger_first ? cycle + 2 : ((true_due + 1 > cycle + bru_delay) ? true_due + 1 : cycle + bru_delay);
+      int due;
+      due = younger_first ? cycle + 2 : ((true_due + 1 > cycle + bru_delay) ? true_due + 1 : cycle + bru_delay);
       bru_due.push_back(due);
       bru_sess.push_back(session);
       bru_iter.push_back(iter);
@@ -550,14 +578,21 @@ module lrb_tb;
   // branch unit drive: flushes first, then one resolution, then retires
 
   function automatic void branch_drive();
-    int pick = -1;
+    int pick;
+    pick = -1;
     bru_valid = 0;
     bru_flush_valid = 0;
     bru_flush_kill = 0;
     bru_retire_valid = 0;
 
     if (flush_request) begin
+      int orphan;
       flush_request = 0;
+      orphan = model.oldest_without_branch();
+      if (orphan >= 0 && (!flush_kill || model.records[orphan].age < model.records[flush_session].age)) begin
+        flush_kill = 1;
+        flush_session = orphan;
+      end
       bru_flush_valid = 1;
       bru_flush_kill = flush_kill;
       bru_flush_session = 2'(flush_session);
@@ -572,11 +607,15 @@ module lrb_tb;
       if (bru_due[i] <= cycle && (pick < 0 || bru_due[i] < bru_due[pick]))
         pick = i;
     if (pick >= 0) begin
-      int serial = bru_serial_q[pick];
-      int session = bru_sess[pick];
-      int iter = bru_iter[pick];
-      bit exit_taken = bru_exit_q[pick];
+      int serial;
+      int session;
+      int iter;
+      bit exit_taken;
       bit restores;
+      serial = bru_serial_q[pick];
+      session = bru_sess[pick];
+      iter = bru_iter[pick];
+      exit_taken = bru_exit_q[pick];
       bru_valid = 1;
       bru_session = 2'(session);
       bru_iteration = 12'(iter);
@@ -607,7 +646,8 @@ module lrb_tb;
     end
 
     begin
-      int session = model.retire_ready();
+      int session;
+      session = model.retire_ready();
       if (session >= 0) begin
         bru_retire_valid = 1;
         bru_retire_session = 2'(session);
@@ -620,10 +660,13 @@ module lrb_tb;
   // decoder drive
 
   function automatic void decoder_drive();
-    bit [7:0] valid = '0;
-    bit [8*92-1:0] uop = '0;
-    bit last = 0;
+    bit [7:0] valid;
+    bit [8*92-1:0] uop;
+    bit last;
     bit taken;
+    valid = '0;
+    uop = '0;
+    last = 0;
 
     if (target_pending && decoder_mode != HELD) begin
       target_pending = 0;
@@ -638,7 +681,8 @@ module lrb_tb;
     if (program_kind[segment] == STRAIGHT)
       straight_group(segment, group_index, valid, uop);
     else begin
-      int index = program_loop[segment];
+      int index;
+      index = program_loop[segment];
       loop_group(index, group_index, valid, uop, last);
       // records freed in the last few cycles make the capture decision ambiguous, so wait
       if (group_index == 0 && cycle - last_record_change < 8)
@@ -667,7 +711,8 @@ module lrb_tb;
   // renamer drive: credits, map beats, releases
 
   function automatic void renamer_drive();
-    int slot_count = 0;
+    int slot_count;
+    slot_count = 0;
     ren_credit = 0;
     case (credit_mode)
       CREDIT_STEADY:
@@ -687,7 +732,8 @@ module lrb_tb;
 
     ren_map_valid = 0;
     if (beats_sent < 8 && cycle >= beat_next) begin
-      int b = beat_order[beats_sent];
+      int b;
+      b = beat_order[beats_sent];
       ren_map_valid = 1;
       ren_map_beat = 3'(b);
       ren_map_data = beat_map[72*b +: 72];
@@ -698,7 +744,8 @@ module lrb_tb;
     ren_release_valid = '0;
     ren_release_tag = '0;
     while (slot_count < 8 && model.release_queue.size() > 0) begin
-      int tag = model.release_queue.pop_front();
+      int tag;
+      tag = model.release_queue.pop_front();
       ren_release_valid[slot_count] = 1;
       ren_release_tag[9*slot_count +: 9] = 9'(tag);
       model.released(tag, cycle);
@@ -729,7 +776,8 @@ module lrb_tb;
   always @(negedge clk) begin
     if (env_on) begin
       if (!rst_n || core_in_reset) begin
-        if (dec_ready === 1'b1)
+        // the synchronized reset clears dec_ready at the first edge after rst_n falls
+        if (dec_ready === 1'b1 && cycle > reset_assert_cycle)
           fail("dec_ready high while the core domain is in reset");
         dec_valid <= '0;
       end else begin
@@ -883,7 +931,8 @@ module lrb_tb;
 
   // run the program to its end and wait for the buffer to settle
   task automatic run_program(int limit);
-    int start = cycle;
+    int start;
+    start = cycle;
     start_program();
     while (cycle - start < limit) begin
       @(negedge clk);
@@ -899,7 +948,8 @@ module lrb_tb;
 
   // wait until every live session has retired
   task automatic drain(int limit);
-    int start = cycle;
+    int start;
+    start = cycle;
     while (model.live_mask() != 0 && cycle - start < limit)
       @(negedge clk);
     if (model.live_mask() != 0)
@@ -918,7 +968,8 @@ module lrb_tb;
   endtask
 
   task automatic wait_for_replay(int limit);
-    int start = cycle;
+    int start;
+    start = cycle;
     while (!dec_replay && cycle - start < limit)
       @(negedge clk);
     if (!dec_replay)
@@ -952,6 +1003,7 @@ module lrb_tb;
   task automatic core_reset(int length);
     @(negedge clk);
     rst_n = 0;
+    reset_assert_cycle = cycle;
     core_in_reset = 1;
     decoder_mode = DONE;
     dec_valid = '0;
@@ -1027,8 +1079,9 @@ module lrb_tb;
     int last;
     int low;
     int high;
-    int uops = 0;
+    int uops;
     real figure;
+    uops = 0;
     set_control(1, 0);
     build_loop(0, 8'h21, 4, 3, 0, ALIGNED);
     clear_program();
@@ -1442,7 +1495,8 @@ module lrb_tb;
     wait_cycles(30);
     write_register(8'h1C, 32'h8000_0000);
     begin
-      int at_write = model.replayed_presented;
+      int at_write;
+      at_write = model.replayed_presented;
       run_program(6000);
       read_register(8'h1C, data);
       if (data < 32'h8000_0000 || data > 32'h8000_0000 + (model.replayed_presented - at_write) + 64)
@@ -1515,7 +1569,8 @@ module lrb_tb;
 
     // the fabric reset in each cycle of a write across the crossing
     for (int offset = 0; offset < 8; offset++) begin
-      int value = 32'h40 + offset;
+      int value;
+      value = 32'h40 + offset;
       fork
         ahb_access(1, 8'h08, 2, value, data, error, aborted);
         begin
@@ -1592,6 +1647,7 @@ module lrb_tb;
     end
     void'($urandom(seed));
     model = new(CHECKPOINTS);
+    model.verbose = $test$plusargs("verbose");
 
     // both resets at the start
     rst_n = 0;
@@ -1619,6 +1675,9 @@ module lrb_tb;
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
+    $display("captures %0d, aborts %0d, sessions %0d, restores %0d, tag stops %0d, early stops %0d, replayed %0d",
+             model.captures, model.aborts, model.sessions, model.restores, model.tag_stops, model.empty_stops,
+             model.replayed_presented);
     if (model.worst_recovery >= 0)
       $display("FIGURE recovery_cycles %0d", model.worst_recovery);
     $display("FIGURE cycles %0d", cycle);
