@@ -24,8 +24,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(LANE_ROOT)/flow/common/layer_rc.tcl
 
 # floorplan
-# The outline is 57.456 x 112.32 um (1,064 sites by 416 rows); the lane
-# abstract's note in the specification derives it.
+# The first synthesis gives 2,650 um2 of cells, and scan flops add 305. With
+# about 10% for taps, port buffers, repair, the clock tree and hold buffers the
+# final lane holds some 3,250 um2, which at 52% needs 6,250 um2 of core beside
+# the 204 um2 of macros. With the strip at 5:1 (length 8W + 105 um, height a
+# fifth of it) that gives 57.456 x 112.32 um, 1,064 sites by 416 rows.
 export DIE_AREA = 0 0 57.456 112.32
 export CORE_AREA = 0 0 57.456 112.32
 export LANE_CORRIDOR_HEIGHT = 50
@@ -45,7 +48,9 @@ export MACRO_HOLD_HALO = 2
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# The corridor band has no M6 for horizontal wires, so the target density
+# sits close to the utilization and spreads the mid-height logic out of it.
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/common/scan_stitch.tcl
