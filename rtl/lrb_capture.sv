@@ -27,7 +27,7 @@ module lrb_capture
   output logic                        stage_end,
   output logic [7:0]                  stage_end_loop,
   output logic                        stage_broken,
-  output logic                        stage_overfull,
+  output logic                        overfull,
   input  logic                        stage_join,
   input  logic [OFFSET_BITS-1:0]      pool_mask,
 
@@ -161,7 +161,6 @@ module lrb_capture
 
   assign dests_after = dests_before + {5'd0, prefix[LANES]};
   assign pool_size = {2'd0, pool_mask} + 10'd1;
-  assign stage_overfull = |loop_end && {dests_after, 1'b0} > pool_size;
 
   // last-writer table
   // Offsets are kept to 7 bits because a capture with D over 128 never fits
@@ -273,6 +272,7 @@ module lrb_capture
   end
 
   assign row_dests = dests_in_row[count_row];
+  assign overfull = {dests_total, 1'b0} > pool_size;
   assign dests = dests_total[OFFSET_BITS-1:0];
 
   always_comb begin
@@ -314,6 +314,8 @@ module lrb_capture
   logic                  dep_clk;
   logic [1:0]            select;
   logic [4:0]            row;
+  logic [DEP_DEST_LSB+7:0] dep_low [4];
+  logic [WORD_BITS-1:0]  dep_high [4];
 
   lrb_clock_gate u_dep_gate (
     .clk(clk),
@@ -325,11 +327,10 @@ module lrb_capture
   always_ff @(posedge dep_clk) begin
     select <= c1_copy ? c1_copy_select : SELECT_DEPENDENCE;
     row <= c1_copy ? 5'd0 : entry_row;
-    for (int l = 0; l < LANES; l++)
-      if (c1_copy && l >= 4)
-        dep_data[WORD_BITS*l +: WORD_BITS] <= word[WORD_BITS*(l-4) +: WORD_BITS];
-      else
-        dep_data[WORD_BITS*l +: WORD_BITS] <= {11'd0, entry[l]};
+    for (int l = 0; l < 4; l++) begin
+      dep_low[l] <= entry[l];
+      dep_high[l] <= c1_copy ? word[WORD_BITS*l +: WORD_BITS] : {11'd0, entry[l+4]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -343,6 +344,10 @@ module lrb_capture
     for (int l = 0; l < LANES; l++) begin
       dep_select[2*l +: 2] = select;
       dep_row[5*l +: 5] = row;
+    end
+    for (int l = 0; l < 4; l++) begin
+      dep_data[WORD_BITS*l +: WORD_BITS] = {11'd0, dep_low[l]};
+      dep_data[WORD_BITS*(l+4) +: WORD_BITS] = dep_high[l];
     end
   end
 

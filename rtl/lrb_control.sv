@@ -114,7 +114,7 @@ module lrb_control
   logic                      stage_end;
   logic [7:0]                stage_end_loop;
   logic                      stage_broken;
-  logic                      stage_overfull;
+  logic                      overfull;
   logic [8:0]                body_length;
   logic [OFFSET_BITS-1:0]    dests;
   logic                      branch_writes;
@@ -202,7 +202,7 @@ module lrb_control
   assign deny_start = decide && !start_ok;
   assign continue_capture = stage_valid && stage_captured && stage_row != 5'd0 && phase == CAPTURE && !stop;
   assign join_capture = accept_start || continue_capture;
-  assign broken = join_capture && (stage_broken || stage_overfull);
+  assign broken = join_capture && stage_broken;
 
   // row of the group taken now
   // Outside a capture every taken group is written into row 0. The group after
@@ -237,12 +237,13 @@ module lrb_control
 
   // aborts and answers
   logic       abort;
+  logic       finish_abort;
   logic       take_record;
   logic       release_record;
   logic [2:0] late_answer;
   logic       ending_release;
 
-  assign abort = broken || overflow || (stop && (phase == CAPTURE || phase == FINISH || phase == START));
+  assign abort = broken || overflow || finish_abort || (stop && (phase == CAPTURE || phase == FINISH || phase == START));
   assign take_record = accept_start && !broken;
 
   // An aborted capture answers the loop end group once its entries are written.
@@ -250,7 +251,7 @@ module lrb_control
     if (!rst_n || stop)
       late_answer <= '0;
     else
-      late_answer <= {late_answer[1:0], broken && stage_end};
+      late_answer <= {late_answer[1:0], (broken && stage_end) || finish_abort};
   end
 
   // short-body copy and session start steps
@@ -267,6 +268,9 @@ module lrb_control
   logic       finish_done;
 
   assign short_body = body_length <= 9'd4;
+
+  // 2D against the pool is checked on the registered D, in the first cycle after the loop end group
+  assign finish_abort = phase == FINISH && finish_step == 3'd0 && overfull;
   assign finish_done = finish_step == (short_body ? 3'd4 : 3'd1);
   assign map_beat = phase == START && requested && ren_map_valid;
   assign map_done = map_beat && map_beats == 3'd7;
@@ -287,7 +291,9 @@ module lrb_control
         else if (continue_capture && stage_end)
           phase_next = FINISH;
       FINISH:
-        if (finish_done)
+        if (finish_abort)
+          phase_next = IDLE;
+        else if (finish_done)
           phase_next = START;
       START:
         if (map_done)
@@ -505,20 +511,25 @@ module lrb_control
   end
 
   // status and counters
+  logic [2:0] activity;
+  logic [CHECKPOINTS-1:0] live_q;
+
+  assign status = {4'(live_q), 1'b0, activity};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status <= '0;
+      activity <= '0;
+      live_q <= '0;
       count_capture <= 1'b0;
       count_abort <= 1'b0;
       count_session <= 1'b0;
       count_restore <= 1'b0;
       count_replayed <= '0;
     end else begin
-      status[0] <= phase_next == CAPTURE || phase_next == FINISH;
-      status[1] <= phase_next == START;
-      status[2] <= phase_next == REPLAY || phase_next == ENDING;
-      status[3] <= 1'b0;
-      status[7:4] <= 4'(live);
+      activity[0] <= phase == CAPTURE || phase == FINISH;
+      activity[1] <= phase == START;
+      activity[2] <= phase == REPLAY || phase == ENDING;
+      live_q <= live;
       count_capture <= accept_start;
       count_abort <= abort;
       count_session <= replay_rise;
@@ -547,7 +558,7 @@ module lrb_control
     .stage_end(stage_end),
     .stage_end_loop(stage_end_loop),
     .stage_broken(stage_broken),
-    .stage_overfull(stage_overfull),
+    .overfull(overfull),
     .stage_join(join_capture),
     .pool_mask(cmd_pool_mask),
     .body_length(body_length),

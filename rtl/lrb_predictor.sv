@@ -66,7 +66,7 @@ module lrb_predictor (
   end
 
   always_ff @(posedge clk) begin
-    if (group_valid && group_end) begin
+    if (group_valid && group_end && !run_stop) begin
       if (run_alive && group_end_loop == run_loop) begin
         if (run_count != 12'hfff)
           run_count <= run_count + 12'd1;
@@ -77,6 +77,28 @@ module lrb_predictor (
     end
   end
 
+  // branch unit updates, applied a cycle after they arrive
+  logic        restore_q;
+  logic        restore_exit_q;
+  logic [7:0]  restore_loop_q;
+  logic [11:0] restore_iteration_q;
+  logic        retire_q;
+  logic [7:0]  retire_loop_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restore_q <= 1'b0;
+      retire_q <= 1'b0;
+    end else begin
+      restore_q <= restore_valid;
+      retire_q <= retire_valid;
+    end
+    restore_exit_q <= restore_exit;
+    restore_loop_q <= restore_loop;
+    restore_iteration_q <= restore_iteration;
+    retire_loop_q <= retire_loop;
+  end
+
   // table updates
   // A retire, the end of a decode run and a restore can meet on one entry in
   // one cycle. They are applied in that order, so the restore wins.
@@ -85,8 +107,8 @@ module lrb_predictor (
   logic [3:0] restore_index;
 
   assign run_index = run_loop[3:0];
-  assign retire_index = retire_loop[3:0];
-  assign restore_index = restore_loop[3:0];
+  assign retire_index = retire_loop_q[3:0];
+  assign restore_index = restore_loop_q[3:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,13 +116,13 @@ module lrb_predictor (
     end else begin
       if (run_ends && !entry_valid[run_index])
         entry_valid[run_index] <= 1'b1;
-      if (restore_valid && restore_exit)
+      if (restore_q && restore_exit_q)
         entry_valid[restore_index] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (retire_valid && entry_valid[retire_index] && entry_tag[retire_index] == retire_loop[7:4]
+    if (retire_q && entry_valid[retire_index] && entry_tag[retire_index] == retire_loop_q[7:4]
         && entry_confidence[retire_index] != 2'd3)
       entry_confidence[retire_index] <= entry_confidence[retire_index] + 2'd1;
 
@@ -116,12 +138,12 @@ module lrb_predictor (
       end
     end
 
-    if (restore_valid) begin
-      if (restore_exit) begin
-        entry_tag[restore_index] <= restore_loop[7:4];
-        entry_count[restore_index] <= (restore_iteration == 12'hfff) ? 12'hfff : restore_iteration + 12'd1;
+    if (restore_q) begin
+      if (restore_exit_q) begin
+        entry_tag[restore_index] <= restore_loop_q[7:4];
+        entry_count[restore_index] <= (restore_iteration_q == 12'hfff) ? 12'hfff : restore_iteration_q + 12'd1;
         entry_confidence[restore_index] <= 2'd0;
-      end else if (entry_valid[restore_index] && entry_tag[restore_index] == restore_loop[7:4]) begin
+      end else if (entry_valid[restore_index] && entry_tag[restore_index] == restore_loop_q[7:4]) begin
         entry_confidence[restore_index] <= 2'd0;
       end
     end

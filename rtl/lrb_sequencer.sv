@@ -88,11 +88,9 @@ module lrb_sequencer
 
   // tag wait
   logic [7:0] waited;
-  logic       waiting;
   logic [7:0] wait_limit;
 
   assign wait_limit = (tag_wait == 8'd0) ? 8'd1 : tag_wait;
-  assign tag_stop = waiting && waited >= wait_limit;
 
   // row issue
   logic want;
@@ -144,14 +142,16 @@ module lrb_sequencer
 
   assign last_iteration = iteration - 12'd1;
 
+  // The count starts at the first failed attempt and the stop is registered
+  // as the count reaches TAGWAIT.
   always_ff @(posedge clk) begin
     if (!rst_n || load || stop || !run || grant_first) begin
-      waiting <= 1'b0;
       waited <= '0;
-    end else if ((request_first && !grant_first) || waiting) begin
-      waiting <= 1'b1;
+      tag_stop <= 1'b0;
+    end else if ((request_first && !grant_first) || waited != 8'd0) begin
       if (waited != 8'hff)
         waited <= waited + 8'd1;
+      tag_stop <= waited + 8'd1 >= wait_limit;
     end
   end
 

@@ -41,6 +41,13 @@ module lrb_sessions
   output logic [CHECKPOINTS-1:0]    live
 );
 
+  // Records killed by a restore are cleared a cycle later, and are taken as
+  // dead in that cycle. This keeps the restore decision off the live bits.
+  logic [CHECKPOINTS-1:0] held;
+  logic [CHECKPOINTS-1:0] killed;
+
+  assign live = held & ~killed;
+
   logic [7:0]                loop_id [CHECKPOINTS];
   logic [OFFSET_BITS-1:0]    count [CHECKPOINTS];
   logic [CHECKPOINTS-1:0]    writes;
@@ -139,15 +146,22 @@ module lrb_sessions
 
   // live bits and age order
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      killed <= '0;
+    else
+      killed <= restore_kill;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      live <= '0;
+      held <= '0;
       restored <= '0;
       for (int r = 0; r < CHECKPOINTS; r++)
         older[r] <= '0;
     end else begin
       for (int r = 0; r < CHECKPOINTS; r++) begin
         if (take && free_index == SESSION_BITS'(r)) begin
-          live[r] <= 1'b1;
+          held[r] <= 1'b1;
           restored[r] <= 1'b0;
           older[r] <= '0;
           for (int i = 0; i < CHECKPOINTS; i++)
@@ -156,9 +170,9 @@ module lrb_sessions
         end
         if (restore_hit[r])
           restored[r] <= 1'b1;
-        if (flush_kill[r] || restore_kill[r] || (release_valid && release_index == SESSION_BITS'(r))
+        if (flush_kill[r] || killed[r] || (release_valid && release_index == SESSION_BITS'(r))
             || (bru_retire_valid && retire_hit[r]))
-          live[r] <= 1'b0;
+          held[r] <= 1'b0;
       end
     end
   end
