@@ -4,7 +4,8 @@ Wendover-LRB design review
 Before design work the plan was reviewed by working concrete cases through it,
 recomputing its area, pin, timing and power budgets and following its hazards
 step by step. R1 to R10 were found in the plan, R11 to R15 in a second pass over
-the revised plan, and every one is fixed in the specification as listed here.
+the revised plan, and R16 when the first synthesis set the design's size.
+Every one is fixed in the specification as listed here.
 
 Bench runs are named by the testbench's ``+test=NAME`` plusarg. Records under
 ``runs/`` hold the placement and synthesis results that close the budget
@@ -161,6 +162,16 @@ findings.
      - ``dec_replay`` falls with ``dec_resume_redirect`` and the decoders
        follow the core's redirect.
      - ``flush``: replay in both modes, ``mispredict``: early and late exits
+
+   * - R16
+     - At the chosen ``CHECKPOINTS`` = 3 a lane holds 4,830 flops, so the
+       plan's four chains a lane would hold about 1,210 flops each, over the
+       limit of about 1,000.
+     - medium
+     - Five chains a lane, 45 in all (``scan_in[44:0]``), about 970 flops a
+       lane chain.
+     - the scan shift simulation through every chain, and the flow's chain
+       report at placement
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the

@@ -218,8 +218,8 @@ Port                Dir   Width   Description
 ``rst_n``           in    1       core reset, active low, asynchronous assertion
 ``scan_en``         in    1       scan shift enable
 ``test_mode``       in    1       test mode: reset synchronizers bypassed
-``scan_in``         in    37      chains 0 to 31 in the lanes (four a lane, lane ``l`` has 4l to 4l+3), 32 to 35 core chains of the top, 36 the fabric chain
-``scan_out``        out   37
+``scan_in``         in    45      chains 0 to 39 in the lanes (five a lane, lane ``l`` has 5l to 5l+4), 40 to 43 core chains of the top, 44 the fabric chain
+``scan_out``        out   45
 =================== ===== ======= ===============================================
 
 Control registers
@@ -294,8 +294,8 @@ Port               Dir   Width   Description
 ``dep_data``       in    46
 ``scan_en``        in    1
 ``test_mode``      in    1
-``scan_in``        in    4
-``scan_out``       out   4
+``scan_in``        in    5
+``scan_out``       out   5
 ================== ===== ======= ==============================================================
 
 Broadcast command

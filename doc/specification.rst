@@ -57,12 +57,12 @@ Levels and size
 ---------------
 
 =============== ======================== ========================== =====================================================
-Level           Instances                Cells (estimate)           Contents
+Level           Instances                Cells (first synthesis)    Contents
 =============== ======================== ========================== =====================================================
-``lrb_lane``    8, ``u_lane0`` to        23,000 each at             micro-op store, offset table, map copy with checkpoint
-                ``u_lane7``              ``CHECKPOINTS`` = 2        images, tag generation, skid queue, exit map slice,
+``lrb_lane``    8, ``u_lane0`` to        20,199 each at             micro-op store, offset table, map copy with checkpoint
+                ``u_lane7``              ``CHECKPOINTS`` = 3        images, tag generation, skid queue, exit map slice,
                                                                     pass-through
-``lrb_top``     1                        16,000 of its own          capture, sequencer, tag allocator, exit predictor,
+``lrb_top``     1                        32,658 of its own          capture, sequencer, tag allocator, exit predictor,
                                                                     session records, recovery, control registers,
                                                                     east-edge registers, reset synchronizers
 =============== ======================== ========================== =====================================================
@@ -797,17 +797,18 @@ flops. Scan ports stand in the RTL with ``scan_out`` tied low, and the flow
 stitches the chains by location after the first global placement.
 
 =================== ========== ================= ===============================================
-Chains              Ports      Domain            Contents (flops, estimate at ``CHECKPOINTS`` = 2)
+Chains              Ports      Domain            Contents (flops at ``CHECKPOINTS`` = 3)
 =================== ========== ================= ===============================================
-0 to 31             4 a lane   ``clk``           lane ``l`` on chains ``4l`` to ``4l + 3``, about 4,200 flops, 1,050 a chain
-32 to 35            4          ``clk``           top: capture, allocator, predictor, records, registers, east-edge registers, about 3,000 flops
-36                  1          ``hclk``          AHB slave, about 80 flops
+0 to 39             5 a lane   ``clk``           lane ``l`` on chains ``5l`` to ``5l + 4``, 4,830 flops, about 970 a chain
+40 to 43            4          ``clk``           top: capture, allocator, predictor, records, registers, east-edge registers, about 4,300 flops
+44                  1          ``hclk``          AHB slave, about 80 flops
 =================== ========== ================= ===============================================
 
-A lane's flops are the checkpoint images (1,280), the skid queue (1,040), the
-map copy (576), the offset table (576), and about 730 in the slot, pass, command,
-dependence, S2, output and exit registers. Every further checkpoint adds 640
-flops, 160 to each lane chain.
+A lane's flops are the checkpoint images (1,920), the skid queue (1,040), the
+map copy (576), the offset table (576), and about 720 in the slot, pass, command,
+dependence, S2, output and exit registers. The plan gave a lane four chains,
+which at three checkpoints would hold about 1,210 flops each, so a lane has
+five chains and the design 45 in all.
 
 Clock gates are ICG cells behind ``lrb_clock_gate`` with ``scan_en`` on the test
 enable, so every gated flop shifts. They gate the checkpoint images (one gate
@@ -1022,16 +1023,30 @@ that the budgets hold together.
 Cell budget
 ~~~~~~~~~~~
 
-At ``CHECKPOINTS`` = 2 a lane is about 23,000 cells and the top about 16,000 of
-its own, 8 x 23,000 + 16,000 = 200,000 in all. Each checkpoint adds 2,300 to
-2,600 cells to every lane (640 flops with their write and read selection), so
-about 19,600 to the whole design. After the first synthesis we set
-``CHECKPOINTS`` to the value from 1 to 4 that brings the total nearest 200,000.
-For example, a lane of 21,000 and a top of 15,000 at 2 checkpoints give 183,000,
-and 3 checkpoints give about 202,600, so 3 is chosen. No logic is added or
-removed to reach a size. Every figure in this section is an estimate until
-that synthesis. SLVT cells are at most 28% of the cells at each level and over
-the whole design.
+The plan put a lane at about 23,000 cells at ``CHECKPOINTS`` = 2 and the top at
+about 16,000 of its own, 8 x 23,000 + 16,000 = 200,000 in all. Each checkpoint
+adds 640 flops to every lane, with their write and read selection. After the
+first synthesis we set ``CHECKPOINTS`` to the value from 1 to 4 that brings the
+total nearest 200,000. No logic is added or removed to reach a size.
+
+The first synthesis of each level (standard cells at the slow corner, macros
+not counted) gave:
+
+=============== ============ ============ ==============================
+``CHECKPOINTS`` Lane         Top (own)    Whole design (8 lanes and top)
+=============== ============ ============ ==============================
+2               18,073       32,658       177,242
+3               20,199       32,658       194,250
+4               22,740       32,658       214,578
+=============== ============ ============ ==============================
+
+``CHECKPOINTS`` is therefore 3. The lane came out below the plan's estimate and
+the top about twice above it, mostly in the dependence analysis (the 64-entry
+last-writer table read by 24 sources and written by 8 destinations a cycle) and
+the allocator's 256-bit bitmaps with their range masks. The top's count was
+taken at 2 checkpoints, and its session records grow only a little with a
+third. The counts of every synthesis are recorded in the runs table. SLVT cells
+are at most 28% of the cells at each level and over the whole design.
 
 Verification figures
 --------------------

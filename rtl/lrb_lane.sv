@@ -56,9 +56,9 @@ module lrb_lane
   input  logic scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  logic test_mode,
-  input  logic [3:0] scan_in,
+  input  logic [4:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [3:0] scan_out
+  output logic [4:0] scan_out
 );
 
   assign scan_out = '0;

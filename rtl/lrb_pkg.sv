@@ -2,7 +2,7 @@
 package lrb_pkg;
 
   // checkpoint images per map copy, the design's sizing parameter (1 to 4)
-  localparam int CHECKPOINTS = 2;
+  localparam int CHECKPOINTS = 3;
 
   localparam int LANES = 8;
   localparam int UOP_BITS = 92;

@@ -8,11 +8,11 @@ module lrb_top
   input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic                          test_mode,
-  // Chains 32 to 36 are stitched by the flow, so their inputs have no load here.
+  // Chains 40 to 44 are stitched by the flow, so their inputs have no load here.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [36:0]                   scan_in,
+  input  logic [44:0]                   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [36:0]                   scan_out,
+  output logic [44:0]                   scan_out,
 
   // north, decoders
   input  logic [LANES-1:0]              dec_valid,
@@ -307,7 +307,7 @@ module lrb_top
   );
 
   // The flow stitches the top's own chains, four on clk and one on hclk.
-  assign scan_out[36:32] = 5'd0;
+  assign scan_out[44:40] = 5'd0;
 
   // replay lanes
   lrb_lane u_lane0 (
@@ -349,8 +349,8 @@ module lrb_top
     .cmd_pool_mask(cmd_pool_mask),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[4*0 +: 4]),
-    .scan_out(scan_out[4*0 +: 4])
+    .scan_in(scan_in[5*0 +: 5]),
+    .scan_out(scan_out[5*0 +: 5])
   );
 
   lrb_lane u_lane1 (
@@ -392,8 +392,8 @@ module lrb_top
     .cmd_pool_mask(cmd_pool_mask),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[4*1 +: 4]),
-    .scan_out(scan_out[4*1 +: 4])
+    .scan_in(scan_in[5*1 +: 5]),
+    .scan_out(scan_out[5*1 +: 5])
   );
 
   lrb_lane u_lane2 (
@@ -435,8 +435,8 @@ module lrb_top
     .cmd_pool_mask(cmd_pool_mask),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[4*2 +: 4]),
-    .scan_out(scan_out[4*2 +: 4])
+    .scan_in(scan_in[5*2 +: 5]),
+    .scan_out(scan_out[5*2 +: 5])
   );
 
   lrb_lane u_lane3 (
@@ -478,8 +478,8 @@ module lrb_top
     .cmd_pool_mask(cmd_pool_mask),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[4*3 +: 4]),
-    .scan_out(scan_out[4*3 +: 4])
+    .scan_in(scan_in[5*3 +: 5]),
+    .scan_out(scan_out[5*3 +: 5])
   );
 
   lrb_lane u_lane4 (
@@ -521,8 +521,8 @@ module lrb_top
     .cmd_pool_mask(cmd_pool_mask),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[4*4 +: 4]),
-    .scan_out(scan_out[4*4 +: 4])
+    .scan_in(scan_in[5*4 +: 5]),
+    .scan_out(scan_out[5*4 +: 5])
   );
 
   lrb_lane u_lane5 (
@@ -564,8 +564,8 @@ module lrb_top
     .cmd_pool_mask(cmd_pool_mask),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[4*5 +: 4]),
-    .scan_out(scan_out[4*5 +: 4])
+    .scan_in(scan_in[5*5 +: 5]),
+    .scan_out(scan_out[5*5 +: 5])
   );
 
   lrb_lane u_lane6 (
@@ -607,8 +607,8 @@ module lrb_top
     .cmd_pool_mask(cmd_pool_mask),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[4*6 +: 4]),
-    .scan_out(scan_out[4*6 +: 4])
+    .scan_in(scan_in[5*6 +: 5]),
+    .scan_out(scan_out[5*6 +: 5])
   );
 
   lrb_lane u_lane7 (
@@ -650,8 +650,8 @@ module lrb_top
     .cmd_pool_mask(cmd_pool_mask),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[4*7 +: 4]),
-    .scan_out(scan_out[4*7 +: 4])
+    .scan_in(scan_in[5*7 +: 5]),
+    .scan_out(scan_out[5*7 +: 5])
   );
 
 endmodule

@@ -35,8 +35,8 @@ module lrb_tb;
   logic hresetn = 0;
   logic scan_en = 0;
   logic test_mode = 0;
-  logic [36:0] scan_in = '0;
-  wire [36:0] scan_out;
+  logic [44:0] scan_in = '0;
+  wire [44:0] scan_out;
 
   logic [7:0] dec_valid = '0;
   logic [8*92-1:0] dec_uop = '0;
