@@ -164,10 +164,9 @@ module lrb_allocator
     end
   end
 
-  // presented rows leave the pending bitmap two cycles after their pop
-  // The mask of a presented row is registered before it clears the pending
-  // bitmap, so a flush or restore frees the pending tags one cycle late, when
-  // the mask of a pop at E0 has arrived. Nothing is allocated in between.
+  // presented rows leave the pending bitmap one cycle after their pop
+  // A flush or restore frees the pending tags one cycle late, once the row
+  // popped at E0 has left the bitmap. Nothing is allocated in between.
   logic                   present_q;
   logic [OFFSET_BITS-1:0] present_start_q;
   logic [OFFSET_BITS-1:0] present_stop_q;
@@ -186,12 +185,7 @@ module lrb_allocator
     present_stop_q <= present_stop;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !present_q)
-      present_mask <= '0;
-    else
-      present_mask <= range_mask(present_start_q, present_stop_q, pool_mask);
-  end
+  assign present_mask = present_q ? range_mask(present_start_q, present_stop_q, pool_mask) : '0;
 
   // free and pending bitmaps
   logic [POOL-1:0] allocated;
