@@ -128,7 +128,13 @@ module lrb_allocator
   end
 
   always_ff @(posedge clk) begin
-    if (prepare) begin
+    if (!rst_n) begin
+      length <= '0;
+      position1 <= '0;
+      position2 <= '0;
+      position3 <= '0;
+      position4 <= '0;
+    end else if (prepare) begin
       length <= count;
     end else if (setup == 2'd1) begin
       position2 <= position0;

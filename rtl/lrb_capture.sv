@@ -324,9 +324,17 @@ module lrb_capture
     .gated_clk(dep_clk)
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select <= SELECT_DEPENDENCE;
+      row <= '0;
+    end else if (|entry_write || c1_copy) begin
+      select <= c1_copy ? c1_copy_select : SELECT_DEPENDENCE;
+      row <= c1_copy ? 5'd0 : entry_row;
+    end
+  end
+
   always_ff @(posedge dep_clk) begin
-    select <= c1_copy ? c1_copy_select : SELECT_DEPENDENCE;
-    row <= c1_copy ? 5'd0 : entry_row;
     for (int l = 0; l < 4; l++) begin
       dep_low[l] <= entry[l];
       dep_high[l] <= c1_copy ? word[WORD_BITS*l +: WORD_BITS] : {11'd0, entry[l+4]};

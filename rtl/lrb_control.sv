@@ -319,10 +319,12 @@ module lrb_control
   end
 
   always_ff @(posedge clk) begin
-    if (take_record) begin
+    if (!rst_n)
+      session <= '0;
+    else if (take_record)
       session <= free_index;
+    if (take_record)
       trips <= lookup_count;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -428,18 +430,21 @@ module lrb_control
     if (!rst_n) begin
       ren_exit_valid <= 1'b0;
       ren_map_request <= 1'b0;
+      ren_exit_restore <= 1'b0;
+      ren_exit_session <= '0;
+      ren_exit_iteration <= '0;
     end else begin
       ren_exit_valid <= (restoring[3] && !bru_flush_valid) || replay_end;
       ren_map_request <= phase == START && start_beat == 4'd8 && drained && !requested && !stop;
-    end
-    if (restoring[3]) begin
-      ren_exit_restore <= 1'b1;
-      ren_exit_session <= restore_session[3];
-      ren_exit_iteration <= restore_iteration[3];
-    end else if (replay_end) begin
-      ren_exit_restore <= 1'b0;
-      ren_exit_session <= session;
-      ren_exit_iteration <= last_iteration;
+      if (restoring[3]) begin
+        ren_exit_restore <= 1'b1;
+        ren_exit_session <= restore_session[3];
+        ren_exit_iteration <= restore_iteration[3];
+      end else if (replay_end) begin
+        ren_exit_restore <= 1'b0;
+        ren_exit_session <= session;
+        ren_exit_iteration <= last_iteration;
+      end
     end
   end
 

@@ -63,8 +63,16 @@ module lrb_sequencer
   logic [3:0]       pair_count;
   logic [3:0]       pair_dests;
 
+  // the shape is reset so that the row fields of the command are known from reset on
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (!rst_n) begin
+      rows <= 6'd1;
+      short_body <= 1'b0;
+      tail_lanes <= '0;
+      tail_count <= '0;
+      pair_count <= '0;
+      pair_dests <= '0;
+    end else if (load) begin
       rows <= 6'((length + 9'd7) >> 3);
       short_body <= length <= 9'd4;
       tail_lanes <= 8'((16'd2 << (length[2:0] - 3'd1)) - 16'd1);
