@@ -1,9 +1,8 @@
 // Capture and dependence analysis. A taken group's lane fields are registered
-// from cap_data (C1), and in the next cycle (C2) every source of the group is
-// resolved against the last-writer table and the earlier slots of the group,
-// while the table and D are updated, so that one group a cycle needs no bypass.
-// The entries go out on dep_* one cycle later (C3). The same path carries the
-// short-body copy from lanes 0 to 3 into lanes 4 to 7.
+// from cap_data (C1), and in the next cycle (C2) every source is resolved against
+// the last-writer table and the earlier slots of the group while the table and D
+// are updated, so one group a cycle needs no bypass. The entries go out on dep_*
+// a cycle later (C3), and the same outputs carry the short-body copy into lanes 4 to 7.
 module lrb_capture
   import lrb_pkg::*;
 (
