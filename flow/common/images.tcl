@@ -10,7 +10,10 @@ set images $::env(IMAGES)
 set cells_only {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
 
 save_image -width 1200 {*}$cells_only $images/$stage.layout.png
-save_image -width 240 {*}$cells_only $::env(PICTURE)
+
+# Below about a pixel a row the drawing leaves the cells out, so the small
+# copy keeps 320 pixels across a lane.
+save_image -width 320 {*}$cells_only $::env(PICTURE)
 
 # The RUDY estimate needs no routing, so it shows crowding straight after placement.
 save_image -width 1200 {*}$cells_only -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \

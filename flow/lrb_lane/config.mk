@@ -24,13 +24,13 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(LANE_ROOT)/flow/common/layer_rc.tcl
 
 # floorplan
-# The first synthesis gives 2,650 um2 of cells, and scan flops add 305. With
-# about 10% for taps, port buffers, repair, the clock tree and hold buffers the
-# final lane holds some 3,250 um2, which at 52% needs 6,250 um2 of core beside
-# the 204 um2 of macros. With the strip at 5:1 (length 8W + 105 um, height a
-# fifth of it) that gives 57.456 x 112.32 um, 1,064 sites by 416 rows.
-export DIE_AREA = 0 0 57.456 112.32
-export CORE_AREA = 0 0 57.456 112.32
+# At three checkpoints synthesis gives 2,966 um2 of cells, and scan flops add
+# 352. With about 10% for taps, port buffers, repair, the clock tree and hold
+# buffers the final lane holds some 3,650 um2, which at 52% needs 7,020 um2 of
+# core beside the 204 um2 of macros. With the strip at 5:1 (length 8W + 105 um,
+# height a fifth of it) that gives 60.966 x 118.53 um, 1,129 sites by 439 rows.
+export DIE_AREA = 0 0 60.966 118.53
+export CORE_AREA = 0 0 60.966 118.53
 export LANE_CORRIDOR_HEIGHT = 50
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
