@@ -665,7 +665,7 @@ module lrb_control
     .rst_n(rst_n),
     .stop(stop),
     .stop_late(stop_1),
-    .pass_issue(pass_issue),
+    .pass_sent(cmd_pass),
     .load(replay_rise),
     .length(body_length),
     .short_count(dests[2:0]),

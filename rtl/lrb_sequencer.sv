@@ -10,7 +10,7 @@ module lrb_sequencer
   input  logic                      rst_n,
   input  logic                      stop,
   input  logic                      stop_late,
-  input  logic                      pass_issue,
+  input  logic                      pass_sent,
 
   input  logic                      load,
   input  logic [8:0]                length,
@@ -164,22 +164,26 @@ module lrb_sequencer
   end
 
   // skid mirror
-  // held counts rows from their command to their pop. A row can be popped at
-  // the second edge after its command, when it is one edge from the queue.
-  // The mirror is cleared one cycle after a flush or restore, and no pop is
-  // sent in either cycle, which keeps the branch unit's inputs off the counters.
+  // held counts rows from their command to their pop, and a pass-through row
+  // from the edge after its command, so that dec_valid reaches no counter. A
+  // row can be popped at the second edge after its command, when it is one
+  // edge from the queue. The mirror is cleared one cycle after a flush or
+  // restore and no pop is sent in either cycle, which keeps the branch unit's
+  // inputs off the counters.
   logic [3:0] held;
   logic [3:0] queued;
   logic [3:0] credits;
   logic       any_issue;
+  logic [3:0] occupied;
   logic       pop_ready;
   logic       issued_1;
   logic       issued_2;
   logic       pop_1;
 
-  assign any_issue = issue || pass_issue;
-  assign space = held < 4'd8;
-  assign room = held < 4'd7;
+  assign any_issue = issue || pass_sent;
+  assign occupied = held + {3'd0, pass_sent};
+  assign space = occupied < 4'd8;
+  assign room = occupied < 4'd7;
   assign pop_ready = credits != 4'd0 && (queued != 4'd0 || issued_2);
   assign pop = pop_ready && !stop && !stop_late;
 
@@ -200,8 +204,8 @@ module lrb_sequencer
     end else begin
       held <= held + {3'd0, any_issue} - {3'd0, pop_ready};
       queued <= queued + {3'd0, issued_2} - {3'd0, pop_ready};
-      issued_1 <= any_issue;
-      issued_2 <= issued_1;
+      issued_1 <= issue;
+      issued_2 <= issued_1 || pass_sent;
     end
   end
 
@@ -213,7 +217,7 @@ module lrb_sequencer
   end
 
   // the last pop is presented by the edge two after pop_sent falls
-  assign drained = held == 4'd0 && !pop_sent && !pop_1;
+  assign drained = occupied == 4'd0 && !pop_sent && !pop_1;
 
   // tag ranges of the rows between command and pop
   logic [TAG_BITS-1:0]    range_base [LANES];
@@ -256,7 +260,7 @@ module lrb_sequencer
     if (rst_n) begin
       assert (held <= 4'd8);
       assert (!(pop && held == 4'd0));
-      assert (!(issue && pass_issue && !stop));
+      assert (!(issue && pass_sent));
       assert (credits <= 4'd8);
     end
   end
