@@ -194,7 +194,7 @@ module lrb_lane
   logic replay_read;
   logic copy_read;
   logic [4:0] read_row;
-  logic [4:0] write_row;
+  logic [4:0] uop_write_row;
   logic [2:0] macro_write;
   logic [2:0] macro_read;
   logic [2:0][4:0] macro_addr;
@@ -205,7 +205,9 @@ module lrb_lane
   assign copy_read = cmd_copy && !lane_q[2];
   assign read_row = replay_read ? cmd_row : 5'd0;
 
-  assign write_row = capture_write_q ? cmd_row_q : dep_row_q;
+  // Capture writes only the two micro-op macros, so the dependence macro always
+  // takes its row from dep_*, even while a capture write is in the same cycle.
+  assign uop_write_row = capture_write_q ? cmd_row_q : dep_row_q;
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
@@ -219,9 +221,9 @@ module lrb_lane
     macro_wdata[SELECT_UOP_HIGH] = capture_write_q ? pass_uop_q[UOP_BITS-1:WORD_BITS] : dep_data_q;
     macro_wdata[SELECT_DEPENDENCE] = dep_data_q;
 
-    for (int m = 0; m < 3; m++) begin
-      macro_addr[m] = macro_write[m] ? write_row : read_row;
-    end
+    macro_addr[SELECT_UOP_LOW] = macro_write[SELECT_UOP_LOW] ? uop_write_row : read_row;
+    macro_addr[SELECT_UOP_HIGH] = macro_write[SELECT_UOP_HIGH] ? uop_write_row : read_row;
+    macro_addr[SELECT_DEPENDENCE] = macro_write[SELECT_DEPENDENCE] ? dep_row_q : read_row;
   end
 
   lrb_sram_32x46 u_uop_low (

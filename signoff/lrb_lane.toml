@@ -27,3 +27,51 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the functional comparison holds the test controls low"
+
+# Port budgets of the lane, derived in the specification (Lane port budgets)
+# from the top's budgets and the corridor delay.
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "dep_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cap_*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ren_exit_*"
+modes = ["func"]
+output_ns = [0.0, 0.675]
+
+[[timing.port]]
+name = "ren_*"
+modes = ["func"]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
