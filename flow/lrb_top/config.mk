@@ -29,12 +29,14 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_TYPICAL_LIB)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # floorplan
-# The strip is 564.678 x 112.32 um (10,457 sites by 416 rows): eight lanes,
+# The strip is 592.758 x 118.53 um (10,977 sites by 439 rows): eight lanes,
 # the 35 um top region and the channels, as the specification's outline
 # derives.
-export DIE_AREA = 0 0 564.678 112.32
-export CORE_AREA = 0 0 564.678 112.32
+export DIE_AREA = 0 0 592.758 118.53
+export CORE_AREA = 0 0 592.758 118.53
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export SCAN_SWAP_TCL ?= $(TOP_ROOT)/flow/common/scan_swap.tcl
+export SCAN_EXCLUDE = *_sync.stage_first* *_sync.stage_second*
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export MIN_ROUTING_LAYER = M2
@@ -47,6 +49,10 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_done.tcl
 
 # placement
+# Most ports meet a lane pin straight across the die edge, so a port buffer
+# would sit in a channel and bring the wire back out. The top's own outputs
+# leave registers, so no port gets a buffer.
+export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,5 +1,6 @@
-# Top floorplan: lanes along the strip, the east-edge registers in the east channel
+# Top floorplan: scan flops, lanes along the strip, the east-edge registers in the east channel
 
+source $::env(SCAN_SWAP_TCL)
 source [file join [file dirname [info script]] lanes.tcl]
 
 # east-edge registers
@@ -7,7 +8,12 @@ source [file join [file dirname [info script]] lanes.tcl]
 # top region, so their cells are kept in the east channel.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set east_x0 [lindex [lindex [strip_regions] end] 1]
+foreach region [strip_regions] {
+  lassign $region kind x0 x1
+  if {$kind eq "east"} {
+    set east_x0 $x0
+  }
+}
 set core [$block getCoreArea]
 set region [odb::dbRegion_create $block east_edge]
 odb::dbBox_create $region [expr {round($east_x0 * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
@@ -23,3 +29,19 @@ if {$members == 0} {
   error "floorplan.tcl: no cells of u_east_edge"
 }
 utl::report "East channel from x = [format %.3f $east_x0] um holds $members cells of u_east_edge"
+
+# channels between lanes
+# The top's logic belongs in the top region. Soft blockages keep the global
+# placer out of the lane channels and the west channel, which are left for
+# the repeaters and buffers that repair adds later.
+set blocked 0
+foreach region [strip_regions] {
+  lassign $region kind x0 x1
+  if {$kind ni {west channel}} {
+    continue
+  }
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [$core yMin] [expr {round($x1 * $dbu)}] [$core yMax]]
+  $blockage setSoft
+  incr blocked
+}
+utl::report "Soft placement blockages over $blocked channels"

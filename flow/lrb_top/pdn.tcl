@@ -20,12 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The corridor band stays free of M6 straps in the channels, so that the
 # top's wires keep their tracks from one lane to the next. The blockages
 # only steer the grid, and pdn_done.tcl removes them once it is built.
-set corridor_y0 [expr {$core_y0 + ($core_y1 - $core_y0 - 50.0) / 2}]
-set corridor_y1 [expr {$corridor_y0 + 50.0}]
+lassign [strip_corridor] corridor_y0 corridor_y1
 set ::grid_steering {}
 foreach region [strip_regions] {
   lassign $region kind x0 x1
-  if {$kind eq "channel"} {
+  if {$kind in {west channel inner east}} {
     lappend ::grid_steering [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
       [expr {round($x0 * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
       [expr {round($x1 * $dbu)}] [expr {round($corridor_y1 * $dbu)}]]

@@ -8,10 +8,6 @@ set ::die_y0 [expr {[$die yMin] / double($dbu)}]
 set ::die_x1 [expr {[$die xMax] / double($dbu)}]
 set ::die_y1 [expr {[$die yMax] / double($dbu)}]
 
-# The horizontal band of pins on the west and east edges matches the lanes'
-# M6 corridor, since those wires cross the lanes there.
-set band_y0 [expr {$::die_y0 + ($::die_y1 - $::die_y0 - 50.0) / 2}]
-set band_y1 [expr {$band_y0 + 50.0}]
 
 proc pin_layer {mterm} {
   foreach mpin [$mterm getMPins] {
@@ -48,8 +44,12 @@ proc spread_pins {names edge layer from to} {
   }
 }
 
-# top region
+# The pins on the west and east edges stand in the lanes' M6 corridor, since
+# those wires cross the lanes there.
 source [file join [file dirname [info script]] strip.tcl]
+lassign [strip_corridor] band_y0 band_y1
+
+# top region
 foreach region [strip_regions] {
   lassign $region kind x0 x1
   if {$kind eq "top"} {

@@ -20,7 +20,8 @@ proc strip_lanes {} {
 }
 
 # Regions from west to east as {kind x0 x1} in um, read from the placed lanes:
-# channel, lane or top.
+# west, lane, channel (between two lanes), inner (beside the top region), top
+# or east.
 proc strip_regions {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -31,16 +32,29 @@ proc strip_regions {} {
     set box [$inst getBBox]
     set lane_x0 [expr {[$box xMin] / double($dbu)}]
     set lane_x1 [expr {[$box xMax] / double($dbu)}]
-    if {$index == 4} {
-      lappend regions [list channel $x [expr {$x + $::inner_channel}]]
+    if {$index == 0} {
+      lappend regions [list west $x $lane_x0]
+    } elseif {$index == 4} {
+      lappend regions [list inner $x [expr {$x + $::inner_channel}]]
       lappend regions [list top [expr {$x + $::inner_channel}] [expr {$lane_x0 - $::inner_channel}]]
-      lappend regions [list channel [expr {$lane_x0 - $::inner_channel}] $lane_x0]
+      lappend regions [list inner [expr {$lane_x0 - $::inner_channel}] $lane_x0]
     } else {
       lappend regions [list channel $x $lane_x0]
     }
     lappend regions [list lane $lane_x0 $lane_x1]
     set x $lane_x1
   }
-  lappend regions [list channel $x [expr {[$core xMax] / double($dbu)}]]
+  lappend regions [list east $x [expr {[$core xMax] / double($dbu)}]]
   return $regions
+}
+
+# The lanes' M6 corridor as {y0 y1} in um: 50 um at mid-height, its foot on an
+# M6 track, as the lane draws it.
+proc strip_corridor {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set track [ord::microns_to_dbu 0.064]
+  set height [ord::microns_to_dbu 50.0]
+  set low [expr {(([$die yMin] + [$die yMax]) / 2 - $height / 2) / $track * $track}]
+  return [list [ord::dbu_to_microns $low] [ord::dbu_to_microns [expr {$low + $height}]]]
 }
