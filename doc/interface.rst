@@ -155,7 +155,8 @@ The buffer holds 8 group credits after reset, one for each group of the
 renamer's input queue. Presenting a group spends a credit and every
 ``ren_credit`` pulse returns one. Presenting an exit map spends none.
 
-``ren_exit_map`` holds its value between strobes. A session-end map is
+``ren_exit_map`` holds its value between strobes and is unknown after reset
+until the first map is loaded, since it is data and not reset. A session-end map is
 strobed after the session's last replayed group has been presented and before
 the first group that the decoders send after it. The renamer answers
 ``ren_map_request`` with the eight beats, in any order and with any gaps, after
@@ -183,7 +184,9 @@ The last surviving closing branch of a session is, for the core, the youngest
 replayed closing branch of that session that has not been squashed, once the
 session has ended. The buffer tells the core the last iteration it emitted on
 ``ren_exit_iteration``. The core sends no retire for a session that a flush
-killed, and it sends ``bru_valid`` only for closing branches whose outcome
+killed, nor for one whose session-end map carries iteration 0 (a tag stop
+before any closing branch was sent), which the buffer frees itself. It sends
+``bru_valid`` only for closing branches whose outcome
 differs from their predicted exit mark.
 
 West edge, control registers (fabric clock)
@@ -235,8 +238,8 @@ Offset  Register       Access Reset            Fields
 ======= ============== ====== ================ ==========================================================
 0x00    ``CTRL``       RW     0x0000_0005      [0] ``ENABLE`` new captures allowed; [2:1] ``THRESHOLD`` confidence needed to capture
 0x04    ``POOL``       RW     0x0008_0100      [8:0] ``BASE``; [19:16] ``SIZE_LOG2``, 4 to 8
-0x08    ``TAGWAIT``    RW     0x0000_0010      [7:0] cycles the allocator may wait for a range before a tag stop (0 reads back as 1)
-0x0C    ``STATUS``     RO     0                [0] capturing; [1] session starting; [2] replaying; [7:4] live session records
+0x08    ``TAGWAIT``    RW     0x0000_0010      [7:0] cycles the allocator may wait for a range before a tag stop (a write of 0 is stored as 1)
+0x0C    ``STATUS``     RO     0                [0] capturing; [1] session starting; [2] replaying; [3] zero; [7:4] live session records
 0x10    ``CAPTURES``   RW     0                captures started
 0x14    ``ABORTS``     RW     0                captures aborted
 0x18    ``SESSIONS``   RW     0                replay sessions started
@@ -250,16 +253,30 @@ effect only while ``CTRL.ENABLE`` is 0 and no session record is live, and it
 then also marks every pool tag free; at other times it is ignored. A
 ``SIZE_LOG2`` outside 4 to 8 is ignored in the same way. The counters wrap.
 
+``STATUS`` follows the buffer's state one cycle after it changes. Bit 0 covers
+the short-body copy as well as capture, and bit 2 covers the end of a session
+until its exit map is sent.
+
 Transfer outcomes:
 
+* A well-formed transfer holds ``ahb_hreadyout`` low for 5 or 6 ``hclk``
+  cycles, depending on the phase between the clocks, and for 6 or 7 when it
+  follows straight on another transfer, because the slave first waits for the
+  previous acknowledge to fall.
 * A transfer with ``ahb_hsize`` other than 2, or with ``ahb_haddr[1:0]`` not
   zero, gets a two-cycle ERROR response and has no effect.
 * A transfer while the core domain is in reset, or whose handshake is
   outstanding when the core domain enters reset, gets an ERROR response. A
   write that the core domain had already taken when its reset began may have
-  taken effect before the reset cleared it.
-* While ``hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY
-  and no transfer is taken.
+  taken effect before the reset cleared it. If the core's ready flag is seen
+  low in the same cycle as the acknowledge, the ERROR wins.
+* The core's ready flag rises 3 ``clk`` edges after the core domain leaves
+  reset, and the slave sees it 2 to 3 ``hclk`` cycles later. A transfer in
+  that window also gets ERROR, so an access in the first cycle after a core
+  reset ends always does.
+* ``ahb_hreadyout`` and ``ahb_hresp`` are registers. They go to high and OKAY
+  at the first ``hclk`` edge after ``hresetn`` falls and stay there while it is
+  low, and no transfer is taken meanwhile.
 * A write to a counter in the cycle in which the core updates it wins: the
   counter holds the written value and the update is lost.
 
@@ -330,9 +347,11 @@ Port                    Width   Meaning when set
 ======================= ======= ============================================================================
 
 ``cap_data`` carries ``{1'b0, valid, uop[91:48]}`` of the slot that the lane
-registered at its north edge in the previous cycle, except in the cycle in
-which the lane's command register holds ``cmd_copy``, when it carries the macro
-word. The offset table beats
+registered at its north edge in the previous cycle, except in lanes 0 to 3 in
+the cycle in which the lane's command register holds ``cmd_copy``, when it
+carries the macro word. Lanes 4 to 7 keep the slot fields on ``cap_data``
+during a copy. ``ren_uop`` follows the head of the skid queue in every cycle in
+which ``ren_valid`` is low, so its value is then of no meaning. The offset table beats
 of a session start always come before its map beats, so that each checkpoint
 image entry is written as ``{1, offset}`` for a register that the body writes
 and ``{0, tag}`` otherwise.
@@ -347,6 +366,7 @@ Case                                                         Outcome
 ``bru_valid`` during a restore (the next cycle)              handled in arrival order, one a cycle; an older iteration restores again, a younger one is ignored
 ``bru_valid`` and ``bru_flush_valid`` in one cycle           the flush is applied; the resolution only if its session survives the flush
 ``bru_valid`` after a restore of the same session            ignored for the restored iteration and later ones, and for younger sessions
+``bru_flush_valid`` one to three cycles after a restore      the restored map is not strobed on ``ren_exit_valid``, since the renamer rebuilds its map after a flush
 ``bru_retire_valid`` and ``bru_valid`` for one session       the resolution first, then the record is freed
 ``bru_flush_valid`` in the cycle a capture starts            the flush wins and the capture does not start
 ``ren_release_*`` for a tag that the allocator checks        the release takes effect at the next cycle; the allocator never takes a held tag

@@ -100,6 +100,13 @@ into A and B of lanes 4 to 7) are spaced by the top so that they never meet a
 read. The kit's simulation model ORs a write into the stored word, so the
 testbench uses our own model of the macro.
 
+A lane reads its macros for a replay row only when its ``cmd_lanes`` bit is
+set, and only lanes 0 to 3 read for a short-body copy, so rows that were never
+written stay out of the read data. A capture write is made only for a valid
+slot. Macro C takes its row from ``dep_row`` alone, even when a capture write
+into A and B (at ``cmd_row``) falls in the same cycle, because a long capture
+would otherwise write its dependence entries into the capture row.
+
 Offset table
 ~~~~~~~~~~~~
 
@@ -178,9 +185,9 @@ The skid queue holds eight 128-bit entries, each with the slot's valid bit.
 Every lane pushes every valid row and pops on every ``cmd_pop``, so the eight
 queues always hold the same rows and a row leaves the strip as one group. The
 top keeps its own count of occupied entries and rows in flight and never pushes
-a ninth row or pops an empty queue. A pop loads the output register, which
-drives ``ren_valid`` and ``ren_uop`` for exactly one cycle and is cleared in
-every cycle without a pop. The entries are clock gated per entry.
+a ninth row or pops an empty queue. A pop loads the output register, whose valid bit
+drives ``ren_valid`` for exactly one cycle and is cleared in every cycle
+without a pop. The entries are clock gated per entry.
 
 Exit map slice
 ~~~~~~~~~~~~~~
@@ -226,7 +233,9 @@ lane 0 ``cap_data`` shows a loop start mark goes to row 1, a decision made from
 that single bit in the cycle it arrives. The full start condition is evaluated
 from the registered ``cap_data`` one cycle later, in time for the third group.
 A row written for a group that starts no capture is simply overwritten later,
-and no replay reads the macros while this happens. The captured
+and no replay reads the macros while this happens. Note that a loop start group
+straight after a declined start sits in row 1, so it cannot start a capture
+itself. The next loop start group in row 0 can. The captured
 pass must be aligned, with body micro-op ``p`` in slot ``p mod 8``. Every
 group must be full except the one holding the loop end mark, whose valid slots
 are exactly 0 to ``e`` (``e`` being the slot of the loop end mark). Capture
@@ -235,7 +244,8 @@ aborts on any of these:
 * a group that breaks the alignment rule,
 * a loop start mark in any later group, or a second one in the group that
   holds the loop end mark,
-* a 33rd row (a body over 256 micro-ops),
+* a 33rd group (a body over 256 micro-ops), which aborts the capture at the
+  edge that takes it and is not written,
 * ``2D`` larger than the pool, or
 * a flush or a restore.
 
@@ -246,7 +256,9 @@ south unrenamed, whether or not capture succeeds, and the renamer renames it
 with its own free list.
 
 Dependence analysis uses a last-writer table ``lw[64] = {written, offset}``,
-cleared at capture start, and the counter ``D``. For micro-op ``p`` in body
+cleared at capture start, and the counter ``D``. The offsets in ``lw`` are
+stored in 7 bits, because a capture with ``D`` over 128 fails the ``2D``
+check against the largest pool and always aborts. For micro-op ``p`` in body
 order, each valid source reads ``lw[src]`` as left by every earlier micro-op,
 including earlier slots of the same group, and gets ``local = written`` and
 ``offset``. Then, if ``p`` writes a register, it gets ``dest_offset = D``,
@@ -299,8 +311,16 @@ pair          ``N <= 4``: row 0 every cycle, iteration ``j`` on lanes 0 to ``N -
 
 Every iteration needs its tag range at its first row, and a pair row needs both
 ranges. If only the first range is found, the row is issued single. A row is
-issued when the skid queue has room for it (occupancy plus rows in flight below
-eight) and its tags are there. ``REPLAYED`` counts the micro-ops of every issued
+issued when the skid queue has room for it and its tags are there.
+
+The top keeps a mirror of the skid queues that counts every row from its
+command until its pop. A replayed row counts from the edge that registers its
+command and a pass-through row from the edge after, so that ``dec_valid``
+never reaches a counter. In the cycle between, the pass-through command in the
+command register is added to the count. A replay row is issued while the
+mirror holds at most seven rows. ``dec_ready`` is registered high only while it
+holds at most six, because a group can still be taken at the edge that
+registers ``dec_ready``. ``REPLAYED`` counts the micro-ops of every issued
 row. The sequencer also drives ``cmd_pop`` whenever the queue holds a row and a
 credit is left, for pass-through and replay alike.
 
@@ -328,10 +348,14 @@ sets its free bit at the next edge. A tag outside the pool, or one that is
 already free, is ignored, and two slots with one tag free it once.
 
 A pending bitmap marks tags that have been allocated but whose micro-op has not
-been presented south. A row counts as presented once its pop has been issued. At
-a flush or a restore the buffer frees every pending tag, which covers rows in
-the pipeline, in the skid queues and the not yet issued rows of the current
-iteration. Tags of micro-ops that were presented are freed by the core.
+been presented south. A row counts as presented once its pop has been issued,
+and leaves the bitmap one cycle after the pop. A flush or restore registered at
+E1 frees every pending tag at E2, once the row popped at E0 has left the
+bitmap. This covers rows in the pipeline, in the skid queues and the not yet
+issued rows of the current iteration. Tags granted at E1 to a row that is then
+not sent are pending too and are freed with them, and nothing is allocated in
+the cycle between. Tags of micro-ops that were presented are freed by the
+core.
 
 Capture aborts when ``2D`` exceeds the pool, so two consecutive ranges never
 overlap. If no range is found for the next iteration within ``TAGWAIT`` cycles,
@@ -364,6 +388,11 @@ a session that was never restored adds one to the confidence. A restore with
 ``bru_exit`` = 1 at iteration ``k`` sets the count to ``k + 1`` and the
 confidence to 0. A restore with ``bru_exit`` = 0 sets the confidence to 0.
 
+Updates from a restore or a retire are registered and reach the table a cycle
+after the restore or retire is applied at E1. When a retire, the end of a
+decode run and a restore hit one entry in the same cycle, the restore wins,
+then the run end, then the retire.
+
 With the reset ``CTRL`` value (``THRESHOLD`` = 2), a loop that runs five
 iterations every time is written with count 5 at its first run, reaches
 confidence 2 at its third, and is captured at the start of its fourth.
@@ -385,7 +414,10 @@ age                 order among the live records
 =================== ======================================================
 
 A record is taken at capture start and freed by an abort, a flush or restore
-that kills it, a retire, or a tag stop before the first iteration.
+that kills it, a retire, or a tag stop before the first iteration. A record
+killed by a restore at E1 is cleared a cycle later, at E2, to keep the restore
+decision off the live bits. It is masked out of the live bits from E1 on, so
+a resolution for it in that cycle is ignored.
 
 Recovery
 ~~~~~~~~
@@ -549,9 +581,10 @@ Capture
 ~~~~~~~
 
 Capture runs at decode speed, one group a cycle, through the C0 to C5 stages of
-the capture pipeline. The loop end group closes the capture, and the top then
-checks ``2D`` against the pool and the alignment of that group. Meanwhile every
-captured group also passes through to the renamer.
+the capture pipeline. The loop end group closes the capture. Its alignment is checked in C2
+like any group, and ``2D`` is checked against the pool a cycle later, from the
+registered ``D``. Meanwhile every captured group also passes through to the
+renamer.
 
 Session start
 ~~~~~~~~~~~~~
@@ -559,10 +592,11 @@ Session start
 Once the loop end group's dependence entries are written, and the short-body
 copy is done for ``N <= 4``, a successful capture starts the session:
 
-#. The top waits until the captured pass has been presented on ``ren_*`` (skid
-   queues empty and nothing in flight).
-#. It pulses ``ren_map_request`` and sends the eight offset table beats
-   (``cmd_load_beat`` 8 to 15) from ``lw``.
+#. The top sends the eight offset table beats (``cmd_load_beat`` 8 to 15)
+   from ``lw`` on consecutive cycles.
+#. Once they are done and the captured pass has drained (skid queues empty,
+   nothing in flight and the last group presented), it pulses
+   ``ren_map_request``.
 #. Each ``ren_map`` beat, in whatever order the renamer sends them, is
    forwarded as a map beat (``cmd_load_beat`` 0 to 7) with ``cmd_checkpoint``
    set to the session. Each lane loads the map entries and forms the image
@@ -616,9 +650,8 @@ Edge   Work
 ====== ==============================================================================================
 E0     ``bru_flush_*`` sampled by the east-edge registers, the group taken at E0 already in flight
 E1     ``cmd_flush`` registered with no row, the group taken at E1 dropped, ``dec_ready`` low,
-       ``dec_replay`` low with ``dec_resume_redirect`` if a session was replaying, records killed,
-       pending tags freed
-E2     lanes hold ``cmd_flush``
+       ``dec_replay`` low with ``dec_resume_redirect`` if a session was replaying, records killed
+E2     lanes hold ``cmd_flush``, pending tags freed
 E3     S2 registers invalid, skid queues empty, no pop, ``dec_ready`` may rise
 ====== ==============================================================================================
 
@@ -635,8 +668,8 @@ Edge   Work
 ====== ============================================================================================
 E0     ``bru_*`` sampled by the east-edge registers
 E1     record matched, ``base(k)`` by one subtraction, ``cmd_restore``, ``cmd_flush``, ``cmd_base`` and
-       ``cmd_checkpoint`` registered, younger sessions killed, pending tags freed, pointer rolled back
-E2     lanes register the restore, top registers ``cmd_exit``
+       ``cmd_checkpoint`` registered, younger sessions killed
+E2     lanes register the restore, top registers ``cmd_exit``, pending tags freed, pointer rolled back
 E3     every map copy holds the restored map, pipeline and skid queues empty
 E4     exit registers loaded, top registers ``ren_exit_valid`` (restore 1, session, ``k``), ``dec_replay``
        falls with ``dec_resume_redirect`` if the session or a killed one was replaying
@@ -707,8 +740,11 @@ group gets exactly one answer unless a flush or restore comes first:
 * ``dec_continue`` two edges after the group is taken, when no capture is in
   progress (including the case that capture could not start because no record
   or checkpoint was free),
-* ``dec_continue`` after the group's dependence entries are written, when the
-  capture that it ends has aborted,
+* ``dec_continue`` three edges after the edge that registers the abort, when
+  the capture that the group ends has aborted. For an end group that breaks the
+  alignment rule that is ``t+5``, with ``t`` the edge that takes the group, and
+  for ``2D`` larger than the pool, which is checked a cycle later, it is
+  ``t+6``,
 * a rising ``dec_replay`` at the end of a successful session start.
 
 The testbench checks the one-answer rule on every loop end group and the
@@ -775,7 +811,8 @@ two-flop synchronizer whatever the phase of ``hclk``, so that an outstanding
 transfer is answered with ERROR rather than waiting for an acknowledge that the
 reset cleared. Four core cycles are 5 ns, two fabric cycles, which is more than
 one ``hclk`` period plus the sampling window. The ready flag then stays low
-until two core edges after the release and until the request has been seen low.
+until the synchronized request has been seen low after the release, for the
+time given under Control registers in the interface document.
 
 ``hresetn`` clears the fabric side, which drops its request at the first
 ``hclk`` edge of the reset (at most 2.5 ns). The core sees the request fall
@@ -836,21 +873,26 @@ the repository.
 Floorplan
 ---------
 
-The block is a 5:1 strip, long side east-west, first estimated at 545 x 109 um
-(see Outline) and fixed at RTL freeze. Lanes run the full height, and the top
-region sits in the middle so that the broadcast reaches four lanes each way.
+The block is a 5:1 strip of 592.758 x 118.53 um, long side east-west, derived
+from the first synthesis at ``CHECKPOINTS`` = 3 (see Outline). The outline is
+fixed at RTL freeze. Lanes run the full height, and the top region sits in the
+middle so that the broadcast reaches four lanes each way.
 
-================ ================ ==============================================================
-Region           x (um)           Contents
-================ ================ ==============================================================
-west channel     0 to 10          AHB pins, repeaters
-lanes 0 to 3     10 to 245        55 um each, 5 um channels between them, mirrored (MY)
-channel          245 to 255       repeaters, track jogs, lane 3's pin escape
-top region       255 to 290       top logic, ``clk`` and ``rst_n`` entry
-channel          290 to 300       as on the west side
-lanes 4 to 7     300 to 535       55 um each, 5 um channels between them, unmirrored (R0)
-east channel     535 to 545       ``bru_*`` pins and the east-edge registers
-================ ================ ==============================================================
+================ ================== ==============================================================
+Region           x (um)             Contents
+================ ================== ==============================================================
+west channel     0 to 10            AHB pins, repeaters
+lanes 0 to 3     10 to 268.86       60.966 um each, 5 um channels between them, mirrored (MY)
+channel          268.86 to 278.86   repeaters, track jogs, lane 3's pin escape
+top region       278.86 to 313.89   top logic, ``clk`` and ``rst_n`` entry
+channel          313.89 to 323.89   as on the west side
+lanes 4 to 7     323.89 to 582.76   60.966 um each, 5 um channels between them, unmirrored (R0)
+east channel     582.76 to 592.76   ``bru_*`` pins and the east-edge registers
+================ ================== ==============================================================
+
+For example, lane 1 spans x = 75.97 to 136.93 um and lane 6 spans x = 455.83
+to 516.79 um. Lanes 0 to 3 are counted from the west edge and lanes 4 to 7 from
+the east edge, and the top region takes the 35.03 um left between them.
 
 Lanes 0 to 3 are mirrored about the y axis so that every lane's inner edge faces
 the top region. The narrow channels between neighbouring lanes are needed
@@ -861,24 +903,29 @@ channels. Every channel is at most 10 um.
 Lane
 ~~~~
 
-The lane abstract is drawn in R0, with its inner edge on the west side.
+The lane is 60.966 x 118.53 um, 1,129 sites by 439 rows. Its abstract is
+drawn in R0, with its inner edge on the west side.
 
-* ``dec_*`` pins are on the north edge under the slot's decoder, and ``ren_*``
-  pins on the south edge. ``scan_in`` and ``scan_out`` are on the north edge
+* ``dec_*`` pins are on the north edge under the slot's decoder, west of the
+  macro column, and ``ren_*`` pins on the south edge. ``scan_in`` and ``scan_out`` are on the north edge
   under their top-level ports.
 * ``cmd_*``, ``dep_*``, ``cap_data``, ``clk``, ``rst_n``, ``lane_index``,
   ``scan_en`` and ``test_mode`` (253 pins) are on the inner edge on M4, inside
   the corridor's band. That is about 0.2 um, or four M4 tracks, a pin.
-* The three macros are stacked along the outer edge in the north half (y from
-  about 67 to 105 um), in R0 so that their pins face the inner edge, with a
-  2 um halo for hold buffers at their inputs.
+* The three macros are stacked in one column flush with the outer (east) and
+  north edges, from y = 84.86 to 118.53 um, just above the corridor band. They
+  are in R0 so that their pins face the inner edge. Each origin sits on the
+  0.048 um M4 track grid, so the macros are 11.232 um apart, and the dependence
+  macro is lowest, nearest the map copy and tag sums. A 2 um soft blockage
+  0.5 um west of the column keeps room for hold buffers at the macro inputs.
 * The map copy, offset table and checkpoint images sit at mid-height next to
   the inner-edge pins. The slot registers are along the north edge and the
   skid queue and output registers along the south edge.
-* Lane signals route on M1 to M6. The M6 band from y = 29.5 to 79.5 um is the
-  corridor, kept free of lane routing and of M6 straps. The lane still places
-  cells and routes M1 to M5 under it, and its macros sit partly under it
-  because they block only M1 to M4.
+* Lane signals route on M1 to M6. The M6 band from y = 34.24 to 84.24 um is
+  the corridor, kept free of lane routing and of M6 straps. It is centred in
+  the lane's height with its foot on an M6 track (59.265 - 25 = 34.265 um,
+  down to the track at 34.24 um). The lane still places cells and routes M1 to
+  M5 under it.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -892,8 +939,9 @@ Power grid
 ----------
 
 The supply enters only through bumps on a 50 um pitch. Two rows fall on the
-strip, at y = 29.5 and 79.5 um, with sites at x = 22.5 to 522.5 um, eleven a
-row. VDD and VSS alternate along a row and between the rows, so every column
+strip, one pitch apart and centred in its height, at about y = 34.2 and
+84.2 um. Twelve sites fit in a row, centred on the strip from about x = 21.4 to
+571.4 um. VDD and VSS alternate along a row and between the rows, so every column
 holds both rails and each rail's bumps are 100 um apart along a row.
 
 ======== ============================================================================================
@@ -916,19 +964,25 @@ Derivations
 Outline
 ~~~~~~~
 
-A lane has about 4,200 flops in 23,000 cells. With the kit's scan flop at
-0.36 um2 and the other cells at about 0.07 um2, the average is about 0.125 um2,
-or 2,875 um2 a lane. Placement adds about 5% for buffers, taps and the clock
-tree, giving 3,020 um2. At 52% utilization (cell area over the core area less
-the macros) a lane needs 5,800 um2, plus 204 um2 for its three macros, about
-6,000 um2.
+The outline comes from the lane's cell area. At ``CHECKPOINTS`` = 3 the first
+synthesis gives 2,966 um2 of cells a lane, and the swap to scan flops adds
+352 um2. Taps, port buffers, repair, the clock tree and hold buffers add about
+10%, so the final lane holds some 3,650 um2. At the 52% target (cell area over
+the core area less the macros) that needs 7,020 um2 of core, and with the three
+macros (204 um2) a lane takes about 7,224 um2.
 
-The strip's length is ``L = 8W + 105`` um for lane width ``W`` (70 um of
-channels and the 35 um top region) and its height is ``H = L/5``. Solving
-``W x H = 6,000`` gives ``W`` = 55 um, ``L`` = 545 um and ``H`` = 109 um. The
-top region then holds about 2,100 um2 of cells in 3,815 um2, roughly 55%, with
-the channels beside it for repeaters. These figures are estimates. The outline
-is fixed from the first synthesis's cell areas at RTL freeze.
+The strip's length is ``L = 8W + 105`` um for lane width ``W``. The 105 um are
+the 10 um west and east channels, the six 5 um channels between neighbouring
+lanes, the two 10 um channels beside the top region and the 35 um top region.
+Its height is ``H = L/5``, so ``W x (8W + 105) / 5 = 7,224`` gives
+``W`` = 60.95 um and ``H`` = 118.5 um. On the kit's placement grid (0.054 um
+sites, 0.27 um rows) the lane becomes 1,129 sites by 439 rows, or
+60.966 x 118.53 um, and the strip 10,977 sites long, or 592.758 x 118.53 um,
+which leaves 35.03 um for the top region.
+
+The first lane placement at this outline reached 50.0% utilization, which leaves
+about two points for the clock tree and hold repair before the 52% expected on
+the final layout. The outline is fixed at RTL freeze.
 
 Corridor
 ~~~~~~~~
@@ -968,11 +1022,11 @@ design may drop 3% / 1.25 = 2.4%. The drops of the two levels add, and we share
 them as 0.625% for the lane and 2.375% for the top at 1.25 times, which is
 0.5% (3.5 mV of 0.7 V) for the lane and 1.9% (13.3 mV) for the top at the
 workload's power. The lane's share is small because its grid is short, with
-every cell within about 27 um of an M6 supply pin, while the top carries the
+every cell within about 25 um of an M6 supply pin, while the top carries the
 current of all eight lanes from two bump rows.
 
 For the top, a peak of about 70 mW (an estimate until the workload's activity
-is read) puts about 9 mA on each of the eleven VDD bumps. Each bump feeds a
+is read) puts about 8 mA on each of the twelve VDD bumps. Each bump feeds a
 100 x 50 um cell of the strip. Spread by M8 and M7 at an effective 1 ohm a
 square, its farthest point is about one square away with the load spread along
 the path, so the drop is a few mV before vias and the top region's own rails,
