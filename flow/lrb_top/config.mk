@@ -29,11 +29,23 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_TYPICAL_LIB)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # floorplan
-# The strip is 592.758 x 118.53 um (10,977 sites by 439 rows): eight lanes,
-# the 35 um top region and the channels, as the specification's outline
-# derives.
-export DIE_AREA = 0 0 592.758 118.53
-export CORE_AREA = 0 0 592.758 118.53
+# The strip follows the lane abstract: eight lanes at full height, channels of
+# 10 um at both ends and beside the top region, 5 um between neighbouring
+# lanes, and the top region. Its width is the one free figure until the
+# outline is fixed at RTL freeze.
+export OUTER_CHANNEL = 10
+export LANE_CHANNEL = 5
+export INNER_CHANNEL = 10
+export TOP_REGION_WIDTH ?= 35
+LANE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(LANE_LEF) 2>/dev/null)
+ifeq ($(LANE_SIZE),)
+$(error no lane abstract at $(LANE_LEF))
+endif
+STRIP_SIZE := $(shell echo $(LANE_SIZE) | awk '{ \
+  width = 8 * $$1 + 2 * $(OUTER_CHANNEL) + 2 * $(INNER_CHANNEL) + 6 * $(LANE_CHANNEL) + $(TOP_REGION_WIDTH); \
+  printf "%.3f %.3f", int(width / 0.054 + 0.999) * 0.054, $$2 }')
+export DIE_AREA = 0 0 $(STRIP_SIZE)
+export CORE_AREA = 0 0 $(STRIP_SIZE)
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export SCAN_SWAP_TCL ?= $(TOP_ROOT)/flow/common/scan_swap.tcl
 export SCAN_EXCLUDE = *_sync.stage_first* *_sync.stage_second*
@@ -45,6 +57,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
 # power grid
+# The whole design's power at the workload, the specification's estimate until
+# the bench's activity is read; the lanes take what the top's cells leave.
+export WORKLOAD_POWER_MW ?= 70
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_done.tcl
 
@@ -56,3 +71,4 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_done.tcl

@@ -30,18 +30,17 @@ if {$members == 0} {
 }
 utl::report "East channel from x = [format %.3f $east_x0] um holds $members cells of u_east_edge"
 
-# channels between lanes
-# The top's logic belongs in the top region. Soft blockages keep the global
-# placer out of the lane channels and the west channel, which are left for
-# the repeaters and buffers that repair adds later.
-set blocked 0
+# broadcast repeaters, fenced into the channels between lanes
+source [file join [file dirname [info script]] broadcast.tcl]
+
+# west channel
+# The top's logic belongs in the top region, so a soft blockage keeps the
+# global placer out of the west channel, which is left for repair buffers.
 foreach region [strip_regions] {
   lassign $region kind x0 x1
-  if {$kind ni {west channel}} {
-    continue
+  if {$kind eq "west"} {
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [$core yMin] \
+      [expr {round($x1 * $dbu)}] [$core yMax]]
+    $blockage setSoft
   }
-  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [$core yMin] [expr {round($x1 * $dbu)}] [$core yMax]]
-  $blockage setSoft
-  incr blocked
 }
-utl::report "Soft placement blockages over $blocked channels"

@@ -9,7 +9,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -39,9 +38,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
 # M7 in the core grid serves the top region and the channels. Its pitch
-# gives every 5 um channel one VDD and one VSS strap, and leaves about three
-# quarters of the M7 tracks there for the top's vertical wiring. Over the
-# lanes the lane grid below takes M7 instead.
+# gives a 5 um channel one VDD and one VSS strap, which pdn_done.tcl checks,
+# and leaves about three quarters of the M7 tracks there for the top's
+# vertical wiring. Over the lanes the lane grid below takes M7 instead.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 1.0
 
 # M8 spreads each bump's current along the strip. Its offset keeps every

@@ -1,9 +1,9 @@
 # Strip layout shared by the floorplan, pin and grid scripts
 
-# channel widths in um
-set ::outer_channel 10.0
-set ::lane_channel 5.0
-set ::inner_channel 10.0
+# channel widths in um, from the flow settings
+set ::outer_channel $::env(OUTER_CHANNEL)
+set ::lane_channel $::env(LANE_CHANNEL)
+set ::inner_channel $::env(INNER_CHANNEL)
 
 # Lane instances by index, found by their cell.
 proc strip_lanes {} {

@@ -1,0 +1,101 @@
+# Broadcast chains: one wire a bit over each lane, repeated in the channels
+
+# The broadcast reaches four lanes on each side. Left to the placer and the
+# repair, each lane gets its own copy from the top region, and up to three
+# copies of every bit then share the corridor over the inner lanes. Instead
+# each bit runs as a chain: a repeater at the inner edge of every lane but the
+# last drives that lane's pin and the next repeater, one lane farther out.
+# The repeaters are held in their channels and kept from later repair.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+set lanes [strip_lanes]
+set chains {west {3 2 1 0} east {4 5 6 7}}
+
+# Broadcast nets: the same net on the broadcast pins of every lane.
+set broadcast {}
+dict for {index inst} $lanes {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match cmd_* $pin] && $pin ni {rst_n scan_en test_mode}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set broadcast [$net getName] $index $iterm
+    }
+  }
+}
+
+# channel regions
+# Each channel between two lanes is a region that holds its repeaters. It is
+# exclusive during global placement, which keeps the top's logic out, and
+# place_done.tcl removes it afterwards for the repair's buffers.
+set fences {}
+foreach region [strip_regions] {
+  lassign $region kind x0 x1
+  if {$kind ne "channel"} {
+    continue
+  }
+  set fence [odb::dbRegion_create $block "broadcast_[llength $fences]"]
+  $fence setRegionType EXCLUSIVE
+  odb::dbBox_create $fence [expr {round($x0 * $dbu)}] [[$block getCoreArea] yMin] \
+    [expr {round($x1 * $dbu)}] [[$block getCoreArea] yMax]
+  lappend fences [list $x0 $x1 [odb::dbGroup_create $fence "broadcast_[llength $fences]"]]
+}
+
+proc channel_group {x fences} {
+  foreach fence $fences {
+    lassign $fence x0 x1 group
+    if {$x >= $x0 && $x <= $x1} {
+      return $group
+    }
+  }
+  return ""
+}
+
+set repeaters 0
+set kept {}
+dict for {name taps} $broadcast {
+  if {[dict size $taps] != 8} {
+    continue
+  }
+  set net [$block findNet $name]
+  lappend kept $net
+  dict for {side order} $chains {
+    set feed $net
+    foreach index [lrange $order 0 end-1] {
+      set tap [dict get $taps $index]
+      set pin [[$tap getMTerm] getName]
+      set label [string map {[ _ ] {}} "broadcast_${index}_$pin"]
+      set repeater [odb::dbInst_create $block $repeater_master $label]
+      set output [odb::dbNet_create $block $label]
+      [$repeater findITerm A] connect $feed
+      [$repeater findITerm Y] connect $output
+      $tap disconnect
+      $tap connect $output
+      lappend kept $repeater $output
+
+      # The repeater at lane 3's and lane 4's inner edge stands in the inner
+      # channel, which the top's logic shares; the others keep to their region.
+      set lane_box [[dict get $lanes $index] getBBox]
+      set edge [expr {$side eq "west" ? [$lane_box xMax] + $dbu : [$lane_box xMin] - $dbu}]
+      set group [channel_group [expr {$edge / double($dbu)}] $fences]
+      if {$group ne ""} {
+        $group addInst $repeater
+      }
+      set feed $output
+      incr repeaters
+    }
+    # the outermost lane hangs on the last repeater
+    set last [dict get $taps [lindex $order end]]
+    $last disconnect
+    $last connect $feed
+  }
+}
+foreach object $kept {
+  $object setDoNotTouch 1
+}
+utl::report "Broadcast: [dict size $broadcast] nets, $repeaters repeaters in the channels"
