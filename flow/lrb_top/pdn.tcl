@@ -37,11 +37,23 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
-# M7 in the core grid serves the top region and the channels. Its pitch
-# gives a 5 um channel one VDD and one VSS strap, which pdn_done.tcl checks,
-# and leaves about three quarters of the M7 tracks there for the top's
+# M7 in the core grid serves the top region and the channels: a VDD and VSS
+# pair about every 5 um, centred in each region, so a 5 um channel holds one
+# pair and leaves about three quarters of its M7 tracks for the top's
 # vertical wiring. Over the lanes the lane grid below takes M7 instead.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 1.0
+set m7_width 0.544
+set m7_spacing 0.384
+foreach region [strip_regions] {
+  lassign $region kind x0 x1
+  if {$kind eq "lane"} {
+    continue
+  }
+  set pairs [expr {max(1, int(($x1 - $x0) / 5.0))}]
+  set pitch [expr {($x1 - $x0) / $pairs}]
+  set first [expr {$x0 - $core_x0 + $pitch / 2 - ($m7_width + $m7_spacing) / 2}]
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pitch \
+    -offset $first -number_of_straps $pairs
+}
 
 # M8 spreads each bump's current along the strip. Its offset keeps every
 # pad edge clear of the strap edges, so each strap under a pad is either
