@@ -8,19 +8,6 @@ set ::die_y0 [expr {[$die yMin] / double($dbu)}]
 set ::die_x1 [expr {[$die xMax] / double($dbu)}]
 set ::die_y1 [expr {[$die yMax] / double($dbu)}]
 
-
-proc pin_layer {mterm} {
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL"} {
-        return [$layer getName]
-      }
-    }
-  }
-  error "pins.tcl: [$mterm getName] has no shape"
-}
-
 # Spread ports evenly over one stretch of an edge, in name order. Every pin
 # is 0.3 um long and lies inside the die.
 proc spread_pins {names edge layer from to} {

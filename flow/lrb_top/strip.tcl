@@ -58,3 +58,16 @@ proc strip_corridor {} {
   set low [expr {(([$die yMin] + [$die yMax]) / 2 - $height / 2) / $track * $track}]
   return [list [ord::dbu_to_microns $low] [ord::dbu_to_microns [expr {$low + $height}]]]
 }
+
+# Layer of a cell pin's first shape.
+proc pin_layer {mterm} {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        return [$layer getName]
+      }
+    }
+  }
+  error "strip.tcl: pin [$mterm getName] has no shape"
+}
