@@ -34,8 +34,9 @@ if {$top_width < 30.0} {
   error "lanes.tcl: top region [format %.2f $top_width] um wide, under 30 um"
 }
 
-# The lane's north and south pins are on M5, so each lane goes to the first
-# site at or east of its place where those pins fall on the top's M5 tracks.
+# The lane's north and south pins are on M5, so each lane goes to the nearest
+# site where those pins fall on the top's M5 tracks, searching away from the
+# top region so that no end channel grows past its width.
 set site [expr {[[lindex [$block getRows] 0] getSpacing] / double($dbu)}]
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set m5_origin [lindex [$m5_grid getGridX] 0]
@@ -54,14 +55,17 @@ proc on_m5_track {inst origin pitch} {
 # Lanes 0 to 3 are mirrored so that every inner edge faces the top region.
 dict for {index inst} $lanes {
   set orientation [expr {$index < 4 ? "MY" : "R0"}]
-  set x [expr {ceil(([dict get $lane_x $index] - $core_x0) / $site - 1e-6) * $site + $core_x0}]
+  set direction [expr {$index < 4 ? -1 : 1}]
+  set sites [expr {([dict get $lane_x $index] - $core_x0) / $site}]
+  set sites [expr {$direction < 0 ? floor($sites + 1e-6) : ceil($sites - 1e-6)}]
+  set x [expr {$sites * $site + $core_x0}]
   for {set step 0} {$step < 64} {incr step} {
     $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation -exact
     if {[on_m5_track $inst $m5_origin $m5_pitch]} {
       break
     }
-    set x [expr {$x + $site}]
+    set x [expr {$x + $direction * $site}]
   }
   if {$step == 64} {
     error "lanes.tcl: no site puts the pins of [$inst getName] on the M5 tracks"
