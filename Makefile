@@ -23,3 +23,6 @@ lrb_lane_RTL := rtl/lrb_pkg.sv rtl/lrb_lane.sv rtl/lrb_lane_map.sv rtl/lrb_lane_
 lrb_lane_SDC := constraints/lrb_lane.sdc
 
 $(eval $(call flow_level,lrb_lane))
+
+# top level
+-include flow/lrb_top/top.mk
