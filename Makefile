@@ -26,3 +26,6 @@ $(eval $(call flow_level,lrb_lane))
 
 # top level
 -include flow/lrb_top/top.mk
+
+# project's own sign-off scripts
+-include tools/checks.mk
