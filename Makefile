@@ -29,3 +29,6 @@ $(eval $(call flow_level,lrb_lane))
 
 # project's own sign-off scripts
 -include tools/checks.mk
+
+# bench, sign-off and continuous integration
+include signoff.mk

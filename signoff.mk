@@ -1,0 +1,51 @@
+# Bench, sign-off and continuous-integration targets
+
+SIGNOFF := signoff
+SIGNOFF_JOBS ?= 6
+LEVELS := lrb_lane lrb_top
+CI_OUT := build/signoff/ci
+LANE_GP_DEF := build/lrb_lane/results/asap7/lrb_lane/base/3_3_place_gp.def
+TOP_NETLIST := build/lrb_top/results/asap7/lrb_top/base/1_2_yosys.v
+
+.PHONY: lock bench function ci ci-function ci-lane ci-early signoff signoff-lrb_lane signoff-lrb_top
+
+lock:
+	$(SIGNOFF) lock
+
+# RTL bench of both levels, as the sign-off command runs it
+bench:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level.bench -j $(SIGNOFF_JOBS) || exit 1; \
+	done
+
+# bench, mutants and coverage of both levels
+function:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out $(CI_OUT)/$$level.function -j $(SIGNOFF_JOBS) || exit 1; \
+	done
+
+# lane through global placement, its checks and equivalence, then the early
+# constraint checks of every level
+ci-lane:
+	$(MAKE) --no-print-directory lrb_lane-ci
+	$(MAKE) --no-print-directory lrb_lane-check-test
+	$(MAKE) --no-print-directory lrb_lane-equivalence STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory lrb_lane-def STAGE=3_3_place_gp
+
+ci-early: ci-lane
+	$(SIGNOFF) run signoff/lrb_lane.toml --early $(LANE_GP_DEF) --out $(CI_OUT)/lrb_lane.early -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory lrb_top-synth
+	$(SIGNOFF) run signoff/lrb_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/lrb_top.early -j $(SIGNOFF_JOBS)
+
+ci: function ci-lane ci-early
+
+# whole sign-off of every level from its final layout, lane first, then the
+# project's own scripts
+signoff-lrb_lane:
+	$(SIGNOFF) run signoff/lrb_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-lrb_top: signoff-lrb_lane
+	$(SIGNOFF) run signoff/lrb_top.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-lrb_top
+	$(MAKE) --no-print-directory checks
