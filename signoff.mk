@@ -30,7 +30,8 @@ ci-lane:
 	$(MAKE) --no-print-directory lrb_lane-ci
 	$(MAKE) --no-print-directory lrb_lane-check-test
 	$(MAKE) --no-print-directory lrb_lane-equivalence STAGE=3_3_place_gp
-	$(MAKE) --no-print-directory lrb_lane-def STAGE=3_3_place_gp
+	$(lrb_lane_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_def.tcl \
+	  RUN_LOG_NAME_STEM=3_3_def FLOW_STAGE=3_3_place_gp
 
 ci-early: ci-lane
 	$(SIGNOFF) run signoff/lrb_lane.toml --early $(LANE_GP_DEF) --out $(CI_OUT)/lrb_lane.early -j $(SIGNOFF_JOBS)
