@@ -1,0 +1,16 @@
+Runs
+====
+
+One line a run that reached a stage worth recording. Slack is the worst at the
+slow corner in the functional mode, in ps, from the flow's own report of that
+stage unless the sign-off command is named. Records of the runs that decided
+something are beside this file.
+
+========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
+Level      Commit    Stage      Cells             WNS      TNS      Hold    Overflow DRC   Area (um2)   Record
+========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
+lrb_lane   efff356   synthesis  18,073 (CP 2)     \-       \-       \-      \-       \-    \-           synthesis.rst
+lrb_top    784bca9   synthesis  32,658 (own)      \-       \-       \-      \-       \-    \-           synthesis.rst
+lrb_lane   616d649   placement  23,520            +138.0   0        -11.6   14 edges \-    3,512 cells  lane_place.rst
+lrb_top    68ac550   placement  51,535            -171.2   -13,600  -11.5   \-       \-    11,235 cells top_place.rst
+========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
