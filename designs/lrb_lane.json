@@ -43,7 +43,13 @@
     "inc": [],
     "instance": "dut.u_lane4",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bodies",
+      "+test=mispredict",
+      "+test=tags",
+      "+test=flush",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -63,7 +63,11 @@
       "+test=flush",
       "+test=credits",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ],
     "timescale": "1ns/1ps"
   },

@@ -78,6 +78,7 @@ class lrb_model;
 
   // capture analysis
   int capture_rows;
+  int capture_edge;
   bit [91:0] capture_body[$];
   bit lw_written[64];
   int lw_offset[64];
@@ -119,6 +120,9 @@ class lrb_model;
   bit [64*9-1:0] exit_map[$];
   int exit_drive[$];
   int worst_recovery;
+  int stopped_record;
+  int stopped_e0;
+  int start_stopped_e0;
 
   // allocator view
   int tag_state[256];
@@ -204,6 +208,9 @@ class lrb_model;
     request_expected = 0;
     request_seen = 0;
     fall_expected = 0;
+    stopped_record = -1;
+    stopped_e0 = -1;
+    start_stopped_e0 = -1;
     exit_restore_expected.delete();
     exit_due.delete();
     exit_session.delete();
@@ -400,7 +407,10 @@ class lrb_model;
         records[current].serial = ++serial_counter;
         records[current].last_presented = 0;
         state = CAPTURE;
+        capture_edge = taken_edge;
         captures++;
+        if (verbose)
+          $display("model %0d: capture of loop %02h starts in record %0d", now, id, current);
         capture_rows = 0;
         capture_body.delete();
         capture_d = 0;
@@ -482,6 +492,8 @@ class lrb_model;
   endfunction
 
   function void abort_capture(bit at_end);
+    if (verbose)
+      $display("model %0d: capture in record %0d aborts", now, current);
     aborts++;
     records[current].live = 0;
     state = IDLE;
@@ -555,11 +567,14 @@ class lrb_model;
 
   // renamer map request
 
-  function void map_request(int cycle);
+  function bit map_request(int cycle);
     now = cycle;
+    // a request registered at E0 of a flush or restore that ends the session start is void
+    if (state == IDLE && cycle == start_stopped_e0)
+      return 0;
     if (state != START || !request_expected) begin
       mismatch("ren_map_request outside a session start");
-      return;
+      return 0;
     end
     foreach (pass_queue[i])
       if (!pass_queue[i].optional) begin
@@ -568,6 +583,7 @@ class lrb_model;
       end
     request_expected = 0;
     request_seen = 1;
+    return 1;
   endfunction
 
   function bit [64*9-1:0] map_image();
@@ -916,6 +932,17 @@ class lrb_model;
           pass_queue[i].cutoff = cycle - 1;
       return;
     end
+    // A session end registered at E0 of a flush or restore was decided before the flush was sampled,
+    // so it stands and dec_replay has already fallen without a redirect.
+    if (state != REPLAY && cycle == stopped_e0 && session == stopped_record && falling) begin
+      if (verbose)
+        $display("model %0d: session %0d ended at E0 of a flush or restore, iteration %0d", now, session, iteration);
+      records[session].ended = 1;
+      if (iteration == 0)
+        records[session].live = 0;
+      fall_expected = 0;
+      return;
+    end
     if (state != REPLAY || !generator_active) begin
       mismatch($sformatf("session exit map of session %0d iteration %0d with no session replaying", session, iteration));
       return;
@@ -958,7 +985,8 @@ class lrb_model;
     candidate = pointer;
     if (!pointer_known || d == 0)
       return;
-    for (int attempt = 0; attempt < pool_size; attempt++) begin
+    // one range is tried a cycle, so a tag stop only proves the first TAGWAIT ranges held
+    for (int attempt = 0; attempt < pool_size && attempt < tag_wait - 1; attempt++) begin
       bit definitely_free;
       definitely_free = 1;
       for (int i = 0; i < d; i++) begin
@@ -1006,6 +1034,15 @@ class lrb_model;
     keep = kill ? history_start_of(records[session].serial) : history.size();
     if (verbose)
       $display("model %0d: flush, kill %0b session %0d, state %0d, live %0h", now, kill, session, state, live_mask());
+    // a restore driven one to three cycles earlier sends no exit map, since the renamer rebuilds its own
+    while (exit_drive.size() > 0 && exit_drive[exit_drive.size() - 1] >= cycle - 3) begin
+      void'(exit_restore_expected.pop_back());
+      void'(exit_due.pop_back());
+      void'(exit_session.pop_back());
+      void'(exit_iteration.pop_back());
+      void'(exit_map.pop_back());
+      void'(exit_drive.pop_back());
+    end
     void'(stop_activity(cycle, cycle + 3, cycle + 4));
     if (kill) begin
       int age;
@@ -1023,13 +1060,24 @@ class lrb_model;
   function bit stop_activity(int cycle, int cutoff, int fall_by);
     bit was_replaying;
     was_replaying = 0;
-    if (state == CAPTURE || state == START) begin
+    if (state == START)
+      start_stopped_e0 = cycle + 1;
+    // the start is decided two edges after its group is taken; a stop at that edge wins and nothing is counted
+    if (state == CAPTURE && capture_edge + 2 >= cycle + 2) begin
+      if (verbose)
+        $display("model %0d: capture in record %0d never starts", now, current);
+      captures--;
+      records[current].live = 0;
+      request_expected = 0;
+    end else if (state == CAPTURE || state == START) begin
       aborts++;
       records[current].live = 0;
       request_expected = 0;
     end
     if (state == REPLAY) begin
       was_replaying = 1;
+      stopped_record = current;
+      stopped_e0 = cycle + 1;
       fall_expected = 3;
       fall_due = fall_by;
       generator_cutoff = cutoff;

@@ -202,10 +202,16 @@ module lrb_tb;
   int bru_serial_q[$];
   int bru_delay = 3;
   bit wrong_path_resolve = 0;
+  bit drop_squashed = 0;
   bit younger_first = 0;
   bit hold_until_next_session = 0;
   int held_true_index = -1;
   int true_due = 0;
+
+  // background flushes and register traffic of the random runs
+  bit traffic_on = 0;
+  int flush_gap_low = 0;
+  int flush_gap_high = 0;
 
   // flush request from a test
   bit flush_request = 0;
@@ -489,8 +495,7 @@ module lrb_tb;
       end
     end
 
-    if (ren_map_request) begin
-      model.map_request(cycle);
+    if (ren_map_request && model.map_request(cycle)) begin
       beat_map = model.map_image();
       for (int i = 0; i < 8; i++)
         beat_order[i] = i;
@@ -559,7 +564,7 @@ module lrb_tb;
           held_true_index = bru_due.size() - 1;
         end
       end
-    end else if (!marked && ((wrong_path_resolve && l == trips) || (younger_first && l == trips + 2))) begin
+    end else if (!marked && ((wrong_path_resolve && l == trips && iter > 1) || (younger_first && l == trips + 2))) begin
       int due;
       due = younger_first ? cycle + 2 : ((true_due + 1 > cycle + bru_delay) ? true_due + 1 : cycle + bru_delay);
       bru_due.push_back(due);
@@ -575,6 +580,33 @@ module lrb_tb;
     end
   endfunction
 
+  // A core never resolves a branch that a flush or a restore of an older session has squashed, and the
+  // record may already belong to a new session, so the random runs drop such resolutions.
+  function automatic void forget_squashed();
+    for (int i = bru_due.size() - 1; i >= 0; i--) begin
+      int session;
+      int serial;
+      session = bru_sess[i];
+      serial = bru_serial_q[i];
+      if (model.records[session].live && model.records[session].serial == serial)
+        continue;
+      if (pending_branch.exists(serial * 4096 + bru_iter[i])) begin
+        pending_branch.delete(serial * 4096 + bru_iter[i]);
+        pending_count[serial]--;
+      end
+      if (held_true_index == i)
+        held_true_index = -1;
+      else if (held_true_index > i)
+        held_true_index--;
+      bru_due.delete(i);
+      bru_sess.delete(i);
+      bru_iter.delete(i);
+      bru_exit_q.delete(i);
+      bru_tag_q.delete(i);
+      bru_serial_q.delete(i);
+    end
+  endfunction
+
   // branch unit drive: flushes first, then one resolution, then retires
 
   function automatic void branch_drive();
@@ -584,6 +616,9 @@ module lrb_tb;
     bru_flush_valid = 0;
     bru_flush_kill = 0;
     bru_retire_valid = 0;
+
+    if (drop_squashed)
+      forget_squashed();
 
     if (flush_request) begin
       int orphan;
@@ -848,9 +883,12 @@ module lrb_tb;
             ahb_rdata = ahb_hrdata;
             ahb_done = 1;
             ahb_state = 0;
-          end else if (ahb_hresp)
+          end else if (ahb_hresp) begin
+            // the first cycle of an ERROR response is exactly one cycle long
+            if (ahb_error_first)
+              fail("AHB ERROR response held in its first cycle for more than one cycle");
             ahb_error_first = 1;
-          else if (ahb_error_first)
+          end else if (ahb_error_first)
             fail("AHB ERROR response dropped before its second cycle");
           if (ahb_wait > 400) begin
             fail("AHB transfer not answered within 400 fabric cycles");
@@ -1632,6 +1670,164 @@ module lrb_tb;
     model.set_control(1, 2);
   endtask
 
+  // random bodies: registers drawn from a window of the 64, so that narrow windows give many
+  // rewrites and reads inside one group and wide ones reach every register in every slot
+  function automatic void random_loop(int index, int loop_id, int n, int write_percent, int low, int width,
+                                      bit branch_writes);
+    loop_n[index] = n;
+    loop_misalign[index] = ALIGNED;
+    for (int p = 0; p < n; p++) begin
+      bit closing;
+      bit writes;
+      int sources[3];
+      bit valid[3];
+      closing = (p == n - 1);
+      writes = closing ? branch_writes : ($urandom_range(99, 0) < write_percent);
+      for (int k = 0; k < 3; k++) begin
+        valid[k] = $urandom_range(99, 0) < 85 - 20 * k;
+        sources[k] = (low + $urandom_range(width - 1, 0)) & 63;
+      end
+      loop_body[index][p] = make_uop($urandom(), valid[0], sources[0], valid[1], sources[1], valid[2], sources[2],
+                                     writes, (low + $urandom_range(width - 1, 0)) & 63, p == 0, closing, loop_id);
+    end
+  endfunction
+
+  function automatic int random_length();
+    int pick;
+    pick = $urandom_range(99, 0);
+    if (pick < 30)
+      return $urandom_range(4, 1);
+    if (pick < 60)
+      return $urandom_range(16, 5);
+    if (pick < 85)
+      return $urandom_range(40, 17);
+    if (pick < 97)
+      return $urandom_range(96, 41);
+    return $urandom_range(256, 200);
+  endfunction
+
+  task automatic random_flushes();
+    while (traffic_on) begin
+      int gap;
+      int target;
+      int session;
+      bit kill;
+      gap = $urandom_range(flush_gap_high, flush_gap_low);
+      while (gap > 0 && traffic_on) begin
+        @(negedge clk);
+        gap--;
+      end
+      if (!traffic_on || decoder_mode == DONE)
+        break;
+      kill = 0;
+      session = 0;
+      if (model.live_mask() != 0 && $urandom_range(1, 0)) begin
+        do
+          session = $urandom_range(CHECKPOINTS - 1, 0);
+        while (!model.records[session].live);
+        kill = 1;
+      end
+      target = segment + $urandom_range(1, 0);
+      if (target > program_kind.size())
+        target = program_kind.size();
+      flush_now(kill, session, target);
+    end
+  endtask
+
+  // static registers read back while the core is busy; counters are read for traffic only
+  task automatic random_reads();
+    while (traffic_on) begin
+      int data;
+      case ($urandom_range(4, 0))
+        0: expect_register(8'h00, {29'd0, 2'(model.threshold), model.enable}, "CTRL during traffic");
+        1: expect_register(8'h04, (model.size_log2 << 16) | model.pool_base, "POOL during traffic");
+        2: expect_register(8'h08, model.tag_wait, "TAGWAIT during traffic");
+        default: read_register(8'h0C + 4 * $urandom_range(5, 0), data);
+      endcase
+      repeat ($urandom_range(40, 0)) @(negedge hclk);
+    end
+  endtask
+
+  task automatic run_random();
+    int episodes;
+    episodes = 40;
+    if ($value$plusargs("episodes=%d", episodes)) begin
+    end
+    drop_squashed = 1;
+    for (int episode = 0; episode < episodes; episode++) begin
+      int loops;
+      int trips[6];
+      int count;
+
+      // settings
+      if (episode % 3 == 1) begin
+        int size_log2;
+        size_log2 = $urandom_range(8, 4);
+        set_pool(256 | ($urandom_range(255, 0) & ~((1 << size_log2) - 1) & 255), size_log2);
+      end
+      set_control(1, $urandom_range(3, 0) == 0 ? 1 : 0);
+      set_tag_wait($urandom_range(3, 0) == 0 ? 0 : $urandom_range(40, 1));
+      bubble_percent = $urandom_range(2, 0) == 0 ? $urandom_range(30, 5) : 0;
+      commit_lag = $urandom_range(30, 2);
+      commit_on = $urandom_range(5, 0) != 0;
+      bru_delay = $urandom_range(8, 1);
+      extra_releases = $urandom_range(1, 0);
+      wrong_path_resolve = $urandom_range(1, 0);
+      credit_mode = $urandom_range(4, 0) == 0 ? CREDIT_WITH_GROUP : CREDIT_STEADY;
+
+      // loops
+      loops = $urandom_range(4, 2);
+      for (int i = 0; i < loops; i++) begin
+        int n;
+        int width;
+        int write_percent;
+        n = random_length();
+        width = ($urandom_range(2, 0) == 0) ? 64 : $urandom_range(12, 2);
+        write_percent = $urandom_range(90, 10);
+        if (n * write_percent > 100 * model.pool_size / 2 && $urandom_range(7, 0) != 0)
+          write_percent = 50 * model.pool_size / n;
+        random_loop(i, $urandom_range(255, 0), n, write_percent, $urandom_range(63, 0), width, $urandom_range(3, 0) == 0);
+        trips[i] = (n > 100) ? $urandom_range(4, 2) : $urandom_range(14, 2);
+      end
+      clear_program();
+      count = $urandom_range(14, 8);
+      for (int segment_index = 0; segment_index < count; segment_index++) begin
+        int i;
+        int t;
+        i = $urandom_range(loops - 1, 0);
+        t = trips[i];
+        if ($urandom_range(3, 0) == 0)
+          t = t + $urandom_range(6, 0) - 3;
+        add_loop(i, t < 2 ? 2 : t);
+        add_straight($urandom_range(3, 1));
+      end
+
+      // background flushes and register reads
+      flush_gap_low = 150;
+      flush_gap_high = 1500;
+      traffic_on = 1;
+      fork
+        begin
+          run_program(40000);
+          traffic_on = 0;
+        end
+        if ($urandom_range(1, 0))
+          random_flushes();
+        random_reads();
+      join
+      commit_on = 1;
+      credit_mode = CREDIT_STEADY;
+      drain(3000);
+      check_counters($sformatf("random episode %0d", episode));
+    end
+    drop_squashed = 0;
+    wrong_path_resolve = 0;
+    bubble_percent = 0;
+    extra_releases = 0;
+    bru_delay = 3;
+    commit_lag = 6;
+  endtask
+
   // watchdog
   initial begin
     #400us;
@@ -1672,6 +1868,7 @@ module lrb_tb;
       "credits": run_credits();
       "registers": run_registers();
       "resets": run_resets();
+      "random": run_random();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
