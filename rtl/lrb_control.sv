@@ -503,16 +503,24 @@ module lrb_control
     cmd_copy_select <= 2'(finish_step - 3'd1);
   end
 
-  // copy words reach cap_data in the cycle after the lane registers cmd_copy
+  // copy words reach cap_data two cycles after the lane registers cmd_copy:
+  // the macro reads in the first and the lane's cap_data register takes the
+  // word at its end
+  logic       copy_read;
+  logic [1:0] copy_read_select;
   logic       copy_valid;
   logic [1:0] copy_select;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || stop)
+    if (!rst_n || stop) begin
+      copy_read <= 1'b0;
       copy_valid <= 1'b0;
-    else
-      copy_valid <= cmd_copy;
-    copy_select <= cmd_copy_select;
+    end else begin
+      copy_read <= cmd_copy;
+      copy_valid <= copy_read;
+    end
+    copy_read_select <= cmd_copy_select;
+    copy_select <= copy_read_select;
   end
 
   // status and counters

@@ -254,16 +254,39 @@ module lrb_lane
   );
 
   // copy and capture fields to the top
+  // cap_data always leaves from a register, so its clock-to-output stays short
+  // for the top's same-cycle use of lane 0's loop start bit. A copy word
+  // therefore reaches the top one cycle after the macro read.
+  logic [WORD_BITS-1:0] cap_next;
+  logic cap_top_q;
+  logic cap_valid_q;
+  logic [WORD_BITS-3:0] cap_low_q;
+
   always_comb begin
-    cap_data = {1'b0, north_valid_q, north_uop_q[UOP_BITS-1:SRC0_LSB]};
+    cap_next = {1'b0, dec_valid, dec_uop[UOP_BITS-1:SRC0_LSB]};
     if (cmd_copy_q && !lane_q[2]) begin
       case (cmd_copy_select_q)
-        SELECT_UOP_LOW: cap_data = macro_rdata[SELECT_UOP_LOW];
-        SELECT_UOP_HIGH: cap_data = macro_rdata[SELECT_UOP_HIGH];
-        default: cap_data = macro_rdata[SELECT_DEPENDENCE];
+        SELECT_UOP_LOW: cap_next = macro_rdata[SELECT_UOP_LOW];
+        SELECT_UOP_HIGH: cap_next = macro_rdata[SELECT_UOP_HIGH];
+        default: cap_next = macro_rdata[SELECT_DEPENDENCE];
       endcase
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_valid_q <= 1'b0;
+    end else begin
+      cap_valid_q <= cap_next[WORD_BITS-2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cap_top_q <= cap_next[WORD_BITS-1];
+    cap_low_q <= cap_next[WORD_BITS-3:0];
+  end
+
+  assign cap_data = {cap_top_q, cap_valid_q, cap_low_q};
 
   // S2 fields of the replayed micro-op
   logic [UOP_BITS-1:0] uop;
