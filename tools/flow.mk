@@ -38,17 +38,22 @@ SYNTH_LIBS := $(foreach vt,RVT LVT SLVT,\
 SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# Cells kept out of every netlist. The platform's list bars the slow
+# Cells kept out of the netlists. The platform's list bars the slow
 # fractional drives, scan flops and clock gates (only the instantiated clock
 # gates and the flow's scan swap bring those in). DFFHQx4 has no scan twin,
-# and negative-edge, asynchronous and latch cells have no place in the design.
+# and negative-edge, asynchronous and latch cells have no place in the lane.
+# A level may give its own list as L_DONT_USE, such as a top whose reset
+# synchronizers need DFFASRHQNx1.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-SYNTH_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE))
 
 # Stage rules for one level $(1). The level gives $(1)_RTL (files, package
-# first), $(1)_SDC, and optionally $(1)_BLACKBOXES, $(1)_MACRO_LIBS and
-# $(1)_MACRO_LEFS; its stock-flow settings are flow/$(1)/config.mk.
+# first), $(1)_SDC, and optionally $(1)_BLACKBOXES, $(1)_MACRO_LIBS,
+# $(1)_MACRO_LEFS, $(1)_DONT_USE and $(1)_PICTURE_WIDTH; its stock-flow
+# settings are flow/$(1)/config.mk.
 define flow_level
+
+$(1)_DONT_USE ?= $(FLOW_DONT_USE)
+$(1)_PICTURE_WIDTH ?= 320
 
 $(1)_WORK := $(BUILD)/$(1)
 $(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -58,7 +63,7 @@ $(1)_NETLIST := $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v
 $(1)_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  DONT_USE_CELLS="$$($(1)_DONT_USE)" \
   PLATFORM_TCL=$(FLOW_ROOT)/tools/hooks/keep_sdc.tcl FLOW_SDC=$(FLOW_ROOT)/$$($(1)_SDC) \
   -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
   -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
@@ -74,13 +79,14 @@ $$($(1)_NETLIST): $$($(1)_RTL) $$($(1)_SDC) $(FLOW_ROOT)/tools/synth.tcl $(MACRO
 	  SYNTH_STAGES=$$($(1)_WORK)/synth_stages SYNTH_THREADS=$(FLOW_THREADS) \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIB) $$($(1)_MACRO_LIBS)" \
 	  SYNTH_LEFS="$(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $$($(1)_MACRO_LEFS)" \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  SYNTH_DONT_USE="$$(filter-out ICG*,$$($(1)_DONT_USE))" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	  SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	  $(GATESYN) tools/synth.tcl 2>&1 | tee $$($(1)_LOGS)/1_2_synth.log
 	cp $(FLOW_ROOT)/$$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
 	$(PYTHON) $(FLOW_ROOT)/flow/common/cell_counts.py $$($(1)_REPORTS)/synth_cells.txt | tee $$($(1)_REPORTS)/synth_counts.txt
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-ci $(1)-check-test $(1)-equivalence $(1)-abstract $(1)-images $(1)-orfs $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views
+.PHONY: $(1)-ci $(1)-check-test $(1)-equivalence $(1)-abstract $(1)-images $(1)-orfs $(1)-clean
 $(1)-synth: $$($(1)_NETLIST)
 
 $(1)-floorplan: $$($(1)_NETLIST) $(MACRO_LIB)
@@ -93,12 +99,36 @@ $(1)-place: $$($(1)_NETLIST) $(MACRO_LIB)
 	  RUN_LOG_NAME_STEM=3_report FLOW_STAGE=3_place
 	$(MAKE) --no-print-directory $(1)-images
 
-# the placed design as DEF, drawn by the open tool
+# clock tree with its timing repair
+$(1)-cts: $$($(1)_NETLIST) $(MACRO_LIB)
+	$$($(1)_ORFS) cts
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=4_report FLOW_STAGE=4_cts
+
+# global route with its repair, detailed route and filler cells
+$(1)-route: $$($(1)_NETLIST) $(MACRO_LIB)
+	$$($(1)_ORFS) route
+	for stage in 5_1_grt 5_route; do \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl \
+	    RUN_LOG_NAME_STEM=$$$${stage}_report FLOW_STAGE=$$$$stage || exit 1; \
+	done
+
+# final database, DEF, netlist and GDS, then the routed pictures
+$(1)-final: $$($(1)_NETLIST) $(MACRO_LIB)
+	$$($(1)_ORFS) finish
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=6_final_report FLOW_STAGE=6_final
+	$(MAKE) --no-print-directory $(1)-images STAGE=6_final PICTURE_NAME=routed
+
+# a saved stage as DEF (the final one has its own), drawn by the open tool
 $(1)-images:
-	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_def.tcl \
-	  RUN_LOG_NAME_STEM=3_def FLOW_STAGE=3_place
-	cd $$($(1)_RESULTS) && QT_QPA_PLATFORM=offscreen FLOW_STAGE=3_place \
-	  IMAGES=$$($(1)_REPORTS) PICTURE=$(FLOW_ROOT)/doc/images/$(1)_placed.png \
+	if [ "$$(or $$(STAGE),3_place)" != 6_final ]; then \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_def.tcl \
+	    RUN_LOG_NAME_STEM=$$(or $$(STAGE),3_place)_def FLOW_STAGE=$$(or $$(STAGE),3_place); \
+	fi
+	cd $$($(1)_RESULTS) && QT_QPA_PLATFORM=offscreen FLOW_STAGE=$$(or $$(STAGE),3_place) \
+	  IMAGES=$$($(1)_REPORTS) PICTURE=$(FLOW_ROOT)/doc/images/$(1)_$$(or $$(PICTURE_NAME),placed).png \
+	  PICTURE_WIDTH=$$($(1)_PICTURE_WIDTH) \
 	  LEFS="$(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $$($(1)_MACRO_LEFS)" \
 	  $(OPENROAD) -no_splash $(FLOW_ROOT)/flow/common/images.tcl
 
@@ -124,12 +154,20 @@ $(1)-equivalence:
 	  RTL="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" WORK=$$($(1)_WORK)/eqcheck \
 	  bash tools/eqcheck.sh
 
-# trial abstract for the level above: LEF and one Liberty view per corner,
-# each in a session of its own
+# abstract for the level above: LEF and one Liberty view per corner, each in
+# a session of its own; trial views from placement, final ones from the
+# routed level
 $(1)-abstract:
 	for corner in slow typical fast; do \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$$$corner FLOW_STAGE=3_place ABSTRACT_CORNER=$$$$corner \
+	    ABSTRACT_DIR=$(VIEWS) || exit 1; \
+	done
+
+$(1)-views:
+	for corner in slow typical fast; do \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_$$$$corner FLOW_STAGE=6_final ABSTRACT_CORNER=$$$$corner \
 	    ABSTRACT_DIR=$(VIEWS) || exit 1; \
 	done
 
