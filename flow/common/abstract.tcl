@@ -1,18 +1,32 @@
-# Trial abstract of a placed level for the level above: LEF, and the Liberty view of one corner
+# Abstract of a level for the level above: LEF, and the Liberty view of one corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set view_corner $::env(ABSTRACT_CORNER)
 set design $::env(DESIGN_NAME)
 set views $::env(ABSTRACT_DIR)
+set stage $::env(FLOW_STAGE)
+set routed [string match 6_* $stage]
 file mkdir $views
 
 # One corner a session, because with several loaded every view takes the
-# slow corner's clock-to-output. The SDC is read without its driving cells,
-# which the view would otherwise count into every input arc.
+# slow corner's clock-to-output.
 set ::env(CORNERS) $view_corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(FLOW_STAGE).odb
+read_db $::env(RESULTS_DIR)/$stage.odb
 
+# parasitics
+source $::env(LAYER_PARASITICS_FILE)
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+
+# constraints
+# The SDC is read without its driving cells, which the view would otherwise
+# count into every input arc. After the tree its port delays count from the
+# mean arrival, as in the flow's later stages.
 set source [open $::env(FLOW_SDC)]
 set sdc [open $::env(RESULTS_DIR)/abstract.sdc w]
 foreach line [split [read $source] \n] {
@@ -22,24 +36,143 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sdc
+if {[regexp {^[456]_} $stage]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(RESULTS_DIR)/abstract.sdc
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
 
-# The views come from placement, before the clock tree and routing, and serve
-# only the first placement above; their library names say "trial".
-write_timing_model -library_name ${design}_trial_$view_corner $views/${design}_$view_corner.lib
+# timing view
+# Views from placement, before the clock tree and routing, serve only the
+# first placement above, and their library names say "trial".
+if {$routed} {
+  set library ${design}_$view_corner
+} else {
+  set library ${design}_trial_$view_corner
+}
+write_timing_model -library_name $library $views/${design}_$view_corner.lib
+puts "Timing view $library of $design from $stage: $views/${design}_$view_corner.lib"
 
-# The corridor's routing blockage keeps the lane's own wires off M6 there. It
-# is taken out of this session before the LEF is written, so that the level
-# above sees the corridor open.
-if {$view_corner eq "slow"} {
-  set block [ord::get_db_block]
-  foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
-      odb::dbObstruction_destroy $obstruction
+if {$view_corner ne "slow"} {
+  exit
+}
+
+# obstructions
+# The level above may route over the lane on M6 inside the corridor alone.
+# Every routing layer up to M5 is blocked over the whole die, and M6 outside
+# the corridor, except round the pins: each pin shape keeps a hole that is a
+# minimum spacing wider on every side, so that wires which land on a pin or
+# a supply strap stay clear of the obstruction. The supply pins' stubs at the
+# rail ends on M1 and M2 get no hole, since the top never lands on them.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set corridor {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    set corridor [list [$die xMin] [$box yMin] [$die xMax] [$box yMax]]
+  }
+}
+if {$corridor eq ""} {
+  error "abstract: no corridor obstruction on M6"
+}
+
+set holes [dict create]
+dict set holes M6 [list $corridor]
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$supply && [$layer getName] ne "M6"} {
+        continue
+      }
+      set space [$layer getSpacing]
+      dict lappend holes [$layer getName] [list \
+        [expr {max([$die xMin], [$box xMin] - $space)}] [expr {max([$die yMin], [$box yMin] - $space)}] \
+        [expr {min([$die xMax], [$box xMax] + $space)}] [expr {min([$die yMax], [$box yMax] + $space)}]]
     }
   }
-  write_abstract_lef $views/$design.lef
 }
-puts "Trial abstract of $design at the $view_corner corner, from placement: $views/${design}_$view_corner.lib"
+
+# The die less the holes is cut into vertical slabs at every hole's side,
+# and each slab into the spans between the holes that cross it. Neighbouring
+# slabs with the same spans are joined.
+proc blocked_rects {die holes} {
+  set xs [list [$die xMin] [$die xMax]]
+  foreach hole $holes {
+    lappend xs [lindex $hole 0] [lindex $hole 2]
+  }
+  set xs [lsort -integer -unique $xs]
+  set rects {}
+  set open {}
+  set open_spans {}
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set x0 [lindex $xs $i]
+    set x1 [lindex $xs [expr {$i + 1}]]
+    set cuts {}
+    foreach hole $holes {
+      lassign $hole hx0 hy0 hx1 hy1
+      if {$hx0 <= $x0 && $hx1 >= $x1} {
+        lappend cuts [list $hy0 $hy1]
+      }
+    }
+    set spans {}
+    set y [$die yMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut low high
+      if {$low > $y} {
+        lappend spans [list $y $low]
+      }
+      set y [expr {max($y, $high)}]
+    }
+    if {$y < [$die yMax]} {
+      lappend spans [list $y [$die yMax]]
+    }
+    if {$spans eq $open_spans && $open ne ""} {
+      continue
+    }
+    if {$open ne ""} {
+      foreach span $open_spans {
+        lappend rects [list $open [lindex $span 0] $x0 [lindex $span 1]]
+      }
+    }
+    set open $x0
+    set open_spans $spans
+  }
+  foreach span $open_spans {
+    lappend rects [list $open [lindex $span 0] [$die xMax] [lindex $span 1]]
+  }
+  return $rects
+}
+
+set lines [list "  OBS"]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  set layer_holes {}
+  if {[dict exists $holes $layer]} {
+    set layer_holes [dict get $holes $layer]
+  }
+  lappend lines "    LAYER $layer ;"
+  foreach rect [blocked_rects $die $layer_holes] {
+    lappend lines "      RECT [join [lmap value $rect {ord::dbu_to_microns $value}] { }] ;"
+  }
+}
+lappend lines "  END"
+
+# The tool's own abstract gives the pins and size; its obstructions are
+# replaced by the ones above.
+write_abstract_lef $views/$design.lef.tmp
+set handle [open $views/$design.lef.tmp]
+set text [read $handle]
+close $handle
+file delete $views/$design.lef.tmp
+set start [string first "\n  OBS\n" $text]
+set end [string first "\nEND $design" $text]
+if {$start < 0 || $end < 0} {
+  error "abstract: no OBS section in the written LEF"
+}
+set first_end [string last "\n  END" [string range $text 0 $end]]
+set text "[string range $text 0 $start][join $lines \n][string range $text $first_end+6 end]"
+set handle [open $views/$design.lef w]
+puts -nonewline $handle $text
+close $handle
+puts "LEF of $design from $stage: $views/$design.lef"

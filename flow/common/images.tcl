@@ -1,4 +1,4 @@
-# Pictures of a placed level: the cells, their congestion estimate, and a small copy for the documents
+# Pictures of a saved stage: the cells, their congestion estimate, and a small copy for the documents
 
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -11,9 +11,10 @@ set cells_only {-display_option {Nets/Power false} -display_option {Nets/Ground 
 
 save_image -width 1200 {*}$cells_only $images/$stage.layout.png
 
-# Below about a pixel a row the drawing leaves the cells out, so the small
-# copy keeps 320 pixels across a lane.
-save_image -width 320 {*}$cells_only $::env(PICTURE)
+# Below about a pixel a row the drawing leaves the cells out. The small copy
+# is PICTURE_WIDTH pixels wide, about 320 for a lane and more for a long
+# strip, whose height is a fifth of its width.
+save_image -width $::env(PICTURE_WIDTH) {*}$cells_only $::env(PICTURE)
 
 # The RUDY estimate needs no routing, so it shows crowding straight after placement.
 save_image -width 1200 {*}$cells_only -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \

@@ -7,7 +7,22 @@ if {![file exists $::env(RESULTS_DIR)/$sdc]} {
   set sdc 2_floorplan.sdc
 }
 load_design $stage.odb $sdc
-estimate_parasitics -placement
+
+# parasitics
+# Routed stages are extracted, a globally routed one is estimated from its
+# routes, and earlier ones from placement.
+set routed [regexp {^(5_2|5_3|5_route|6_)} $stage]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  # The SDC picks the register that its port delays count from when it is
+  # read, so it is read again on the extracted wires.
+  read_sdc $::env(RESULTS_DIR)/$sdc
+} elseif {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set report $::env(REPORTS_DIR)/$stage.figures.txt
 set paths $::env(REPORTS_DIR)/$stage.paths.txt
 
@@ -36,6 +51,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[$master isFiller]} {
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   incr cells
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
@@ -58,11 +76,19 @@ dict for {flavour count} $flavours {
 }
 close $out
 
+# clock tree
+if {[regexp {^[456]_} $stage]} {
+  report_clock_skew -digits 1 >> $paths
+}
+
 # congestion
-# A global route of this session alone gives the overflow; nothing is saved.
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$stage.congestion.rpt
-set out [open $report a]
-puts $out "global route overflow: see $stage.congestion.rpt and the log"
-close $out
+# Before routing, a global route of this session alone gives the overflow;
+# nothing is saved.
+if {[regexp {^[23]_} $stage]} {
+  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$stage.congestion.rpt
+  set out [open $report a]
+  puts $out "global route overflow: see $stage.congestion.rpt and the log"
+  close $out
+}
 
 puts [exec cat $report]

@@ -7,7 +7,7 @@ if {$scan_enable eq "NULL"} {
   error "scan_swap: the design has no scan_en net"
 }
 
-# Synchronizer stages stay plain flops; a level lists their instances in SCAN_EXCLUDE.
+# Synchronizer flops stay plain; a level lists their instances in SCAN_EXCLUDE.
 set exclude {}
 if {[info exists ::env(SCAN_EXCLUDE)]} {
   set exclude $::env(SCAN_EXCLUDE)
@@ -23,14 +23,12 @@ proc excluded {name patterns} {
 }
 
 set swapped 0
-set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavour]} {
     continue
   }
   if {[excluded [$inst getName] $exclude]} {
-    incr kept
     continue
   }
 
@@ -63,8 +61,22 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
-if {$left > $kept} {
-  error "scan_swap: [expr {$left - $kept}] flops without a scan twin are left"
+# Every plain flop left must be one that SCAN_EXCLUDE names, such as a
+# synchronizer stage or an asynchronously reset synchronizer flop, which has
+# no scan twin.
+set excluded 0
+set left {}
+foreach inst [$block getInsts] {
+  if {![regexp {^DFF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[excluded [$inst getName] $exclude]} {
+    incr excluded
+  } else {
+    lappend left [$inst getName]
+  }
 }
-puts "Scan swap: $swapped flops replaced by scan flops, $kept synchronizer flops kept."
+if {[llength $left] > 0} {
+  error "scan_swap: [llength $left] flops without a scan twin are left, such as [lindex $left 0]"
+}
+puts "Scan swap: $swapped flops replaced by scan flops, $excluded excluded flops kept."
