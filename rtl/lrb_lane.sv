@@ -21,6 +21,7 @@ module lrb_lane
 
   // top
   output logic [WORD_BITS-1:0] cap_data,
+  output logic cap_slot_valid,
   input  logic dep_write,
   input  logic [1:0] dep_select,
   input  logic [4:0] dep_row,
@@ -252,6 +253,12 @@ module lrb_lane
     .wdata(macro_wdata[SELECT_DEPENDENCE]),
     .rdata(macro_rdata[SELECT_DEPENDENCE])
   );
+
+  // slot valid to the top
+  // The top's take decision needs every slot's valid in the cycle it is
+  // presented, and top wiring may cross a lane only in its corridor, so the
+  // valid runs through the lane from its north pin to its inner edge.
+  assign cap_slot_valid = dec_valid;
 
   // copy and capture fields to the top
   // cap_data always leaves from a register, so its clock-to-output stays short

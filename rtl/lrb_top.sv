@@ -139,6 +139,7 @@ module lrb_top
 
   // per-lane capture and dependence buses
   logic [LANES*WORD_BITS-1:0] cap_data;
+  logic [LANES-1:0] slot_valid;
   logic [LANES-1:0]           dep_write;
   logic [LANES*2-1:0]         dep_select;
   logic [LANES*5-1:0]         dep_row;
@@ -237,7 +238,7 @@ module lrb_top
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .dec_valid(dec_valid),
+    .dec_valid(slot_valid),
     .dec_ready(dec_ready),
     .dec_continue(dec_continue),
     .dec_replay(dec_replay),
@@ -320,6 +321,7 @@ module lrb_top
     .ren_uop(ren_uop[REN_BITS*0 +: REN_BITS]),
     .ren_exit_map(ren_exit_map[8*TAG_BITS*0 +: 8*TAG_BITS]),
     .cap_data(cap_data[WORD_BITS*0 +: WORD_BITS]),
+    .cap_slot_valid(slot_valid[0]),
     .dep_write(dep_write[0]),
     .dep_select(dep_select[2*0 +: 2]),
     .dep_row(dep_row[5*0 +: 5]),
@@ -363,6 +365,7 @@ module lrb_top
     .ren_uop(ren_uop[REN_BITS*1 +: REN_BITS]),
     .ren_exit_map(ren_exit_map[8*TAG_BITS*1 +: 8*TAG_BITS]),
     .cap_data(cap_data[WORD_BITS*1 +: WORD_BITS]),
+    .cap_slot_valid(slot_valid[1]),
     .dep_write(dep_write[1]),
     .dep_select(dep_select[2*1 +: 2]),
     .dep_row(dep_row[5*1 +: 5]),
@@ -406,6 +409,7 @@ module lrb_top
     .ren_uop(ren_uop[REN_BITS*2 +: REN_BITS]),
     .ren_exit_map(ren_exit_map[8*TAG_BITS*2 +: 8*TAG_BITS]),
     .cap_data(cap_data[WORD_BITS*2 +: WORD_BITS]),
+    .cap_slot_valid(slot_valid[2]),
     .dep_write(dep_write[2]),
     .dep_select(dep_select[2*2 +: 2]),
     .dep_row(dep_row[5*2 +: 5]),
@@ -449,6 +453,7 @@ module lrb_top
     .ren_uop(ren_uop[REN_BITS*3 +: REN_BITS]),
     .ren_exit_map(ren_exit_map[8*TAG_BITS*3 +: 8*TAG_BITS]),
     .cap_data(cap_data[WORD_BITS*3 +: WORD_BITS]),
+    .cap_slot_valid(slot_valid[3]),
     .dep_write(dep_write[3]),
     .dep_select(dep_select[2*3 +: 2]),
     .dep_row(dep_row[5*3 +: 5]),
@@ -492,6 +497,7 @@ module lrb_top
     .ren_uop(ren_uop[REN_BITS*4 +: REN_BITS]),
     .ren_exit_map(ren_exit_map[8*TAG_BITS*4 +: 8*TAG_BITS]),
     .cap_data(cap_data[WORD_BITS*4 +: WORD_BITS]),
+    .cap_slot_valid(slot_valid[4]),
     .dep_write(dep_write[4]),
     .dep_select(dep_select[2*4 +: 2]),
     .dep_row(dep_row[5*4 +: 5]),
@@ -535,6 +541,7 @@ module lrb_top
     .ren_uop(ren_uop[REN_BITS*5 +: REN_BITS]),
     .ren_exit_map(ren_exit_map[8*TAG_BITS*5 +: 8*TAG_BITS]),
     .cap_data(cap_data[WORD_BITS*5 +: WORD_BITS]),
+    .cap_slot_valid(slot_valid[5]),
     .dep_write(dep_write[5]),
     .dep_select(dep_select[2*5 +: 2]),
     .dep_row(dep_row[5*5 +: 5]),
@@ -578,6 +585,7 @@ module lrb_top
     .ren_uop(ren_uop[REN_BITS*6 +: REN_BITS]),
     .ren_exit_map(ren_exit_map[8*TAG_BITS*6 +: 8*TAG_BITS]),
     .cap_data(cap_data[WORD_BITS*6 +: WORD_BITS]),
+    .cap_slot_valid(slot_valid[6]),
     .dep_write(dep_write[6]),
     .dep_select(dep_select[2*6 +: 2]),
     .dep_row(dep_row[5*6 +: 5]),
@@ -621,6 +629,7 @@ module lrb_top
     .ren_uop(ren_uop[REN_BITS*7 +: REN_BITS]),
     .ren_exit_map(ren_exit_map[8*TAG_BITS*7 +: 8*TAG_BITS]),
     .cap_data(cap_data[WORD_BITS*7 +: WORD_BITS]),
+    .cap_slot_valid(slot_valid[7]),
     .dep_write(dep_write[7]),
     .dep_select(dep_select[2*7 +: 2]),
     .dep_row(dep_row[5*7 +: 5]),
