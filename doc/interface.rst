@@ -304,7 +304,8 @@ Port               Dir   Width   Description
 ``ren_valid``      out   1
 ``ren_uop``        out   128
 ``ren_exit_map``   out   72      map entries ``8l`` to ``8l+7`` of this lane's copy
-``cap_data``       out   46      to the top: slot fields every cycle, or copy data (below)
+``cap_data``       out   46      to the top: slot fields every cycle, or copy data (below), from a register
+``cap_slot_valid`` out   1       ``dec_valid`` passed through the lane to its inner edge, unregistered
 ``dep_write``      in    1       write ``dep_data`` into a macro of this lane
 ``dep_select``     in    2       0 micro-op bits 45:0, 1 micro-op bits 91:46, 2 dependence entry
 ``dep_row``        in    5
@@ -346,10 +347,11 @@ Port                    Width   Meaning when set
 ``cmd_pool_mask``       8       ``2**SIZE_LOG2 - 1``, static between sessions
 ======================= ======= ============================================================================
 
-``cap_data`` carries ``{1'b0, valid, uop[91:48]}`` of the slot that the lane
-registered at its north edge in the previous cycle, except in lanes 0 to 3 in
-the cycle in which the lane's command register holds ``cmd_copy``, when it
-carries the macro word. Lanes 4 to 7 keep the slot fields on ``cap_data``
+``cap_data`` comes from a register of its own, loaded at every edge. It
+carries ``{1'b0, valid, uop[91:48]}`` of the slot presented at the previous
+edge, except in lanes 0 to 3 in the cycle after the one in which the lane's
+command register holds ``cmd_copy``, when it carries the macro word read in
+that cycle. Lanes 4 to 7 keep the slot fields on ``cap_data``
 during a copy. ``ren_uop`` follows the head of the skid queue in every cycle in
 which ``ren_valid`` is low, so its value is then of no meaning. The offset table beats
 of a session start always come before its map beats, so that each checkpoint
