@@ -4,8 +4,11 @@ Wendover-LRB design review
 Before design work the plan was reviewed by working concrete cases through it,
 recomputing its area, pin, timing and power budgets and following its hazards
 step by step. R1 to R10 were found in the plan, R11 to R15 in a second pass over
-the revised plan, and R16 when the first synthesis set the design's size.
-Every one is fixed in the specification as listed here.
+the revised plan, R16 when the first synthesis set the design's size, and R17
+to R23 in a review of the changes that followed the first placement (the
+third checkpoint, the wider top region, the east-edge registers moved between
+lanes 5 and 6, and the registered ``cap_data``). Every one is fixed in the
+specification as listed here.
 
 Bench runs are named by the testbench's ``+test=NAME`` plusarg. Records under
 ``runs/`` hold the placement and synthesis results that close the budget
@@ -172,6 +175,62 @@ findings.
        lane chain.
      - the scan shift simulation through every chain, and the flow's chain
        report at placement
+
+   * - R17
+     - A ``POOL`` write applies once no record is live, but the session's exit
+       map still holds pool tags in the renamer. Rewriting the same pool frees
+       277 to 279 while r1 to r3 still map to them, and moving the pool makes
+       their later releases fall outside it, so they leak.
+     - high
+     - ``POOL`` applies only while every pool tag is back, shown in
+       ``STATUS[3]``.
+     - ``registers`` and ``random``: ``POOL`` writes during and after traffic
+   * - R18
+     - A 350 ps clock-to-output on ``cap_data`` cannot be met through the copy
+       path (macro read, multiplexer, 53 um to the pin, about 380 ps), and the
+       top uses lane 0's loop start bit in the cycle it arrives.
+     - high
+     - ``cap_data`` leaves every lane from a register. A copy word reaches
+       the top one cycle later, which the ten-cycle copy absorbs.
+     - ``bodies``: bodies of 1 to 4; lane and top timing at placement
+   * - R19
+     - The documents still gave the 35 um top region, the old lane outline,
+       corridor band, macro column and bump rows after the strip was re-derived
+       for the larger top.
+     - medium
+     - The floorplan section is re-derived from the new lane outline and top
+       region before the outline is frozen.
+     - ``runs/top_place.rst``; the floorplan check in CI
+   * - R20
+     - Cells in the channels (repeaters and the moved east-edge registers)
+       would have no supply, since the lanes cut the top's rails and M7 had
+       gaps in the channels.
+     - medium
+     - A VDD and VSS M7 strap pair stands in every channel, and the flow fails
+       when a channel lacks one.
+     - the top flow's channel strap check; sign-off ``grid``
+   * - R21
+     - An AHB read that crosses the start of a core reset could complete OKAY
+       with cleared data, because the slave sees the ready flag fall two
+       fabric cycles late.
+     - medium
+     - The core's read-data holding register has no reset, so such a read
+       returns the value read.
+     - ``resets``: a core reset in each cycle of a transfer
+   * - R22
+     - The speculative row 1 decision, if made from lane 0's loop start bit
+       alone, would also fire for a group that was presented but not taken.
+     - medium
+     - The decision is qualified by the top's registered take flag and the
+       slot's valid bit.
+     - ``credits`` and ``random``: loop starts presented under back-pressure
+   * - R23
+     - ``dec_valid`` has no legal route: its ports stand above the lanes, and
+       top wiring may cross a lane only in its corridor.
+     - low
+     - Each slot's valid runs through its lane to the inner edge
+       (``cap_slot_valid``), a feed-through of about 165 ps.
+     - top routing; the lane's port budget on ``cap_slot_valid``
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the
