@@ -1,0 +1,147 @@
+# Tool commands and targets of the project's own sign-off scripts (checks/), included by the Makefile
+
+CHECKS_WORK := $(BUILD)/checks
+CHECKS_FIGURES := $(CHECKS_WORK)/figures.txt
+CHECKS_TESTS := $(CHECKS_WORK)/tests
+
+# tools
+CHECK_SIMULATOR := poppy sim
+CHECK_TIMER := $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS)
+CHECK_RUN := cd $(FLOW_ROOT) && CHECK_SIMULATOR="$(CHECK_SIMULATOR)" CHECK_TIMER="$(CHECK_TIMER)" \
+  PLATFORM_DIR=$(ASAP7) $(PYTHON)
+
+# run-time views
+CHECK_CELLS := $(CHECKS_WORK)/cells/asap7_cells.v
+
+$(CHECK_CELLS): $(FLOW_ROOT)/checks/cell_models.py
+	$(PYTHON) $< $(ASAP7)/verilog/stdcell $@
+
+# Liberty of every flavour at one corner ($(1) is SS, TT or FF), with the macro
+check_libs = $(foreach vt,RVT LVT SLVT,\
+  $(foreach group,AO OA SIMPLE,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIB)
+
+CHECK_NAMES := scan-lane scan-top reset utilization slvt flat-timing ports clock-slew
+
+.PHONY: checks checks-test $(addprefix checks-,$(CHECK_NAMES)) $(addsuffix -test,$(addprefix checks-,$(CHECK_NAMES))) \
+  checks-scan checks-scan-test
+
+# Every check runs, and the target fails if any one failed.
+checks:
+	@failed=""; \
+	for name in $(CHECK_NAMES); do \
+	  $(MAKE) --no-print-directory checks-$$name || failed="$$failed $$name"; \
+	done; \
+	echo "figures: $(CHECKS_FIGURES)"; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
+
+checks-test:
+	@failed=""; \
+	for name in scan reset utilization slvt flat-timing ports clock-slew; do \
+	  $(MAKE) --no-print-directory checks-$$name-test || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad-input tests failed:$$failed"; exit 1; fi
+
+# scan shift simulation
+checks-scan: checks-scan-lane checks-scan-top
+
+checks-scan-lane: $(CHECK_CELLS)
+	$(CHECK_RUN) checks/scan.py --root $(FLOW_ROOT) --build $(BUILD) --level lrb_lane \
+	  --cells $(CHECK_CELLS) --work $(CHECKS_WORK)/scan/lrb_lane --figures $(CHECKS_FIGURES)
+
+checks-scan-top: $(CHECK_CELLS)
+	$(CHECK_RUN) checks/scan.py --root $(FLOW_ROOT) --build $(BUILD) --level lrb_top --block lrb_lane \
+	  --cells $(CHECK_CELLS) --work $(CHECKS_WORK)/scan/lrb_top --figures $(CHECKS_FIGURES)
+
+checks-scan-test checks-scan-lane-test checks-scan-top-test: $(CHECK_CELLS)
+	mkdir -p $(CHECKS_TESTS)
+	for case in cut_chain shift_off; do \
+	  $(CHECK_RUN) checks/scan.py --root $(FLOW_ROOT) --build $(BUILD) --level lrb_lane \
+	    --case tests/cases/checks_scan_$$case.json --cells $(CHECK_CELLS) --work $(CHECKS_TESTS)/scan_$$case \
+	    --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/scan_$$case.log 2>&1; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	grep -q "chain 2 stops after 500 flops" $(CHECKS_TESTS)/scan_cut_chain.log
+	grep -q "chain 3 (966 flops.*bits wrong" $(CHECKS_TESTS)/scan_shift_off.log
+	@echo "scan check failed on both broken chains, as expected"
+
+# four-state reset simulation of the RTL
+checks-reset: $(CHECK_CELLS)
+	$(CHECK_RUN) checks/reset.py --root $(FLOW_ROOT) --cells $(CHECK_CELLS) \
+	  --work $(CHECKS_WORK)/reset --figures $(CHECKS_FIGURES)
+
+# The bad RTL is a copy with one control register's reset taken out.
+checks-reset-test: $(CHECK_CELLS)
+	rm -rf $(CHECKS_TESTS)/reset
+	mkdir -p $(CHECKS_TESTS)/reset
+	cp -r $(FLOW_ROOT)/rtl $(CHECKS_TESTS)/reset/rtl
+	patch -d $(CHECKS_TESTS)/reset/rtl -p1 < $(FLOW_ROOT)/tests/cases/checks_reset_no_reset.patch
+	$(CHECK_RUN) checks/reset.py --root $(FLOW_ROOT) --cells $(CHECK_CELLS) --rtl $(CHECKS_TESTS)/reset/rtl \
+	  --work $(CHECKS_TESTS)/reset/work --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/reset.log 2>&1; \
+	  test $$? -eq 1
+	grep -q "unknown after reset: .*dec_replay" $(CHECKS_TESTS)/reset.log
+	@echo "reset check failed on the patched RTL, as expected"
+
+# lane utilization
+checks-utilization:
+	$(CHECK_RUN) checks/utilization.py --build $(BUILD) --level lrb_lane --figures $(CHECKS_FIGURES)
+
+checks-utilization-test:
+	mkdir -p $(CHECKS_TESTS)
+	$(CHECK_RUN) checks/utilization.py --build $(BUILD) --cells tests/cases/checks_utilization_no_core.txt \
+	  --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/utilization.log 2>&1; test $$? -eq 1
+	grep -q "no core area" $(CHECKS_TESTS)/utilization.log
+	@echo "utilization check failed on a cell table without a core area, as expected"
+
+# SLVT share
+checks-slvt:
+	$(CHECK_RUN) checks/slvt.py --build $(BUILD) --figures $(CHECKS_FIGURES)
+
+checks-slvt-test:
+	mkdir -p $(CHECKS_TESTS)
+	$(CHECK_RUN) checks/slvt.py --build $(BUILD) --cells lrb_lane=tests/cases/checks_slvt_over.cells.txt \
+	  --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/slvt.log 2>&1; test $$? -eq 1
+	grep -q "lrb_lane: SLVT share 35.0% is over 28%" $(CHECKS_TESTS)/slvt.log
+	@echo "SLVT check failed on a lane at 35% SLVT, as expected"
+
+# flat timing of the top with the eight lanes
+CHECK_FLAT := checks/flat_timing.py --root $(FLOW_ROOT) --build $(BUILD) \
+  --slow-libs "$(strip $(call check_libs,SS))" --fast-libs "$(strip $(call check_libs,FF))"
+
+checks-flat-timing: $(MACRO_LIB)
+	$(CHECK_RUN) $(CHECK_FLAT) --work $(CHECKS_WORK)/flat_timing --figures $(CHECKS_FIGURES)
+
+checks-flat-timing-test: $(MACRO_LIB)
+	mkdir -p $(CHECKS_TESTS)
+	$(CHECK_RUN) $(CHECK_FLAT) --sdc tests/cases/checks_flat_timing_uncertainty.sdc \
+	  --work $(CHECKS_TESTS)/flat_timing --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/flat_timing.log 2>&1; \
+	  test $$? -eq 1
+	grep -q "func slow: setup slack" $(CHECKS_TESTS)/flat_timing.log
+	@echo "flat timing failed with 2 ns of setup uncertainty, as expected"
+
+# clock arrival at port registers and insertion delay
+CHECK_PORTS := checks/port_clocks.py --root $(FLOW_ROOT) --build $(BUILD) --rc $(FLOW_ROOT)/flow/common/layer_rc.tcl \
+  --slow-libs "$(strip $(call check_libs,SS))" --typical-libs "$(strip $(call check_libs,TT))" \
+  --fast-libs "$(strip $(call check_libs,FF))"
+
+checks-ports: $(MACRO_LIB)
+	$(CHECK_RUN) $(CHECK_PORTS) --work $(CHECKS_WORK)/ports --figures $(CHECKS_FIGURES)
+
+checks-ports-test: $(MACRO_LIB)
+	mkdir -p $(CHECKS_TESTS)
+	$(CHECK_RUN) $(CHECK_PORTS) --stage 3_place --work $(CHECKS_TESTS)/ports \
+	  --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/ports.log 2>&1; test $$? -eq 1
+	grep -q "lrb_lane: no clock tree" $(CHECKS_TESTS)/ports.log
+	@echo "port clock check failed on the placed databases, as expected"
+
+# clock-path slew limits
+checks-clock-slew:
+	$(CHECK_RUN) checks/clock_slew.py --figures $(CHECKS_FIGURES) constraints
+
+checks-clock-slew-test:
+	mkdir -p $(CHECKS_TESTS)
+	$(CHECK_RUN) checks/clock_slew.py --figures $(CHECKS_TESTS)/figures.txt \
+	  tests/cases/checks_clock_slew_limit.sdc > $(CHECKS_TESTS)/clock_slew.log 2>&1; test $$? -eq 1
+	grep -q "clock-path slew limit is set" $(CHECKS_TESTS)/clock_slew.log
+	@echo "clock slew check failed on constraints with a clock-path limit, as expected"
