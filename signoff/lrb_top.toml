@@ -29,6 +29,22 @@ gds = "build/lrb_lane/results/asap7/lrb_lane/base/6_final.gds"
 lib = { slow = "build/views/lrb_lane_slow.lib", typical = "build/views/lrb_lane_typical.lib", fast = "build/views/lrb_lane_fast.lib" }
 report = "build/signoff/lrb_lane/report.json"
 
+# supply bump landing pads, one cell a net, drawn by flow/bump/make_bump.py
+[[macro]]
+name = "lrb_bump_vdd"
+lef = "build/views/lrb_bump.lef"
+gds = "build/views/lrb_bump.gds"
+
+[[macro]]
+name = "lrb_bump_vss"
+lef = "build/views/lrb_bump.lef"
+gds = "build/views/lrb_bump.gds"
+
+# one feed point a bump pad, on M9 over the V8 via nearest its centre
+[power]
+sources.VDD = [["M9", 32.756, 34.320], ["M9", 132.756, 34.320], ["M9", 232.756, 34.320], ["M9", 332.756, 34.320], ["M9", 432.756, 34.320], ["M9", 532.756, 34.320], ["M9", 82.756, 88.320], ["M9", 182.756, 88.320], ["M9", 282.756, 88.320], ["M9", 382.756, 88.320], ["M9", 482.756, 88.320], ["M9", 582.756, 88.320]]
+sources.VSS = [["M9", 82.756, 37.320], ["M9", 182.756, 37.320], ["M9", 282.756, 37.320], ["M9", 382.756, 37.320], ["M9", 482.756, 37.320], ["M9", 582.756, 37.320], ["M9", 32.756, 85.320], ["M9", 132.756, 85.320], ["M9", 232.756, 85.320], ["M9", 332.756, 85.320], ["M9", 432.756, 85.320], ["M9", 532.756, 85.320]]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -56,14 +56,47 @@ proc channel_group {x fences} {
   return ""
 }
 
+# Loads of a net in the top itself, apart from the lanes.
+proc own_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "lrb_lane"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 set repeaters 0
+set roots 0
 set kept {}
 dict for {name taps} $broadcast {
   if {[dict size $taps] != 8} {
     continue
   }
   set net [$block findNet $name]
-  lappend kept $net
+
+  # The chains are kept from repair, so a net that also feeds more than a few
+  # of the top's own cells (the synchronized reset, the pool mask) gets a
+  # repeater of its own at the root of its chains, and the repair can still
+  # buffer the top's side.
+  if {[own_loads $net] > 4} {
+    set label [string map {[ _ ] {}} "broadcast_root_[[[dict get $taps 0] getMTerm] getName]"]
+    set root [odb::dbInst_create $block $repeater_master $label]
+    set root_net [odb::dbNet_create $block $label]
+    [$root findITerm A] connect $net
+    [$root findITerm Y] connect $root_net
+    dict for {index tap} $taps {
+      $tap disconnect
+      $tap connect $root_net
+    }
+    lappend kept $root $root_net
+    set net $root_net
+    incr roots
+  } else {
+    lappend kept $net
+  }
+
   dict for {side order} $chains {
     set feed $net
     foreach index [lrange $order 0 end-1] {
@@ -98,4 +131,4 @@ dict for {name taps} $broadcast {
 foreach object $kept {
   $object setDoNotTouch 1
 }
-utl::report "Broadcast: [dict size $broadcast] nets, $repeaters repeaters in the channels"
+utl::report "Broadcast: [dict size $broadcast] nets, $roots root repeaters, $repeaters repeaters in the channels"

@@ -111,4 +111,19 @@ foreach net {VDD VSS} {
   puts $out "sources.$net = \[[join $points {, }]\]"
 }
 close $out
+
+# map of both rails, full red at the specification's 1.9% for the top
+set lanes {}
+dict for {index inst} [strip_lanes] {
+  set box [$inst getBBox]
+  lappend lanes --lane [$inst getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    ord::dbu_to_microns $value
+  }]
+}
+set die [$block getDieArea]
+exec $::env(PYTHON) $::env(TOP_FLOW)/ir_map.py \
+  --vdd $::env(RESULTS_DIR)/$stage.VDD.voltage.csv --vss $::env(RESULTS_DIR)/$stage.VSS.voltage.csv \
+  --supply $supply --limit-mv [expr {0.019 * $supply * 1e3}] \
+  --die [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] {*}$lanes \
+  --picture $::env(IR_PICTURE)
 puts [exec cat $report]

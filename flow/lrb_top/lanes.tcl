@@ -29,7 +29,19 @@ for {set index 4} {$index < 8} {incr index} {
   dict set lane_x $index [expr {$core_x1 - $::outer_channel - $lane_width - $from_east * ($lane_width + $::lane_channel)}]
 }
 
-set top_width [expr {[dict get $lane_x 4] - [dict get $lane_x 3] - $lane_width - 2 * $::inner_channel}]
+# The strip must stay 5:1, so its length is five lane heights and the top
+# region is what is left.
+set site [expr {[[lindex [$block getRows] 0] getSpacing] / double($dbu)}]
+set strip_length [expr {$core_x1 - $core_x0}]
+set channels [expr {2 * $::outer_channel + 2 * $::inner_channel + 6 * $::lane_channel}]
+set top_width [expr {$strip_length - 8 * $lane_width - $channels}]
+utl::report [format "Strip %.3f um = 5 x %.3f um lane height, %d sites of %.3f um" \
+  $strip_length $lane_height [expr {round($strip_length / $site)}] $site]
+utl::report [format "Top region %.3f um = %.3f - 8 x %.3f lane width - %.0f um of channels" \
+  $top_width $strip_length $lane_width $channels]
+if {abs($strip_length - 5 * $lane_height) > $site / 2} {
+  error "lanes.tcl: strip [format %.3f $strip_length] um long is not five lane heights"
+}
 if {$top_width < 30.0} {
   error "lanes.tcl: top region [format %.2f $top_width] um wide, under 30 um"
 }
@@ -37,7 +49,6 @@ if {$top_width < 30.0} {
 # The lane's north and south pins are on M5, so each lane goes to the nearest
 # site where those pins fall on the top's M5 tracks, searching away from the
 # top region so that no end channel grows past its width.
-set site [expr {[[lindex [$block getRows] 0] getSpacing] / double($dbu)}]
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set m5_origin [lindex [$m5_grid getGridX] 0]
 set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]

@@ -45,9 +45,9 @@ foreach region [strip_regions] {
   }
 }
 
-# Ports that meet a lane pin on the lane's north or south edge stand right
-# above or below that pin, on its layer, so that the two pins overlap and need
-# no wire.
+# A port that meets a lane pin on the lane's north or south edge takes the
+# pin's own shape, so that the two coincide and need no wire. The lane's
+# obstructions leave no room for a wire there anyway.
 set placed {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -61,21 +61,29 @@ foreach bterm [$block getBTerms] {
     }
     set pin_box [$iterm getBBox]
     set lane_box [$inst getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set layer [pin_layer [$iterm getMTerm]]
-    if {[$pin_box yMax] == [$lane_box yMax]} {
-      place_pin -pin_name [$bterm getName] -layer $layer -location [list $x [expr {$::die_y1 - 0.15}]] -pin_size {0.024 0.3}
-      lappend placed [$bterm getName]
-      break
+    if {[$pin_box yMax] != [$lane_box yMax] && [$pin_box yMin] != [$lane_box yMin]} {
+      continue
     }
-    if {[$pin_box yMin] == [$lane_box yMin]} {
-      place_pin -pin_name [$bterm getName] -layer $layer -location [list $x [expr {$::die_y0 + 0.15}]] -pin_size {0.024 0.3}
-      lappend placed [$bterm getName]
-      break
-    }
+    set centre [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+    set size [list [expr {[$pin_box dx] / double($dbu)}] [expr {[$pin_box dy] / double($dbu)}]]
+    place_pin -pin_name [$bterm getName] -layer [pin_layer [$iterm getMTerm]] -location $centre -pin_size $size
+    lappend placed [$bterm getName]
+    break
   }
 }
 utl::report "Placed [llength $placed] pins over their lanes"
+
+# A net between such a port and its lane pin has no room for a cell, so the
+# repair keeps off it. A port that also feeds the top's own cells could not
+# be wired there at all.
+foreach name $placed {
+  set net [[$block findBTerm $name] getNet]
+  if {[llength [$net getITerms]] != 1} {
+    error "pins.tcl: port $name meets a lane pin and feeds other cells too"
+  }
+  $net setDoNotTouch 1
+}
 
 # remaining ports by interface
 set east {}

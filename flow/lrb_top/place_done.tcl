@@ -1,8 +1,13 @@
-# Global placement done: free the channels for the repair's buffers
+# Global placement done: scan chains of the top's own flops, then the channels freed for repair
+
+# The lanes' chains run straight from their scan ports. The top's own flops
+# form four chains on clk and one on hclk.
+source $::env(SCAN_STITCH_TCL)
 
 # The legalizer keeps every other cell out of a region, whatever its type, so
-# the channel regions go once the repeaters are placed. The repeaters then
-# stay in their channels, where the global placer put them.
+# the channel regions go once the repeaters and east-edge registers are
+# placed. Those cells then stay in their channels, where the global placer
+# put them.
 set removed 0
 foreach region [[ord::get_db_block] getRegions] {
   if {[string match broadcast_* [$region getName]]} {
