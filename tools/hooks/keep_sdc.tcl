@@ -17,3 +17,12 @@ proc orfs_write_sdc {output_file} {
   close $source
   close $copy
 }
+
+# clock tree options
+# A level gives its tree's sink slew and skew limit (ps) as CTS_SINK_SLEW and
+# CTS_MAX_SKEW. laypnr's tree builder takes them as options of its own, and
+# gets -no_inverters so that, as in OpenROAD, the tree is of buffers alone.
+if {[info exists ::env(CTS_SINK_SLEW)] && [info exists ::env(CTS_MAX_SKEW)]} {
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_inverters \
+    -max_sink_slew $::env(CTS_SINK_SLEW) -max_skew $::env(CTS_MAX_SKEW)]
+}
