@@ -18,7 +18,9 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(LAYER_PARASITICS_FILE)
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/abstract_$view_corner.spef
+  read_spef $::env(RESULTS_DIR)/abstract_$view_corner.spef
 } else {
   estimate_parasitics -placement
 }

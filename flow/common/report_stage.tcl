@@ -14,7 +14,9 @@ load_design $stage.odb $sdc
 set routed [regexp {^(5_2|5_3|5_route|6_)} $stage]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stage.report.spef
+  read_spef $::env(RESULTS_DIR)/$stage.report.spef
   # The SDC picks the register that its port delays count from when it is
   # read, so it is read again on the extracted wires.
   read_sdc $::env(RESULTS_DIR)/$sdc
