@@ -52,7 +52,7 @@ set outside [at_mean_arrival clk]
 set inner_inputs [get_ports {cmd_* dep_* rst_n lane_index* scan_en test_mode}]
 set north_inputs [get_ports {dec_valid dec_uop*}]
 set scan_inputs [get_ports scan_in*]
-set inner_outputs [get_ports cap_data*]
+set capture_outputs [get_ports cap_data*]
 set south_outputs [get_ports {ren_valid ren_uop*}]
 set exit_outputs [get_ports ren_exit_map*]
 set scan_outputs [get_ports scan_out*]
@@ -67,8 +67,12 @@ if {$mode eq "shift"} {
   # inner edge, from and to the top over the corridor
   set_input_delay {*}$outside -max 400 $inner_inputs
   set_input_delay {*}$outside -min 0 $inner_inputs
-  set_output_delay {*}$outside -max 400 $inner_outputs
-  set_output_delay {*}$outside -min 0 $inner_outputs
+
+  # Lane 0's loop-start bit of cap_data is used by the top in the cycle it
+  # arrives, for the speculative row decision, so every cap_data bit must
+  # reach the pin within about 350 ps of the clock edge rather than 850.
+  set_output_delay {*}$outside -max 900 $capture_outputs
+  set_output_delay {*}$outside -min 0 $capture_outputs
 
   # north edge, decoder slot through the top's port buffer
   set_input_delay {*}$outside -max 550 $north_inputs
@@ -85,4 +89,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 $scan_inputs
   set_output_delay {*}$outside -max 560 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
+
+  # The slot's valid runs through the lane from its north pin to the inner
+  # edge. With 550 ps spent before the lane and 500 ps allowed after it for
+  # the corridor and the top's take decision, the lane keeps about 165 ps.
+  set_output_delay {*}$outside -max 500 [get_ports cap_slot_valid]
+  set_output_delay {*}$outside -min 0 [get_ports cap_slot_valid]
 }

@@ -27,10 +27,11 @@ export LAYER_PARASITICS_FILE = $(LANE_ROOT)/flow/common/layer_rc.tcl
 # At three checkpoints synthesis gives 2,966 um2 of cells, and scan flops add
 # 352. With about 10% for taps, port buffers, repair, the clock tree and hold
 # buffers the final lane holds some 3,650 um2, which at 52% needs 7,020 um2 of
-# core beside the 204 um2 of macros. With the strip at 5:1 (length 8W + 105 um,
-# height a fifth of it) that gives 60.966 x 118.53 um, 1,129 sites by 439 rows.
-export DIE_AREA = 0 0 60.966 118.53
-export CORE_AREA = 0 0 60.966 118.53
+# core beside the 204 um2 of macros. The strip keeps its 5:1 shape with a
+# wider top region, so the lane is taller and narrower than that area alone
+# would make it: 1,092 sites by 454 rows, 58.968 x 122.58 um.
+export DIE_AREA = 0 0 58.968 122.58
+export CORE_AREA = 0 0 58.968 122.58
 export LANE_CORRIDOR_HEIGHT = 50
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
@@ -54,3 +55,28 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/common/scan_stitch.tcl
+
+# clock tree
+# The tree is of buffers alone, so the macros can hang on a leaf buffer's
+# input without a change of polarity. Its sinks aim at 50 ps of slew at the
+# slow corner, under the 60 ps that sign-off allows at typical, and the skew
+# limit (ps) keeps the port registers near the mean arrival that the port
+# budgets count from.
+export CTS_SINK_SLEW = 50
+export CTS_MAX_SKEW = 40
+export PRE_CTS_TCL = $(LANE_FLOW)/clock_tree.tcl
+export POST_CTS_TCL = $(LANE_FLOW)/clock_tree_done.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# timing repair
+# Both corners are loaded, so hold is repaired at the fast one as well. The
+# margin covers the few picoseconds by which hold inside a block reads worse
+# in flat timing of the whole design.
+export HOLD_SLACK_MARGIN = 15
+# Setup repair aims 20 ps past zero, because the global route's estimate read
+# the 55 um wires to the inner edge up to 20 ps faster than extraction did.
+export SETUP_SLACK_MARGIN = 20
+
+# final
+# The macro has no layout, so its GDS cell stays empty.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -24,18 +24,25 @@ set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 straps carry the corridor band's current 25 um from the nearest M6
+# strap, which sets the lane's static drop. At 0.12 um they dropped 0.70%
+# against the 0.5% share, so they are 0.216 um wide.
+add_pdn_stripe -grid lane -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # M6 supply pins
-# Pairs of straps at 5.4 um fill the bands south and north of the corridor.
-# The top's M7 straps land on them, and every cell is within 25 um of one.
+# Pairs of straps at 5.4 um fill the bands south and north of the corridor,
+# with the pair nearest the corridor 0.5 um from its edge, so that no cell is
+# more than about 25 um from one. The top's M7 straps land on them.
 set pitch 5.4
-set south_pairs [expr {int(($corridor_low - 1.0) / $pitch)}]
-set north_pairs [expr {int(($height - $corridor_high - 1.0) / $pitch)}]
-add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.5 \
+set margin 0.5
+set pair [expr {2 * 0.288 + 0.096}]
+set south_pairs [expr {int(($corridor_low - $margin - $pair) / $pitch) + 1}]
+set south_offset [expr {$corridor_low - $margin - $pair - ($south_pairs - 1) * $pitch}]
+set north_pairs [expr {int(($height - $corridor_high - $margin - $pair) / $pitch) + 1}]
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset $south_offset \
   -number_of_straps $south_pairs
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch \
-  -offset [expr {$corridor_high + 0.5}] -number_of_straps $north_pairs
+  -offset [expr {$corridor_high + $margin}] -number_of_straps $north_pairs
 
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}

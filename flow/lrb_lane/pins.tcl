@@ -47,10 +47,12 @@ proc place_along {names layer edge from to} {
 
 # inner edge
 # Every pin toward the top sits on M4 inside the corridor's band, where the
-# top's M6 wiring passes over it. Macro traffic is nearest the macros, the
-# command fields for the map copy and tag sums below it.
+# top's M6 wiring passes over it. The slot valid, which runs through the lane
+# from its north pin, is highest, so its feed-through stays short. Macro
+# traffic is nearest the macros, the command fields for the map copy and tag
+# sums below it.
 set inner [ports_in_order {
-  dep_write dep_select dep_row dep_data cap_data
+  cap_slot_valid dep_write dep_select dep_row dep_data cap_data
   cmd_copy cmd_copy_select cmd_replay cmd_row cmd_capture cmd_pass
   clk rst_n scan_en test_mode lane_index
   cmd_lanes cmd_pair cmd_last cmd_base cmd_base_next cmd_iteration cmd_session cmd_exit_mark
