@@ -32,7 +32,9 @@ module lrb_allocator
   input  logic                   free_pending,
 
   input  logic [LANES-1:0]       release_valid,
-  input  logic [LANES*TAG_BITS-1:0] release_tag
+  input  logic [LANES*TAG_BITS-1:0] release_tag,
+
+  output logic                   all_free
 );
 
   localparam int POOL = 256;
@@ -207,6 +209,16 @@ module lrb_allocator
     end else begin
       free <= (free & ~allocated) | release_mask | (release_pending ? unpresented : '0);
       pending <= release_pending ? '0 : (unpresented | allocated);
+    end
+  end
+
+  // every pool tag back
+  // Tags outside the pool are never taken, so their bits stay set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_free <= 1'b1;
+    end else begin
+      all_free <= &free;
     end
   end
 

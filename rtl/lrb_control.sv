@@ -524,10 +524,12 @@ module lrb_control
   end
 
   // status and counters
+  logic pool_idle;
+
   logic [2:0] activity;
   logic [CHECKPOINTS-1:0] live_q;
 
-  assign status = {4'(live_q), 1'b0, activity};
+  assign status = {4'(live_q), pool_idle, activity};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -665,7 +667,8 @@ module lrb_control
     .present_stop(present_stop),
     .free_pending(stop),
     .release_valid(ren_release_valid),
-    .release_tag(ren_release_tag)
+    .release_tag(ren_release_tag),
+    .all_free(pool_idle)
   );
 
   lrb_sequencer u_sequencer (

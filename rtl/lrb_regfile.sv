@@ -24,10 +24,7 @@ module lrb_regfile
   output logic [3:0]  pool_size_log2,
   output logic [7:0]  tag_wait,
   output logic        pool_reset,
-  // Bit 3 is not a status field and reads as zero.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  status,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        count_capture,
   input  logic        count_abort,
   input  logic        count_session,
@@ -112,7 +109,7 @@ module lrb_regfile
       CTRL_WORD: read_word = {29'd0, threshold, enable};
       POOL_WORD: read_word = {12'd0, pool_size_log2, 7'd0, pool_base};
       TAGWAIT_WORD: read_word = {24'd0, tag_wait};
-      STATUS_WORD: read_word = {24'd0, status[7:4], 1'b0, status[2:0]};
+      STATUS_WORD: read_word = {24'd0, status};
       CAPTURES_WORD: read_word = captures;
       ABORTS_WORD: read_word = aborts;
       SESSIONS_WORD: read_word = sessions;
@@ -150,7 +147,9 @@ module lrb_regfile
   // POOL
   assign written_size = held_wdata[19:16];
   assign written_mask = ~(8'hff << written_size);
-  assign pool_write_allowed = ~enable & (status[7:4] == 4'd0) & (written_size >= 4'd4) & (written_size <= 4'd8);
+  // A pool move while tags are still held would hand them out twice, so POOL
+  // also waits for every pool tag to be back (STATUS bit 3).
+  assign pool_write_allowed = ~enable & (status[7:4] == 4'd0) & status[3] & (written_size >= 4'd4) & (written_size <= 4'd8);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
