@@ -239,7 +239,7 @@ Offset  Register       Access Reset            Fields
 0x00    ``CTRL``       RW     0x0000_0005      [0] ``ENABLE`` new captures allowed; [2:1] ``THRESHOLD`` confidence needed to capture
 0x04    ``POOL``       RW     0x0008_0100      [8:0] ``BASE``; [19:16] ``SIZE_LOG2``, 4 to 8
 0x08    ``TAGWAIT``    RW     0x0000_0010      [7:0] cycles the allocator may wait for a range before a tag stop (a write of 0 is stored as 1)
-0x0C    ``STATUS``     RO     0                [0] capturing; [1] session starting; [2] replaying; [3] zero; [7:4] live session records
+0x0C    ``STATUS``     RO     0x0000_0008      [0] capturing; [1] session starting; [2] replaying; [3] pool idle; [7:4] live session records
 0x10    ``CAPTURES``   RW     0                captures started
 0x14    ``ABORTS``     RW     0                captures aborted
 0x18    ``SESSIONS``   RW     0                replay sessions started
@@ -249,9 +249,13 @@ Offset  Register       Access Reset            Fields
 
 Other offsets read as zero and ignore writes. Bits not listed read as zero.
 ``POOL.BASE`` bits below the pool size read as zero. A write to ``POOL`` takes
-effect only while ``CTRL.ENABLE`` is 0 and no session record is live, and it
-then also marks every pool tag free; at other times it is ignored. A
-``SIZE_LOG2`` outside 4 to 8 is ignored in the same way. The counters wrap.
+effect only while ``CTRL.ENABLE`` is 0, no session record is live and the pool
+is idle (``STATUS[3]``: every pool tag is free, none held by the renamer and
+none pending), and it then also moves the allocation pointer to the pool's
+first tag. At other times it is ignored, because the renamer could still map
+registers to the old pool's tags. Software therefore waits for ``STATUS[3]``
+before it moves the pool. A ``SIZE_LOG2`` outside 4 to 8 is ignored in the same
+way. The counters wrap.
 
 ``STATUS`` follows the buffer's state one cycle after it changes. Bit 0 covers
 the short-body copy as well as capture, and bit 2 covers the end of a session
