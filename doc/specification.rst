@@ -475,8 +475,13 @@ starts no request until the synchronized acknowledge reads 0. The registers,
 the access rules and the outcome of each collision are listed in the interface
 document.
 
-A ``POOL`` write is applied only while ``CTRL.ENABLE`` is 0 and no record is
-live, and it then pulses ``pool_reset`` to mark every pool tag free.
+A ``POOL`` write is applied only while ``CTRL.ENABLE`` is 0, no record is live
+and every pool tag is back in the free bitmap (``STATUS[3]``, registered from
+the allocator). It then pulses ``pool_reset``, which clears the pending bitmap
+and moves the pointer to 0. Waiting for the whole pool matters because a
+session's live-outs stay mapped in the renamer after its record is freed: a
+rewrite of the same pool would hand those tags out again, and a moved pool
+would ignore their later releases.
 
 East-edge registers
 ~~~~~~~~~~~~~~~~~~~
