@@ -56,8 +56,10 @@ def write_lef(path):
 
 
 def write_gds(path):
+    # The merge reads every GDS into the layout of the platform's cells
+    # without scaling, so the pads take the same 0.25 nm unit.
     layout = kdb.Layout()
-    layout.dbu = 0.001
+    layout.dbu = 0.00025
     layers = {key: layout.layer(*key) for key in (M9, M9_PIN, M9_LABEL, BOUNDARY)}
     for net in NETS:
         cell = layout.create_cell(cell_name(net))

@@ -30,20 +30,29 @@ dict for {index inst} $lanes {
 }
 
 # channel regions
-# Each channel between two lanes is a region that holds its repeaters. It is
+# The part of each channel between two lanes that faces the corridor is a
+# region that holds its repeaters, next to the lane pins they drive. It is
 # exclusive during global placement, which keeps the top's logic out, and
-# place_done.tcl removes it afterwards for the repair's buffers.
+# place_done.tcl removes it afterwards for the repair's buffers. Soft
+# blockages keep the global placer out of the rest of the channel, which is
+# left for repair buffers too.
+lassign [strip_corridor] band_y0 band_y1
+set core [$block getCoreArea]
 set fences {}
 foreach region [strip_regions] {
   lassign $region kind x0 x1
   if {$kind ne "channel"} {
     continue
   }
+  set channel_x0 [expr {round($x0 * $dbu)}]
+  set channel_x1 [expr {round($x1 * $dbu)}]
   set fence [odb::dbRegion_create $block "broadcast_[llength $fences]"]
   $fence setRegionType EXCLUSIVE
-  odb::dbBox_create $fence [expr {round($x0 * $dbu)}] [[$block getCoreArea] yMin] \
-    [expr {round($x1 * $dbu)}] [[$block getCoreArea] yMax]
+  odb::dbBox_create $fence $channel_x0 [expr {round($band_y0 * $dbu)}] $channel_x1 [expr {round($band_y1 * $dbu)}]
   lappend fences [list $x0 $x1 [odb::dbGroup_create $fence "broadcast_[llength $fences]"]]
+  foreach {y0 y1} [list [$core yMin] [expr {round($band_y0 * $dbu)}] [expr {round($band_y1 * $dbu)}] [$core yMax]] {
+    [odb::dbBlockage_create $block $channel_x0 $y0 $channel_x1 $y1] setSoft
+  }
 }
 
 proc channel_group {x fences} {

@@ -9,7 +9,8 @@ set ::die_x1 [expr {[$die xMax] / double($dbu)}]
 set ::die_y1 [expr {[$die yMax] / double($dbu)}]
 
 # Spread ports evenly over one stretch of an edge, in name order. Every pin
-# is 0.3 um long and lies inside the die.
+# is 0.3 um long, lies inside the die and sits on a track of its layer, since
+# the kit allows wires in a layer's own direction only on its tracks.
 proc spread_pins {names edge layer from to} {
   global die_x0 die_y0 die_x1 die_y1
   set names [lsort -dictionary $names]
@@ -17,10 +18,19 @@ proc spread_pins {names edge layer from to} {
   if {$count == 0} {
     return
   }
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$edge in {N S} ? [$grid getGridX] : [$grid getGridY]}]
+  set origin [ord::dbu_to_microns [lindex $tracks 0]]
+  set pitch [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
   set step [expr {($to - $from) / $count}]
+  if {$step < $pitch} {
+    error "pins.tcl: $count pins on $layer do not fit between $from and $to um"
+  }
   set index 0
   foreach name $names {
     set along [expr {$from + ($index + 0.5) * $step}]
+    set along [expr {$origin + round(($along - $origin) / $pitch) * $pitch}]
     switch $edge {
       N { place_pin -pin_name $name -layer $layer -location [list $along [expr {$die_y1 - 0.15}]] -pin_size {0.024 0.3} }
       S { place_pin -pin_name $name -layer $layer -location [list $along [expr {$die_y0 + 0.15}]] -pin_size {0.024 0.3} }
