@@ -68,6 +68,12 @@ class lrb_model;
   int run_count;
   bit last_was_end;
   int last_end_loop;
+  int run_end_edge;
+  int run_end_index;
+  bit saved_valid;
+  int saved_tag;
+  int saved_count;
+  int saved_confidence;
 
   // records and the session in progress
   record_t records[4];
@@ -156,6 +162,10 @@ class lrb_model;
   int tag_stops;
   int empty_stops;
 
+  // pool idle flag (STATUS bit 3) as far as the model can tell: 0 idle, 1 held, 2 unknown
+  int pool_view;
+  int pool_view_changed;
+
   // results
   bit verbose;
   int errors;
@@ -193,6 +203,7 @@ class lrb_model;
     end
     run_active = 0;
     last_was_end = 0;
+    run_end_edge = -100;
     for (int i = 0; i < 4; i++)
       records[i] = '{default: 0};
     state = IDLE;
@@ -246,6 +257,8 @@ class lrb_model;
     replayed_exact = 1;
     tag_stops = 0;
     empty_stops = 0;
+    pool_view = 0;
+    pool_view_changed = cycle;
   endfunction
 
   // register settings once they have taken effect
@@ -271,6 +284,41 @@ class lrb_model;
 
   function void set_tag_wait(int value);
     tag_wait = (value == 0) ? 1 : value;
+  endfunction
+
+  function int pool_held();
+    int count;
+    count = 0;
+    for (int i = 0; i < pool_size; i++)
+      if (tag_state[i] != TAG_FREE)
+        count++;
+    return count;
+  endfunction
+
+  // The buffer takes tags before they are presented, so while a session runs or tags are only
+  // allocated the flag is not predicted. A presented tag that the renamer still holds is never free.
+  function void track_pool(int cycle);
+    bit held;
+    bit allocated;
+    int view;
+    held = 0;
+    allocated = 0;
+    for (int i = 0; i < pool_size; i++) begin
+      if (tag_state[i] == TAG_HELD)
+        held = 1;
+      if (tag_state[i] == TAG_ALLOCATED)
+        allocated = 1;
+    end
+    if (held)
+      view = 1;
+    else if (allocated || state != IDLE || generator_active || generator_cutoff >= cycle)
+      view = 2;
+    else
+      view = 0;
+    if (view != pool_view) begin
+      pool_view = view;
+      pool_view_changed = cycle;
+    end
   endfunction
 
   // tag arithmetic
@@ -353,6 +401,12 @@ class lrb_model;
     tag = run_loop >> 4;
     if (verbose)
       $display("model %0d: run of loop %02h ends at count %0d", now, run_loop, run_count);
+    run_end_edge = now + 1;
+    run_end_index = index;
+    saved_valid = predictor_valid[index];
+    saved_tag = predictor_tag[index];
+    saved_count = predictor_count[index];
+    saved_confidence = predictor_confidence[index];
     if (predictor_valid[index] && predictor_tag[index] == tag && predictor_count[index] == run_count) begin
       if (predictor_confidence[index] < 3)
         predictor_confidence[index]++;
@@ -1021,6 +1075,14 @@ class lrb_model;
     int keep;
     e0 = cycle + 1;
     now = cycle;
+    // A run end from the group taken just before E0 is decided in the cycle that the flush is
+    // registered, and the flush wins, as it does for a capture start.
+    if (run_end_edge == e0 - 1) begin
+      predictor_valid[run_end_index] = saved_valid;
+      predictor_tag[run_end_index] = saved_tag;
+      predictor_count[run_end_index] = saved_count;
+      predictor_confidence[run_end_index] = saved_confidence;
+    end
     drop_until = e0 + 1;
     flush_quiet_until = e0 + 2;
     answer_pending = 0;
@@ -1196,6 +1258,8 @@ class lrb_model;
         && predictor_confidence[index] < 3)
       predictor_confidence[index]++;
     records[session].live = 0;
+    if (verbose)
+      $display("model %0d: session %0d retires", now, session);
   endfunction
 
   // the oldest live session that has no closing branch in the core, which a flush must name
@@ -1250,6 +1314,7 @@ class lrb_model;
   // checks made every cycle
   function void tick(int cycle);
     now = cycle;
+    track_pool(cycle);
     check_answer_late(cycle);
     if (fall_expected == 3 && cycle > fall_due) begin
       mismatch("dec_replay did not fall after a flush or restore of a replaying session");

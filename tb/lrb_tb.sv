@@ -10,6 +10,7 @@ module lrb_tb;
   // decoder program segments
   localparam int STRAIGHT = 0;
   localparam int LOOP = 1;
+  localparam int SWEEP = 2;
 
   // decoder states
   localparam int RUN = 0;
@@ -149,7 +150,9 @@ module lrb_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  initial forever #1.25 hclk = ~hclk;
+  // The fabric clock may be set off 400 MHz to sweep its phase against clk.
+  real hclk_half_ns = 1.25;
+  initial forever #(hclk_half_ns) hclk = ~hclk;
 
   int cycle = 0;
   always @(posedge clk)
@@ -320,6 +323,17 @@ module lrb_tb;
     end
   endfunction
 
+  // a body in which micro-op p writes register p, so that every register ends a session on a pool tag
+  function automatic void build_sweep_loop(int index, int loop_id);
+    loop_n[index] = 64;
+    loop_misalign[index] = ALIGNED;
+    for (int p = 0; p < 64; p++) begin
+      int h;
+      h = mix(index, p, loop_id);
+      loop_body[index][p] = make_uop(h, 1, (h >>> 3) & 63, 1, (h >>> 9) & 63, 0, 0, 1, p, p == 0, p == 63, loop_id);
+    end
+  endfunction
+
   function automatic bit [91:0] filler_uop(int where, int s);
     int h;
     h = mix(where, s, 77);
@@ -369,12 +383,28 @@ module lrb_tb;
       uop[92*l +: 92] = filler_uop(where * 64 + g, l);
   endfunction
 
+  // non-loop code that writes register 8g + l in slot l of group g
+  function automatic void sweep_group(int g, output bit [7:0] valid, output bit [8*92-1:0] uop);
+    valid = 8'hFF;
+    for (int l = 0; l < 8; l++) begin
+      int h;
+      h = mix(g, l, 55);
+      uop[92*l +: 92] = make_uop(h, 1, (h >>> 4) & 63, 0, 0, 0, 0, 1, 8 * g + l, 0, 0, 0);
+    end
+  endfunction
+
   // program set-up from the tests
 
   function automatic void add_straight(int groups);
     program_kind.push_back(STRAIGHT);
     program_loop.push_back(0);
     program_trips.push_back(groups);
+  endfunction
+
+  function automatic void add_sweep();
+    program_kind.push_back(SWEEP);
+    program_loop.push_back(0);
+    program_trips.push_back(8);
   endfunction
 
   function automatic void add_loop(int index, int trips);
@@ -715,6 +745,8 @@ module lrb_tb;
 
     if (program_kind[segment] == STRAIGHT)
       straight_group(segment, group_index, valid, uop);
+    else if (program_kind[segment] == SWEEP)
+      sweep_group(group_index, valid, uop);
     else begin
       int index;
       index = program_loop[segment];
@@ -734,7 +766,7 @@ module lrb_tb;
       return;
     end
     group_index++;
-    if (program_kind[segment] == STRAIGHT) begin
+    if (program_kind[segment] != LOOP) begin
       if (group_index >= program_trips[segment])
         next_segment();
     end else if (group_index >= groups_in_iteration(program_loop[segment])) begin
@@ -953,8 +985,56 @@ module lrb_tb;
     model.set_control(enable, threshold);
   endtask
 
+  task automatic wait_for_commits(int limit);
+    int start;
+    start = cycle;
+    while (model.history.size() > 0 && cycle - start < limit)
+      @(negedge clk);
+    if (model.history.size() > 0)
+      fail($sformatf("%0d renamed micro-ops not retired after %0d cycles", model.history.size(), limit));
+    wait_cycles(4);
+  endtask
+
+  task automatic expect_pool_idle(bit idle, string what);
+    int data;
+    read_register(8'h0C, data);
+    if (data[3] != idle)
+      fail($sformatf("%s: STATUS pool idle reads %0d, expected %0d", what, data[3], idle));
+  endtask
+
+  task automatic wait_pool_idle(int limit);
+    int data;
+    int start;
+    start = cycle;
+    do
+      read_register(8'h0C, data);
+    while (!data[3] && cycle - start < limit);
+    if (!data[3])
+      fail($sformatf("STATUS pool idle still 0 %0d cycles after every pool tag was released", cycle - start));
+  endtask
+
+  // A pool change waits until every pool tag is back. The core retires everything, then decodes code
+  // that writes every register, so that the renamer moves its live-outs onto its own tags and
+  // releases the pool tags as that code retires. A write before then must be ignored.
   task automatic set_pool(int base, int size_log2);
+    int old_word;
+    old_word = (model.size_log2 << 16) | model.pool_base;
     set_control(0, model.threshold);
+    commit_on = 1;
+    drain(3000);
+    wait_for_commits(3000);
+    if (model.pool_held() > 0) begin
+      expect_pool_idle(0, "pool tags held before a pool change");
+      write_register(8'h04, (size_log2 << 16) | base);
+      expect_register(8'h04, old_word, "POOL written while pool tags are held");
+    end
+    clear_program();
+    add_sweep();
+    run_program(1000);
+    wait_for_commits(1000);
+    if (model.pool_held() > 0)
+      fail($sformatf("%0d pool tags still held by the renamer after the sweep", model.pool_held()));
+    wait_pool_idle(200);
     write_register(8'h04, (size_log2 << 16) | base);
     wait_cycles(4);
     model.set_pool(base, size_log2, cycle);
@@ -1274,6 +1354,39 @@ module lrb_tb;
     hold_until_next_session = 0;
     decoders_wait_for_pending = 1;
     drain(400);
+
+    // restores from images 0, 1 and 2 with every live-in on a pool tag (bit 8 set), so the whole
+    // exit map, lane 7's registers 56 to 63 included, comes from the image's tag entries
+    build_sweep_loop(7, 8'h48);
+    build_loop(8, 8'h49, 6, 2, 0, ALIGNED);
+    build_loop(9, 8'h4A, 5, 2, 0, ALIGNED);
+    clear_program();
+    add_loop(8, 6);
+    add_loop(9, 4);
+    add_loop(7, 3);
+    add_loop(7, 3);
+    run_program(4000);
+    drain(400);
+    clear_program();
+    add_loop(8, 3);
+    run_program(2000);
+    drain(400);
+    // long retire lag: the older sessions still hold records 0 and 1 when loop 8 is captured
+    commit_lag = 60;
+    clear_program();
+    add_loop(7, 3);
+    add_loop(8, 2);
+    run_program(3000);
+    drain(600);
+    clear_program();
+    add_loop(7, 3);
+    add_loop(9, 4);
+    add_loop(8, 3);
+    run_program(3000);
+    commit_lag = 6;
+    drain(600);
+    if (model.restores < 11)
+      fail($sformatf("mispredict: only %0d restores after the image rounds", model.restores));
     check_counters("mispredict");
     if (model.restores < 8)
       fail($sformatf("mispredict: only %0d restores", model.restores));
@@ -1334,6 +1447,29 @@ module lrb_tb;
     run_program(2000);
     drain(300);
     check_counters("tags");
+
+    // After an early exit the pointer rolls back to just past iteration 1, whose tags the renamer
+    // still holds. The next session's ranges run up to them and must step past the held ones,
+    // including a range that wraps and straddles them.
+    set_pool(9'h1F0, 4);
+    build_loop(4, 8'h55, 4, 3, 0, ALIGNED);
+    build_loop(5, 8'h56, 4, 3, 0, ALIGNED);
+    clear_program();
+    add_loop(4, 6);
+    add_loop(5, 7);
+    add_straight(1);
+    run_program(2000);
+    drain(300);
+    commit_on = 0;
+    clear_program();
+    add_loop(4, 2);
+    add_straight(1);
+    add_loop(5, 7);
+    add_straight(1);
+    run_program(3000);
+    commit_on = 1;
+    drain(300);
+    check_counters("tags after the rollback");
     set_pool(9'h100, 8);
   endtask
 
@@ -1451,11 +1587,15 @@ module lrb_tb;
     bit error;
     bit aborted;
 
+    // A fabric clock 0.8% slow moves its phase across the core clock, so the acknowledge reaches
+    // the fabric synchronizer at every offset over the run.
+    hclk_half_ns = 1.26;
+
     // reset values
     expect_register(8'h00, 32'h0000_0005, "reset value of CTRL");
     expect_register(8'h04, 32'h0008_0100, "reset value of POOL");
     expect_register(8'h08, 32'h0000_0010, "reset value of TAGWAIT");
-    expect_register(8'h0C, 32'h0, "reset value of STATUS");
+    expect_register(8'h0C, 32'h0000_0008, "reset value of STATUS");
     for (int a = 8'h10; a <= 8'h20; a += 4)
       expect_register(a, 0, "reset value of a counter");
     expect_register(8'h24, 0, "unused offset");
@@ -1471,7 +1611,7 @@ module lrb_tb;
     write_register(8'h00, 32'hFFFF_FFF3);
     expect_register(8'h00, 32'h0000_0003, "CTRL");
     write_register(8'h0C, 32'hFFFF_FFFF);
-    expect_register(8'h0C, 0, "STATUS after a write");
+    expect_register(8'h0C, 32'h0000_0008, "STATUS after a write");
     write_register(8'h40, 32'h1234_5678);
     expect_register(8'h40, 0, "unused offset after a write");
 
@@ -1517,6 +1657,34 @@ module lrb_tb;
     run_program(4000);
     drain(300);
     check_counters("registers");
+
+    // POOL while the renamer holds live-outs: both a move and a rewrite of the same pool are ignored,
+    // and the loop after them must never get a held tag
+    wait_for_commits(300);
+    set_control(0, 0);
+    if (model.pool_held() == 0)
+      fail("registers: no pool tag held after the loops");
+    expect_register(8'h0C, 32'h0000_0000, "STATUS with pool tags held");
+    write_register(8'h04, 32'h0005_01E0);
+    expect_register(8'h04, 32'h0008_0100, "POOL moved while pool tags are held");
+    write_register(8'h04, 32'h0008_0100);
+    set_control(1, 0);
+    clear_program();
+    add_loop(0, 20);
+    add_straight(1);
+    run_program(3000);
+    drain(300);
+    set_pool(9'h1E0, 5);
+    expect_register(8'h04, 32'h0005_01E0, "POOL after every pool tag was back");
+    expect_pool_idle(1, "after a pool change");
+    clear_program();
+    add_loop(0, 6);
+    add_straight(1);
+    run_program(3000);
+    drain(300);
+    expect_pool_idle(0, "pool tags held after a loop in the new pool");
+    set_pool(9'h100, 8);
+    expect_register(8'h04, 32'h0008_0100, "POOL back to its reset value");
     write_register(8'h10, 32'h0000_0100);
     expect_register(8'h10, 32'h0000_0100, "CAPTURES written");
     write_register(8'h10, model.captures);
@@ -1665,7 +1833,7 @@ module lrb_tb;
         fail($sformatf("CTRL %08h after both resets", data));
       run_program(400);
       expect_register(8'h00, 32'h5, "CTRL after both resets");
-      expect_register(8'h0C, 0, "STATUS after both resets");
+      expect_register(8'h0C, 32'h0000_0008, "STATUS after both resets");
     end
     model.set_control(1, 2);
   endtask
@@ -1742,7 +1910,14 @@ module lrb_tb;
         0: expect_register(8'h00, {29'd0, 2'(model.threshold), model.enable}, "CTRL during traffic");
         1: expect_register(8'h04, (model.size_log2 << 16) | model.pool_base, "POOL during traffic");
         2: expect_register(8'h08, model.tag_wait, "TAGWAIT during traffic");
-        default: read_register(8'h0C + 4 * $urandom_range(5, 0), data);
+        3: begin
+          int start;
+          start = cycle;
+          read_register(8'h0C, data);
+          if (model.pool_view != 2 && model.pool_view_changed < start - 8 && data[3] != (model.pool_view == 0))
+            fail($sformatf("STATUS pool idle reads %0d during traffic, expected %0d", data[3], model.pool_view == 0));
+        end
+        default: read_register(8'h10 + 4 * $urandom_range(4, 0), data);
       endcase
       repeat ($urandom_range(40, 0)) @(negedge hclk);
     end
