@@ -34,7 +34,7 @@ $(BUMP_VIEWS) &: $(FLOW_ROOT)/flow/bump/make_bump.py
 
 .PHONY: lrb_top-views lrb_top-corridor lrb_top-paths lrb_top-ir
 lrb_top-views: $(LANE_VIEWS) $(BUMP_VIEWS)
-$(lrb_top_NETLIST): | $(LANE_VIEWS)
+$(lrb_top_NETLIST): | $(LANE_VIEWS) $(BUMP_VIEWS)
 lrb_top-floorplan lrb_top-place lrb_top-ci lrb_top-images: $(LANE_VIEWS) $(BUMP_VIEWS)
 
 # placed-design reports
