@@ -31,9 +31,9 @@ module lrb_tb;
 
   // ports
   logic clk = 0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   logic hclk = 0;
-  logic hresetn = 0;
+  logic hresetn = 1;
   logic scan_en = 0;
   logic test_mode = 0;
   logic [44:0] scan_in = '0;
@@ -2021,6 +2021,9 @@ module lrb_tb;
     model.verbose = $test$plusargs("verbose");
 
     // both resets at the start
+    // Each reset falls just after time 0, so the synchronizers' asynchronous
+    // assertion acts before the first clock edge from any start state.
+    #0.001;
     rst_n = 0;
     hresetn = 0;
     repeat (4) @(negedge hclk);
