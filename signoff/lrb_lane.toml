@@ -22,6 +22,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_32x46.lef"
 lib = { slow = "build/views/fakeram_32x46.lib", typical = "build/views/fakeram_32x46.lib", fast = "build/views/fakeram_32x46.lib" }
 model = ["tb/models/fakeram_32x46.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset synchronizer or test-only logic of its own; test_mode stands in the lane's fixed test port list and has no load inside it"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -41,9 +46,14 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 
 [[timing.port]]
-name = "cap_*"
+name = "cap_slot_valid"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "cap_data*"
+modes = ["func"]
+output_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = "dec_*"

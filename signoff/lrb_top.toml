@@ -45,6 +45,11 @@ gds = "build/views/lrb_bump.gds"
 sources.VDD = [["M9", 32.756, 34.320], ["M9", 132.756, 34.320], ["M9", 232.756, 34.320], ["M9", 332.756, 34.320], ["M9", 432.756, 34.320], ["M9", 532.756, 34.320], ["M9", 82.756, 88.320], ["M9", 182.756, 88.320], ["M9", 282.756, 88.320], ["M9", 382.756, 88.320], ["M9", 482.756, 88.320], ["M9", 582.756, 88.320]]
 sources.VSS = [["M9", 82.756, 37.320], ["M9", 182.756, 37.320], ["M9", 282.756, 37.320], ["M9", 382.756, 37.320], ["M9", 482.756, 37.320], ["M9", 582.756, 37.320], ["M9", 32.756, 85.320], ["M9", 132.756, 85.320], ["M9", 232.756, 85.320], ["M9", 332.756, 85.320], ["M9", 432.756, 85.320], ["M9", 532.756, 85.320]]
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot"]
+reason = "the slave decodes byte addresses 7 to 0, handles every beat as a single transfer and ignores the protection attributes, as the interface document states"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
