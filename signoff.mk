@@ -43,10 +43,31 @@ ci: function ci-lane ci-early
 # whole sign-off of every level from its final layout, lane first, then the
 # project's own scripts
 signoff-lrb_lane:
+	$(MAKE) --no-print-directory lrb_lane-final
+	$(MAKE) --no-print-directory lrb_lane-views
 	$(SIGNOFF) run signoff/lrb_lane.toml -j $(SIGNOFF_JOBS)
 
 signoff-lrb_top: signoff-lrb_lane
+	$(MAKE) --no-print-directory lrb_top-final
 	$(SIGNOFF) run signoff/lrb_top.toml -j $(SIGNOFF_JOBS)
 
 signoff: signoff-lrb_top
 	$(MAKE) --no-print-directory checks
+
+# views handed to chip integration, from the final top level
+HANDOFF := build/handoff
+TOP_RESULTS := build/lrb_top/results/asap7/lrb_top/base
+TOP_SPEF := build/signoff/lrb_top/parasitics
+
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory lrb_top-views
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/lrb_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/lrb_top.v
+	cp build/views/lrb_top.lef $(HANDOFF)/lrb_top.lef
+	for corner in slow typical fast; do cp build/views/lrb_top_$$corner.lib $(HANDOFF)/lrb_top_$$corner.lib || exit 1; done
+	cp $(TOP_SPEF)/*.spef $(HANDOFF)/
+	cp constraints/lrb_top.sdc $(HANDOFF)/lrb_top.sdc
+	cp doc/images/lrb_top_ir.png $(HANDOFF)/lrb_top_ir_map.png
+	ls -l $(HANDOFF)
