@@ -334,6 +334,20 @@ module lrb_tb;
     end
   endfunction
 
+  // Row 0 writes r16 to r23 (slot l writes 16 + l), and rows 1 and 2 read them back on every source
+  // of every lane, so those reads resolve through the last-writer table rather than by forwarding
+  // inside the group. Row 2 writes r24 to r30 for row 0 of the next iteration.
+  function automatic void build_cross_row_loop(int index, int loop_id);
+    loop_n[index] = 24;
+    loop_misalign[index] = ALIGNED;
+    for (int l = 0; l < 8; l++) begin
+      loop_body[index][l] = make_uop(mix(index, l, loop_id), 1, 24 + l, 1, 18, 0, 0, 1, 16 + l, l == 0, 0, loop_id);
+      loop_body[index][8 + l] = make_uop(mix(index, 8 + l, loop_id), 1, 16 + l, 1, 18, 1, 23 - l, 0, 0, 0, 0, loop_id);
+      loop_body[index][16 + l] = make_uop(mix(index, 16 + l, loop_id), 1, 18, 1, 16 + ((l + 3) % 8), 1, 18, l < 7, 24 + l,
+                                          0, l == 7, loop_id);
+    end
+  endfunction
+
   function automatic bit [91:0] filler_uop(int where, int s);
     int h;
     h = mix(where, s, 77);
@@ -1248,7 +1262,9 @@ module lrb_tb;
     build_loop(12, 8'h3C, 13, 5, 0, TAIL);
     // a closing branch that writes a register
     build_loop(13, 8'h3D, 6, 4, 1, ALIGNED);
-    for (int i = 10; i < 14; i++) begin
+    // sources that read a register written in an earlier row
+    build_cross_row_loop(14, 8'h3E);
+    for (int i = 10; i < 15; i++) begin
       add_straight(2);
       add_loop(i, 3);
       add_straight(2);
@@ -1393,6 +1409,7 @@ module lrb_tb;
   endtask
 
   task automatic run_tags();
+    int trips;
     set_control(1, 0);
     set_tag_wait(8);
 
@@ -1471,6 +1488,36 @@ module lrb_tb;
     drain(300);
     check_counters("tags after the rollback");
     set_pool(9'h100, 8);
+
+    // A session whose only live-out (r40) lands on pool offset 52, in a row that does not wrap, then
+    // a flush while the renamer still maps it. The tag left the pending bitmap when its row was
+    // presented, so the flush must not free it, and the next loop's ranges step past it as they
+    // come round the pool.
+    build_loop(6, 8'h57, 8, 1, 0, ALIGNED);
+    for (int p = 0; p < 8; p++)
+      if (loop_body[6][p][75])
+        loop_body[6][p][74:69] = 6'd40;
+    build_loop(7, 8'h58, 4, 3, 0, ALIGNED);
+    trips = ((52 - model.pointer) & model.mask) + 2;
+    clear_program();
+    add_loop(6, trips);
+    add_straight(1);
+    add_loop(6, trips);
+    add_straight(2);
+    run_program(3000);
+    drain(300);
+    if (model.pool_held() != 1)
+      fail($sformatf("tags: %0d pool tags held after the single live-out session, expected 1", model.pool_held()));
+    flush_now(0, 0, program_kind.size());
+    wait_cycles(8);
+    clear_program();
+    add_loop(7, 100);
+    add_straight(1);
+    add_loop(7, 100);
+    add_straight(2);
+    run_program(3000);
+    drain(300);
+    check_counters("tags after a flush with a live-out held");
   endtask
 
   task automatic run_flush();
