@@ -84,8 +84,17 @@ set south_inputs [get_ports -filter "direction == input" ren_*]
 set south_outputs [get_ports {ren_valid* ren_uop* ren_map_request}]
 set exit_outputs [get_ports ren_exit_*]
 set east_inputs [get_ports bru_*]
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set test_outputs [get_ports scan_out*]
+
+# Chain 44 holds the fabric domain's flops, so its ends are timed on hclk and
+# every other chain's on clk.
+set test_inputs [get_ports {scan_en test_mode}]
+set test_outputs {}
+for {set chain 0} {$chain < 44} {incr chain} {
+  lappend test_inputs [get_ports "scan_in\[$chain\]"]
+  lappend test_outputs [get_ports "scan_out\[$chain\]"]
+}
+set fabric_scan_inputs [get_ports {scan_in[44]}]
+set fabric_scan_outputs [get_ports {scan_out[44]}]
 
 # resets
 # rst_n and hresetn are asserted asynchronously and released through the
@@ -105,10 +114,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core -min 0 $core_inputs
   set_output_delay {*}$core -max 3000 $core_outputs
   set_output_delay {*}$core -min 0 $core_outputs
-  set_input_delay {*}$fabric -max 3000 $fabric_inputs
-  set_input_delay {*}$fabric -min 0 $fabric_inputs
-  set_output_delay {*}$fabric -max 3000 $fabric_outputs
-  set_output_delay {*}$fabric -min 0 $fabric_outputs
+  set_input_delay {*}$fabric -max 3000 [concat $fabric_inputs $fabric_scan_inputs]
+  set_input_delay {*}$fabric -min 0 [concat $fabric_inputs $fabric_scan_inputs]
+  set_output_delay {*}$fabric -max 3000 [concat $fabric_outputs $fabric_scan_outputs]
+  set_output_delay {*}$fabric -min 0 [concat $fabric_outputs $fabric_scan_outputs]
 } else {
   # west edge, AHB-Lite on the fabric clock
   set_input_delay {*}$fabric -max 1250 $fabric_inputs
@@ -139,4 +148,8 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core -min 0 $test_inputs
   set_output_delay {*}$core -max 560 $test_outputs
   set_output_delay {*}$core -min 0 $test_outputs
+  set_input_delay {*}$fabric -max 500 $fabric_scan_inputs
+  set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
+  set_output_delay {*}$fabric -max 560 $fabric_scan_outputs
+  set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
 }

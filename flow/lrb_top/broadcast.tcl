@@ -92,7 +92,7 @@ dict for {name taps} $broadcast {
   if {[own_loads $net] > 4} {
     set label [string map {[ _ ] {}} "broadcast_root_[[[dict get $taps 0] getMTerm] getName]"]
     set root [odb::dbInst_create $block $repeater_master $label]
-    set root_net [odb::dbNet_create $block $label]
+    set root_net [odb::dbNet_create $block ${label}_net]
     [$root findITerm A] connect $net
     [$root findITerm Y] connect $root_net
     dict for {index tap} $taps {
@@ -113,7 +113,7 @@ dict for {name taps} $broadcast {
       set pin [[$tap getMTerm] getName]
       set label [string map {[ _ ] {}} "broadcast_${index}_$pin"]
       set repeater [odb::dbInst_create $block $repeater_master $label]
-      set output [odb::dbNet_create $block $label]
+      set output [odb::dbNet_create $block ${label}_net]
       [$repeater findITerm A] connect $feed
       [$repeater findITerm Y] connect $output
       $tap disconnect
