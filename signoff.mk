@@ -18,11 +18,14 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level.bench -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 
-# bench, mutants and coverage of both levels
+# bench, mutants and coverage of both levels, side by side
 function:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out $(CI_OUT)/$$level.function -j $(SIGNOFF_JOBS) || exit 1; \
-	done
+	mkdir -p $(CI_OUT)
+	$(SIGNOFF) run signoff/lrb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lrb_top.function -j $(SIGNOFF_JOBS) > $(CI_OUT)/lrb_top.function.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/lrb_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lrb_lane.function -j $(SIGNOFF_JOBS) > $(CI_OUT)/lrb_lane.function.log 2>&1 & lane=$$!; \
+	wait $$top; top_status=$$?; wait $$lane; lane_status=$$?; \
+	cat $(CI_OUT)/lrb_top.function.log $(CI_OUT)/lrb_lane.function.log; \
+	test $$top_status -eq 0 && test $$lane_status -eq 0
 
 # lane through global placement, its checks and equivalence, then the early
 # constraint checks of every level
