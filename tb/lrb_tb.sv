@@ -1264,7 +1264,11 @@ module lrb_tb;
     build_loop(13, 8'h3D, 6, 4, 1, ALIGNED);
     // sources that read a register written in an earlier row
     build_cross_row_loop(14, 8'h3E);
-    for (int i = 10; i < 15; i++) begin
+    // in a pair row, slot 0 of the second iteration reads r9 on sources 1 and 2 from the first
+    // iteration's closing branch
+    build_loop(15, 8'h3F, 4, 3, 1, ALIGNED);
+    loop_body[15][0][68:55] = {1'b1, 6'd9, 1'b1, 6'd9};
+    for (int i = 10; i < 16; i++) begin
       add_straight(2);
       add_loop(i, 3);
       add_straight(2);
