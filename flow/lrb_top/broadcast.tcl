@@ -5,7 +5,9 @@
 # copies of every bit then share the corridor over the inner lanes. Instead
 # each bit runs as a chain: a repeater at the inner edge of every lane but the
 # last drives that lane's pin and the next repeater, one lane farther out.
-# The repeaters are held in their channels and kept from later repair.
+# The repeaters are held in their channels. Their nets are kept from later
+# repair, so that the chains keep their shape, while the repeaters themselves
+# may still be sized (a hop over a crowded corridor can need more than BUFx4).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -99,7 +101,7 @@ dict for {name taps} $broadcast {
       $tap disconnect
       $tap connect $root_net
     }
-    lappend kept $root $root_net
+    lappend kept $root_net
     set net $root_net
     incr roots
   } else {
@@ -118,7 +120,7 @@ dict for {name taps} $broadcast {
       [$repeater findITerm Y] connect $output
       $tap disconnect
       $tap connect $output
-      lappend kept $repeater $output
+      lappend kept $output
 
       # The repeater at lane 3's and lane 4's inner edge stands in the inner
       # channel, which the top's logic shares; the others keep to their region.

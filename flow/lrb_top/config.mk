@@ -82,13 +82,16 @@ export POST_RESIZE_TCL = $(TOP_FLOW)/resize_done.tcl
 # slow corner, under the 60 ps that sign-off allows at typical, and the skew
 # limit keeps the port registers near the mean arrival that the port budgets
 # count from.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 50 -max_skew 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 50 -max_skew 20
 export POST_CTS_TCL = $(TOP_FLOW)/clock_tree_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # timing repair
 # Both corners are loaded, so hold is repaired at the fast one as well.
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_done.tcl
 
 # layout
 # The lanes' and bump pads' own GDS go into the merge. The macro inside the

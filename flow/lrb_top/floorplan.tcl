@@ -1,10 +1,14 @@
-# Top floorplan: scan flops, lanes along the strip, broadcast repeaters, east-edge registers
+# Top floorplan: scan flops, lanes along the strip, broadcast repeaters, port buffers, east-edge registers
 
 source $::env(SCAN_SWAP_TCL)
 source [file join [file dirname [info script]] lanes.tcl]
 
 # broadcast repeaters, fenced into the channels between lanes
 source [file join [file dirname [info script]] broadcast.tcl]
+
+# port buffers
+source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] port_nets.tcl]
 
 # east-edge registers
 # The bru_* inputs arrive 690 ps into the cycle, and the registered copies

@@ -25,6 +25,36 @@ foreach region [strip_regions] {
   }
 }
 
+# pad metal as supply wiring
+# Sign-off takes its feed points on a net's own wires, and the pads' bars are
+# only cell pins, so each bar is drawn again as a wire of its net on M9.
+set m9 [[ord::get_db_tech] findLayer M9]
+set bars 0
+foreach inst [$block getInsts] {
+  if {![string match u_bump_* [$inst getName]]} {
+    continue
+  }
+  if {[$inst getOrient] ne "R0"} {
+    error "pdn_done.tcl: bump pad [$inst getName] is not in R0"
+  }
+  lassign [$inst getOrigin] origin_x origin_y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "pdn_done.tcl: bump pad [$inst getName] is on no net"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        odb::dbSBox_create $swire $m9 [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+          [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}] STRIPE
+        incr bars
+      }
+    }
+  }
+}
+utl::report "Drew $bars pad bars as M9 supply wiring"
+
 foreach obstruction $::grid_steering {
   odb::dbObstruction_destroy $obstruction
 }

@@ -3,6 +3,7 @@
 # The lanes' chains run straight from their scan ports. The top's own flops
 # form four chains on clk and one on hclk.
 source $::env(SCAN_STITCH_TCL)
+source [file join $::env(TOP_FLOW) port_nets.tcl]
 
 # The legalizer keeps every other cell out of a region, whatever its type, so
 # the channel regions go once the repeaters and east-edge registers are

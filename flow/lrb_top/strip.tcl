@@ -71,3 +71,14 @@ proc pin_layer {mterm} {
   }
   error "strip.tcl: pin [$mterm getName] has no shape"
 }
+
+# Worst hold slack from the ports into one lane and from the lane to the
+# ports, as {into from} in ps.
+proc lane_hold {lane} {
+  set cell [get_cells $lane]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set into [lindex [find_timing_paths -from [all_inputs] -to $inputs -path_delay min] 0]
+  set from [lindex [find_timing_paths -from $outputs -to [all_outputs] -path_delay min] 0]
+  return [list [get_property $into slack] [get_property $from slack]]
+}

@@ -1,0 +1,84 @@
+# Detailed routing done: lane clocks trimmed on extracted wires
+
+# The lane clocks were centred between their ports' hold checks on the
+# placement's estimate, and the routed clock wires move them again by up to
+# about 20 ps. A lane whose outputs now miss hold more than its inputs gets
+# delay buffers in front of its clock pin, and the touched nets are routed
+# again. Each BUFx2 there gains about 13 ps on the outputs' hold and costs
+# about 22 ps on the inputs', since the derates count on a stretch of clock
+# path that the top's registers do not share, so the count is the slack
+# difference over 35 ps.
+source [file join $::env(TOP_FLOW) strip.tcl]
+
+# Extraction would drop the router's patches from this session's database,
+# so the wires are extracted in a session of their own, on a copy.
+write_db $::env(RESULTS_DIR)/5_2_route_trim.odb
+set measured [exec env TRIM_STAGE=5_2_route_trim TRIM_SDC=5_1_grt.sdc \
+  $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) $::env(TOP_FLOW)/lane_hold.tcl 2>@1]
+file delete $::env(RESULTS_DIR)/5_2_route_trim.odb
+
+set plan {}
+foreach line [split $measured \n] {
+  if {![regexp {^lane_hold (\S+) (\S+) (\S+)$} $line -> name into from]} {
+    continue
+  }
+  set count [expr {int(round(($into - $from) / 35.0))}]
+  utl::report [format "%s clock: hold into the lane %.1f ps, out of it %.1f ps, %d delay buffers" \
+    $name $into $from [expr {max(0, $count)}]]
+  if {$count > 0} {
+    dict set plan $name $count
+  }
+}
+if {![regexp {lane_hold} $measured]} {
+  error "route_done.tcl: no lane hold figures from the extraction session"
+}
+
+if {[dict size $plan] > 0} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  global_route -start_incremental
+
+  # Only the new buffers may move while they are legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  dict for {name count} $plan {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    set feed [$pin getNet]
+    set index [string range $name end end]
+    set x [expr {$index < 4 ? [[$inst getBBox] xMax] + [ord::microns_to_dbu 1] :
+      [[$inst getBBox] xMin] - [ord::microns_to_dbu 2]}]
+    set y [[$pin getBBox] yMin]
+    set wire [$feed getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $pin disconnect
+    for {set delay 0} {$delay < $count} {incr delay} {
+      set label "${name}_clock_delay_$delay"
+      set cell [odb::dbInst_create $block $delay_master $label]
+      set net [odb::dbNet_create $block ${label}_net]
+      $net setSigType CLOCK
+      [$cell findITerm A] connect $feed
+      [$cell findITerm Y] connect $net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set feed $net
+    }
+    $pin connect $feed
+  }
+  global_connect
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
