@@ -10,9 +10,10 @@ third checkpoint, the wider top region, the east-edge registers moved between
 lanes 5 and 6, and the registered ``cap_data``). Every one is fixed in the
 specification as listed here.
 
-Bench runs are named by the testbench's ``+test=NAME`` plusarg. Records under
-``runs/`` hold the placement and synthesis results that close the budget
-findings.
+Bench runs are named by the testbench's ``+test=NAME`` plusarg (``workload``,
+``bodies``, ``mispredict``, ``tags``, ``flush``, ``credits``, ``registers``,
+``resets``, and ``random`` with seeds 1 to 4). Run records hold the synthesis,
+placement, routing and sign-off results that close the budget findings.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +93,8 @@ findings.
      - Corridor of 50 um sized from the per-bit list at 75% of its tracks,
        inner-edge pins on M4 below it, repeaters and jogs in channels between
        the lanes, two-beat capture buses as the fallback.
-     - ``runs/top_place.rst``: corridor congestion and overflow at the first
-       top-level placement and global route
+     - run record *Top placement on the 5:1 outline*: corridor report, 62.3%
+       of the M6 tracks over lane 3
    * - R8
      - The macro's Liberty carries 2.15 mW of clock energy and leakage at
        800 MHz, and the 0.35 mW of the limits comes on top, so every macro
@@ -101,8 +102,8 @@ findings.
      - high
      - The flow and the sign-off read a run-time copy of the Liberty with the
        power groups removed, and 0.35 mW is the whole SRAM power.
-     - ``runs/lane_place.rst``: macro power per instance in the lane's power
-       report
+     - run record *Lane sign-off*: 1.05 mW for the three macros in the
+       lane's power at the workload
    * - R9
      - Bumps alternate in both directions, so an M9 strap down a column
        shorts VDD to VSS at every bump. The top's 1.9% share had not been
@@ -111,8 +112,8 @@ findings.
      - M9 holds only the pads, alternating M8 straps spread the supply along
        the strip, and M7 takes it down to the lanes. The estimate is a few mV
        of the 13.3 mV allowed.
-     - ``runs/top_place.rst``: grid, routing and IR checks, and the IR map at
-       peak workload
+     - run record *Lane sign-off*: static drop 0.36%; the top's grid and
+       static drop checks in its sign-off
    * - R10
      - The cell ceilings of 46,000 and 32,000 admit three times the planned
        sizes.
@@ -121,8 +122,8 @@ findings.
        settings alone move the count by half. ``CHECKPOINTS`` steers the total
        toward 200,000, and a design far from the estimate is reviewed, never
        padded or cut.
-     - ``runs/synthesis.rst``: cell counts per level and in total at every
-       synthesis
+     - run record *First synthesis and the choice of CHECKPOINTS*: cell
+       counts per level and in total
    * - R11
      - The branch unit cannot tell which replayed closing branch the buffer
        predicted as the last, so it cannot report an exit mispredict.
@@ -171,10 +172,11 @@ findings.
        plan's four chains a lane would hold about 1,210 flops each, over the
        limit of about 1,000.
      - medium
-     - Five chains a lane, 45 in all (``scan_in[44:0]``), about 970 flops a
+     - Five chains a lane, 45 in all (``scan_in[44:0]``), about 975 flops a
        lane chain.
-     - the scan shift simulation through every chain, and the flow's chain
-       report at placement
+     - the scan shift simulation through every chain, and run record *Lane
+       clock tree, routing and first sign-off*: five chains, 4,876 flops, the
+       longest 976
 
    * - R17
      - A ``POOL`` write applies once no record is live, but the session's exit
@@ -192,15 +194,19 @@ findings.
      - high
      - ``cap_data`` leaves every lane from a register. A copy word reaches
        the top one cycle later, which the ten-cycle copy absorbs.
-     - ``bodies``: bodies of 1 to 4; lane and top timing at placement
+     - ``bodies``: bodies of 1 to 4; run record *Top placement on the 5:1
+       outline*: slack of lane 0's ``cap_data`` path +362 ps
    * - R19
      - The documents still gave the 35 um top region, the old lane outline,
        corridor band, macro column and bump rows after the strip was re-derived
        for the larger top.
      - medium
-     - The floorplan section is re-derived from the new lane outline and top
-       region before the outline is frozen.
-     - ``runs/top_place.rst``; the floorplan check in CI
+     - Done. The specification's floorplan, power grid and derivations, the
+       interface's corridor lists and the integration notes now give the
+       58.968 x 122.58 um lane, the 612.9 um strip and the 71.37 um top
+       region, as the outline is frozen.
+     - run record *Top placement on the 5:1 outline*: the strip derivation
+       printed by the floorplan step; the floorplan check in CI
    * - R20
      - Cells in the channels (repeaters and the moved east-edge registers)
        would have no supply, since the lanes cut the top's rails and M7 had
@@ -208,7 +214,8 @@ findings.
      - medium
      - A VDD and VSS M7 strap pair stands in every channel, and the flow fails
        when a channel lacks one.
-     - the top flow's channel strap check; sign-off ``grid``
+     - the top flow's channel strap check after the grid is built; the top's
+       sign-off ``grid``
    * - R21
      - An AHB read that crosses the start of a core reset could complete OKAY
        with cleared data, because the slave sees the ready flag fall two
@@ -230,7 +237,8 @@ findings.
      - low
      - Each slot's valid runs through its lane to the inner edge
        (``cap_slot_valid``), a feed-through of about 165 ps.
-     - top routing; the lane's port budget on ``cap_slot_valid``
+     - run record *Lane sign-off*: the feed-through within its port budgets;
+       the top's sign-off routing check
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the

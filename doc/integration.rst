@@ -30,11 +30,10 @@ The tools that build each view are listed in ``tools/README.rst``.
 Outline and pins
 ----------------
 
-The block is a 592.758 x 118.53 um rectangle, placed in R0 with its long side
+The block is a 612.9 x 122.58 um rectangle, placed in R0 with its long side
 east-west. The outline is fixed at RTL freeze. M1 to M8 are used over the
 whole area and M9 holds the supply pads, so no chip signal wiring may cross
-the block. The
-specification's Floorplan section gives the regions inside.
+the block. The specification's Floorplan section gives the regions inside.
 
 ===================== ======================================================================= ======= ===========================
 Edge                  Ports                                                                   Layer   Budget at the port (max)
@@ -55,17 +54,20 @@ west                  ``ahb_*``, ``hclk``, ``hresetn``                          
 Budgets are the delays outside the block, against ``clk`` unless noted, with
 minimum delays of 0. The north and south pins over a lane stand right above
 or below that lane's own pins, so each slot's wiring goes straight across the
-edge. The east and west pins are spread over y = 34.24 to 84.24 um, the band in
-which the top's wiring crosses the lanes. Inputs are timed from a BUFx2 driver
-and outputs into a 4 fF load. In the ``shift`` mode every port has 3 ns each
-way at 10 ns.
+edge. The east and west pins are spread over y = 36.288 to 86.288 um, the band
+in which the top's wiring crosses the lanes. Inputs are timed from a BUFx2
+driver and outputs into a 4 fF load. In the ``shift`` mode every port has 3 ns
+each way at 10 ns, with chain 44's ``scan_in`` and ``scan_out`` on ``hclk``.
+
+The ``bru_*`` inputs are first registered about 133 um inside the block, in
+the channel between ``u_lane5`` and ``u_lane6``, and not at the east edge.
 
 Supply
 ------
 
 VDD and VSS enter only through 24 bump pads on M9, which are the block's supply
-pins. The pads sit on a 50 um grid in two rows at about y = 34.2 and 84.2 um,
-twelve a row from about x = 21.4 to 571.4 um. Counting rows and columns from
+pins. The pads sit on a 50 um grid in two rows at y = 36.29 and 86.29 um,
+twelve a row from x = 31.45 to 581.45 um, each rounded to the M9 tracks. Counting rows and columns from
 the south-west pad, a pad is VDD when its row and column add up to an even
 number and VSS otherwise, so the rails alternate along a row and between the
 rows. Each pad is 14.8 um square, drawn as six 1.6 um bars on a 2.64 um pitch
@@ -163,12 +165,14 @@ DFT
 
 Every flop is on a scan chain except the stages of the synchronizers. The
 block has 45 chains on ``scan_in[44:0]`` and ``scan_out[44:0]``: five in each
-lane (chains ``5l`` to ``5l + 4``, about 970 flops each), four core chains of
-the top (40 to 43, about 4,300 flops in all) and one chain on ``hclk`` (44, about
-80 flops). Each chain holds one clock domain. For shift, ``scan_en`` and
+lane (chains ``5l`` to ``5l + 4``, about 975 flops each), four core chains of
+the top (40 to 43, about 4,100 flops in all) and one chain on ``hclk`` (44, 77
+flops). Each chain holds one clock domain, and none ends on a synchronizer's
+first stage. For shift, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` also drives the
-test enable of every clock gate. The chains are stitched in the layout, so the
-delivered netlist gives their order.
+test enable of every clock gate. The chains are stitched again after the clock
+tree in the order of its leaves, so only the delivered netlist gives their
+order.
 
 Estimates
 ---------

@@ -444,6 +444,7 @@ Signal                                           Bits                      Wires
 ``dep_row``, lanes 0 to 2                        4:0 each                  15
 ``dep_data``, lanes 0 to 2                       45:0 each                 138
 ``cap_data``, lanes 0 to 2                       45:0 each                 138
+``cap_slot_valid``, lanes 0 to 2                 1 each                    3
 ``clk``, one branch for each of lanes 0 to 2     1 each                    3
 synchronized ``rst_n``, ``scan_en``,             1 each                    3
 ``test_mode``
@@ -454,14 +455,15 @@ synchronized ``rst_n``, ``scan_en``,             1 each                    3
 ``ahb_hwdata``, ``ahb_hrdata``                   31:0 each                 64
 ``ahb_hreadyout``, ``ahb_hresp``                 1 each                    2
 ``hclk``, ``hresetn``                            1 each                    2
-total                                                                      536
+total                                                                      539
 ================================================ ========================= ======
 
 ``ahb_haddr[31:8]``, ``ahb_hburst`` and ``ahb_hprot`` have no load and are not
 routed past their pins. The AHB slave sits in the top region next to the
 register file.
 
-Over lane 4, toward lanes 5 to 7 and the east channel:
+Over lane 4, toward lanes 5 to 7 and the east-edge registers in the channel
+between lanes 5 and 6:
 
 ================================================ ========================= ======
 Signal                                           Bits                      Wires
@@ -469,7 +471,8 @@ Signal                                           Bits                      Wires
 ``cmd_*``, as on the west side                   all                       146
 ``dep_*``, lanes 5 to 7                          54 each                   162
 ``cap_data``, lanes 5 to 7                       45:0 each                 138
-``clk``, lanes 5 to 7 and the east channel       1 each                    4
+``cap_slot_valid``, lanes 5 to 7                 1 each                    3
+``clk``, lanes 5 to 7 and the east-edge channel  1 each                    4
 synchronized ``rst_n``, ``scan_en``,             1 each                    3
 ``test_mode``
 ``bru_valid``, ``bru_exit``                      1 each                    2
@@ -481,13 +484,14 @@ synchronized ``rst_n``, ``scan_en``,             1 each                    3
 ``bru_retire_valid``                             1                         1
 ``bru_retire_session``                           1:0                       2
 scan chain through the east-edge registers       in and out                2
-total                                                                      487
+total                                                                      490
 ================================================ ========================= ======
 
 The ``bru_*`` wires carry the outputs of the east-edge registers (edge E0), not
-the ports.
+the ports. The ports' own wires run from the east edge over lanes 7 and 6 to
+the registers.
 
-A lane's inner edge holds 253 pins: ``cmd_*`` (146), ``dep_*`` (54),
-``cap_data`` (46), ``lane_index`` (3), ``clk``, ``rst_n``, ``scan_en`` and
-``test_mode``. Its ``dec_*``, ``scan_in`` and ``scan_out`` pins are on the north
+A lane's inner edge holds 254 pins: ``cmd_*`` (146), ``dep_*`` (54),
+``cap_data`` (46), ``lane_index`` (3), ``cap_slot_valid``, ``clk``, ``rst_n``,
+``scan_en`` and ``test_mode``. Its ``dec_*``, ``scan_in`` and ``scan_out`` pins are on the north
 edge and its ``ren_*`` pins on the south edge.

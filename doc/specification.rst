@@ -206,6 +206,15 @@ From there it goes through the skid queue like a replayed row. With
 ``cmd_capture`` the same word is also written into row ``cmd_row`` of macros A
 and B.
 
+The top sees the slot through two inner-edge ports. ``cap_data`` is a register
+loaded at every edge with the slot's valid bit and fields 91:48 (or with a
+copy word, see Short-body copy), so the top gets them in the cycle after the
+group is taken. ``cap_slot_valid`` is the
+slot's ``dec_valid`` fed through the lane unregistered, and the top takes its
+groups from these eight bits. The ``dec_valid`` ports stand above the lanes,
+where the top's wiring may not cross, so this is the only route to the top
+region.
+
 Top level
 ---------
 
@@ -290,9 +299,9 @@ Short-body copy
 A body of four or fewer micro-ops sits in row 0 of lanes 0 to 3. For pair mode
 lanes 4 to 7 need the same row, so after the dependence entries are written the
 top issues ``cmd_copy`` three times on consecutive cycles (selects 0, 1 and 2).
-Each lane 0 to 3 puts the macro word on ``cap_data`` in the next cycle, and the
-top writes it into row 0 of the same macro of lane ``l + 4`` over
-``dep_*``. The writes land after all three reads, so no lane reads and writes
+Each lane 0 to 3 puts the macro word on ``cap_data`` one cycle after its
+read, and the top writes it into row 0 of the same macro of lane ``l + 4``
+over ``dep_*``. The writes land after all three reads, so no lane reads and writes
 one macro in the same cycle. The copy takes about ten cycles and only
 delays the session start.
 
@@ -382,6 +391,9 @@ run of one loop:
   ``{1, tag, count, 0}``.
 * A replay start or a flush makes the run inactive without an update. The count
   saturates at 4095.
+
+A flush wins over a run end as it does over a capture start. A run end decided
+from the group taken one edge before a flush's E0 makes no training update.
 
 Replayed sessions train the entry through the branch unit instead. A retire of
 a session that was never restored adds one to the confidence. A restore with
@@ -486,10 +498,16 @@ would ignore their later releases.
 East-edge registers
 ~~~~~~~~~~~~~~~~~~~
 
-Every ``bru_*`` input is registered in the east channel (``lrb_east_edge``),
-because the top region is about 270 um away and the port leaves 560 ps of the
-cycle. The registered copies (edge E0) cross the lanes 4 to 7 in their
-corridors to the top region.
+Every ``bru_*`` input is registered (``lrb_east_edge``) in the 5 um channel
+between ``u_lane5`` and ``u_lane6`` (x = 474.98 to 480.38 um), 133 um from the
+east edge and 133 um from the top region. The inputs arrive 690 ps into the
+cycle, so the registers cannot sit much farther than that from the east pins,
+while the recovery logic after them needs about 765 ps of the next cycle. Half
+way between the two, each path gets about half of the wire. The gates that drive the registers' D pins
+(the reset gating of the valid bits) are held in the channel with them,
+because left free they follow the reset net to the top region and take the
+branch unit's wire there and back. The registered copies (edge E0) cross
+lanes 5 and 4 in their corridors to the top region.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -835,21 +853,27 @@ DFT
 
 Every flop is scanned except the synchronizer stages of ``lrb_sync`` and
 ``lrb_reset_sync``. Chains hold one clock domain each and at most about 1,000
-flops. Scan ports stand in the RTL with ``scan_out`` tied low, and the flow
-stitches the chains by location after the first global placement.
+flops. Scan ports stand in the RTL with ``scan_out`` tied low. The flow
+stitches the chains by location after the first global placement, and again
+after the clock tree in the order of the tree's leaves, with the flops of one
+leaf net following each other. Most links then join registers on one leaf
+buffer and need no hold buffer. No chain ends on a synchronizer's first stage
+(a flop whose D comes straight from a flop of the other clock).
 
 =================== ========== ================= ===============================================
 Chains              Ports      Domain            Contents (flops at ``CHECKPOINTS`` = 3)
 =================== ========== ================= ===============================================
-0 to 39             5 a lane   ``clk``           lane ``l`` on chains ``5l`` to ``5l + 4``, 4,830 flops, about 970 a chain
-40 to 43            4          ``clk``           top: capture, allocator, predictor, records, registers, east-edge registers, about 4,300 flops
-44                  1          ``hclk``          AHB slave, about 80 flops
+0 to 39             5 a lane   ``clk``           lane ``l`` on chains ``5l`` to ``5l + 4``, 4,876 flops, about 975 a chain
+40 to 43            4          ``clk``           top: capture, allocator, predictor, records, registers, east-edge registers, about 4,100 flops
+44                  1          ``hclk``          AHB slave, 77 flops
 =================== ========== ================= ===============================================
 
-A lane's flops are the checkpoint images (1,920), the skid queue (1,040), the
-map copy (576), the offset table (576), and about 720 in the slot, pass, command,
+Chain 44's ``scan_in`` and ``scan_out`` are timed on ``hclk`` in shift mode,
+since its flops are on that clock. A lane's flops are the checkpoint images
+(1,920), the skid queue (1,040), the map copy (576), the offset table (576),
+the ``cap_data`` register (46) and about 720 in the slot, pass, command,
 dependence, S2, output and exit registers. The plan gave a lane four chains,
-which at three checkpoints would hold about 1,210 flops each, so a lane has
+which at three checkpoints would hold about 1,220 flops each, so a lane has
 five chains and the design 45 in all.
 
 Clock gates are ICG cells behind ``lrb_clock_gate`` with ``scan_en`` on the test
@@ -878,26 +902,30 @@ the repository.
 Floorplan
 ---------
 
-The block is a 5:1 strip of 592.758 x 118.53 um, long side east-west, derived
-from the first synthesis at ``CHECKPOINTS`` = 3 (see Outline). The outline is
-fixed at RTL freeze. Lanes run the full height, and the top region sits in the
-middle so that the broadcast reaches four lanes each way.
+The block is a 5:1 strip of 612.9 x 122.58 um, long side east-west, whose size
+follows from the lane's cell area and the top region's width (see Outline).
+The outline is fixed at RTL freeze. Lanes run the full height, and the top
+region sits in the middle so that the broadcast reaches four lanes each way.
 
-================ ================== ==============================================================
-Region           x (um)             Contents
-================ ================== ==============================================================
-west channel     0 to 10            AHB pins, repeaters
-lanes 0 to 3     10 to 268.86       60.966 um each, 5 um channels between them, mirrored (MY)
-channel          268.86 to 278.86   repeaters, track jogs, lane 3's pin escape
-top region       278.86 to 313.89   top logic, ``clk`` and ``rst_n`` entry
-channel          313.89 to 323.89   as on the west side
-lanes 4 to 7     323.89 to 582.76   60.966 um each, 5 um channels between them, unmirrored (R0)
-east channel     582.76 to 592.76   ``bru_*`` pins and the east-edge registers
-================ ================== ==============================================================
+============ ===================== =================================================================
+Region       x (um)                Contents
+============ ===================== =================================================================
+west channel 0 to about 10         AHB pins, repair buffers
+lanes 0 to 3 about 10 to 260.71    58.968 um each, about 5 um channels between them, mirrored (MY)
+channel      260.71 to 270.71      repeaters, track jogs, lane 3's pin escape
+top region   270.71 to 342.08      top logic, ``clk`` and ``rst_n`` entry
+channel      342.08 to 352.08      as on the west side
+lanes 4 to 7 352.08 to about 602.9 58.968 um each, about 5 um channels between them, unmirrored (R0)
+east channel about 602.9 to 612.9  ``bru_*`` pins, repair buffers
+============ ===================== =================================================================
 
-For example, lane 1 spans x = 75.97 to 136.93 um and lane 6 spans x = 455.83
-to 516.79 um. Lanes 0 to 3 are counted from the west edge and lanes 4 to 7 from
-the east edge, and the top region takes the 35.03 um left between them.
+Lanes 0 to 3 are counted from the west edge and lanes 4 to 7 from the east
+edge, with 10 um end channels, 5 um between neighbouring lanes and 10 um beside
+the top region. Each lane is then moved, away from the top region, to the
+nearest site at which its M5 pins fall on the top's M5 tracks, so the channel
+edges differ from the nominal ones by a fraction of a micron. For example, the
+channel between ``u_lane5`` and ``u_lane6`` runs from x = 474.98 to
+480.38 um. That channel also holds the east-edge registers.
 
 Lanes 0 to 3 are mirrored about the y axis so that every lane's inner edge faces
 the top region. The narrow channels between neighbouring lanes are needed
@@ -908,29 +936,40 @@ channels. Every channel is at most 10 um.
 Lane
 ~~~~
 
-The lane is 60.966 x 118.53 um, 1,129 sites by 439 rows. Its abstract is
-drawn in R0, with its inner edge on the west side.
+The lane is 58.968 x 122.58 um, 1,092 sites by 454 rows. Its abstract is
+drawn in R0, with its inner edge on the west side and its outer edge on the
+east side.
 
 * ``dec_*`` pins are on the north edge under the slot's decoder, west of the
-  macro column, and ``ren_*`` pins on the south edge. ``scan_in`` and ``scan_out`` are on the north edge
-  under their top-level ports.
-* ``cmd_*``, ``dep_*``, ``cap_data``, ``clk``, ``rst_n``, ``lane_index``,
-  ``scan_en`` and ``test_mode`` (253 pins) are on the inner edge on M4, inside
-  the corridor's band. That is about 0.2 um, or four M4 tracks, a pin.
-* The three macros are stacked in one column flush with the outer (east) and
-  north edges, from y = 84.86 to 118.53 um, just above the corridor band. They
-  are in R0 so that their pins face the inner edge. Each origin sits on the
-  0.048 um M4 track grid, so the macros are 11.232 um apart, and the dependence
-  macro is lowest, nearest the map copy and tag sums. A 2 um soft blockage
-  0.5 um west of the column keeps room for hold buffers at the macro inputs.
+  macro column, and ``ren_*`` pins on the south edge. ``scan_in`` and
+  ``scan_out`` are on the north edge under their top-level ports, each chain's
+  pair above the middle of the band of flops that it stitches.
+* ``cmd_*``, ``dep_*``, ``cap_data``, ``cap_slot_valid``, ``clk``, ``rst_n``,
+  ``lane_index``, ``scan_en`` and ``test_mode`` (254 pins) are on the inner
+  edge on M4, inside the corridor's band. That is about 0.2 um, or four M4
+  tracks, a pin. ``cap_slot_valid`` is at the top of the band, nearest its
+  north pin, to keep the feed-through short.
+* The three macros are stacked in one column at the north-east corner, against
+  the outer edge, from y = 88.80 to 122.56 um, just above the corridor band.
+  They are in R0 so that their pins face the lane's logic. Each origin sits on
+  the 0.048 um M4 track grid. The macros' M4 obstructions count as wide metal,
+  which needs 72 nm of spacing, so the column pitch is 11.28 um. The
+  dependence macro is lowest, nearest the map copy and tag sums. A 2 um soft
+  blockage 0.5 um west of the column keeps room for hold buffers at the macro
+  inputs.
 * The map copy, offset table and checkpoint images sit at mid-height next to
   the inner-edge pins. The slot registers are along the north edge and the
   skid queue and output registers along the south edge.
-* Lane signals route on M1 to M6. The M6 band from y = 34.24 to 84.24 um is
+* Lane signals route on M1 to M6. The M6 band from y = 36.24 to 86.24 um is
   the corridor, kept free of lane routing and of M6 straps. It is centred in
-  the lane's height with its foot on an M6 track (59.265 - 25 = 34.265 um,
-  down to the track at 34.24 um). The lane still places cells and routes M1 to
-  M5 under it.
+  the lane's height with its foot on the lane's M6 track grid (61.29 - 25 =
+  36.29 um, down to the track at 36.24 um). The lane still places cells and
+  routes M1 to M5 under it.
+
+The top rounds the band on its own M6 pitch from the die's origin and takes it
+as y = 36.288 to 86.288 um, 48 nm higher. The lane's abstract blocks M6
+outside its own band, so that abstract decides where the top's wires may run
+over a lane.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -944,24 +983,40 @@ Power grid
 ----------
 
 The supply enters only through bumps on a 50 um pitch. Two rows fall on the
-strip, one pitch apart and centred in its height, at about y = 34.2 and
-84.2 um. Twelve sites fit in a row, centred on the strip from about x = 21.4 to
-571.4 um. VDD and VSS alternate along a row and between the rows, so every column
-holds both rails and each rail's bumps are 100 um apart along a row.
+strip, one pitch apart and centred in its height, at y = 36.29 and 86.29 um.
+Twelve sites fit in a row, centred on the strip from x = 31.45 to 581.45 um,
+and a pad cell is placed at each, with its origin rounded to the M9 tracks. VDD and VSS alternate along a row and between the rows, so every
+column holds both rails and each rail's bumps are 100 um apart along a row.
 
 ======== ============================================================================================
 Layer    Use
 ======== ============================================================================================
-M9       a landing pad at each bump site, drawn by the project as the block's supply pin, and nothing else
-M8       east-west straps, VDD and VSS alternating at a fine pitch over the whole strip, with V8 vias under every pad of their own net, as the spreading layer
-M7       north-south straps over the lanes and the top region, down to the lanes' M6 supply pins, with gaps in the channels for the top's vertical wiring
-M6       lane straps outside the corridor, the lane's supply pins
-M5       lane straps, north-south
+M9       a 14.8 um pad at each bump site, six 1.6 um bars on a 2.64 um pitch to meet the M9 width rule, and nothing else
+M8       east-west straps 1.6 um wide, VDD and VSS alternating every 3 um over the whole strip, with V8 vias under every pad to the straps of its own net
+M7       over the lanes, 0.544 um straps at a 4.32 um pitch down to the lanes' M6 supply pins, and in the top region and every channel a VDD and VSS pair about every 5 um
+M6       in a lane, straps outside the corridor as its supply pins, and in the top region 0.288 um straps at 4.32 um, kept out of the corridor band in the channels
+M5       north-south straps, 0.216 um at 5.4 um in a lane and 0.12 um at 2.16 um in the top region
 M1, M2   standard-cell rails
 ======== ============================================================================================
 
 An M9 strap down a column would short the rails at every bump, so M9 holds only
-the pads and M8 does the spreading.
+the pads and M8 does the spreading. The M8 straps are offset so that no pad
+edge falls inside a strap, and every strap under a pad is either fully under it
+or clear of it. The pad bars are the block's supply pins and are drawn a second
+time as M9 wiring of their net, because sign-off takes its feed points on a
+net's wires and not on cell pins.
+
+The lanes cut the top's cell rails, so the cells in a channel (repeaters and
+the east-edge registers) reach the grid only through the channel's own M7
+pair. A 5 um channel holds exactly one pair and keeps about three quarters of
+its M7 tracks for the top's vertical wiring. The flow stops if a channel lacks
+an M7 strap of either net.
+
+Inside the lane, the M6 pairs (0.288 um straps at a 5.4 um pitch) fill the
+bands above and below the corridor, with the pair nearest the corridor 0.5 um
+from its edge. Every cell is then within about 25 um of an M6 pair, and the
+0.216 um M5 straps carry the corridor band's current that far. The routed lane
+drops 0.36% at the workload's power, against its 0.5% share (see IR drop).
 
 Derivations
 -----------
@@ -969,25 +1024,32 @@ Derivations
 Outline
 ~~~~~~~
 
-The outline comes from the lane's cell area. At ``CHECKPOINTS`` = 3 the first
-synthesis gives 2,966 um2 of cells a lane, and the swap to scan flops adds
-352 um2. Taps, port buffers, repair, the clock tree and hold buffers add about
-10%, so the final lane holds some 3,650 um2. At the 52% target (cell area over
-the core area less the macros) that needs 7,020 um2 of core, and with the three
-macros (204 um2) a lane takes about 7,224 um2.
+The outline comes from the lane's cell area and the top region's width. At
+``CHECKPOINTS`` = 3 the first synthesis gives 2,966 um2 of cells a lane, and
+the swap to scan flops adds 352 um2. Taps, port buffers, repair, the clock tree
+and hold buffers add about 10%, so the final lane holds some 3,650 um2. At the
+52% target (cell area over the core area less the macros) that needs
+7,020 um2 of core, and with the three macros (204 um2) a lane takes about
+7,224 um2.
 
-The strip's length is ``L = 8W + 105`` um for lane width ``W``. The 105 um are
-the 10 um west and east channels, the six 5 um channels between neighbouring
-lanes, the two 10 um channels beside the top region and the 35 um top region.
-Its height is ``H = L/5``, so ``W x (8W + 105) / 5 = 7,224`` gives
-``W`` = 60.95 um and ``H`` = 118.5 um. On the kit's placement grid (0.054 um
-sites, 0.27 um rows) the lane becomes 1,129 sites by 439 rows, or
-60.966 x 118.53 um, and the strip 10,977 sites long, or 592.758 x 118.53 um,
-which leaves 35.03 um for the top region.
+A 35 um top region was too small. The top's first placement filled it and the
+channels to 90.2%, so the top region is now about 71 um wide. The strip's
+length is then ``L = 8W + 141`` um for lane width ``W``, made up of 70 um of
+channels (20 um at the ends, 20 um beside the top region and 30 um between
+neighbouring lanes) and about 71 um of top region. Its height is ``H = L/5``,
+so ``W x (8W + 141) / 5 = 7,224`` gives ``W`` = 58.96 um and ``H`` =
+122.5 um. On the kit's placement grid (0.054 um sites, 0.27 um rows) the lane
+becomes 1,092 sites by 454 rows, or 58.968 x 122.58 um.
 
-The first lane placement at this outline reached 50.0% utilization, which leaves
-about two points for the clock tree and hold repair before the 52% expected on
-the final layout. The outline is fixed at RTL freeze.
+The flow then derives the strip from the lane. Its length is five lane
+heights, 612.9 um or 11,350 sites, and the top region gets what the eight
+lanes and the 70 um of channels leave, 612.9 - 8 x 58.968 - 70 = 71.156 um.
+Once the lanes are on the top's M5 tracks, the top region runs from
+x = 270.712 to 342.080 um (71.37 um).
+
+The final lane layout is at 53.1% utilization by this measure, against the
+52% target. Sign-off's own measure, which counts the macros and taps with the
+cells, reads 54.4% on the same layout.
 
 Corridor
 ~~~~~~~~
@@ -1002,21 +1064,24 @@ Wiring over lane 3                          Wires   Tracks
 broadcast ``cmd_*``, one bus                146     146
 ``dep_*`` of lanes 0 to 2                   162     162
 ``cap_data`` of lanes 0 to 2                138     138
+``cap_slot_valid`` of lanes 0 to 2          3       3
 ``clk`` to lanes 0 to 2, shielded           3       9
 synchronized ``rst_n``, ``scan_en``,        3       3
 ``test_mode``
 AHB inputs with a load, and outputs         82      82
 ``hclk`` (shielded) and ``hresetn``         2       4
-total                                       536     544
+total                                       539     547
 =========================================== ======= ======
 
 The east side over lane 4 carries the same broadcast and private buses, the 32
-registered ``bru_*`` signals, a clock branch and a scan segment to the east
-channel, 487 wires and 495 tracks, so the west side sets the width. ASAP7's M6
-pitch is 0.064 um. At no more than 75% of its tracks the corridor needs
-544 / 0.75 = 725 tracks, or 46.4 um. We make it 50 um (781 tracks, 70% used).
-If the first placement's congestion map shows the corridor over 75%, the
-capture buses carry a row in two beats.
+registered ``bru_*`` signals from the channel between lanes 5 and 6, a clock
+branch and a scan segment to that channel, 490 wires and 498 tracks, so the
+west side sets the width. ASAP7's M6 pitch is 0.064 um. At no more than 75% of
+its tracks the corridor needs 547 / 0.75 = 729 tracks, or 46.7 um. We make it
+50 um (781 tracks, 70% used). If a placement's congestion map shows the
+corridor over 75%, the capture buses carry a row in two beats. The top's
+placement on this outline found the widest section at 62.3%, so the buses keep
+their single beat.
 
 IR drop
 ~~~~~~~
@@ -1031,8 +1096,8 @@ every cell within about 25 um of an M6 supply pin, while the top carries the
 current of all eight lanes from two bump rows.
 
 For the top, a peak of about 70 mW (an estimate until the workload's activity
-is read) puts about 8 mA on each of the twelve VDD bumps. Each bump feeds a
-100 x 50 um cell of the strip. Spread by M8 and M7 at an effective 1 ohm a
+is read) puts about 8 mA on each of the twelve VDD bumps. Each bump feeds
+about 100 x 63 um of the strip. Spread by M8 and M7 at an effective 1 ohm a
 square, its farthest point is about one square away with the load spread along
 the path, so the drop is a few mV before vias and the top region's own rails,
 against 13.3 mV.
@@ -1069,11 +1134,27 @@ Lane ports                         Input (max)   Output (max) Derivation
 ``cmd_*``, ``dep_*``, ``rst_n``,   0.40 ns                    corridor path up to the pin, with margin
 ``lane_index``, ``scan_en``,
 ``test_mode``
-``cap_data``                                     0.40 ns      the same corridor back to the top's C1 register
+``cap_data``                                     0.90 ns      lane 0's loop start bit is used in the cycle it
+                                                              arrives
 ``dec_valid``, ``dec_uop``         0.55 ns                    top's 500 ps and the port buffer above the lane
+``cap_slot_valid``                               0.50 ns      corridor and the top's take decision
 ``ren_valid``, ``ren_uop``                       0.61 ns      top's 560 ps and the port buffer below the lane
 ``ren_exit_map``                                 0.675 ns     top's 625 ps and the port buffer below the lane
+``scan_in``, ``scan_out``          0.50 ns       0.56 ns      the top's scan port budgets, straight above
 ================================== ============= ============ =================================================
+
+``cap_data`` has the tightest output budget. The top makes its row 1 decision
+from lane 0's loop start bit in the cycle that the bit arrives (see Capture),
+so every ``cap_data`` bit must reach the lane's pin within about 350 ps of the
+clock edge, which leaves 900 ps outside the lane. A path from the macro
+through the copy multiplexer to the pin would take about 380 ps, so
+``cap_data`` always leaves a register, and a copy word comes out one cycle
+after its read.
+
+``cap_slot_valid`` is the slot's ``dec_valid``, fed through the lane from its
+north pin to the inner edge. It keeps the 550 ps of ``dec_valid`` before the
+lane and gets 500 ps after it for the corridor and the top's take decision.
+That leaves the lane about 165 ps once the 35 ps of uncertainty is taken off.
 
 Minimum delays are 0 on every lane port, as at the top, and scan shift uses
 3 ns each way at 10 ns. The flat timing of the top with all eight lanes checks
