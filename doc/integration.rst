@@ -148,17 +148,18 @@ The block runs from its reset values, with the pool at tags 256 to 511. If
 the core sets aside another block of tags for the buffer, the pool is moved
 before captures are enabled.
 
-============ ============== ==============================================================
-Register     Reset          Setting
-============ ============== ==============================================================
-``CTRL``     0x0000_0005    captures enabled, confidence threshold 2
-``POOL``     0x0008_0100    256 tags from tag 256, written only with ``CTRL.ENABLE`` at 0 and ``STATUS[7:4]`` at 0
-``TAGWAIT``  0x0000_0010    16 cycles before a session gives up on tags
-============ ============== ==============================================================
+=========== =========== ==========================================================================================================
+Register    Reset       Setting
+=========== =========== ==========================================================================================================
+``CTRL``    0x0000_0005 captures enabled, confidence threshold 2
+``POOL``    0x0008_0100 256 tags from tag 256, applied only with ``CTRL.ENABLE`` at 0, ``STATUS[7:4]`` at 0 and ``STATUS[3]`` at 1
+``TAGWAIT`` 0x0000_0010 16 cycles before a session gives up on tags
+=========== =========== ==========================================================================================================
 
 To move the pool, clear ``CTRL.ENABLE``, wait until ``STATUS[7:4]`` reads 0
-(every session retired or flushed), write ``POOL`` and set ``CTRL.ENABLE``
-again. The counters at 0x10 to 0x20 can be read and written at any time.
+(every session retired or flushed) and ``STATUS[3]`` reads 1 (every pool tag
+back from the renamer), write ``POOL`` and set ``CTRL.ENABLE`` again. The
+counters at 0x10 to 0x20 can be read and written at any time.
 
 DFT
 ---
