@@ -13,4 +13,8 @@ lrb_lane   efff356   synthesis  18,073 (CP 2)     \-       \-       \-      \-  
 lrb_top    784bca9   synthesis  32,658 (own)      \-       \-       \-      \-       \-    \-           synthesis.rst
 lrb_lane   616d649   placement  23,520            +138.0   0        -11.6   14 edges \-    3,512 cells  lane_place.rst
 lrb_top    68ac550   placement  51,535            -171.2   -13,600  -11.5   \-       \-    11,235 cells top_place.rst
+lrb_lane   07ffcaf   route      25,472            +49.4    0        +2.0    0        0     3,727 cells  lane_route.rst
+lrb_lane   3e26027   sign-off   24,107 placed     +94.0    0        +12.4   \-       0     3,688 cells  lane_signoff.rst
+lrb_top    5dd0c05   placement  52,986            +158.2   0        -7.8    \-       \-    11,398 cells top_place.rst
+lrb_lane   06d3520   clean      24,107 placed     +94.0    0        +12.4   \-       0     3,688 cells  clean_rebuild.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
