@@ -7,41 +7,58 @@ replays it with the decoders held, emitting up to eight micro-ops a cycle that
 are already renamed. A wrong exit prediction restores the rename map from
 checkpoints within the specification's bound. The design is eight hardened
 `lrb_lane` partitions and the `lrb_top` level in ASAP7 at 800 MHz, with 24
-fakeram_32x46 macros and its power grid from the package bumps.
+fakeram_32x46 macros, three checkpoints per map copy and its power grid from
+the package bumps.
 
-![Placed replay lane](doc/images/lrb_lane_placed.png)
+![Routed replay lane](doc/images/lrb_lane_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the review of the
 plan in [doc/design_review.rst](doc/design_review.rst) and the notes for chip
-integration in [doc/integration.rst](doc/integration.rst).
+integration in [doc/integration.rst](doc/integration.rst). The routed strip is
+[doc/images/lrb_top_routed.png](doc/images/lrb_top_routed.png) and its IR map
+[doc/images/lrb_top_ir.png](doc/images/lrb_top_ir.png).
 
 ## Targets and results
 
-Not signed off. The figures below come from the runs named, at the commits
-given; [runs/](runs/) keeps the table of runs and their records.
+The lane is signed off (`SIGNOFF PASS`); the top level is not. The figures come
+from the runs named, at the commits given; [runs/](runs/) keeps the table of
+runs and a record of each.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Replay throughput, 4-micro-op loop | 8 micro-ops a cycle | 8.00 | bench `workload`, `bc40a3e` |
-| Exit mispredict to restored map | at most 6 cycles | 5 | bench `mispredict`, `bc40a3e` |
-| Setup and hold, SS and FF, both modes | no negative slack | lane +138 ps setup at placement; top -171 ps at placement | placement, `616d649` and `68ac550` |
-| Static IR drop at 1.25 times peak | 3% per rail (lane 0.5%, top 1.9% at peak) | top 1.63% / 1.67% (estimate) | top placement, `68ac550` |
-| SLVT share | at most 28% of cells | lane 0.8%, top 1.8% (synthesis) | synthesis, `7e911eb` |
-| Lane utilization | 52% | 50.0% at placement | lane placement, `616d649` |
-| Cells | about 200,000 | 194,250 in synthesis (`CHECKPOINTS` = 3) | [runs/synthesis.rst](runs/synthesis.rst) |
+| Replay throughput, 4-micro-op loop | 8 micro-ops a cycle | 8.00 | bench `workload`, lane sign-off, `3e26027` |
+| Exit mispredict to restored map | at most 6 cycles | 5 | bench `mispredict`, lane sign-off, `3e26027` |
+| Lane setup and hold, SS and FF, both modes | no negative slack | +94.0 ps setup (SS), +12.4 ps hold (FF) | [runs/lane_signoff.rst](runs/lane_signoff.rst), `3e26027` |
+| Top setup and hold | no negative slack | +50.3 ps setup; -10.2 ps hold at ports that share a lane pin (flow's timer) | [runs/top_route.rst](runs/top_route.rst), `bdc6c4a` |
+| Static IR drop, lane (0.5% at the workload) | 3% per rail at 1.25 times peak | 0.36% | lane sign-off, `3e26027` |
+| Static IR drop, top (1.9% at the workload) | as above | 1.21% VDD, 1.23% VSS (estimate at 70 mW) | top route, `bdc6c4a` |
+| SLVT share | at most 28% of cells | lane 1.3%, top 1.1%, whole design 1.3% | `make checks`, `153558d` |
+| Lane utilization | 52% | 53.1% (54.4% by the sign-off command's measure) | lane sign-off, `3e26027` |
+| Cells | about 200,000 | 194,250 in synthesis | [runs/synthesis.rst](runs/synthesis.rst) |
+| Mutants, all and control | 85%, 70% | top 27/30, lane 29/30 and 18/20 | CI function run, `85c9baa` |
+| Coverage, lines and branches | 90% | top 98.7%, 97.8%; lane 100%, 100% | CI function run, `85c9baa` |
+
+SRAM timing and power rest on the macro's typical-only view and the 0.35 mW
+estimate, so every figure that involves them is an estimate.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the full-size RTL of
-both levels; the self-checking testbench and its reference model, whose eight
-runs pass on the RTL; the choice of `CHECKPOINTS`; both levels placed on the
-designed floorplan.
+Closed: the specification, interface and review table (R1 to R23); the
+full-size RTL, frozen at `34b6527` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst));
+the testbench with its reference model, twelve runs, coverage and mutants in
+CI; `CHECKPOINTS` = 3; the lane routed and signed off, also from a clean
+checkout ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)); the top level
+routed to GDS with the lanes and bump pads merged; the project's own sign-off
+scripts in [checks/](checks/).
 
-Open: routing, GDS and sign-off of both levels; the top level's timing at
-placement; mutants (22 of 30 caught on the top) and coverage; scan chains at
-the top; the project's own sign-off scripts. Each open sign-off item is listed
-with its figure in [signoff/pending](signoff/pending).
+Open, each with its figure in [signoff/pending](signoff/pending): the top
+level's sign-off (port buffers and hold at the ports that share a lane pin's
+shape, the router's spacing faults at the lanes' inner-edge pins, and the
+items that follow from them); the flat timing of the top with all eight lanes
+on the sign-off parasitics; the lane's utilization of 53.1% against 52%; and a
+whole `make signoff` on a checkout laid anew, which has been run for the lane
+only.
 
 ## Building and testing
 
@@ -49,11 +66,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's bench and mutant checks on both levels, the lane
-through global placement with its constraint and floorplan checks, the
-equivalence of that netlist with the RTL, and the early constraint checks of
-both levels. `make help` lists the flow targets, and `make signoff` rebuilds
-every level and runs the whole sign-off.
+It runs the sign-off command's bench, coverage and mutant checks on both
+levels side by side, the lane through global placement with its constraint and
+floorplan checks, the equivalence of that netlist with the RTL, and the early
+constraint checks of both levels (about 20 minutes). `make help` lists the flow
+targets, `make signoff` rebuilds every level to GDS and runs the whole
+sign-off and the project's own scripts, and `make handoff` collects the views
+for chip integration.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 its ASAP7 platform, and the synthesis, place-and-route, simulation and
