@@ -4,7 +4,7 @@
 import argparse
 import csv
 
-from corridor_map import write_png
+from corridor_map import read_gcells, write_png
 
 
 def read_drops(path, level, drops, lanes):
@@ -33,12 +33,20 @@ def main():
     parser.add_argument("--vss", required=True, help="voltage file of VSS")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit-mv", type=float, required=True, help="drop drawn in full red")
-    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--lane", nargs=5, action="append", default=[],
                         metavar=("NAME", "X0", "Y0", "X1", "Y1"), help="a lane's outline in um")
+    parser.add_argument("--gcells", help="the corridor report's grid file, for the die and the lanes")
     parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
     parser.add_argument("--picture", required=True)
     args = parser.parse_args()
+    if args.gcells:
+        grid = read_gcells(args.gcells)
+        dbu = grid["dbu"]
+        args.die = [value / dbu for value in grid["die"]]
+        args.lane = [(f"u_lane{index}", x0 / dbu, 0.0, x1 / dbu, args.die[1]) for index, x0, x1 in grid["lanes"]]
+    if not args.die:
+        parser.error("give --die or --gcells")
 
     lanes = {lane[0]: 0.0 for lane in args.lane}
     drops = []

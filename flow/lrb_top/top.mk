@@ -32,7 +32,7 @@ $(LANE_VIEWS) &:
 $(BUMP_VIEWS) &: $(FLOW_ROOT)/flow/bump/make_bump.py
 	$(PYTHON) $< --out $(VIEWS)
 
-.PHONY: lrb_top-views lrb_top-corridor lrb_top-paths lrb_top-ir
+.PHONY: lrb_top-views lrb_top-corridor lrb_top-paths lrb_top-ir lrb_top-ir-map
 lrb_top-views: $(LANE_VIEWS) $(BUMP_VIEWS)
 $(lrb_top_NETLIST): | $(LANE_VIEWS) $(BUMP_VIEWS)
 lrb_top-floorplan lrb_top-place lrb_top-ci lrb_top-images: $(LANE_VIEWS) $(BUMP_VIEWS)
@@ -54,3 +54,12 @@ lrb_top-ir:
 	$(lrb_top_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lrb_top/ir.tcl \
 	  RUN_LOG_NAME_STEM=$(lrb_top_STAGE)_ir FLOW_STAGE=$(lrb_top_STAGE) PYTHON=$(PYTHON) \
 	  IR_PICTURE=$(FLOW_ROOT)/doc/images/lrb_top_ir.png
+
+# The IR map at the workload's own power, drawn from a sign-off run's grid
+# analysis (SIGNOFF_OUT, by default the whole run's folder), over the lanes
+# as the corridor report found them.
+SIGNOFF_OUT ?= $(BUILD)/signoff/lrb_top
+lrb_top-ir-map:
+	$(PYTHON) $(FLOW_ROOT)/flow/lrb_top/ir_map.py --vdd $(SIGNOFF_OUT)/ir/VDD.voltage.csv \
+	  --vss $(SIGNOFF_OUT)/ir/VSS.voltage.csv --limit-mv 13.3 \
+	  --gcells $(lrb_top_RESULTS)/3_place.gcells --picture $(FLOW_ROOT)/doc/images/lrb_top_ir.png
