@@ -50,6 +50,11 @@ what = "unread_input"
 names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot"]
 reason = "the slave decodes byte addresses 7 to 0, handles every beat as a single transfer and ignores the protection attributes, as the interface document states"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "bru_tag[8]"]
+reason = "a transfer is taken on htrans[1] alone (NONSEQ or SEQ), and base(k) takes bit 8 from POOL.BASE because the pool is at most 256 tags"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
