@@ -30,9 +30,9 @@ runs and a record of each.
 | Replay throughput, 4-micro-op loop | 8 micro-ops a cycle | 8.00 | bench `workload`, lane sign-off, `3e26027` |
 | Exit mispredict to restored map | at most 6 cycles | 5 | bench `mispredict`, lane sign-off, `3e26027` |
 | Lane setup and hold, SS and FF, both modes | no negative slack | +94.0 ps setup (SS), +12.4 ps hold (FF) | [runs/lane_signoff.rst](runs/lane_signoff.rst), `3e26027` |
-| Top setup and hold | no negative slack | +50.3 ps setup; -10.2 ps hold at ports that share a lane pin (flow's timer) | [runs/top_route.rst](runs/top_route.rst), `bdc6c4a` |
+| Top setup and hold | no negative slack | +68.7 ps setup; -3.7 ps hold at ports that share a lane pin (sign-off, failing groups only) | [runs/top_route.rst](runs/top_route.rst), `a338ffb` |
 | Static IR drop, lane (0.5% at the workload) | 3% per rail at 1.25 times peak | 0.36% | lane sign-off, `3e26027` |
-| Static IR drop, top (1.9% at the workload) | as above | 1.21% VDD, 1.23% VSS (estimate at 70 mW) | top route, `bdc6c4a` |
+| Static IR drop, top (1.9% at the workload) | as above | 0.67% at 31.5 mW (sign-off); 1.22% at the 70 mW estimate | [runs/top_route.rst](runs/top_route.rst), `a338ffb` |
 | SLVT share | at most 28% of cells | lane 1.3%, top 1.1%, whole design 1.3% | `make checks`, `153558d` |
 | Lane utilization | 52% | 53.1% (54.4% by the sign-off command's measure) | lane sign-off, `3e26027` |
 | Cells | about 200,000 | 194,250 in synthesis | [runs/synthesis.rst](runs/synthesis.rst) |
@@ -52,13 +52,17 @@ checkout ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)); the top level
 routed to GDS with the lanes and bump pads merged; the project's own sign-off
 scripts in [checks/](checks/).
 
-Open, each with its figure in [signoff/pending](signoff/pending): the top
-level's sign-off (port buffers and hold at the ports that share a lane pin's
-shape, the router's spacing faults at the lanes' inner-edge pins, and the
-items that follow from them); the flat timing of the top with all eight lanes
-on the sign-off parasitics; the lane's utilization of 53.1% against 52%; and a
-whole `make signoff` on a checkout laid anew, which has been run for the lane
-only.
+Open, each with its figure and cause in [signoff/pending](signoff/pending):
+
+- the top level's sign-off: buffers, parasitics and hold at the 2,432 ports
+  that share a lane pin's shape on the die's edge, the router's and DRC's
+  markers at the lanes' inner-edge pins and at one grid via array, and the
+  clock-crossing entries;
+- the committed lane abstract, whose pin holes are too narrow for the router
+  at the top (the top was routed with a widened copy), so a whole
+  `make signoff` from a clean checkout has run for the lane only;
+- the flat timing of the top with all eight lanes on final parasitics;
+- the lane's utilization of 53.1% against 52%.
 
 ## Building and testing
 
