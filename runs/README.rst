@@ -17,4 +17,5 @@ lrb_lane   07ffcaf   route      25,472            +49.4    0        +2.0    0   
 lrb_lane   3e26027   sign-off   24,107 placed     +94.0    0        +12.4   \-       0     3,688 cells  lane_signoff.rst
 lrb_top    5dd0c05   placement  52,986            +158.2   0        -7.8    \-       \-    11,398 cells top_place.rst
 lrb_lane   06d3520   clean      24,107 placed     +94.0    0        +12.4   \-       0     3,688 cells  clean_rebuild.rst
+lrb_top    a338ffb   route      60,188            +68.7    0        -3.7    0        0     \-           top_route.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
