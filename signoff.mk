@@ -44,18 +44,24 @@ ci-early: ci-lane
 ci: function ci-lane ci-early
 
 # whole sign-off of every level from its final layout, lane first, then the
-# project's own scripts
+# project's own scripts. A failing verdict doesn't stop the levels and scripts
+# after it, so one run reports on all of them; the target fails at the end.
 signoff-lrb_lane:
 	$(MAKE) --no-print-directory lrb_lane-final
 	$(MAKE) --no-print-directory lrb_lane-views
 	$(SIGNOFF) run signoff/lrb_lane.toml -j $(SIGNOFF_JOBS)
 
-signoff-lrb_top: signoff-lrb_lane
+signoff-lrb_top:
 	$(MAKE) --no-print-directory lrb_top-final
 	$(SIGNOFF) run signoff/lrb_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-lrb_top
-	$(MAKE) --no-print-directory checks
+signoff:
+	failed=""; \
+	$(MAKE) --no-print-directory signoff-lrb_lane || failed="$$failed lrb_lane"; \
+	test -f build/views/lrb_lane.lef || { echo "no lane views: the top can't be built"; exit 1; }; \
+	$(MAKE) --no-print-directory signoff-lrb_top || failed="$$failed lrb_top"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # views handed to chip integration, from the final top level
 HANDOFF := build/handoff
