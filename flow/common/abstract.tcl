@@ -61,10 +61,8 @@ if {$view_corner ne "slow"} {
 # obstructions
 # The level above may route over the lane on M6 inside the corridor alone.
 # Every routing layer up to M5 is blocked over the whole die, and M6 outside
-# the corridor, except round the pins: each pin shape keeps a hole that is a
-# minimum spacing wider on every side, so that wires which land on a pin or
-# a supply strap stay clear of the obstruction. The supply pins' stubs at the
-# rail ends on M1 and M2 get no hole, since the top never lands on them.
+# the corridor, except round the pins. The supply pins' stubs at the rail
+# ends on M1 and M2 get no hole, since the top never lands on them.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set corridor {}
@@ -78,6 +76,11 @@ if {$corridor eq ""} {
   error "abstract: no corridor obstruction on M6"
 }
 
+# Each hole is wider than its pin on every side by the spacing that the
+# layer's table gives a wide shape, because the router spaces a wire from the
+# obstruction as from wide metal (0.072 um on M4, three times the minimum
+# spacing). With minimum-spacing holes the top's wires to the pins broke it.
+set wide [expr {min([$die dx], [$die dy])}]
 set holes [dict create]
 dict set holes M6 [list $corridor]
 foreach bterm [$block getBTerms] {
@@ -88,7 +91,7 @@ foreach bterm [$block getBTerms] {
       if {$supply && [$layer getName] ne "M6"} {
         continue
       }
-      set space [$layer getSpacing]
+      set space [$layer getSpacing $wide $wide]
       dict lappend holes [$layer getName] [list \
         [expr {max([$die xMin], [$box xMin] - $space)}] [expr {max([$die yMin], [$box yMin] - $space)}] \
         [expr {min([$die xMax], [$box xMax] + $space)}] [expr {min([$die yMax], [$box yMax] + $space)}]]
