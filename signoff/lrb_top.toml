@@ -60,3 +60,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the functional comparison holds the test controls low"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_regfile.acknowledge", "u_regfile.core_ready"]
+reason = "the request, acknowledge and core ready flag of the AHB handshake, each a level held until the other side answers, cross through their own two-flop lrb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_write", "u_ahb_slave.request_address", "u_ahb_slave.request_wdata"]
+to = ["u_regfile.held_write", "u_regfile.held_address", "u_regfile.held_wdata"]
+reason = "the slave holds direction, address and write data stable from before the request rises until the acknowledge returns, and the core side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.response_rdata"]
+to = ["u_ahb_slave.ahb_hrdata"]
+reason = "the read word is loaded with the rising acknowledge and held until the next request, and the slave takes it only once the synchronized acknowledge reads high"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.stage_first", "u_fabric_reset_sync.stage_second"]
+modes = ["func"]
+reason = "hresetn asserts asynchronously and is released through the fabric reset synchronizer, whose output is the synchronous reset of every hclk flop"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the core reset synchronizer, whose output is the synchronous reset of every clk flop, the lanes' included"
+
+# Synthesis builds the core reset synchronizer's test-mode bypass as an OA222
+# that keeps the consensus term (rst_n | stage_second), so rst_n reaches the
+# core flops by structure. With test_mode at 0 the gate gives
+# (~t | r)(t | s)(r | s) = s, the synchronizer's output, whatever rst_n does.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "with test_mode at 0 the synthesized reset bypass (~t | r)(t | s)(r | s) reduces to the synchronizer's output, so rst_n reaches the core flops only through the core reset synchronizer"
