@@ -3,6 +3,8 @@
 
 import argparse
 import glob
+import hashlib
+import json
 import os
 import re
 import shlex
@@ -23,18 +25,49 @@ def corner_spef(folder, corner):
     return None
 
 
-def level_views(build, level, corner, export_dir, timer):
+def stale_layouts(root, folder):
+    """Layouts that the sign-off run in folder read and that have changed since."""
+    report = os.path.join(folder, "report.json")
+    if not os.path.exists(report):
+        return [f"{report} is missing"]
+    inputs = json.load(open(report)).get("inputs", {})
+    layouts = [path for path in inputs if path.endswith(".def")]
+    if not layouts:
+        return [f"{report} names no layout"]
+    changed = []
+    for path in layouts:
+        full = os.path.join(root, path)
+        if not os.path.exists(full):
+            changed.append(f"{path} is gone")
+            continue
+        digest = hashlib.sha256()
+        with open(full, "rb") as handle:
+            for chunk in iter(lambda: handle.read(1 << 24), b""):
+                digest.update(chunk)
+        if digest.hexdigest() != inputs[path]:
+            changed.append(f"{path} has changed")
+    return changed
+
+
+# Each level is timed on the sign-off command's own netlist and parasitics,
+# not on the flow's 6_final.v and 6_final.spef. The command extracts its SPEF
+# from the layout that it exported with that netlist, so the net names match,
+# and it times each level on the same parasitics, so the flat figures compare
+# with the levels' own. The output must be of the layout now built, or the top
+# would be timed against a lane it was not placed with.
+def level_views(root, signoff, build, level, corner, export_dir, timer, check_layout):
     """Netlist, parasitics, clock tree flag and a description for one level."""
-    signoff = os.path.join(build, "signoff", level)
     netlist = os.path.join(signoff, "layout", "final.v")
     spef = corner_spef(os.path.join(signoff, "parasitics"), corner)
     if os.path.exists(netlist) and spef:
-        return netlist, spef, True, "sign-off layout and parasitics"
-    results = layout.results_dir(build, level)
-    netlist = os.path.join(results, "6_final.v")
-    spef = os.path.join(results, "6_final.spef")
-    if os.path.exists(netlist) and os.path.exists(spef):
-        return netlist, spef, True, "the flow's final netlist and its one extraction"
+        source = f"sign-off layout and parasitics in {signoff}"
+        changed = stale_layouts(root, signoff)
+        if changed and check_layout:
+            raise RuntimeError(f"{level}: sign-off output in {signoff} is not of the current layout: "
+                               + ", ".join(changed))
+        if changed:
+            source += ", not compared with the current layout"
+        return netlist, spef, True, source
     stage, prefix = layout.export(build, level, export_dir, timer)
     return prefix + ".v", None, stage in CLOCK_TREE_STAGES, f"{stage} without parasitics"
 
@@ -47,6 +80,10 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="lrb_top")
     parser.add_argument("--block", default="lrb_lane")
+    parser.add_argument("--top-signoff", help="sign-off output of the top (default build/signoff/TOP)")
+    parser.add_argument("--block-signoff", help="sign-off output of the block (default build/signoff/BLOCK)")
+    parser.add_argument("--saved-copy", action="store_true",
+                        help="the sign-off folders are saved copies whose layouts may have been rebuilt since")
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--sdc", default="constraints/lrb_top.sdc")
     parser.add_argument("--slow-libs", required=True)
@@ -61,14 +98,24 @@ def main():
     export_dir = os.path.join(args.build, "checks", "export")
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
     libraries = {"slow": args.slow_libs, "fast": args.fast_libs}
+    top_signoff = args.top_signoff or os.path.join(args.build, "signoff", args.top)
+    block_signoff = args.block_signoff or os.path.join(args.build, "signoff", args.block)
 
     for corner in CORNERS:
-        try:
-            top_netlist, top_spef, top_tree, top_source = level_views(args.build, args.top, corner, export_dir, args.timer)
-            block_netlist, block_spef, block_tree, block_source = level_views(args.build, args.block, corner, export_dir, args.timer)
-        except RuntimeError as error:
-            faults.append(str(error))
+        views = {}
+        for level, signoff in ((args.top, top_signoff), (args.block, block_signoff)):
+            try:
+                views[level] = level_views(args.root, signoff, args.build, level, corner, export_dir, args.timer,
+                                           not args.saved_copy)
+            except RuntimeError as error:
+                faults.append(f"{corner}: {error}")
+        if len(views) != 2:
+            for mode in MODES:
+                values += [(f"flat_setup_slack_ns_{mode}_{corner}", "unmeasured"),
+                           (f"flat_hold_slack_ns_{mode}_{corner}", "unmeasured")]
             continue
+        top_netlist, top_spef, top_tree, top_source = views[args.top]
+        block_netlist, block_spef, block_tree, block_source = views[args.block]
         notes.append(f"{corner}: {args.top} from {top_source}, {args.block} from {block_source}")
         for level, spef in ((args.top, top_spef), (args.block, block_spef)):
             if not spef:
@@ -92,7 +139,11 @@ def main():
             open(log, "w").write(output)
             found = dict(re.findall(r"^FLAT (setup_ps|hold_ps) (-?[0-9.]+)$", output, re.MULTILINE))
             blocks = re.search(r"^FLAT block instances (\d+)$", output, re.MULTILINE)
-            if result is None or result.returncode != 0 or len(found) != 2:
+            unannotated = re.search(r"^Found (\d+) unannotated drivers", output, re.MULTILINE)
+            partial = re.search(r"^Found (\d+) partially unannotated drivers", output, re.MULTILINE)
+            # A slack this large means that no path of that kind was timed.
+            unconstrained = [kind for kind, value in found.items() if abs(float(value)) > 1e6]
+            if result is None or result.returncode != 0 or len(found) != 2 or unconstrained:
                 faults.append(f"{mode} {corner}: the timer gave no slack (see {log})")
                 values += [(f"flat_setup_slack_ns_{mode}_{corner}", "unmeasured"),
                            (f"flat_hold_slack_ns_{mode}_{corner}", "unmeasured")]
@@ -100,6 +151,11 @@ def main():
             if not blocks or int(blocks.group(1)) != args.copies:
                 faults.append(f"{mode} {corner}: {blocks.group(1) if blocks else 'no'} instances of {args.block}, "
                               f"expected {args.copies}")
+            if not unannotated or not partial:
+                faults.append(f"{mode} {corner}: the timer gave no parasitic annotation count (see {log})")
+            else:
+                values += [(f"flat_unannotated_drivers_{mode}_{corner}", unannotated.group(1)),
+                           (f"flat_partly_annotated_drivers_{mode}_{corner}", partial.group(1))]
             setup = float(found["setup_ps"]) / 1000
             hold = float(found["hold_ps"]) / 1000
             values += [(f"flat_setup_slack_ns_{mode}_{corner}", f"{setup:.3f}"),

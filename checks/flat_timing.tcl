@@ -23,6 +23,10 @@ if {$::env(CHECK_SPEF_BLOCK) ne ""} {
   }
 }
 
+# Unannotated drivers are counted, since a net whose SPEF name does not match
+# the netlist is timed without its wire and only warned about.
+report_parasitic_annotation
+
 # constraints of the mode
 # The SDC takes its port budgets from the mean clock arrival once the tree is built.
 set ::clock_tree_built $::env(CHECK_CLOCK_TREE)
