@@ -112,13 +112,28 @@ CHECK_FLAT := checks/flat_timing.py --root $(FLOW_ROOT) --build $(BUILD) \
 checks-flat-timing: $(MACRO_LIB)
 	$(CHECK_RUN) $(CHECK_FLAT) --work $(CHECKS_WORK)/flat_timing --figures $(CHECKS_FIGURES)
 
+# The uncertainty case may run on layouts rebuilt since their sign-off, so it
+# skips that comparison. The stale case is a lane sign-off folder whose
+# report names the lane's layout with a digest that no file has.
+FLAT_STALE := $(CHECKS_TESTS)/flat_timing_stale
+
 checks-flat-timing-test: $(MACRO_LIB)
 	mkdir -p $(CHECKS_TESTS)
-	$(CHECK_RUN) $(CHECK_FLAT) --sdc tests/cases/checks_flat_timing_uncertainty.sdc \
+	$(CHECK_RUN) $(CHECK_FLAT) --sdc tests/cases/checks_flat_timing_uncertainty.sdc --saved-copy \
 	  --work $(CHECKS_TESTS)/flat_timing --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/flat_timing.log 2>&1; \
 	  test $$? -eq 1
 	grep -q "func slow: setup slack" $(CHECKS_TESTS)/flat_timing.log
 	@echo "flat timing failed with 2 ns of setup uncertainty, as expected"
+	rm -rf $(FLAT_STALE)
+	mkdir -p $(FLAT_STALE)/signoff/layout $(FLAT_STALE)/signoff/parasitics
+	touch $(FLAT_STALE)/signoff/layout/final.v $(FLAT_STALE)/signoff/parasitics/SS.spef $(FLAT_STALE)/signoff/parasitics/FF.spef
+	cp $(FLOW_ROOT)/tests/cases/checks_flat_timing_stale.json $(FLAT_STALE)/signoff/report.json
+	$(CHECK_RUN) $(CHECK_FLAT) --block-signoff $(FLAT_STALE)/signoff \
+	  --work $(FLAT_STALE)/work --figures $(CHECKS_TESTS)/figures.txt > $(FLAT_STALE).log 2>&1; \
+	  test $$? -eq 1
+	grep -q "fast: lrb_lane: sign-off output in .* is not of the current layout" $(FLAT_STALE).log
+	grep -q "flat_setup_slack_ns_func_slow unmeasured" $(FLAT_STALE).log
+	@echo "flat timing failed on a lane sign-off of another layout, as expected"
 
 # clock arrival at port registers and insertion delay
 CHECK_PORTS := checks/port_clocks.py --root $(FLOW_ROOT) --build $(BUILD) --rc $(FLOW_ROOT)/flow/common/layer_rc.tcl \
