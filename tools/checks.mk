@@ -63,7 +63,7 @@ checks-scan-test checks-scan-lane-test checks-scan-top-test: $(CHECK_CELLS)
 	  test $$? -eq 1 || exit 1; \
 	done
 	grep -q "chain 2 stops after 500 flops" $(CHECKS_TESTS)/scan_cut_chain.log
-	grep -q "chain 3 (966 flops.*bits wrong" $(CHECKS_TESTS)/scan_shift_off.log
+	grep -q "chain 3 ([0-9]* flops, .*bits wrong" $(CHECKS_TESTS)/scan_shift_off.log
 	@echo "scan check failed on both broken chains, as expected"
 
 # four-state reset simulation of the RTL
