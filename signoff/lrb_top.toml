@@ -65,13 +65,13 @@ reason = "scan chains are stitched by the flow after placement; the functional c
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.request", "u_regfile.acknowledge", "u_regfile.core_ready"]
-reason = "the request, acknowledge and core ready flag of the AHB handshake, each a level held until the other side answers, cross through their own two-flop lrb_sync"
+reason = "the AHB handshake's request and acknowledge and the core side's ready flag are levels, and each crosses through its own two-flop lrb_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.request_write", "u_ahb_slave.request_address", "u_ahb_slave.request_wdata"]
 to = ["u_regfile.held_write", "u_regfile.held_address", "u_regfile.held_wdata"]
-reason = "the slave holds direction, address and write data stable from before the request rises until the acknowledge returns, and the core side loads them only on the synchronized request"
+reason = "the slave loads direction and address before the request rises and the write data with it, and holds all three until the acknowledge returns, while the core side loads them only on the synchronized request, two core edges later at the earliest"
 
 [[crossing]]
 scheme = "qualified"
