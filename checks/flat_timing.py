@@ -26,12 +26,12 @@ def corner_spef(folder, corner):
 
 
 def stale_layouts(root, folder):
-    """Layouts that the sign-off run in folder read and that have changed since."""
+    """Layouts and abstracts that the sign-off run in folder read and that have changed since."""
     report = os.path.join(folder, "report.json")
     if not os.path.exists(report):
         return [f"{report} is missing"]
     inputs = json.load(open(report)).get("inputs", {})
-    layouts = [path for path in inputs if path.endswith(".def")]
+    layouts = [path for path in inputs if path.endswith((".def", ".lef"))]
     if not layouts:
         return [f"{report} names no layout"]
     changed = []
@@ -53,8 +53,9 @@ def stale_layouts(root, folder):
 # not on the flow's 6_final.v and 6_final.spef. The command extracts its SPEF
 # from the layout that it exported with that netlist, so the net names match,
 # and it times each level on the same parasitics, so the flat figures compare
-# with the levels' own. The output must be of the layout now built, or the top
-# would be timed against a lane it was not placed with.
+# with the levels' own. The output must be of the layout now built, and the
+# top's of the lane abstract now built, or the top would be timed against a
+# lane it was not placed with.
 def level_views(root, signoff, build, level, corner, export_dir, timer, check_layout):
     """Netlist, parasitics, clock tree flag and a description for one level."""
     netlist = os.path.join(signoff, "layout", "final.v")
