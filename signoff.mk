@@ -1,7 +1,7 @@
 # Bench, sign-off and continuous-integration targets
 
 SIGNOFF := signoff
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
 LEVELS := lrb_lane lrb_top
 CI_OUT := build/signoff/ci
 LANE_GP_DEF := build/lrb_lane/results/asap7/lrb_lane/base/3_3_place_gp.def
