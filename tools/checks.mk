@@ -22,7 +22,7 @@ check_libs = $(foreach vt,RVT LVT SLVT,\
   $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIB)
 
-CHECK_NAMES := scan-lane scan-top reset utilization slvt flat-timing ports clock-slew
+CHECK_NAMES := scan-lane scan-top reset utilization slvt flat-timing ports clock-slew edge-ports
 
 .PHONY: checks checks-test $(addprefix checks-,$(CHECK_NAMES)) $(addsuffix -test,$(addprefix checks-,$(CHECK_NAMES))) \
   checks-scan checks-scan-test
@@ -38,7 +38,7 @@ checks:
 
 checks-test:
 	@failed=""; \
-	for name in scan reset utilization slvt flat-timing ports clock-slew; do \
+	for name in scan reset utilization slvt flat-timing ports clock-slew edge-ports; do \
 	  $(MAKE) --no-print-directory checks-$$name-test || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bad-input tests failed:$$failed"; exit 1; fi
@@ -160,3 +160,18 @@ checks-clock-slew-test:
 	  tests/cases/checks_clock_slew_limit.sdc > $(CHECKS_TESTS)/clock_slew.log 2>&1; test $$? -eq 1
 	grep -q "clock-path slew limit is set" $(CHECKS_TESTS)/clock_slew.log
 	@echo "clock slew check failed on constraints with a clock-path limit, as expected"
+
+# port buffers inside the lanes behind the top's edge ports
+CHECK_EDGE := checks/edge_ports.py --root $(FLOW_ROOT) --build $(BUILD)
+
+checks-edge-ports:
+	$(CHECK_RUN) $(CHECK_EDGE) --figures $(CHECKS_FIGURES)
+
+checks-edge-ports-test:
+	mkdir -p $(CHECKS_TESTS)
+	$(CHECK_RUN) $(CHECK_EDGE) --top-netlist tests/cases/checks_edge_ports_top.v \
+	  --block-netlist tests/cases/checks_edge_ports_lane.v \
+	  --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/edge_ports.log 2>&1; test $$? -eq 1
+	grep -q "not buffered: dec_uop\[1\]: u_lane0 dec_uop\[1\] meets .*SDFHx1" $(CHECKS_TESTS)/edge_ports.log
+	grep -q "^edge_ports_unbuffered 1$$" $(CHECKS_TESTS)/edge_ports.log
+	@echo "edge port check failed on a lane input that meets a flop, as expected"
