@@ -7,7 +7,8 @@ step by step. R1 to R10 were found in the plan, R11 to R15 in a second pass over
 the revised plan, R16 when the first synthesis set the design's size, and R17
 to R23 in a review of the changes that followed the first placement (the
 third checkpoint, the wider top region, the east-edge registers moved between
-lanes 5 and 6, and the registered ``cap_data``). Every one is fixed in the
+lanes 5 and 6, and the registered ``cap_data``). R24 came from a review of a
+proposed outline change after the first top sign-off. Every one is fixed in the
 specification as listed here.
 
 Bench runs are named by the testbench's ``+test=NAME`` plusarg (``workload``,
@@ -239,6 +240,21 @@ placement, routing and sign-off results that close the budget findings.
        (``cap_slot_valid``), a feed-through of about 165 ps.
      - run record *Lane sign-off*: the feed-through within its port budgets;
        the top's sign-off routing check
+   * - R24
+     - A proposed change after the RTL freeze put an eight-row band of port
+       buffers between the die edge and the lanes at the north and south and
+       widened the lane to 1,115 sites for the 52% utilization target. It
+       moves the frozen outline (612.9 x 122.58 um to 634.5 x 126.9 um) and
+       the lanes no longer run the strip's full height, so it breaks two
+       floorplan requirements.
+     - high
+     - No change. The outline stays as frozen and the lanes at full height.
+       Each north and south port meets the lane's own port buffer right
+       behind the pin, and the lane carries the hold margin for those
+       inputs. The sign-off item for top-level port buffers stays open, and
+       the lane utilization of 53.1% stays a listed miss.
+     - ``make checks-edge-ports`` on the final netlists; the lane's sign-off
+       ``slack`` with the north inputs' hold margin
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the
