@@ -2,6 +2,8 @@
 
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 4
+# extra options for the whole runs of make signoff, such as --record
+SIGNOFF_FLAGS ?=
 LEVELS := lrb_lane lrb_top
 CI_OUT := build/signoff/ci
 LANE_GP_DEF := build/lrb_lane/results/asap7/lrb_lane/base/3_3_place_gp.def
@@ -49,11 +51,11 @@ ci: function ci-lane ci-early
 signoff-lrb_lane:
 	$(MAKE) --no-print-directory lrb_lane-final
 	$(MAKE) --no-print-directory lrb_lane-views
-	$(SIGNOFF) run signoff/lrb_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lrb_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-lrb_top:
 	$(MAKE) --no-print-directory lrb_top-final
-	$(SIGNOFF) run signoff/lrb_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lrb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	failed=""; \
