@@ -23,16 +23,18 @@ def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
 
-def pin_edge(box, die):
-    if box[0] <= die[0] + EDGE_TOLERANCE:
-        return "west"
-    if box[2] >= die[2] - EDGE_TOLERANCE:
-        return "east"
-    if box[1] <= die[1] + EDGE_TOLERANCE:
-        return "south"
-    if box[3] >= die[3] - EDGE_TOLERANCE:
-        return "north"
-    return "inside"
+def pin_edge(box, die, expected, inset=0.0):
+    """The expected edge if the pin lies on it or stands back from it by at most the inset, else the nearest edge."""
+    gaps = {
+        "west": box[0] - die[0],
+        "east": die[2] - box[2],
+        "south": box[1] - die[1],
+        "north": die[3] - box[3],
+    }
+    if gaps[expected] <= inset + EDGE_TOLERANCE:
+        return expected
+    edge = min(gaps, key=gaps.get)
+    return edge if gaps[edge] <= EDGE_TOLERANCE else "inside"
 
 
 def band(rules, name, facts):
@@ -101,7 +103,7 @@ def check(rules, facts):
             continue
         for pin in pins:
             matched.add(pin["name"])
-            edge = pin_edge(pin["box"], die)
+            edge = pin_edge(pin["box"], die, rule["edge"], rule.get("inset", 0.0))
             if edge != rule["edge"]:
                 faults.append(f"pin {pin['name']} on the {edge} edge, expected {rule['edge']}")
             if pin["layer"] != rule["layer"]:

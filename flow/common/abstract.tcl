@@ -92,9 +92,19 @@ foreach bterm [$block getBTerms] {
         continue
       }
       set space [$layer getSpacing $wide $wide]
-      dict lappend holes [$layer getName] [list \
+      set hole [list \
         [expr {max([$die xMin], [$box xMin] - $space)}] [expr {max([$die yMin], [$box yMin] - $space)}] \
         [expr {min([$die xMax], [$box xMax] + $space)}] [expr {min([$die yMax], [$box yMax] + $space)}]]
+
+      # A signal pin that stands inside the edge keeps its hole open out to
+      # the nearest edge, where the wire from the level above comes in.
+      if {!$supply} {
+        set gaps [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+          [expr {[$die xMax] - [$box xMax]}] [expr {[$die yMax] - [$box yMax]}]]
+        set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+        lset hole $side [lindex [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $side]
+      }
+      dict lappend holes [$layer getName] $hole
     }
   }
 }

@@ -24,18 +24,20 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(LANE_ROOT)/flow/common/layer_rc.tcl
 
 # floorplan
-# The last final lane held 3,727.3 um2 of cells (buffers, clock tree and taps
-# included, fill not), which is 53.1% of the 7,024 um2 that the old outline
-# left beside its 204.3 um2 of macros. At 52% the cells need 7,168 um2, so
-# the core needs 7,372 um2 in all. The height stays at 454 rows (122.58 um),
-# as the strip's outline and the corridor fix it, so the lane must be at
-# least 60.14 um wide. It takes 1,115 sites (60.21 um), one site more, which
-# should leave the final lane near 51.9%.
-export DIE_AREA = 0 0 60.21 122.58
-export CORE_AREA = 0 0 60.21 122.58
+# At three checkpoints synthesis gives 2,966 um2 of cells, and scan flops add
+# 352. With about 10% for taps, port buffers, repair, the clock tree and hold
+# buffers the final lane holds some 3,650 um2, which at 52% needs 7,020 um2 of
+# core beside the 204 um2 of macros. The strip keeps its 5:1 shape with a
+# wider top region, so the lane is taller and narrower than that area alone
+# would make it: 1,092 sites by 454 rows, 58.968 x 122.58 um.
+export DIE_AREA = 0 0 58.968 122.58
+export CORE_AREA = 0 0 58.968 122.58
 export LANE_CORRIDOR_HEIGHT = 50
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
+# North and south pins stand this far (um) inside the edge, so that the top
+# reaches each of them by a wire of its own from its port at the die edge.
+export LANE_PIN_INSET = 0.5
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
@@ -48,6 +50,7 @@ export MACRO_HOLD_HALO = 2
 
 # power grid
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(LANE_FLOW)/pin_inset.tcl
 
 # placement
 # The corridor band has no M6 for horizontal wires, so the target density

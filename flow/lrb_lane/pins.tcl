@@ -74,9 +74,11 @@ foreach inst [$block getInsts] {
 }
 place_along [ports_in_order {dec_valid dec_uop}] M5 north 0 $macro_west
 
+# The last chain's band ends over the macro column, where an inset pin would
+# fall on the macro, so its pins stay a micron west of the column.
 set chains [llength [get_ports scan_in*]]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set x [expr {($chain + 0.5) * $width / $chains}]
+  set x [expr {min(($chain + 0.5) * $width / $chains, $macro_west - 1.0)}]
   place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$x - 0.5}] $height] -force_to_die_boundary
   place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.5}] $height] -force_to_die_boundary
 }
