@@ -57,10 +57,19 @@ set south_outputs [get_ports {ren_valid ren_uop*}]
 set exit_outputs [get_ports ren_exit_map*]
 set scan_outputs [get_ports scan_out*]
 
+# north hold margin
+# The top has no room for a hold buffer between its die-edge ports and the
+# lane's north pins, so the lane repairs hold on those inputs with 20 ps in
+# hand. The top's clock reaches the lanes with a spread, the top's last runs
+# missed hold at dec_uop lane pins by 3.7 ps (SS) and 9.5 ps (FF), and flat
+# timing reads hold inside a block 4 to 6 ps worse than the block alone.
+set north_hold_margin -20
+
 # scan shift, 10 ns tester cycle on every port
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min $north_hold_margin $scan_inputs
   set_output_delay {*}$outside -max 3000 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
@@ -76,7 +85,7 @@ if {$mode eq "shift"} {
 
   # north edge, decoder slot through the top's port buffer
   set_input_delay {*}$outside -max 550 $north_inputs
-  set_input_delay {*}$outside -min 0 $north_inputs
+  set_input_delay {*}$outside -min $north_hold_margin $north_inputs
 
   # south edge, renamed micro-op and exit map slice to the top's port buffers
   set_output_delay {*}$outside -max 610 $south_outputs
