@@ -17,6 +17,8 @@ puts $out "x [$grid getGridX]"
 puts $out "y [$grid getGridY]"
 puts $out "die [[$block getDieArea] xMax] [[$block getDieArea] yMax]"
 puts $out "dbu [$block getDbUnitsPerMicron]"
+lassign [strip_corridor] corridor_y0 corridor_y1
+puts $out "corridor [ord::microns_to_dbu $corridor_y0] [ord::microns_to_dbu $corridor_y1]"
 dict for {index inst} [strip_lanes] {
   set box [$inst getBBox]
   puts $out "lane $index [$box xMin] [$box xMax]"

@@ -23,7 +23,9 @@ def read_gcells(path):
                 grid["dbu"] = int(words[1])
             elif words[0] == "lane":
                 grid["lanes"].append((int(words[1]), int(words[2]), int(words[3])))
-    for key in ("x", "y", "die", "dbu"):
+            elif words[0] == "corridor":
+                grid["corridor"] = (int(words[1]), int(words[2]))
+    for key in ("x", "y", "die", "dbu", "corridor"):
         if key not in grid:
             sys.exit(f"corridor_map: {path} has no {key} line")
     return grid
@@ -95,7 +97,6 @@ def main():
     parser.add_argument("--gcells", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--picture", required=True)
-    parser.add_argument("--corridor-height", type=float, default=50.0)
     parser.add_argument("--edge", type=float, default=1.5,
                         help="margin at each lane edge, in um, where wires drop to the lane's pins")
     args = parser.parse_args()
@@ -109,10 +110,7 @@ def main():
     xs = grid["x"] + [die_x]
     ys = grid["y"] + [die_y]
 
-    # The corridor band as the lane draws it: centred, its foot on an M6 track.
-    pitch = round(M6_PITCH * dbu)
-    band_low = (die_y // 2 - round(args.corridor_height * dbu) // 2) // pitch * pitch
-    band_high = band_low + round(args.corridor_height * dbu)
+    band_low, band_high = grid["corridor"]
     band_rows = [row for row in range(len(grid["y"])) if ys[row] >= band_low and ys[row + 1] <= band_high]
     band_tracks = sum((ys[row + 1] - ys[row]) / dbu / M6_PITCH for row in band_rows)
 

@@ -55,9 +55,11 @@ foreach region [strip_regions] {
   }
 }
 
-# A port that meets a lane pin on the lane's north or south edge takes the
-# pin's own shape, so that the two coincide and need no wire. The lane's
-# obstructions leave no room for a wire there anyway.
+# A port that meets a lane pin near the lane's north or south edge stands on
+# the die edge straight above or below that pin, on its layer and track. The
+# lane sets such pins a little in from its edge and leaves a hole in its
+# obstruction up to the edge, so the router draws a short wire of the top's
+# own between the two.
 set placed {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -71,22 +73,26 @@ foreach bterm [$block getBTerms] {
     }
     set pin_box [$iterm getBBox]
     set lane_box [$inst getBBox]
-    if {[$pin_box yMax] != [$lane_box yMax] && [$pin_box yMin] != [$lane_box yMin]} {
+    if {[$lane_box yMax] - [$pin_box yMax] < $dbu} {
+      set y [expr {$::die_y1 - 0.15}]
+    } elseif {[$pin_box yMin] - [$lane_box yMin] < $dbu} {
+      set y [expr {$::die_y0 + 0.15}]
+    } else {
       continue
     }
-    set centre [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
-      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
-    set size [list [expr {[$pin_box dx] / double($dbu)}] [expr {[$pin_box dy] / double($dbu)}]]
-    place_pin -pin_name [$bterm getName] -layer [pin_layer [$iterm getMTerm]] -location $centre -pin_size $size
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set width [expr {[$pin_box dx] / double($dbu)}]
+    place_pin -pin_name [$bterm getName] -layer [pin_layer [$iterm getMTerm]] -location [list $x $y] \
+      -pin_size [list $width 0.3]
     lappend placed [$bterm getName]
     break
   }
 }
-utl::report "Placed [llength $placed] pins over their lanes"
+utl::report "Placed [llength $placed] pins over and under their lanes"
 
-# A net between such a port and its lane pin has no room for a cell, so the
-# repair keeps off it. A port that also feeds the top's own cells could not
-# be wired there at all.
+# The wire between such a port and its lane pin lies over the lane, with no
+# room for a cell, so the repair keeps off it. A port that also feeds the
+# top's own cells could not be wired there at all.
 foreach name $placed {
   set net [[$block findBTerm $name] getNet]
   if {[llength [$net getITerms]] != 1} {

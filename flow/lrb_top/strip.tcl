@@ -48,15 +48,44 @@ proc strip_regions {} {
   return $regions
 }
 
-# The lanes' M6 corridor as {y0 y1} in um: 50 um at mid-height, its foot on an
-# M6 track, as the lane draws it.
+# The lanes' M6 corridor as {y0 y1} in um: the widest gap in the lane
+# abstract's M6 obstruction, where the lanes stand.
 proc strip_corridor {} {
   set block [ord::get_db_block]
+  set inst [dict get [strip_lanes] 0]
+  set master [$inst getMaster]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set edges [list [$master getHeight] [$master getHeight]]
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $m6 && [$box xMin] <= 0 && [$box xMax] >= [$master getWidth]} {
+      lappend edges [$box yMin] [$box yMax]
+    }
+  }
+  set gap {0 0}
+  set covered 0
+  foreach {low high} [lsort -integer -stride 2 -index 0 $edges] {
+    if {$low - $covered > [lindex $gap 1] - [lindex $gap 0]} {
+      set gap [list $covered $low]
+    }
+    set covered [expr {max($covered, $high)}]
+  }
+  lassign $gap low high
+  if {[ord::dbu_to_microns [expr {$high - $low}]] < 40.0} {
+    error "strip.tcl: the lane abstract has no M6 corridor"
+  }
+  set lane_y [[$inst getBBox] yMin]
+  set low [expr {$lane_y + $low}]
+  set high [expr {$lane_y + $high}]
+
+  # The lanes stand at full height, so the corridor must lie at the die's
+  # mid-height, within one M6 track.
   set die [$block getDieArea]
-  set track [ord::microns_to_dbu 0.064]
-  set height [ord::microns_to_dbu 50.0]
-  set low [expr {(([$die yMin] + [$die yMax]) / 2 - $height / 2) / $track * $track}]
-  return [list [ord::dbu_to_microns $low] [ord::dbu_to_microns [expr {$low + $height}]]]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  if {abs(($low + $high) / 2 - $middle) > [ord::microns_to_dbu 0.064]} {
+    error [format "strip.tcl: corridor %.3f to %.3f um is off the die's mid-height" \
+      [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
+  }
+  return [list [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
 }
 
 # Layer of a cell pin's first shape.
