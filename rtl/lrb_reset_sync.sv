@@ -23,6 +23,24 @@ module lrb_reset_sync
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage_second;
+  // test-mode bypass
+  // The bypass is built from kit cells, so that every term of rst_n_in is
+  // gated by test_mode and case analysis in functional mode blocks it. A
+  // synthesized mux kept the consensus term (rst_n_in | stage_second), which
+  // let rst_n_in reach every flop's reset whatever test_mode was.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inverter (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(test_mode_n),
+    .B2(stage_second),
+    .Y(rst_n_out)
+  );
 
 endmodule
