@@ -92,13 +92,3 @@ from = ["rst_n"]
 to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second"]
 modes = ["func"]
 reason = "rst_n asserts asynchronously and is released through the core reset synchronizer, whose output is the synchronous reset of every clk flop, the lanes' included"
-
-# Synthesis builds the core reset synchronizer's test-mode bypass as an OA222
-# that keeps the consensus term (rst_n | stage_second), so rst_n reaches the
-# core flops by structure. With test_mode at 0 the gate gives
-# (~t | r)(t | s)(r | s) = s, the synchronizer's output, whatever rst_n does.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "with test_mode at 0 the synthesized reset bypass (~t | r)(t | s)(r | s) reduces to the synchronizer's output, so rst_n reaches the core flops only through the core reset synchronizer"
