@@ -116,11 +116,13 @@ foreach pin $pins {
   odb::dbBox_create $bpin $layer $x0 $pin_low [expr {$x0 + $width}] [expr {$pin_low + $length}]
 
   # The lane's own wiring stays off the pin's track out to the edge, where
-  # the top's wire will run.
+  # the top's wire will run. The blockage stops a wide spacing short of the
+  # pin, because the router takes a pin that touches a blockage for a short
+  # and then jogged the pin's wire round it.
   if {$edge eq "north"} {
-    odb::dbObstruction_create $block $layer $x0 [expr {$pin_low + $length}] [expr {$x0 + $width}] [$die yMax]
+    odb::dbObstruction_create $block $layer $x0 [expr {$pin_low + $length + $space}] [expr {$x0 + $width}] [$die yMax]
   } else {
-    odb::dbObstruction_create $block $layer $x0 [$die yMin] [expr {$x0 + $width}] $pin_low
+    odb::dbObstruction_create $block $layer $x0 [$die yMin] [expr {$x0 + $width}] [expr {$pin_low - $space}]
   }
 }
 puts "Pin inset: [llength $pins] pins [ord::dbu_to_microns $inset] um inside the edge, $moved of them to another track clear of the straps and macros"
