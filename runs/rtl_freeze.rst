@@ -26,4 +26,55 @@ section Floorplan.
 Changes after the freeze
 ------------------------
 
-None.
+Reset bypass from kit cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``fb1271c`` changes ``lrb_reset_sync``, for a reason from the top's
+clock domain crossing report. Synthesis mapped the test-mode bypass
+(``test_mode ? rst_n_in : stage_second``) of the core reset to an OA222 that
+keeps the consensus term ``(rst_n_in | stage_second)``. Through that term
+``rst_n`` reached the synchronous reset of 1,597 core flops, and case
+analysis with ``test_mode`` at 0 could not block it. Those crossings could
+only be listed as taken on their reason, which the report marks as not
+verified:
+
+.. code-block:: text
+
+   pass other/rst_n 1597 crossings
+   note: listed with a reason, and not verified: other/rst_n
+
+The bypass is now built from two kit cells in the wrapper, as the clock gate
+instantiates its ICG. An AO22 takes ``test_mode & rst_n_in`` and
+``test_mode_n & stage_second``, with an inverter giving ``test_mode_n``, so
+every term of ``rst_n_in`` is gated by ``test_mode``. The function is
+unchanged. Both reset synchronizers use the module, so the fabric side, which
+had come out as an AO21 and a NOR and already verified, changes with it. The
+crossing entry of scheme other is gone, and the reset entry of ``rst_n`` now
+verifies every path that ``rst_n`` has in functional mode.
+
+The crossing figures before the change are the last routed top's. Those
+after it come from the top synthesized again and placed through detailed
+placement, with its scan chains stitched. Both cell counts come from
+synthesis with the same settings and lane views.
+
+=========================================== ============ ============
+Item                                        Before       After
+=========================================== ============ ============
+``rst_n`` crossings, functional mode        1,599        2
+Crossings taken on their reason alone       1,597        0
+Top standard cells after synthesis          33,017       32,664
+Bench, coverage and mutants, both levels    pass         pass
+Unknown controls after reset, 128 samples   0            0
+=========================================== ============ ============
+
+On the placed top the structure check passes, and the equivalence checks
+prove all 4,185 registers, 1,664 outputs and 2,440 macro inputs against both
+the synthesized netlist and the RTL. Those checks hold ``test_mode`` at 0, so
+the new module was also proved equal to the old one on its own with
+``test_mode`` free, and the same proof fails when the AO22's A1 and B1
+inputs are swapped. With the reset entry of ``rst_n`` taken
+out, the crossings check fails on the two synchronizer stages alone, which
+shows that no other ``rst_n`` path is left.
+
+The routed top has not been rebuilt with this change, so the crossings check
+on the final layout is still to run.
