@@ -517,7 +517,12 @@ asynchronously and releases on the second edge of its clock. Every other flop,
 including those in the lanes, uses the synchronized reset as a synchronous
 input, since the kit's scan flops have no asynchronous reset. In
 ``test_mode`` the synchronizer is bypassed, so the tester drives the reset
-directly.
+directly. The bypass is built from kit cells in the wrapper (an AO22 and an
+inverter on ``test_mode``), so that every path from the reset port other than
+through the two stages is gated by ``test_mode``. A multiplexer left to
+synthesis came out as an OA222 with a consensus term through which the port
+reached every core flop even with ``test_mode`` low, and the crossing check
+could not tell it from an unsynchronized reset.
 
 Operation
 ---------
