@@ -1,4 +1,4 @@
-# Detailed routing done: lane clocks trimmed on extracted wires
+# Detailed routing done: lane clocks trimmed on extracted wires, then the die-edge ports checked for wires
 
 # The lane clocks were centred between their ports' hold checks on the
 # placement's estimate, and the routed clock wires move them again by up to
@@ -82,3 +82,6 @@ if {[dict size $plan] > 0} {
   global_route -end_incremental
   detailed_route {*}$::all_args
 }
+
+# port wires
+source [file join $::env(TOP_FLOW) port_wires.tcl]
