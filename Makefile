@@ -28,6 +28,15 @@ lrb_lane_SDC := constraints/lrb_lane.sdc
 
 $(eval $(call flow_level,lrb_lane))
 
+# The lane's IR map at the workload's own power, drawn from its sign-off run's
+# grid analysis, against its 0.5% share (3.5 mV of 0.7 V).
+LANE_SIGNOFF_OUT ?= build/signoff/lrb_lane
+.PHONY: lrb_lane-ir-map
+lrb_lane-ir-map:
+	$(PYTHON) flow/lrb_top/ir_map.py --vdd $(LANE_SIGNOFF_OUT)/ir/VDD.voltage.csv \
+	  --vss $(LANE_SIGNOFF_OUT)/ir/VSS.voltage.csv --limit-mv 3.5 --die 58.968 122.58 --width 120 \
+	  --picture doc/images/lrb_lane_ir.png
+
 # top level
 -include flow/lrb_top/top.mk
 
