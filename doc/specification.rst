@@ -948,7 +948,15 @@ east side.
 * ``dec_*`` pins are on the north edge under the slot's decoder, west of the
   macro column, and ``ren_*`` pins on the south edge. ``scan_in`` and
   ``scan_out`` are on the north edge under their top-level ports, each chain's
-  pair above the middle of the band of flops that it stitches.
+  pair above the middle of the band of flops that it stitches. These 304 pins
+  stand 0.5 um inside the edge, and the abstract leaves their M5 tracks open
+  out to the edge, so the top draws a wire of its own from each port to its
+  pin. Each of them meets one of the lane's port buffers right behind the
+  pin, because the top has no room for a cell between the die edge and a
+  full-height lane.
+* The abstract's obstruction keeps a hole round every pin that is wider than
+  the pin by the spacing the kit gives a wire beside a wide shape (0.072 um
+  on M4 to M6), since the router treats the obstruction as wide metal.
 * ``cmd_*``, ``dep_*``, ``cap_data``, ``cap_slot_valid``, ``clk``, ``rst_n``,
   ``lane_index``, ``scan_en`` and ``test_mode`` (254 pins) are on the inner
   edge on M4, inside the corridor's band. That is about 0.2 um, or four M4
@@ -1141,10 +1149,10 @@ Lane ports                         Input (max)   Output (max) Derivation
 ``test_mode``
 ``cap_data``                                     0.90 ns      lane 0's loop start bit is used in the cycle it
                                                               arrives
-``dec_valid``, ``dec_uop``         0.55 ns                    top's 500 ps and the port buffer above the lane
+``dec_valid``, ``dec_uop``         0.55 ns                    top's 500 ps and the 0.5 um wire to the inset pin
 ``cap_slot_valid``                               0.50 ns      corridor and the top's take decision
-``ren_valid``, ``ren_uop``                       0.61 ns      top's 560 ps and the port buffer below the lane
-``ren_exit_map``                                 0.675 ns     top's 625 ps and the port buffer below the lane
+``ren_valid``, ``ren_uop``                       0.61 ns      top's 560 ps and the wire to the die edge
+``ren_exit_map``                                 0.675 ns     top's 625 ps and the wire to the die edge
 ``scan_in``, ``scan_out``          0.50 ns       0.56 ns      the top's scan port budgets, straight above
 ================================== ============= ============ =================================================
 
@@ -1161,8 +1169,11 @@ north pin to the inner edge. It keeps the 550 ps of ``dec_valid`` before the
 lane and gets 500 ps after it for the corridor and the top's take decision.
 That leaves the lane about 165 ps once the 35 ps of uncertainty is taken off.
 
-Minimum delays are 0 on every lane port, as at the top, and scan shift uses
-3 ns each way at 10 ns. The flat timing of the top with all eight lanes checks
+Minimum delays are 0 on every lane port, as at the top, except on the north
+inputs (``dec_valid``, ``dec_uop`` and, in shift mode, ``scan_in``), which
+take -20 ps. The top has no room for a hold buffer between those ports and the
+lane pins, while its clock reaches the eight lanes with a spread, so the lane
+repairs hold on them with that margin. Scan shift uses 3 ns each way at 10 ns. The flat timing of the top with all eight lanes checks
 that the budgets hold together.
 
 Cell budget
