@@ -1173,8 +1173,9 @@ Minimum delays are 0 on every lane port, as at the top, except on the north
 inputs (``dec_valid``, ``dec_uop`` and, in shift mode, ``scan_in``), which
 take -20 ps. The top has no room for a hold buffer between those ports and the
 lane pins, while its clock reaches the eight lanes with a spread, so the lane
-repairs hold on them with that margin. Scan shift uses 3 ns each way at 10 ns. The flat timing of the top with all eight lanes checks
-that the budgets hold together.
+repairs hold on them with that margin. Scan shift uses 3 ns each way at
+10 ns. The flat timing of the top with all eight lanes checks that the
+budgets hold together.
 
 Cell budget
 ~~~~~~~~~~~
