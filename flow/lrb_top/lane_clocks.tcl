@@ -31,8 +31,11 @@ proc tree_nets {net levels} {
   return $nets
 }
 
-# Hang the pin from a net through a BUFx4 and some BUFx2 delay buffers,
-# placed beside the pin; returns the new cells and nets.
+# Hang the pin from a net through a BUFx4 and some BUFx2 delay buffers;
+# returns the new cells and nets. The delay buffers stand beside the pin. A
+# source high in the tree can lie 250 um from the lane, and a BUFx4 at the
+# pin then sees 326 ps of slew against the limit of 320, so the BUFx4 stands
+# halfway, in the nearest channel or the top region, and splits the wire.
 proc hang {pin source count location} {
   set block [ord::get_db_block]
   set hang_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -40,6 +43,7 @@ proc hang {pin source count location} {
   set name [string map {/ _} [[$pin getInst] getName]]
   set made {}
   set feed $source
+  set halfway [halfway $source $location]
   for {set index 0} {$index <= $count} {incr index} {
     set master [expr {$index == 0 ? $hang_master : $delay_master}]
     set cell [odb::dbInst_create $block $master "${name}_clock_$index"]
@@ -47,7 +51,11 @@ proc hang {pin source count location} {
     $net setSigType CLOCK
     [$cell findITerm A] connect $feed
     [$cell findITerm Y] connect $net
-    $cell setLocation {*}$location
+    if {$index == 0} {
+      $cell setLocation {*}$halfway
+    } else {
+      $cell setLocation {*}$location
+    }
     $cell setPlacementStatus PLACED
     lappend made $cell $net
     set feed $net
@@ -55,6 +63,31 @@ proc hang {pin source count location} {
   $pin disconnect
   $pin connect $feed
   return $made
+}
+
+# The point halfway from a net's driver to a location, moved along x into
+# the nearest region that has rows beside the lanes.
+proc halfway {net location} {
+  lassign $location x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set x [expr {([lindex [[$iterm getInst] getLocation] 0] + $x) / 2}]
+    }
+  }
+  set best ""
+  foreach region [strip_regions] {
+    lassign $region kind x0 x1
+    if {$kind eq "lane"} {
+      continue
+    }
+    set low [ord::microns_to_dbu [expr {$x0 + 0.5}]]
+    set high [ord::microns_to_dbu [expr {$x1 - 1.5}]]
+    set inside [expr {min(max($x, $low), $high)}]
+    if {$best eq "" || abs($inside - $x) < abs([lindex $best 0] - $x)} {
+      set best [list $inside $y]
+    }
+  }
+  return $best
 }
 
 proc unhang {pin made original} {

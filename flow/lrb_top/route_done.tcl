@@ -6,8 +6,9 @@
 # delay buffers in front of its clock pin, and the touched nets are routed
 # again. Each BUFx2 there gains about 13 ps on the outputs' hold and costs
 # about 22 ps on the inputs', since the derates count on a stretch of clock
-# path that the top's registers do not share, so the count is the slack
-# difference over 35 ps.
+# path that the top's registers do not share. The count is the one that
+# leaves the smaller of the two slacks largest, which can be none when they
+# differ by less than 35 ps.
 source [file join $::env(TOP_FLOW) strip.tcl]
 
 # Extraction would drop the router's patches from this session's database,
@@ -22,7 +23,12 @@ foreach line [split $measured \n] {
   if {![regexp {^lane_hold (\S+) (\S+) (\S+)$} $line -> name into from]} {
     continue
   }
-  set count [expr {int(round(($into - $from) / 35.0))}]
+  set count 0
+  for {set trial 1} {$trial <= int(ceil(($into - $from) / 35.0))} {incr trial} {
+    if {min($into - 22.0 * $trial, $from + 13.0 * $trial) > min($into - 22.0 * $count, $from + 13.0 * $count)} {
+      set count $trial
+    }
+  }
   utl::report [format "%s clock: hold into the lane %.1f ps, out of it %.1f ps, %d delay buffers" \
     $name $into $from [expr {max(0, $count)}]]
   if {$count > 0} {
