@@ -56,6 +56,7 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_done.tcl
 
 # power grid
 # The whole design's power at the workload, the specification's estimate until
