@@ -33,7 +33,7 @@ proc tree_nets {net levels} {
 
 # Hang the pin from a net through a BUFx4 and some BUFx2 delay buffers;
 # returns the new cells and nets. The delay buffers stand beside the pin. A
-# source high in the tree can lie 250 um from the lane, and a BUFx4 at the
+# source high in the tree can lie 270 um from the lane, and a BUFx4 at the
 # pin then sees 326 ps of slew against the limit of 320, so the BUFx4 stands
 # halfway, in the nearest channel or the top region, and splits the wire.
 proc hang {pin source count location} {
