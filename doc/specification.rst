@@ -979,10 +979,10 @@ east side.
   36.29 um, down to the track at 36.24 um). The lane still places cells and
   routes M1 to M5 under it.
 
-The top rounds the band on its own M6 pitch from the die's origin and takes it
-as y = 36.288 to 86.288 um, 48 nm higher. The lane's abstract blocks M6
-outside its own band, so that abstract decides where the top's wires may run
-over a lane.
+The top reads the band from the lane abstract's M6 obstruction as its widest
+gap, y = 36.24 to 86.24 um, and places its west and east pins, channel fences
+and M6 steering in it. The lane's abstract blocks M6 outside its own band, so
+that abstract decides where the top's wires may run over a lane.
 
 Routing layers
 ~~~~~~~~~~~~~~
