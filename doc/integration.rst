@@ -54,7 +54,9 @@ west                  ``ahb_*``, ``hclk``, ``hresetn``                          
 Budgets are the delays outside the block, against ``clk`` unless noted, with
 minimum delays of 0. The north and south pins over a lane stand right above
 or below that lane's own pins, so each slot's wiring goes straight across the
-edge. The east and west pins are spread over y = 36.24 to 86.24 um, the band
+edge. These ports have no buffer of the top's own, since the lanes run the
+full height. Each one reaches, over a 0.5 um wire, a port buffer of its lane,
+which is the load or the driver that the decoders and the renamer see. The east and west pins are spread over y = 36.24 to 86.24 um, the band
 in which the top's wiring crosses the lanes. Inputs are timed from a BUFx2
 driver and outputs into a 4 fF load. In the ``shift`` mode every port has 3 ns
 each way at 10 ns, with chain 44's ``scan_in`` and ``scan_out`` on ``hclk``.
