@@ -82,6 +82,8 @@ if {$corridor eq ""} {
 # spacing). With minimum-spacing holes the top's wires to the pins broke it.
 set wide [expr {min([$die dx], [$die dy])}]
 set holes [dict create]
+set signal_holes {}
+set pin_boxes [dict create]
 dict set holes M6 [list $corridor]
 foreach bterm [$block getBTerms] {
   set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
@@ -97,12 +99,24 @@ foreach bterm [$block getBTerms] {
         [expr {min([$die xMax], [$box xMax] + $space)}] [expr {min([$die yMax], [$box yMax] + $space)}]]
 
       # A signal pin that stands inside the edge keeps its hole open out to
-      # the nearest edge, where the wire from the level above comes in.
+      # the north or south edge, where the wire from the level above comes
+      # in. Only those edges have inset pins. A pin in a corner must not open
+      # towards the side edge, since its M5 track then stays blocked.
       if {!$supply} {
-        set gaps [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
-          [expr {[$die xMax] - [$box xMax]}] [expr {[$die yMax] - [$box yMax]}]]
-        set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
-        lset hole $side [lindex [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $side]
+        set south [expr {[$box yMin] - [$die yMin]}]
+        set north [expr {[$die yMax] - [$box yMax]}]
+        set west [expr {[$box xMin] - [$die xMin]}]
+        set east [expr {[$die xMax] - [$box xMax]}]
+        if {min($south, $north, $west, $east) > 0} {
+          if {$south <= $north} {
+            lset hole 1 [$die yMin]
+          } else {
+            lset hole 3 [$die yMax]
+          }
+        }
+        lappend signal_holes [list [$layer getName] [[$bterm getNet] getName] $hole]
+        dict lappend pin_boxes [[$bterm getNet] getName] \
+          [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
       dict lappend holes [$layer getName] $hole
     }
@@ -160,6 +174,93 @@ proc blocked_rects {die holes} {
   return $rects
 }
 
+# lane metal in the holes
+# The level above may run a wire of another net into a hole up to the edge,
+# where lane wires end as close as 0.033 um inside it (M4 wants 0.040 from
+# end to end). Every lane shape of another net that reaches into a hole is
+# copied into the obstruction at its own size, so the router keeps the
+# layer's rules for narrow metal from it. Bloated by a spacing the copy
+# would count as wide metal and close the pin's own track. A wire that
+# leaves a pin of its own net stays open, since it can only be reached
+# through that pin and its copy would cover the pin.
+proc shape_boxes {shape} {
+  if {![$shape isVia]} {
+    return [list [list [[$shape getTechLayer] getName] \
+      [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  lassign [$shape getViaXY] x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "ROUTING"} {
+      lappend boxes [list [$layer getName] \
+        [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}
+
+set reach 0
+foreach entry $signal_holes {
+  lassign [lindex $entry 2] x0 y0 x1 y1
+  set reach [expr {max($reach, min($x1 - [$die xMin], [$die xMax] - $x0, $y1 - [$die yMin], [$die yMax] - $y0))}]
+}
+set covers [dict create]
+set covered 0
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      lappend boxes {*}[shape_boxes $shape]
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        lappend boxes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  set own_pins {}
+  if {[dict exists $pin_boxes [$net getName]]} {
+    set own_pins [dict get $pin_boxes [$net getName]]
+  }
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    if {min($x0 - [$die xMin], [$die xMax] - $x1, $y0 - [$die yMin], [$die yMax] - $y1) >= $reach} {
+      continue
+    }
+    set leaves_pin 0
+    foreach pin $own_pins {
+      lassign $pin pin_layer px0 py0 px1 py1
+      if {$pin_layer eq $layer && $x0 <= $px1 && $px0 <= $x1 && $y0 <= $py1 && $py0 <= $y1} {
+        set leaves_pin 1
+      }
+    }
+    if {$leaves_pin} {
+      continue
+    }
+    foreach entry $signal_holes {
+      lassign $entry hole_layer hole_net hole
+      lassign $hole hx0 hy0 hx1 hy1
+      if {$hole_layer eq $layer && $hole_net ne [$net getName] && $x0 < $hx1 && $hx0 < $x1 && $y0 < $hy1 && $hy0 < $y1} {
+        dict lappend covers $layer [list $x0 $y0 $x1 $y1]
+        incr covered
+        break
+      }
+    }
+  }
+}
+puts "abstract: $covered lane shapes of other nets in the pin holes kept under the obstruction"
+
 set lines [list "  OBS"]
 foreach layer {M1 M2 M3 M4 M5 M6} {
   set layer_holes {}
@@ -167,7 +268,11 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
     set layer_holes [dict get $holes $layer]
   }
   lappend lines "    LAYER $layer ;"
-  foreach rect [blocked_rects $die $layer_holes] {
+  set rects [blocked_rects $die $layer_holes]
+  if {[dict exists $covers $layer]} {
+    lappend rects {*}[lsort -unique [dict get $covers $layer]]
+  }
+  foreach rect $rects {
     lappend lines "      RECT [join [lmap value $rect {ord::dbu_to_microns $value}] { }] ;"
   }
 }
