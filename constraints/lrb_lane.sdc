@@ -59,10 +59,11 @@ set scan_outputs [get_ports scan_out*]
 
 # north hold margin
 # The top has no room for a hold buffer between its die-edge ports and the
-# lane's north pins, so the lane repairs hold on those inputs with 20 ps in
-# hand. The top's clock reaches the lanes with a spread, the top's last runs
-# missed hold at dec_uop lane pins by 3.7 ps (SS) and 9.5 ps (FF), and flat
-# timing reads hold inside a block 4 to 6 ps worse than the block alone.
+# lane's north pins (dec_valid, dec_uop and scan_in), so the lane repairs
+# hold on those inputs with 20 ps in hand. The top's clock reaches the lanes
+# with a spread, the top's last runs missed hold at dec_uop lane pins by
+# 3.7 ps (SS) and 9.5 ps (FF), and flat timing reads hold inside a block 4 to
+# 6 ps worse than the block alone.
 set north_hold_margin -20
 
 # scan shift, 10 ns tester cycle on every port
@@ -94,8 +95,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0 $exit_outputs
 
   # scan ports, straight under the top's own scan ports
+  # The lane's timing views are written in this mode, and the top times
+  # its scan_in paths against them in both modes, so scan_in keeps the
+  # north margin here too. With 0 the top missed hold into the lane's
+  # scan_in pins at FF by 4 to 6 ps.
   set_input_delay {*}$outside -max 500 $scan_inputs
-  set_input_delay {*}$outside -min 0 $scan_inputs
+  set_input_delay {*}$outside -min $north_hold_margin $scan_inputs
   set_output_delay {*}$outside -max 560 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 
