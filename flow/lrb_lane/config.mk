@@ -50,7 +50,7 @@ export MACRO_HOLD_HALO = 2
 
 # power grid
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(LANE_FLOW)/pin_inset.tcl
+export POST_PDN_TCL = $(LANE_FLOW)/pdn_done.tcl
 
 # placement
 # The corridor band has no M6 for horizontal wires, so the target density

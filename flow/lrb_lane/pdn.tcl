@@ -50,5 +50,8 @@ add_pdn_connect -grid lane -layers {M5 M6}
 
 # macros
 # The macro's supply pins are M4 bars across its width, met by the M5 straps.
+# The vias' M4 landings are cut from 0.096 to 0.072 um after the grid is
+# built (pdn_done.tcl), because no option keeps the builder from filling the
+# whole bar.
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells fakeram_32x46 -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid macro -layers {M4 M5}
