@@ -149,3 +149,94 @@ listed miss. Not run in this pass: flat timing of the top with the new lane
 views, and the top's route to the inset pins, which is the test of the holes
 and the inset. The views from placement and from the final layout were both
 written one corner a session.
+
+Corner pins, lane metal in the holes, scan_in margin and macro vias
+-------------------------------------------------------------------
+
+The top's first route on this abstract stopped in global routing with no
+access point for 40 pins. Five lane pins stand within 0.2 um of the lane's
+west or east edge (``dec_valid``, ``ren_valid``, ``ren_uop[0]``,
+``ren_exit_map[70]`` and ``ren_exit_map[71]``), and for them the abstract
+script opened the hole towards the side edge, which was the nearest. M5 is
+vertical, so the obstruction still ran between each pin and its north or
+south edge, as in these rectangles of the LEF::
+
+    M5  (0, 0, 0.192, 0.428)  (0, 122.152, 0.192, 122.58)  (58.44, 0, 58.968, 0.428)
+
+An inset pin's hole now always runs to the nearer of the north and south
+edges. A short check on the written LEF takes every inset pin's column out to
+its edge, widened by the layer's minimum spacing, and fails where it meets
+the obstruction. On the previous LEF it failed on exactly those five pins
+(``FAIL inset pin ren_valid M5: column (48, 0, 72, 584) blocked by (0, 0,
+192, 428)``, in nm), and on the new one all 304 inset pins have an open
+column.
+
+The top's DRC also found four M4.S.2 pairs at the lanes' inner edge. A top
+wire of another net ran into a widened hole up to the lane's edge, where the
+lane's own M4 on the next track started 0.036 um inside the edge, against
+0.040 um from end to end. The abstract had no shape there, since the hole is
+open. The script now reads every wire and via of the final layout, and each
+lane shape of another net that reaches into a pin's hole goes into the
+obstruction at its own size. It is not bloated, because the router takes an
+obstruction wider than 0.024 um as wide metal and would then close the
+neighbouring pin's track. A wire that leaves a pin of its own net is left
+open, since it can only be reached through that pin. The same check, read
+against the final DEF, found 90 lane shapes of other nets in the holes and
+all 90 under the obstruction. The previous layout had 70 such shapes, and
+its LEF covered none of them.
+
+The top also missed hold at FF into ``u_lane6``'s ``scan_in[31]`` by 4 to
+6 ps. The lane's timing views are written from the functional constraints,
+where ``scan_in`` still had a minimum input delay of 0, so the lane had not
+repaired its scan inputs with the north margin. ``scan_in`` now has the
+-20 ps minimum in both modes. The fast view now asks at most 37.4 ps of hold
+at a ``scan_in`` pin.
+
+Finally, the top's DRC found M4.W.3 markers in the lane on the M4-to-M5 vias
+over the macros' supply bars. The grid builder stretches each via's M4
+landing to the bar, 0.096 um or 4 times the minimum width, and the rule
+forbids an even multiple. Neither a single cut row nor another cut pitch
+changed that, because the landing always filled the bar. After the grid is
+built, the 87 vias are now replaced by vias with one row of cuts on a landing
+of 0.072 um. The grid check still finds every shape connected. The rule on
+its own over the lane's whole GDS (the sign-off deck only reads some windows)
+gave 174 markers before and none after, and the other M4, M5 and V4 rules
+found no new class.
+
+The lane was synthesized again for the new constraints and rerun from the
+floorplan, its views were written one corner a session, and the whole
+sign-off, ``signoff run signoff/lrb_lane.toml -j 4``, passed on the result:
+
+::
+
+    PASS  slack        36 of 36 items passed, 162 s
+    PASS  routing      6 of 6 items passed, 484 s
+    PASS  ir           2 of 2 items passed, 625 s
+    PASS  drc          3 of 3 items passed, 815 s
+            note: the deck ran on 36 of the die's 78 windows; --seed draws others
+            note: 17111 markers lie in 9 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS lrb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+=============================== ================== ==================
+Figure                          Before             This pass
+=============================== ================== ==================
+Standard cells                  25,643             25,768
+Cell area, project measure      3,752.2 um2        3,753.9 um2
+Utilization, project measure    53.4%              53.4%
+Setup slack, func, SS           +76.3 ps           +93.8 ps
+Hold slack, func, FF            +2.6 ps            +1.7 ps
+Setup slack, shift, SS          +3,895 ps          +3,894 ps
+Hold slack, shift, FF           not recorded       +13.4 ps
+Router and DRC markers          0, 0               0, 0
+Static drop at the workload     0.35%              0.35%
+M4.W.3 markers, whole GDS       174                0
+Inset pins without an open hole 5                  0
+Lane shapes open in a hole      70                 0
+=============================== ================== ==================
+
+Slack and drop are sign-off's and rest on the macro's typical-only view and
+power estimate, so they are estimates. The worst hold path is still the slot
+valid's feed-through from ``dec_valid`` to ``cap_slot_valid``. Not run in
+this pass: the top's flow and route on the new abstract, which is the test of
+all three abstract fixes, and the layout pictures, which still show the
+previous lane.
