@@ -115,14 +115,19 @@ foreach pin $pins {
   odb::dbBox_destroy $box
   odb::dbBox_create $bpin $layer $x0 $pin_low [expr {$x0 + $width}] [expr {$pin_low + $length}]
 
-  # The lane's own wiring stays off the pin's track out to the edge, where
-  # the top's wire will run. The blockage stops a wide spacing short of the
-  # pin, because the router takes a pin that touches a blockage for a short
-  # and then jogged the pin's wire round it.
+  # The lane's own wiring stays off the pin's hole out to the edge, where
+  # the top's wire will run. The hole is a wide spacing wider than the pin on
+  # either side, and a lane wire left on the next track shows in the abstract
+  # as an obstruction that shuts the pin in (ren_uop[70] had no access point
+  # at the top). The blockage stops a wide spacing short of the pin, because
+  # the router takes a pin that touches a blockage for a short and then
+  # jogged the pin's wire round it.
+  set left [expr {max([$die xMin], $x0 - $space)}]
+  set right [expr {min([$die xMax], $x0 + $width + $space)}]
   if {$edge eq "north"} {
-    odb::dbObstruction_create $block $layer $x0 [expr {$pin_low + $length + $space}] [expr {$x0 + $width}] [$die yMax]
+    odb::dbObstruction_create $block $layer $left [expr {$pin_low + $length + $space}] $right [$die yMax]
   } else {
-    odb::dbObstruction_create $block $layer $x0 [$die yMin] [expr {$x0 + $width}] [expr {$pin_low - $space}]
+    odb::dbObstruction_create $block $layer $left [$die yMin] $right [expr {$pin_low - $space}]
   }
 }
 puts "Pin inset: [llength $pins] pins [ord::dbu_to_microns $inset] um inside the edge, $moved of them to another track clear of the straps and macros"
