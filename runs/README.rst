@@ -18,4 +18,7 @@ lrb_lane   3e26027   sign-off   24,107 placed     +94.0    0        +12.4   \-  
 lrb_top    5dd0c05   placement  52,986            +158.2   0        -7.8    \-       \-    11,398 cells top_place.rst
 lrb_lane   06d3520   clean      24,107 placed     +94.0    0        +12.4   \-       0     3,688 cells  clean_rebuild.rst
 lrb_top    a338ffb   route      60,188            +68.7    0        -3.7    0        0     \-           top_route.rst
+lrb_lane   d6aaf60   sign-off   25,768 placed     +93.8    0        +1.7    \-       0     \-           lane_outline.rst
+lrb_top    bda740b   route      60,065            +108.8   0        -1.9    0        0     \-           top_route2.rst
+lrb_lane   6ea6529   sign-off   25,662 placed     +85.6    0        +1.6    \-       0     3,705 cells  lane_outline.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

@@ -182,7 +182,11 @@ proc blocked_rects {die holes} {
 # layer's rules for narrow metal from it. Bloated by a spacing the copy
 # would count as wide metal and close the pin's own track. A wire that
 # leaves a pin of its own net stays open, since it can only be reached
-# through that pin and its copy would cover the pin.
+# through that pin and its copy would cover the pin. Only the inner edge's M4
+# pins need this. The holes of the inset M5 pins are kept clear by the lane's
+# own blockage, and copies there (a via landing 0.023 um past a pin's end)
+# left the top's router with end-of-line faults it could not mend.
+set copy_layers {M4}
 proc shape_boxes {shape} {
   if {![$shape isVia]} {
     return [list [list [[$shape getTechLayer] getName] \
@@ -251,7 +255,7 @@ foreach net [$block getNets] {
     foreach entry $signal_holes {
       lassign $entry hole_layer hole_net hole
       lassign $hole hx0 hy0 hx1 hy1
-      if {$hole_layer eq $layer && $hole_net ne [$net getName] && $x0 < $hx1 && $hx0 < $x1 && $y0 < $hy1 && $hy0 < $y1} {
+      if {$hole_layer eq $layer && $layer in $copy_layers && $hole_net ne [$net getName] && $x0 < $hx1 && $hx0 < $x1 && $y0 < $hy1 && $hy0 < $y1} {
         dict lappend covers $layer [list $x0 $y0 $x1 $y1]
         incr covered
         break
