@@ -90,8 +90,10 @@ dict for {name taps} $broadcast {
   # The chains are kept from repair, so a net that also feeds more than a few
   # of the top's own cells (the synchronized reset, the pool mask) gets a
   # repeater of its own at the root of its chains, and the repair can still
-  # buffer the top's side.
-  if {[own_loads $net] > 4} {
+  # buffer the top's side. So does a net that a port drives (test_mode),
+  # which would otherwise get no port buffer and reach both inner channels
+  # from the port's own driver (356 ps of slew against 320).
+  if {[own_loads $net] > 4 || [llength [$net getBTerms]] > 0} {
     set label [string map {[ _ ] {}} "broadcast_root_[[[dict get $taps 0] getMTerm] getName]"]
     set root [odb::dbInst_create $block $repeater_master $label]
     set root_net [odb::dbNet_create $block ${label}_net]
