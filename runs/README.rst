@@ -20,5 +20,8 @@ lrb_lane   06d3520   clean      24,107 placed     +94.0    0        +12.4   \-  
 lrb_top    a338ffb   route      60,188            +68.7    0        -3.7    0        0     \-           top_route.rst
 lrb_lane   d6aaf60   sign-off   25,768 placed     +93.8    0        +1.7    \-       0     \-           lane_outline.rst
 lrb_top    bda740b   route      60,065            +108.8   0        -1.9    0        0     \-           top_route2.rst
-lrb_lane   6ea6529   sign-off   25,662 placed     +85.6    0        +1.6    \-       0     3,705 cells  lane_outline.rst
+lrb_lane   6ea6529   sign-off   24,297 placed     +85.6    0        +1.6    \-       0     3,705 cells  lane_outline.rst
+lrb_lane   9d2a1cd   clean      24,297 placed     +85.6    0        +1.6    \-       0     3,705 cells  clean_rebuild.rst
+lrb_top    9d2a1cd   clean      51,222 placed     +59.5    0        +9.8    0        0     6,745 cells  clean_rebuild.rst
+lrb_top    d7fa185   sign-off   51,109 placed     +86.8    0        +10.9   0        0     6,761 cells  top_signoff.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

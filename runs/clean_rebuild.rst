@@ -73,3 +73,16 @@ func   FF     +329 ps      +5 ps
 shift  SS     +128 ps      +27 ps
 shift  FF     +662 ps      +5 ps
 ====== ====== ============ ============
+
+Earlier rebuild of the lane alone
+---------------------------------
+
+Before the top could be routed on the committed abstract, the lane alone was
+rebuilt and signed off from a fresh clone of commit ``06d3520`` by
+``make signoff-lrb_lane``, in 23.5 minutes at four threads::
+
+    SIGNOFF PASS lrb_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures equalled those of the working copy's lane sign-off of that time
+(3,687.5 um2 of cells, +94.0 ps of setup slack and +12.4 ps of hold slack).
+

@@ -14,3 +14,19 @@ lrb_lane,setup_slack_ns,0.085564
 lrb_lane,synth_cells,20247
 lrb_lane,timed_endpoints,20352
 lrb_lane,wire_length_um,200014
+lrb_top,bench_cycles,1048
+lrb_top,bench_recovery_cycles,5
+lrb_top,bench_replay_uops_per_cycle,8
+lrb_top,cell_area_um2,6761.29
+lrb_top,core_area_um2,75129.3
+lrb_top,die_area_um2,75129.3
+lrb_top,excepted_endpoints,3594
+lrb_top,exceptions,10
+lrb_top,hold_slack_ns,0.010945
+lrb_top,max_delays_ns,1.25
+lrb_top,period_ns,1.25
+lrb_top,power_mw,31.3029
+lrb_top,setup_slack_ns,0.086798
+lrb_top,synth_cells,32542
+lrb_top,timed_endpoints,24842
+lrb_top,wire_length_um,601868
