@@ -252,7 +252,7 @@ placement, routing and sign-off results that close the budget findings.
        Each north and south port meets the lane's own port buffer right
        behind the pin, and the lane carries the hold margin for those
        inputs. The sign-off item for top-level port buffers stays open, and
-       the lane utilization of 53.1% stays a listed miss.
+       the lane utilization (53.3% on the final layout) stays a listed miss.
      - ``make checks-edge-ports`` on the final netlists; the lane's sign-off
        ``slack`` with the north inputs' hold margin
 

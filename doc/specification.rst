@@ -1029,7 +1029,7 @@ Inside the lane, the M6 pairs (0.288 um straps at a 5.4 um pitch) fill the
 bands above and below the corridor, with the pair nearest the corridor 0.5 um
 from its edge. Every cell is then within about 25 um of an M6 pair, and the
 0.216 um M5 straps carry the corridor band's current that far. The routed lane
-drops 0.36% at the workload's power, against its 0.5% share (see IR drop).
+drops 0.39% at the workload's power, against its 0.5% share (see IR drop).
 
 Derivations
 -----------
@@ -1060,9 +1060,10 @@ lanes and the 70 um of channels leave, 612.9 - 8 x 58.968 - 70 = 71.156 um.
 Once the lanes are on the top's M5 tracks, the top region runs from
 x = 270.712 to 342.080 um (71.37 um).
 
-The final lane layout is at 53.1% utilization by this measure, against the
+The final lane layout is at 53.3% utilization by this measure, against the
 52% target. Sign-off's own measure, which counts the macros and taps with the
-cells, reads 54.4% on the same layout.
+cells, reads 54.6% on the same layout. A lane 1,115 sites wide would meet the
+target, but the outline is fixed at RTL freeze (review R24).
 
 Corridor
 ~~~~~~~~
