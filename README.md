@@ -26,8 +26,9 @@ The lane is signed off (`SIGNOFF PASS`). The top level's last whole sign-off
 (commit `d7fa185`) passed 27 groups. Its DRC and record groups failed only
 because their pending rows were still listed when it started, and the one item
 left open is the port-buffer item, which the sign-off command cannot judge
-through a hardened lane (see below). The figures come from the runs named, at the commits given;
-[runs/](runs/) keeps the table of runs and a record of each.
+through a hardened lane (see below). The figures come from the runs named,
+at the commits given. [runs/](runs/) keeps the table of runs and a record of
+each.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -40,7 +41,7 @@ through a hardened lane (see below). The figures come from the runs named, at th
 | Static IR drop, top (its 1.9% share at the workload) | as above | 0.61% at 31.3 mW | top sign-off, `d7fa185` |
 | SLVT share | at most 28% of cells | lane 0.1%, top 5.1%, whole design 1.2% | `make checks`, `d7fa185` |
 | Lane utilization | 52% | 53.3% (54.6% by the sign-off command's measure) | `make checks`, `d7fa185` |
-| Cells | about 200,000 | 194,455 (lanes 8 x 20,247, top 32,542) in synthesis | top sign-off, `d7fa185` |
+| Cells | about 200,000 | 194,455 over both levels (synthesis: lane 20,247, top 32,542) | top sign-off, `d7fa185` |
 | Mutants caught, all and control | 85%, 70% | top 90% and 80%, lane 97% and 90% | sign-off, `9d2a1cd` |
 | Coverage, lines and branches | 90% | top 98.7% and 98.0%, lane 100% and 100% | sign-off, `9d2a1cd` |
 
