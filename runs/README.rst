@@ -24,4 +24,5 @@ lrb_lane   6ea6529   sign-off   24,297 placed     +85.6    0        +1.6    \-  
 lrb_lane   9d2a1cd   clean      24,297 placed     +85.6    0        +1.6    \-       0     3,705 cells  clean_rebuild.rst
 lrb_top    9d2a1cd   clean      51,222 placed     +59.5    0        +9.8    0        0     6,745 cells  clean_rebuild.rst
 lrb_top    d7fa185   sign-off   51,109 placed     +86.8    0        +10.9   0        0     6,761 cells  top_signoff.rst
+lrb_top    e1f253b   clean      51,109 placed     +86.8    0        +10.9   0        0     6,761 cells  clean_rebuild.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

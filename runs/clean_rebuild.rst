@@ -1,6 +1,23 @@
 Whole sign-off from a clean checkout
 ====================================
 
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` was last run on a fresh
+clone of commit ``e1f253b``, laid beside the locked limits, with an empty
+build folder. It took 47 minutes and exited 0::
+
+    SIGNOFF PASS lrb_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN lrb_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open item is the port-buffer item, listed with its 'tool:' reason. Every
+project script passed, and every figure equals the working copy's sign-off of
+``d7fa185`` (top setup +86.8 ps at SS, hold +10.9 ps at FF, IR drop 0.61%;
+flat timing +60 ps setup at SS and +6 ps hold at FF), so the recorded rows in
+``runs/signoff.csv`` are the same. The sections below record the first such
+run, at ``9d2a1cd``.
+
+First run, at 9d2a1cd
+---------------------
+
 ``make signoff`` was run once on a fresh clone of commit ``9d2a1cd``, laid
 beside the specification's locked limits so that the lock check compares
 them, with an empty build folder. It ran synthesis and the flow of both

@@ -26,7 +26,9 @@ The lane is signed off (`SIGNOFF PASS`). The top level's last whole sign-off
 (commit `d7fa185`) passed 27 groups. Its DRC and record groups failed only
 because their pending rows were still listed when it started, and the one item
 left open is the port-buffer item, which the sign-off command cannot judge
-through a hardened lane (see below). The figures come from the runs named,
+through a hardened lane (see below). A whole `make signoff` on a clean
+checkout of `e1f253b` gave `SIGNOFF PASS` for the lane and `SIGNOFF OPEN` for
+the top with that item alone, with the same figures. The figures come from the runs named,
 at the commits given. [runs/](runs/) keeps the table of runs and a record of
 each.
 
@@ -70,9 +72,7 @@ Open, each with its figure and cause in [signoff/pending](signoff/pending):
   the item stays open as a limit of the tool, and `make checks-edge-ports`
   confirms the lanes' buffers from both netlists in its place;
 - the lane's utilization of 53.3% against 52%, since the outline is fixed at
-  RTL freeze (review R24);
-- the clean rebuild was run at `9d2a1cd`, where the top still failed on the
-  `test_mode` slew fixed in `d7fa185`, and has not been repeated since.
+  RTL freeze (review R24).
 
 ## Building and testing
 
