@@ -30,3 +30,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# outline fixed at RTL freeze: 1,092 sites by 454 rows (58.968 x 122.58 um),
+# sized for 52% lane utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7229.0

@@ -106,3 +106,8 @@ min = 8.0
 [[goal]]
 figure = "bench_max_recovery_cycles"
 max = 6
+
+# strip outline fixed at RTL freeze: 612.9 x 122.58 um, 5:1, five lane heights long
+[[goal]]
+figure = "die_area_um2"
+max = 75130.0
