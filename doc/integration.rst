@@ -7,100 +7,153 @@ one block per core. It sits in the front end between the decoders (north) and
 rename and dispatch (south), with the branch unit's inputs arriving from the
 east and the control registers on the fabric's AHB-Lite bus from the west. The
 ports, formats and register fields are specified in the Wendover-LRB interface
-document, and these notes add only what the chip and core integration needs.
+document, and these notes add what the chip and core integration needs.
 
-Deliverables
+Every figure below names the run it comes from. "Clean run ``e1f253b``" is the
+whole ``make signoff`` on a clean checkout of that commit (run record *Whole
+sign-off from a clean checkout*). Its sign-off reports and the project's own
+scripts gave the same figures as the working build of ``d7fa185``.
+
+Outline and orientation
+-----------------------
+
+The block is a rectangle of 612.9 x 122.58 um (75,129 um2), placed in R0 with
+its long side east-west and its origin at the south-west corner. The outline
+was fixed at RTL freeze. The top's wiring uses M1 to M7 and the lanes M1 to M6.
+M8 carries the supply straps and M9 holds only the bump pads, so no chip
+wiring may cross the block on any layer.
+
+From west to east the strip holds lanes 0 to 3 (mirrored, MY), the top region
+at x = 270.71 to 342.08 um and lanes 4 to 7 (R0). Each lane is 58.968 um wide
+and runs the full height. The specification's Floorplan section gives every
+region and channel.
+
+Pins
+----
+
+Every signal pin is a 0.3 um stub at the die edge, 0.024 um wide, on a track
+of its layer. The exact positions are in the block's LEF. Signals are listed
+per port in the interface document's *Top-level ports* section.
+
+============== ======= ====== ==================================== =============================================================
+Edge           Pins    Layer  Position                             Ports
+============== ======= ====== ==================================== =============================================================
+north, lanes   824     M5     above lane ``s`` (x = 10 to 603 um)  ``dec_valid[s]``, slot ``s`` of ``dec_uop``, ``scan_in`` and
+                                                                   ``scan_out`` of chains ``5s`` to ``5s + 4``
+north, top     19      M5     x = 273.5 to 339.3 um                ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``dec_ready``,
+                                                                   ``dec_continue``, ``dec_replay``, ``dec_resume_*``, chains 40 to 44
+south, lanes   1,608   M5     below lane ``s`` (x = 10 to 603 um)  ``ren_valid[s]``, slot ``s`` of ``ren_uop``, entries ``8s`` to
+                                                                   ``8s + 7`` of ``ren_exit_map``
+south, top     174     M5     x = 271.9 to 340.9 um                ``ren_credit``, ``ren_exit_valid``, ``ren_exit_restore``,
+                                                                   ``ren_exit_session``, ``ren_exit_iteration``, ``ren_map_*``,
+                                                                   ``ren_release_*``
+east           32      M4     y = 37.0 to 85.5 um, 1.54 to 1.58 um ``bru_*``
+                              apart
+west           115     M4     y = 36.4 to 86.0 um, 0.432 um apart  ``ahb_*``, ``hclk``, ``hresetn``
+============== ======= ====== ==================================== =============================================================
+
+The north and south pins over a lane stand straight above or below that lane's
+own pins, so each slot's wiring goes across the edge without a jog. Their
+spacing follows the lane's pins: mostly 0.576 um on the north edge and
+0.288 um on the south edge, and never less than one M5 track (0.048 um). The
+east and west pins lie in the band y = 36.24 to 86.24 um, where the top's
+wiring crosses the lanes.
+
+These ports have no buffer of the top's own, because the lanes run the full
+height. Each one reaches a port buffer of its lane over a 0.5 um wire, and
+that buffer is the load or the driver that the decoders and the renamer see.
+The ``bru_*`` inputs are first registered about 133 um inside the block, in
+the channel between ``u_lane5`` and ``u_lane6``.
+
+Port budgets
 ------------
 
-========================= ===========================================================================
-View                      Contents
-========================= ===========================================================================
-GDS                       ``lrb_top`` with the eight lanes and the bump pads merged in
-LEF                       abstract of ``lrb_top`` (outline, pins, obstructions, the M9 supply pads)
-Liberty                   ``lrb_top`` at the kit's SS (0.63 V, 100 C), TT and FF corners
-IR map                    static IR drop of both levels at 1.25 times the peak workload's power
-Netlist                   ``lrb_top`` and ``lrb_lane`` after layout, with the stitched scan chains
-SPEF                      extracted parasitics of ``lrb_top`` and of ``lrb_lane``
-SDC                       ``lrb_top`` constraints for the ``func`` and ``shift`` modes
-Lane abstract             LEF and Liberty of ``lrb_lane``, for flat timing of the block
-========================= ===========================================================================
+The budgets below are the delays outside the block, as signed off in the
+``func`` mode (``constraints/lrb_top.sdc``, and the specification's limits in
+``signoff/lrb_top.limits.toml``). Minimum delays are 0 on every port. Inputs
+are timed from a BUFx2 driver and outputs into a 4 fF load.
 
-The tools that build each view are listed in ``tools/README.rst``.
+========= ============ ============ ============================================================================
+Clock     Input (max)  Output (max) Ports
+========= ============ ============ ============================================================================
+``clk``   500 ps                    ``dec_valid``, ``dec_uop``
+``clk``                560 ps       ``dec_ready``, ``dec_continue``, ``dec_replay``, ``dec_resume_*``
+``clk``                560 ps       ``ren_valid``, ``ren_uop``, ``ren_map_request``
+``clk``                625 ps       ``ren_exit_*``
+``clk``   500 ps                    ``ren_credit``, ``ren_map_valid``, ``ren_map_beat``, ``ren_map_data``, ``ren_release_*``
+``clk``   690 ps                    ``bru_*``
+``hclk``  1.25 ns      1.25 ns      ``ahb_*``
+``clk``   500 ps       560 ps       ``scan_in`` and ``scan_out`` of chains 0 to 43, ``scan_en``, ``test_mode``
+``hclk``  500 ps       560 ps       ``scan_in[44]``, ``scan_out[44]``
+========= ============ ============ ============================================================================
 
-Outline and pins
-----------------
+In the ``shift`` mode every port has 3 ns each way at a 10 ns period, with
+chain 44 on ``hclk``. ``rst_n`` and ``hresetn`` have no budget of their own.
+They are bounded to one core period (1.25 ns) into the reset synchronizers.
 
-The block is a 612.9 x 122.58 um rectangle, placed in R0 with its long side
-east-west. The outline is fixed at RTL freeze. M1 to M8 are used over the
-whole area and M9 holds the supply pads, so no chip signal wiring may cross
-the block. The specification's Floorplan section gives the regions inside.
+Note that the budgets count from the clock edge as it arrives at the top's
+registers (at the register nearest their mean arrival), and not from the edge
+at the ``clk`` or ``hclk`` pin. They hold only if the neighbouring units'
+registers are clocked at about the same time as the block's, that is, about
+the insertion delay of the next section after the edge at the pin.
 
-===================== ======================================================================= ======= ===========================
-Edge                  Ports                                                                   Layer   Budget at the port (max)
-===================== ======================================================================= ======= ===========================
-north, over lane s    ``dec_valid[s]``, slot ``s`` of ``dec_uop``, ``scan_in`` and             M5      input 500 ps
-                      ``scan_out`` of chains ``5s`` to ``5s + 4``
-north, top region     ``dec_ready``, ``dec_continue``, ``dec_replay``, ``dec_resume_*``,      M5      output 560 ps, input 500 ps
-                      ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, chains 40 to 44
-south, under lane s   ``ren_valid[s]``, slot ``s`` of ``ren_uop``, entries ``8s`` to            M5      output 560 ps, exit map 625 ps
-                      ``8s + 7`` of ``ren_exit_map``
-south, top region     ``ren_credit``, ``ren_exit_valid``, ``ren_exit_restore``,                M5      output 560 ps, ``ren_exit_*``
-                      ``ren_exit_session``, ``ren_exit_iteration``, ``ren_map_*``,                     625 ps, input 500 ps
-                      ``ren_release_*``
-east                  ``bru_*``                                                               M4      input 690 ps
-west                  ``ahb_*``, ``hclk``, ``hresetn``                                        M4      1.25 ns each way on ``hclk``
-===================== ======================================================================= ======= ===========================
-
-Budgets are the delays outside the block, against ``clk`` unless noted, with
-minimum delays of 0. The north and south pins over a lane stand right above
-or below that lane's own pins, so each slot's wiring goes straight across the
-edge. These ports have no buffer of the top's own, since the lanes run the
-full height. Each one reaches, over a 0.5 um wire, a port buffer of its lane,
-which is the load or the driver that the decoders and the renamer see. The east and west pins are spread over y = 36.24 to 86.24 um, the band
-in which the top's wiring crosses the lanes. Inputs are timed from a BUFx2
-driver and outputs into a 4 fF load. In the ``shift`` mode every port has 3 ns
-each way at 10 ns, with chain 44's ``scan_in`` and ``scan_out`` on ``hclk``.
-
-The ``bru_*`` inputs are first registered about 133 um inside the block, in
-the channel between ``u_lane5`` and ``u_lane6``, and not at the east edge.
-
-Supply
+Clocks
 ------
 
-VDD and VSS enter only through 24 bump pads on M9, which are the block's supply
-pins. The pads sit on a 50 um grid in two rows at y = 36.29 and 86.29 um,
-twelve a row from x = 31.45 to 581.45 um, each rounded to the M9 tracks. Counting rows and columns from
-the south-west pad, a pad is VDD when its row and column add up to an even
-number and VSS otherwise, so the rails alternate along a row and between the
-rows. Each pad is 14.8 um square, drawn as six 1.6 um bars on a 2.64 um pitch
-to meet the M9 width rule.
-
-The package must place one bump on every pad, with the pad's net, at the
-kit's 0.7 V (the sign-off corner is 0.63 V). The block has no other supply
-connection. Its static IR drop is held to 3% per rail at 1.25 times the peak
-workload's power inside the block, so the drop in the package and bumps comes
-on top of that. The peak draw is estimated at about 70 mW, or about 8 mA for
-each VDD bump.
-
-Clocks and resets
------------------
-
-======== ============ ============ ============================================================
-Port     Functional   Scan shift   Notes
-======== ============ ============ ============================================================
-``clk``  800 MHz      100 MHz      core clock, drives the lanes and the top
-``hclk`` 400 MHz      100 MHz      fabric clock of the AHB-Lite slave, asynchronous to ``clk``
-======== ============ ============ ============================================================
+======== ================ ============ ============ =============================================================
+Port     Pin              Functional   Scan shift   Notes
+======== ================ ============ ============ =============================================================
+``clk``  north, M5,       800 MHz      100 MHz      core clock, drives the lanes and the top
+         x = 273.516 um
+``hclk`` west, M4,        400 MHz      100 MHz      fabric clock of the AHB-Lite slave, asynchronous to ``clk``
+         y = 85.596 um
+======== ================ ============ ============ =============================================================
 
 The block was timed with 35 ps of setup uncertainty on ``clk``, 75 ps on
 ``hclk`` and 10 ps of hold uncertainty on both. Every crossing between the two
 clocks is inside the block.
 
-``rst_n`` must be held low for at least 4 ``clk`` cycles and ``hresetn`` for at
-least 3 ``hclk`` cycles, with both clocks running. Either may be asserted
-asynchronously and on its own, and the interface document's Resets section
-gives what each does alone. ``test_mode`` bypasses both reset synchronizers
-and must be held at 0 in functional mode.
+The insertion delays and spreads were measured on the final layouts by the
+project's port-clock script (``make checks``) in the clean run ``e1f253b``.
+Times are in ps from the clock pin, as a mean with the range in parentheses.
+
+============================================== ===================== ===================== =====================
+Figure                                         SS                    TT                    FF
+============================================== ===================== ===================== =====================
+``clk`` to the top's registers                 478.6 (474.5..486.9)  347.3 (343.4..352.5)  271.6 (265.6..276.2)
+``clk`` to the eight lanes' clock pins         285.7 (268.3..298.1)  205.0 (193.4..213.2)  158.7 (150.8..164.5)
+lane clock pin to the lane's registers         232.3 (223.0..266.0)  161.2 (153.8..181.6)  121.8 (115.0..134.6)
+lane registers after the top's, mean           39.4                  18.9                  8.8
+``hclk`` to the fabric registers               279.2 (277.8..283.0)  205.8 (204.3..209.0)  163.2 (161.7..166.0)
+spread of the top's ``clk`` port registers     3.8                   3.8                   4.7
+spread of a lane's port registers              30.0                  19.2                  13.1
+spread of the ``hclk`` port registers          3.3                   2.7                   2.4
+============================================== ===================== ===================== =====================
+
+A spread is the largest distance of a port register from its clock's mean.
+The script's limit is 62.5 ps on ``clk`` and 125 ps on ``hclk`` (5% of the
+period, or 30 ps if that is more). The sign-off command's own clock figures in
+the same run agree: a ``clk`` latency of 480.8 ps at SS, a port skew of 5.0 ps
+at the top and 32.2 ps in a lane, and a worst clock-pin slew at TT of 27.6 ps
+at the top and 27.2 ps in a lane, against 60 ps.
+
+Resets
+------
+
+=========== ================= ==================================================================
+Port        Minimum length    Assertion and release
+=========== ================= ==================================================================
+``rst_n``   4 ``clk`` cycles  asynchronous, active low, released through a two-flop synchronizer
+``hresetn`` 3 ``hclk`` cycles asynchronous, active low, released through a two-flop synchronizer
+=========== ================= ==================================================================
+
+Both clocks must run during a reset. Either reset may be asserted on its own,
+and the interface document's *Resets* section gives what each does alone. The
+specification's *Resets* section derives the lengths. A domain leaves reset at
+the second edge of its clock after the release. ``dec_ready`` rises at the
+earliest in the second cycle after that, and AHB transfers get ERROR until
+the core's ready flag has crossed. ``test_mode`` bypasses both synchronizers
+and must be held at 0 in functional operation.
 
 Requirements on the core
 ------------------------
@@ -163,25 +216,193 @@ To move the pool, clear ``CTRL.ENABLE``, wait until ``STATUS[7:4]`` reads 0
 back from the renamer), write ``POOL`` and set ``CTRL.ENABLE`` again. The
 counters at 0x10 to 0x20 can be read and written at any time.
 
+Supply and bumps
+----------------
+
+VDD and VSS enter only through 24 bump pads on M9, which are the block's
+supply pins. The pads sit on a 50 um grid in two rows, twelve a row, with
+their origins rounded to the M9 tracks. Each pad is 14.8 um square, drawn as
+six 1.6 um bars on a 2.64 um pitch to meet the M9 width rule. The centres
+below are read from the top's final DEF in the clean run ``e1f253b`` (cell
+origin plus 7.4 um).
+
+===== ============ ========= ============================================================
+Row   y (um)       Column    x of the centre (um)
+===== ============ ========= ============================================================
+0     36.316       0 to 11   31.436 + 50 x column: VDD at even columns, VSS at odd ones
+1     86.316       0 to 11   31.436 + 50 x column: VSS at even columns, VDD at odd ones
+===== ============ ========= ============================================================
+
+So the south row runs VDD, VSS, VDD and so on from x = 31.436 um, the north
+row starts with VSS, and every column holds both rails. Each rail's bumps are
+100 um apart along a row.
+
+The package must place one bump on every pad, centred on it and on the pad's
+net, at the kit's 0.7 V. Nothing else of the block is on M9, and the block
+expects no chip metal above it other than the bumps. The grid inside spreads
+the current from the pads on M8 straps (1.6 um wide, VDD and VSS alternating
+every 3 um) and carries it down through M7 to the lanes and the top's cells.
+The block has no other supply connection.
+
+Power and IR drop
+-----------------
+
+The power was taken by the sign-off command at the typical corner, with the
+activity of the testbench's workload run (sustained replay of a four-micro-op
+loop with all lanes emitting and all map copies updating, 1,310 ns). The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
+
+====================================== ========== ==========================================
+Part (clean run ``e1f253b``)           Power (mW) Notes
+====================================== ========== ==========================================
+one lane                               3.29       macros 1.05 (estimate), clock 0.75, leakage 0.005
+eight lanes                            26.31
+top's own logic                        4.99       clock 1.61, leakage 0.07
+strip at the workload                  31.30
+strip at 1.25 times the workload       39.1       the load of the specification's IR target
+====================================== ========== ==========================================
+
+At 1.25 times the workload the strip draws about 56 mA, or about 4.7 mA on
+each of the twelve VDD bumps if they share it evenly.
+
+The specification allows a static drop of 3% per rail at 1.25 times the peak
+workload's power. Static drop scales with current, so at the workload's own
+power the whole strip may drop 2.4%. The drops of the two levels add, since
+the lanes take their supply from the top's grid. We share the limit as 0.5%
+for the lane and 1.9% for the top at the workload's power (0.625% and 2.375%
+at 1.25 times). Each level's figure comes from its own sign-off run, with
+ideal supplies at the lane's 42 M6 pin shapes a rail and at one M9 point on
+each of the top's 12 pads a rail.
+
+======= ======== ===================== ===================== ============================
+Level   Rail     Drop at the workload  Share at the workload Run
+======= ======== ===================== ===================== ============================
+lane    VDD      0.386% (2.70 mV)      0.5%                  lane sign-off, clean run ``e1f253b``
+lane    VSS      0.380% (2.66 mV)      0.5%                  lane sign-off, clean run ``e1f253b``
+top     VDD      0.597% (4.18 mV)      1.9%                  top sign-off, clean run ``e1f253b``
+top     VSS      0.608% (4.25 mV)      1.9%                  top sign-off, clean run ``e1f253b``
+======= ======== ===================== ===================== ============================
+
+Added up per rail, the strip drops at most 0.99% at the workload, which
+scales to about 1.24% at 1.25 times against the 3%. The drop of the package
+and bumps comes on top of this.
+
+The strip's map at 1.25 times the workload, with the lanes' drop added to the
+top's, is drawn by ``make ir-maps``:
+
+* VDD: ``doc/images/strip_ir_vdd.png``, worst [to fill: % and mV, run and commit]
+* VSS: ``doc/images/strip_ir_vss.png``, worst [to fill: % and mV, run and commit]
+
 DFT
 ---
 
 Every flop is on a scan chain except the stages of the synchronizers. The
-block has 45 chains on ``scan_in[44:0]`` and ``scan_out[44:0]``: five in each
-lane (chains ``5l`` to ``5l + 4``, about 975 flops each), four core chains of
-the top (40 to 43, about 4,100 flops in all) and one chain on ``hclk`` (44, 77
-flops). Each chain holds one clock domain, and none ends on a synchronizer's
-first stage. For shift, ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` also drives the
-test enable of every clock gate. The chains are stitched again after the clock
-tree in the order of its leaves, so only the delivered netlist gives their
-order.
+block has 45 chains on ``scan_in[44:0]`` and ``scan_out[44:0]``. For shift,
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+``scan_en`` also drives the test enable of every clock gate.
+
+============ ========================== ========== ========================= ==================================
+Chains       Pins                       Clock      Flops                     ``scan_out`` against ``scan_in``
+============ ========================== ========== ========================= ==================================
+0 to 39      north, above their lane    ``clk``    976, or 972 on ``5l + 4`` not inverted
+40 to 42     north, top region          ``clk``    1,025                     inverted
+43           north, top region          ``clk``    1,023                     inverted
+44           north, top region          ``hclk``   77                        inverted
+============ ========================== ========== ========================= ==================================
+
+Lane ``l`` holds chains ``5l`` to ``5l + 4``, whose pins stand above it.
+
+The lengths were read from the final netlists by the project's scan shift
+simulation (``make checks``) in the clean run ``e1f253b``, which shifted
+through all 45 chains (43,183 flops) with no mismatch. The longest chain has
+1,025 flops, so a full load takes 1,025 shift cycles, or 10.25 us at 100 MHz.
+A chain marked inverted passes an odd number of inversions, so its
+``scan_out`` shows the complement of what was shifted in. The chains are
+stitched again after the clock tree in the order of its leaves, so only the
+delivered netlist gives their order.
 
 Estimates
 ---------
 
 The fakeram_32x46 has only a typical timing view. Its timing is derated by 10%
 at every corner, so every path through a macro is an estimate. Its power is
-taken as 0.35 mW per macro at 800 MHz, which is also an estimate and enters the
-IR map and the 70 mW peak. The macro has no layout in the kit, so the GDS holds
-it as a black box and DRC and LVS see it as one.
+taken as the specification's 0.35 mW per macro at 800 MHz (8.4 mW for all 24),
+which is also an estimate and enters every power and IR figure above. The
+macro has no layout in the kit, so the GDS holds it as a black box, and DRC
+and LVS see it only as its LEF pins. Any layout of the macro has to be merged
+by the integration flow at the instance positions in the block's DEF.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/handoff/`` from the
+final layouts of both levels, and ``make ir-maps`` draws the strip's IR maps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - View
+     - Contents
+     - File
+   * - GDS of the strip
+     - ``lrb_top`` with the eight lanes and the bump pads merged
+     - [to fill: file name]
+   * - LEF of ``lrb_top``
+     - outline, pins, obstructions and the M9 supply pads
+     - [to fill: file name]
+   * - Liberty of ``lrb_top``
+     - slow, typical and fast
+     - [to fill: file names]
+   * - Lane views
+     - LEF, GDS and Liberty (slow, typical and fast) of ``lrb_lane``, for flat timing of the block
+     - [to fill: file names]
+   * - Netlists
+     - final Verilog of ``lrb_top`` and of ``lrb_lane``, with the stitched scan chains
+     - [to fill: file names]
+   * - SPEF
+     - each level at each corner
+     - [to fill: file names]
+   * - SDC
+     - each level in the ``func`` and ``shift`` modes, with every value in place
+     - [to fill: file names]
+   * - IR maps and voltages
+     - the strip at 1.25 times the workload, per rail
+     - [to fill: file names]
+
+Open items
+----------
+
+The lane is signed off. The top is not: its last sign-off ended in
+``SIGNOFF OPEN`` on the item below that the sign-off command cannot judge. The
+strip is handed over from the best routed layout with these items open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Item
+     - Figure (run)
+     - Reason and what stands in
+   * - Port buffers at the top (sign-off ``electrical``)
+     - 2,432 north and south ports with no buffer in the command's view (clean run ``e1f253b``)
+     - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer inside its lane, which ``make checks-edge-ports`` confirms from both netlists (2,432 checked, 0 unbuffered).
+   * - Lane utilization
+     - 53.3% against the 52% target (clean run ``e1f253b``) [to fill: later figure, run and commit]
+     - The outline is fixed at RTL freeze (review R24). Sign-off's own measure, which counts the macros, reads 54.6%.
+   * - DRC on a sample of windows
+     - top 162 of 806 windows, lane 36 of 78, 0 markers judged (clean run ``e1f253b``)
+     - The sign-off deck draws a sample of windows. No marker was judged in those windows, and the rest of the die was not checked by it. Markers of rules that stock blocks break too (306,207 at the top, 17,349 in a lane) are not judged.
+   * - Lane hold margin at FF
+     - +1.6 ps in the lane's sign-off, +6 ps flat (clean run ``e1f253b``)
+     - Passes with little margin. Flat timing of the top with all eight lanes reads +6 ps at FF in both modes.
+   * - Lane global route
+     - 15 gcell edges over the router's adjusted capacity by 18 tracks in all (flow log, clean run ``e1f253b``)
+     - All of those edges had free tracks and detailed routing ended with no violation, but the lane leaves little routing room for an ECO.
+   * - Longest scan chain
+     - 1,025 flops on chains 40 to 42 (clean run ``e1f253b``)
+     - The specification puts a chain at about 1,000 flops at most. The top's four core chains hold 1,023 to 1,025 flops, which sets the tester's shift time.
+   * - Macro views
+     - typical only, 0.35 mW estimate
+     - Every figure that involves a macro is an estimate.
