@@ -3,8 +3,12 @@ Runs
 
 One line a run that reached a stage worth recording. Slack is the worst at the
 slow corner in the functional mode, in ps, from the flow's own report of that
-stage unless the sign-off command is named. Records of the runs that decided
-something are beside this file.
+stage unless the sign-off command is named. DRC is the detailed router's
+count of violations on a route row, and on a sign-off or clean row the
+sign-off deck's count of judged markers. The deck draws a sample of windows
+(36 of the lane's 78 and 162 of the top's 806 in every run whose record gives
+the count), so the rest of each die is not checked by it. Records of the runs
+that decided something are beside this file.
 
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
 Level      Commit    Stage      Cells             WNS      TNS      Hold    Overflow DRC   Area (um2)   Record

@@ -8,8 +8,10 @@ build folder. It took 47 minutes and exited 0::
     SIGNOFF PASS lrb_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF OPEN lrb_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The open item is the port-buffer item, listed with its 'tool:' reason. Every
-project script passed, and every figure equals the working copy's sign-off of
+The open item is the port-buffer item, listed with its 'tool:' reason. DRC
+passed at both levels on the sample of windows that the deck drew, 36 of the
+lane's 78 and 162 of the top's 806, and the rest of each die was not checked
+by it. Every project script passed, and every figure equals the working copy's sign-off of
 ``d7fa185`` (top setup +86.8 ps at SS, hold +10.9 ps at FF, IR drop 0.61%;
 flat timing +60 ps setup at SS and +6 ps hold at FF), so the recorded rows in
 ``runs/signoff.csv`` are the same. The sections below record the first such
@@ -43,7 +45,8 @@ What failed at the top
 
 Three of the four failing groups failed only because their pending rows had
 nothing left under them. Hold now passes at every corner and DRC finds
-nothing, and ``--record`` wrote the top's row, so the rows for hold, DRC and
+nothing in the windows it drew (this run's record kept no count of them, and
+the top's later runs drew 162 of the die's 806), and ``--record`` wrote the top's row, so the rows for hold, DRC and
 the record no longer held a miss::
 
     fail pending/hold/*: nothing fails under the pending row lrb_top:slack:hold/*: remove the row

@@ -116,7 +116,9 @@ North and south pins            at the edge        at the edge        0.5 um ins
 =============================== ================== ================== ==================
 
 Slack, drop and power are sign-off's. They rest on the macro's typical-only
-timing view and its 0.35 mW power estimate, so they are estimates. The
+timing view and its 0.35 mW power estimate, so they are estimates. The DRC
+count of this pass is over the 36 of the lane's 78 windows that the deck drew
+(below), and the rest of the die was not checked by it. The
 setup slack fell by 17.7 ps on the worst path, from a micro-op macro's read
 data (``u_uop_high``) through the tag adders into ``s2_uop``. That path gets
 no pin, blockage or constraint from this pass. The lane was synthesized
@@ -235,7 +237,8 @@ Lane shapes open in a hole      70                 0
 =============================== ================== ==================
 
 Slack and drop are sign-off's and rest on the macro's typical-only view and
-power estimate, so they are estimates. The worst hold path is still the slot
+power estimate, so they are estimates. The DRC count is over the 36 of 78
+windows that the deck drew, while the M4.W.3 count is over the whole GDS. The worst hold path is still the slot
 valid's feed-through from ``dec_valid`` to ``cap_slot_valid``. Not run in
 this pass: the top's flow and route on the new abstract, which is the test of
 all three abstract fixes, and the layout pictures, which still show the

@@ -106,7 +106,8 @@ Sign-off of the final layout
 ----------------------------
 
 The whole run ended in ``SIGNOFF FAIL`` with 25 checks passed. Placement,
-routing (0 markers), DRC, LVS, grid, static drop (0.36% on VDD at
+routing (0 markers), DRC (on a sample of the lane's windows, whose count was
+not recorded), LVS, grid, static drop (0.36% on VDD at
 ``clkbuf_0_clk``), the clock checks (port skew 11.4 ps against 62.5 ps) and
 slack in both modes at all three corners passed. Three checks failed, none of
 them on the layout:

@@ -42,6 +42,10 @@ Coverage, lines and branches        100%, 100%        90%
 Router and DRC markers              0, 0              0
 =================================== ================= =========================
 
+The DRC deck ran on a sample of the lane's windows, whose count this record
+did not keep (every later lane run drew 36 of the 78), so the rest of the die
+was not checked by it.
+
 Sign-off's utilization counts macros and taps with the cells, while the
 specification's excludes the macros from both sides, hence the two figures.
 The lane's static drop and power rest on the macro's 0.35 mW estimate and its

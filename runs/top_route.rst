@@ -97,7 +97,8 @@ final        60,188   71.2%   +60.1     0        -3.7      0          0
 
 Cells are standard cells without fill, slack is the flow's own at the slow
 corner (hold at the fast one), on estimated wires up to global route and
-extracted ones after it. Sign-off reads +68.7 ps of setup slack and
+extracted ones after it. DRC is the detailed router's count, and the sign-off
+deck's markers follow under Sign-off. Sign-off reads +68.7 ps of setup slack and
 -3.7 ps of hold.
 
 IR drop

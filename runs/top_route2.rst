@@ -78,7 +78,8 @@ route        60,065   71.1%   +108.8    0        -1.9      0          0
 ============ ======== ======= ========= ======== ========= ========== ========
 
 Cells are standard cells without fill, and slack is the flow's own at the
-slow corner (hold at the fast one). The global route's repair added 6,374
+slow corner (hold at the fast one). DRC is the detailed router's count, since
+the sign-off deck did not run on this layout. The global route's repair added 6,374
 buffers and 427 hold buffers, and the second slew repair (below) 554
 buffers. After detailed routing, all 2,432 ports stood on the die edge with
 a wire to their lane pins, which the flow now checks. The hold miss left is

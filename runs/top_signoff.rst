@@ -85,7 +85,7 @@ Hold slack, functional, SS / FF     -3.7 ps / -1.8 ps  +24.7 ps / +10.9 ps
 Setup slack, shift, SS              not recorded       +331.1 ps
 Ports with no extracted wire        2,432              0
 Router markers (sign-off)           4,233              0
-DRC markers judged                  100                0
+DRC markers, 162 of 806 windows     100                0
 Unlisted crossings                  1,675              0
 Static IR drop at 31.3 mW           0.67%              0.61%
 Cells placed (sign-off's count)     not recorded       51,109
