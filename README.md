@@ -46,14 +46,18 @@ The lane is signed off (`SIGNOFF PASS`). The top is not: it ends in
 `SIGNOFF OPEN` on one item, the port buffers, that the sign-off command cannot
 judge through a hardened lane. The rest of the top passed.
 
-Closed: the specification, interface and review table (R1 to R24); the
-full-size RTL, frozen at `34b6527` with one later change to the reset
-synchronizers' test bypass and its reason
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); the testbench with its reference
-model, twelve runs, coverage and mutants in CI; `CHECKPOINTS` = 3; both levels
-routed to GDS on the committed flow, with the lanes and bump pads merged into
-the top; every group of the lane's sign-off and every group but one of the
-top's; and the project's own scripts in [checks/](checks/).
+Closed:
+
+- the specification, interface and review table (R1 to R24),
+- the full-size RTL, frozen at `34b6527` with one later change to the reset
+  synchronizers' test bypass and its reason
+  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)),
+- the testbench with its reference model, twelve runs, coverage and mutants
+  in CI, and `CHECKPOINTS` = 3,
+- both levels routed to GDS on the committed flow, with the lanes and bump
+  pads merged into the top,
+- every group of the lane's sign-off and every group but one of the top's,
+- the project's own scripts in [checks/](checks/).
 
 The sign-off command and the project's scripts each left something out, as
 their reports say. In the clean run at `e1f253b` (the working build at
