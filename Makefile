@@ -37,6 +37,9 @@ lrb_lane-ir-map:
 	  --vss $(LANE_SIGNOFF_OUT)/ir/VSS.voltage.csv --limit-mv 3.5 --die 58.968 122.58 --width 120 \
 	  --picture doc/images/lrb_lane_ir.png
 
+# the lane's area by class
+-include flow/lrb_lane/area.mk
+
 # top level
 -include flow/lrb_top/top.mk
 
