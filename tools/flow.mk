@@ -76,7 +76,7 @@ $$($(1)_NETLIST): $$($(1)_RTL) $$($(1)_SDC) $(FLOW_ROOT)/tools/synth.tcl $(MACRO
 	rm -f $$($(1)_RESULTS)/1_synth.odb $$($(1)_RESULTS)/1_synth.sdc
 	cd $(FLOW_ROOT) && DESIGN_NAME=$(1) \
 	  SYNTH_RESULTS=$$($(1)_RESULTS) SYNTH_REPORTS=$$($(1)_REPORTS) \
-	  SYNTH_STAGES=$$($(1)_WORK)/synth_stages SYNTH_THREADS=$(FLOW_THREADS) \
+	  SYNTH_STAGES=$$($(1)_WORK)/synth_stages SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$$($(1)_SYNTH_EFFORT) \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIB) $$($(1)_MACRO_LIBS)" \
 	  SYNTH_LEFS="$(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $$($(1)_MACRO_LEFS)" \
 	  SYNTH_DONT_USE="$$(filter-out ICG*,$$($(1)_DONT_USE))" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \

@@ -46,7 +46,13 @@ if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
   file delete -force $::env(SYNTH_STAGES)
   set stages [list -stages $::env(SYNTH_STAGES)]
 }
-synthesize {*}$stages
+# A level may ask for a longer search (SYNTH_EFFORT), which maps the logic
+# that has slack into less area at the same clock.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$stages {*}$effort
 
 # reports
 report_results > $reports/synth_results.txt
