@@ -25,6 +25,9 @@ include tools/flow.mk
 lrb_lane_RTL := rtl/lrb_pkg.sv rtl/lrb_lane.sv rtl/lrb_lane_map.sv rtl/lrb_lane_skid.sv \
   rtl/lrb_sram_32x46.sv rtl/lrb_clock_gate.sv
 lrb_lane_SDC := constraints/lrb_lane.sdc
+# The lane is placed eight times, so its synthesis takes the longer search
+# for area.
+lrb_lane_SYNTH_EFFORT := high
 
 $(eval $(call flow_level,lrb_lane))
 

@@ -141,7 +141,15 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # timing repair
-repair_timing_helper
+# Hold repair may take the kit's HB delay cells, which give a hold string in
+# fewer and smaller cells than BUFx2 does. They are barred again right after
+# it, since a later repair that buffers a long net with them breaks its slew
+# limit.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -58,6 +58,11 @@ export POST_PDN_TCL = $(LANE_FLOW)/pdn_done.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement weights nets by slack but keeps none of its trial
+# buffers. Kept, they were 106 um2 (3%) of cells that the tree's and the
+# global route's own repairs would not have needed, with 85 ps of setup
+# slack left at sign-off.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/common/scan_stitch.tcl
 
 # clock tree
