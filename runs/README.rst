@@ -8,7 +8,10 @@ count of violations on a route row, and on a sign-off or clean row the
 sign-off deck's count of judged markers. The deck draws a sample of windows
 (36 of the lane's 78 and 162 of the top's 806 in every run whose record gives
 the count), so the rest of each die is not checked by it. Records of the runs
-that decided something are beside this file.
+that decided something are beside this file. A trial row is a working copy
+that was not committed as it stood, and its record says what it held. The
+slack of a sign-off row with no DRC count comes from the slack, electrical
+and clocks groups alone.
 
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
 Level      Commit    Stage      Cells             WNS      TNS      Hold    Overflow DRC   Area (um2)   Record
@@ -29,4 +32,8 @@ lrb_lane   9d2a1cd   clean      24,297 placed     +85.6    0        +1.6    \-  
 lrb_top    9d2a1cd   clean      51,222 placed     +59.5    0        +9.8    0        0     6,745 cells  clean_rebuild.rst
 lrb_top    d7fa185   sign-off   51,109 placed     +86.8    0        +10.9   0        0     6,761 cells  top_signoff.rst
 lrb_top    e1f253b   clean      51,109 placed     +86.8    0        +10.9   0        0     6,761 cells  clean_rebuild.rst
+lrb_lane   trial     sign-off   23,741 placed     +82.9    0        +7.4    \-       \-    3,679 cells  lane_area_hold.rst
+lrb_lane   trial     route      23,631 placed     +39.5    0        -14.5   \-       \-    3,717 cells  lane_area_placement.rst
+lrb_lane   trial     sign-off   23,164 placed     +84.0    0        +7.0    \-       \-    3,672 cells  lane_area_hold.rst
+lrb_lane   4dceb5a   sign-off   22,782 placed     +80.0    0        +4.5    \-       \-    3,644 cells  lane_area_synthesis.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
