@@ -17,6 +17,10 @@ help:
 	@echo "  L-images      layout pictures of a stage (STAGE, default 3_place)"
 	@echo "  L-orfs T=X    target X of the stock flow, such as clean_place"
 	@echo "  L-clean       remove the level's build folder"
+	@echo "Hand-off to chip integration, after make signoff:"
+	@echo "  handoff       GDS, abstracts, netlists, SPEF, SDC by mode and the IR maps in build/handoff"
+	@echo "  ir-maps       IR maps at 1.25 times the workload's power, the strip's pictures into doc/images"
+	@echo "  handoff-check-test  the hand-off checks on their bad cases in tests/cases, which must fail"
 	@echo "See tools/README.rst for the tools behind each step."
 
 include tools/flow.mk
