@@ -39,7 +39,18 @@ if {![regexp {lane_hold} $measured]} {
   error "route_done.tcl: no lane hold figures from the extraction session"
 }
 
-if {[dict size $plan] > 0} {
+# Nets near their slew limit on extracted wires. The global route's
+# estimate reads some long broadcast and test-control nets 10 to 20% short
+# of extraction, so a few cross the limit only once they are routed.
+set slew_nets {}
+foreach line [split $measured \n] {
+  if {[regexp {^slew_net (\S+) (\S+)$} $line -> name pin]} {
+    utl::report "Slew repair after routing: $name (at $pin)"
+    dict set slew_nets $name 1
+  }
+}
+
+if {[dict size $plan] > 0 || [dict size $slew_nets] > 0} {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   global_route -start_incremental
@@ -78,6 +89,69 @@ if {[dict size $plan] > 0} {
       set feed $net
     }
     $pin connect $feed
+  }
+
+  # The listed nets alone are open to one more slew repair, on the
+  # placement's estimate with a margin that covers its shortfall against
+  # extraction. Every net that the repair changes, and every net of a
+  # resized or new cell, loses its wires and is routed again.
+  if {[dict size $slew_nets] > 0} {
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    # The broadcast nets and their repeaters are kept from repairs, so they
+    # are opened for this one and kept again after it.
+    set kept {}
+    set opened {}
+    foreach net [$block getNets] {
+      set listed [dict exists $slew_nets [$net getName]]
+      if {!$listed && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept $net
+      } elseif {$listed} {
+        foreach object [concat [list $net] [lmap iterm [$net getITerms] {$iterm getInst}]] {
+          if {[$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend opened $object
+          }
+        }
+      }
+    }
+    # Case analysis holds the test controls at 0, which leaves their nets
+    # without slew in the timer, so it is lifted for this repair.
+    set test_controls [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_controls
+    estimate_parasitics -placement
+    repair_design -slew_margin 30 -cap_margin 30
+    set_case_analysis 0 $test_controls
+    foreach net $kept {
+      $net setDoNotTouch 0
+    }
+    foreach object $opened {
+      $object setDoNotTouch 1
+    }
+    set touched [dict keys $slew_nets]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+          $inst setPlacementStatus PLACED
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend touched [[$iterm getNet] getName]
+          }
+        }
+      }
+    }
+    foreach name [lsort -unique $touched] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::report "Slew repair after routing: [llength [lsort -unique $touched]] nets routed again"
   }
   global_connect
   detailed_placement
