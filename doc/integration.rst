@@ -348,28 +348,28 @@ final layouts of both levels, and ``make ir-maps`` draws the strip's IR maps.
      - File
    * - GDS of the strip
      - ``lrb_top`` with the eight lanes and the bump pads merged
-     - [to fill: file name]
+     - ``lrb_top.gds``
    * - LEF of ``lrb_top``
      - outline, pins, obstructions and the M9 supply pads
-     - [to fill: file name]
+     - ``lrb_top.lef``
    * - Liberty of ``lrb_top``
      - slow, typical and fast
-     - [to fill: file names]
+     - ``lrb_top_slow.lib``, ``lrb_top_typical.lib``, ``lrb_top_fast.lib``
    * - Lane views
      - LEF, GDS and Liberty (slow, typical and fast) of ``lrb_lane``, for flat timing of the block
-     - [to fill: file names]
+     - ``lrb_lane.lef``, ``lrb_lane.gds``, ``lrb_lane_slow.lib``, ``lrb_lane_typical.lib``, ``lrb_lane_fast.lib``, and ``fakeram_32x46.lib`` for the SRAM inside it
    * - Netlists
      - final Verilog of ``lrb_top`` and of ``lrb_lane``, with the stitched scan chains
-     - [to fill: file names]
+     - ``lrb_top.v``, ``lrb_lane.v``
    * - SPEF
      - each level at each corner
-     - [to fill: file names]
+     - ``L_CORNER.spef`` for each level ``L`` and corner (``slow``, ``typical``, ``fast``). The three files of a level are equal, since one set of RC rules serves every corner.
    * - SDC
      - each level in the ``func`` and ``shift`` modes, with every value in place
-     - [to fill: file names]
+     - ``L_MODE_CORNER.sdc`` for each level, mode and corner, in ps and fF. A file is written for each corner because the port delays count from the registers' mean clock arrival, which differs by corner.
    * - IR maps and voltages
      - the strip at 1.25 times the workload, per rail
-     - [to fill: file names]
+     - ``strip_ir_vdd.png``, ``strip_ir_vss.png`` with their data in ``strip_ir_vdd.csv`` and ``strip_ir_vss.csv``, the maps of each level alone (``lrb_top_ir_*.png``, ``lrb_lane_ir_*.png``) and ``ir_summary.txt``
 
 Open items
 ----------
