@@ -10,7 +10,11 @@ import netlist
 from flat_timing import stale_layouts
 
 KINDS = ("dec", "scan", "ren")
-BUFFER = re.compile(r"BUF")
+# A port buffer is any non-inverting buffer cell, the kit's HB delay cells
+# among them: hold repair in the lane may leave one of those as the only
+# cell behind a pin, and the sign-off command's own port-buffer check takes
+# it as a buffer too.
+BUFFER = re.compile(r"(BUF|HB\d)")
 
 
 def connections(module):
