@@ -251,8 +251,9 @@ placement, routing and sign-off results that close the budget findings.
      - No change. The outline stays as frozen and the lanes at full height.
        Each north and south port meets the lane's own port buffer right
        behind the pin, and the lane carries the hold margin for those
-       inputs. The sign-off item for top-level port buffers stays open, and
-       the lane utilization (53.3% on the final layout) stays a listed miss.
+       inputs. The sign-off item for top-level port buffers stays open. The
+       lane utilization, 53.3% at the time, was later brought to 51.9% inside
+       the same outline.
      - ``make checks-edge-ports`` on the final netlists; the lane's sign-off
        ``slack`` with the north inputs' hold margin
 

@@ -1060,10 +1060,13 @@ lanes and the 70 um of channels leave, 612.9 - 8 x 58.968 - 70 = 71.156 um.
 Once the lanes are on the top's M5 tracks, the top region runs from
 x = 270.712 to 342.080 um (71.37 um).
 
-The final lane layout is at 53.3% utilization by this measure, against the
-52% target. Sign-off's own measure, which counts the macros and taps with the
-cells, reads 54.6% on the same layout. A lane 1,115 sites wide would meet the
-target, but the outline is fixed at RTL freeze (review R24).
+The final lane layout of release 1.0 is at 51.9% utilization by this
+measure (3,644 um2 of cells and taps), against the 52% target. Sign-off's own
+measure, which counts the macros with the cells, reads 53.2% on the same
+layout. The first routed lanes came out at 53.3%. The 100 um2 that brought
+them under the target came from hold strings of the kit's delay cells, from
+placement that keeps no trial buffers, and from the lane's synthesis taking
+the longer search for area, with the outline unchanged.
 
 Corridor
 ~~~~~~~~

@@ -32,8 +32,10 @@ lrb_lane   9d2a1cd   clean      24,297 placed     +85.6    0        +1.6    \-  
 lrb_top    9d2a1cd   clean      51,222 placed     +59.5    0        +9.8    0        0     6,745 cells  clean_rebuild.rst
 lrb_top    d7fa185   sign-off   51,109 placed     +86.8    0        +10.9   0        0     6,761 cells  top_signoff.rst
 lrb_top    e1f253b   clean      51,109 placed     +86.8    0        +10.9   0        0     6,761 cells  clean_rebuild.rst
-lrb_lane   trial     sign-off   23,741 placed     +82.9    0        +7.4    \-       \-    3,679 cells  lane_area_hold.rst
-lrb_lane   trial     route      23,631 placed     +39.5    0        -14.5   \-       \-    3,717 cells  lane_area_placement.rst
-lrb_lane   trial     sign-off   23,164 placed     +84.0    0        +7.0    \-       \-    3,672 cells  lane_area_hold.rst
-lrb_lane   4dceb5a   sign-off   22,782 placed     +80.0    0        +4.5    \-       \-    3,644 cells  lane_area_synthesis.rst
+lrb_lane   trial     sign-off   23,741 placed     +82.9    0        +7.4    \-       \-    3,639 cells  lane_area_hold.rst
+lrb_lane   trial     route      23,631 placed     +39.5    0        -14.5   \-       \-    3,678 cells  lane_area_placement.rst
+lrb_lane   trial     sign-off   23,164 placed     +84.0    0        +7.0    \-       \-    3,632 cells  lane_area_hold.rst
+lrb_lane   4dceb5a   sign-off   22,782 placed     +80.0    0        +4.5    \-       \-    3,605 cells  lane_area_synthesis.rst
+lrb_lane   1aa39c1   clean      22,782 placed     +80.0    0        +4.5    \-       0     3,605 cells  release.rst
+lrb_top    1aa39c1   clean      51,629 placed     +67.1    0        +8.5    0        0     6,806 cells  release.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
