@@ -9,10 +9,9 @@ east and the control registers on the fabric's AHB-Lite bus from the west. The
 ports, formats and register fields are specified in the Wendover-LRB interface
 document, and these notes add what the chip and core integration needs.
 
-Every figure below names the run it comes from. "Clean run ``e1f253b``" is the
-whole ``make signoff`` on a clean checkout of that commit (run record *Whole
-sign-off from a clean checkout*). Its sign-off reports and the project's own
-scripts gave the same figures as the working build of ``d7fa185``.
+Every figure below names the run it comes from. "Clean run ``1aa39c1``" is the
+whole ``make signoff`` on a clean checkout of that commit, followed by
+``make handoff`` on the same build (run record *Release 1.0*).
 
 Outline and orientation
 -----------------------
@@ -114,28 +113,28 @@ The block was timed with 35 ps of setup uncertainty on ``clk``, 75 ps on
 clocks is inside the block.
 
 The insertion delays and spreads were measured on the final layouts by the
-project's port-clock script (``make checks``) in the clean run ``e1f253b``.
+project's port-clock script (``make checks``) in the clean run ``1aa39c1``.
 Times are in ps from the clock pin, as a mean with the range in parentheses.
 
 ============================================== ===================== ===================== =====================
 Figure                                         SS                    TT                    FF
 ============================================== ===================== ===================== =====================
-``clk`` to the top's registers                 478.6 (474.5..486.9)  347.3 (343.4..352.5)  271.6 (265.6..276.2)
-``clk`` to the eight lanes' clock pins         285.7 (268.3..298.1)  205.0 (193.4..213.2)  158.7 (150.8..164.5)
-lane clock pin to the lane's registers         232.3 (223.0..266.0)  161.2 (153.8..181.6)  121.8 (115.0..134.6)
-lane registers after the top's, mean           39.4                  18.9                  8.8
-``hclk`` to the fabric registers               279.2 (277.8..283.0)  205.8 (204.3..209.0)  163.2 (161.7..166.0)
-spread of the top's ``clk`` port registers     3.8                   3.8                   4.7
-spread of a lane's port registers              30.0                  19.2                  13.1
-spread of the ``hclk`` port registers          3.3                   2.7                   2.4
+``clk`` to the top's registers                 489.0 (474.4..498.4)  350.1 (338.3..357.0)  270.5 (260.0..276.4)
+``clk`` to the eight lanes' clock pins         263.2 (236.6..291.3)  189.6 (172.9..205.6)  147.4 (136.5..156.6)
+lane clock pin to the lane's registers         257.1 (247.0..267.1)  177.1 (168.1..183.6)  132.8 (123.5..139.8)
+lane registers after the top's, mean           31.3                  16.6                  9.7
+``hclk`` to the fabric registers               273.7 (271.6..274.8)  200.0 (198.4..201.2)  157.6 (155.9..159.0)
+spread of the top's ``clk`` port registers     13.8                  11.2                  9.8
+spread of a lane's port registers              7.4                   4.7                   5.0
+spread of the ``hclk`` port registers          2.0                   1.5                   1.6
 ============================================== ===================== ===================== =====================
 
 A spread is the largest distance of a port register from its clock's mean.
 The script's limit is 62.5 ps on ``clk`` and 125 ps on ``hclk`` (5% of the
 period, or 30 ps if that is more). The sign-off command's own clock figures in
-the same run agree: a ``clk`` latency of 480.8 ps at SS, a port skew of 5.0 ps
-at the top and 32.2 ps in a lane, and a worst clock-pin slew at TT of 27.6 ps
-at the top and 27.2 ps in a lane, against 60 ps.
+the same run agree: a ``clk`` latency of 488.9 ps at SS, a port skew of 11.9 ps
+at the top and 10.2 ps in a lane, and a worst clock-pin slew at TT of 25.6 ps
+at the top and 27.0 ps in a lane, against 60 ps.
 
 Resets
 ------
@@ -223,7 +222,7 @@ VDD and VSS enter only through 24 bump pads on M9, which are the block's
 supply pins. The pads sit on a 50 um grid in two rows, twelve a row, with
 their origins rounded to the M9 tracks. Each pad is 14.8 um square, drawn as
 six 1.6 um bars on a 2.64 um pitch to meet the M9 width rule. The centres
-below are read from the top's final DEF in the clean run ``e1f253b`` (cell
+below are read from the top's final DEF in the clean run ``1aa39c1`` (cell
 origin plus 7.4 um).
 
 ===== ============ ========= ============================================================
@@ -254,13 +253,13 @@ activity comes from a simulation without cell delays, so glitch power is left
 out.
 
 ====================================== ========== ==========================================
-Part (clean run ``e1f253b``)           Power (mW) Notes
+Part (clean run ``1aa39c1``)           Power (mW) Notes
 ====================================== ========== ==========================================
-one lane                               3.29       macros 1.05 (estimate), clock 0.75, leakage 0.005
-eight lanes                            26.31
-top's own logic                        4.99       clock 1.61, leakage 0.07
-strip at the workload                  31.30
-strip at 1.25 times the workload       39.1       the load of the specification's IR target
+one lane                               3.31       macros 1.05 (estimate), clock 0.78, leakage 0.005
+eight lanes                            26.51
+top's own logic                        5.04       clock 1.65, leakage 0.08
+strip at the workload                  31.55
+strip at 1.25 times the workload       39.4       the load of the specification's IR target
 ====================================== ========== ==========================================
 
 At 1.25 times the workload the strip draws about 56 mA, or about 4.7 mA on
@@ -278,21 +277,23 @@ each of the top's 12 pads a rail.
 ======= ======== ===================== ===================== ============================
 Level   Rail     Drop at the workload  Share at the workload Run
 ======= ======== ===================== ===================== ============================
-lane    VDD      0.386% (2.70 mV)      0.5%                  lane sign-off, clean run ``e1f253b``
-lane    VSS      0.380% (2.66 mV)      0.5%                  lane sign-off, clean run ``e1f253b``
-top     VDD      0.597% (4.18 mV)      1.9%                  top sign-off, clean run ``e1f253b``
-top     VSS      0.608% (4.25 mV)      1.9%                  top sign-off, clean run ``e1f253b``
+lane    VDD      0.346% (2.42 mV)      0.5%                  lane sign-off, clean run ``1aa39c1``
+lane    VSS      0.345% (2.42 mV)      0.5%                  lane sign-off, clean run ``1aa39c1``
+top     VDD      0.578% (4.04 mV)      1.9%                  top sign-off, clean run ``1aa39c1``
+top     VSS      0.706% (4.94 mV)      1.9%                  top sign-off, clean run ``1aa39c1``
 ======= ======== ===================== ===================== ============================
 
-Added up per rail, the strip drops at most 0.99% at the workload, which
-scales to about 1.24% at 1.25 times against the 3%. The drop of the package
+Added up per rail, the strip drops at most 1.05% (VSS) at the workload, which
+scales to about 1.31% at 1.25 times against the 3%. The drop of the package
 and bumps comes on top of this.
 
 The strip's map at 1.25 times the workload, with the lanes' drop added to the
-top's, is drawn by ``make ir-maps``:
+top's, is drawn by ``make ir-maps``. The worst points below come from
+``ir_summary.txt`` of ``make handoff`` in the clean run ``1aa39c1``:
 
-* VDD: ``doc/images/strip_ir_vdd.png``, worst [to fill: % and mV, run and commit]
-* VSS: ``doc/images/strip_ir_vss.png``, worst [to fill: % and mV, run and commit]
+* VDD: ``doc/images/strip_ir_vdd.png``, worst 0.793% (5.55 mV), in ``u_lane3``
+* VSS: ``doc/images/strip_ir_vss.png``, worst 0.882% (6.17 mV), in the top's
+  clock tree
 
 DFT
 ---
@@ -314,7 +315,7 @@ Chains       Pins                       Clock      Flops                     ``s
 Lane ``l`` holds chains ``5l`` to ``5l + 4``, whose pins stand above it.
 
 The lengths were read from the final netlists by the project's scan shift
-simulation (``make checks``) in the clean run ``e1f253b``, which shifted
+simulation (``make checks``) in the clean run ``1aa39c1``, which shifted
 through all 45 chains (43,183 flops) with no mismatch. The longest chain has
 1,025 flops, so a full load takes 1,025 shift cycles, or 10.25 us at 100 MHz.
 A chain marked inverted passes an odd number of inversions, so its
@@ -374,9 +375,15 @@ final layouts of both levels, and ``make ir-maps`` draws the strip's IR maps.
 Open items
 ----------
 
-The lane is signed off. The top is not: its last sign-off ended in
-``SIGNOFF OPEN`` on the item below that the sign-off command cannot judge. The
-strip is handed over from the best routed layout with these items open.
+The lane is signed off. The top is not: its sign-off in the clean run
+``1aa39c1`` ended in ``SIGNOFF OPEN`` on the port-buffer item below, which the
+sign-off command cannot judge. The strip is handed over from that routed
+layout with these items open.
+
+The lane's utilization now meets the 52% target and is no longer open. The
+project's measure reads 51.9% in the clean run ``1aa39c1`` (3,644.3 um2 of
+cells over 7,024.0 um2 of free core). The sign-off command's own measure,
+which counts the macros, reads 53.2%.
 
 .. list-table::
    :header-rows: 1
@@ -386,22 +393,19 @@ strip is handed over from the best routed layout with these items open.
      - Figure (run)
      - Reason and what stands in
    * - Port buffers at the top (sign-off ``electrical``)
-     - 2,432 north and south ports with no buffer in the command's view (clean run ``e1f253b``)
-     - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer inside its lane, which ``make checks-edge-ports`` confirms from both netlists (2,432 checked, 0 unbuffered).
-   * - Lane utilization
-     - 53.3% against the 52% target (clean run ``e1f253b``) [to fill: later figure, run and commit]
-     - The outline is fixed at RTL freeze (review R24). Sign-off's own measure, which counts the macros, reads 54.6%.
+     - 2,432 north and south ports with no buffer in the command's view (clean run ``1aa39c1``)
+     - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer inside its lane, which ``make checks-edge-ports`` confirms from both netlists. In the clean run ``1aa39c1`` the script failed on 72 ports, because it counted only ``BUF*`` cells while the lane's hold repair leaves an HB delay cell as the only cell behind those pins. The script of ``9ff6384`` also counts the HB cells, and on the same netlists it passes (2,432 checked, 0 unbuffered).
    * - DRC on a sample of windows
-     - top 162 of 806 windows, lane 36 of 78, 0 markers judged (clean run ``e1f253b``)
-     - The sign-off deck draws a sample of windows. No marker was judged in those windows, and the rest of the die was not checked by it. Markers of rules that stock blocks break too (306,207 at the top, 17,349 in a lane) are not judged.
+     - top 162 of 806 windows, lane 36 of 78, 0 markers judged (clean run ``1aa39c1``)
+     - The sign-off deck draws a sample of windows. No marker was judged in those windows, and the rest of the die was not checked by it. Markers of rules that stock blocks break too (307,875 at the top, 17,778 in a lane) are not judged.
    * - Lane hold margin at FF
-     - +1.6 ps in the lane's sign-off, +6 ps flat (clean run ``e1f253b``)
-     - Passes with little margin. Flat timing of the top with all eight lanes reads +6 ps at FF in both modes.
+     - +4.5 ps in the lane's sign-off, +10 ps flat (clean run ``1aa39c1``)
+     - Passes with little margin. The lane's worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, and its register-to-register paths have +15.1 ps. Flat timing of the top with all eight lanes reads +10 ps at FF in both modes.
    * - Lane global route
-     - 15 gcell edges over the router's adjusted capacity by 18 tracks in all (flow log, clean run ``e1f253b``)
+     - 14 gcell edges over the router's adjusted capacity by 14 tracks in all (flow log, clean run ``1aa39c1``)
      - All of those edges had free tracks and detailed routing ended with no violation, but the lane leaves little routing room for an ECO.
    * - Longest scan chain
-     - 1,025 flops on chains 40 to 42 (clean run ``e1f253b``)
+     - 1,025 flops on chains 40 to 42 (clean run ``1aa39c1``)
      - The specification puts a chain at about 1,000 flops at most. The top's four core chains hold 1,023 to 1,025 flops, which sets the tester's shift time.
    * - Macro views
      - typical only, 0.35 mW estimate
