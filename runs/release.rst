@@ -16,7 +16,7 @@ Run                                    Verdict                                  
 ``make signoff``, ``lrb_top``          ``SIGNOFF OPEN``, 28 passed, open: electrical    no
 ``make signoff``, project scripts      9 of 10 passed, ``edge-ports`` failed (below)    \-
 ``signoff run --release``, lane        ``SIGNOFF PASS``, 29 passed                      yes
-``signoff run --release``, top         RELEASE_TOP                                      no
+``signoff run --release``, top         ``SIGNOFF FAIL``, 29 passed, failed: electrical  no
 ``make handoff``                       all 40 views written, 10 min 22 s                \-
 ====================================== ================================================ ====================
 
@@ -27,7 +27,11 @@ signoff/pending with a 'tool:' reason::
         fail port_buffers: 2432 ports meet logic with no buffer or pad between: dec_uop[0], ... [open: tool: ...]
 
 A release admits nothing open, so the same item fails the top's release
-run. Wendover-LRB is therefore not signed off: the lane is, the top is
+run, and nothing else does::
+
+    SIGNOFF FAIL lrb_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Wendover-LRB is therefore not signed off: the lane is, the top is
 not, and the strip is handed over from this routed layout with that item
 open.
 
@@ -42,7 +46,88 @@ now uses the kit's HB delay cells, and the script counted only cells named
 the same lane pins. Commit ``9ff6384`` counts the HB cells as buffers, and
 the script run again on this build then passed (2,432 ports checked, 0
 unbuffered). Its bad-input test still fails as it must. The release
-commit itself carries the old script.
+commit itself carries the old script. ``make signoff`` was not repeated at
+the later commits, but ``make checks-edge-ports`` and its bad-input test
+were run again on this build at ``35ce308`` and passed.
+
+Report excerpts
+---------------
+
+The groups of the lane's run in ``make signoff``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 12 s
+    PASS  grid         7 of 7 items passed, 15 s
+    PASS  macros       7 of 7 items passed, 24 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  design       14 of 14 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 52 s
+    PASS  parasitics   3 of 3 items passed, 69 s
+    PASS  electrical   13 of 13 items passed, 70 s
+    PASS  slack        36 of 36 items passed, 73 s
+    PASS  corners      11 of 11 items passed, 76 s
+    PASS  crossings    2 of 2 items passed, 87 s
+    PASS  lvs          7 of 7 items passed, 102 s
+    PASS  rtl          6 of 6 items passed, 114 s
+    PASS  bench        10 of 10 items passed, 145 s
+    PASS  coverage     3 of 3 items passed, 187 s
+    PASS  routing      6 of 6 items passed, 207 s
+    PASS  clocks       10 of 10 items passed, 368 s
+    PASS  constrained  19 of 19 items passed, 368 s
+    PASS  exceptions   3 of 3 items passed, 368 s
+    PASS  sdc          20 of 20 items passed, 368 s
+    PASS  gatesim      14 of 14 items passed, 429 s
+    PASS  drc          3 of 3 items passed, 535 s
+    PASS  mutants      2 of 2 items passed, 539 s
+    PASS  power        3 of 3 items passed, 588 s
+    PASS  ir           2 of 2 items passed, 617 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lrb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The groups of the top's run in ``make signoff``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 20 s
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  structure    7 of 7 items passed, 25 s
+    PASS  design       14 of 14 items passed, 34 s
+    PASS  crossings    7 of 7 items passed, 54 s
+    PASS  grid         7 of 7 items passed, 65 s
+    PASS  equiv        6 of 6 items passed, 66 s
+    PASS  parasitics   3 of 3 items passed, 233 s
+    OPEN  electrical   12 of 13 items passed, 234 s
+    PASS  slack        42 of 42 items passed, 234 s
+    PASS  corners      11 of 11 items passed, 238 s
+    PASS  coverage     3 of 3 items passed, 271 s
+    PASS  rtl          6 of 6 items passed, 273 s
+    PASS  bench        16 of 16 items passed, 307 s
+    PASS  gatesim      24 of 24 items passed, 356 s
+    PASS  lvs          7 of 7 items passed, 412 s
+    PASS  routing      6 of 6 items passed, 432 s
+    PASS  macros       11 of 11 items passed, 432 s
+    PASS  power        4 of 4 items passed, 447 s
+    PASS  ir           2 of 2 items passed, 655 s
+    PASS  clocks       16 of 16 items passed, 1291 s
+    PASS  constrained  19 of 19 items passed, 1291 s
+    PASS  exceptions   3 of 3 items passed, 1291 s
+    PASS  sdc          23 of 23 items passed, 1293 s
+    PASS  drc          3 of 3 items passed, 1772 s
+    PASS  mutants      2 of 2 items passed, 1935 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN lrb_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Figures
 -------

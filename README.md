@@ -158,13 +158,14 @@ best a link to a cache folder.
 
 ## Release
 
-Release 1.0 is [to fill: commit], built and checked by `make signoff` on a
-clean checkout [to fill: run record].
+Release 1.0 is `1aa39c1`, built and checked by `make signoff` on a clean
+checkout, followed by `make handoff` and `signoff run --release` on each level
+([runs/release.rst](runs/release.rst)).
 
 | Level | Verdict | Signed off |
 |---|---|---|
-| `lrb_lane` | [to fill: verdict of the release run] | [to fill] |
-| `lrb_top` | [to fill: verdict of the release run] | [to fill] |
+| `lrb_lane` | `SIGNOFF PASS` (29 passed) | yes |
+| `lrb_top` | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item, which a release does not admit as open; `make signoff` gave `SIGNOFF OPEN` on it) | no |
 
 A level that ends in `SIGNOFF OPEN` is not signed off, even when its only
 open item is a limit of the tool. As long as the top ends so, Wendover-LRB is
