@@ -61,9 +61,11 @@ proc clock_port {iterm} {
   error "scan_stitch: no clock port found behind [[$iterm getInst] getName]"
 }
 
-set exclude {}
+# Spare flops stay off the chains, with their scan pins tied, so that using
+# one in a change in metal only never touches a chain.
+set exclude {spare_*}
 if {[info exists ::env(SCAN_EXCLUDE)]} {
-  set exclude $::env(SCAN_EXCLUDE)
+  lappend exclude {*}$::env(SCAN_EXCLUDE)
 }
 set flops {}
 foreach inst [$block getInsts] {
@@ -254,7 +256,7 @@ set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set net "NULL"

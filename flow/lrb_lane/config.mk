@@ -53,9 +53,12 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(LANE_FLOW)/pdn_done.tcl
 
 # placement
-# The corridor band has no M6 for horizontal wires, so the target density
-# sits close to the utilization and spreads the mid-height logic out of it.
-export PLACE_DENSITY = 0.55
+# The target density packs the logic well above the utilization. Spread at
+# 0.55, the longer wires took some 30 um2 more of repair and hold buffers,
+# which the spare clusters could not afford under the 52% target. The
+# corridor band, which has no M6 for horizontal wires, is busier for it, but
+# detailed routing stays clean.
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Timing-driven placement weights nets by slack but keeps none of its trial
@@ -63,7 +66,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # global route's own repairs would not have needed, with 85 ps of setup
 # slack left at sign-off.
 export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/place_done.tcl
+export SPARE_CELLS = $(LANE_ROOT)/flow/common/spare_cells.txt
+export SPARE_PLAN = $(LANE_FLOW)/spares.txt
+export SPARE_CLOCK = clk
 
 # clock tree
 # The tree is of buffers alone, so the macros can hang on a leaf buffer's

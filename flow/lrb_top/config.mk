@@ -74,6 +74,9 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_done.tcl
+export SPARE_CELLS = $(TOP_ROOT)/flow/common/spare_cells.txt
+export SPARE_PLAN = $(TOP_FLOW)/spares.txt
+export SPARE_CLOCK = clk
 export POST_RESIZE_TCL = $(TOP_FLOW)/resize_done.tcl
 
 # clock tree

@@ -20,3 +20,6 @@ foreach region [[ord::get_db_block] getRegions] {
   }
 }
 utl::report "Removed $removed channel regions"
+
+# spare clusters, once the channels are open to every cell
+source [file join $::env(TOP_ROOT) flow common spares.tcl]
