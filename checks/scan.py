@@ -127,14 +127,24 @@ class Design:
             net = pins["QN"][0]
 
     def scan_flops(self, path=()):
+        """Count scan flops below a path: (flops for the chains, spare flops)."""
         module = self.module_at(path)
-        count = 0
+        flops = 0
+        spares = 0
         for cell, name, _ in module.instances:
             if cell in self.modules:
-                count += self.scan_flops(path + (name,))
+                inner, inner_spares = self.scan_flops(path + (name,))
+                flops += inner
+                spares += inner_spares
             elif cell.startswith("SDF"):
-                count += 1
-        return count
+                # Spare flops are kept off the chains with their scan pins
+                # tied, so a change in metal only that takes one leaves
+                # every chain as it is.
+                if name.startswith("spare_"):
+                    spares += 1
+                else:
+                    flops += 1
+        return flops, spares
 
 
 def write_bench(design, lengths, inversions, work, shifts):
@@ -259,9 +269,11 @@ def main():
         traced += len(flops)
         lengths.append(len(flops))
         inversions.append(parity)
-    total = design.scan_flops()
-    if traced != total:
+    total, spares = design.scan_flops()
+    if traced < total:
         faults.append(f"{total - traced} of {total} scan flops are on no chain")
+    elif traced > total:
+        faults.append(f"{traced - total} spare flops are on a chain")
 
     # shift simulation
     # Every chain is filled and emptied at least once: twice the longest
@@ -313,7 +325,8 @@ def main():
             failing.add(int(match.group(1)))
 
     values = [(f"scan_{name}_stage", stage), (f"scan_{name}_chains", chains),
-              (f"scan_{name}_flops", total), (f"scan_{name}_chained_flops", traced),
+              (f"scan_{name}_flops", total), (f"scan_{name}_spare_flops", spares),
+              (f"scan_{name}_chained_flops", traced),
               (f"scan_{name}_longest_chain", max(lengths + [0])),
               (f"scan_{name}_inverting_chains", sum(inversions)),
               (f"scan_{name}_shift_cycles", shifts),
