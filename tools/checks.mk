@@ -22,7 +22,7 @@ check_libs = $(foreach vt,RVT LVT SLVT,\
   $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIB)
 
-CHECK_NAMES := scan-lane scan-top reset utilization slvt flat-timing ports clock-slew edge-ports
+CHECK_NAMES := scan-lane scan-top reset utilization slvt flat-timing ports clock-slew edge-ports spares
 
 .PHONY: checks checks-test $(addprefix checks-,$(CHECK_NAMES)) $(addsuffix -test,$(addprefix checks-,$(CHECK_NAMES))) \
   checks-scan checks-scan-test
@@ -38,7 +38,7 @@ checks:
 
 checks-test:
 	@failed=""; \
-	for name in scan reset utilization slvt flat-timing ports clock-slew edge-ports; do \
+	for name in scan reset utilization slvt flat-timing ports clock-slew edge-ports spares; do \
 	  $(MAKE) --no-print-directory checks-$$name-test || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bad-input tests failed:$$failed"; exit 1; fi
@@ -175,3 +175,47 @@ checks-edge-ports-test:
 	grep -q "not buffered: dec_uop\[1\]: u_lane0 dec_uop\[1\] meets .*SDFHx1" $(CHECKS_TESTS)/edge_ports.log
 	grep -q "^edge_ports_unbuffered 1$$" $(CHECKS_TESTS)/edge_ports.log
 	@echo "edge port check failed on a lane input that meets a flop, as expected"
+
+# spare cell clusters on each level's final layout
+CHECK_SPARE_LEFS := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram_32x46.lef
+CHECK_SPARES := checks/spares.py $(addprefix --lef ,$(CHECK_SPARE_LEFS))
+
+# Both levels run even when the lane fails, so the figures of both are recorded.
+checks-spares:
+	status=0; \
+	$(CHECK_RUN) $(CHECK_SPARES) --build $(BUILD) --level lrb_lane --cells flow/common/spare_cells.txt \
+	  --plan flow/lrb_lane/spares.txt --figures $(CHECKS_FIGURES) || status=1; \
+	$(CHECK_RUN) $(CHECK_SPARES) --build $(BUILD) --level lrb_top --cells flow/common/spare_cells.txt \
+	  --plan flow/lrb_top/spares.txt --lef $(VIEWS)/lrb_lane.lef --lef $(VIEWS)/lrb_bump.lef \
+	  --figures $(CHECKS_FIGURES) || status=1; \
+	exit $$status
+
+# The bad layouts are patches of a small layout with two clusters, which
+# itself must pass. Each must fail with its own fault and no other.
+SPARE_TESTS := $(CHECKS_TESTS)/spares
+SPARE_CASE := $(CHECK_SPARES) --level case --cells tests/cases/checks_spares_cells.txt \
+  --figures $(CHECKS_TESTS)/figures.txt
+
+checks-spares-test:
+	rm -rf $(SPARE_TESTS)
+	mkdir -p $(SPARE_TESTS)
+	$(CHECK_RUN) $(SPARE_CASE) --def tests/cases/checks_spares.def --plan tests/cases/checks_spares_plan.txt \
+	  > $(SPARE_TESTS)/good.log 2>&1
+	$(CHECK_RUN) $(SPARE_CASE) --def tests/cases/checks_spares.def --plan tests/cases/checks_spares_far_plan.txt \
+	  > $(SPARE_TESTS)/far.log 2>&1; test $$? -eq 1
+	for case in removed resized connected dead unclocked tie_load; do \
+	  patch -s -o $(SPARE_TESTS)/$$case.def $(FLOW_ROOT)/tests/cases/checks_spares.def \
+	    < $(FLOW_ROOT)/tests/cases/checks_spares_$$case.patch || exit 1; \
+	  $(CHECK_RUN) $(SPARE_CASE) --def $(SPARE_TESTS)/$$case.def --plan tests/cases/checks_spares_plan.txt \
+	    > $(SPARE_TESTS)/$$case.log 2>&1; \
+	  test $$? -eq 1 || exit 1; \
+	  test $$(grep -c "^FAIL:" $(SPARE_TESTS)/$$case.log) -eq 1 || exit 1; \
+	done
+	grep -q "^FAIL: inv: 6.2 um from u_out to the nearest spare, over the plan's 3 um$$" $(SPARE_TESTS)/far.log
+	grep -q "^FAIL: spare_01_nand2: missing$$" $(SPARE_TESTS)/removed.log
+	grep -q "^FAIL: spare_00_inv: resized to INVx2_ASAP7_75t_R" $(SPARE_TESTS)/resized.log
+	grep -q "^FAIL: spare_01_inv: connected, Y drives eco_0 with u_out/A$$" $(SPARE_TESTS)/connected.log
+	grep -q "^FAIL: u_dead: dead cell (BUFx2_ASAP7_75t_R)" $(SPARE_TESTS)/dead.log
+	grep -q "^FAIL: spare_01_flop: CLK is on spare_01_tie_lo, not on a clock net$$" $(SPARE_TESTS)/unclocked.log
+	grep -q "^FAIL: spare_00_tie_lo: other load u_nand/B$$" $(SPARE_TESTS)/tie_load.log
+	@echo "spare check passed the small layout and failed on each of its bad copies, as expected"
