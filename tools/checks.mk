@@ -191,7 +191,8 @@ checks-spares:
 	exit $$status
 
 # The bad layouts are patches of a small layout with two clusters, which
-# itself must pass. Each must fail with its own fault and no other.
+# itself must pass. Each must fail with its own fault and no other, and a
+# layout that does not exist must fail too.
 SPARE_TESTS := $(CHECKS_TESTS)/spares
 SPARE_CASE := $(CHECK_SPARES) --level case --cells tests/cases/checks_spares_cells.txt \
   --figures $(CHECKS_TESTS)/figures.txt
@@ -203,6 +204,8 @@ checks-spares-test:
 	  > $(SPARE_TESTS)/good.log 2>&1
 	$(CHECK_RUN) $(SPARE_CASE) --def tests/cases/checks_spares.def --plan tests/cases/checks_spares_far_plan.txt \
 	  > $(SPARE_TESTS)/far.log 2>&1; test $$? -eq 1
+	$(CHECK_RUN) $(SPARE_CASE) --def $(SPARE_TESTS)/absent.def --plan tests/cases/checks_spares_plan.txt \
+	  > $(SPARE_TESTS)/absent.log 2>&1; test $$? -eq 1
 	for case in removed resized connected dead unclocked tie_load; do \
 	  patch -s -o $(SPARE_TESTS)/$$case.def $(FLOW_ROOT)/tests/cases/checks_spares.def \
 	    < $(FLOW_ROOT)/tests/cases/checks_spares_$$case.patch || exit 1; \
@@ -212,6 +215,7 @@ checks-spares-test:
 	  test $$(grep -c "^FAIL:" $(SPARE_TESTS)/$$case.log) -eq 1 || exit 1; \
 	done
 	grep -q "^FAIL: inv: 6.2 um from u_out to the nearest spare, over the plan's 3 um$$" $(SPARE_TESTS)/far.log
+	grep -q "^FAIL: cannot be checked: .*No such file.*absent.def" $(SPARE_TESTS)/absent.log
 	grep -q "^FAIL: spare_01_nand2: missing$$" $(SPARE_TESTS)/removed.log
 	grep -q "^FAIL: spare_00_inv: resized to INVx2_ASAP7_75t_R" $(SPARE_TESTS)/resized.log
 	grep -q "^FAIL: spare_01_inv: connected, Y drives eco_0 with u_out/A$$" $(SPARE_TESTS)/connected.log
