@@ -889,6 +889,77 @@ top's capture registers (``lw`` and the C1 and C2 stages, enabled while a
 capture runs). ``test_mode`` bypasses both reset synchronizers, so the tester
 controls the resets directly, and it is held at 0 in functional mode.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+later fix in logic can be made by changing the metal layers alone. A cluster
+holds what a small control fix needs, such as a register bit, a gated
+condition or a counter stage. Every cluster at both levels has the same 16
+RVT cells, so the SLVT share does not move. The cells have x1 drive because
+the flow bars the fractional drives.
+
+=========== ==================== ===============================================
+Function    Cell                 Use
+=========== ==================== ===============================================
+``inv_a``   INVx1                inversion, or the select complement of a mux
+``inv_b``   INVx1                as ``inv_a``
+``buf``     BUFx2                a buffer or a delay
+``nand2``   NAND2x1              two-input gating
+``nand3``   NAND3x1              three-input gating
+``nor2``    NOR2x1               two-input gating
+``nor3``    NOR3x1               three-input gating
+``aoi21``   AOI21x1              a gated condition with an override
+``oai21``   OAI21x1              as ``aoi21``, the other polarity
+``aoi22``   AOI22x1              a two-way select, inverted
+``oai22``   OAI22x1              as ``aoi22``, the other polarity
+``xor2``    XOR2x1               a counter bit or a compare
+``xnor2``   XNOR2x1              as ``xor2``, inverted
+``ao22``    AO22x1               a 2:1 mux, with ``inv_a`` on the select
+``flop``    SDFHx1               a register bit, the registers' own cell
+``tie``     TIELOx1              ties the cluster's inputs low
+=========== ==================== ===============================================
+
+A cluster's cells are named ``spare_NN_<function>``, with the cluster number
+``NN`` counted from 00, and the tie cell drives net ``spare_NN_tie_lo``. The
+pattern ``spare_*`` names every spare. A cluster takes 2.07 um2.
+
+Every input of the gates, and the flop's D, SI and SE, are tied low by the
+cluster's tie cell, and every output is left open. The gates and the tie cell
+are dont_touch, so repair, resizing and removal leave them alone through the
+clock tree, routing and fill. The flop's CLK is on the register clock ``clk``
+from before the clock tree, so the tree builder drives it as one of its sinks,
+and a change that uses it needs no new clock wiring. The flop carries no
+dont_touch, because that stops the tree builder. The spare-cell check confirms
+instead that it is present, unresized and unconnected.
+
+Spare flops are not on the scan chains. A spare's SI and SE are tied, so using
+one never touches a chain, and the chains keep their lengths. The top's
+longest chain already holds 1,025 flops. A change that uses a spare flop must
+count it as an unscanned register.
+
+The clusters are inserted after the first global placement, at the centres
+of a regular grid over each placeable region, and the detailed placer puts
+them on legal sites within a few microns of those centres. The distance rule
+is that every standard cell of the level has a spare of each function within
+the stated distance, centre to centre.
+
+======= =========================================================== ======== ======= ========= ==========
+Level   Grid of cluster centres                                     Clusters Cells   Area      Distance
+======= =========================================================== ======== ======= ========= ==========
+lane    the whole lane, 2 by 4 (29.5 x 30.6 um)                     8        128     16.6 um2  25 um
+top     top region and its side channels, 4 by 5 (22.8 x 24.5 um);  60       960     124.2 um2 20 um
+        each lane channel and end channel, 1 by 5 (24.5 um)
+======= =========================================================== ======== ======= ========= ==========
+
+The lane's spares count in its utilization, which must stay at or under 52%,
+so its count is what fits, and its distance is 25 um. The top has no such
+limit, and its count follows from the 20 um rule, about 1.9% of its cells.
+
+A change in metal only may use the routing layers and their vias (M1 to M6
+in a lane, M1 to M7 at the top, V1 upward). The cells' own shapes and
+everything below M1, including V0, stay as they are.
+
 Memories
 --------
 
