@@ -1,5 +1,55 @@
-# Global routing done: slew and capacitance repaired once more, the test controls included
+# Global routing done: buffers without loads removed, then slew and capacitance repaired once more, the test controls included
 
+set block [ord::get_db_block]
+
+# buffers without loads
+# The top reads only some bits of each lane's cap_data, and the stock repair
+# after global routing still buffers an unread one where its slew at the lane
+# pin is over the edge rate that the repair keeps on nets at a block. Such a
+# buffer drives nothing, so it is taken out here, and so is a buffer left
+# driving only it. Spares and kept cells stay.
+proc unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+global_route -start_incremental
+set removed 0
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]] || ![regexp {^(BUF|INV|HB)} $master]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [unloaded $net]} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach inst $dead {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  incr removed [llength $dead]
+}
+global_route -end_incremental
+utl::report "Buffers without loads removed: $removed"
+
+# test controls
 # The flow times the functional mode, where case analysis holds scan_en and
 # test_mode at 0. The timer then gives their nets no slew, so no repair sees
 # them, and one BUFx2 that the timing repair had put on scan_en drove 41 scan
@@ -10,7 +60,6 @@
 # from that repair: left open to it, the margin reached some 600 nets and
 # the buffers it added crowded the channels past what the router could
 # finish. What changes is placed and routed incrementally.
-set block [ord::get_db_block]
 set tree {}
 set frontier [lmap port {scan_en test_mode} {[$block findBTerm $port] getNet}]
 while {[llength $frontier] > 0} {
