@@ -17,12 +17,50 @@ MODES = ["func", "shift"]
 CORNERS = {"slow": ("slow", "ss", "max", "wc"), "fast": ("fast", "ff", "min", "bc")}
 CLOCK_TREE_STAGES = ("6_final", "5_route", "4_cts")
 
+# Kinds of unannotated driver, in the order of the printed table. Only the
+# last one has loads, which a SPEF whose net names do not match would leave.
+UNANNOTATED_KINDS = {
+    "unread_inputs": "input ports that nothing reads",
+    "lane_adder_carry": "adder carry outputs (CON) in the lanes",
+    "top_adder_carry": "adder carry outputs (CON) in the top",
+    "spares": "spare cells",
+    "top_no_load": "other top cells without a load",
+    "lane_no_load": "other lane cells without a load",
+    "with_loads": "drivers with loads",
+}
+
 
 def corner_spef(folder, corner):
     for path in sorted(glob.glob(os.path.join(folder, "*.spef"))):
         if os.path.basename(path)[:-5].lower() in CORNERS[corner]:
             return path
     return None
+
+
+def unannotated_kind(name, level, cell, loads):
+    """Kind of one unannotated driver, from its level, cell and load count."""
+    if int(loads) > 0:
+        return "with_loads"
+    if cell == "port":
+        return "unread_inputs"
+    instance, _, pin = name.rpartition("/")
+    if instance.rpartition("/")[2].startswith("spare_"):
+        return "spares"
+    if pin == "CON" and cell.startswith(("FA", "HA")):
+        return "lane_adder_carry" if level == "block" else "top_adder_carry"
+    return "lane_no_load" if level == "block" else "top_no_load"
+
+
+def print_kinds(kinds):
+    """Table of unannotated drivers by kind, one column a mode and corner."""
+    columns = list(kinds)
+    if not columns:
+        return
+    width = max(len(text) for text in UNANNOTATED_KINDS.values())
+    print("Unannotated drivers by kind")
+    print(" " * width + "".join(f"{column:>13}" for column in columns))
+    for kind, text in UNANNOTATED_KINDS.items():
+        print(f"{text:<{width}}" + "".join(f"{kinds[column].get(kind, 0):>13}" for column in columns))
 
 
 def stale_layouts(root, folder):
@@ -95,6 +133,7 @@ def main():
     faults = []
     notes = []
     values = []
+    kinds = {}
     os.makedirs(args.work, exist_ok=True)
     export_dir = os.path.join(args.build, "checks", "export")
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
@@ -157,6 +196,18 @@ def main():
             else:
                 values += [(f"flat_unannotated_drivers_{mode}_{corner}", unannotated.group(1)),
                            (f"flat_partly_annotated_drivers_{mode}_{corner}", partial.group(1))]
+                listed = re.findall(r"^FLAT unannotated (\S+) (top|block) (\S+) (\d+)$", output, re.MULTILINE)
+                counts = {kind: 0 for kind in UNANNOTATED_KINDS}
+                for driver in listed:
+                    if driver[2] == "unfound":
+                        faults.append(f"{mode} {corner}: unannotated driver {driver[0]} not found in the netlist")
+                        continue
+                    counts[unannotated_kind(*driver)] += 1
+                if len(listed) != int(unannotated.group(1)):
+                    faults.append(f"{mode} {corner}: {len(listed)} of {unannotated.group(1)} unannotated drivers "
+                                  f"listed (see {log})")
+                kinds[f"{mode} {corner}"] = counts
+                values += [(f"flat_unannotated_{kind}_{mode}_{corner}", count) for kind, count in counts.items()]
             setup = float(found["setup_ps"]) / 1000
             hold = float(found["hold_ps"]) / 1000
             values += [(f"flat_setup_slack_ns_{mode}_{corner}", f"{setup:.3f}"),
@@ -165,6 +216,7 @@ def main():
                 faults.append(f"{mode} {corner}: setup slack {setup:.3f} ns")
             if hold < 0:
                 faults.append(f"{mode} {corner}: hold slack {hold:.3f} ns")
+    print_kinds(kinds)
     figures.finish(args.figures, "flat_timing", values, faults, notes)
 
 

@@ -24,8 +24,47 @@ if {$::env(CHECK_SPEF_BLOCK) ne ""} {
 }
 
 # Unannotated drivers are counted, since a net whose SPEF name does not match
-# the netlist is timed without its wire and only warned about.
-report_parasitic_annotation
+# the netlist is timed without its wire and only warned about. Each one is
+# listed with its level, cell and load count, so that the record can tell
+# nets that have no wire from a mismatch.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set listing 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
+    puts $line
+    set listing [expr {$partial eq ""}]
+    continue
+  }
+  set name [string trim $line]
+  if {!$listing || $name eq ""} {
+    continue
+  }
+  set level top
+  foreach block $blocks {
+    if {[string match "[get_full_name $block]/*" $name]} {
+      set level block
+    }
+  }
+  set driver [get_ports -quiet $name]
+  set cell port
+  if {[llength $driver] == 0} {
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] != 1} {
+      puts "FLAT unannotated $name $level unfound 0"
+      continue
+    }
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+  }
+  # Loads are counted on the net, since the fanout walk also steps through
+  # the cell (an adder's CON reaches its own SN).
+  set net [get_nets -quiet -of_objects $driver]
+  set loads 0
+  if {[llength $net] > 0} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  }
+  puts "FLAT unannotated $name $level $cell $loads"
+}
 
 # constraints of the mode
 # The SDC takes its port budgets from the mean clock arrival once the tree is built.
