@@ -114,7 +114,9 @@ checks-flat-timing: $(MACRO_LIB)
 
 # The uncertainty case may run on layouts rebuilt since their sign-off, so it
 # skips that comparison. The stale case is a lane sign-off folder whose
-# report names the lane's layout with a digest that no file has.
+# report names the lane's layout with a digest that no file has. The listing
+# case stands a saved timer report in for the timer, one whose list of
+# unannotated drivers is shorter than its count.
 FLAT_STALE := $(CHECKS_TESTS)/flat_timing_stale
 
 checks-flat-timing-test: $(MACRO_LIB)
@@ -134,6 +136,11 @@ checks-flat-timing-test: $(MACRO_LIB)
 	grep -q "fast: lrb_lane: sign-off output in .* is not of the current layout" $(FLAT_STALE).log
 	grep -q "flat_setup_slack_ns_func_slow unmeasured" $(FLAT_STALE).log
 	@echo "flat timing failed on a lane sign-off of another layout, as expected"
+	$(CHECK_RUN) $(CHECK_FLAT) --saved-copy --timer "sh -c 'cat tests/cases/checks_flat_timing_short_listing.log' timer" \
+	  --work $(CHECKS_TESTS)/flat_timing_listing --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/flat_timing_listing.log 2>&1; \
+	  test $$? -eq 1
+	grep -q "func slow: 2 of 3 unannotated drivers listed" $(CHECKS_TESTS)/flat_timing_listing.log
+	@echo "flat timing failed on a timer report that lists 2 of its 3 unannotated drivers, as expected"
 
 # clock arrival at port registers and insertion delay
 CHECK_PORTS := checks/port_clocks.py --root $(FLOW_ROOT) --build $(BUILD) --rc $(FLOW_ROOT)/flow/common/layer_rc.tcl \
