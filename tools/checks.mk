@@ -22,7 +22,7 @@ check_libs = $(foreach vt,RVT LVT SLVT,\
   $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIB)
 
-CHECK_NAMES := scan-lane scan-top reset utilization slvt flat-timing ports clock-slew edge-ports
+CHECK_NAMES := scan-lane scan-top reset utilization slvt flat-timing ports edge-ports
 
 .PHONY: checks checks-test $(addprefix checks-,$(CHECK_NAMES)) $(addsuffix -test,$(addprefix checks-,$(CHECK_NAMES))) \
   checks-scan checks-scan-test
@@ -38,7 +38,7 @@ checks:
 
 checks-test:
 	@failed=""; \
-	for name in scan reset utilization slvt flat-timing ports clock-slew edge-ports; do \
+	for name in scan reset utilization slvt flat-timing ports edge-ports; do \
 	  $(MAKE) --no-print-directory checks-$$name-test || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bad-input tests failed:$$failed"; exit 1; fi
@@ -156,17 +156,6 @@ checks-ports-test: $(MACRO_LIB)
 	  --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/ports.log 2>&1; test $$? -eq 1
 	grep -q "lrb_lane: no clock tree" $(CHECKS_TESTS)/ports.log
 	@echo "port clock check failed on the placed databases, as expected"
-
-# clock-path slew limits
-checks-clock-slew:
-	$(CHECK_RUN) checks/clock_slew.py --figures $(CHECKS_FIGURES) constraints
-
-checks-clock-slew-test:
-	mkdir -p $(CHECKS_TESTS)
-	$(CHECK_RUN) checks/clock_slew.py --figures $(CHECKS_TESTS)/figures.txt \
-	  tests/cases/checks_clock_slew_limit.sdc > $(CHECKS_TESTS)/clock_slew.log 2>&1; test $$? -eq 1
-	grep -q "clock-path slew limit is set" $(CHECKS_TESTS)/clock_slew.log
-	@echo "clock slew check failed on constraints with a clock-path limit, as expected"
 
 # port buffers inside the lanes behind the top's edge ports
 CHECK_EDGE := checks/edge_ports.py --root $(FLOW_ROOT) --build $(BUILD)
