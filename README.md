@@ -94,7 +94,7 @@ their reports say. In the clean run at `1aa39c1`:
 | constrained | pass | `rst_n` and `hresetn` are timed by a maximum delay alone, with no port budget. |
 | frozen, rebuilt, levels, faults | not applicable | No freeze, rebuilt view or fault is listed, and the lane holds no hardened block. The outline goals (`die_area_um2`) passed at both levels. |
 | record | not applicable | The clean run wrote its figures to `runs/signoff.csv` (15 lane and 16 top) and compared none. |
-| project scripts | 9 of 10 pass | Scan shift through all 45 chains, four-state reset, lane utilization, SLVT share, flat timing, port-register clocks and clock slew passed. The edge-port script failed on 72 lane pins that meet one HB delay cell, since it counted only `BUF*` cells as buffers. Commit `9ff6384` counts the delay cells, as the sign-off command does, and the script then passed on the same build ([runs/release.rst](runs/release.rst)). The clock-slew script measures nothing, since no SDC limits the slew on clock paths. |
+| project scripts | 8 of 9 pass | Scan shift through all 45 chains, four-state reset, lane utilization, SLVT share, flat timing and port-register clocks passed. The edge-port script failed on 72 lane pins that meet one HB delay cell, since it counted only `BUF*` cells as buffers. Commit `9ff6384` counts the delay cells, as the sign-off command does, and the script then passed on the same build ([runs/release.rst](runs/release.rst)). |
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
 
