@@ -21,6 +21,8 @@ help:
 	@echo "  handoff       GDS, abstracts, netlists, SPEF, SDC by mode and the IR maps in build/handoff"
 	@echo "  ir-maps       IR maps at 1.25 times the workload's power, the strip's pictures into doc/images"
 	@echo "  handoff-check-test  the hand-off checks on their bad cases in tests/cases, which must fail"
+	@echo "  fill-table    fill, decap and tap cells of both final layouts (FILL_BUILD, default build)"
+	@echo "  fill-table-test  the fill table on its bad case in tests/cases, which must fail"
 	@echo "See tools/README.rst for the tools behind each step."
 
 include tools/flow.mk
@@ -49,6 +51,21 @@ lrb_lane-ir-map:
 
 # top level
 -include flow/lrb_top/top.mk
+
+# Fill, decap and tap cells of both final layouts. FILL_BUILD can point at
+# another build folder.
+FILL_BUILD ?= $(BUILD)
+FILL_LEFS := $(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $(FILL_BUILD)/views/lrb_lane.lef $(FILL_BUILD)/views/lrb_bump.lef
+.PHONY: fill-table fill-table-test
+fill-table:
+	$(PYTHON) flow/common/fill_table.py --lef $(FILL_LEFS) \
+	  --level lrb_lane $(FILL_BUILD)/lrb_lane/results/asap7/lrb_lane/base/6_final.def \
+	  --level lrb_top $(FILL_BUILD)/lrb_top/results/asap7/lrb_top/base/6_final.def
+
+# The table must refuse a layout without a COMPONENTS section.
+fill-table-test:
+	! $(PYTHON) flow/common/fill_table.py --lef $(SYNTH_LEFS) \
+	  --level lrb_lane tests/cases/fill_table_no_components.def
 
 # project's own sign-off scripts
 -include tools/checks.mk
