@@ -38,4 +38,5 @@ lrb_lane   trial     sign-off   23,164 placed     +84.0    0        +7.0    \-  
 lrb_lane   4dceb5a   sign-off   22,782 placed     +80.0    0        +4.5    \-       \-    3,605 cells  lane_area_synthesis.rst
 lrb_lane   1aa39c1   clean      22,782 placed     +80.0    0        +4.5    \-       0     3,605 cells  release.rst
 lrb_top    1aa39c1   clean      51,629 placed     +67.1    0        +8.5    0        0     6,806 cells  release.rst
+lrb_top    32a5465   route      60,487            +62.9    0        +10.6   0        0     \-           top_dead_buffers.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
