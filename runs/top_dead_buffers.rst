@@ -77,5 +77,29 @@ The hook's log line::
 The lane-clock trim after detailed routing still added no delay buffers, and
 its slew repair routed 15 nets again where the release routed 25.
 
-Not run on this layout: the sign-off command, the flat timing and the rest
-of the project's scripts. The lane did not change.
+On the new layout, ``signoff run signoff/lrb_top.toml --only
+slack,electrical`` and the flat timing (``make checks-flat-timing``, with the
+lane's release sign-off output) gave:
+
+======================================= ============ ============
+Figure                                  Release      After
+======================================= ============ ============
+Sign-off setup slack (worst)            +67.1 ps     +69.0 ps
+Sign-off hold slack (worst)             +8.5 ps      +9.8 ps
+Flat setup, func SS                     +51.4 ps     +47.2 ps
+Flat setup, shift SS                    +123 ps      +127 ps
+Flat hold, FF                           +10.3 ps     +10.7 ps
+Flat unannotated drivers                692          680
+Flat top cells without a load           12           0
+======================================= ============ ============
+
+The electrical group kept its one open item, the port buffers, and passed
+its other 12. The flat func setup path is the same in both
+(``ren_release_tag[56]`` into ``u_control.u_allocator.free[195]``), with
+its data path within 0.5 ps. It lost 4.2 ps because the mean clock arrival
+at the top's port registers, from which the input budget counts, moved
+6.3 ps later while the capturing register's clock moved 2.2 ps.
+
+Not run on this layout: the rest of the sign-off command's groups (DRC,
+LVS, IR drop, parasitics and clocks among them) and the project's other
+scripts. The lane did not change.
