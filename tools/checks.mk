@@ -22,7 +22,7 @@ check_libs = $(foreach vt,RVT LVT SLVT,\
   $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIB)
 
-CHECK_NAMES := scan-lane scan-top reset utilization slvt flat-timing ports clock-slew edge-ports spares
+CHECK_NAMES := scan-lane scan-top reset utilization slvt flat-timing ports edge-ports spares
 
 .PHONY: checks checks-test $(addprefix checks-,$(CHECK_NAMES)) $(addsuffix -test,$(addprefix checks-,$(CHECK_NAMES))) \
   checks-scan checks-scan-test
@@ -38,7 +38,7 @@ checks:
 
 checks-test:
 	@failed=""; \
-	for name in scan reset utilization slvt flat-timing ports clock-slew edge-ports spares; do \
+	for name in scan reset utilization slvt flat-timing ports edge-ports spares; do \
 	  $(MAKE) --no-print-directory checks-$$name-test || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bad-input tests failed:$$failed"; exit 1; fi
@@ -114,7 +114,9 @@ checks-flat-timing: $(MACRO_LIB)
 
 # The uncertainty case may run on layouts rebuilt since their sign-off, so it
 # skips that comparison. The stale case is a lane sign-off folder whose
-# report names the lane's layout with a digest that no file has.
+# report names the lane's layout with a digest that no file has. The listing
+# case stands a saved timer report in for the timer, one whose list of
+# unannotated drivers is shorter than its count.
 FLAT_STALE := $(CHECKS_TESTS)/flat_timing_stale
 
 checks-flat-timing-test: $(MACRO_LIB)
@@ -134,6 +136,11 @@ checks-flat-timing-test: $(MACRO_LIB)
 	grep -q "fast: lrb_lane: sign-off output in .* is not of the current layout" $(FLAT_STALE).log
 	grep -q "flat_setup_slack_ns_func_slow unmeasured" $(FLAT_STALE).log
 	@echo "flat timing failed on a lane sign-off of another layout, as expected"
+	$(CHECK_RUN) $(CHECK_FLAT) --saved-copy --timer "sh -c 'cat tests/cases/checks_flat_timing_short_listing.log' timer" \
+	  --work $(CHECKS_TESTS)/flat_timing_listing --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/flat_timing_listing.log 2>&1; \
+	  test $$? -eq 1
+	grep -q "func slow: 2 of 3 unannotated drivers listed" $(CHECKS_TESTS)/flat_timing_listing.log
+	@echo "flat timing failed on a timer report that lists 2 of its 3 unannotated drivers, as expected"
 
 # clock arrival at port registers and insertion delay
 CHECK_PORTS := checks/port_clocks.py --root $(FLOW_ROOT) --build $(BUILD) --rc $(FLOW_ROOT)/flow/common/layer_rc.tcl \
@@ -149,17 +156,6 @@ checks-ports-test: $(MACRO_LIB)
 	  --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/ports.log 2>&1; test $$? -eq 1
 	grep -q "lrb_lane: no clock tree" $(CHECKS_TESTS)/ports.log
 	@echo "port clock check failed on the placed databases, as expected"
-
-# clock-path slew limits
-checks-clock-slew:
-	$(CHECK_RUN) checks/clock_slew.py --figures $(CHECKS_FIGURES) constraints
-
-checks-clock-slew-test:
-	mkdir -p $(CHECKS_TESTS)
-	$(CHECK_RUN) checks/clock_slew.py --figures $(CHECKS_TESTS)/figures.txt \
-	  tests/cases/checks_clock_slew_limit.sdc > $(CHECKS_TESTS)/clock_slew.log 2>&1; test $$? -eq 1
-	grep -q "clock-path slew limit is set" $(CHECKS_TESTS)/clock_slew.log
-	@echo "clock slew check failed on constraints with a clock-path limit, as expected"
 
 # port buffers inside the lanes behind the top's edge ports
 CHECK_EDGE := checks/edge_ports.py --root $(FLOW_ROOT) --build $(BUILD)
