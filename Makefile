@@ -67,6 +67,21 @@ fill-table-test:
 	! $(PYTHON) flow/common/fill_table.py --lef $(SYNTH_LEFS) \
 	  --level lrb_lane tests/cases/fill_table_no_components.def
 
+# Routed databases with the spare cells, the start of later changes in metal
+# only. Each level's final database, DEF and SDC are saved under one name, and
+# the spare-cell check runs on them first.
+ECO_BASE := $(BUILD)/eco_base
+.PHONY: eco-base
+eco-base:
+	$(MAKE) --no-print-directory checks-spares
+	mkdir -p $(ECO_BASE)
+	for level in lrb_lane lrb_top; do \
+	  for kind in odb def sdc; do \
+	    cp $(BUILD)/$$level/results/asap7/$$level/base/6_final.$$kind $(ECO_BASE)/$${level}_eco_base.$$kind || exit 1; \
+	  done; \
+	done
+	cd $(ECO_BASE) && sha256sum *_eco_base.* | tee eco_base.sha256
+
 # project's own sign-off scripts
 -include tools/checks.mk
 

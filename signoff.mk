@@ -194,7 +194,7 @@ ir-maps: handoff-ir
 
 # the hand-off folder, checked against the list of views
 .PHONY: handoff handoff-check-test
-handoff: $(TOP_FINAL) $(TOP_VIEWS) handoff-lane-views handoff-runs $(HANDOFF_SDCS) handoff-ir
+handoff: $(TOP_FINAL) $(TOP_VIEWS) handoff-lane-views handoff-runs $(HANDOFF_SDCS) handoff-ir eco-base
 	$(PYTHON) $(HANDOFF_SCRIPTS)/gds_cells.py $(lrb_top_RESULTS)/6_final.gds $(HANDOFF_SCRIPTS)/strip_cells.txt
 	cp $(lrb_top_RESULTS)/6_final.gds $(HANDOFF)/lrb_top.gds
 	cp $(lrb_top_RESULTS)/6_final.v $(HANDOFF)/lrb_top.v
