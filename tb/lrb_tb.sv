@@ -189,6 +189,12 @@ module lrb_tb;
   int held_serial = 0;
   int exit_iteration_seen = 0;
 
+  // exit map hold between strobes
+  bit exit_map_strobed = 0;
+  bit [64*9-1:0] exit_map_last;
+  int exit_map_changes[$];
+  int last_stop_drive = -100;
+
   // sessions as the branch unit sees them
   int session_segment[int];
   int session_offset[int];
@@ -331,6 +337,39 @@ module lrb_tb;
       int h;
       h = mix(index, p, loop_id);
       loop_body[index][p] = make_uop(h, 1, (h >>> 3) & 63, 1, (h >>> 9) & 63, 0, 0, 1, p, p == 0, p == 63, loop_id);
+    end
+  endfunction
+
+  // eight micro-ops that write registers first to first + 7 and read them two and four slots on,
+  // so each source is produced either earlier in the iteration or by the previous one
+  function automatic void build_block_loop(int index, int loop_id, int first);
+    loop_n[index] = 8;
+    loop_misalign[index] = ALIGNED;
+    for (int p = 0; p < 8; p++)
+      loop_body[index][p] = make_uop(mix(index, p, loop_id), 1, first + (p + 2) % 8, 1, first + (p + 4) % 8, 0, 0, 1, first + p,
+                                     p == 0, p == 7, loop_id);
+  endfunction
+
+  // four micro-ops that read twelve registers from first on as live-ins and write only first + 12
+  function automatic void build_live_in_loop(int index, int loop_id, int first);
+    loop_n[index] = 4;
+    loop_misalign[index] = ALIGNED;
+    for (int p = 0; p < 4; p++)
+      loop_body[index][p] = make_uop(mix(index, p, loop_id), 1, (first + 3 * p) % 64, 1, (first + 3 * p + 1) % 64, 1,
+                                     (first + 3 * p + 2) % 64, p == 0, (first + 12) % 64, p == 0, p == 3, loop_id);
+  endfunction
+
+  // A sweep whose micro-op p writes register p + 33 (mod 64) and whose closing branch writes
+  // nothing, so every register gets another offset than in the plain sweep (r32, unwritten, has 0
+  // against 32) and only the plain sweep's base needs the branch offset taken off.
+  function automatic void build_shifted_sweep_loop(int index, int loop_id);
+    loop_n[index] = 64;
+    loop_misalign[index] = ALIGNED;
+    for (int p = 0; p < 64; p++) begin
+      int h;
+      h = mix(index, p, loop_id);
+      loop_body[index][p] = make_uop(h, 1, (h >>> 3) & 63, 1, (h >>> 9) & 63, 0, 0, p < 63, (p + 33) % 64, p == 0, p == 63,
+                                     loop_id);
     end
   endfunction
 
@@ -498,6 +537,8 @@ module lrb_tb;
       branch_seen(model.branch_serial.pop_front(), model.branch_session.pop_front(), model.branch_iteration.pop_front(),
                   model.branch_tag.pop_front(), model.branch_marked.pop_front());
 
+    check_exit_map_hold(strobe);
+
     if (strobe) begin
       if (!ren_exit_restore)
         exit_iteration_seen = ren_exit_iteration;
@@ -563,6 +604,24 @@ module lrb_tb;
     end
 
     model.tick(cycle);
+  endfunction
+
+  // The exit registers load up to two cycles ahead of their strobe, and a flush can cancel a strobe
+  // whose load has already been issued, so a change is accepted next to either.
+  function automatic void check_exit_map_hold(bit strobe);
+    if (exit_map_strobed && ren_exit_map != exit_map_last)
+      exit_map_changes.push_back(cycle);
+    exit_map_last = ren_exit_map;
+    while (exit_map_changes.size() > 0 && cycle > exit_map_changes[0] + 3) begin
+      int changed;
+      changed = exit_map_changes.pop_front();
+      if (last_stop_drive < changed - 8 || last_stop_drive > changed + 3)
+        fail($sformatf("ren_exit_map changed in cycle %0d with no strobe after it", changed));
+    end
+    if (strobe) begin
+      exit_map_strobed = 1;
+      exit_map_changes.delete();
+    end
   endfunction
 
   function automatic void decoders_resume(bit resume_loop, bit resume_redirect);
@@ -676,6 +735,7 @@ module lrb_tb;
       bru_flush_kill = flush_kill;
       bru_flush_session = 2'(flush_session);
       model.flush(cycle, flush_kill, flush_session);
+      last_stop_drive = cycle;
       beats_sent = 8;
       last_record_change = cycle;
       redirect(flush_target, 0);
@@ -714,6 +774,7 @@ module lrb_tb;
       bru_tag_q.delete(pick);
       bru_serial_q.delete(pick);
       if (restores) begin
+        last_stop_drive = cycle;
         beats_sent = 8;
         last_record_change = cycle;
         if (exit_taken)
@@ -811,7 +872,10 @@ module lrb_tb;
       default: ;
     endcase
 
+    // beat and data are don't-care without ren_map_valid, so they carry junk
     ren_map_valid = 0;
+    ren_map_beat = 3'(mix(cycle, 1, 88));
+    ren_map_data = {8'(mix(cycle, 2, 88)), 32'(mix(cycle, 3, 88)), 32'(mix(cycle, 4, 88))};
     if (beats_sent < 8 && cycle >= beat_next) begin
       int b;
       b = beat_order[beats_sent];
@@ -1180,6 +1244,8 @@ module lrb_tb;
     previous_replay = 0;
     decoder_mode = DONE;
     stall_reported = 0;
+    exit_map_changes.delete();
+    exit_map_last = ren_exit_map;
   endfunction
 
   task automatic fabric_reset(int length);
@@ -1405,11 +1471,114 @@ module lrb_tb;
     run_program(3000);
     commit_lag = 6;
     drain(600);
+    check_restore_after_table_reload();
+    check_retire_trains_its_own_loop();
     if (model.restores < 11)
       fail($sformatf("mispredict: only %0d restores after the image rounds", model.restores));
     check_counters("mispredict");
     if (model.restores < 8)
       fail($sformatf("mispredict: only %0d restores", model.restores));
+  endtask
+
+  // A restore must rebuild the map from the image's own offsets, and base(k) from its own record,
+  // after a younger session has reloaded the offset table and been described. The sweep's early
+  // exit resolves only once the shifted sweep has started, so every register of every lane's exit
+  // slice has another offset in the table, and the younger record's closing branch writes nothing.
+  task automatic check_restore_after_table_reload();
+    build_sweep_loop(10, 8'h4B);
+    build_shifted_sweep_loop(11, 8'h4C);
+    clear_program();
+    add_loop(11, 3);
+    add_straight(1);
+    add_loop(10, 3);
+    add_straight(1);
+    add_loop(10, 2);
+    add_straight(1);
+    add_loop(11, 3);
+    add_straight(2);
+    hold_until_next_session = 1;
+    decoders_wait_for_pending = 0;
+    run_program(5000);
+    hold_until_next_session = 0;
+    decoders_wait_for_pending = 1;
+    drain(400);
+  endtask
+
+  // A retire trains the retired session's loop even while a younger session of another loop is
+  // live. THRESHOLD 1 captures both loops after two runs, and the long retire lag keeps the first
+  // session's record live until the second loop has been captured. Only the first loop's own
+  // retire then brings its confidence to 2, which the next run needs under THRESHOLD 2.
+  task automatic check_retire_trains_its_own_loop();
+    int captures_before;
+    build_loop(12, 8'h4D, 4, 3, 0, ALIGNED);
+    build_loop(13, 8'h4E, 4, 2, 0, ALIGNED);
+    set_control(1, 1);
+    clear_program();
+    add_loop(12, 4);
+    add_straight(1);
+    add_loop(12, 4);
+    add_straight(1);
+    add_loop(13, 4);
+    add_straight(1);
+    add_loop(13, 4);
+    add_straight(1);
+    run_program(3000);
+    drain(300);
+    commit_lag = 60;
+    clear_program();
+    add_loop(12, 4);
+    add_loop(13, 4);
+    add_straight(2);
+    run_program(3000);
+    drain(600);
+    commit_lag = 6;
+    set_control(1, 2);
+    captures_before = model.captures;
+    clear_program();
+    add_loop(12, 4);
+    add_straight(2);
+    run_program(3000);
+    drain(300);
+    if (model.captures != captures_before + 1)
+      fail("retire training: the loop whose session retired was not captured under THRESHOLD 2");
+    set_control(1, 0);
+  endtask
+
+  // Map updates and restores keep the pool base's bits above the mask. A 16-tag pool at 496 sets
+  // all four of them. Eight loops of eight writers are each predicted at 3 iterations and leave
+  // after 2, so every register ends a session on a pool tag and is then restored onto one, and
+  // both exit maps show it. The sweep after each loop moves the live-outs back onto the renamer's
+  // own tags, or the next loop would find the pool held.
+  task automatic check_map_update_in_small_pool();
+    set_pool(9'h1F0, 4);
+    clear_program();
+    for (int k = 0; k < 8; k++) begin
+      build_block_loop(8 + k, 8'h50 | ((9 + k) & 15), 8 * k);
+      add_loop(8 + k, 3);
+      add_sweep();
+      add_loop(8 + k, 2);
+      add_sweep();
+    end
+    run_program(8000);
+    drain(300);
+    check_counters("map update in a small pool");
+    set_pool(9'h100, 8);
+  endtask
+
+  // In a pair row the second iteration reads live-ins from the map like the first. Six bodies of
+  // four read every register as a live-in.
+  task automatic check_pair_row_live_ins();
+    clear_program();
+    for (int k = 0; k < 6; k++) begin
+      build_live_in_loop(k, 8'h60 | k, 12 * k);
+      add_loop(k, 5);
+      add_straight(1);
+      add_loop(k, 5);
+      add_straight(1);
+    end
+    run_program(4000);
+    drain(300);
+    check_counters("pair row live-ins");
   endtask
 
   task automatic run_tags();
@@ -1522,6 +1691,8 @@ module lrb_tb;
     run_program(3000);
     drain(300);
     check_counters("tags after a flush with a live-out held");
+    check_map_update_in_small_pool();
+    check_pair_row_live_ins();
   endtask
 
   task automatic run_flush();
@@ -1741,11 +1912,12 @@ module lrb_tb;
     write_register(8'h10, model.captures);
     write_register(8'h1C, 0);
     model.replayed_presented = 0;
+    // 600 trips, so the run count and the predicted count need their tenth bit
     build_loop(1, 8'h82, 8, 4, 0, ALIGNED);
     clear_program();
-    add_loop(1, 300);
+    add_loop(1, 600);
     add_straight(1);
-    add_loop(1, 300);
+    add_loop(1, 600);
     add_straight(1);
     start_program();
     wait_for_replay(3000);
