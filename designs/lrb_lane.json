@@ -48,6 +48,7 @@
       "+test=mispredict",
       "+test=tags",
       "+test=flush",
+      "+test=credits",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
