@@ -1471,7 +1471,8 @@ module lrb_tb;
     run_program(3000);
     commit_lag = 6;
     drain(600);
-    check_restore_after_table_reload();
+    for (int older_sessions = 0; older_sessions < 3; older_sessions++)
+      check_restore_after_table_reload(older_sessions);
     check_retire_trains_its_own_loop();
     if (model.restores < 11)
       fail($sformatf("mispredict: only %0d restores after the image rounds", model.restores));
@@ -1484,23 +1485,37 @@ module lrb_tb;
   // after a younger session has reloaded the offset table and been described. The sweep's early
   // exit resolves only once the shifted sweep has started, so every register of every lane's exit
   // slice has another offset in the table, and the younger record's closing branch writes nothing.
-  task automatic check_restore_after_table_reload();
-    build_sweep_loop(10, 8'h4B);
-    build_shifted_sweep_loop(11, 8'h4C);
+  // Short sessions captured just before the sweep, and kept live by a long retire lag, put the
+  // sweep into record 1 or 2.
+  task automatic check_restore_after_table_reload(int older_sessions);
+    int tag_bits;
+    tag_bits = 16 * older_sessions;
+    build_sweep_loop(10, 8'h4B + tag_bits);
+    build_shifted_sweep_loop(11, 8'h4C + tag_bits);
+    build_loop(14, 8'h4F + tag_bits, 4, 3, 0, ALIGNED);
+    build_loop(15, 8'h40 + tag_bits, 4, 3, 0, ALIGNED);
     clear_program();
+    for (int i = 0; i < older_sessions; i++) begin
+      add_loop(14 + i, 3);
+      add_straight(1);
+    end
     add_loop(11, 3);
     add_straight(1);
     add_loop(10, 3);
     add_straight(1);
+    for (int i = 0; i < older_sessions; i++)
+      add_loop(14 + i, 3);
     add_loop(10, 2);
-    add_straight(1);
+    add_straight(6);
     add_loop(11, 3);
     add_straight(2);
+    commit_lag = older_sessions > 0 ? 40 : 6;
     hold_until_next_session = 1;
     decoders_wait_for_pending = 0;
     run_program(5000);
     hold_until_next_session = 0;
     decoders_wait_for_pending = 1;
+    commit_lag = 6;
     drain(400);
   endtask
 
