@@ -1,0 +1,202 @@
+Mutant draws
+============
+
+The release run left seven survivors in the top's default draw of mutants and
+three in the lane's. We drew the mutants group twice more at each level, with
+seeds 7 and 11, to see how far the testbench falls short on mutants that no
+earlier run had looked at. Both new draws of the top failed the bar of 85% of
+all mutants (73.3% and 80%), and seed 11 of the lane failed it too (83.3%). The
+testbench then got the checks below, and every draw was run again.
+
+Each draw was run alone, from a clean clone of the commit named, with its own
+output folder::
+
+    signoff run signoff/lrb_lane.toml --only mutants -j 4 [--seed N] --out DIR
+    signoff run signoff/lrb_top.toml --only mutants -j 4 [--seed N] --out DIR
+
+"Before" is the release testbench at ``79bf88a`` and "after" is ``2be61ab``.
+The default draw is the one without ``--seed``. A top run took about 14.5
+minutes and a lane run about one.
+
+New checks
+----------
+
+============================ ========================================================================
+Check                        Behaviour it holds the design to
+============================ ========================================================================
+Exit map hold                ``ren_exit_map`` holds its value between strobes. A change must be
+                             followed by a strobe within three cycles, or lie next to a flush or
+                             restore, which can cancel a strobe whose load was issued.
+Restore after a table reload A restore rebuilds the map from the image's own offsets and takes the
+                             branch offset of its own record, after a younger session has reloaded
+                             the offset table. A 64-writer sweep exits early, its resolution is held
+                             until a shifted sweep (other offsets for every register, a closing
+                             branch that writes nothing) has started, and the round runs with the
+                             sweep in records 0, 1 and 2.
+Retire training              A retire trains the retired session's loop while a younger session of
+                             another loop is live. Under ``THRESHOLD`` 1 both loops are captured, a
+                             60-cycle retire lag keeps the first record live, and under ``THRESHOLD``
+                             2 the first loop must be captured again.
+Map update in a small pool   Map updates and restores keep the pool base's bits above the mask. A
+                             16-tag pool at 496 and eight loops of eight writers, each predicted at 3
+                             iterations and leaving after 2, put every register on a pool tag in a
+                             session-end map and in a restored one.
+Pair-row live-ins            In a pair row the second iteration reads live-ins from the map. Six
+                             bodies of four read every register as a live-in.
+Map beat junk                ``ren_map_beat`` and ``ren_map_data`` carry junk while ``ren_map_valid``
+                             is low.
+600-trip loop                In the ``registers`` run, so that the run count and the predicted count
+                             use their tenth bit.
+Credits run for the lane     Starved credits fill the skid queues, so a lane mutant meets a queue
+                             holding more than one row.
+============================ ========================================================================
+
+The first five are tasks in ``tb/lrb_tb.sv`` (``check_exit_map_hold``,
+``check_restore_after_table_reload``, ``check_retire_trains_its_own_loop``,
+``check_map_update_in_small_pool`` and ``check_pair_row_live_ins``). The hold
+check runs in every cycle of every run, the restore and retire checks in the
+``mispredict`` run, and the small-pool and live-in checks in the ``tags`` run.
+Each was seen to fail on the mutant it was written for, in that draw's own
+mutated netlist, before the draws were run again. The lane's bench list now has
+eight runs and the top's stays at twelve, the most the sign-off command takes,
+so the new checks live inside existing runs.
+
+Catch rates
+-----------
+
+Caught means that a run failed or hung, over the mutants that were not
+replaced as equivalent or set aside. The bars are 85% of all and 70% of
+control mutants.
+
+===== ======= =================== ===================
+Level Draw    Before, all and ctl After, all and ctl
+===== ======= =================== ===================
+lane  default 29/30, 18/20        30/30, 19/20
+lane  7       26/30, 19/20        28/30, 20/20
+lane  11      25/30, 18/20        28/30, 18/20
+top   default 27/30, 16/20        27/30, 17/20
+top   7       22/30, 16/20        22/30, 17/20
+top   11      24/30, 15/20        25/30, 17/20
+===== ======= =================== ===================
+
+All three lane draws now pass both bars, and so does the top's default draw.
+The top's draws at seeds 7 and 11 still fail the bar for all mutants, at 73.3%
+and 83.3%. Eight of their thirteen remaining survivors in that group are
+single bits of the allocator's range masks. One of those is equivalent and the
+other seven are open, as the lists below describe.
+
+Survivors
+---------
+
+In the top's draws a mutant sits in one instance (``u_lane3`` say), while in
+the lane's draws it sits in the lane module and so in all eight lanes. That
+difference explains most of what follows.
+
+Every lane keeps a whole 64-entry map and images of all 64 registers, but after
+a restore only its own exit slice (registers ``8l`` to ``8l+7``) leaves the lane.
+No replay follows a restore without a session start, and a session start loads
+every map entry from the renamer's beats. So an image entry, or a restore sum,
+of a register outside the lane's slice never reaches an output of ``lrb_top``.
+Such mutants are equivalent at the top and can't be killed by any top-level
+bench. In a lane draw the same mutant sits in the lane that owns the register
+too, and there the new checks kill it. This also means that 56 of every 64
+image entries, and the restore paths of those map entries, have no effect on
+the top's outputs.
+
+Killed by the new checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===== ======= ===== ============================================================= =========================================
+Level Draw    No.   Mutant                                                        Killed by
+===== ======= ===== ============================================================= =========================================
+top   default 94    ``retire_hit[1]`` stuck at 1 in the retire loop select        retire training
+lane  default 0     restore sum takes the table's offset (r41)                    restore after a table reload
+lane  default 98    ``cmd_exit_q`` stuck at 1 at the exit map register            exit map hold
+lane  7       18    restore sum takes the table's offset (r52)                    restore after a table reload
+lane  7       104   image 2 clock gate enabled without ``load``                   map beat junk, then a restore of image 2
+lane  7       12    skid entry 0 loaded on every push                             ``credits`` run in the lane's list
+lane  11      1     pool base bit 6 dropped in a map update (``~mask``)           map update in a small pool
+lane  11      26    pool base bit 5 dropped in the restore sum of r18             map update in a small pool
+lane  11      15    ``table_written[51]`` stuck at 1 at a read port               pair-row live-ins
+top   7       106   record 0's closing-branch flag rewritten every cycle          restore after a table reload
+top   11      97    ``run_count[9]`` stuck at 0                                   600-trip loop
+top   11      107   record 2's closing-branch flag rewritten every cycle          restore after a table reload (record 2)
+top   11      25    written bit of an image 2 entry in ``u_lane2`` stuck at 0     restore after a table reload (record 2)
+===== ======= ===== ============================================================= =========================================
+
+Equivalent in use
+~~~~~~~~~~~~~~~~~
+
+These change no output under any input sequence that the specification
+allows, for the reason given. The sign-off command's proof did not finish on
+them, so they stay counted as survivors.
+
+===== ======= ======= ================================================================================================
+Level Draw    No.     Reason
+===== ======= ======= ================================================================================================
+top   default 0, 92,  Image entries outside the lane's exit slice (``u_lane7`` r37, ``u_lane6`` r56 to r63,
+              95, 106 ``u_lane3`` r48 to r55, ``u_lane5`` r32 to r39).
+top   11      6       Image entry of r14 in ``u_lane3``, outside its slice.
+top   default 17      The update's sum selected from the image (``u_lane0`` r37). During a replay the image named by
+                      ``cmd_checkpoint`` is the session's own, whose offsets equal the table's.
+top   default 19      ``ready`` set by a rollback. The restore stops the session, and no range is requested before
+                      the next session's prepare clears it.
+lane  11      31      Bit 1 of ``~mask``. ``POOL.SIZE_LOG2`` is at least 4, so mask bits 0 to 3 are always set.
+lane  11      6       ``s2_row_valid`` without reset or flush. The command register has no row in the flush cycle,
+                      and a reset of two cycles or more clears the command bits first.
+lane  11      98      ``capture_write_q`` without reset. Its inputs are reset, so it clears within a reset of
+                      two cycles.
+top   7       108     ``count_session`` without reset, same reason.
+lane  11      92      Macro C read at copy steps 0 and 1 instead of 2. The word taken at step 2 comes from the read
+                      one cycle earlier, of the same row.
+top   11      90      ``u_lane2`` reads macro ``m`` at every copy step, its own included.
+lane  7       9       Every macro read every cycle. Reads that no step uses, and a write in the same cycle still
+                      lands.
+lane  7       1       Lanes 4 to 7 read during a copy. The top takes copy words from lanes 0 to 3 only.
+lane  default 102     Capture writes for invalid slots. Those rows and lanes are never read before a capture
+                      writes them again (row 0 of lanes 4 to 7 is overwritten by the short-body copy).
+top   7       13      Clock gate of ``u_lane7`` skid entry 7 clocked on the falling edge. The entry takes the same
+                      word half a cycle early, and no entry is popped in the cycle it is written.
+top   7       107     ``dec_ready`` high while ``phase_next`` is FINISH, START or REPLAY. The decoders present
+                      nothing while they wait for an answer, so no group can be taken then.
+top   7       0       ``present_mask`` wrap arm at offset 148. A presented row spans at most eight tags, so a
+                      wrapping one never reaches offset 148 of a 256-tag pool.
+===== ======= ======= ================================================================================================
+
+Open, with a real gap in the tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===== ======= ========================= ====================================================================================
+Level Draw    No.                       What a test would need
+===== ======= ========================= ====================================================================================
+top   7       17, 23, 26, 28, 32        The allocator's range masks, one bit each (offsets 129, 181, 68, 233 and one
+top   11      17, 20                    wrap condition). A tag must be held by the renamer at that offset while a range
+                                        through it is checked, or a flush must fall between the presentation of two rows.
+                                        We tried a walk of single-tag ranges round the pool past the 64 live-outs of a
+                                        sweep, six rounds after a flush. It killed none of them, because the live-outs
+                                        did not land on those offsets, so it was not committed. Placing the live-outs on
+                                        each quarter of the pool in turn should cover the non-wrapping bits.
+top   7       92                        A transfer whose address phase falls in the second cycle of an ERROR response must
+                                        be accepted. The bench's AHB master starts a transfer only after the previous one
+                                        has finished, so it needs a pipelined mode.
+top   11      101                       ``flush_hit[2]`` stuck at 1. A killing flush must name another record while
+                                        record 2 is live and not younger than it, which needs three live sessions.
+top   11      104                       ``ren_exit_restore``, ``_session`` and ``_iteration`` rewritten between strobes.
+                                        The interface says only that ``ren_exit_map`` holds between strobes. If it says
+                                        the same of these fields, the hold check can cover them.
+top   11      0                         The acknowledge in the register file cleared while a request is still seen.
+                                        Not analysed.
+top   11      7                         A sum bit in ``u_lane7``. The register was not traced, so it is not known whether
+                                        it lies in the lane's slice.
+top   7       14                        The first stage of the core-ready synchronizer without the fabric reset. It changes
+                                        only which cycle an access just after the reset gets its ERROR. Not settled.
+===== ======= ========================= ====================================================================================
+
+What was not run
+----------------
+
+Only the mutants group was run. The bench, coverage and gate-level groups were
+not run by the sign-off command on the new testbench. Every run of both bench
+lists passed in Verilator on the plain RTL before the after-draws. The new
+draws were judged against the same bars as the default one and are not part of
+``make signoff``.
