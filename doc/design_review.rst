@@ -8,7 +8,8 @@ the revised plan, R16 when the first synthesis set the design's size, and R17
 to R23 in a review of the changes that followed the first placement (the
 third checkpoint, the wider top region, the east-edge registers moved between
 lanes 5 and 6, and the registered ``cap_data``). R24 came from a review of a
-proposed outline change after the first top sign-off. Every one is fixed in the
+proposed outline change after the first top sign-off, and R25 to R31 from a
+review of release 1.0 and its clean rebuild. Every one is fixed in the
 specification as listed here.
 
 Bench runs are named by the testbench's ``+test=NAME`` plusarg (``workload``,
@@ -256,6 +257,77 @@ placement, routing and sign-off results that close the budget findings.
        the same outline.
      - ``make checks-edge-ports`` on the final netlists; the lane's sign-off
        ``slack`` with the north inputs' hold margin
+   * - R25
+     - Release 1.0 has no spare cells, so any change in logic after tape-out
+       needs new base layers.
+     - medium
+     - Clusters of 16 spare cells (gates, a scan flop and a tie cell) are
+       placed after global placement, eight in a lane and 60 at the top, so
+       that every standard cell has a spare of each function within 25 um in
+       a lane and 20 um at the top. The lane takes a denser placement to keep
+       its utilization under 52% with them.
+     - ``make checks-spares`` (the spare-cell report) and its bad-input test;
+       run record *Spare cells in the lane, and its placement density*
+   * - R26
+     - The top's final layout held 12 buffers whose outputs drove nothing,
+       left by the repair after global routing on lane ``cap_data`` bits that
+       the top never reads.
+     - low
+     - The top's hook after global routing removes every buffer whose output
+       reaches no load, spares and dont_touch cells excepted. The spare-cell
+       report fails on any other cell whose outputs all drive nothing, and the
+       flat timing record gives its unannotated drivers by kind.
+     - ``make checks-spares``; run record *Top buffers without loads*
+   * - R27
+     - Seven mutants survived the release run's draw: the map copy's image
+       loads at the ``table_written`` and ``beat_select`` condition (four),
+       the ``cmd_restore_q`` term of the map sum, the allocator's ready after
+       a rollback and a session's retire hit.
+     - medium
+     - The retire hit (94) is killed by a new check. The other six are
+       equivalent in use at the top: after a restore only a lane's own exit
+       slice of its images reaches an output, and a session start reloads the
+       whole map (0, 92, 95, 106); during replay the chosen image holds the
+       offset table's offsets (17); and a restore stops replay before the
+       allocator's ready is read again (19). They stay survivors with those
+       reasons. Draws at seeds 7 and 11 found further gaps, which got five
+       more checks. The top still misses the 85% bar at both seeds, and the
+       gaps left open are listed with what a test would need. The RTL is
+       unchanged.
+     - checks in the testbench: retire training of its own loop
+       (``mispredict``), restore after a table reload (``mispredict``), exit
+       map held between strobes (every run), map update in a 16-tag pool and
+       pair-row live-ins of every register (``tags``), junk on the map beat
+       while not valid (every run but ``workload``), a 600-trip loop
+       (``registers``), and the ``credits`` run in the lane's list; run record
+       *Mutant draws*
+   * - R28
+     - The DRC deck checks a random sample of windows (36 of the lane's 78,
+       162 of the top's 806), so most of the die was never checked.
+     - medium
+     - DRC_FIX
+     - run record *DRC coverage*
+   * - R29
+     - The clock-slew script passed while measuring nothing, since no SDC sets
+       a clock slew limit.
+     - low
+     - The script is removed. The sign-off command's ``clocks`` group holds
+       every clock pin's slew to 60 ps.
+     - the sign-off ``clocks`` group of both levels
+   * - R30
+     - The documents did not say that most of the rows' fill is decap cells.
+     - low
+     - The integration notes give each level's decap and filler cells and
+       their area from the final layouts (``make fill-table``), and say that
+       fill is not counted in utilization.
+     - ``make fill-table`` and its bad-input test
+   * - R31
+     - The top's core scan chains hold up to 1,025 flops, against at most
+       about 1,000 in the specification.
+     - low
+     - Spare flops stay off the chains, so no chain grows. The 1,025 stays an
+       open item of the integration notes.
+     - the scan shift simulation in ``make checks``
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the

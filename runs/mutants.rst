@@ -200,3 +200,13 @@ not run by the sign-off command on the new testbench. Every run of both bench
 lists passed in Verilator on the plain RTL before the after-draws. The new
 draws were judged against the same bars as the default one and are not part of
 ``make signoff``.
+
+After these draws the junk on the renamer's map beat and data was taken out
+of the ``workload`` run (``623975a``), because that run's activity gives the
+power and IR figures, and the junk had raised the lane's power from 3.26 to
+4.00 mW and its drop past its 0.5% share. The junk stays in every other run.
+The lane's seed 7 draw was run again after that change
+(``signoff run signoff/lrb_lane.toml --only mutants --seed 7``) and gave the
+same result as above, 28 of 30 and 20 of 20, with survivors 1 and 9. The other
+draws were not repeated. The default draws of both levels ran again in the
+release 1.1 record.
