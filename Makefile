@@ -23,6 +23,8 @@ help:
 	@echo "  handoff-check-test  the hand-off checks on their bad cases in tests/cases, which must fail"
 	@echo "  fill-table    fill, decap and tap cells of both final layouts (FILL_BUILD, default build)"
 	@echo "  fill-table-test  the fill table on its bad case in tests/cases, which must fail"
+	@echo "  drc-windows   windows covered by sampled DRC runs of one level (DRC_RUNS, default build/lane_seed*)"
+	@echo "  drc-windows-test  the window count on its bad run folders in tests/cases, which must fail"
 	@echo "See tools/README.rst for the tools behind each step."
 
 include tools/flow.mk
@@ -81,6 +83,9 @@ eco-base:
 	  done; \
 	done
 	cd $(ECO_BASE) && sha256sum *_eco_base.* | tee eco_base.sha256
+
+# windows covered by sampled DRC runs
+-include flow/common/drc.mk
 
 # project's own sign-off scripts
 -include tools/checks.mk
