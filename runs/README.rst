@@ -11,7 +11,9 @@ the count), so the rest of each die is not checked by it. Records of the runs
 that decided something are beside this file. A trial row is a working copy
 that was not committed as it stood, and its record says what it held. The
 slack of a sign-off row with no DRC count comes from the slack, electrical
-and clocks groups alone.
+and clocks groups alone. A DRC draws row counts the markers of the release 1.1
+layouts over all the draws in its record, 14 at the lane (every window) and
+4 at the top (302 of 806 windows).
 
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
 Level      Commit    Stage      Cells             WNS      TNS      Hold    Overflow DRC   Area (um2)   Record
@@ -39,4 +41,6 @@ lrb_lane   4dceb5a   sign-off   22,782 placed     +80.0    0        +4.5    \-  
 lrb_lane   1aa39c1   clean      22,782 placed     +80.0    0        +4.5    \-       0     3,605 cells  release.rst
 lrb_top    1aa39c1   clean      51,629 placed     +67.1    0        +8.5    0        0     6,806 cells  release.rst
 lrb_top    32a5465   route      60,487            +62.9    0        +10.6   0        0     \-           top_dead_buffers.rst
+lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-       1     \-           drc_coverage.rst
+lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

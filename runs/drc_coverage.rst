@@ -1,0 +1,181 @@
+DRC window coverage of release 1.1
+==================================
+
+The sign-off deck checks a sample of each die's 10 um windows, 36 of the
+lane's 78 and 162 of the top's 806 in every run, and ``--seed`` draws
+another sample. We ran the drc group again with further seeds on the
+release 1.1 layouts until every lane window had been checked at least once,
+and ran four draws at the top side by side. The lane's GDS has SHA-256
+``0176daa1334f...`` and the top's ``798977921c12...``, as every run's
+report gives them. Each run had its own output folder under OUT, outside
+the build folder that holds the layouts::
+
+    signoff run signoff/lrb_lane.toml --only drc --seed N --out OUT/lane_seedN -j 2
+    signoff run signoff/lrb_top.toml --only drc --seed N --out OUT/top_seedN -j 2
+
+``flow/common/drc_windows.py`` reads the run folders and prints the tables
+below (``make drc-windows DRC_RUNS="..."``). A window's clip keeps the die
+area and every shape that touches the window, whole, so its top cell spans
+the whole die. The script therefore places each clip by the smallest box
+that meets all its routed shapes (M2 to M9, V1 to V9) and names it by the
+tile of the 10 um grid that holds the box's centre. Tiles are counted from
+the south-west corner, by column (west to east) and row (south to north),
+from 0. The script fails on a folder without clips, a report without the
+window count, or a grid that does not give that count
+(``make drc-windows-test``).
+
+Lane
+----
+
+Every lane window was checked, in 14 runs. The deck found one marker, in the
+south-west corner window that only seed 57 drew.
+
+===== ======= ===== ======= ========== ============= ============
+Seed  Drawn   New   Union   Markers    Stock markers Run (s)
+===== ======= ===== ======= ========== ============= ============
+1     36      36    36      0          18,544        606
+2     36      14    50      0          19,137        606
+3     36      6     56      0          17,860        648
+4     36      6     62      0          18,897        664
+5     36      1     63      0          19,186        670
+6     36      1     64      0          19,155        666
+7     36      3     67      0          19,946        846
+28    36      3     70      0          17,949        899
+27    36      2     72      0          19,609        936
+21    36      1     73      0          18,652        1,269
+37    36      1     74      0          19,190        1,277
+41    36      2     76      0          18,772        1,183
+57    36      1     77      1          18,954        1,193
+62    36      1     78      0          18,627        1,188
+===== ======= ===== ======= ========== ============= ============
+
+Run times are wall-clock times on a machine shared with other jobs, with up
+to four lane and four top runs of these side by side, so they grew from
+606 s to about 1,200 s as the load rose.
+
+The draw is not uniform. After seeds 1 to 6 the union stood at 64, where
+uniform draws of 36 would have left about two windows out, and the middle
+rows had mostly been drawn three to six times while the south row had been
+drawn once. Each run cuts all its clips within its first half minute, and a
+seed always draws the same windows (seed 3 cut again gave exactly its first
+36). Seeds 8 to 70 were therefore started one at a time, their clips read,
+and stopped before the deck ran. Those starts checked nothing. They only
+chose the seeds that were then run whole (27, 28, 21, 37, 41, 57 and 62).
+Over the 70 seeds the draws per window were as follows, with the south edge
+at the bottom and the west edge on the left:
+
+======= ===== ===== ===== ===== ===== =====
+Row     0     1     2     3     4     5
+======= ===== ===== ===== ===== ===== =====
+12      5     9     18    10    5     9
+11      8     26    23    16    13    15
+10      16    30    43    25    21    9
+9       23    35    37    31    23    2
+8       25    42    39    42    36    10
+7       43    52    54    52    51    38
+6       35    52    53    54    54    46
+5       47    59    67    51    58    33
+4       43    51    59    56    47    45
+3       42    52    47    57    47    49
+2       27    43    52    49    48    37
+1       2     23    32    24    30    1
+0       1     4     2     1     3     1
+======= ===== ===== ===== ===== ===== =====
+
+Uniform draws would give each window about 32. The four windows of the
+south corners were drawn once or twice in 70 seeds, so the default draw of
+``make signoff`` is unlikely to reach a fault there.
+
+The lane marker
+---------------
+
+Seed 57 failed::
+
+    FAIL  drc          3 of 4 items passed, 1192 s
+            fail rule/V5.M5.EN.1: 1 of 'Min. enclosure of V5 by M5 on at least two opposite sides : 11nm' at (7.36, 2.67) in lrb_lane; stock blocks have none
+
+The marker box is (7.344, 2.524) to (7.368, 2.812) um, on the net VSS. The
+grid holds there a single M5 wire of VSS, 24 nm wide, from 23 nm below the
+die edge up to the top of the southernmost M6 strap (y 2.524 to 2.812), at
+``( 7356 -23 ) ( 7356 2812 )`` in the final DEF. It meets the strap through
+a via of rule ``M6_M5widePWR1p152`` with a 24 by 288 nm cut and no enclosure
+(``via5_6_24_288_1_1_58_322``), and goes down to the M2 rail at y = 2.7 um
+through a VIA45, VIA34 and VIA23 stack, with like stacks to the rails
+below it. The cut is as wide as the wire, so M5 encloses it by nothing on
+either side. Every other M5 wire of either supply is a 216 nm strap at the
+5.4 um pitch. The wire is absent from the
+tap-cell stage and present from the power-grid stage on (a DEF written from
+each stage's database), and it lies between the south pins ``ren_uop[23]``
+(x = 7.212 um) and ``ren_uop[24]`` (x = 7.500 um), which stood at the die
+edge while the grid was built. No command of the lane's grid scripts draws a
+24 nm M5 wire, so it comes from the grid builder itself. Which of its steps
+made it was not traced further. The release 1.0 lane has the same wire, so
+its sign-off passed DRC on a sample that left this window out. The design
+was not changed.
+
+Because the top places the lane GDS eight times, the same shape stands once
+in each lane copy, at x = 61.55, 125.48, 189.42 and 253.36 um (lanes 0 to 3,
+flipped) and 359.44, 423.37, 487.74 and 551.68 um (lanes 4 to 7), all at
+y = 2.67 um.
+
+Stock markers
+-------------
+
+Markers in rules that stock blocks also break are counted and not judged.
+Over the 14 lane runs they fell in 11 rules, against 9 in the default draw of
+release 1.0. One of the two new rules, LIG.LISD.S.7 (8 to 28 markers a
+run), falls on TIELOx1 tie cells, of which the lane has 8 in release 1.1 and
+none in release 1.0. The other, V3.M4.AUX.2, showed only in seed 57, with 6
+markers on the via stacks of the VSS wire above (x = 7.356 um, one at each M2
+rail from y = 0 to 2.7 um). The top's draws gave 307,117 to 314,515 such
+markers in 15 rules.
+
+Top
+---
+
+Four draws ran side by side, started at 20:41 and 20:45 and finished
+between 22:28 and 22:38. All four passed with no marker, and together they
+checked 302 of the 806 windows.
+
+===== ======= ===== ======= ========== ============= ============
+Seed  Drawn   New   Union   Markers    Stock markers Run (s)
+===== ======= ===== ======= ========== ============= ============
+1     162     162   162     0          307,117       6,455
+2     162     56    218     0          314,515       6,524
+3     162     46    264     0          312,093       6,783
+4     162     38    302     0          310,935       6,529
+===== ======= ===== ======= ========== ============= ============
+
+The top's draw also favours some windows, those of its own logic in the
+middle of the strip. 84 windows were drawn by all four seeds and 154 by only
+one. By the part of the strip that holds a window's centre:
+
+====================================== ======== =======
+Part of the strip                      Windows  Checked
+====================================== ======== =======
+Top logic, x = 257 to 356 um           130      123
+Lanes                                  624      155
+Die edges and channels                 52       24
+All                                    806      302
+====================================== ======== =======
+
+Not covered
+-----------
+
+At the lane level nothing was left out: all 78 windows were checked, on the
+same lane GDS that the top places.
+
+At the top, 504 windows were not checked by these four draws, and
+``make drc-windows DRC_RUNS="build/top_seed1 ..."`` lists them. Of those, 469
+lie over the lanes. The lane's own shapes there were checked at the lane
+level, but the top's shapes above and around them (its M7 wiring, the M8 and
+M9 grid and the wires to the lane pins) were not. The others are 28 windows
+at the die's east and west edges and in the channels, and 7 at the edges of
+the top logic (column 29 row 4, column 30 row 12, and rows 0, 1, 2, 11 and
+12 of column 35, which runs from x = 346.0 to 355.9 um). None of the eight
+windows that hold a copy of the lane's V5.M5.EN.1 marker (row 0 of columns
+6, 12, 19, 25, 36, 42, 49 and 55) was drawn, so the top's deck has not shown
+that marker yet.
+
+Not run: more top draws (four draws took the two hours given), and any check
+of a change to the lane's power grid, since the design was not changed.
