@@ -305,7 +305,13 @@ placement, routing and sign-off results that close the budget findings.
      - The DRC deck checks a random sample of windows (36 of the lane's 78,
        162 of the top's 806), so most of the die was never checked.
      - medium
-     - DRC_FIX
+     - The drc group was run again with further seeds on the release 1.1
+       layouts. Fourteen lane draws checked all 78 windows and found one
+       marker (V5.M5.EN.1) on a 24 nm M5 VSS wire that the grid builder
+       leaves in the lane's south-west corner, in every lane copy and
+       already in release 1.0. It is traced to the grid step and stays open
+       in release 1.1. Four top draws checked 302 of 806 windows, with no
+       marker.
      - run record *DRC coverage*
    * - R29
      - The clock-slew script passed while measuring nothing, since no SDC sets

@@ -9,9 +9,10 @@ east and the control registers on the fabric's AHB-Lite bus from the west. The
 ports, formats and register fields are specified in the Wendover-LRB interface
 document, and these notes add what the chip and core integration needs.
 
-Every figure below names the run it comes from. "Clean run ``1aa39c1``" is the
-whole ``make signoff`` on a clean checkout of that commit, followed by
-``make handoff`` on the same build (run record *Release 1.0*).
+Every figure below names the run it comes from. "Clean run ``623975a``" is the
+whole ``make signoff`` on a clean checkout of that commit, release 1.1,
+followed by ``make handoff`` on the same build (run record *Release 1.1*).
+Release 1.0's figures are in its own record.
 
 Outline and orientation
 -----------------------
@@ -113,28 +114,28 @@ The block was timed with 35 ps of setup uncertainty on ``clk``, 75 ps on
 clocks is inside the block.
 
 The insertion delays and spreads were measured on the final layouts by the
-project's port-clock script (``make checks``) in the clean run ``1aa39c1``.
+project's port-clock script (``make checks``) in the clean run ``623975a``.
 Times are in ps from the clock pin, as a mean with the range in parentheses.
 
 ============================================== ===================== ===================== =====================
 Figure                                         SS                    TT                    FF
 ============================================== ===================== ===================== =====================
-``clk`` to the top's registers                 489.0 (474.4..498.4)  350.1 (338.3..357.0)  270.5 (260.0..276.4)
-``clk`` to the eight lanes' clock pins         263.2 (236.6..291.3)  189.6 (172.9..205.6)  147.4 (136.5..156.6)
-lane clock pin to the lane's registers         257.1 (247.0..267.1)  177.1 (168.1..183.6)  132.8 (123.5..139.8)
-lane registers after the top's, mean           31.3                  16.6                  9.7
-``hclk`` to the fabric registers               273.7 (271.6..274.8)  200.0 (198.4..201.2)  157.6 (155.9..159.0)
-spread of the top's ``clk`` port registers     13.8                  11.2                  9.8
-spread of a lane's port registers              7.4                   4.7                   5.0
-spread of the ``hclk`` port registers          2.0                   1.5                   1.6
+``clk`` to the top's registers                 459.4 (427.1..475.5)  331.3 (306.9..340.6)  256.9 (237.8..265.9)
+``clk`` to the eight lanes' clock pins         234.9 (223.5..256.5)  173.0 (164.9..184.0)  136.6 (130.5..143.2)
+lane clock pin to the lane's registers         227.3 (216.3..236.0)  158.9 (150.7..166.2)  120.8 (114.1..127.3)
+lane registers after the top's, mean           2.8                   0.6                   0.5
+``hclk`` to the fabric registers               278.9 (277.7..281.3)  206.9 (205.9..209.2)  164.8 (163.8..167.0)
+spread of the top's ``clk`` port registers     20.9                  17.7                  15.3
+spread of a lane's port registers              8.3                   6.0                   4.8
+spread of the ``hclk`` port registers          2.3                   2.2                   2.2
 ============================================== ===================== ===================== =====================
 
 A spread is the largest distance of a port register from its clock's mean.
 The script's limit is 62.5 ps on ``clk`` and 125 ps on ``hclk`` (5% of the
 period, or 30 ps if that is more). The sign-off command's own clock figures in
-the same run agree: a ``clk`` latency of 488.9 ps at SS, a port skew of 11.9 ps
-at the top and 10.2 ps in a lane, and a worst clock-pin slew at TT of 25.6 ps
-at the top and 27.0 ps in a lane, against 60 ps.
+the same run agree: a ``clk`` latency of 460.2 ps at SS, a port skew of 26.3 ps
+at the top and 10.9 ps in a lane, and a worst clock-pin slew at TT of 27.5 ps
+at the top and 30.2 ps in a lane, against 60 ps.
 
 Resets
 ------
@@ -222,7 +223,7 @@ VDD and VSS enter only through 24 bump pads on M9, which are the block's
 supply pins. The pads sit on a 50 um grid in two rows, twelve a row, with
 their origins rounded to the M9 tracks. Each pad is 14.8 um square, drawn as
 six 1.6 um bars on a 2.64 um pitch to meet the M9 width rule. The centres
-below are read from the top's final DEF in the clean run ``1aa39c1`` (cell
+below are read from the top's final DEF in the clean run ``623975a`` (cell
 origin plus 7.4 um).
 
 ===== ============ ========= ============================================================
@@ -253,13 +254,13 @@ activity comes from a simulation without cell delays, so glitch power is left
 out.
 
 ====================================== ========== ==========================================
-Part (clean run ``1aa39c1``)           Power (mW) Notes
+Part (clean run ``623975a``)           Power (mW) Notes
 ====================================== ========== ==========================================
-one lane                               3.31       macros 1.05 (estimate), clock 0.78, leakage 0.005
-eight lanes                            26.51
-top's own logic                        5.04       clock 1.65, leakage 0.08
-strip at the workload                  31.55
-strip at 1.25 times the workload       39.4       the load of the specification's IR target
+one lane                               3.26       macros 1.05 (estimate), clock 0.73, leakage 0.005
+eight lanes                            26.10
+top's own logic                        5.27       clock 1.85, leakage 0.06
+strip at the workload                  31.36
+strip at 1.25 times the workload       39.2       the load of the specification's IR target
 ====================================== ========== ==========================================
 
 At 1.25 times the workload the strip draws about 56 mA, or about 4.7 mA on
@@ -277,14 +278,14 @@ each of the top's 12 pads a rail.
 ======= ======== ===================== ===================== ============================
 Level   Rail     Drop at the workload  Share at the workload Run
 ======= ======== ===================== ===================== ============================
-lane    VDD      0.346% (2.42 mV)      0.5%                  lane sign-off, clean run ``1aa39c1``
-lane    VSS      0.345% (2.42 mV)      0.5%                  lane sign-off, clean run ``1aa39c1``
-top     VDD      0.578% (4.04 mV)      1.9%                  top sign-off, clean run ``1aa39c1``
-top     VSS      0.706% (4.94 mV)      1.9%                  top sign-off, clean run ``1aa39c1``
+lane    VDD      0.411% (2.88 mV)      0.5%                  lane sign-off, clean run ``623975a``
+lane    VSS      0.417% (2.92 mV)      0.5%                  lane sign-off, clean run ``623975a``
+top     VDD      0.704% (4.92 mV)      1.9%                  top sign-off, clean run ``623975a``
+top     VSS      0.699% (4.90 mV)      1.9%                  top sign-off, clean run ``623975a``
 ======= ======== ===================== ===================== ============================
 
-Added up per rail, the strip drops at most 1.05% (VSS) at the workload, which
-scales to about 1.31% at 1.25 times against the 3%. The drop of the package
+Added up per rail, the strip drops at most 1.12% (VSS) at the workload, which
+scales to about 1.40% at 1.25 times against the 3%. The drop of the package
 and bumps comes on top of this.
 
 The strip's map at 1.25 times the workload, with the lanes' drop added to the
@@ -298,7 +299,8 @@ top's, is drawn by ``make ir-maps``. The worst points below come from
 DFT
 ---
 
-Every flop is on a scan chain except the stages of the synchronizers. The
+Every flop is on a scan chain except the stages of the synchronizers and the
+spare flops. The
 block has 45 chains on ``scan_in[44:0]`` and ``scan_out[44:0]``. For shift,
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
 ``scan_en`` also drives the test enable of every clock gate.
@@ -315,13 +317,91 @@ Chains       Pins                       Clock      Flops                     ``s
 Lane ``l`` holds chains ``5l`` to ``5l + 4``, whose pins stand above it.
 
 The lengths were read from the final netlists by the project's scan shift
-simulation (``make checks``) in the clean run ``1aa39c1``, which shifted
-through all 45 chains (43,183 flops) with no mismatch. The longest chain has
+simulation (``make checks``) in the clean run ``623975a``, which shifted
+through all 45 chains (43,183 flops) with no mismatch and found the 124 spare
+flops off them. The longest chain has
 1,025 flops, so a full load takes 1,025 shift cycles, or 10.25 us at 100 MHz.
 A chain marked inverted passes an odd number of inversions, so its
 ``scan_out`` shows the complement of what was shifted in. The chains are
 stitched again after the clock tree in the order of its leaves, so only the
 delivered netlist gives their order.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers for a later fix in the
+metal layers alone. They stand in clusters of 16 RVT cells each: two INVx1,
+BUFx2, NAND2x1, NAND3x1, NOR2x1, NOR3x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+XOR2x1, XNOR2x1, AO22x1 (a 2:1 mux with one of the inverters on the select),
+an SDFHx1 flop and the TIELOx1 that ties the cluster's inputs low. The
+specification's section Spare cells gives their rules.
+
+A spare is named ``spare_NN_<function>``, where ``NN`` is the cluster number
+from 00 and the function is one of ``inv_a``, ``inv_b``, ``buf``, ``nand2``,
+``nand3``, ``nor2``, ``nor3``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``,
+``xor2``, ``xnor2``, ``ao22``, ``flop`` and ``tie``. The tie cell drives net
+``spare_NN_tie_lo``, which holds every input of the cluster except the flop's
+CLK. The flop's CLK is on a leaf of the ``clk`` tree, and its QN is open.
+The pattern ``spare_*`` names all of them.
+
+======= ======== ====== ============================================================
+Level   Clusters Cells  Cluster centres (um), numbered west to east, then south to north
+======= ======== ====== ============================================================
+lane    8        128    x = 14.74 and 44.23, y = 15.32, 45.97, 76.61 and 107.26 (00 to 07)
+top     60       960    top region: x = 272.13, 294.97, 317.82 and 340.66 (00 to 19);
+                        channels: x = 4.97 (20 to 24), 71.39 (25 to 29), 135.32 (30 to 34),
+                        199.26 (35 to 39), 413.53 (40 to 44), 477.68 (45 to 49),
+                        541.84 (50 to 54) and 608.09 (55 to 59);
+                        y = 12.26, 36.77, 61.29, 85.81 and 110.32 in every column
+======= ======== ====== ============================================================
+
+Lane coordinates are in the lane's own R0 frame. Lanes 0 to 3 are mirrored
+in the strip, so their clusters stand at the mirrored x. The detailed placer
+puts each cell on a legal site near its cluster's centre, so the final DEF
+gives the exact places. Each lane's clusters are the same in all eight
+instances, so the strip holds 64 lane clusters and 60 of the top's.
+
+The spare-cell check (``make checks-spares``) read these figures from the
+final layouts in the clean run ``623975a``. Each spare was in place with its
+own master, its inputs tied and its outputs open.
+
+======= =============== ========================================== ==========
+Level   Spare area      Worst distance to a spare of each function Limit
+======= =============== ========================================== ==========
+lane    16.56 um2       22.2 um (``aoi22``)                         25 um
+top     124.22 um2      17.9 um (``xor2``)                          20 um
+======= =============== ========================================== ==========
+
+The routed databases with the spares are saved by ``make eco-base`` (which
+``make handoff`` runs) as ``build/eco_base/lrb_lane_eco_base.odb`` and
+``lrb_top_eco_base.odb``, with their DEF and SDC, as the start of a change
+in metal only.
+
+Fill
+----
+
+The rows are filled after routing, mostly with the kit's decap cells. Fill
+is not counted in utilization, which takes the standard cells and taps
+alone. The counts come from ``make fill-table`` on the final layouts of the
+clean run ``623975a``.
+
+========================== =============== =============== =============== ===============
+Cells                      Lane, cells     Lane, um2       Top, cells      Top, um2
+========================== =============== =============== =============== ===============
+decap (DECAP*)             15,195          3,136.4         37,862          8,458.0
+plain fillers (FILLER*)    11,224          232.9           26,320          561.9
+taps                       1,365           39.8            8,856           258.2
+standard cells             22,271          3,593.3         52,765          6,965.7
+========================== =============== =============== =============== ===============
+
+The lane's figures are for one lane.
+
+
+A change in metal only may use the routing layers M1 to M6 in a lane and
+M1 to M7 at the top, with their vias from V1 upward. The cells' own shapes
+and every layer below M1, V0 included, stay as they are, and so does the
+power grid. A spare flop is not on a scan chain, so a change
+that uses one adds an unscanned register.
 
 Estimates
 ---------
@@ -376,14 +456,14 @@ Open items
 ----------
 
 The lane is signed off. The top is not: its sign-off in the clean run
-``1aa39c1`` ended in ``SIGNOFF OPEN`` on the port-buffer item below, which the
+``623975a`` ended in ``SIGNOFF OPEN`` on the port-buffer item below, which the
 sign-off command cannot judge. The strip is handed over from that routed
 layout with these items open.
 
-The lane's utilization now meets the 52% target and is no longer open. The
-project's measure reads 51.9% in the clean run ``1aa39c1`` (3,644.3 um2 of
-cells over 7,024.0 um2 of free core). The sign-off command's own measure,
-which counts the macros, reads 53.2%.
+The lane's utilization with its spares meets the 52% target. The project's
+measure reads 51.7% in the clean run ``623975a`` (3,633.1 um2 of cells over
+7,024.0 um2 of free core). The sign-off command's own measure, which counts
+the macros, reads 53.1%.
 
 .. list-table::
    :header-rows: 1
@@ -393,20 +473,26 @@ which counts the macros, reads 53.2%.
      - Figure (run)
      - Reason and what stands in
    * - Port buffers at the top (sign-off ``electrical``)
-     - 2,432 north and south ports with no buffer in the command's view (clean run ``1aa39c1``)
-     - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer inside its lane, which ``make checks-edge-ports`` confirms from both netlists. In the clean run ``1aa39c1`` the script failed on 72 ports, because it counted only ``BUF*`` cells while the lane's hold repair leaves an HB delay cell as the only cell behind those pins. The script of ``9ff6384`` also counts the HB cells, and on the same netlists it passes (2,432 checked, 0 unbuffered).
+     - 2,432 north and south ports with no buffer in the command's view (clean run ``623975a``)
+     - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer or HB delay cell inside its lane, which ``make checks-edge-ports`` confirms from both netlists (2,432 checked, 0 unbuffered in the same run).
+   * - DRC marker in the lane
+     - V5.M5.EN.1 at (7.36, 2.67) um in every lane copy (run record *DRC window coverage of release 1.1*, seed 57)
+     - The grid builder leaves a 24 nm M5 VSS wire between the south pins ``ren_uop[23]`` and ``ren_uop[24]``, and its via to the southernmost M6 strap has no M5 enclosure. The wire was already in release 1.0. It is not fixed in release 1.1.
    * - DRC on a sample of windows
-     - top 162 of 806 windows, lane 36 of 78, 0 markers judged (clean run ``1aa39c1``)
-     - The sign-off deck draws a sample of windows. No marker was judged in those windows, and the rest of the die was not checked by it. Markers of rules that stock blocks break too (307,875 at the top, 17,778 in a lane) are not judged.
-   * - Lane hold margin at FF
-     - +4.5 ps in the lane's sign-off, +10 ps flat (clean run ``1aa39c1``)
-     - Passes with little margin. The lane's worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, and its register-to-register paths have +15.1 ps. Flat timing of the top with all eight lanes reads +10 ps at FF in both modes.
+     - lane 78 of 78 windows, top 302 of 806 (the same record)
+     - The sign-off deck draws a sample of windows, and further seeds draw others. Every lane window was checked. At the top 469 windows over the lanes and 35 others were not, so the top's own wiring over the lanes was checked only in part. Markers of rules that stock blocks break too (308,181 at the top, 19,386 in a lane) are not judged.
+   * - Hold margin at FF
+     - lane +7.9 ps, top +9.6 ps, +7 ps flat (clean run ``623975a``)
+     - Passes with little margin. The lane's worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, and its register-to-register paths have +13.1 ps. Flat timing of the top with all eight lanes reads +7 ps at FF in both modes.
    * - Lane global route
-     - 14 gcell edges over the router's adjusted capacity by 14 tracks in all (flow log, clean run ``1aa39c1``)
-     - All of those edges had free tracks and detailed routing ended with no violation, but the lane leaves little routing room for an ECO.
+     - 50 gcell edges over the router's adjusted capacity by 52 tracks in all (flow log, clean run ``623975a``)
+     - All of those edges had free tracks and detailed routing ended with no violation. The denser placement that makes room for the spares leaves less routing room for a change in metal only.
    * - Longest scan chain
-     - 1,025 flops on chains 40 to 42 (clean run ``1aa39c1``)
-     - The specification puts a chain at about 1,000 flops at most. The top's four core chains hold 1,023 to 1,025 flops, which sets the tester's shift time.
+     - 1,025 flops on chains 40 to 42 (clean run ``623975a``)
+     - The specification puts a chain at about 1,000 flops at most. The top's four core chains hold 1,023 to 1,025 flops, which sets the tester's shift time. Spare flops are kept off the chains, so no chain grew.
+   * - Mutants at further draws
+     - top 73.3% at seed 7 and 83.3% at seed 11 against 85% (run record *Mutant draws*)
+     - The default draw passes at both levels. The gaps left at the other draws are listed with what a test would need.
    * - Macro views
      - typical only, 0.35 mW estimate
      - Every figure that involves a macro is an estimate.

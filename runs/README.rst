@@ -41,6 +41,9 @@ lrb_lane   4dceb5a   sign-off   22,782 placed     +80.0    0        +4.5    \-  
 lrb_lane   1aa39c1   clean      22,782 placed     +80.0    0        +4.5    \-       0     3,605 cells  release.rst
 lrb_top    1aa39c1   clean      51,629 placed     +67.1    0        +8.5    0        0     6,806 cells  release.rst
 lrb_top    32a5465   route      60,487            +62.9    0        +10.6   0        0     \-           top_dead_buffers.rst
+lrb_lane   65dae30   sign-off   22,271 placed     +81.3    0        +7.9    \-       \-    3,593 cells  lane_spares.rst
+lrb_lane   623975a   clean      22,271 placed     +81.3    0        +7.9    \-       0     3,593 cells  release_1_1.rst
+lrb_top    623975a   clean      52,765 placed     +45.6    0        +9.6    0        0     6,966 cells  release_1_1.rst
 lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-       1     \-           drc_coverage.rst
 lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

@@ -66,9 +66,10 @@ A smaller hold margin would also have saved area, but it gives away the
 picoseconds that flat timing of the whole design takes from hold inside a
 lane, so it was not kept. Density above 0.70 gave nothing more.
 
-The denser lane is harder to route. Global routing ends with 89 gcell edges
-over their adjusted capacity (release 1.0: 22), all of them with tracks left
-for detailed routing, which finishes with no violation. The worst spot is
+The denser lane is harder to route. Global routing ends with 50 gcell edges
+over their adjusted capacity by 52 tracks (release 1.0: 14 edges by 14
+tracks), all of them with tracks left for detailed routing, which finishes
+with no violation. The worst spot is
 just below the corridor band, at (34.2, 37.6) um.
 
 Partial sign-off of the final lane (``signoff run --only
