@@ -1139,6 +1139,11 @@ them under the target came from hold strings of the kit's delay cells, from
 placement that keeps no trial buffers, and from the lane's synthesis taking
 the longer search for area, with the outline unchanged.
 
+Release 1.1 adds eight spare clusters (16.6 um2) to the lane and places it
+at a density of 0.70, which shortens its wires and saves some 30 um2 of
+repair and hold buffers. Its final layout is at 51.7% (3,633 um2 of cells,
+taps and spares), and 53.1% by sign-off's measure.
+
 Corridor
 ~~~~~~~~
 

@@ -210,13 +210,20 @@ foreach bterm [$block getBTerms] {
 }
 lappend lines "\"scan_chains\": \[[join $entries {, }]\]"
 
+# Spare flops stay off the chains, so they are counted apart.
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    incr flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr flops
+    }
   }
 }
 lappend lines "\"flops\": $flops"
+lappend lines "\"spare_flops\": $spare_flops"
 lappend lines "\"faults\": \[[join [lmap fault $faults {string cat \" [string map {\" '} $fault] \"}] {, }]\]"
 
 set out [open $::env(REPORTS_DIR)/$stage.floorplan.json w]
