@@ -14,35 +14,40 @@ package bumps.
 ## Targets and results
 
 Unless a row names another run, the figures come from the whole `make signoff`
-on a clean checkout of `1aa39c1`, release 1.0 ([runs/release.rst](runs/release.rst)),
+on a clean checkout of `623975a`, release 1.1 ([runs/release_1_1.rst](runs/release_1_1.rst)),
 through the sign-off command's reports of both levels and the project's
 scripts (`make checks`). Figures that involve the SRAM macros rest on its
 typical-only view and the 0.35 mW estimate, so they are estimates.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Replay throughput, four-micro-op loop | 8 micro-ops a cycle | 8.00 | bench `workload`, clean run, `1aa39c1` |
-| Exit mispredict in to restored map out | at most 6 cycles | 5 | every bench run, clean run, `1aa39c1` |
-| Lane setup and hold, SS and FF, both modes | no negative slack | setup +80.0 ps (func, SS), hold +4.5 ps (func, FF; register paths +15.1 ps) | lane sign-off, clean run, `1aa39c1` |
-| Top setup and hold, SS and FF, both modes | no negative slack | setup +67.1 ps (func, SS), hold +15.4 ps (SS) and +8.5 ps (FF) | top sign-off, clean run, `1aa39c1` |
-| Flat timing, top with all eight lanes | no negative slack | func: setup +51 ps (SS), hold +10 ps (FF); shift: +123 ps, +10 ps | `make checks`, clean run, `1aa39c1` |
-| Static IR drop, lane (its 0.5% share at the workload) | 3% per rail at 1.25 times peak | 0.35% (2.42 mV) at 3.31 mW | lane sign-off, clean run, `1aa39c1` |
-| Static IR drop, top (its 1.9% share at the workload) | as above | 0.71% (4.94 mV) at 31.5 mW | top sign-off, clean run, `1aa39c1` |
-| Static IR drop, whole strip at 1.25 times peak | 3% per rail | VDD 0.79% (5.55 mV), VSS 0.88% (6.17 mV) on the strip maps; at most 1.15% and 1.31% with the top's and a lane's worst points simply added | `make ir-maps` on the clean run, `1aa39c1` |
-| SLVT share | at most 28% of cells | lane 0.1%, top 6.2%, whole design 1.4% | `make checks`, clean run, `1aa39c1` |
-| Lane utilization | 52% | 51.9% (3,644 um2 of cells and taps over 7,024 um2; 53.2% by the sign-off command's measure, which counts the macros) | `make checks`, clean run, `1aa39c1` |
-| Outline | 5:1, fixed at RTL freeze | 612.9 x 122.58 um (75,129 um2), lane 58.968 x 122.58 um (7,228 um2); both outline goals pass | sign-off, clean run, `1aa39c1` |
-| Cells | about 200,000 | 189,352 over both levels (lane 19,610 in synthesis, top 32,535) | top sign-off, clean run, `1aa39c1` |
-| Mutants caught, all and control | 85% and 70% | top 90% and 80%, lane 97% and 90% | sign-off, clean run, `1aa39c1` |
-| Coverage, lines and branches | 90% | top 98.7% and 98.0%, lane 100% and 100% | sign-off, clean run, `1aa39c1` |
+| Replay throughput, four-micro-op loop | 8 micro-ops a cycle | 8.00 | bench `workload`, clean run, `623975a` |
+| Exit mispredict in to restored map out | at most 6 cycles | 5 | every bench run, clean run, `623975a` |
+| Lane setup and hold, SS and FF, both modes | no negative slack | setup +81.3 ps (func, SS), hold +7.9 ps (func, FF; register paths +13.1 ps) | lane sign-off, clean run, `623975a` |
+| Top setup and hold, SS and FF, both modes | no negative slack | setup +45.6 ps (func, SS), hold +29.8 ps (SS) and +9.6 ps (FF) | top sign-off, clean run, `623975a` |
+| Flat timing, top with all eight lanes | no negative slack | func: setup +54 ps (SS), hold +7 ps (FF); shift: +91 ps, +7 ps | `make checks`, clean run, `623975a` |
+| Static IR drop, lane (its 0.5% share at the workload) | 3% per rail at 1.25 times peak | 0.417% (2.92 mV) at 3.26 mW | lane sign-off, clean run, `623975a` |
+| Static IR drop, top (its 1.9% share at the workload) | as above | 0.704% (4.92 mV) at 31.4 mW | top sign-off, clean run, `623975a` |
+| Static IR drop, whole strip at 1.25 times peak | 3% per rail | VDD 0.882% (6.18 mV), VSS 0.874% (6.12 mV) on the strip maps; at most 1.39% and 1.40% with the top's and a lane's worst points simply added | `make ir-maps` on the clean run, `623975a` |
+| SLVT share | at most 28% of cells | lane 0.2%, top 3.7%, whole design 1.0% | `make checks`, clean run, `623975a` |
+| Lane utilization, spares included | 52% | 51.7% (3,633 um2 of cells and taps over 7,024 um2; 53.1% by the sign-off command's measure, which counts the macros) | `make checks`, clean run, `623975a` |
+| Spare cells, distance to a spare of each function | lane 25 um, top 20 um | lane 8 clusters, 128 cells, 16.6 um2, 22.2 um; top 60 clusters, 960 cells, 124.2 um2, 17.9 um | `make checks`, clean run, `623975a` |
+| Outline | 5:1, fixed at RTL freeze | 612.9 x 122.58 um (75,129 um2), lane 58.968 x 122.58 um (7,228 um2); both outline goals pass | sign-off, clean run, `623975a` |
+| Cells | about 200,000 | 189,496 over both levels (lane 19,610 in synthesis, top 32,679) | top sign-off, clean run, `623975a` |
+| Mutants caught, all and control | 85% and 70% | top 90% and 85%, lane 100% and 95% (default draw; the draws at seeds 7 and 11 are in [runs/mutants.rst](runs/mutants.rst)) | sign-off, clean run, `623975a` |
+| Coverage, lines and branches | 90% | top 98.7% and 98.0%, lane 100% and 100% | sign-off, clean run, `623975a` |
 
-The lane reached its utilization target in three attempts
-([runs/lane_area.rst](runs/lane_area.rst)): hold repair after the tree takes
-the kit's HB delay cells, timing-driven placement keeps none of its trial
-buffers, and the lane's synthesis takes the longer search for area. Together
-they took the lane from 53.3% to 51.9%. The longer search also took the
-lane's synthesis from 20,247 to 19,610 cells, which is why the whole design
-now counts 189,352 cells where it counted 194,455. The RTL did not change.
+Release 1.1 adds spare cells to both levels for fixes in the metal layers
+alone: clusters of 16 RVT cells (gates, a scan flop and a tie cell) placed
+after global placement, 8 in each lane and 60 at the top, named
+`spare_NN_<function>`. The specification's section Spare cells gives their
+rules, the integration notes their places, and `make checks-spares` checks
+that each is still present, unresized, tied and unloaded. To fit the lane's
+spares under its 52% target, the lane is placed at a density of 0.70 instead
+of 0.55, which saves some 30 um2 of repair and hold buffers
+([runs/lane_spares.rst](runs/lane_spares.rst)). The top's hook after global
+routing now removes buffers that drive nothing
+([runs/top_dead_buffers.rst](runs/top_dead_buffers.rst)).
 
 The strip's IR maps at 1.25 times the workload, with each lane's own drop
 added at its place, are [doc/images/strip_ir_vdd.png](doc/images/strip_ir_vdd.png)
@@ -59,24 +64,24 @@ judge through a hardened lane. The rest of the top passed.
 
 Closed:
 
-- the specification, interface and review table (R1 to R24),
+- the specification, interface and review table (R1 to R31),
 - the full-size RTL, frozen at `34b6527` with one later change to the reset
   synchronizers' test bypass and its reason
   ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)),
 - the testbench with its reference model, twelve runs, coverage and mutants
   in CI, and `CHECKPOINTS` = 3,
-- both levels routed to GDS on the committed flow, with the lanes and bump
-  pads merged into the top,
+- both levels routed to GDS on the committed flow with their spare cells,
+  with the lanes and bump pads merged into the top,
 - every group of the lane's sign-off and every group but one of the top's,
 - the project's own scripts in [checks/](checks/).
 
 The sign-off command and the project's scripts each left something out, as
-their reports say. In the clean run at `1aa39c1`:
+their reports say. In the clean run at `623975a`:
 
 | Check | Result | What was not checked, or is an estimate |
 |---|---|---|
 | bench | pass | The lane has no testbench of its own. It is tested inside the top as `lrb_tb.dut.u_lane0` to `u_lane7`. |
-| mutants | pass | Survivors: lane 0, 98 and 102, top 0, 17, 19, 92, 94, 95 and 106. Set aside by rule without proof: top 15, 29 and 98, which change only a RAM's idle pins, unused reads, the order of words or scan mode. |
+| mutants | pass | Survivors of the default draw: lane 102, top 0, 17, 19, 92, 95 and 106. The top's six are equivalent at its ports ([runs/mutants.rst](runs/mutants.rst)). Set aside by rule without proof: top 15, 29 and 98, which change only a RAM's idle pins, unused reads, the order of words or scan mode. The top misses the 85% bar in the draws at seeds 7 (73.3%) and 11 (83.3%), which are not part of `make signoff`, and the gaps left open are listed there. |
 | size | pass | The top's count leaves out the cells inside the lanes and bump pads. The lane's 19,603 cells are read against the 46,000 of its limits file, twice the plan's 23,000. |
 | equiv, rtl | pass | Compared with `scan_en` and `test_mode` at 0 only, and not on `scan_out` (5 lane and 45 top outputs). The scan shift simulation covers the chains. |
 | structure | pass | Unread inputs that are listed with a reason: 1 in the lane (`test_mode`) and 33 at the top (AHB address bits 31 to 8, `ahb_hburst`, `ahb_hprot`, `ahb_htrans[0]`, `bru_tag[8]`). |
@@ -84,17 +89,17 @@ their reports say. In the clean run at `1aa39c1`:
 | macros | pass | The macro is not placed at the top level, so its views were compared in the lane only. |
 | routing | pass | Nets with a non-default rule were held to the LEF's spacing, not to that rule's. |
 | antenna | not applicable | The kit has no antenna rules. |
-| power | pass | Activity from a simulation without cell delays, so glitch power is left out. The macro power is the 0.35 mW estimate. At the top each lane counts with the 3.314 mW of its own run. |
+| power | pass | Activity from a simulation without cell delays, so glitch power is left out. The macro power is the 0.35 mW estimate. At the top each lane counts with the 3.262 mW of its own run. |
 | ir | pass | Static, with ideal supplies at the lane's 42 M6 pin shapes a rail and at one point on each of the top's 12 bump pads a rail. Package and bumps are not included. |
-| drc | pass | The deck ran on a sample of windows: 36 of the lane's 78 and 162 of the top's 806. The rest of the die was not checked. Markers in rules that stock blocks break too are not judged (17,778 in 9 rules in the lane, 307,875 in 15 rules at the top). The macro is a black box taken as its LEF pins. |
+| drc | pass | The deck ran on a sample of windows: 36 of the lane's 78 and 162 of the top's 806. Further draws with other seeds ([runs/drc_coverage.rst](runs/drc_coverage.rst)) checked all 78 lane windows in 14 draws and 302 of the top's 806 in four. They found one marker in the lane (below) and none at the top. Markers in rules that stock blocks break too are not judged (19,386 in 10 rules in the lane, 308,181 in 15 rules at the top). The macro is a black box taken as its LEF pins. |
 | lvs | pass | The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. The macro, the lanes and the bump pads were traced to their pins and not checked inside at the top. |
 | corners | pass | One set of RC rules serves the slow and the fast corner. |
 | slack | pass | Paths through the macro are estimates. The top is timed with the lane's Liberty views, not flat, and the project's flat timing covers that. |
 | electrical | lane pass, top open | Fanout is not checked, since neither Liberty nor the SDC limits it. The top's port-buffer item is open (below). |
 | constrained | pass | `rst_n` and `hresetn` are timed by a maximum delay alone, with no port budget. |
-| frozen, rebuilt, levels, faults | not applicable | No freeze, rebuilt view or fault is listed, and the lane holds no hardened block. The outline goals (`die_area_um2`) passed at both levels. |
+| frozen, rebuilt, faults | not applicable | No freeze, rebuilt view or fault is listed. The outline goals (`die_area_um2`) passed at both levels. |
 | record | not applicable | The clean run wrote its figures to `runs/signoff.csv` (15 lane and 16 top) and compared none. |
-| project scripts | 8 of 9 pass | Scan shift through all 45 chains, four-state reset, lane utilization, SLVT share, flat timing and port-register clocks passed. The edge-port script failed on 72 lane pins that meet one HB delay cell, since it counted only `BUF*` cells as buffers. Commit `9ff6384` counts the delay cells, as the sign-off command does, and the script then passed on the same build ([runs/release.rst](runs/release.rst)). |
+| project scripts | 10 of 10 pass | Scan shift through all 45 chains (124 spare flops off them), four-state reset, lane utilization, SLVT share, flat timing, port-register clocks, the lanes' buffers behind the top's edge ports, and the spare cells of both levels. |
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
 
@@ -105,14 +110,21 @@ Open, each with its figure and cause in [signoff/pending](signoff/pending):
   item is listed as a limit of the tool, and `make checks-edge-ports` confirms
   the lanes' buffers from both netlists in its place (2,432 ports, none
   unbuffered).
+- One DRC marker in the lane, V5.M5.EN.1 at (7.36, 2.67) um, which only a
+  further draw reached. The grid builder leaves a 24 nm M5 VSS wire in the
+  lane's south-west corner whose via to the M6 strap has no M5 enclosure.
+  It stands in every lane copy of the strip and was already in release 1.0.
+  It was traced to the grid step and is not fixed in release 1.1.
+- 504 of the top's 806 DRC windows, most of them over the lanes, were not
+  checked by any draw.
 
-Thin margins, all passing: the lane's hold at FF (+4.5 ps on the `dec_valid`
-to `cap_slot_valid` feed-through, +15.1 ps on register paths, and +10 ps
-flat), the lane's global route (14 gcell edges over the router's adjusted capacity,
-all with free tracks, and no violation after detailed routing), and the top's
-core scan chains of up to 1,025 flops against about 1,000. The notes for
-chip integration in [doc/integration.rst](doc/integration.rst) give the
-figures and their runs.
+Thin margins, all passing: hold at FF (lane +7.9 ps on the `dec_valid` to
+`cap_slot_valid` feed-through and +13.1 ps on register paths, top +9.6 ps,
+and +7 ps flat), the lane's global route (50 gcell edges over the router's
+adjusted capacity by 52 tracks since the denser placement, all with free tracks, and no
+violation after detailed routing), and the top's core scan chains of up to
+1,025 flops against about 1,000. The notes for chip integration in
+[doc/integration.rst](doc/integration.rst) give the figures and their runs.
 
 ## Documents
 
@@ -136,8 +148,10 @@ targets.
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the whole
 sign-off of the lane and then of the top, and then the project's own scripts
-(`make checks`). It takes about 50 minutes at eight jobs, and
+(`make checks`). It takes about 70 minutes at eight jobs, and
 `make signoff SIGNOFF_FLAGS=--record` also records the figures.
+`make fill-table` gives the decap, filler and tap cells of both final
+layouts.
 
 `make handoff` then writes the views for chip integration into
 `build/handoff/`: the GDS of the strip with the lanes and bump pads merged,
@@ -147,8 +161,11 @@ each level in each mode with every value in place, and the IR maps with their
 voltage data. `make ir-maps` draws the strip's IR maps at 1.25 times the
 workload. The file of each view is listed in the integration notes
 (Hand-off views), and `flow/handoff/views.txt` is the list that `make handoff`
-checks, failing on any view that is missing or empty. `make ir-maps` needs
-ImageMagick and the DejaVu fonts from Debian's packages.
+checks, failing on any view that is missing or empty. It also runs
+`make eco-base`, which checks the spare cells and saves each level's routed
+database, DEF and SDC as `build/eco_base/L_eco_base.*`, the start of later
+changes in metal only. `make ir-maps` needs ImageMagick and the DejaVu fonts
+from Debian's packages.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 its ASAP7 platform, and the synthesis, place-and-route, simulation and
@@ -158,16 +175,18 @@ best a link to a cache folder.
 
 ## Release
 
-Release 1.0 is `1aa39c1`, built and checked by `make signoff` on a clean
-checkout, followed by `make handoff` and `signoff run --release` on each level
-([runs/release.rst](runs/release.rst)).
+Each release is built and checked by `make signoff` on a clean checkout,
+followed by `make handoff` and `signoff run --release` on each level. A
+release stays buildable from its own commit.
 
-| Level | Verdict | Signed off |
-|---|---|---|
-| `lrb_lane` | `SIGNOFF PASS` (29 passed) | yes |
-| `lrb_top` | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item, which a release does not admit as open; `make signoff` gave `SIGNOFF OPEN` on it) | no |
+| Release | Commit | What changed | `lrb_lane` | `lrb_top` |
+|---|---|---|---|---|
+| 1.0 ([runs/release.rst](runs/release.rst)) | `1aa39c1` | first release | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
+| 1.1 ([runs/release_1_1.rst](runs/release_1_1.rst)) | `623975a` | spare cells in both levels, denser lane placement, no buffers without loads at the top, review findings R25 to R31 | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
 
-A level that ends in `SIGNOFF OPEN` is not signed off, even when its only
-open item is a limit of the tool. As long as the top ends so, Wendover-LRB is
-not signed off, and it is handed over from its best routed layout with the
-open items above.
+A release admits nothing open, so the top's port-buffer item, which
+`make signoff` reports as `SIGNOFF OPEN`, fails its release run. A level that
+ends in `SIGNOFF OPEN` is not signed off, even when its only open item is a
+limit of the tool. As long as the top ends so, Wendover-LRB is not signed
+off, and it is handed over from its best routed layout with the open items
+above.
