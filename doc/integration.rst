@@ -290,11 +290,12 @@ and bumps comes on top of this.
 
 The strip's map at 1.25 times the workload, with the lanes' drop added to the
 top's, is drawn by ``make ir-maps``. The worst points below come from
-``ir_summary.txt`` of ``make handoff`` in the clean run ``1aa39c1``:
+``ir_summary.txt`` of ``make handoff`` in the clean run ``623975a``:
 
-* VDD: ``doc/images/strip_ir_vdd.png``, worst 0.793% (5.55 mV), in ``u_lane3``
-* VSS: ``doc/images/strip_ir_vss.png``, worst 0.882% (6.17 mV), in the top's
-  clock tree
+* VDD: ``doc/images/strip_ir_vdd.png``, worst 0.882% (6.18 mV), at a leaf
+  clock buffer of ``u_lane3`` on its inner edge
+* VSS: ``doc/images/strip_ir_vss.png``, worst 0.874% (6.12 mV), in the top's
+  repair buffers at (133.6, 64.3) um
 
 DFT
 ---
