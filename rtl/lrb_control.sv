@@ -76,6 +76,7 @@ module lrb_control
 
   input  logic                          enable,
   input  logic [1:0]                    threshold,
+  input  logic                          pair_off,
   input  logic [TAG_BITS-1:0]           pool_base,
   input  logic [3:0]                    pool_size_log2,
   input  logic [7:0]                    tag_wait,
@@ -436,7 +437,7 @@ module lrb_control
     end else begin
       ren_exit_valid <= (restoring[3] && !bru_flush_valid) || replay_end;
       ren_map_request <= phase == START && start_beat == 4'd8 && drained && !requested && !stop;
-      if (restoring[3]) begin
+      if (restoring[3] && !bru_flush_valid) begin
         ren_exit_restore <= 1'b1;
         ren_exit_session <= restore_session[3];
         ren_exit_iteration <= restore_iteration[3];
@@ -679,6 +680,7 @@ module lrb_control
     .pass_sent(cmd_pass),
     .load(replay_rise),
     .length(body_length),
+    .pair_off(pair_off),
     .short_count(dests[2:0]),
     .trips(trips),
     .run(phase == REPLAY),

@@ -20,6 +20,7 @@ module lrb_regfile
 
   output logic        enable,
   output logic [1:0]  threshold,
+  output logic        pair_off,
   output logic [8:0]  pool_base,
   output logic [3:0]  pool_size_log2,
   output logic [7:0]  tag_wait,
@@ -106,7 +107,7 @@ module lrb_regfile
   // read data
   always_comb begin
     case (held_address)
-      CTRL_WORD: read_word = {29'd0, threshold, enable};
+      CTRL_WORD: read_word = {28'd0, pair_off, threshold, enable};
       POOL_WORD: read_word = {12'd0, pool_size_log2, 7'd0, pool_base};
       TAGWAIT_WORD: read_word = {24'd0, tag_wait};
       STATUS_WORD: read_word = {24'd0, status};
@@ -132,11 +133,13 @@ module lrb_regfile
     if (!rst_n) begin
       enable <= 1'b1;
       threshold <= 2'd2;
+      pair_off <= 1'b0;
       tag_wait <= 8'h10;
     end else begin
       if (write_access && held_address == CTRL_WORD) begin
         enable <= held_wdata[0];
         threshold <= held_wdata[2:1];
+        pair_off <= held_wdata[3];
       end
       if (write_access && held_address == TAGWAIT_WORD) begin
         tag_wait <= (held_wdata[7:0] == 8'd0) ? 8'd1 : held_wdata[7:0];

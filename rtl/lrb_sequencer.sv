@@ -14,6 +14,7 @@ module lrb_sequencer
 
   input  logic                      load,
   input  logic [8:0]                length,
+  input  logic                      pair_off,
   input  logic [2:0]                short_count,
   input  logic [ITERATION_BITS-1:0] trips,
   input  logic                      run,
@@ -56,6 +57,8 @@ module lrb_sequencer
 );
 
   // session shape, set at session start
+  // PAIR_OFF is sampled with the shape, so a session keeps the schedule it
+  // started with.
   logic [5:0]       rows;
   logic             short_body;
   logic [LANES-1:0] tail_lanes;
@@ -74,7 +77,7 @@ module lrb_sequencer
       pair_dests <= '0;
     end else if (load) begin
       rows <= 6'((length + 9'd7) >> 3);
-      short_body <= length <= 9'd4;
+      short_body <= length <= 9'd4 && !pair_off;
       tail_lanes <= 8'((16'd2 << (length[2:0] - 3'd1)) - 16'd1);
       tail_count <= {1'b0, length[2:0] - 3'd1} + 4'd1;
       pair_count <= {length[2:0], 1'b0};

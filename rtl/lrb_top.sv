@@ -101,6 +101,7 @@ module lrb_top
   // control registers
   logic                  enable;
   logic [1:0]            threshold;
+  logic                  pair_off;
   logic [TAG_BITS-1:0]   pool_base;
   logic [3:0]            pool_size_log2;
   logic [7:0]            tag_wait;
@@ -221,6 +222,7 @@ module lrb_top
     .core_ready(core_ready),
     .enable(enable),
     .threshold(threshold),
+    .pair_off(pair_off),
     .pool_base(pool_base),
     .pool_size_log2(pool_size_log2),
     .tag_wait(tag_wait),
@@ -295,6 +297,7 @@ module lrb_top
     .bru_retire_session(e0_retire_session),
     .enable(enable),
     .threshold(threshold),
+    .pair_off(pair_off),
     .pool_base(pool_base),
     .pool_size_log2(pool_size_log2),
     .tag_wait(tag_wait),
