@@ -7,7 +7,7 @@ CHECKS_TESTS := $(CHECKS_WORK)/tests
 # tools
 CHECK_SIMULATOR := poppy sim
 CHECK_TIMER := $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS)
-CHECK_RUN := cd $(FLOW_ROOT) && CHECK_SIMULATOR="$(CHECK_SIMULATOR)" CHECK_TIMER="$(CHECK_TIMER)" \
+CHECK_RUN := cd $(FLOW_ROOT) && LAYOUT_VARIANT=$(LAYOUT_VARIANT) CHECK_SIMULATOR="$(CHECK_SIMULATOR)" CHECK_TIMER="$(CHECK_TIMER)" \
   PLATFORM_DIR=$(ASAP7) $(PYTHON)
 
 # run-time views
@@ -183,7 +183,7 @@ checks-spares:
 	  --plan flow/lrb_lane/spares.txt --figures $(CHECKS_FIGURES) || status=1; \
 	$(CHECK_RUN) $(CHECK_SPARES) --build $(BUILD) --level lrb_top --cells flow/common/spare_cells.txt \
 	  --plan flow/lrb_top/spares.txt --lef $(VIEWS)/lrb_lane.lef --lef $(VIEWS)/lrb_bump.lef \
-	  --figures $(CHECKS_FIGURES) || status=1; \
+	  --used flow/lrb_top/spares_used.txt --figures $(CHECKS_FIGURES) || status=1; \
 	exit $$status
 
 # The bad layouts are patches of a small layout with two clusters, which
@@ -218,4 +218,11 @@ checks-spares-test:
 	grep -q "^FAIL: u_dead: dead cell (BUFx2_ASAP7_75t_R)" $(SPARE_TESTS)/dead.log
 	grep -q "^FAIL: spare_01_flop: CLK is on spare_01_tie_lo, not on a clock net$$" $(SPARE_TESTS)/unclocked.log
 	grep -q "^FAIL: spare_00_tie_lo: other load u_nand/B$$" $(SPARE_TESTS)/tie_load.log
+	for case in used_tied used_unknown; do \
+	  $(CHECK_RUN) $(SPARE_CASE) --def tests/cases/checks_spares.def --plan tests/cases/checks_spares_plan.txt \
+	    --used tests/cases/checks_spares_$$case.txt > $(SPARE_TESTS)/$$case.log 2>&1; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	grep -q "^FAIL: spare_00_inv: listed as used, but every input is still on spare_00_tie_lo$$" $(SPARE_TESTS)/used_tied.log
+	grep -q "^FAIL: spare_09_inv: listed as used, but no such spare in the layout$$" $(SPARE_TESTS)/used_unknown.log
 	@echo "spare check passed the small layout and failed on each of its bad copies, as expected"

@@ -18,6 +18,11 @@ EQCHECK := eqcheck
 OPENROAD := openroad
 LAYPNR_RUN := $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS)
 
+# The released layouts are the flow variant that LAYOUT_VARIANT names: since
+# release 1.2 a change in metal only on 1.1's routed layouts (eco), while
+# base is the flow from the RTL.
+LAYOUT_VARIANT ?= eco
+
 # run-time views
 VIEWS := $(BUILD)/views
 MACRO_LIB := $(VIEWS)/fakeram_32x46.lib
@@ -67,6 +72,8 @@ $(1)_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PLATFORM_TCL=$(FLOW_ROOT)/tools/hooks/keep_sdc.tcl FLOW_SDC=$(FLOW_ROOT)/$$($(1)_SDC) \
   -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
   -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+$(1)_FINAL := $(BUILD)/$(1)/results/asap7/$(1)/$(LAYOUT_VARIANT)
+$(1)_FINAL_ORFS := $$($(1)_ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT)
 
 # synthesis
 # A new netlist drops the flow's first database, so every stage after it is
@@ -166,7 +173,7 @@ $(1)-abstract:
 
 $(1)-views:
 	for corner in slow typical fast; do \
-	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	  $$($(1)_FINAL_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=views_$$$$corner FLOW_STAGE=6_final ABSTRACT_CORNER=$$$$corner \
 	    ABSTRACT_DIR=$(VIEWS) || exit 1; \
 	done
