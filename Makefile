@@ -17,6 +17,8 @@ help:
 	@echo "  L-images      layout pictures of a stage (STAGE, default 3_place)"
 	@echo "  L-orfs T=X    target X of the stock flow, such as clean_place"
 	@echo "  L-clean       remove the level's build folder"
+	@echo "  L-eco         release 1.2: the change in metal only on 1.1's routed database, to the final views"
+	@echo "  eco-base-1-1  release 1.1's routed databases, built from its own commit in build/base_1_1"
 	@echo "Hand-off to chip integration, after make signoff:"
 	@echo "  handoff       GDS, abstracts, netlists, SPEF, SDC by mode and the IR maps in build/handoff"
 	@echo "  ir-maps       IR maps at 1.25 times the workload's power, the strip's pictures into doc/images"
@@ -61,8 +63,8 @@ FILL_LEFS := $(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $(FILL_BUILD)/views/lr
 .PHONY: fill-table fill-table-test
 fill-table:
 	$(PYTHON) flow/common/fill_table.py --lef $(FILL_LEFS) \
-	  --level lrb_lane $(FILL_BUILD)/lrb_lane/results/asap7/lrb_lane/base/6_final.def \
-	  --level lrb_top $(FILL_BUILD)/lrb_top/results/asap7/lrb_top/base/6_final.def
+	  --level lrb_lane $(FILL_BUILD)/lrb_lane/results/asap7/lrb_lane/$(LAYOUT_VARIANT)/6_final.def \
+	  --level lrb_top $(FILL_BUILD)/lrb_top/results/asap7/lrb_top/$(LAYOUT_VARIANT)/6_final.def
 
 # The table must refuse a layout without a COMPONENTS section.
 fill-table-test:
@@ -79,7 +81,7 @@ eco-base:
 	mkdir -p $(ECO_BASE)
 	for level in lrb_lane lrb_top; do \
 	  for kind in odb def sdc; do \
-	    cp $(BUILD)/$$level/results/asap7/$$level/base/6_final.$$kind $(ECO_BASE)/$${level}_eco_base.$$kind || exit 1; \
+	    cp $(BUILD)/$$level/results/asap7/$$level/$(LAYOUT_VARIANT)/6_final.$$kind $(ECO_BASE)/$${level}_eco_base.$$kind || exit 1; \
 	  done; \
 	done
 	cd $(ECO_BASE) && sha256sum *_eco_base.* | tee eco_base.sha256
@@ -89,6 +91,9 @@ eco-base:
 
 # project's own sign-off scripts
 -include tools/checks.mk
+
+# release 1.2's change in metal only on 1.1's layouts
+include flow/common/eco.mk
 
 # bench, sign-off and continuous integration
 include signoff.mk

@@ -48,13 +48,18 @@ ci: function ci-lane ci-early
 # whole sign-off of every level from its final layout, lane first, then the
 # project's own scripts. A failing verdict doesn't stop the levels and scripts
 # after it, so one run reports on all of them; the target fails at the end.
+# Since release 1.2 each level's layout is the change in metal only on 1.1's
+# routed layout (make L-eco), and its synthesis the netlist that the
+# sign-off's equivalence compares with.
 signoff-lrb_lane:
-	$(MAKE) --no-print-directory lrb_lane-final
+	$(MAKE) --no-print-directory lrb_lane-synth
+	$(MAKE) --no-print-directory lrb_lane-eco
 	$(MAKE) --no-print-directory lrb_lane-views
 	$(SIGNOFF) run signoff/lrb_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-lrb_top:
-	$(MAKE) --no-print-directory lrb_top-final
+	$(MAKE) --no-print-directory lrb_top-synth
+	$(MAKE) --no-print-directory lrb_top-eco
 	$(SIGNOFF) run signoff/lrb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
@@ -88,22 +93,22 @@ HANDOFF_LIBS_fast := $(subst _SS_,_FF_,$(HANDOFF_LIBS_slow))
 HANDOFF_LEFS := $(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef
 
 # final layouts and abstracts, built only where missing
-LANE_FINAL := $(lrb_lane_RESULTS)/6_final.gds $(lrb_lane_RESULTS)/6_final.def $(lrb_lane_RESULTS)/6_final.v
-TOP_FINAL := $(lrb_top_RESULTS)/6_final.gds $(lrb_top_RESULTS)/6_final.def $(lrb_top_RESULTS)/6_final.v \
-  $(lrb_top_RESULTS)/6_final.odb
+LANE_FINAL := $(lrb_lane_FINAL)/6_final.gds $(lrb_lane_FINAL)/6_final.def $(lrb_lane_FINAL)/6_final.v
+TOP_FINAL := $(lrb_top_FINAL)/6_final.gds $(lrb_top_FINAL)/6_final.def $(lrb_top_FINAL)/6_final.v \
+  $(lrb_top_FINAL)/6_final.odb
 TOP_VIEWS := $(VIEWS)/lrb_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/lrb_top_$(corner).lib)
 
 $(LANE_FINAL) &:
-	$(MAKE) --no-print-directory lrb_lane-final
+	$(MAKE) --no-print-directory lrb_lane-eco
 
 $(TOP_FINAL) &:
-	$(MAKE) --no-print-directory lrb_top-final
+	$(MAKE) --no-print-directory lrb_top-eco
 
 # The strip's abstract has no lane corridor to cut, and its supply pins are
 # the bump pads, so it is written by its own script, one corner a session.
-$(TOP_VIEWS) &: $(lrb_top_RESULTS)/6_final.odb $(HANDOFF_SCRIPTS)/top_abstract.tcl
+$(TOP_VIEWS) &: $(lrb_top_FINAL)/6_final.odb $(HANDOFF_SCRIPTS)/top_abstract.tcl
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(lrb_top_ORFS) run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/top_abstract.tcl \
+	  $(lrb_top_FINAL_ORFS) run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/top_abstract.tcl \
 	    RUN_LOG_NAME_STEM=handoff_views_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(VIEWS) || exit 1; \
 	done
 
@@ -147,20 +152,20 @@ lrb_lane_HANDOFF_RUN := $(LANE_SIGNOFF_RUN)
 lrb_top_HANDOFF_RUN := $(TOP_SIGNOFF_RUN)
 
 define handoff_sdc
-$(HANDOFF)/$(1)_$(2)_$(3).sdc: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v $$($(1)_SDC) \
+$(HANDOFF)/$(1)_$(2)_$(3).sdc: $$($(1)_FINAL)/6_final.def $$($(1)_FINAL)/6_final.v $$($(1)_SDC) \
     $(HANDOFF_SCRIPTS)/write_sdc.tcl $(HANDOFF_SCRIPTS)/read_sdc.tcl \
     $(filter $(HANDOFF_WORK)/%,$(call handoff_writer_libs,$(3))) | handoff-runs handoff-lane-views
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cd $(HANDOFF_WORK) && HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	  HANDOFF_LIBS="$(call handoff_writer_libs,$(3)) $(call $(1)_HANDOFF_LIBS,$(3))" \
-	  HANDOFF_LEFS="$(HANDOFF_LEFS) $($(1)_HANDOFF_LEFS)" HANDOFF_DEF=$$($(1)_RESULTS)/6_final.def \
+	  HANDOFF_LEFS="$(HANDOFF_LEFS) $($(1)_HANDOFF_LEFS)" HANDOFF_DEF=$$($(1)_FINAL)/6_final.def \
 	  HANDOFF_SPEF=$($(1)_HANDOFF_RUN)/parasitics/$(SIGNOFF_CORNER_$(3)).spef \
 	  HANDOFF_CONSTRAINTS=$(FLOW_ROOT)/$$($(1)_SDC) HANDOFF_SOURCE=$$($(1)_SDC) \
 	  HANDOFF_SDC=$$@ HANDOFF_EXPECT=$(HANDOFF_WORK)/$(1)_$(2)_$(3).expect \
 	  $(OPENROAD) -no_splash -threads 1 -exit $(HANDOFF_SCRIPTS)/write_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).write.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).write.log; rm -f $$@; exit 1; }
 	cd $(HANDOFF_WORK) && HANDOFF_DESIGN=$(1) HANDOFF_SDC=$$@ HANDOFF_EXPECT=$(HANDOFF_WORK)/$(1)_$(2)_$(3).expect \
-	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3)) $(call $(1)_HANDOFF_LIBS,$(3))" HANDOFF_NETLIST=$$($(1)_RESULTS)/6_final.v \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3)) $(call $(1)_HANDOFF_LIBS,$(3))" HANDOFF_NETLIST=$$($(1)_FINAL)/6_final.v \
 	  $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/read_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).read.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).read.log; rm -f $$@; exit 1; }
 	! sed -n '/read-back of .* starts/,/read-back of .* ends/p' $(HANDOFF_WORK)/$(1)_$(2)_$(3).read.log \
@@ -181,10 +186,10 @@ IR_COMMIT ?= $(shell git -C $(FLOW_ROOT) rev-parse --short HEAD)
 IR_SUPPLY := 0.7
 IR_OUT ?= $(HANDOFF)
 .PHONY: handoff-ir ir-maps
-handoff-ir: $(lrb_top_RESULTS)/6_final.def handoff-runs handoff-lane-views
+handoff-ir: $(lrb_top_FINAL)/6_final.def handoff-runs handoff-lane-views
 	cd $(FLOW_ROOT) && $(PYTHON) flow/handoff/strip_ir.py \
 	  --top-run $(patsubst $(FLOW_ROOT)/%,%,$(TOP_SIGNOFF_RUN)) --lane-run $(patsubst $(FLOW_ROOT)/%,%,$(LANE_SIGNOFF_RUN)) \
-	  --def $(lrb_top_RESULTS)/6_final.def --lane-lef $(VIEWS)/lrb_lane.lef --bump-lef $(VIEWS)/lrb_bump.lef \
+	  --def $(lrb_top_FINAL)/6_final.def --lane-lef $(VIEWS)/lrb_lane.lef --bump-lef $(VIEWS)/lrb_bump.lef \
 	  --supply $(IR_SUPPLY) --power-scale 1.25 --limit-pct 3 --top-share-pct 2.375 --lane-share-pct 0.625 \
 	  --commit $(IR_COMMIT) --out $(IR_OUT)
 
@@ -195,11 +200,11 @@ ir-maps: handoff-ir
 # the hand-off folder, checked against the list of views
 .PHONY: handoff handoff-check-test
 handoff: $(TOP_FINAL) $(TOP_VIEWS) handoff-lane-views handoff-runs $(HANDOFF_SDCS) handoff-ir eco-base
-	$(PYTHON) $(HANDOFF_SCRIPTS)/gds_cells.py $(lrb_top_RESULTS)/6_final.gds $(HANDOFF_SCRIPTS)/strip_cells.txt
-	cp $(lrb_top_RESULTS)/6_final.gds $(HANDOFF)/lrb_top.gds
-	cp $(lrb_top_RESULTS)/6_final.v $(HANDOFF)/lrb_top.v
-	cp $(lrb_lane_RESULTS)/6_final.gds $(HANDOFF)/lrb_lane.gds
-	cp $(lrb_lane_RESULTS)/6_final.v $(HANDOFF)/lrb_lane.v
+	$(PYTHON) $(HANDOFF_SCRIPTS)/gds_cells.py $(lrb_top_FINAL)/6_final.gds $(HANDOFF_SCRIPTS)/strip_cells.txt
+	cp $(lrb_top_FINAL)/6_final.gds $(HANDOFF)/lrb_top.gds
+	cp $(lrb_top_FINAL)/6_final.v $(HANDOFF)/lrb_top.v
+	cp $(lrb_lane_FINAL)/6_final.gds $(HANDOFF)/lrb_lane.gds
+	cp $(lrb_lane_FINAL)/6_final.v $(HANDOFF)/lrb_lane.v
 	cp $(VIEWS)/lrb_top.lef $(VIEWS)/lrb_lane.lef $(VIEWS)/fakeram_32x46.lib $(HANDOFF)/
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(VIEWS)/lrb_top_$$corner.lib $(VIEWS)/lrb_lane_$$corner.lib $(HANDOFF)/ || exit 1; \
@@ -217,11 +222,11 @@ handoff-check-test: $(TOP_FINAL) $(LANE_FINAL) handoff-lane-views
 	mkdir -p $(HANDOFF_WORK)
 	! $(HANDOFF_SCRIPTS)/check_views.sh $(FLOW_ROOT)/tests/cases/handoff_views_missing.txt $(FLOW_ROOT)/tests/cases
 	! $(HANDOFF_SCRIPTS)/check_views.sh $(FLOW_ROOT)/tests/cases/handoff_views_empty.txt $(FLOW_ROOT)/tests/cases
-	! $(PYTHON) $(HANDOFF_SCRIPTS)/gds_cells.py $(lrb_top_RESULTS)/6_final.gds $(FLOW_ROOT)/tests/cases/handoff_strip_cells_bad.txt
+	! $(PYTHON) $(HANDOFF_SCRIPTS)/gds_cells.py $(lrb_top_FINAL)/6_final.gds $(FLOW_ROOT)/tests/cases/handoff_strip_cells_bad.txt
 	for case in handoff_sdc_no_outputs handoff_sdc_sources; do \
 	  if HANDOFF_DESIGN=lrb_lane HANDOFF_SDC=$(FLOW_ROOT)/tests/cases/$$case.sdc \
 	    HANDOFF_EXPECT=$(FLOW_ROOT)/tests/cases/handoff_sdc_lane.expect \
-	    HANDOFF_LIBS="$(HANDOFF_LIBS_slow) $(VIEWS)/fakeram_32x46.lib" HANDOFF_NETLIST=$(lrb_lane_RESULTS)/6_final.v \
+	    HANDOFF_LIBS="$(HANDOFF_LIBS_slow) $(VIEWS)/fakeram_32x46.lib" HANDOFF_NETLIST=$(lrb_lane_FINAL)/6_final.v \
 	    $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/read_sdc.tcl > $(HANDOFF_WORK)/$$case.log 2>&1; then \
 	    echo "handoff-check-test: $$case read back cleanly"; exit 1; \
 	  fi; \

@@ -7,7 +7,8 @@ STAGES = ["6_final", "5_route", "4_cts", "3_place", "3_3_place_gp"]
 
 
 def results_dir(build, level):
-    return os.path.join(build, level, "results", "asap7", level, "base")
+    variant = os.environ.get("LAYOUT_VARIANT", "base")
+    return os.path.join(build, level, "results", "asap7", level, variant)
 
 
 def latest_stage(build, level):

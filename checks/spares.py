@@ -244,8 +244,12 @@ class Checker:
         scale = self.design.units
         return x / scale + width / 2, y / scale + height / 2
 
-    def cluster(self, prefix, functions, tie_master):
-        """Check one cluster; return the instances of it that exist."""
+    def cluster(self, prefix, functions, tie_master, used=()):
+        """Check one cluster; return the instances of it that exist.
+
+        A spare that a change in metal has used keeps its master and place,
+        and must be off the tie net and drive a load; the rest of the
+        cluster is checked as unused."""
         found = []
         tie = f"{prefix}_tie"
         tie_net = f"{prefix}_tie_lo"
@@ -261,6 +265,9 @@ class Checker:
             if self.design.components[name][1] is None:
                 self.faults.append(f"{name}: not placed")
             master = self.master(name)
+            if name in used:
+                self.used_cell(name, master, tie_net)
+                continue
 
             # inputs on the tie net, clock pins on a clock net
             for pin in master.signal_pins("INPUT"):
@@ -281,7 +288,8 @@ class Checker:
                     others = " ".join(f"{i}/{p}" for i, p in self.others(net, name, pin)[:3])
                     self.faults.append(f"{name}: connected, {pin} drives {net} with {others}")
 
-        # nothing but the cluster's own inputs on the tie net
+        # nothing but the cluster's own inputs on the tie net (a used spare's
+        # unused inputs, such as the scan pins of a used flop, may stay there)
         if tie_net in self.design.nets:
             allowed = {(name, pin) for name, _ in expected if name in self.design.components
                        for pin in self.master(name).signal_pins("INPUT")}
@@ -290,6 +298,18 @@ class Checker:
                 if (instance, pin) not in allowed:
                     self.faults.append(f"{tie_net}: other load {instance}/{pin}")
         return found
+
+    def used_cell(self, name, master, tie_net):
+        inputs = [pin for pin in master.signal_pins("INPUT") if master.pins[pin][1] != "CLOCK"]
+        if all(self.design.pin_net.get((name, pin)) == tie_net for pin in inputs):
+            self.faults.append(f"{name}: listed as used, but every input is still on {tie_net}")
+        loaded = False
+        for pin in master.signal_pins("OUTPUT"):
+            net = self.design.pin_net.get((name, pin))
+            if net and any(self.is_load(i, p) for i, p in self.others(net, name, pin)):
+                loaded = True
+        if not loaded:
+            self.faults.append(f"{name}: listed as used, but its output drives no load")
 
     def dead_cells(self, spares):
         """Cells other than spares whose every output drives nothing."""
@@ -321,6 +341,7 @@ def main():
     parser.add_argument("--cells", required=True, help="cluster contents: function and master per line")
     parser.add_argument("--plan", required=True, help="the level's distance and grids of clusters")
     parser.add_argument("--tie-master", default=TIE_MASTER)
+    parser.add_argument("--used", help="spares that a change in metal has used, one name a line")
     parser.add_argument("--figures", required=True)
     args = parser.parse_args()
 
@@ -344,11 +365,19 @@ def main():
             raise ValueError(f"no LEF for the tie cell {args.tie_master}")
         design = read_def(path)
         checker = Checker(design, masters)
+        used = []
+        for number, fields in (read_list(args.used) if args.used else []):
+            if len(fields) != 1:
+                raise ValueError(f"{args.used}:{number}: one spare name a line")
+            used.append(fields[0])
+        for name in used:
+            if not re.fullmatch(r"spare_\d\d_\w+", name) or name not in design.components:
+                checker.faults.append(f"{name}: listed as used, but no such spare in the layout")
 
         # clusters
         spares = set()
         for index in range(clusters):
-            spares.update(checker.cluster(f"spare_{index:02d}", functions, args.tie_master))
+            spares.update(checker.cluster(f"spare_{index:02d}", functions, args.tie_master, used))
         for instance in design.components:
             if instance.startswith("spare_") and instance not in spares:
                 checker.faults.append(f"{instance}: named as a spare but not in the plan")
@@ -391,6 +420,21 @@ def main():
             if nearest[worst] > limit:
                 checker.faults.append(f"{function}: {nearest[worst]:.1f} um from {cell_names[worst]} to the nearest "
                                       f"spare, over the plan's {limit:g} um")
+        # The plan's distance is a property of the base layers and is judged
+        # on every spare site; the distance to the nearest spare still unused
+        # is given for the next change.
+        remaining = {}
+        for function, _ in functions:
+            sites = [checker.centre(f"spare_{index:02d}_{function}") for index in range(clusters)
+                     if f"spare_{index:02d}_{function}" in spares and f"spare_{index:02d}_{function}" not in used
+                     and design.components[f"spare_{index:02d}_{function}"][1] is not None]
+            if not sites:
+                remaining[function] = None
+                continue
+            nearest = numpy.full(len(points), numpy.inf)
+            for x, y in sites:
+                nearest = numpy.minimum(nearest, numpy.hypot(points[:, 0] - x, points[:, 1] - y))
+            remaining[function] = float(nearest.max())
         faults += checker.faults
     except (ValueError, OSError, KeyError, IndexError) as error:
         figures.finish(args.figures, check, unmeasured, [f"cannot be checked: {error}"])
@@ -408,6 +452,9 @@ def main():
     values += [(f"{key}cells_{master}", count) for master, count in sorted(counts.items())]
     values += [(f"{key}distance_um_{function}", f"{distances[function][0]:.1f}" if distances[function] else "unmeasured")
                for function, _ in functions]
+    values += [(key + "used", len(used)), (key + "unused", len(spares) - len(used))]
+    values += [(f"{key}unused_distance_um_{function}", f"{remaining[function]:.1f}" if remaining.get(function) else "none left")
+               for function, _ in functions if any(name.endswith("_" + function) for name in used)]
     values += [(key + "worst_distance_um", f"{worst:.1f}" if worst is not None else "unmeasured"),
                (key + "distance_limit_um", f"{limit:g}"), (key + "standard_cells", len(cells)),
                (key + "dead_cells", len(dead))]
@@ -417,6 +464,13 @@ def main():
         present = sum(1 for index in range(clusters) if f"spare_{index:02d}_{function}" in spares)
         distance, farthest = distances[function] or (math.nan, "-")
         print(f"{function:<10} {master_name:<22} {present:>5} {distance:>12.1f}  {farthest}")
+    if used:
+        print(f"used by a change in metal ({len(used)}): {' '.join(used)}")
+        for function, _ in functions:
+            if any(name.endswith("_" + function) for name in used):
+                value = remaining.get(function)
+                print(f"  {function}: nearest unused spare at most {value:.1f} um away" if value
+                      else f"  {function}: no unused spare left")
     notes.append(f"layout {path}")
     figures.finish(args.figures, check, values, faults, notes)
 

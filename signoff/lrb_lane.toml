@@ -1,10 +1,16 @@
 include = "signoff/lrb_lane.limits.toml"
 design = "designs/lrb_lane.json"
 
+# Release 1.2 is release 1.1's routed layout changed in its metal layers
+# alone. The 1.1 base is rebuilt from that release's own commit.
+[vars]
+layout = "eco"
+base = "build/base_1_1/build/eco_base"
+
 [files]
 synth = "build/lrb_lane/results/asap7/lrb_lane/base/1_2_yosys.v"
-def = "build/lrb_lane/results/asap7/lrb_lane/base/6_final.def"
-gds = "build/lrb_lane/results/asap7/lrb_lane/base/6_final.gds"
+def = "build/lrb_lane/results/asap7/lrb_lane/$layout/6_final.def"
+gds = "build/lrb_lane/results/asap7/lrb_lane/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -85,3 +91,8 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[frozen]
+start = "$base/lrb_lane_eco_base.def"
+keep = ["netlist", "base_layers", "pins", "outline"]
+reason = "release 1.2 changes release 1.1's routed layout in metal only, so its cells, their places, the fill, the pins and the outline stay 1.1's"

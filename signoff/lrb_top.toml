@@ -1,10 +1,16 @@
 include = "signoff/lrb_top.limits.toml"
 design = "designs/lrb_top.json"
 
+# Release 1.2 is release 1.1's routed layout changed in its metal layers
+# alone. The 1.1 base is rebuilt from that release's own commit.
+[vars]
+layout = "eco"
+base = "build/base_1_1/build/eco_base"
+
 [files]
 synth = "build/lrb_top/results/asap7/lrb_top/base/1_2_yosys.v"
-def = "build/lrb_top/results/asap7/lrb_top/base/6_final.def"
-gds = "build/lrb_top/results/asap7/lrb_top/base/6_final.gds"
+def = "build/lrb_top/results/asap7/lrb_top/$layout/6_final.def"
+gds = "build/lrb_top/results/asap7/lrb_top/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +31,7 @@ model = ["tb/models/fakeram_32x46.sv"]
 [[macro]]
 name = "lrb_lane"
 lef = "build/views/lrb_lane.lef"
-gds = "build/lrb_lane/results/asap7/lrb_lane/base/6_final.gds"
+gds = "build/lrb_lane/results/asap7/lrb_lane/$layout/6_final.gds"
 lib = { slow = "build/views/lrb_lane_slow.lib", typical = "build/views/lrb_lane_typical.lib", fast = "build/views/lrb_lane_fast.lib" }
 report = "build/signoff/lrb_lane/report.json"
 
@@ -92,3 +98,8 @@ from = ["rst_n"]
 to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second"]
 modes = ["func"]
 reason = "rst_n asserts asynchronously and is released through the core reset synchronizer, whose output is the synchronous reset of every clk flop, the lanes' included"
+
+[frozen]
+start = "$base/lrb_top_eco_base.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "release 1.2 changes release 1.1's routed layout in metal only, so its cells, their places, the fill, the pins and the outline stay 1.1's"
