@@ -27,6 +27,8 @@ help:
 	@echo "  fill-table-test  the fill table on its bad case in tests/cases, which must fail"
 	@echo "  drc-windows   windows covered by sampled DRC runs of one level (DRC_RUNS, default build/lane_seed*)"
 	@echo "  drc-windows-test  the window count on its bad run folders in tests/cases, which must fail"
+	@echo "  gds-digest    compare GDS_A and GDS_B with the GDS writer's dates zeroed"
+	@echo "  gds-digest-test  the GDS comparison on its cases, equal but for dates, moved and cut"
 	@echo "See tools/README.rst for the tools behind each step."
 
 include tools/flow.mk
@@ -85,6 +87,22 @@ eco-base:
 	  done; \
 	done
 	cd $(ECO_BASE) && sha256sum *_eco_base.* | tee eco_base.sha256
+
+# The rebuilt 1.1 base against a GDS of release 1.1: equal but for the dates
+# that the GDS writer stamps (GDS_A and GDS_B), and the check's bad cases.
+GDS_DIGEST_TESTS := $(BUILD)/checks/tests/gds_digest
+.PHONY: gds-digest gds-digest-test
+gds-digest:
+	$(PYTHON) flow/common/gds_digest.py $(GDS_A) $(GDS_B)
+
+gds-digest-test:
+	rm -rf $(GDS_DIGEST_TESTS)
+	mkdir -p $(GDS_DIGEST_TESTS)
+	$(PYTHON) tests/cases/gds_digest_cases.py $(GDS_DIGEST_TESTS)
+	! cmp -s $(GDS_DIGEST_TESTS)/same.gds $(GDS_DIGEST_TESTS)/same_later.gds
+	$(PYTHON) flow/common/gds_digest.py $(GDS_DIGEST_TESTS)/same.gds $(GDS_DIGEST_TESTS)/same_later.gds
+	! $(PYTHON) flow/common/gds_digest.py $(GDS_DIGEST_TESTS)/same.gds $(GDS_DIGEST_TESTS)/moved.gds
+	! $(PYTHON) flow/common/gds_digest.py $(GDS_DIGEST_TESTS)/cut.gds
 
 # windows covered by sampled DRC runs
 -include flow/common/drc.mk

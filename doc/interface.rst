@@ -155,8 +155,12 @@ The buffer holds 8 group credits after reset, one for each group of the
 renamer's input queue. Presenting a group spends a credit and every
 ``ren_credit`` pulse returns one. Presenting an exit map spends none.
 
-``ren_exit_map`` holds its value between strobes and is unknown after reset
-until the first map is loaded, since it is data and not reset. A session-end map is
+Every ``ren_exit_*`` output holds its value between strobes of
+``ren_exit_valid``. A restore that a flush cancels in its last cycle gives no
+strobe and leaves them unchanged (since release 1.2; in 1.1 the restore, session
+and iteration fields were rewritten without a strobe). ``ren_exit_map`` is
+unknown after reset until the first map is loaded, since it is data and not
+reset. A session-end map is
 strobed after the session's last replayed group has been presented and before
 the first group that the decoders send after it. The renamer answers
 ``ren_map_request`` with the eight beats, in any order and with any gaps, after
@@ -236,7 +240,7 @@ takes wait states while it crosses.
 ======= ============== ====== ================ ==========================================================
 Offset  Register       Access Reset            Fields
 ======= ============== ====== ================ ==========================================================
-0x00    ``CTRL``       RW     0x0000_0005      [0] ``ENABLE`` new captures allowed; [2:1] ``THRESHOLD`` confidence needed to capture
+0x00    ``CTRL``       RW     0x0000_0005      [0] ``ENABLE`` new captures allowed; [2:1] ``THRESHOLD`` confidence needed to capture; [3] ``PAIR_OFF`` short bodies replay one iteration a cycle
 0x04    ``POOL``       RW     0x0008_0100      [8:0] ``BASE``; [19:16] ``SIZE_LOG2``, 4 to 8
 0x08    ``TAGWAIT``    RW     0x0000_0010      [7:0] cycles the allocator may wait for a range before a tag stop (a write of 0 is stored as 1)
 0x0C    ``STATUS``     RO     0x0000_0008      [0] capturing; [1] session starting; [2] replaying; [3] pool idle; [7:4] live session records
@@ -248,6 +252,13 @@ Offset  Register       Access Reset            Fields
 ======= ============== ====== ================ ==========================================================
 
 Other offsets read as zero and ignore writes. Bits not listed read as zero.
+``CTRL.PAIR_OFF`` (since release 1.2) is sampled when a replay session starts,
+in the cycle that its last map beat arrives. While it is 1, a body of four or
+fewer micro-ops replays one iteration a cycle on lanes 0 to ``N - 1``, as a
+longer body does, at ``N`` micro-ops a cycle instead of ``2N``. A write during
+a session changes nothing until the next session starts, so no session
+changes its schedule midway. It is meant to keep a fault in the pair schedule
+out of use, and costs the throughput of short loops only.
 ``POOL.BASE`` bits below the pool size read as zero. A write to ``POOL`` takes
 effect only while ``CTRL.ENABLE`` is 0, no session record is live and the pool
 is idle (``STATUS[3]``: every pool tag is free, none held by the renamer and
@@ -372,7 +383,7 @@ Case                                                         Outcome
 ``bru_valid`` during a restore (the next cycle)              handled in arrival order, one a cycle; an older iteration restores again, a younger one is ignored
 ``bru_valid`` and ``bru_flush_valid`` in one cycle           the flush is applied; the resolution only if its session survives the flush
 ``bru_valid`` after a restore of the same session            ignored for the restored iteration and later ones, and for younger sessions
-``bru_flush_valid`` one to three cycles after a restore      the restored map is not strobed on ``ren_exit_valid``, since the renamer rebuilds its map after a flush
+``bru_flush_valid`` one to three cycles after a restore      the restored map is not strobed on ``ren_exit_valid``, since the renamer rebuilds its map after a flush, and every ``ren_exit_*`` output holds
 ``bru_retire_valid`` and ``bru_valid`` for one session       the resolution first, then the record is freed
 ``bru_flush_valid`` in the cycle a capture starts            the flush wins and the capture does not start
 ``ren_release_*`` for a tag that the allocator checks        the release takes effect at the next cycle; the allocator never takes a held tag

@@ -318,6 +318,11 @@ single        ``N > 4``: ``ceil(N/8)`` rows per iteration, row ``r`` with ``cmd_
 pair          ``N <= 4``: row 0 every cycle, iteration ``j`` on lanes 0 to ``N - 1`` and ``j + 1`` on lanes 4 to ``N + 3``, the final row single when ``P - 1`` is odd
 ============= ===========================================================================================
 
+Pair mode is used only while ``CTRL.PAIR_OFF`` is 0. The sequencer samples
+the bit with the session's shape when the replay starts, and with the bit at 1
+a short body is replayed in single mode (one row of ``N`` lanes an iteration).
+The short-body copy still runs, so the session start takes as long either way.
+
 Every iteration needs its tag range at its first row, and a pair row needs both
 ranges. If only the first range is found, the row is issued single. A row is
 issued when the skid queue has room for it and its tags are there.
@@ -700,7 +705,8 @@ E1     record matched, ``base(k)`` by one subtraction, ``cmd_restore``, ``cmd_fl
 E2     lanes register the restore, top registers ``cmd_exit``, pending tags freed, pointer rolled back
 E3     every map copy holds the restored map, pipeline and skid queues empty
 E4     exit registers loaded, top registers ``ren_exit_valid`` (restore 1, session, ``k``), ``dec_replay``
-       falls with ``dec_resume_redirect`` if the session or a killed one was replaying
+       falls with ``dec_resume_redirect`` if the session or a killed one was replaying. A flush
+       in this cycle cancels the strobe, and the exit fields are then left as they were
 E5     renamer samples the restored map
 ====== ============================================================================================
 
