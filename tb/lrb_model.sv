@@ -57,6 +57,7 @@ class lrb_model;
   int pool_size;
   int mask;
   int tag_wait;
+  bit pair_off;
 
   // exit predictor
   bit predictor_valid[16];
@@ -162,6 +163,14 @@ class lrb_model;
   int tag_stops;
   int empty_stops;
 
+  // schedule of short bodies by session serial: CTRL.PAIR_OFF as sampled at the session's start,
+  // and the rows presented
+  bit session_pair_off[int];
+  int pair_rows[int];
+  int single_rows[int];
+  int short_row_cycle[int][$];
+  int short_row_uops[int][$];
+
   // pool idle flag (STATUS bit 3) as far as the model can tell: 0 idle, 1 held, 2 unknown
   int pool_view;
   int pool_view_changed;
@@ -195,6 +204,7 @@ class lrb_model;
     pool_size = 256;
     mask = 255;
     tag_wait = 16;
+    pair_off = 0;
     for (int i = 0; i < 16; i++) begin
       predictor_valid[i] = 0;
       predictor_tag[i] = 0;
@@ -280,6 +290,10 @@ class lrb_model;
     end
     pointer = 0;
     pointer_known = 1;
+  endfunction
+
+  function void set_pair_off(bit value);
+    pair_off = value;
   endfunction
 
   function void set_tag_wait(int value);
@@ -600,6 +614,29 @@ class lrb_model;
     generator_row = 0;
     row_times.delete();
     session_start_cycle = cycle;
+    start_schedule(generator_serial);
+  endfunction
+
+  // PAIR_OFF is sampled once a session's replay starts, so a later write leaves the session's
+  // schedule alone.
+  function void start_schedule(int serial);
+    session_pair_off[serial] = pair_off;
+    pair_rows[serial] = 0;
+    single_rows[serial] = 0;
+    short_row_cycle[serial] = {};
+    short_row_uops[serial] = {};
+  endfunction
+
+  function void short_body_row(int serial, bit pair, bit [7:0] valid);
+    if (pair)
+      pair_rows[serial]++;
+    else
+      single_rows[serial]++;
+    short_row_cycle[serial].push_back(now);
+    short_row_uops[serial].push_back($countones(valid));
+    if (pair && session_pair_off[serial])
+      mismatch($sformatf("pair row for iterations %0d and %0d in a session that started with PAIR_OFF set",
+                         generator_iteration, generator_iteration + 1));
   endfunction
 
   // the resume bits are checked where dec_replay falls
@@ -760,6 +797,7 @@ class lrb_model;
       if (pair && first_iteration + 1 > p - 1)
         mismatch($sformatf("pair row for iterations %0d and %0d beyond the predicted count %0d", first_iteration, first_iteration + 1, p));
       expected_valid = pair ? (low | (low << 4)) : low;
+      short_body_row(records[rec].serial, pair, valid);
     end else begin
       for (int l = 0; l < 8; l++)
         expected_valid[l] = (8 * generator_row + l < n);

@@ -195,6 +195,22 @@ module lrb_tb;
   int exit_map_changes[$];
   int last_stop_drive = -100;
 
+  // exit fields hold between strobes, and a flush at a set distance after a restore
+  bit exit_fields_known = 0;
+  bit [14:0] exit_fields_last;
+  int restore_flush_distance = 0;
+  int restore_flush_due = -1;
+  int restore_flush_target = 0;
+  bit exit_window_open = 0;
+  int exit_window_distance;
+  int exit_window_start;
+  int exit_window_end;
+  bit exit_window_failed;
+  bit exit_map_strict = 0;
+  bit [64*9+14:0] exit_window_outputs;
+  int exit_window_held[5] = '{default: 0};
+  int exit_window_strobes[5] = '{default: 0};
+
   // sessions as the branch unit sees them
   int session_segment[int];
   int session_offset[int];
@@ -538,6 +554,7 @@ module lrb_tb;
                   model.branch_tag.pop_front(), model.branch_marked.pop_front());
 
     check_exit_map_hold(strobe);
+    check_exit_fields_hold(strobe);
 
     if (strobe) begin
       if (!ren_exit_restore)
@@ -622,6 +639,74 @@ module lrb_tb;
       exit_map_strobed = 1;
       exit_map_changes.delete();
     end
+  endfunction
+
+  // ren_exit_restore, ren_exit_session and ren_exit_iteration change only in a strobe cycle, in
+  // every run. After a restore that a flush follows at restore_flush_distance, none of them may
+  // change until the window closes: up to three cycles the flush takes the strobe away, and at four
+  // the restored map is strobed. The map keeps the rule of check_exit_map_hold there, because it
+  // is loaded at E4 from a command registered at E2, unless exit_map_strict asks for it to hold too.
+  function automatic void check_exit_fields_hold(bit strobe);
+    bit [14:0] fields;
+    fields = {ren_exit_restore, ren_exit_session, ren_exit_iteration};
+    if (exit_fields_known && !strobe && fields != exit_fields_last)
+      fail($sformatf("ren_exit_restore/session/iteration changed from %0b/%0d/%0d to %0b/%0d/%0d with no strobe",
+                     exit_fields_last[14], exit_fields_last[13:12], exit_fields_last[11:0], ren_exit_restore,
+                     ren_exit_session, ren_exit_iteration));
+    exit_fields_last = fields;
+    exit_fields_known = 1;
+
+    if (!exit_window_open)
+      return;
+    if (strobe) begin
+      if (exit_window_distance <= 3)
+        fail($sformatf("restore strobed although a flush followed it by %0d cycles", exit_window_distance));
+      exit_window_strobes[exit_window_distance]++;
+      exit_window_open = 0;
+      return;
+    end
+    if (!exit_window_failed && fields != exit_window_outputs[64*9 +: 15]) begin
+      fail($sformatf("ren_exit_restore/session/iteration changed to %0b/%0d/%0d with no strobe, %0d cycles after a restore that a flush followed by %0d",
+                     ren_exit_restore, ren_exit_session, ren_exit_iteration, cycle - exit_window_start, exit_window_distance));
+      exit_window_failed = 1;
+    end
+    if (exit_map_strict && !exit_window_failed && ren_exit_map != exit_window_outputs[0 +: 64*9]) begin
+      fail($sformatf("ren_exit_map changed with no strobe, %0d cycles after a restore that a flush followed by %0d",
+                     cycle - exit_window_start, exit_window_distance));
+      exit_window_failed = 1;
+    end
+    if (cycle >= exit_window_end) begin
+      if (exit_window_distance > 3)
+        fail($sformatf("no restored exit map although the flush came %0d cycles after the restore", exit_window_distance));
+      else if (!exit_window_failed)
+        exit_window_held[exit_window_distance]++;
+      exit_window_open = 0;
+    end
+  endfunction
+
+  // Called where the branch unit drives a resolution that restores. The flush redirects to the
+  // first iteration of its target, so only an early exit, which resumes after the loop, is followed.
+  function automatic void arm_restore_flush();
+    if (restore_flush_distance == 0 || target_iteration != 0)
+      return;
+    restore_flush_due = cycle + restore_flush_distance;
+    restore_flush_target = target_segment;
+    exit_window_open = 1;
+    exit_window_distance = restore_flush_distance;
+    exit_window_start = cycle;
+    exit_window_end = cycle + restore_flush_distance + 12;
+    exit_window_failed = 0;
+    exit_window_outputs = {ren_exit_restore, ren_exit_session, ren_exit_iteration, ren_exit_map};
+  endfunction
+
+  function automatic void drive_restore_flush();
+    if (restore_flush_due != cycle)
+      return;
+    restore_flush_due = -1;
+    flush_request = 1;
+    flush_kill = 0;
+    flush_session = 0;
+    flush_target = restore_flush_target;
   endfunction
 
   function automatic void decoders_resume(bit resume_loop, bit resume_redirect);
@@ -723,6 +808,7 @@ module lrb_tb;
     if (drop_squashed)
       forget_squashed();
 
+    drive_restore_flush();
     if (flush_request) begin
       int orphan;
       flush_request = 0;
@@ -781,6 +867,7 @@ module lrb_tb;
           redirect(session_segment[serial] + 1, 0);
         else
           redirect(session_segment[serial], session_offset[serial] + iter + 1);
+        arm_restore_flush();
       end
       return;
     end
@@ -1249,6 +1336,9 @@ module lrb_tb;
     stall_reported = 0;
     exit_map_changes.delete();
     exit_map_last = ren_exit_map;
+    exit_fields_known = 0;
+    exit_window_open = 0;
+    restore_flush_due = -1;
   endfunction
 
   task automatic fabric_reset(int length);
@@ -2079,6 +2169,213 @@ module lrb_tb;
     model.set_control(1, 2);
   endtask
 
+  // A flush one to four cycles after a restore's resolution, in pair and single mode. The flush
+  // three cycles on meets the restore's last stage (E4), the case in which the exit fields used to
+  // load without their strobe. Each loop is trained at 9 trips and then leaves after 5 (pair mode)
+  // or 6, so that the restored iteration differs between the modes, and has a predictor entry of
+  // its own.
+  task automatic run_exit_hold();
+    string outputs;
+    set_control(1, 0);
+    for (int distance = 1; distance <= 4; distance++)
+      for (int index = 0; index < 2; index++) begin
+        if (index == 0)
+          build_loop(index, 8'hA0 + 2 * distance + index, 4, 3, 0, ALIGNED);
+        else
+          build_loop(index, 8'hA0 + 2 * distance + index, 12, 6, 1, ALIGNED);
+        restore_flush_distance = distance;
+        clear_program();
+        add_loop(index, 9);
+        add_straight(2);
+        add_loop(index, 5 + index);
+        add_straight(2);
+        run_program(3000);
+        restore_flush_distance = 0;
+        drain(300);
+      end
+    outputs = exit_map_strict ? "exit fields and map" : "exit fields";
+    for (int distance = 1; distance <= 3; distance++) begin
+      $display("exit hold: flush %0d cycles after a restore, %0d restores with the %s held", distance,
+               exit_window_held[distance], outputs);
+      if (exit_window_held[distance] < 2)
+        fail($sformatf("exit hold: %0d of 2 restores followed by a flush %0d cycles later were seen to hold",
+                       exit_window_held[distance], distance));
+    end
+    $display("exit hold: flush 4 cycles after a restore, %0d restores strobed", exit_window_strobes[4]);
+    if (exit_window_strobes[4] < 2)
+      fail($sformatf("exit hold: %0d of 2 restores followed by a flush 4 cycles later were strobed", exit_window_strobes[4]));
+    check_counters("exit hold");
+  endtask
+
+  // CTRL with PAIR_OFF; the model takes the setting once the write has crossed
+  task automatic set_schedule(bit enable, int threshold, bit pair_off);
+    write_register(8'h00, {28'd0, pair_off, 2'(threshold), enable});
+    wait_cycles(4);
+    model.set_control(enable, threshold);
+    model.set_pair_off(pair_off);
+  endtask
+
+  // replay rate of one session over the middle half of its rows
+  function automatic real session_rate(int serial);
+    int first;
+    int last;
+    int low;
+    int high;
+    int uops;
+    int rows;
+    rows = model.short_row_cycle[serial].size();
+    if (rows < 8)
+      return 0.0;
+    first = model.short_row_cycle[serial][0];
+    last = model.short_row_cycle[serial][rows - 1];
+    low = first + (last - first) / 4;
+    high = last - (last - first) / 4;
+    uops = 0;
+    for (int i = 0; i < rows; i++)
+      if (model.short_row_cycle[serial][i] >= low && model.short_row_cycle[serial][i] < high)
+        uops += model.short_row_uops[serial][i];
+    return real'(uops) / real'(high - low);
+  endfunction
+
+  function automatic void expect_schedule(int serial, bit pair_off, string what);
+    real rate;
+    rate = session_rate(serial);
+    $display("pair off: %s, session %0d, PAIR_OFF %0b, %0d pair rows, %0d single rows, %0.2f micro-ops a cycle", what,
+             serial, model.session_pair_off[serial], model.pair_rows[serial], model.single_rows[serial], rate);
+    if (model.session_pair_off[serial] != pair_off)
+      fail($sformatf("%s: session started with PAIR_OFF %0b, expected %0b", what, model.session_pair_off[serial], pair_off));
+    if (pair_off && (model.pair_rows[serial] != 0 || model.single_rows[serial] == 0))
+      fail($sformatf("%s: %0d pair and %0d single rows with PAIR_OFF set", what, model.pair_rows[serial], model.single_rows[serial]));
+    if (!pair_off && model.pair_rows[serial] == 0)
+      fail($sformatf("%s: %0d pair and %0d single rows with PAIR_OFF clear", what, model.pair_rows[serial], model.single_rows[serial]));
+  endfunction
+
+  // the serial of the session that the decoders wait on next
+  task automatic next_session(int limit, output int serial);
+    wait_for_replay(limit);
+    @(negedge clk);
+    serial = model.generator_serial;
+  endtask
+
+  // The run starts from a core reset, so that it can follow another run.
+  task automatic run_pair_off();
+    int serial;
+    int first;
+    int second;
+    int rows_at_write;
+
+    // at reset: CTRL 0x5, so a body of four pairs at 8 a cycle
+    core_reset(4);
+    wait_cycles(10);
+    expect_register(8'h00, 32'h0000_0005, "reset value of CTRL");
+    build_loop(0, 8'hB1, 4, 3, 0, ALIGNED);
+    clear_program();
+    for (int k = 0; k < 4; k++) begin
+      add_loop(0, 81);
+      add_straight(2);
+    end
+    start_program();
+    next_session(3000, serial);
+    run_program(6000);
+    drain(300);
+    expect_schedule(serial, 0, "at reset");
+    if (session_rate(serial) < 8.0)
+      fail($sformatf("pair off: %0.2f micro-ops a cycle at reset, the specification gives 8", session_rate(serial)));
+
+    // read-back of every CTRL bit
+    write_register(8'h00, 32'h0000_000D);
+    expect_register(8'h00, 32'h0000_000D, "CTRL with PAIR_OFF");
+    write_register(8'h00, 32'hFFFF_FFFF);
+    expect_register(8'h00, 32'h0000_000F, "CTRL written with ones");
+    write_register(8'h00, 32'hFFFF_FFF7);
+    expect_register(8'h00, 32'h0000_0007, "CTRL with PAIR_OFF cleared");
+    write_register(8'h00, 32'h0000_0008);
+    expect_register(8'h00, 32'h0000_0008, "CTRL with PAIR_OFF alone");
+
+    // short bodies with PAIR_OFF set: early and late exits, and a closing branch that writes
+    set_schedule(1, 0, 1);
+    build_loop(1, 8'hB2, 1, 0, 0, ALIGNED);
+    build_loop(2, 8'hB3, 2, 1, 0, ALIGNED);
+    build_loop(3, 8'hB4, 3, 3, 0, ALIGNED);
+    build_loop(4, 8'hB5, 4, 3, 0, ALIGNED);
+    build_loop(5, 8'hB6, 4, 3, 1, ALIGNED);
+    for (int index = 1; index <= 5; index++) begin
+      clear_program();
+      add_loop(index, 9);
+      add_straight(2);
+      add_loop(index, 5);
+      add_straight(2);
+      add_loop(index, 7);
+      add_straight(2);
+      add_loop(index, 10);
+      add_straight(2);
+      run_program(4000);
+      drain(300);
+    end
+    build_loop(6, 8'hB7, 4, 3, 0, ALIGNED);
+    clear_program();
+    add_loop(6, 81);
+    add_straight(2);
+    add_loop(6, 81);
+    add_straight(2);
+    start_program();
+    next_session(3000, serial);
+    run_program(3000);
+    drain(300);
+    expect_schedule(serial, 1, "set before the session");
+    if (session_rate(serial) != 4.0)
+      fail($sformatf("pair off: %0.2f micro-ops a cycle for a body of four, expected one iteration a cycle", session_rate(serial)));
+
+    // PAIR_OFF cleared during a session, then set during the next
+    build_loop(7, 8'hB8, 4, 3, 0, ALIGNED);
+    for (int round = 0; round < 2; round++) begin
+      bit started_off;
+      started_off = (round == 0);
+      clear_program();
+      if (round == 0) begin
+        add_loop(7, 300);
+        add_straight(2);
+      end
+      add_loop(7, 300);
+      add_straight(2);
+      add_loop(7, 300);
+      add_straight(2);
+      start_program();
+      next_session(3000, first);
+      wait_cycles(20);
+      set_schedule(1, 0, !started_off);
+      if (model.state != lrb_model::REPLAY || model.generator_serial != first)
+        fail("pair off: the write did not land inside the session");
+      rows_at_write = started_off ? model.single_rows[first] : model.pair_rows[first];
+      while (dec_replay)
+        @(negedge clk);
+      next_session(3000, second);
+      run_program(6000);
+      drain(300);
+      if (started_off ? model.single_rows[first] <= rows_at_write : model.pair_rows[first] <= rows_at_write)
+        fail("pair off: the session issued no row of its own schedule after the write");
+      expect_schedule(first, started_off, "written during the session");
+      expect_schedule(second, !started_off, "session after the write");
+    end
+
+    // a core reset clears PAIR_OFF
+    core_reset(4);
+    wait_cycles(10);
+    expect_register(8'h00, 32'h0000_0005, "CTRL after a core reset with PAIR_OFF set");
+    set_control(1, 0);
+    clear_program();
+    add_loop(7, 81);
+    add_straight(2);
+    add_loop(7, 81);
+    add_straight(2);
+    start_program();
+    next_session(3000, serial);
+    run_program(3000);
+    drain(300);
+    expect_schedule(serial, 0, "after a core reset");
+    check_counters("pair off");
+  endtask
+
   // random bodies: registers drawn from a window of the 64, so that narrow windows give many
   // rewrites and reads inside one group and wide ones reach every register in every slot
   function automatic void random_loop(int index, int loop_id, int n, int write_percent, int low, int width,
@@ -2280,14 +2577,26 @@ module lrb_tb;
 
     case (test_name)
       "workload": run_workload();
-      "bodies": run_bodies();
-      "mispredict": run_mispredict();
+      "bodies": begin
+        run_bodies();
+        run_pair_off();
+      end
+      "mispredict": begin
+        run_mispredict();
+        run_exit_hold();
+      end
       "tags": run_tags();
       "flush": run_flush();
       "credits": run_credits();
       "registers": run_registers();
       "resets": run_resets();
       "random": run_random();
+      "exit_hold": run_exit_hold();
+      "exit_map_hold": begin
+        exit_map_strict = 1;
+        run_exit_hold();
+      end
+      "pair_off": run_pair_off();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
