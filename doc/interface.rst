@@ -155,12 +155,16 @@ The buffer holds 8 group credits after reset, one for each group of the
 renamer's input queue. Presenting a group spends a credit and every
 ``ren_credit`` pulse returns one. Presenting an exit map spends none.
 
-Every ``ren_exit_*`` output holds its value between strobes of
-``ren_exit_valid``. A restore that a flush cancels in its last cycle gives no
-strobe and leaves them unchanged (since release 1.2; in 1.1 the restore, session
-and iteration fields were rewritten without a strobe). ``ren_exit_map`` is
-unknown after reset until the first map is loaded, since it is data and not
-reset. A session-end map is
+``ren_exit_restore``, ``ren_exit_session`` and ``ren_exit_iteration`` hold
+their values between strobes of ``ren_exit_valid``. A restore that a flush
+cancels in its last cycle gives no strobe and leaves them unchanged (since
+release 1.2; in 1.1 they were rewritten without a strobe). ``ren_exit_map`` is
+valid only in the cycle of a strobe, and the renamer must sample it only then.
+The lanes load their map copies two cycles before the strobe, so a restore
+that a flush cancels one or two cycles before its strobe still loads the
+restored map, and the map can also change in the cycles between a restore
+and its strobe. ``ren_exit_map`` is unknown after reset until the first
+map is loaded, since it is data and not reset. A session-end map is
 strobed after the session's last replayed group has been presented and before
 the first group that the decoders send after it. The renamer answers
 ``ren_map_request`` with the eight beats, in any order and with any gaps, after
@@ -383,7 +387,7 @@ Case                                                         Outcome
 ``bru_valid`` during a restore (the next cycle)              handled in arrival order, one a cycle; an older iteration restores again, a younger one is ignored
 ``bru_valid`` and ``bru_flush_valid`` in one cycle           the flush is applied; the resolution only if its session survives the flush
 ``bru_valid`` after a restore of the same session            ignored for the restored iteration and later ones, and for younger sessions
-``bru_flush_valid`` one to three cycles after a restore      the restored map is not strobed on ``ren_exit_valid``, since the renamer rebuilds its map after a flush, and every ``ren_exit_*`` output holds
+``bru_flush_valid`` one to three cycles after a restore      the restored map is not strobed on ``ren_exit_valid``, since the renamer rebuilds its map after a flush, and the exit fields hold (the map may change)
 ``bru_retire_valid`` and ``bru_valid`` for one session       the resolution first, then the record is freed
 ``bru_flush_valid`` in the cycle a capture starts            the flush wins and the capture does not start
 ``ren_release_*`` for a tag that the allocator checks        the release takes effect at the next cycle; the allocator never takes a held tag
