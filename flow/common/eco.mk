@@ -28,7 +28,9 @@ $$($(1)_FINAL)/6_1_fill.odb: $(BASE_ECO)/$(1)_eco_base.odb $(BASE_ECO)/$(1)_eco_
 	for stage in 6_0_base 5_route 6_1_fill; do \
 	  cp $(BASE_ECO)/$(1)_eco_base.sdc $$($(1)_FINAL)/$$$$stage.sdc || exit 1; \
 	done
-	$$($(1)_FINAL_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$$($(1)_FINAL_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_ODB=$$($(1)_FINAL)/6_0_base.odb ECO_OUT_ODB=$$($(1)_FINAL)/6_1_fill.odb
+	test -s $$@
 
 .PHONY: $(1)-eco
 $(1)-eco: $$($(1)_FINAL)/6_1_fill.odb
