@@ -94,6 +94,18 @@ def check(rules, facts):
         if not any(s["layer"] == layer for s in facts["supply_shapes"]):
             faults.append(f"no supply straps on {layer}")
 
+    # supply wire widths
+    for layer, width in rules.get("supply_min_width", {}).items():
+        shapes = [s for s in facts["supply_shapes"] if s["layer"] == layer]
+        if not shapes:
+            faults.append(f"no supply wires on {layer}")
+        for shape in shapes:
+            box = shape["box"]
+            narrow = min(box[2] - box[0], box[3] - box[1])
+            if narrow < width - 1e-6:
+                faults.append(f"{shape['net']} wire on {layer} {narrow:.3f} um wide at ({box[0]:.3f}, {box[1]:.3f}),"
+                              f" narrower than {width}")
+
     # pins
     matched = set()
     for rule in rules["pins"]:

@@ -20,6 +20,25 @@ if {![info exists corridor_low]} {
 }
 set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
+# south pins off the edge
+# The south pins are taken off while the grid is built and put back in
+# pdn_done.tcl, before the pin inset. At the edge, 288 nm apart, they kept
+# every M5 strap off the VSS rail along the south edge, and the grid builder
+# then fed that rail through a 24 nm strap whose via to M6 M5 does not
+# enclose (V5.M5.EN.1).
+set die [$block getDieArea]
+set ::lane_south_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] == [$die yMin]} {
+        lappend ::lane_south_pins [list $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+
 # standard cells
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

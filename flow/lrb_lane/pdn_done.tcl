@@ -50,4 +50,11 @@ foreach net [$block getNets] {
 }
 puts "Macro supply vias: $replaced replaced by vias with a [ord::dbu_to_microns $landing] um M4 landing"
 
+# south pins back
+foreach pin $::lane_south_pins {
+  lassign $pin bpin layer left bottom right top
+  odb::dbBox_create $bpin $layer $left $bottom $right $top
+}
+puts "South pins: [llength $::lane_south_pins] put back after the grid"
+
 source $::env(LANE_FLOW)/pin_inset.tcl
