@@ -64,9 +64,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # The pin and its track out to the edge keep the wide-metal spacing from the
-# straps, which the grid builder only cut round the pin at the edge, and
-# from the macros. A pin too near either moves to the nearest free track of
-# its edge.
+# straps and the macros. A pin too near either moves to the nearest free
+# track of its edge.
 set moved 0
 foreach pin $pins {
   lassign $pin bpin box edge
