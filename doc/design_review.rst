@@ -8,8 +8,9 @@ the revised plan, R16 when the first synthesis set the design's size, and R17
 to R23 in a review of the changes that followed the first placement (the
 third checkpoint, the wider top region, the east-edge registers moved between
 lanes 5 and 6, and the registered ``cap_data``). R24 came from a review of a
-proposed outline change after the first top sign-off, and R25 to R31 from a
-review of release 1.0 and its clean rebuild. Every one is fixed in the
+proposed outline change after the first top sign-off, R25 to R31 from a
+review of release 1.0 and its clean rebuild, and R32 to R35 from a review of
+release 1.1. Every one is fixed in the
 specification as listed here.
 
 Bench runs are named by the testbench's ``+test=NAME`` plusarg (``workload``,
@@ -334,6 +335,45 @@ placement, routing and sign-off results that close the budget findings.
      - Spare flops stay off the chains, so no chain grows. The 1,025 stays an
        open item of the integration notes.
      - the scan shift simulation in ``make checks``
+   * - R32
+     - A flush in the cycle of a restore's last stage (E4) cancels the
+       ``ren_exit_valid`` strobe but still rewrote ``ren_exit_restore``,
+       ``ren_exit_session`` and ``ren_exit_iteration``, which then described
+       a restore that the renamer never received. The interface also said
+       that ``ren_exit_map`` holds between strobes, which it does not: the
+       lanes load their copies two cycles before the strobe.
+     - medium
+     - Since release 1.2 the fields load only with their strobe (a change in
+       metal only with two spare cells at the top). The interface now says
+       that the fields hold between strobes and that the map is valid only at
+       a strobe. Holding the map too would need the lanes' logic, which a
+       change in the top's metal can't reach.
+     - the every-run field check and the ``exit_hold`` part of ``mispredict``
+       (both fail on 1.1's RTL); run record *Bench checks of release 1.2*
+   * - R33
+     - Pair mode, the most intricate schedule, could not be turned off, so a
+       fault found in it later could only be avoided by a change in the base
+       layers.
+     - medium
+     - ``CTRL.PAIR_OFF`` (bit 3, reset 0) is sampled at a session's replay
+       start and makes short bodies replay one iteration a cycle. Made with
+       six spare cells at the top (a spare flop with its reset, write and
+       read-back logic, and a gate on the short-body compare).
+     - the ``pair_off`` part of ``bodies`` (fails on 1.1's RTL); run record
+       *Bench checks of release 1.2*
+   * - R34
+     - The lane's grid left a 24 nm M5 VSS wire in its south-west corner
+       whose via to the M6 strap has no M5 enclosure (V5.M5.EN.1, R28).
+     - medium
+     - The wire is the only feed of the south edge's VSS rail, because the
+       south pins still stood at the edge while the grid was built and kept
+       every 216 nm strap off the rail. In release 1.2 its via becomes the
+       kit's enclosed M5 to M6 via, in metal on 1.1's base. The grid script
+       now lifts the south pins while the grid is built, so a build from the
+       RTL draws no such wire, and the floorplan check holds M5 and M6
+       supply wires to the straps' widths.
+     - the floorplan check in ``make lrb_lane-ci`` (fails on 1.1's grid);
+       run record *Lane grid marker*; the lane's drc draws of release 1.2
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the

@@ -178,7 +178,9 @@ The renamer:
 * answers ``ren_map_request`` with the eight ``ren_map_*`` beats once it has
   renamed every group presented before the request,
 * replaces its map with ``ren_exit_map`` on every ``ren_exit_valid`` strobe,
-  and
+  and samples the map only in that cycle (between strobes the map can
+  change, while ``ren_exit_restore``, ``ren_exit_session`` and
+  ``ren_exit_iteration`` hold), and
 * returns every pool tag it frees on ``ren_release_*``. The pool (register
   ``POOL``) belongs to the buffer, so the core's own free list must not hand
   out its tags, and no pool tag may be held when ``rst_n`` or a ``POOL`` write
@@ -206,7 +208,7 @@ before captures are enabled.
 =========== =========== ==========================================================================================================
 Register    Reset       Setting
 =========== =========== ==========================================================================================================
-``CTRL``    0x0000_0005 captures enabled, confidence threshold 2
+``CTRL``    0x0000_0005 captures enabled, confidence threshold 2, pair mode on (``PAIR_OFF`` at 0)
 ``POOL``    0x0008_0100 256 tags from tag 256, applied only with ``CTRL.ENABLE`` at 0, ``STATUS[7:4]`` at 0 and ``STATUS[3]`` at 1
 ``TAGWAIT`` 0x0000_0010 16 cycles before a session gives up on tags
 =========== =========== ==========================================================================================================
@@ -215,6 +217,14 @@ To move the pool, clear ``CTRL.ENABLE``, wait until ``STATUS[7:4]`` reads 0
 (every session retired or flushed) and ``STATUS[3]`` reads 1 (every pool tag
 back from the renamer), write ``POOL`` and set ``CTRL.ENABLE`` again. The
 counters at 0x10 to 0x20 can be read and written at any time.
+
+``CTRL.PAIR_OFF`` (bit 3, since release 1.2) is there to keep a fault in the
+two-iterations-a-cycle schedule out of use. With it set, loops of four or
+fewer micro-ops replay at one iteration a cycle (a four-micro-op loop at
+4.00 micro-ops a cycle instead of 8.00). Software can write it at any time:
+a session that is replaying keeps its schedule, and the bit takes effect at
+the next session's start. Its reset value keeps the reset value of ``CTRL``
+at 0x0000_0005.
 
 Supply and bumps
 ----------------
@@ -373,10 +383,32 @@ lane    16.56 um2       22.2 um (``aoi22``)                         25 um
 top     124.22 um2      17.9 um (``xor2``)                          20 um
 ======= =============== ========================================== ==========
 
+Release 1.2 is a change in metal only on release 1.1's routed layouts, and
+it used eight of the top's spares and none of the lane's:
+
+==================== ============================================================
+Spare                Use in release 1.2
+==================== ============================================================
+``spare_05_nand2``   restore stage 4 and no flush, inverted (exit fields' load)
+``spare_05_inv_a``   the same, true
+``spare_00_flop``    the ``PAIR_OFF`` register (QN gives its inverse)
+``spare_00_ao22``    its next value, inverted: hold or ``held_wdata[3]`` on a ``CTRL`` write
+``spare_00_nor2``    its next value with the core reset
+``spare_00_inv_b``   the core reset, inverted
+``spare_00_oai21``   ``CTRL`` bit 3 into the read word, inverted
+``spare_00_inv_a``   the same, true
+==================== ============================================================
+
+So 952 of the top's 960 spares and all 128 of each lane's are left. Cluster
+00 has only its BUFx2, NAND2, NAND3, NOR3, AOI21, AOI22, OAI22, XOR2 and
+XNOR2 left, and cluster 05 has no NAND2 and one inverter. The spare check
+reports, for each function that the change used, the distance to the nearest
+spare still unused.
+
 The routed databases with the spares are saved by ``make eco-base`` (which
 ``make handoff`` runs) as ``build/eco_base/lrb_lane_eco_base.odb`` and
-``lrb_top_eco_base.odb``, with their DEF and SDC, as the start of a change
-in metal only.
+``lrb_top_eco_base.odb``, with their DEF and SDC, as the start of a further
+change in metal only. Since release 1.2 these are the changed layouts.
 
 Fill
 ----
@@ -402,7 +434,11 @@ A change in metal only may use the routing layers M1 to M6 in a lane and
 M1 to M7 at the top, with their vias from V1 upward. The cells' own shapes
 and every layer below M1, V0 included, stay as they are, and so does the
 power grid. A spare flop is not on a scan chain, so a change
-that uses one adds an unscanned register.
+that uses one adds an unscanned register. Release 1.2's ``PAIR_OFF`` register
+is such a flop: scan can neither load nor observe it, so the manufacturing
+test does not cover it, its reset, write and read-back gates, or the
+short-body gate that it drives. A functional test that writes ``CTRL`` bit 3,
+reads it back and replays a short loop exercises them.
 
 Estimates
 ---------
