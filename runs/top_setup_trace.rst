@@ -164,10 +164,20 @@ These changes were not tried.
   Synthesis should then build the release cone for speed, so that its
   depth drifts less with changes elsewhere, such as the lane's views.
 
+On the 1.2 layout
+-----------------
+
+The sign-off timing report of the change in metal only, as first built on
+1.1's base, gives the same worst path at +45.4 ps. Its data path and the
+capture clock are within 0.2 ps of 1.1's, cell for cell. The reference
+register is now ``u_control.u_capture.table_offset[21][6]``, whose late
+clock arrival is 499.8 ps against 499.6 ps, which accounts for the 0.2 ps.
+Nothing that the change touched lies on the path.
+
 Not checked
 -----------
 
 We did not time the layout without ``hold13925``, so its own delay at FF,
 which the port's hold slack would lose, is not given. The tree's new shape
-was not traced to the spare flops. The 1.2 layout keeps 1.1's base layers,
-and the path has not yet been timed on it.
+was not traced to the spare flops. The 1.2 figure is from the layout as
+first built, before the release run.
