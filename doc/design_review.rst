@@ -374,6 +374,18 @@ placement, routing and sign-off results that close the budget findings.
        supply wires to the straps' widths.
      - the floorplan check in ``make lrb_lane-ci`` (fails on 1.1's grid);
        run record *Lane grid marker*; the lane's drc draws of release 1.2
+   * - R35
+     - The top's worst setup slack fell from +67.1 ps in release 1.0 to
+       +45.6 ps in 1.1 without a traced cause.
+     - low
+     - Traced: the 1.1 worst path (``ren_release_tag[38]`` to the allocator's
+       ``free[192]``) lost 79.8 ps, all in the base layers (a hold buffer
+       ahead of the port buffer, a deeper synthesized release cone after the
+       lane's new timing view, and an earlier capture clock). Spares and
+       the removed buffers had no part. Release 1.2 keeps 1.1's base, so the
+       slack stays. The next build from the RTL should keep hold repair from
+       buffering south inputs ahead of their port buffers.
+     - run record *Top setup trace*
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the
