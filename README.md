@@ -146,10 +146,18 @@ floorplan checks, the equivalence of that netlist with the RTL, and the early
 constraint checks of both levels (about 20 minutes). `make help` lists the flow
 targets.
 
-`make signoff` rebuilds every level from the RTL to GDS, runs the whole
-sign-off of the lane and then of the top, and then the project's own scripts
-(`make checks`). It takes about 70 minutes at eight jobs, and
-`make signoff SIGNOFF_FLAGS=--record` also records the figures.
+Since release 1.2, `make signoff` builds each level as a change in metal
+only on release 1.1's routed layout. It first rebuilds 1.1's layouts from the
+files of commit `623975a` in `build/base_1_1` (`make eco-base-1-1`, about six
+minutes), then runs each level's change (`make lrb_lane-eco`,
+`make lrb_top-eco`: the scripts `flow/L/eco.tcl`, an incremental route, and the
+stock flow's final stage into the `eco` flow variant), synthesizes the current
+RTL for the equivalence checks, runs the whole sign-off of the lane and then of
+the top, and then the project's own scripts (`make checks`). It takes about 70
+minutes at eight jobs, and `make signoff SIGNOFF_FLAGS=--record` also records
+the figures. The flow from the RTL (`make L-final`, into the `base` variant)
+still builds each level whole, and CI takes the lane through global placement
+on it.
 `make fill-table` gives the decap, filler and tap cells of both final
 layouts.
 
@@ -164,7 +172,8 @@ workload. The file of each view is listed in the integration notes
 checks, failing on any view that is missing or empty. It also runs
 `make eco-base`, which checks the spare cells and saves each level's routed
 database, DEF and SDC as `build/eco_base/L_eco_base.*`, the start of later
-changes in metal only. `make ir-maps` needs ImageMagick and the DejaVu fonts
+changes in metal only. `make gds-digest GDS_A=... GDS_B=...` compares two GDS
+files with the dates that the GDS writer stamps zeroed. `make ir-maps` needs ImageMagick and the DejaVu fonts
 from Debian's packages.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
