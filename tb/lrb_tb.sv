@@ -1711,7 +1711,117 @@ module lrb_tb;
     check_counters("tags after a flush with a live-out held");
     check_map_update_in_small_pool();
     check_pair_row_live_ins();
+    check_pool_quarters();
   endtask
+
+  // Every bit of the range masks must count. A sweep's 64 live-outs are placed on each quarter of
+  // the pool in turn, from the first replayed iteration (rounds 0 to 3, quarters from offset 16)
+  // and from the second (rounds 4 to 7, from offset 12, so that the rows no longer start on a
+  // multiple of 8 and one of them wraps). A flush then frees the pending tags, and a walk of
+  // single-tag ranges goes round the pool and must step past every held tag. A positioning loop
+  // of one writer a trip sets the pointer after each pool reset.
+  task automatic check_pool_quarters();
+    int saved_tag_wait;
+    saved_tag_wait = model.tag_wait;
+    set_tag_wait(255);
+    build_loop(0, 8'hB8, 4, 1, 0, ALIGNED);
+    build_sweep_loop(1, 8'hB9);
+    build_sweep_loop(2, 8'hBA);
+    for (int p = 0; p < 4; p++)
+      if (loop_body[0][p][75])
+        loop_body[0][p][74:69] = 6'd63;
+    clear_program();
+    add_loop(1, 2);
+    add_straight(1);
+    add_loop(2, 3);
+    add_straight(1);
+    add_loop(0, 300);
+    add_straight(1);
+    run_program(3000);
+    drain(300);
+
+    for (int round = 0; round < 8; round++) begin
+      int trips;
+      int first;
+      int base;
+      int held;
+      trips = (round < 4) ? 2 : 3;
+      first = (round < 4) ? 16 + 64 * round : 12 + 64 * (round - 4);
+      base = (first - 64 * (trips - 2)) & 255;
+      set_pool(9'h100, 8);
+      build_loop(3, 8'hB0 + round, 4, 1, 0, ALIGNED);
+      clear_program();
+      add_loop(3, base + 1);
+      add_straight(1);
+      add_loop(3, base + 1);
+      add_loop(trips - 1, trips);
+      run_program(3000);
+      wait_for_commits(300);
+      held = 0;
+      for (int i = 0; i < 64; i++)
+        if (model.tag_state[(first + i) & 255] == lrb_model::TAG_HELD)
+          held++;
+      if (held != 64 || model.pool_held() != 64)
+        fail($sformatf("pool quarters, round %0d: %0d of the 64 tags from %0d held, %0d pool tags held", round, held,
+                       9'h100 + first, model.pool_held()));
+      flush_now(0, 0, program_kind.size());
+      wait_cycles(8);
+      clear_program();
+      add_loop(0, 300);
+      add_straight(1);
+      run_program(3000);
+      drain(300);
+      check_counters($sformatf("pool quarters, round %0d", round));
+    end
+
+    // A range that ends on the pool's last tag has a stop of 0, so the masks take it as wrapping.
+    // A 96-writer body from offset 64 puts its second range on 160 to 255, with live-outs on 160
+    // to 191 and 224 to 255.
+    set_pool(9'h100, 8);
+    build_wide_loop(4, 8'hBB);
+    build_loop(3, 8'hBC, 4, 1, 0, ALIGNED);
+    clear_program();
+    add_loop(4, 3);
+    add_straight(1);
+    add_loop(3, 65);
+    add_straight(1);
+    add_loop(3, 65);
+    add_loop(4, 3);
+    run_program(3000);
+    wait_for_commits(300);
+    begin
+      int held;
+      held = 0;
+      for (int i = 0; i < 32; i++)
+        if (model.tag_state[160 + i] == lrb_model::TAG_HELD && model.tag_state[224 + i] == lrb_model::TAG_HELD)
+          held++;
+      if (held != 32 || model.pool_held() != 64)
+        fail($sformatf("pool quarters, wide body: %0d of 32 tag pairs held, %0d pool tags held", held, model.pool_held()));
+    end
+    flush_now(0, 0, program_kind.size());
+    wait_cycles(8);
+    clear_program();
+    add_loop(0, 300);
+    add_straight(1);
+    run_program(3000);
+    drain(300);
+    check_counters("pool quarters, wide body");
+    set_pool(9'h100, 8);
+    set_tag_wait(saved_tag_wait);
+  endtask
+
+  // 96 writers: micro-ops 0 to 31 write r0 to r31 once, and micro-ops 32 to 95 write r32 to r63
+  // twice, so the live-outs sit at offsets 0 to 31 and 64 to 95
+  function automatic void build_wide_loop(int index, int loop_id);
+    loop_n[index] = 96;
+    loop_misalign[index] = ALIGNED;
+    for (int p = 0; p < 96; p++) begin
+      int h;
+      h = mix(index, p, loop_id);
+      loop_body[index][p] = make_uop(h, 1, (h >>> 3) & 63, 1, (h >>> 9) & 63, 0, 0, 1, (p < 32) ? p : 32 + (p - 32) % 32,
+                                     p == 0, p == 95, loop_id);
+    end
+  endfunction
 
   task automatic run_flush();
     set_control(1, 0);
@@ -1769,6 +1879,87 @@ module lrb_tb;
       drain(300);
     end
     check_counters("flush");
+    check_flush_in_every_record_order();
+  endtask
+
+  // A killing flush ends the named record and the records younger than it, whatever the record
+  // numbers. Three sessions fill records 0 to 2. Then, for each record in turn, its session
+  // retires alone, a new session takes the record and is killed while the other two are live and
+  // older, and STATUS must still show those two. A further session fills the record again, so the
+  // age order rotates through (1, 2, 0), (2, 0, 1) and (0, 1, 2). Commits are held back, so that
+  // nothing else retires before STATUS has been read.
+  task automatic check_flush_in_every_record_order();
+    int next_loop;
+    for (int k = 0; k < 9; k++)
+      build_loop(4 + k, 8'h64 + k, 4, 3, 0, ALIGNED);
+    clear_program();
+    for (int k = 0; k < 9; k++) begin
+      add_loop(4 + k, 6);
+      add_straight(1);
+    end
+    run_program(4000);
+    drain(300);
+
+    commit_on = 0;
+    clear_program();
+    for (int k = 0; k < 3; k++) begin
+      add_loop(4 + k, 6);
+      add_straight(4);
+    end
+    run_program(3000);
+    if (model.live_mask() != 7 || model.records[0].age > model.records[1].age || model.records[1].age > model.records[2].age)
+      fail($sformatf("flush in every record order: live records %0h after three sessions, expected 7 in age order",
+                     model.live_mask()));
+    next_loop = 3;
+
+    for (int step = 0; step < 3 && model.live_mask() == 7; step++) begin
+      int serial;
+      int last_entry;
+      int data;
+
+      // retire the oldest session alone; the straight code after it keeps the commits apart
+      serial = model.records[step].serial;
+      last_entry = -1;
+      foreach (model.history[i])
+        if (model.history[i].serial == serial)
+          last_entry = model.history[i].cycle;
+      while (model.records[step].live && cycle < last_entry + 2000) begin
+        commit_on = model.history.size() > 0 && model.history[0].cycle <= last_entry;
+        @(negedge clk);
+      end
+      commit_on = 0;
+
+      // a new session in the freed record, killed while it is the youngest
+      clear_program();
+      add_loop(4 + next_loop, 6);
+      add_straight(4);
+      next_loop++;
+      start_program();
+      wait_for_replay(2000);
+      if (model.live_mask() != 7 || !model.records[step].live
+          || model.records[step].age < model.records[(step + 1) % 3].age || model.records[step].age < model.records[(step + 2) % 3].age)
+        fail($sformatf("flush in every record order, step %0d: live records %0h, record %0d not the youngest", step,
+                       model.live_mask(), step));
+      flush_now(1, step, program_kind.size());
+      run_program(2000);
+      read_register(8'h0C, data);
+      if (model.live_mask() != (7 & ~(1 << step)))
+        fail($sformatf("flush in every record order, step %0d: model has live records %0h after the flush", step,
+                       model.live_mask()));
+      if (data[7:4] != 4'(model.live_mask()))
+        fail($sformatf("flush in every record order, step %0d: STATUS live records %0h, expected %0h", step, data[7:4],
+                       model.live_mask()));
+
+      // fill the record again
+      clear_program();
+      add_loop(4 + next_loop, 6);
+      add_straight(4);
+      next_loop++;
+      run_program(2000);
+    end
+    commit_on = 1;
+    drain(600);
+    check_counters("flush in every record order");
   endtask
 
   task automatic run_credits();
@@ -1954,6 +2145,111 @@ module lrb_tb;
     drain(300);
     write_register(8'h1C, 32'hFFFF_FFFF);
     expect_register(8'h1C, 32'hFFFF_FFFF, "REPLAYED written");
+    check_pipelined_transfers();
+  endtask
+
+  // Two transfers from a pipelined master: the second one's address phase is driven in the first
+  // one's data phase and held until ahb_hready is high, which is the last cycle of the first
+  // response, the second cycle of an ERROR included. The regular master stays idle meanwhile.
+  task automatic ahb_pipelined_pair(bit write_first, int address_first, int size_first, int wdata_first,
+                                    bit write_second, int address_second, int size_second, int wdata_second,
+                                    output bit error_first, output int rdata_first, output int low_first,
+                                    output bit error_second, output int rdata_second, output int low_second);
+    @(negedge hclk);
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address_first;
+    ahb_hwrite <= write_first;
+    ahb_hsize <= 3'(size_first);
+
+    // first data phase, second address phase
+    @(negedge hclk);
+    ahb_haddr <= address_second;
+    ahb_hwrite <= write_second;
+    ahb_hsize <= 3'(size_second);
+    ahb_hwdata <= wdata_first;
+    ahb_pipelined_response(error_first, rdata_first, low_first);
+
+    // second data phase
+    @(negedge hclk);
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= wdata_second;
+    ahb_pipelined_response(error_second, rdata_second, low_second);
+    @(negedge hclk);
+  endtask
+
+  // Waits in a data phase up to its last cycle, in which ahb_hreadyout is high.
+  task automatic ahb_pipelined_response(output bit error, output int rdata, output int low);
+    bit error_first;
+    error_first = 0;
+    low = 0;
+    while (!ahb_hreadyout && low <= 400) begin
+      if (ahb_hresp) begin
+        if (error_first)
+          fail("pipelined AHB: ERROR response held in its first cycle for more than one cycle");
+        error_first = 1;
+      end else if (error_first)
+        fail("pipelined AHB: ERROR response dropped before its second cycle");
+      low++;
+      @(negedge hclk);
+    end
+    if (low > 400)
+      fail("pipelined AHB: transfer not answered within 400 fabric cycles");
+    if (ahb_hresp && !error_first)
+      fail("pipelined AHB: ERROR response without its first cycle");
+    if (error_first && !ahb_hresp)
+      fail("pipelined AHB: ERROR response not held for its second cycle");
+    error = ahb_hresp;
+    rdata = ahb_hrdata;
+  endtask
+
+  // A pipelined master may keep its next transfer on the bus through an ERROR response, so a
+  // transfer whose address phase falls in the second ERROR cycle must be taken like any other.
+  // Transfers that follow straight on an OKAY are checked too, with their wait states.
+  task automatic check_pipelined_transfers();
+    bit error_first;
+    bit error_second;
+    int rdata_first;
+    int rdata_second;
+    int low_first;
+    int low_second;
+
+    // a read in the second cycle of an ERROR
+    write_register(8'h08, 32'h0000_005A);
+    ahb_pipelined_pair(0, 8'h00, 0, 0, 0, 8'h08, 2, 0, error_first, rdata_first, low_first, error_second, rdata_second,
+                       low_second);
+    if (!error_first)
+      fail("pipelined AHB: a byte read was not answered ERROR");
+    if (error_second || rdata_second != 32'h5A)
+      fail($sformatf("pipelined AHB: read in the second ERROR cycle got error %0b, data %08h, expected OKAY and 0000005a",
+                     error_second, rdata_second));
+
+    // a write in the second cycle of an ERROR
+    ahb_pipelined_pair(1, 8'h0A, 2, 32'h77, 1, 8'h08, 2, 32'h3C, error_first, rdata_first, low_first, error_second,
+                       rdata_second, low_second);
+    if (!error_first)
+      fail("pipelined AHB: a misaligned write was not answered ERROR");
+    if (error_second)
+      fail("pipelined AHB: write in the second ERROR cycle answered ERROR");
+    expect_register(8'h08, 32'h0000_003C, "TAGWAIT written in the second cycle of an ERROR");
+
+    // straight on an OKAY, a read and then an ERROR
+    ahb_pipelined_pair(0, 8'h00, 2, 0, 0, 8'h08, 2, 0, error_first, rdata_first, low_first, error_second, rdata_second,
+                       low_second);
+    if (error_first || error_second || rdata_first != 32'h1 || rdata_second != 32'h3C)
+      fail($sformatf("pipelined AHB: reads straight on each other got %08h and %08h, errors %0b and %0b", rdata_first,
+                     rdata_second, error_first, error_second));
+    if (low_first < 5 || low_first > 6 || low_second < 6 || low_second > 7)
+      fail($sformatf("pipelined AHB: reads straight on each other held ahb_hreadyout low for %0d and %0d cycles",
+                     low_first, low_second));
+    ahb_pipelined_pair(1, 8'h08, 2, 32'h21, 1, 8'h08, 0, 32'h44, error_first, rdata_first, low_first, error_second,
+                       rdata_second, low_second);
+    if (error_first || !error_second)
+      fail($sformatf("pipelined AHB: a write and a byte write straight on it got errors %0b and %0b", error_first,
+                     error_second));
+    expect_register(8'h08, 32'h0000_0021, "TAGWAIT after a byte write straight on a word write");
+    model.set_tag_wait(32'h21);
   endtask
 
   task automatic run_resets();
