@@ -46,6 +46,6 @@ lrb_lane   623975a   clean      22,271 placed     +81.3    0        +7.9    \-  
 lrb_top    623975a   clean      52,765 placed     +45.6    0        +9.6    0        0     6,966 cells  release_1_1.rst
 lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-       1     \-           drc_coverage.rst
 lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
-lrb_lane   ca8bf07   route      23,561            +37.7    0        -12.2   \-       0     3,616 cells  lane_grid_marker.rst
-lrb_lane   48800d5   metal fix  22,271 placed     \-       \-       \-      \-       0     3,593 cells  lane_grid_marker.rst
+lrb_lane   b13bed9   route      23,561            +37.7    0        -12.2   \-       0     3,616 cells  lane_grid_marker.rst
+lrb_lane   de58aea   metal fix  22,271 placed     \-       \-       \-      \-       0     3,593 cells  lane_grid_marker.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

@@ -40,7 +40,7 @@ Fix in the grid script
 built, and ``flow/lrb_lane/pdn_done.tcl`` puts them back before the pin
 inset. The eleven VSS straps then run down to the edge rail and meet it with
 the same via stack as every other rail, and no strap is added. Nothing else of
-the grid moves. In a build from the current RTL at commit ``ca8bf07`` the
+the grid moves. In a build from the current RTL at commit ``b13bed9`` the
 grid stage differs from release 1.1 only in the VSS straps' south ends and the
 missing narrow strap, the grid stage reports no cut-off rail, and the pins and
 routing blockages after the inset, and the pins of the final layout, are
@@ -83,7 +83,7 @@ Results
 -------
 
 =================================== ================ ================== ==================
-Figure                              Release 1.1      From RTL, ca8bf07  Metal fix on 1.1
+Figure                              Release 1.1      From RTL, b13bed9  Metal fix on 1.1
 =================================== ================ ================== ==================
 M5 supply wires under 0.216 um      1 (VSS, 24 nm)   0                  1 (kept)
 VSS straps on the south edge rail   0 of 11          11 of 11           0 of 11
