@@ -37,6 +37,15 @@ $(1)-eco: $$($(1)_FINAL)/6_1_fill.odb
 	$$($(1)_FINAL_ORFS) $$($(1)_ECO_GDS) do-6_final.sdc do-6_report do-gds
 	$$($(1)_FINAL_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl \
 	  RUN_LOG_NAME_STEM=6_final_report FLOW_STAGE=6_final
+
+# the routed picture of the changed layout, drawn by the open tool
+.PHONY: $(1)-eco-images
+$(1)-eco-images:
+	cd $$($(1)_FINAL) && QT_QPA_PLATFORM=offscreen FLOW_STAGE=6_final \
+	  IMAGES=$(BUILD)/$(1)/reports/asap7/$(1)/$(LAYOUT_VARIANT) \
+	  PICTURE=$(FLOW_ROOT)/doc/images/$(1)_routed.png PICTURE_WIDTH=$$($(1)_PICTURE_WIDTH) \
+	  LEFS="$(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $$($(1)_MACRO_LEFS)" \
+	  $(OPENROAD) -no_splash $(FLOW_ROOT)/flow/common/images.tcl
 endef
 
 # The top's GDS takes in the lane's GDS of the same release.
