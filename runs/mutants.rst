@@ -210,3 +210,168 @@ The lane's seed 7 draw was run again after that change
 same result as above, 28 of 30 and 20 of 20, with survivors 1 and 9. The other
 draws were not repeated. The default draws of both levels ran again in the
 release 1.1 record.
+
+Release 1.2
+-----------
+
+Release 1.2 changed the RTL in two places (the renamer's exit fields and
+``CTRL`` bit 3), which moved slot 32 of the seed 7 draw onto the new
+``PAIR_OFF`` logic. We first drew the top's mutants at seeds 7 and 11 on the
+1.2 RTL with release 1.1's testbench (``9b289ae``). Both draws still failed the
+bar for all mutants, at 76.7% and 83.3%. We then wrote the tests that the open
+list above asked for, merged the bench checks of release 1.2 (exit fields and
+``PAIR_OFF``, which have their own record), and ran all six draws again on the
+merged testbench (``5edbdc4``), each in its own output folder::
+
+    signoff run signoff/lrb_top.toml --only lock,design,bench,mutants [--seed N] --out DIR -j 4
+    signoff run signoff/lrb_lane.toml --only lock,design,bench,mutants [--seed N] --out DIR -j 4
+
+Two draws ran side by side with 4 cores each. A top draw took 17 to 40 minutes
+and a lane draw 3 to 5, since the new checks lengthen the ``tags``,
+``registers``, ``flush``, ``bodies`` and ``mispredict`` runs.
+
+New checks
+~~~~~~~~~~
+
+============================== ============= ============================================================
+Check                          Run           Behaviour it holds the design to
+============================== ============= ============================================================
+Live-outs on each pool quarter ``tags``      Every bit of the range masks and of the presented-row mask
+                                             counts. A sweep's 64 live-outs are placed on each quarter of
+                                             a 256-tag pool in turn, from the first replayed iteration at
+                                             offsets 16, 80, 144 and 208, and from the second at 12, 76,
+                                             140 and 204, where rows no longer start on a multiple of 8
+                                             and one of them wraps. A flush then frees the pending tags,
+                                             and a walk of single-tag ranges goes round the pool and must
+                                             step past every held tag.
+Range ending on the last tag   ``tags``      A 96-writer body from offset 64 takes 160 to 255 as its
+                                             second range, which the masks treat as wrapping (stop 0),
+                                             with live-outs on 160 to 191 and 224 to 255. The same flush
+                                             and walk follow.
+Killing flush in every order   ``flush``     A killing flush ends the named record and the younger ones
+                                             only. Records 0 to 2 are filled, then each in turn retires
+                                             alone, takes a new session and has it killed while the other
+                                             two are live and older, so the age order rotates through
+                                             (1, 2, 0), (2, 0, 1) and (0, 1, 2). ``STATUS`` must still
+                                             show the two older records.
+Pipelined AHB master           ``registers`` A transfer whose address phase falls in the second cycle of
+                                             an ERROR response is taken, for a read and for a write.
+                                             Transfers straight on an OKAY get their own data or ERROR,
+                                             with 5 or 6 and then 6 or 7 wait states.
+============================== ============= ============================================================
+
+They are the tasks ``check_pool_quarters``,
+``check_flush_in_every_record_order`` and ``check_pipelined_transfers`` in
+``tb/lrb_tb.sv``. Before the draws, each was seen to fail on the mutants it was
+written for, in the draw's own mutated netlist (top 7: 17, 26, 28 and 92; top
+11: 17, 20 and 101), and every run passed on the plain RTL. The pool rounds set
+``TAGWAIT`` to 255, so that stepping past 63 held tags is not a tag stop. The
+bench keeps its twelve runs.
+
+Catch rates
+~~~~~~~~~~~
+
+"Before" is release 1.1's testbench on the 1.2 RTL (``9b289ae``), drawn only
+for the top's seeds 7 and 11. "After" is the merged testbench (``5edbdc4``).
+The bars are 85% of all and 70% of control mutants.
+
+===== ======= =================== =================== ========
+Level Draw    Before, all and ctl After, all and ctl  After, %
+===== ======= =================== =================== ========
+lane  default not run             30/30, 19/20        100, 95
+lane  7       not run             28/30, 20/20        93, 100
+lane  11      not run             28/30, 18/20        93, 90
+top   default not run             27/30, 17/20        90, 85
+top   7       23/30, 17/20        26/30, 18/20        87, 90
+top   11      25/30, 17/20        28/30, 19/20        93, 95
+===== ======= =================== =================== ========
+
+Every draw at both levels now passes both bars. Besides the survivors below,
+the top's default draw set aside 15, 29 and 98 by rule and the lane's seed 11
+draw 10 and 23, as changes of a RAM's idle pins, unused reads or address
+order, or of scan mode.
+
+Killed in the new draws
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The run named is the first in the bench list that failed.
+
+===== ==== ===== ==================================================================== ==========================================
+Level Draw No.   Mutant                                                               Killed by
+===== ==== ===== ==================================================================== ==========================================
+top   7    17    ``mask_fourth`` bit 181, wrapping arm stuck at 0                     range ending on the last tag (``tags``)
+top   7    26    ``present_mask`` bit 68, ``index >= start`` inverted                 pool quarter from offset 12 (``tags``)
+top   7    28    ``mask_fourth`` bit 129, non-wrapping arm stuck at 0                 flush after a restore (``mispredict``,
+                                                                                      release 1.2 bench checks), and the pool
+                                                                                      quarter from offset 76
+top   7    92    ``state == ERROR_SECOND`` stuck at 0 in ``open_phase``               pipelined AHB master (``registers``)
+top   11   0     register file's acknowledge cleared while the request is seen        pipelined AHB master: the second of two
+                                                                                      reads straight on each other got the
+                                                                                      first one's data after 2 wait states
+top   11   17    ``present_mask`` bit 249, ``index >= start`` inverted                pool quarter from offset 204 (``tags``)
+top   11   20    ``mask_third`` bit 128, ``position3[4]`` stuck at 0 (stop 144)       pool quarter from offset 80 (``tags``)
+top   11   101   ``flush_hit[2]`` stuck at 1 for record 0                             killing flush in every order (``flush``,
+                                                                                      order (2, 0, 1))
+top   11   104   exit fields rewritten between strobes                                exit fields hold (``registers``, release
+                                                                                      1.2 bench checks)
+===== ==== ===== ==================================================================== ==========================================
+
+The mask bits were read from the mutated netlist, where each bit of a mask is
+its own comparison against a constant offset.
+
+Survivors
+~~~~~~~~~
+
+===== ======= ============= ==========================================================================================
+Level Draw    No.           Disposition
+===== ======= ============= ==========================================================================================
+top   default 0, 92, 95,    Equivalent in use: image entries outside the lane's exit slice, as in release 1.1.
+              106
+top   default 17, 19        Equivalent in use, as in release 1.1 (the update's sum from the session's own image, and
+                            ``ready`` set by a rollback).
+top   7       0             Equivalent in use, as in release 1.1 (``present_mask`` wrapping arm at offset 148).
+top   7       23            Equivalent in use. The wrap condition of ``present_mask`` bit 18 alone. A presented row
+                            covers at most eight tags, so a wrapping row holds only the first and last seven tags of
+                            the pool, and for such a row both arms give 0 at offset 18 in every pool from 32 to 256
+                            tags (offset 18 lies outside a 16-tag pool).
+top   7       13, 107, 108  Equivalent in use, as in release 1.1.
+top   7       14            Open. See below.
+top   11      6, 90         Equivalent in use, as in release 1.1.
+top   11      7             Equivalent in use. Traced in the mutated netlist, the sum is the restore sum of r43 in
+                            ``u_lane7``, whose exit slice is r56 to r63, so it never reaches an output of the top.
+lane  default 102           Equivalent in use, as in release 1.1.
+lane  7       1, 9          Equivalent in use, as in release 1.1.
+lane  11      6, 31, 92, 98 Equivalent in use, as in release 1.1.
+===== ======= ============= ==========================================================================================
+
+Top 7 survivor 14 keeps the first stage of the fabric side's core-ready
+synchronizer out of the fabric reset, so it samples ``core_ready`` during the
+reset instead of holding 1. It differs only when both resets overlap and the
+fabric reset ends while the core's ready flag is low or has only just risen.
+We made the same change in a copy of the RTL and drove an 8-cycle core reset
+with a 3-cycle fabric reset starting 0 to 7 fabric cycles later, then a read in
+the first to sixth fabric cycle after it (48 cases). In 46 the two answered
+alike or only the number of wait states before an ERROR differed, which the
+interface leaves free. In two (fabric reset one cycle after the core reset, read
+in its first or second cycle after) the design answered OKAY with the right
+data and the mutant ERROR. The interface says that a transfer in the window
+after a core reset, before the slave sees the ready flag, gets ERROR, which the
+mutant does and the design does not, because the fabric reset sets the
+synchronizer to 1. The design's OKAY is safe, since the register file takes no
+request before its own ready flag is set. A test can kill this mutant only
+once the interface says what such a transfer gets when the two resets overlap,
+so it stays open with that question.
+
+Top 11 survivor 0 was killed, so the argument in the open list above was wrong:
+besides repeating an access within its own transfer, the pulsing acknowledge
+lets the slave launch the next transfer before the old acknowledge has really
+fallen, and that transfer then gets the old answer.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Only the groups ``lock``, ``design``, ``bench`` and ``mutants`` were run. The
+coverage and gate-level groups were not run on the merged testbench. Survivor
+14's overlap was simulated with a hand-made copy of the change, not in the draw's
+own netlist, and the probe is not part of the testbench. The draws at seeds 7
+and 11 are not part of ``make signoff``.
