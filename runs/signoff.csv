@@ -20,13 +20,13 @@ lrb_top,bench_replay_uops_per_cycle,8
 lrb_top,cell_area_um2,6965.68
 lrb_top,core_area_um2,75129.3
 lrb_top,die_area_um2,75129.3
-lrb_top,excepted_endpoints,3594
+lrb_top,excepted_endpoints,3596
 lrb_top,exceptions,10
 lrb_top,hold_slack_ns,0.009568
 lrb_top,max_delays_ns,1.25
 lrb_top,period_ns,1.25
-lrb_top,power_mw,31.3635
-lrb_top,setup_slack_ns,0.045568
-lrb_top,synth_cells,32679
-lrb_top,timed_endpoints,24842
-lrb_top,wire_length_um,626073
+lrb_top,power_mw,31.3637
+lrb_top,setup_slack_ns,0.045397
+lrb_top,synth_cells,32636
+lrb_top,timed_endpoints,24844
+lrb_top,wire_length_um,626251
