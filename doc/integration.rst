@@ -513,7 +513,7 @@ the macros, reads 53.1%.
      - 2,432 north and south ports with no buffer in the command's view (clean run ``623975a``)
      - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer or HB delay cell inside its lane, which ``make checks-edge-ports`` confirms from both netlists (2,432 checked, 0 unbuffered in the same run).
    * - DRC marker in the lane
-     - V5.M5.EN.1 at (7.36, 2.67) um in every lane copy (run record *DRC window coverage of release 1.1*, seed 57)
+     - V5.M5.EN.1 at (7.36, 2.67) um in every lane copy (run record *DRC window coverage of releases 1.1 and 1.2*, section Release 1.1, seed 57)
      - The grid builder leaves a 24 nm M5 VSS wire between the south pins ``ren_uop[23]`` and ``ren_uop[24]``, and its via to the southernmost M6 strap has no M5 enclosure. The wire was already in release 1.0. It is not fixed in release 1.1.
    * - DRC on a sample of windows
      - lane 78 of 78 windows, top 302 of 806 (the same record)

@@ -11,9 +11,11 @@ the count), so the rest of each die is not checked by it. Records of the runs
 that decided something are beside this file. A trial row is a working copy
 that was not committed as it stood, and its record says what it held. The
 slack of a sign-off row with no DRC count comes from the slack, electrical
-and clocks groups alone. A DRC draws row counts the markers of the release 1.1
-layouts over all the draws in its record, 14 at the lane (every window) and
-4 at the top (302 of 806 windows).
+and clocks groups alone. A DRC draws row counts the judged markers over all
+the draws in its record. On the release 1.1 layouts these were 14 draws at the
+lane (every window) and 4 at the top (302 of 806 windows), and on the release
+1.2 layouts, the later pair of rows, 10 at the lane (every window) and 4 at
+the top (322 of 806 windows).
 
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
 Level      Commit    Stage      Cells             WNS      TNS      Hold    Overflow DRC   Area (um2)   Record
@@ -48,4 +50,6 @@ lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-  
 lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 lrb_lane   b13bed9   route      23,561            +37.7    0        -12.2   \-       0     3,616 cells  lane_grid_marker.rst
 lrb_lane   de58aea   metal fix  22,271 placed     \-       \-       \-      \-       0     3,593 cells  lane_grid_marker.rst
+lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
+lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

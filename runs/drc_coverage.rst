@@ -1,17 +1,9 @@
-DRC window coverage of release 1.1
-==================================
+DRC window coverage of releases 1.1 and 1.2
+===========================================
 
 The sign-off deck checks a sample of each die's 10 um windows, 36 of the
 lane's 78 and 162 of the top's 806 in every run, and ``--seed`` draws
-another sample. We ran the drc group again with further seeds on the
-release 1.1 layouts until every lane window had been checked at least once,
-and ran four draws at the top side by side. The lane's GDS has SHA-256
-``0176daa1334f...`` and the top's ``798977921c12...``, as every run's
-report gives them. Each run had its own output folder under OUT, outside
-the build folder that holds the layouts::
-
-    signoff run signoff/lrb_lane.toml --only drc --seed N --out OUT/lane_seedN -j 2
-    signoff run signoff/lrb_top.toml --only drc --seed N --out OUT/top_seedN -j 2
+another sample.
 
 ``flow/common/drc_windows.py`` reads the run folders and prints the tables
 below (``make drc-windows DRC_RUNS="..."``). A window's clip keeps the die
@@ -24,8 +16,32 @@ from 0. The script fails on a folder without clips, a report without the
 window count, or a grid that does not give that count
 (``make drc-windows-test``).
 
+Given the level's final DEF and the LEF of what it places (``DRC_DEF`` and
+``DRC_LEFS``), the script also counts the windows checked in each region of
+the die. The partitions that stand the die's full height split the strip
+into gaps. The widest gap holds the top logic (``top``) and the others are
+channels (``channel``, the die's west and east ends included). ``edge`` is
+the ring of tiles along the die's four sides, ``bump`` holds the tiles under
+a bump pad, and each partition (``u_lane0`` to ``u_lane7``) has the tiles
+that it meets. A tile belongs to every region that it meets, so the regions
+overlap. The script fails where a region listed in ``DRC_NEED`` has a window
+that no run checked, and lists those windows.
+
+Release 1.1
+-----------
+
+We ran the drc group with further seeds on the release 1.1 layouts until
+every lane window had been checked at least once, and ran four draws at the
+top side by side. The lane's GDS has SHA-256
+``0176daa1334f...`` and the top's ``798977921c12...``, as every run's
+report gives them. Each run had its own output folder under OUT, outside
+the build folder that holds the layouts::
+
+    signoff run signoff/lrb_lane.toml --only drc --seed N --out OUT/lane_seedN -j 2
+    signoff run signoff/lrb_top.toml --only drc --seed N --out OUT/top_seedN -j 2
+
 Lane
-----
+~~~~
 
 Every lane window was checked, in 14 runs. The deck found one marker, in the
 south-west corner window that only seed 57 drew.
@@ -87,7 +103,7 @@ south corners were drawn once or twice in 70 seeds, so the default draw of
 ``make signoff`` is unlikely to reach a fault there.
 
 The lane marker
----------------
+~~~~~~~~~~~~~~~
 
 Seed 57 failed::
 
@@ -119,7 +135,7 @@ flipped) and 359.44, 423.37, 487.74 and 551.68 um (lanes 4 to 7), all at
 y = 2.67 um.
 
 Stock markers
--------------
+~~~~~~~~~~~~~
 
 Markers in rules that stock blocks also break are counted and not judged.
 Over the 14 lane runs they fell in 11 rules, against 9 in the default draw of
@@ -131,7 +147,7 @@ rail from y = 0 to 2.7 um). The top's draws gave 307,117 to 314,515 such
 markers in 15 rules.
 
 Top
----
+~~~
 
 Four draws ran side by side, started at 20:41 and 20:45 and finished
 between 22:28 and 22:38. All four passed with no marker, and together they
@@ -160,7 +176,7 @@ All                                    806      302
 ====================================== ======== =======
 
 Not covered
------------
+~~~~~~~~~~~
 
 At the lane level nothing was left out: all 78 windows were checked, on the
 same lane GDS that the top places.
@@ -179,3 +195,144 @@ that marker yet.
 
 Not run: more top draws (four draws took the two hours given), and any check
 of a change to the lane's power grid, since the design was not changed.
+
+Release 1.2
+-----------
+
+Release 1.2 changes each level's release 1.1 layout in its metal layers
+alone (run record *Change in metal only of release 1.2*). We ran the drc
+group on the 1.2 layouts with copies of the two sign-off configurations that
+name them, ten draws of the lane one at a time and four of the top side by
+side, with two threads each. The commands were those above, with the copies
+in place of the configurations.
+
+Each of the 14 seeds cut its clips on exactly the tiles that it cut on
+release 1.1, so the seeds were chosen from the clips of the release 1.1
+layouts. Seeds 1 to 100 of the lane and 0 to 56 of the top had been started
+there, their clips read and the runs stopped before the deck ran. Those
+starts checked nothing.
+
+===== ======================= ======================== ========================
+Level GDS SHA-256             Dates zeroed             Given by
+===== ======================= ======================== ========================
+lane  ``048e11b795b311be...`` ``cf3dc71d118beebb...``  reports of seeds 20 to 96
+top   ``dfa3ddc56e16a307...`` ``d459dcf9e307aa8d...``  ``sha256sum``
+===== ======================= ======================== ========================
+
+The reports of lane seeds 4 and 19 and of the four top runs list no input,
+because their configurations named the layouts by paths outside the
+checkout. Their hashes were taken from the files, which were not written
+again while the runs went on. The GDS writer dates every build, so a later
+build of the same layout has another SHA-256. ``make gds-digest`` gives the
+digests with the dates zeroed, and those of the clean-checkout
+``make signoff`` at ``7b92bff`` are the same.
+
+Lane
+~~~~
+
+The ten seeds are the smallest set of the 100 whose clips hold all 78
+windows (an integer program over the clip listings, solved to optimality).
+Every window was checked and the deck found no marker.
+
+===== ======= ===== ======= ========== ============= ============= ============
+Seed  Drawn   New   Union   Markers    Stock markers Same seed 1.1 Run (s)
+===== ======= ===== ======= ========== ============= ============= ============
+4     36      36    36      0          18,897        18,897        890
+19    36      17    53      0          18,000        \-            700
+20    36      9     62      0          18,114        \-            824
+21    36      5     67      0          18,652        18,652        825
+27    36      2     69      0          19,609        19,609        834
+28    36      4     73      0          17,949        17,949        976
+49    36      1     74      0          19,181        \-            970
+57    36      1     75      0          18,954        18,954        840
+62    36      2     77      0          18,627        18,627        822
+96    36      1     78      0          19,042        \-            891
+===== ======= ===== ======= ========== ============= ============= ============
+
+Seed 57 draws the south-west corner window, where release 1.1 had the
+V5.M5.EN.1 marker. Its run now passes::
+
+    PASS  drc          3 of 3 items passed, 840 s
+            note: 18954 markers lie in 11 rules that stock blocks break too, and are not judged
+
+The change in metal gave the narrow VSS strap the kit's VIA56 to the M6
+strap (run record *Lane grid marker*). That via's cut, (7.344, 2.652) to
+(7.368, 2.684) um, carries a V5.M6.AUX.2 marker, one of the 1,895 that the
+rule gives on 24 by 32 nm V5 cuts in this draw, and the strap's via stacks
+keep their six V3.M4.AUX.2 markers. Both rules are stock rules. Where a seed
+ran on both releases, its stock markers are equal in number. They fell in 10
+rules in every run, and V3.M4.AUX.2 made the 11th in seed 57 alone, as in
+release 1.1.
+
+Run times are wall-clock times on a machine shared with other jobs, the
+four top runs among them until seed 49.
+
+Top
+~~~
+
+The target at the top is every window over the top logic, over the
+channels, along the die's four edges (pins and bump pads) and over lanes 3
+and 4, one lane of each orientation, since the top's shapes over the lanes
+repeat lane by lane. That is 487 of the 806 windows. Seeds 13, 30, 45 and
+56 are the four of the 57 whose clips hold the most of them with every
+window of the top logic among them (an integer program, solved to
+optimality). All four runs passed with no marker. They started together
+and took 91 to 95 minutes.
+
+===== ======= ===== ======= ========== ============= ============
+Seed  Drawn   New   Union   Markers    Stock markers Run (s)
+===== ======= ===== ======= ========== ============= ============
+13    162     162   162     0          308,899       5,465
+30    162     69    231     0          311,633       5,688
+45    162     50    281     0          311,815       5,477
+56    162     41    322     0          310,860       5,600
+===== ======= ===== ======= ========== ============= ============
+
+The stock markers fell in the same 15 rules in each run. By region, with
+release 1.1's four draws (seeds 1 to 4) for comparison:
+
+=========== ======== ============ ============
+Region      Windows  1.1, 1 to 4  1.2, batch 1
+=========== ======== ============ ============
+top         130      123          130
+channel     169      70           75
+edge        146      44           53
+bump        128      54           55
+u_lane0     78       19           25
+u_lane1     91       21           27
+u_lane2     91       33           26
+u_lane3     91       33           41
+u_lane4     91       29           34
+u_lane5     91       26           30
+u_lane6     91       30           27
+u_lane7     91       23           19
+needed      487      231          254
+all         806      302          322
+=========== ======== ============ ============
+
+The target is not reached, and ``make drc-windows`` with
+``DRC_NEED=top,channel,edge,u_lane3,u_lane4`` fails::
+
+        needed      487      254   233  (top,channel,edge,u_lane3,u_lane4)
+    drc_windows: 233 of the 487 windows of top,channel,edge,u_lane3,u_lane4 were not checked: 0,0 0,1 0,2 ...
+
+Four draws can't reach it. In the 57 seeds whose clips were read, five of
+the 487 windows are never drawn (column 0 row 10, column 14 row 0, column 24
+row 3, column 25 row 6 and column 55 row 0), and the other 482 need 34 of
+those seeds at the least (again an integer program, solved to optimality).
+The draw favours the middle of the strip, and 28 of the 487 windows were
+drawn by only one of the 57 seeds.
+
+Not covered
+~~~~~~~~~~~
+
+The lane was checked whole on its 1.2 layout, which the top places in all
+eight lane copies. At the top, 233 windows of the target and 484 of the
+die's 806 were not checked. None of the eight windows with a copy of the
+lane's former marker (row 0 of columns 6, 12, 19, 25, 36, 42, 49 and 55) was
+drawn, so the top's deck has not looked at the changed via in place. Column
+55 row 0 was never drawn in the 57 seeds.
+
+Not run: further top draws. By their release 1.1 clips, the next four
+seeds of the same integer program (5, 26, 29 and 36) would raise the
+target's checked windows to 336 of 487.
