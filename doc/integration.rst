@@ -12,7 +12,12 @@ document, and these notes add what the chip and core integration needs.
 Every figure below names the run it comes from. "Clean run ``623975a``" is the
 whole ``make signoff`` on a clean checkout of that commit, release 1.1,
 followed by ``make handoff`` on the same build (run record *Release 1.1*).
-Release 1.0's figures are in its own record.
+Release 1.2 (clean run ``7b92bff``, run record *Release 1.2*) changed only
+the metal layers of 1.1's layouts, so its cells, places, fill, pins, bumps
+and outline are 1.1's, and every figure of them below holds for it. Its
+timing, power and IR figures equal 1.1's to the precision given here but
+for the top's worst setup, +45.4 ps against +45.6 ps. Release 1.0's figures
+are in its own record.
 
 Outline and orientation
 -----------------------
@@ -493,8 +498,8 @@ Open items
 ----------
 
 The lane is signed off. The top is not: its sign-off in the clean run
-``623975a`` ended in ``SIGNOFF OPEN`` on the port-buffer item below, which the
-sign-off command cannot judge. The strip is handed over from that routed
+``7b92bff`` (release 1.2) ended in ``SIGNOFF OPEN`` on the port-buffer item
+below, which the sign-off command cannot judge, as in 1.1. The strip is handed over from that routed
 layout with these items open.
 
 The lane's utilization with its spares meets the 52% target. The project's
@@ -510,14 +515,11 @@ the macros, reads 53.1%.
      - Figure (run)
      - Reason and what stands in
    * - Port buffers at the top (sign-off ``electrical``)
-     - 2,432 north and south ports with no buffer in the command's view (clean run ``623975a``)
+     - 2,432 north and south ports with no buffer in the command's view (clean run ``7b92bff``)
      - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer or HB delay cell inside its lane, which ``make checks-edge-ports`` confirms from both netlists (2,432 checked, 0 unbuffered in the same run).
-   * - DRC marker in the lane
-     - V5.M5.EN.1 at (7.36, 2.67) um in every lane copy (run record *DRC window coverage of releases 1.1 and 1.2*, section Release 1.1, seed 57)
-     - The grid builder leaves a 24 nm M5 VSS wire between the south pins ``ren_uop[23]`` and ``ren_uop[24]``, and its via to the southernmost M6 strap has no M5 enclosure. The wire was already in release 1.0. It is not fixed in release 1.1.
    * - DRC on a sample of windows
-     - lane 78 of 78 windows, top 302 of 806 (the same record)
-     - The sign-off deck draws a sample of windows, and further seeds draw others. Every lane window was checked. At the top 469 windows over the lanes and 35 others were not, so the top's own wiring over the lanes was checked only in part. Markers of rules that stock blocks break too (308,181 at the top, 19,386 in a lane) are not judged.
+     - release 1.2: lane 78 of 78 windows, top 322 of 806 (run record *DRC window coverage of releases 1.1 and 1.2*, section Release 1.2)
+     - The sign-off deck draws a sample of windows, and further seeds draw others. Every lane window was checked, and 1.1's V5.M5.EN.1 marker is gone since 1.2's via. At the top all 130 windows of the top region were checked, but 233 of the 487 over the channels, the die's edges and lanes 3 and 4 were not, so the top's own wiring over the lanes was checked only in part. Markers of rules that stock blocks break too (308,190 at the top, 19,386 in a lane) are not judged.
    * - Hold margin at FF
      - lane +7.9 ps, top +9.6 ps, +7 ps flat (clean run ``623975a``)
      - Passes with little margin. The lane's worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, and its register-to-register paths have +13.1 ps. Flat timing of the top with all eight lanes reads +7 ps at FF in both modes.
@@ -528,8 +530,14 @@ the macros, reads 53.1%.
      - 1,025 flops on chains 40 to 42 (clean run ``623975a``)
      - The specification puts a chain at about 1,000 flops at most. The top's four core chains hold 1,023 to 1,025 flops, which sets the tester's shift time. Spare flops are kept off the chains, so no chain grew.
    * - Mutants at further draws
-     - top 73.3% at seed 7 and 83.3% at seed 11 against 85% (run record *Mutant draws*)
-     - The default draw passes at both levels. The gaps left at the other draws are listed with what a test would need.
+     - release 1.2: top 87% at seed 7 and 93% at seed 11, lane 93% at both (run record *Mutant draws*)
+     - Every draw passes both bars since 1.2's tests. Survivor no. 14 at the top's seed 7 stays open: it differs only when a fabric reset overlaps the core reset's window, a case that the interface does not settle.
+   * - Exit map between strobes
+     - the bench's strict map check fails on 1.1's and 1.2's RTL (run record *Bench checks of release 1.2*)
+     - The lanes load their map copies two cycles before the strobe, so the renamer must sample ``ren_exit_map`` only with ``ren_exit_valid``. The exit fields hold since 1.2.
+   * - Spares left near the top's changed logic
+     - nearest unused spare of a used function up to 37.4 um (spare check, clean run ``7b92bff``)
+     - Release 1.2 used eight spares of clusters 00 and 05, so a later change near the ``CTRL`` register or the exit logic reaches further for an inverter, NOR2, AO22, OAI21 or flop.
    * - Macro views
      - typical only, 0.35 mW estimate
      - Every figure that involves a macro is an estimate.
