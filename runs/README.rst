@@ -52,4 +52,6 @@ lrb_lane   b13bed9   route      23,561            +37.7    0        -12.2   \-  
 lrb_lane   de58aea   metal fix  22,271 placed     \-       \-       \-      \-       0     3,593 cells  lane_grid_marker.rst
 lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
+lrb_lane   7b92bff   clean      22,271 placed     +81.3    0        +7.9    \-       0     3,593 cells  release_1_2.rst
+lrb_top    7b92bff   clean      52,765 placed     +45.4    0        +9.6    0        0     6,966 cells  release_1_2.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
