@@ -1108,6 +1108,13 @@ from its edge. Every cell is then within about 25 um of an M6 pair, and the
 0.216 um M5 straps carry the corridor band's current that far. The routed lane
 drops 0.39% at the workload's power, against its 0.5% share (see IR drop).
 
+The lane's south pins stand on the die edge, closer to the M5 straps' ends
+than the wide-metal spacing allows, so the grid is built with them lifted
+and they are put back before their inset. Every VSS strap then reaches the
+south edge rail through a full via stack, and no M5 supply wire is narrower
+than the 0.216 um straps. Releases 1.0 and 1.1 were built with the pins in
+place, which fed that rail through one 24 nm strap (R34).
+
 Derivations
 -----------
 
