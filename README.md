@@ -216,12 +216,15 @@ best a link to a cache folder.
 
 Each release is built and checked by `make signoff` on a clean checkout,
 followed by `make handoff` and `signoff run --release` on each level. A
-release stays buildable from its own commit.
+release stays buildable from its own commit: 1.0 and 1.1 by their own
+`make signoff`, and 1.2 and later by rebuilding 1.1's layouts from `623975a`
+first, as `make signoff` does.
 
 | Release | Commit | What changed | `lrb_lane` | `lrb_top` |
 |---|---|---|---|---|
 | 1.0 ([runs/release.rst](runs/release.rst)) | `1aa39c1` | first release | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
 | 1.1 ([runs/release_1_1.rst](runs/release_1_1.rst)) | `623975a` | spare cells in both levels, denser lane placement, no buffers without loads at the top, review findings R25 to R31 | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
+| 1.2 ([runs/release_1_2.rst](runs/release_1_2.rst)) | `7b92bff` | a change in metal only on 1.1's layouts: exit fields that hold between strobes and `CTRL.PAIR_OFF` from eight of the top's spares, the lane's unenclosed supply via made legal, review findings R32 to R35 | `SIGNOFF PASS` (30 passed), signed off | `SIGNOFF FAIL` (30 passed, electrical failed on the port-buffer item), not signed off |
 
 A release admits nothing open, so the top's port-buffer item, which
 `make signoff` reports as `SIGNOFF OPEN`, fails its release run. A level that
