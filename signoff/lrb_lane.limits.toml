@@ -5,24 +5,33 @@ kit = "asap7"
 # planned size 23,000 cells at two checkpoints per map copy; ceiling twice that
 cells = 46000
 
-# 3% per rail at 1.25 times peak-workload power, shared as 0.625% lane and 2.375% top;
-# static drop scales with current, so the lane's share at the workload's power is 0.5%
+# 3% per rail at 1.25 times peak-workload power, shared as 0.75% lane and 2.25% top;
+# static drop scales with current, so the lane's share at the workload's power is 0.6%
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.6
 
 # lanes route signals to M6; M7 to M9 belong to the top's grid and broadcast
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# SRAM power for IR, estimate at 800 MHz
+# SRAM power for IR, 0.35 mW at 800 MHz (estimate) scaled to the faster grade;
+# power and IR are judged in that grade, the heavier mode
 [power]
-macro_mw.fakeram_32x46 = 0.35
+mode = "func938"
+macro_mw.fakeram_32x46 = 0.41
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
 period_ns = 1.25
+uncertainty_ns = [0.010, 0.035]
+
+# functional mode of the faster grade, 937.5 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func938"]
+period_ns = 1.0666
 uncertainty_ns = [0.010, 0.035]
 
 [[timing.clock]]

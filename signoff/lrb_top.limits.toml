@@ -6,10 +6,14 @@ kit = "asap7"
 # planned size of the top's own logic 16,000 cells; ceiling twice that
 cells = 32000
 
-# 3% per rail at 1.25 times peak-workload power, shared as 2.375% top and 0.625% lane;
-# static drop scales with current, so the top's share at the workload's power is 1.9%
+# 3% per rail at 1.25 times peak-workload power, shared as 2.25% top and 0.75% lane;
+# static drop scales with current, so the top's share at the workload's power is 1.8%
 [limits]
-ir_drop_pct = 1.9
+ir_drop_pct = 1.8
+
+# power and IR at the faster grade, the heavier mode
+[power]
+mode = "func938"
 
 # top signals to M7; M8 and M9 carry only power, from the bumps
 [routing]
@@ -17,8 +21,9 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # core and fabric clocks are asynchronous; crossings are bounded to one core period
+# of the faster grade
 [timing]
-max_delay_ns = 1.25
+max_delay_ns = 1.0666
 
 # functional mode
 [[timing.clock]]
@@ -30,6 +35,19 @@ uncertainty_ns = [0.010, 0.035]
 [[timing.clock]]
 name = "hclk"
 modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.010, 0.075]
+
+# functional mode of the faster grade, 937.5 MHz, 1:1 with LPDDR5X-7500's DFI clock
+[[timing.clock]]
+name = "clk"
+modes = ["func938"]
+period_ns = 1.0666
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func938"]
 period_ns = 2.5
 uncertainty_ns = [0.010, 0.075]
 
@@ -79,12 +97,53 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.56]
 
+# faster grade: the AHB side is on the unchanged fabric clock, and the branch unit's
+# inputs cross the core on wires that don't shrink with the period, so both keep their
+# budgets in ns; the neighbours north and south keep their share of the core period
+# (500, 560 and 625 ps of 1.25 ns)
+[[timing.port]]
+name = "ahb_*"
+modes = ["func938"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "bru_*"
+modes = ["func938"]
+input_ns = [0.0, 0.69]
+
+[[timing.port]]
+name = "ren_exit_*"
+modes = ["func938"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "ren_*"
+modes = ["func938"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 44.8]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func938"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 44.8]
+
 # every other port in functional mode
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# every other port in the faster grade's functional mode
+[[timing.port]]
+name = "*"
+modes = ["func938"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 44.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
