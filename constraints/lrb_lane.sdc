@@ -1,22 +1,19 @@
-# lrb_lane constraints in ps and fF, for the func and shift modes
+# lrb_lane constraints in ps and fF, for the func, func938 and shift modes
 
 # mode
-set mode func
+# The flow closes the faster grade, so it is the default.
+set mode func938
 foreach mode_source {::env(SIGNOFF_MODE) ::SIGNOFF_MODE} {
   if {[info exists $mode_source]} {
     set mode [set $mode_source]
   }
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func func938 shift}} {
   error "lrb_lane.sdc: unknown mode $mode"
 }
 
 # core clock
-if {$mode eq "shift"} {
-  set period 10000
-} else {
-  set period 1250
-}
+set period [dict get {func 1250 func938 1066.6 shift 10000} $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -74,24 +71,34 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 3000 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
+  # Budgets that the top gives as a share of the core period are computed
+  # from it here. The corridor's wires, the 50 ps from the top's edge ports to
+  # the inset pins and the lane's own part of the capture paths don't change
+  # with the grade, so they keep their picoseconds.
+  set north_budget [expr {0.400 * $period + 50}]
+  set south_budget [expr {0.448 * $period + 50}]
+  set exit_budget [expr {0.500 * $period + 50}]
+  set scan_input_budget [expr {0.400 * $period}]
+  set scan_output_budget [expr {0.448 * $period}]
+
   # inner edge, from and to the top over the corridor
   set_input_delay {*}$outside -max 400 $inner_inputs
   set_input_delay {*}$outside -min 0 $inner_inputs
 
   # Lane 0's loop-start bit of cap_data is used by the top in the cycle it
   # arrives, for the speculative row decision, so every cap_data bit must
-  # reach the pin within about 350 ps of the clock edge rather than 850.
-  set_output_delay {*}$outside -max 900 $capture_outputs
+  # reach the pin within 350 ps of the clock edge.
+  set_output_delay {*}$outside -max [expr {$period - 350}] $capture_outputs
   set_output_delay {*}$outside -min 0 $capture_outputs
 
   # north edge, decoder slot through the top's port buffer
-  set_input_delay {*}$outside -max 550 $north_inputs
+  set_input_delay {*}$outside -max $north_budget $north_inputs
   set_input_delay {*}$outside -min $north_hold_margin $north_inputs
 
   # south edge, renamed micro-op and exit map slice to the top's port buffers
-  set_output_delay {*}$outside -max 610 $south_outputs
+  set_output_delay {*}$outside -max $south_budget $south_outputs
   set_output_delay {*}$outside -min 0 $south_outputs
-  set_output_delay {*}$outside -max 675 $exit_outputs
+  set_output_delay {*}$outside -max $exit_budget $exit_outputs
   set_output_delay {*}$outside -min 0 $exit_outputs
 
   # scan ports, straight under the top's own scan ports
@@ -99,14 +106,15 @@ if {$mode eq "shift"} {
   # its scan_in paths against them in both modes, so scan_in keeps the
   # north margin here too. With 0 the top missed hold into the lane's
   # scan_in pins at FF by 4 to 6 ps.
-  set_input_delay {*}$outside -max 500 $scan_inputs
+  set_input_delay {*}$outside -max $scan_input_budget $scan_inputs
   set_input_delay {*}$outside -min $north_hold_margin $scan_inputs
-  set_output_delay {*}$outside -max 560 $scan_outputs
+  set_output_delay {*}$outside -max $scan_output_budget $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 
   # The slot's valid runs through the lane from its north pin to the inner
-  # edge. With 550 ps spent before the lane and 500 ps allowed after it for
-  # the corridor and the top's take decision, the lane keeps about 165 ps.
-  set_output_delay {*}$outside -max 500 [get_ports cap_slot_valid]
+  # edge, and the lane keeps 165 ps of it. What is left after the north
+  # budget and the uncertainty goes to the corridor and the top's take
+  # decision (500 ps at 1,250 ps, 390 ps at 1,066.6 ps).
+  set_output_delay {*}$outside -max [expr {$period - $north_budget - 35 - 165}] [get_ports cap_slot_valid]
   set_output_delay {*}$outside -min 0 [get_ports cap_slot_valid]
 }

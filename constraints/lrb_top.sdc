@@ -1,22 +1,19 @@
-# lrb_top constraints in ps and fF, for the func and shift modes
+# lrb_top constraints in ps and fF, for the func, func938 and shift modes
 
 # mode
-set mode func
+# The flow closes the faster grade, so it is the default.
+set mode func938
 foreach name {::env(SIGNOFF_MODE) ::SIGNOFF_MODE} {
   if {[info exists $name]} {
     set mode [set $name]
   }
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func func938 shift}} {
   error "lrb_top.sdc: unknown mode $mode"
 }
 
 # core clock
-if {$mode eq "shift"} {
-  set core_period 10000
-} else {
-  set core_period 1250
-}
+set core_period [dict get {func 1250 func938 1066.6 shift 10000} $mode]
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -62,12 +59,13 @@ set_load 4 [all_outputs]
 # clock domain crossings
 # The core and fabric clocks are asynchronous. Every path between them goes
 # through a two-flop synchronizer or is held stable by the request and
-# acknowledge handshake, so setup is bounded to one core period without clock
-# latency and hold is not checked.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# acknowledge handshake, so setup is bounded to one core period of the faster
+# grade without clock latency, in every mode, and hold is not checked.
+set crossing_bound 1066.6
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Same reason, fabric to core.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Port delays count from the mean clock arrival at the top's registers.
@@ -100,10 +98,10 @@ set fabric_scan_outputs [get_ports {scan_out[44]}]
 # rst_n and hresetn are asserted asynchronously and released through the
 # two-flop reset synchronizers, so they have no clock of their own. Their
 # paths to the synchronizers and, in test mode, through the bypass are bounded
-# to one core period without clock latency, and hold is not checked.
+# like the crossings, without clock latency, and hold is not checked.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]
-set_max_delay 1250 -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 if {$mode eq "shift"} {
@@ -119,6 +117,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$fabric -max 3000 [concat $fabric_outputs $fabric_scan_outputs]
   set_output_delay {*}$fabric -min 0 [concat $fabric_outputs $fabric_scan_outputs]
 } else {
+  # The neighbours north and south keep their share of the core period (40%
+  # in, 44.8% out, 50% for the exit map), computed here since a figure rounded
+  # down misses the budget. The branch unit's wires across the core and the
+  # fabric clock don't change with the grade, so those keep their nanoseconds.
+  set input_share [expr {0.400 * $core_period}]
+  set output_share [expr {0.448 * $core_period}]
+  set exit_share [expr {0.500 * $core_period}]
+
   # west edge, AHB-Lite on the fabric clock
   set_input_delay {*}$fabric -max 1250 $fabric_inputs
   set_input_delay {*}$fabric -min 0 $fabric_inputs
@@ -126,17 +132,17 @@ if {$mode eq "shift"} {
   set_output_delay {*}$fabric -min 0 $fabric_outputs
 
   # north edge, decoders
-  set_input_delay {*}$core -max 500 $north_inputs
+  set_input_delay {*}$core -max $input_share $north_inputs
   set_input_delay {*}$core -min 0 $north_inputs
-  set_output_delay {*}$core -max 560 $north_outputs
+  set_output_delay {*}$core -max $output_share $north_outputs
   set_output_delay {*}$core -min 0 $north_outputs
 
   # south edge, renamer
-  set_input_delay {*}$core -max 500 $south_inputs
+  set_input_delay {*}$core -max $input_share $south_inputs
   set_input_delay {*}$core -min 0 $south_inputs
-  set_output_delay {*}$core -max 560 $south_outputs
+  set_output_delay {*}$core -max $output_share $south_outputs
   set_output_delay {*}$core -min 0 $south_outputs
-  set_output_delay {*}$core -max 625 $exit_outputs
+  set_output_delay {*}$core -max $exit_share $exit_outputs
   set_output_delay {*}$core -min 0 $exit_outputs
 
   # east edge, branch unit
@@ -144,12 +150,12 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core -min 0 $east_inputs
 
   # scan ports
-  set_input_delay {*}$core -max 500 $test_inputs
+  set_input_delay {*}$core -max $input_share $test_inputs
   set_input_delay {*}$core -min 0 $test_inputs
-  set_output_delay {*}$core -max 560 $test_outputs
+  set_output_delay {*}$core -max $output_share $test_outputs
   set_output_delay {*}$core -min 0 $test_outputs
-  set_input_delay {*}$fabric -max 500 $fabric_scan_inputs
+  set_input_delay {*}$fabric -max $input_share $fabric_scan_inputs
   set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
-  set_output_delay {*}$fabric -max 560 $fabric_scan_outputs
+  set_output_delay {*}$fabric -max $output_share $fabric_scan_outputs
   set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
 }

@@ -1,11 +1,10 @@
 include = "signoff/lrb_lane.limits.toml"
 design = "designs/lrb_lane.json"
 
-# Release 1.2 is release 1.1's routed layout changed in its metal layers
-# alone. The 1.1 base is rebuilt from that release's own commit.
+# Release 1.3 is built again from the RTL for the faster grade, so the
+# layout is the flow's base variant.
 [vars]
-layout = "eco"
-base = "build/base_1_1/build/eco_base"
+layout = "base"
 
 [files]
 synth = "build/lrb_lane/results/asap7/lrb_lane/base/1_2_yosys.v"
@@ -16,6 +15,11 @@ gds = "build/lrb_lane/results/asap7/lrb_lane/$layout/6_final.gds"
 name = "func"
 sdc = ["constraints/lrb_lane.sdc"]
 vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "func938"
+sdc = ["constraints/lrb_lane.sdc"]
+vars = { SIGNOFF_MODE = "func938" }
 
 [[mode]]
 name = "shift"
@@ -84,6 +88,61 @@ output_ns = [0.0, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# The same budgets in the faster grade, from the top's at 1.0666 ns: the
+# shares of the period plus the fixed wire allowances, rounded down to 0.1 ps
+[[timing.port]]
+name = "cmd_*"
+modes = ["func938"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "dep_*"
+modes = ["func938"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cap_slot_valid"
+modes = ["func938"]
+output_ns = [0.0, 0.3899]
+
+[[timing.port]]
+name = "cap_data*"
+modes = ["func938"]
+output_ns = [0.0, 0.7166]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func938"]
+input_ns = [0.0, 0.4766]
+
+[[timing.port]]
+name = "ren_exit_*"
+modes = ["func938"]
+output_ns = [0.0, 0.5833]
+
+[[timing.port]]
+name = "ren_*"
+modes = ["func938"]
+output_ns = [0.0, 0.5278]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func938"]
+input_ns = [0.0, 0.4266]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func938"]
+output_ns = [0.0, 0.4778]
+
+[[timing.port]]
+name = "*"
+modes = ["func938"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -91,8 +150,3 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
-
-[frozen]
-start = "$base/lrb_lane_eco_base.def"
-keep = ["netlist", "base_layers", "pins", "outline"]
-reason = "release 1.2 changes release 1.1's routed layout in metal only, so its cells, their places, the fill, the pins and the outline stay 1.1's"

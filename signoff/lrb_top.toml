@@ -1,11 +1,10 @@
 include = "signoff/lrb_top.limits.toml"
 design = "designs/lrb_top.json"
 
-# Release 1.2 is release 1.1's routed layout changed in its metal layers
-# alone. The 1.1 base is rebuilt from that release's own commit.
+# Release 1.3 is built again from the RTL for the faster grade, so the
+# layout is the flow's base variant.
 [vars]
-layout = "eco"
-base = "build/base_1_1/build/eco_base"
+layout = "base"
 
 [files]
 synth = "build/lrb_top/results/asap7/lrb_top/base/1_2_yosys.v"
@@ -16,6 +15,11 @@ gds = "build/lrb_top/results/asap7/lrb_top/$layout/6_final.gds"
 name = "func"
 sdc = ["constraints/lrb_top.sdc"]
 vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "func938"
+sdc = ["constraints/lrb_top.sdc"]
+vars = { SIGNOFF_MODE = "func938" }
 
 [[mode]]
 name = "shift"
@@ -89,17 +93,12 @@ reason = "the read word is loaded with the rising acknowledge and held until the
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_fabric_reset_sync.stage_first", "u_fabric_reset_sync.stage_second"]
-modes = ["func"]
+modes = ["func", "func938"]
 reason = "hresetn asserts asynchronously and is released through the fabric reset synchronizer, whose output is the synchronous reset of every hclk flop"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second"]
-modes = ["func"]
+modes = ["func", "func938"]
 reason = "rst_n asserts asynchronously and is released through the core reset synchronizer, whose output is the synchronous reset of every clk flop, the lanes' included"
-
-[frozen]
-start = "$base/lrb_top_eco_base.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 1.2 changes release 1.1's routed layout in metal only, so its cells, their places, the fill, the pins and the outline stay 1.1's"
