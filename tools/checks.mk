@@ -183,7 +183,7 @@ checks-spares:
 	  --plan flow/lrb_lane/spares.txt --figures $(CHECKS_FIGURES) || status=1; \
 	$(CHECK_RUN) $(CHECK_SPARES) --build $(BUILD) --level lrb_top --cells flow/common/spare_cells.txt \
 	  --plan flow/lrb_top/spares.txt --lef $(VIEWS)/lrb_lane.lef --lef $(VIEWS)/lrb_bump.lef \
-	  --used flow/lrb_top/spares_used.txt --figures $(CHECKS_FIGURES) || status=1; \
+	  --figures $(CHECKS_FIGURES) || status=1; \
 	exit $$status
 
 # The bad layouts are patches of a small layout with two clusters, which

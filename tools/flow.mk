@@ -18,10 +18,9 @@ EQCHECK := eqcheck
 OPENROAD := openroad
 LAYPNR_RUN := $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS)
 
-# The released layouts are the flow variant that LAYOUT_VARIANT names: since
-# release 1.2 a change in metal only on 1.1's routed layouts (eco), while
-# base is the flow from the RTL.
-LAYOUT_VARIANT ?= eco
+# The released layouts are the flow variant that LAYOUT_VARIANT names. Since
+# release 1.3 that is again the flow from the RTL (base).
+LAYOUT_VARIANT ?= base
 
 # run-time views
 VIEWS := $(BUILD)/views
