@@ -17,8 +17,6 @@ help:
 	@echo "  L-images      layout pictures of a stage (STAGE, default 3_place)"
 	@echo "  L-orfs T=X    target X of the stock flow, such as clean_place"
 	@echo "  L-clean       remove the level's build folder"
-	@echo "  L-eco         release 1.2: the change in metal only on 1.1's routed database, to the final views"
-	@echo "  eco-base-1-1  release 1.1's routed databases, built from its own commit in build/base_1_1"
 	@echo "Hand-off to chip integration, after make signoff:"
 	@echo "  handoff       GDS, abstracts, netlists, SPEF, SDC by mode and the IR maps in build/handoff"
 	@echo "  ir-maps       IR maps at 1.25 times the workload's power, the strip's pictures into doc/images"
@@ -45,12 +43,12 @@ lrb_lane_SYNTH_EFFORT := high
 $(eval $(call flow_level,lrb_lane))
 
 # The lane's IR map at the workload's own power, drawn from its sign-off run's
-# grid analysis, against its 0.5% share (3.5 mV of 0.7 V).
+# grid analysis, against its 0.6% share (4.2 mV of 0.7 V).
 LANE_SIGNOFF_OUT ?= build/signoff/lrb_lane
 .PHONY: lrb_lane-ir-map
 lrb_lane-ir-map:
 	$(PYTHON) flow/lrb_top/ir_map.py --vdd $(LANE_SIGNOFF_OUT)/ir/VDD.voltage.csv \
-	  --vss $(LANE_SIGNOFF_OUT)/ir/VSS.voltage.csv --limit-mv 3.5 --die 58.968 122.58 --width 120 \
+	  --vss $(LANE_SIGNOFF_OUT)/ir/VSS.voltage.csv --limit-mv 4.2 --die 58.968 122.58 --width 120 \
 	  --picture doc/images/lrb_lane_ir.png
 
 # the lane's area by class
@@ -89,8 +87,8 @@ eco-base:
 	done
 	cd $(ECO_BASE) && sha256sum *_eco_base.* | tee eco_base.sha256
 
-# The rebuilt 1.1 base against a GDS of release 1.1: equal but for the dates
-# that the GDS writer stamps (GDS_A and GDS_B), and the check's bad cases.
+# Two GDS files equal but for the dates that the GDS writer stamps (GDS_A and
+# GDS_B), and the check's bad cases.
 GDS_DIGEST_TESTS := $(BUILD)/checks/tests/gds_digest
 .PHONY: gds-digest gds-digest-test
 gds-digest:
@@ -110,9 +108,6 @@ gds-digest-test:
 
 # project's own sign-off scripts
 -include tools/checks.mk
-
-# release 1.2's change in metal only on 1.1's layouts
-include flow/common/eco.mk
 
 # bench, sign-off and continuous integration
 include signoff.mk

@@ -48,18 +48,13 @@ ci: function ci-lane ci-early
 # whole sign-off of every level from its final layout, lane first, then the
 # project's own scripts. A failing verdict doesn't stop the levels and scripts
 # after it, so one run reports on all of them; the target fails at the end.
-# Since release 1.2 each level's layout is the change in metal only on 1.1's
-# routed layout (make L-eco), and its synthesis the netlist that the
-# sign-off's equivalence compares with.
 signoff-lrb_lane:
-	$(MAKE) --no-print-directory lrb_lane-synth
-	$(MAKE) --no-print-directory lrb_lane-eco
+	$(MAKE) --no-print-directory lrb_lane-final
 	$(MAKE) --no-print-directory lrb_lane-views
 	$(SIGNOFF) run signoff/lrb_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-lrb_top:
-	$(MAKE) --no-print-directory lrb_top-synth
-	$(MAKE) --no-print-directory lrb_top-eco
+	$(MAKE) --no-print-directory lrb_top-final
 	$(SIGNOFF) run signoff/lrb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
@@ -99,10 +94,10 @@ TOP_FINAL := $(lrb_top_FINAL)/6_final.gds $(lrb_top_FINAL)/6_final.def $(lrb_top
 TOP_VIEWS := $(VIEWS)/lrb_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/lrb_top_$(corner).lib)
 
 $(LANE_FINAL) &:
-	$(MAKE) --no-print-directory lrb_lane-eco
+	$(MAKE) --no-print-directory lrb_lane-final
 
 $(TOP_FINAL) &:
-	$(MAKE) --no-print-directory lrb_top-eco
+	$(MAKE) --no-print-directory lrb_top-final
 
 # The strip's abstract has no lane corridor to cut, and its supply pins are
 # the bump pads, so it is written by its own script, one corner a session.
@@ -173,15 +168,16 @@ $(HANDOFF)/$(1)_$(2)_$(3).sdc: $$($(1)_FINAL)/6_final.def $$($(1)_FINAL)/6_final
 	grep "reads back" $(HANDOFF_WORK)/$(1)_$(2)_$(3).read.log
 endef
 HANDOFF_SDCS :=
-$(foreach level,lrb_lane lrb_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+$(foreach level,lrb_lane lrb_top,$(foreach mode,func func938 shift,$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner)))$(eval HANDOFF_SDCS += $(HANDOFF)/$(level)_$(mode)_$(corner).sdc))))
 
 # IR maps at 1.25 times the workload's power
 # Static drop scales with current, so the sign-off runs' drop is scaled by
 # the factor. The runs solve the grid at 0.7 V, the supply of their power
 # corner. The limits are the specification's 3% per rail and its shares of
-# 2.375% for the top and 0.625% for the lane. The titles name the runs and
-# the commit (IR_COMMIT) of the layouts they judged.
+# 2.25% for the top and 0.75% for the lane, in the func938 mode whose power
+# the runs judge. The titles name the runs and the commit (IR_COMMIT) of the
+# layouts they judged.
 IR_COMMIT ?= $(shell git -C $(FLOW_ROOT) rev-parse --short HEAD)
 IR_SUPPLY := 0.7
 IR_OUT ?= $(HANDOFF)
@@ -190,7 +186,7 @@ handoff-ir: $(lrb_top_FINAL)/6_final.def handoff-runs handoff-lane-views
 	cd $(FLOW_ROOT) && $(PYTHON) flow/handoff/strip_ir.py \
 	  --top-run $(patsubst $(FLOW_ROOT)/%,%,$(TOP_SIGNOFF_RUN)) --lane-run $(patsubst $(FLOW_ROOT)/%,%,$(LANE_SIGNOFF_RUN)) \
 	  --def $(lrb_top_FINAL)/6_final.def --lane-lef $(VIEWS)/lrb_lane.lef --bump-lef $(VIEWS)/lrb_bump.lef \
-	  --supply $(IR_SUPPLY) --power-scale 1.25 --limit-pct 3 --top-share-pct 2.375 --lane-share-pct 0.625 \
+	  --supply $(IR_SUPPLY) --power-scale 1.25 --limit-pct 3 --top-share-pct 2.25 --lane-share-pct 0.75 \
 	  --commit $(IR_COMMIT) --out $(IR_OUT)
 
 # the strip's pictures in the documents
