@@ -9,9 +9,9 @@ to R23 in a review of the changes that followed the first placement (the
 third checkpoint, the wider top region, the east-edge registers moved between
 lanes 5 and 6, and the registered ``cap_data``). R24 came from a review of a
 proposed outline change after the first top sign-off, R25 to R31 from a
-review of release 1.0 and its clean rebuild, and R32 to R35 from a review of
-release 1.1. Every one is fixed in the
-specification as listed here.
+review of release 1.0 and its clean rebuild, R32 to R35 from a review of
+release 1.1, and R36 to R39 from a review of the plan for the 937.5 MHz grade
+(release 1.3). Every one is fixed in the specification as listed here.
 
 Bench runs are named by the testbench's ``+test=NAME`` plusarg (``workload``,
 ``bodies``, ``mispredict``, ``tags``, ``flush``, ``credits``, ``registers``,
@@ -386,6 +386,42 @@ placement, routing and sign-off results that close the budget findings.
        slack stays. The next build from the RTL should keep hold repair from
        buffering south inputs ahead of their port buffers.
      - run record *Top setup trace*
+   * - R36
+     - The lane's gap at 937.5 MHz was read from a first placement (about
+       10 ps). The period falls by 183.4 ps, and 1.2's routed lane closed at
+       +81.3 ps, so its worst register path is about 102 ps short and every
+       path within 183 ps of the worst needs a gain.
+     - high
+     - The gaps are taken from 1.2's routed layouts timed at 1,066.6 ps on
+       their own parasitics (lane about -102 ps, top about -65 ps), with every
+       path class listed beside the gain it needs, before any change.
+     - run record *Release 1.2 timed at 937.5 MHz*
+   * - R37
+     - A register after the macro read data is 138 scan flops, about
+       50 um\ :sup:`2`. At 52% of the lane's 7,024 um\ :sup:`2` only
+       19.5 um\ :sup:`2` is left over 1.2's 3,633 um\ :sup:`2`, so the lane
+       would reach 52.4% before its clock buffers and upsizing.
+     - high
+     - The threshold mix comes ahead of added registers: an SLVT cell has the
+       RVT cell's footprint and is about a third faster at SS. Every register,
+       upsized cell and clock buffer that 1.3 adds is paid for inside the
+       lane's 52%.
+     - lane utilization by the project's script on the 1.3 layout; run record
+       *Release 1.3*, with the area added and recovered
+   * - R38
+     - Half of 1,066.6 ps is 533.3 ps. An SDC written with 533 ps sets the
+       exit map's output delay 0.3 ps under its budget and fails.
+     - medium
+     - The SDC computes every share of the period from the period, and the
+       documents give the figures to 0.1 ps.
+     - sign-off ``sdc`` check in ``func938`` (early and whole runs)
+   * - R39
+     - ``bru_*`` at 55.2% of the period (589 ps) assumed that the branch
+       unit's wire across the core shrinks with the period. It doesn't.
+     - medium
+     - ``bru_*`` keeps 690 ps in ``func938``, which leaves about 340 ps to the
+       east-edge registers.
+     - sign-off port budgets in ``func938``
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the
