@@ -13,7 +13,7 @@ import subprocess
 import figures
 import layout
 
-MODES = ["func", "shift"]
+MODES = ["func", "func938", "shift"]
 CORNERS = {"slow": ("slow", "ss", "max", "wc"), "fast": ("fast", "ff", "min", "bc")}
 CLOCK_TREE_STAGES = ("6_final", "5_route", "4_cts")
 
