@@ -30,6 +30,7 @@ help:
 	@echo "  drc-windows-test  the window count and regions on their bad cases in tests/cases, which must fail"
 	@echo "  gds-digest    compare GDS_A and GDS_B with the GDS writer's dates zeroed"
 	@echo "  gds-digest-test  the GDS comparison on its cases, equal but for dates, moved and cut"
+	@echo "  slack-histograms  setup slack histograms of both routed levels (HIST_BUILD, HIST_MODE, HIST_NAME)"
 	@echo "See tools/README.rst for the tools behind each step."
 
 include tools/flow.mk
@@ -110,6 +111,9 @@ gds-digest-test:
 
 # project's own sign-off scripts
 -include tools/checks.mk
+
+# endpoint slack histograms
+include flow/common/slack.mk
 
 # release 1.2's change in metal only on 1.1's layouts
 include flow/common/eco.mk
