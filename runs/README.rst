@@ -3,7 +3,8 @@ Runs
 
 One line a run that reached a stage worth recording. Slack is the worst at the
 slow corner in the functional mode, in ps, from the flow's own report of that
-stage unless the sign-off command is named. DRC is the detailed router's
+stage unless the sign-off command is named. An STA 938 row times a routed
+layout again in mode ``func938`` on its own sign-off parasitics. DRC is the detailed router's
 count of violations on a route row, and on a sign-off or clean row the
 sign-off deck's count of judged markers. The deck draws a sample of windows
 (36 of the lane's 78 and 162 of the top's 806 in every run whose record gives
@@ -54,4 +55,6 @@ lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-  
 lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 lrb_lane   7b92bff   clean      22,271 placed     +81.3    0        +7.9    \-       0     3,593 cells  release_1_2.rst
 lrb_top    7b92bff   clean      52,765 placed     +45.4    0        +9.6    0        0     6,966 cells  release_1_2.rst
+lrb_lane   7b92bff   STA 938    22,271 placed     -81.6    -1,267   +7.9    \-       \-    3,593 cells  timing_938_release_1_2.rst
+lrb_top    7b92bff   STA 938    52,765 placed     -109.4   -17,432  +9.6    \-       \-    6,966 cells  timing_938_release_1_2.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
