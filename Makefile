@@ -28,6 +28,7 @@ help:
 	@echo "  drc-windows-test  the window count and regions on their bad cases in tests/cases, which must fail"
 	@echo "  gds-digest    compare GDS_A and GDS_B with the GDS writer's dates zeroed"
 	@echo "  gds-digest-test  the GDS comparison on its cases, equal but for dates, moved and cut"
+	@echo "  slack-histograms  setup slack histograms of both routed levels (HIST_BUILD, HIST_MODE, HIST_NAME)"
 	@echo "See tools/README.rst for the tools behind each step."
 
 include tools/flow.mk
@@ -108,6 +109,9 @@ gds-digest-test:
 
 # project's own sign-off scripts
 -include tools/checks.mk
+
+# endpoint slack histograms
+include flow/common/slack.mk
 
 # bench, sign-off and continuous integration
 include signoff.mk
