@@ -85,9 +85,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # timing repair
 # Both corners are loaded, so hold is repaired at the fast one as well. The
-# margin covers the few picoseconds by which hold inside a block reads worse
-# in flat timing of the whole design.
-export HOLD_SLACK_MARGIN = 15
+# margin covers the 4 to 6 ps by which hold inside a block reads worse in
+# flat timing of the whole design. At 15 ps the faster grade's hold buffers
+# alone took the lane over its 52%.
+export HOLD_SLACK_MARGIN = 10
 # Setup repair aims 20 ps past zero, because the global route's estimate read
 # the 55 um wires to the inner edge up to 20 ps faster than extraction did.
 export SETUP_SLACK_MARGIN = 20
