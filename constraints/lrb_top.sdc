@@ -1,11 +1,14 @@
 # lrb_top constraints in ps and fF, for the func, func938 and shift modes
 
 # mode
-# The flow closes the faster grade, so it is the default.
+# Sign-off and the hand-off name their mode. The flow names none and closes
+# the faster grade.
 set mode func938
+set flow_run 1
 foreach name {::env(SIGNOFF_MODE) ::SIGNOFF_MODE} {
   if {[info exists $name]} {
     set mode [set $name]
+    set flow_run 0
   }
 }
 if {$mode ni {func func938 shift}} {
@@ -30,10 +33,17 @@ set_clock_uncertainty -hold 10 [get_clocks hclk]
 
 # test controls
 # Case analysis holds scan_en and test_mode for the mode: both 0 in functional
-# operation, both 1 while the chains shift.
+# operation, both 1 while the chains shift. The flow leaves test_mode free.
+# In test mode the reset synchronizers' bypass takes rst_n and hresetn
+# straight to every register's reset, and that path must meet the 1,066.6 ps
+# bound of the resets in shift mode, which the flow doesn't time otherwise.
+# test_mode is static, so the flow times none of its own paths.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} elseif {$flow_run} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_false_path -from [get_ports test_mode]
 } else {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
