@@ -8,7 +8,9 @@
 # about 22 ps on the inputs', since the derates count on a stretch of clock
 # path that the top's registers do not share. The count is the one that
 # leaves the smaller of the two slacks largest, which can be none when they
-# differ by less than 35 ps.
+# differ by less than 35 ps. A lane whose inputs miss more than its outputs
+# loses delay buffers of its hang in the same way, as far as it has any and
+# each one gains at least 5 ps, since it routes the clock pin's net again.
 source [file join $::env(TOP_FLOW) strip.tcl]
 
 # Extraction would drop the router's patches from this session's database,
@@ -19,6 +21,7 @@ set measured [exec env TRIM_STAGE=5_2_route_trim TRIM_SDC=5_1_grt.sdc \
 file delete $::env(RESULTS_DIR)/5_2_route_trim.odb
 
 set plan {}
+set removals {}
 foreach line [split $measured \n] {
   if {![regexp {^lane_hold (\S+) (\S+) (\S+)$} $line -> name into from]} {
     continue
@@ -29,10 +32,20 @@ foreach line [split $measured \n] {
       set count $trial
     }
   }
-  utl::report [format "%s clock: hold into the lane %.1f ps, out of it %.1f ps, %d delay buffers" \
-    $name $into $from [expr {max(0, $count)}]]
+  set hang_delays [lane_hang_delays $name]
+  set removed 0
+  for {set trial 1} {$trial <= min($hang_delays, int(ceil(($from - $into) / 35.0)))} {incr trial} {
+    if {min($into + 22.0 * $trial, $from - 13.0 * $trial) > min($into + 22.0 * $removed, $from - 13.0 * $removed) + 5.0} {
+      set removed $trial
+    }
+  }
+  utl::report [format "%s clock: hold into the lane %.1f ps, out of it %.1f ps, %d delay buffers added, %d of %d removed" \
+    $name $into $from [expr {max(0, $count)}] $removed $hang_delays]
   if {$count > 0} {
     dict set plan $name $count
+  }
+  if {$removed > 0} {
+    dict set removals $name $removed
   }
 }
 if {![regexp {lane_hold} $measured]} {
@@ -50,10 +63,33 @@ foreach line [split $measured \n] {
   }
 }
 
-if {[dict size $plan] > 0 || [dict size $slew_nets] > 0} {
+if {[dict size $plan] > 0 || [dict size $removals] > 0 || [dict size $slew_nets] > 0} {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   global_route -start_incremental
+
+  # The pin moves up the hang, past the removed delay buffers, whose cells
+  # and nets go.
+  dict for {name removed} $removals {
+    set pin [[$block findInst $name] findITerm clk]
+    set hang_delays [lane_hang_delays $name]
+    set label [string map {/ _} $name]
+    $pin disconnect
+    for {set index $hang_delays} {$index > $hang_delays - $removed} {incr index -1} {
+      set cell [$block findInst "${label}_clock_$index"]
+      set net [$block findNet "${label}_clock_net_$index"]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+    }
+    set feed [$block findNet "${label}_clock_net_[expr {$hang_delays - $removed}]"]
+    if {[$feed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$feed getWire]
+    }
+    $pin connect $feed
+  }
 
   # Only the new buffers may move while they are legalized.
   set locked {}
@@ -118,13 +154,13 @@ if {[dict size $plan] > 0 || [dict size $slew_nets] > 0} {
         }
       }
     }
-    # Case analysis holds the test controls at 0, which leaves their nets
-    # without slew in the timer, so it is lifted for this repair.
+    # Case analysis holds scan_en at 0, which leaves its net without slew in
+    # the timer, so it is lifted for this repair.
     set test_controls [get_ports {scan_en test_mode}]
     unset_case_analysis $test_controls
     estimate_parasitics -placement
     repair_design -slew_margin 30 -cap_margin 30
-    set_case_analysis 0 $test_controls
+    set_case_analysis 0 [get_ports scan_en]
     foreach net $kept {
       $net setDoNotTouch 0
     }

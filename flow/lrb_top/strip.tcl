@@ -111,3 +111,14 @@ proc lane_hold {lane} {
   set from [lindex [find_timing_paths -from $outputs -to [all_outputs] -path_delay min] 0]
   return [list [get_property $into slack] [get_property $from slack]]
 }
+
+# delay buffers in a lane's clock hang (lane_clocks.tcl), after its BUFx4
+proc lane_hang_delays {lane} {
+  set block [ord::get_db_block]
+  set label [string map {/ _} $lane]
+  set count 0
+  while {[$block findInst "${label}_clock_[expr {$count + 1}]"] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
