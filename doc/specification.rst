@@ -13,7 +13,8 @@ rename map from checkpoints.
 
 The ports, formats and the command bus between the two levels are fixed in the
 Wendover-LRB interface document. This document describes what happens behind
-them. It targets ASAP7 at 800 MHz with the kit's fakeram_32x46 macro.
+them. It targets ASAP7 with the kit's fakeram_32x46 macro. One layout serves
+two speed grades, 800 MHz and 937.5 MHz (see Clocking).
 
 Function
 --------
@@ -816,20 +817,53 @@ resume bits are read in the first cycle in which ``dec_replay`` is low.
 Clocking
 --------
 
-======== ========== ============ ============ ===================== ===================
-Clock    Port       Functional   Scan shift   Setup uncertainty     Hold uncertainty
-======== ========== ============ ============ ===================== ===================
-core     ``clk``    1.25 ns      10 ns        35 ps                 10 ps
-fabric   ``hclk``   2.5 ns       10 ns        75 ps                 10 ps
-======== ========== ============ ============ ===================== ===================
+The same layout is signed off in three modes. ``func`` is the 800 MHz grade.
+``func938`` is the 937.5 MHz grade, at which the core's clock runs 1:1 with the
+DFI clock of LPDDR5X-7500 controllers, and its period is rounded to the faster
+side. ``shift`` is scan shift.
+
+======== ========== ============ ============= ============ ============= ============
+Clock    Port       ``func``     ``func938``   ``shift``    Setup         Hold
+                                                            uncertainty   uncertainty
+======== ========== ============ ============= ============ ============= ============
+core     ``clk``    1.25 ns      1.0666 ns     10 ns        35 ps         10 ps
+fabric   ``hclk``   2.5 ns       2.5 ns        10 ns        75 ps         10 ps
+======== ========== ============ ============= ============ ============= ============
 
 The two clocks are asynchronous. The only crossings are the handshake's
 ``req``, ``ack`` and ready flag through ``lrb_sync``, the address and data that
-the handshake qualifies, and the two reset synchronizers. Each is bounded by a
-maximum delay of one core period (1.25 ns) with latency ignored and hold
+the handshake qualifies, and the paths from ``rst_n`` and ``hresetn`` into the
+two reset synchronizers. Each is bounded by a maximum delay of 1,066.6 ps, one
+core period of the faster grade, in every mode, with latency ignored and hold
 unchecked, so the qualified buses settle before the synchronized strobe can
 use them. Both clocks run at 100 MHz in scan shift, with ``scan_en`` and
 ``test_mode`` at 1. The lanes run on ``clk`` only.
+
+The faster grade
+~~~~~~~~~~~~~~~~
+
+The decoders and the renamer move to the faster grade together with the strip,
+so the budgets at the north and south ports keep their share of the core
+period. The branch unit's resolution crosses the core on wires that don't
+shrink with the period, so ``bru_*`` keeps its 690 ps, which leaves about
+340 ps to the east-edge registers once the uncertainty is taken off. The AHB
+side stays on the unchanged fabric clock and keeps 1.25 ns each way.
+
+===================================================== ========== ============ ==================
+Ports of ``lrb_top``                                  ``func``   ``func938``  Budget
+===================================================== ========== ============ ==================
+``dec_*`` and ``ren_*`` inputs, ``scan_in``           500 ps     426.6 ps     40% of the period
+``dec_*`` outputs, ``ren_valid``, ``ren_uop``,        560 ps     477.8 ps     44.8% of the period
+``ren_map_request``, ``scan_out``
+``ren_exit_*``                                        625 ps     533.3 ps     50% of the period
+``bru_*``                                             690 ps     690 ps       fixed
+``ahb_*``, each way                                   1.25 ns    1.25 ns      fixed
+===================================================== ========== ============ ==================
+
+The SDC computes each share from the period instead of holding a rounded
+figure. For example, 50% of 1,066.6 ps is 533.3 ps, and an output delay of
+533 ps would fall 0.3 ps short of the budget and fail the sign-off's port
+check (R38).
 
 Resets
 ------
@@ -894,6 +928,13 @@ beats), the skid entries (one gate an entry, enabled by a push to it) and the
 top's capture registers (``lw`` and the C1 and C2 stages, enabled while a
 capture runs). ``test_mode`` bypasses both reset synchronizers, so the tester
 controls the resets directly, and it is held at 0 in functional mode.
+
+In shift mode the bypass takes ``rst_n`` and ``hresetn`` straight from the
+port to the reset of every register in their domains, and that path is
+bounded by 1,066.6 ps like the paths into the synchronizers. The top's flow
+sets no case analysis on ``test_mode`` and times none of the paths that start
+at it, since the port is static. Its repairs then see the bypass in the
+functional mode that the flow closes, and not only sign-off in shift mode.
 
 Spare cells
 -----------
