@@ -1018,9 +1018,11 @@ see it as a black box.
 
 The kit's Liberty for the macro also holds clock-pin energy and leakage worth
 2.15 mW at 800 MHz. The flow and the sign-off therefore read a run-time copy of
-the macro's Liberty with its power groups removed, and the 0.35 mW per macro
-(an estimate) stands as the whole SRAM power. No copy of the Liberty is kept in
-the repository.
+the macro's Liberty with its power groups removed, and our estimate stands as
+the whole SRAM power. It is 0.35 mW per macro at 800 MHz and scales with
+frequency to 0.41 mW at 937.5 MHz (0.35 x 937.5 / 800). Power and IR are
+judged in ``func938``, so 0.41 mW is the figure they use. No copy of the
+Liberty is kept in the repository.
 
 Floorplan
 ---------
@@ -1146,8 +1148,9 @@ an M7 strap of either net.
 Inside the lane, the M6 pairs (0.288 um straps at a 5.4 um pitch) fill the
 bands above and below the corridor, with the pair nearest the corridor 0.5 um
 from its edge. Every cell is then within about 25 um of an M6 pair, and the
-0.216 um M5 straps carry the corridor band's current that far. The routed lane
-drops 0.39% at the workload's power, against its 0.5% share (see IR drop).
+0.216 um M5 straps carry the corridor band's current that far. Release 1.2's
+routed lane dropped about 0.4% at the 800 MHz workload's power, and its share
+at the faster grade is 0.6% (see IR drop).
 
 The lane's south pins stand on the die edge, closer to the M5 straps' ends
 than the wide-metal spacing allows, so the grid is built with them lifted
@@ -1236,18 +1239,25 @@ IR drop
 The requirement allows 3% per rail at 1.25 times the peak workload's power.
 Static drop scales with current, so at the workload's own power the whole
 design may drop 3% / 1.25 = 2.4%. The drops of the two levels add, and we share
-them as 0.625% for the lane and 2.375% for the top at 1.25 times, which is
-0.5% (3.5 mV of 0.7 V) for the lane and 1.9% (13.3 mV) for the top at the
-workload's power. The lane's share is small because its grid is short, with
-every cell within about 25 um of an M6 supply pin, while the top carries the
-current of all eight lanes from two bump rows.
+them as 0.75% for the lane and 2.25% for the top at 1.25 times, which is
+0.6% (4.2 mV of 0.7 V) for the lane and 1.8% (12.6 mV) for the top at the
+workload's power. Both are judged in ``func938``, the heavier mode, with the
+SRAM estimate of 0.41 mW a macro. The lane's share is small because its grid
+is short, with every cell within about 25 um of an M6 supply pin, while the
+top carries the current of all eight lanes from two bump rows.
+
+Up to release 1.2 the split was 0.625% and 2.375% at 1.25 times (0.5% and
+1.9% at the workload), judged at 800 MHz. The faster grade raises dynamic
+power by about 17%, which would have left the lane at about 0.49% against
+0.5%, while the top stood at 0.70% against 1.9%. So we moved 0.1 points of
+the workload's 2.4% from the top to the lane.
 
 For the top, a peak of about 70 mW (an estimate until the workload's activity
 is read) puts about 8 mA on each of the twelve VDD bumps. Each bump feeds
 about 100 x 63 um of the strip. Spread by M8 and M7 at an effective 1 ohm a
 square, its farthest point is about one square away with the load spread along
 the path, so the drop is a few mV before vias and the top region's own rails,
-against 13.3 mV.
+against 12.6 mV.
 
 Port budgets of the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~
