@@ -1283,27 +1283,39 @@ total                                         400
 Up to the lane's pin the path takes about 290 ps, which we round up to a
 400 ps input budget. That leaves about 800 ps for the replay row's macro
 address, which goes from the pin to the three macros inside the lane against
-55 ps of setup (50 ps and the typical-view derate).
+55 ps of setup (50 ps and the typical-view derate). The corridor's wires don't
+shrink with the period, so the budget stays 400 ps in ``func938``, and the
+macro address then has about 610 ps.
 
-================================== ============= ============ =================================================
-Lane ports                         Input (max)   Output (max) Derivation
-================================== ============= ============ =================================================
-``cmd_*``, ``dep_*``, ``rst_n``,   0.40 ns                    corridor path up to the pin, with margin
-``lane_index``, ``scan_en``,
-``test_mode``
-``cap_data``                                     0.90 ns      lane 0's loop start bit is used in the cycle it
-                                                              arrives
-``dec_valid``, ``dec_uop``         0.55 ns                    top's 500 ps and the 0.5 um wire to the inset pin
-``cap_slot_valid``                               0.50 ns      corridor and the top's take decision
-``ren_valid``, ``ren_uop``                       0.61 ns      top's 560 ps and the wire to the die edge
-``ren_exit_map``                                 0.675 ns     top's 625 ps and the wire to the die edge
-``scan_in``, ``scan_out``          0.50 ns       0.56 ns      the top's scan port budgets, straight above
-================================== ============= ============ =================================================
+The lane's other budgets add a fixed allowance to the top's budget at the same
+port, or take a fixed part of the lane's own path from the period. Both
+allowances keep their picoseconds in the faster grade, so the SDC computes
+these budgets from the period. The ``func938`` column gives them rounded down
+to 0.1 ps, as the sign-off configuration of the lane holds them.
+
+=============================== ===== ========== ============ ===================================================
+Lane ports                      Dir   ``func``   ``func938``  Derivation
+=============================== ===== ========== ============ ===================================================
+``cmd_*``, ``dep_*``,           in    0.40 ns    0.40 ns      corridor path up to the pin, with margin
+``rst_n``, ``lane_index``,
+``scan_en``, ``test_mode``
+``cap_data``                    out   0.90 ns    0.7166 ns    the period less 350 ps, since lane 0's loop start
+                                                              bit is used in the cycle it arrives
+``dec_valid``, ``dec_uop``      in    0.55 ns    0.4766 ns    the top's input budget (40%) and 50 ps for the
+                                                              wire to the inset pin
+``cap_slot_valid``              out   0.50 ns    0.3899 ns    the period less the north budget, 35 ps of
+                                                              uncertainty and the lane's 165 ps
+``ren_valid``, ``ren_uop``      out   0.61 ns    0.5278 ns    the top's output budget (44.8%) and 50 ps for the
+                                                              wire to the die edge
+``ren_exit_map``                out   0.675 ns   0.5833 ns    the top's exit budget (50%) and 50 ps for the wire
+``scan_in``                     in    0.50 ns    0.4266 ns    the top's scan port budget, straight above
+``scan_out``                    out   0.56 ns    0.4778 ns    the top's scan port budget, straight above
+=============================== ===== ========== ============ ===================================================
 
 ``cap_data`` has the tightest output budget. The top makes its row 1 decision
 from lane 0's loop start bit in the cycle that the bit arrives (see Capture),
 so every ``cap_data`` bit must reach the lane's pin within about 350 ps of the
-clock edge, which leaves 900 ps outside the lane. A path from the macro
+clock edge, which leaves 900 ps outside the lane (716.6 ps in ``func938``). A path from the macro
 through the copy multiplexer to the pin would take about 380 ps, so
 ``cap_data`` always leaves a register, and a copy word comes out one cycle
 after its read.
@@ -1312,6 +1324,8 @@ after its read.
 north pin to the inner edge. It keeps the 550 ps of ``dec_valid`` before the
 lane and gets 500 ps after it for the corridor and the top's take decision.
 That leaves the lane about 165 ps once the 35 ps of uncertainty is taken off.
+The lane keeps its 165 ps in ``func938``, so 390 ps are left after it, and
+the whole 183.4 ps by which the period falls is taken outside the lane.
 
 Minimum delays are 0 on every lane port, as at the top, except on the north
 inputs (``dec_valid``, ``dec_uop`` and, in shift mode, ``scan_in``), which
