@@ -1201,6 +1201,14 @@ at a density of 0.70, which shortens its wires and saves some 30 um2 of
 repair and hold buffers. Its final layout is at 51.7% (3,633 um2 of cells,
 taps and spares), and 53.1% by sign-off's measure.
 
+The faster grade keeps the outline, so 52% of the 7,024 um2 outside the
+macros, 3,652.5 um2, leaves only 19.5 um2 over release 1.2 for every register,
+upsized cell and clock buffer that it adds (R37). Its hold repair alone took
+the lane over the target with the 15 ps hold margin used until then. The
+lane's flow therefore repairs hold with 10 ps, which still covers the 4 to
+6 ps by which flat timing reads hold inside a block worse than the block
+alone. Release 1.3's lane is at (figure: run record Release 1.3).
+
 Corridor
 ~~~~~~~~
 
@@ -1360,8 +1368,30 @@ the top about twice above it, mostly in the dependence analysis (the 64-entry
 last-writer table read by 24 sources and written by 8 destinations a cycle) and
 the allocator's 256-bit bitmaps with their range masks. The top's count was
 taken at 2 checkpoints, and its session records grow only a little with a
-third. The counts of every synthesis are recorded in the runs table. SLVT cells
-are at most 28% of the cells at each level and over the whole design.
+third. The counts of every synthesis are recorded in the runs table.
+
+Threshold mix
+~~~~~~~~~~~~~
+
+SLVT cells may make up at most 28% of the cells at each level and over the
+whole design, for the core's leakage budget. Synthesis maps every cone with
+the RVT, LVT and SLVT libraries at the faster grade's period, so a cone gets
+the faster flavours only where it needs them. RVT is the first library, so
+flops, the clock tree, ties and fill are RVT, and so are the spare cells.
+
+An SLVT cell has its RVT cell's footprint and is about a third faster at SS.
+Setup repair therefore swaps thresholds, at no cost in area, as well as
+sizing cells and adding buffers. Hold repair uses RVT buffers and the kit's
+HB delay cells, so that a path that only needs delay takes no leaky cell.
+Release 1.2 used 0.2% SLVT in the lane and 1.0% over the whole design.
+
+============= =============================================
+Level         SLVT share of the cells, release 1.3
+============= =============================================
+lane          (figure: run record Release 1.3)
+top           (figure: run record Release 1.3)
+whole design  (figure: run record Release 1.3)
+============= =============================================
 
 Verification figures
 --------------------
