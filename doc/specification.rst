@@ -1207,7 +1207,8 @@ upsized cell and clock buffer that it adds (R37). Its hold repair alone took
 the lane over the target with the 15 ps hold margin used until then. The
 lane's flow therefore repairs hold with 10 ps, which still covers the 4 to
 6 ps by which flat timing reads hold inside a block worse than the block
-alone. Release 1.3's lane is at (figure: run record Release 1.3).
+alone. Release 1.3's lane is at (figure: run record Release 1.3) by the
+project's measure.
 
 Corridor
 ~~~~~~~~
