@@ -163,7 +163,10 @@ valid only in the cycle of a strobe, and the renamer must sample it only then.
 The lanes load their map copies two cycles before the strobe, so a restore
 that a flush cancels one or two cycles before its strobe still loads the
 restored map, and the map can also change in the cycles between a restore
-and its strobe. ``ren_exit_map`` is unknown after reset until the first
+and its strobe. Release 1.3 keeps this rule. A map that held between strobes
+would need the lanes to load their map copies only at the strobe, which
+changes the lanes and adds area that a lane at 52% utilization does not have,
+while a renamer that samples the map at the strobe gains nothing from it. ``ren_exit_map`` is unknown after reset until the first
 map is loaded, since it is data and not reset. A session-end map is
 strobed after the session's last replayed group has been presented and before
 the first group that the decoders send after it. The renamer answers
@@ -225,13 +228,25 @@ Clock, reset and test
 =================== ===== ======= ===============================================
 Port                Dir   Width   Description
 =================== ===== ======= ===============================================
-``clk``             in    1       core clock, 800 MHz
+``clk``             in    1       core clock, 800 or 937.5 MHz
 ``rst_n``           in    1       core reset, active low, asynchronous assertion
 ``scan_en``         in    1       scan shift enable
 ``test_mode``       in    1       test mode: reset synchronizers bypassed
 ``scan_in``         in    45      chains 0 to 39 in the lanes (five a lane, lane ``l`` has 5l to 5l+4), 40 to 43 core chains of the top, 44 the fabric chain
 ``scan_out``        out   45
 =================== ===== ======= ===============================================
+
+Speed grades
+~~~~~~~~~~~~
+
+One part serves two speed grades. ``clk`` runs at 800 MHz in mode ``func`` or
+at 937.5 MHz in mode ``func938`` (a period of 1.0666 ns), and ``hclk`` at
+400 MHz in both. The cycle behaviour at every port and register is the same in
+both grades, and so is everything else in this document. Only the delay
+budgets outside the block differ. In ``func938`` the decoder and renamer ports
+keep their share of the core period (inputs 40%, outputs 44.8% and
+``ren_exit_*`` 50%), while ``bru_*`` keeps 690 ps and ``ahb_*`` 1.25 ns each
+way. The integration notes give every budget of both grades in picoseconds.
 
 Control registers
 -----------------
