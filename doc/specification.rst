@@ -889,6 +889,11 @@ acknowledge. Three fabric cycles (7.5 ns) cover that, so when the slave leaves
 reset the core side has already settled and the slave only waits for the
 acknowledge to read low through its synchronizer.
 
+The lengths count in cycles of each domain's own clock and hold in both
+grades. In ``func938`` four core cycles are 4.27 ns, which is still more than
+one ``hclk`` period plus the sampling window, and three core edges take
+3.2 ns, well inside the 7.5 ns of a fabric reset.
+
 A reset of one domain alone leaves the other running. A core reset answers
 AHB transfers with ERROR and keeps ``dec_ready`` low, and a fabric reset leaves
 sessions, counters and the registers untouched.
