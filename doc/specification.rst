@@ -877,7 +877,7 @@ one edge once the synchronizer's output has fallen. The length is set by the
 crossing. The fabric side has to see the core's ready flag low through its own
 two-flop synchronizer whatever the phase of ``hclk``, so that an outstanding
 transfer is answered with ERROR rather than waiting for an acknowledge that the
-reset cleared. Four core cycles are 5 ns, two fabric cycles, which is more than
+reset cleared. Four core cycles at 800 MHz are 5 ns, two fabric cycles, which is more than
 one ``hclk`` period plus the sampling window. The ready flag then stays low
 until the synchronized request has been seen low after the release, for the
 time given under Control registers in the interface document.
