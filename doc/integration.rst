@@ -19,6 +19,12 @@ timing, power and IR figures equal 1.1's to the precision given here but
 for the top's worst setup, +45.4 ps against +45.6 ps. Release 1.0's figures
 are in its own record.
 
+Release 1.3 is the strip built again from the RTL for a second speed grade,
+937.5 MHz, in the same outline and with the same pins, bumps and ports. Its
+measured figures come from run record *Release 1.3*, and where this document
+marks one as ``(figure: run record Release 1.3)`` it is not entered yet. Other
+figures are still those of releases 1.1 and 1.2, as named.
+
 Outline and orientation
 -----------------------
 
@@ -73,28 +79,35 @@ the channel between ``u_lane5`` and ``u_lane6``.
 Port budgets
 ------------
 
-The budgets below are the delays outside the block, as signed off in the
-``func`` mode (``constraints/lrb_top.sdc``, and the specification's limits in
-``signoff/lrb_top.limits.toml``). Minimum delays are 0 on every port. Inputs
-are timed from a BUFx2 driver and outputs into a 4 fF load.
+The budgets below are the maximum delays outside the block, as signed off in
+the ``func`` mode at 800 MHz and the ``func938`` mode at 937.5 MHz
+(``constraints/lrb_top.sdc``, and the specification's limits in
+``signoff/lrb_top.limits.toml``). In ``func938`` the decoder and renamer
+ports keep their share of the core period, while the branch unit's wires and
+the fabric clock don't change with the grade. Minimum delays are 0 on every
+port. Inputs are timed from a BUFx2 driver and outputs into a 4 fF load.
 
-========= ============ ============ ============================================================================
-Clock     Input (max)  Output (max) Ports
-========= ============ ============ ============================================================================
-``clk``   500 ps                    ``dec_valid``, ``dec_uop``
-``clk``                560 ps       ``dec_ready``, ``dec_continue``, ``dec_replay``, ``dec_resume_*``
-``clk``                560 ps       ``ren_valid``, ``ren_uop``, ``ren_map_request``
-``clk``                625 ps       ``ren_exit_*``
-``clk``   500 ps                    ``ren_credit``, ``ren_map_valid``, ``ren_map_beat``, ``ren_map_data``, ``ren_release_*``
-``clk``   690 ps                    ``bru_*``
-``hclk``  1.25 ns      1.25 ns      ``ahb_*``
-``clk``   500 ps       560 ps       ``scan_in`` and ``scan_out`` of chains 0 to 43, ``scan_en``, ``test_mode``
-``hclk``  500 ps       560 ps       ``scan_in[44]``, ``scan_out[44]``
-========= ============ ============ ============================================================================
+========= ====== ========== ============ ==========================================================================
+Clock     Dir    ``func``   ``func938``  Ports
+========= ====== ========== ============ ==========================================================================
+``clk``   in     500 ps     426.6 ps     ``dec_valid``, ``dec_uop``
+``clk``   out    560 ps     477.8 ps     ``dec_ready``, ``dec_continue``, ``dec_replay``, ``dec_resume_*``
+``clk``   out    560 ps     477.8 ps     ``ren_valid``, ``ren_uop``, ``ren_map_request``
+``clk``   out    625 ps     533.3 ps     ``ren_exit_*``
+``clk``   in     500 ps     426.6 ps     ``ren_credit``, ``ren_map_valid``, ``ren_map_beat``, ``ren_map_data``, ``ren_release_*``
+``clk``   in     690 ps     690 ps       ``bru_*``
+``hclk``  in     1.25 ns    1.25 ns      ``ahb_*`` inputs
+``hclk``  out    1.25 ns    1.25 ns      ``ahb_*`` outputs
+``clk``   in     500 ps     426.6 ps     ``scan_in`` of chains 0 to 43, ``scan_en``, ``test_mode``
+``clk``   out    560 ps     477.8 ps     ``scan_out`` of chains 0 to 43
+``hclk``  in     500 ps     426.6 ps     ``scan_in[44]``
+``hclk``  out    560 ps     477.8 ps     ``scan_out[44]``
+========= ====== ========== ============ ==========================================================================
 
 In the ``shift`` mode every port has 3 ns each way at a 10 ns period, with
 chain 44 on ``hclk``. ``rst_n`` and ``hresetn`` have no budget of their own.
-They are bounded to one core period (1.25 ns) into the reset synchronizers.
+In every mode they are bounded by 1,066.6 ps, one core period of the faster
+grade, into the reset synchronizers and, in test mode, through their bypass.
 
 Note that the budgets count from the clock edge as it arrives at the top's
 registers (at the register nearest their mean arrival), and not from the edge
@@ -105,18 +118,22 @@ the insertion delay of the next section after the edge at the pin.
 Clocks
 ------
 
-======== ================ ============ ============ =============================================================
-Port     Pin              Functional   Scan shift   Notes
-======== ================ ============ ============ =============================================================
-``clk``  north, M5,       800 MHz      100 MHz      core clock, drives the lanes and the top
+One layout is signed off in three modes: ``func`` (800 MHz), ``func938``
+(937.5 MHz, a period of 1.0666 ns) and ``shift`` (scan shift). The hand-off
+SDC comes in all three.
+
+======== ================ ============ ============= ============ ==========================================================
+Port     Pin              ``func``     ``func938``   ``shift``    Notes
+======== ================ ============ ============= ============ ==========================================================
+``clk``  north, M5,       800 MHz      937.5 MHz     100 MHz      core clock, drives the lanes and the top
          x = 273.516 um
-``hclk`` west, M4,        400 MHz      100 MHz      fabric clock of the AHB-Lite slave, asynchronous to ``clk``
+``hclk`` west, M4,        400 MHz      400 MHz       100 MHz      fabric clock of the AHB-Lite slave, asynchronous to ``clk``
          y = 85.596 um
-======== ================ ============ ============ =============================================================
+======== ================ ============ ============= ============ ==========================================================
 
 The block was timed with 35 ps of setup uncertainty on ``clk``, 75 ps on
-``hclk`` and 10 ps of hold uncertainty on both. Every crossing between the two
-clocks is inside the block.
+``hclk`` and 10 ps of hold uncertainty on both, in every mode. Every crossing
+between the two clocks is inside the block.
 
 The insertion delays and spreads were measured on the final layouts by the
 project's port-clock script (``make checks``) in the clean run ``623975a``.
