@@ -154,7 +154,7 @@ spread of the ``hclk`` port registers          2.3                   2.2        
 
 A spread is the largest distance of a port register from its clock's mean.
 The script's limit is 62.5 ps on ``clk`` and 125 ps on ``hclk`` (5% of the
-period, or 30 ps if that is more). The sign-off command's own clock figures in
+``func`` period, or 30 ps if that is more). The sign-off command's own clock figures in
 the same run agree: a ``clk`` latency of 460.2 ps at SS, a port skew of 26.3 ps
 at the top and 10.9 ps in a lane, and a worst clock-pin slew at TT of 27.5 ps
 at the top and 30.2 ps in a lane, against 60 ps.
@@ -283,7 +283,21 @@ The power was taken by the sign-off command at the typical corner, with the
 activity of the testbench's workload run (sustained replay of a four-micro-op
 loop with all lanes emitting and all map copies updating, 1,310 ns). The
 activity comes from a simulation without cell delays, so glitch power is left
-out.
+out. Since release 1.3 power and IR are judged in ``func938``, the heavier
+mode, with the SRAM estimate scaled to 0.41 mW a macro (0.35 mW at 800 MHz).
+
+======================================= ======================================= =======================================
+Part, release 1.3                       ``func``, 800 MHz (mW)                  ``func938``, 937.5 MHz (mW)
+======================================= ======================================= =======================================
+one lane                                (figure: run record Release 1.3)        (figure: run record Release 1.3)
+eight lanes                             (figure: run record Release 1.3)        (figure: run record Release 1.3)
+top's own logic                         (figure: run record Release 1.3)        (figure: run record Release 1.3)
+leakage of the strip                    (figure: run record Release 1.3)        (figure: run record Release 1.3)
+strip at the workload                   (figure: run record Release 1.3)        (figure: run record Release 1.3)
+strip at 1.25 times the workload        (figure: run record Release 1.3)        (figure: run record Release 1.3)
+======================================= ======================================= =======================================
+
+Releases 1.1 and 1.2 were judged at 800 MHz alone:
 
 ====================================== ========== ==========================================
 Part (clean run ``623975a``)           Power (mW) Notes
@@ -295,39 +309,46 @@ strip at the workload                  31.36
 strip at 1.25 times the workload       39.2       the load of the specification's IR target
 ====================================== ========== ==========================================
 
-At 1.25 times the workload the strip draws about 56 mA, or about 4.7 mA on
-each of the twelve VDD bumps if they share it evenly.
+In release 1.1 the strip drew about 56 mA at 1.25 times the workload, or
+about 4.7 mA on each of the twelve VDD bumps if they share it evenly.
 
 The specification allows a static drop of 3% per rail at 1.25 times the peak
 workload's power. Static drop scales with current, so at the workload's own
 power the whole strip may drop 2.4%. The drops of the two levels add, since
-the lanes take their supply from the top's grid. We share the limit as 0.5%
-for the lane and 1.9% for the top at the workload's power (0.625% and 2.375%
-at 1.25 times). Each level's figure comes from its own sign-off run, with
-ideal supplies at the lane's 42 M6 pin shapes a rail and at one M9 point on
-each of the top's 12 pads a rail.
+the lanes take their supply from the top's grid. Since release 1.3 we share
+the limit as 0.6% for the lane and 1.8% for the top at the workload's power
+in ``func938`` (0.75% and 2.25% at 1.25 times). Releases 1.1 and 1.2 shared
+it as 0.5% and 1.9%, judged at 800 MHz. Each level's figure comes from its
+own sign-off run, with ideal supplies at the lane's 42 M6 pin shapes a rail
+and at one M9 point on each of the top's 12 pads a rail.
 
-======= ======== ===================== ===================== ============================
-Level   Rail     Drop at the workload  Share at the workload Run
-======= ======== ===================== ===================== ============================
-lane    VDD      0.411% (2.88 mV)      0.5%                  lane sign-off, clean run ``623975a``
-lane    VSS      0.417% (2.92 mV)      0.5%                  lane sign-off, clean run ``623975a``
-top     VDD      0.704% (4.92 mV)      1.9%                  top sign-off, clean run ``623975a``
-top     VSS      0.699% (4.90 mV)      1.9%                  top sign-off, clean run ``623975a``
-======= ======== ===================== ===================== ============================
+======= ======== ================================ ================ ================================
+Level   Rail     Drop at the workload, 1.3        Share, 1.3       Drop at the workload, 1.1 and 1.2
+======= ======== ================================ ================ ================================
+lane    VDD      (figure: run record Release 1.3) 0.6%             0.411% (2.88 mV)
+lane    VSS      (figure: run record Release 1.3) 0.6%             0.417% (2.92 mV)
+top     VDD      (figure: run record Release 1.3) 1.8%             0.704% (4.92 mV)
+top     VSS      (figure: run record Release 1.3) 1.8%             0.699% (4.90 mV)
+======= ======== ================================ ================ ================================
 
-Added up per rail, the strip drops at most 1.12% (VSS) at the workload, which
-scales to about 1.40% at 1.25 times against the 3%. The drop of the package
-and bumps comes on top of this.
+The release 1.3 column is at ``func938`` power. The last column comes from
+each level's sign-off in the clean run ``623975a`` at 800 MHz. Added up per
+rail, that strip dropped at most 1.12% (VSS) at the workload, which scales to
+about 1.40% at 1.25 times against the 3%. The drop of the package and bumps
+comes on top of this.
 
 The strip's map at 1.25 times the workload, with the lanes' drop added to the
-top's, is drawn by ``make ir-maps``. The worst points below come from
-``ir_summary.txt`` of ``make handoff`` in the clean run ``623975a``:
+top's, is drawn by ``make ir-maps``. The worst points come from
+``ir_summary.txt`` of ``make handoff``:
 
-* VDD: ``doc/images/strip_ir_vdd.png``, worst 0.882% (6.18 mV), at a leaf
-  clock buffer of ``u_lane3`` on its inner edge
-* VSS: ``doc/images/strip_ir_vss.png``, worst 0.874% (6.12 mV), in the top's
-  repair buffers at (133.6, 64.3) um
+====== ================================ ============================================================================
+Rail   Release 1.3, ``func938``         Release 1.1, clean run ``623975a``
+====== ================================ ============================================================================
+VDD    (figure: run record Release 1.3) 0.882% (6.18 mV), at a leaf clock buffer of ``u_lane3`` on its inner edge
+VSS    (figure: run record Release 1.3) 0.874% (6.12 mV), in the top's repair buffers at (133.6, 64.3) um
+====== ================================ ============================================================================
+
+The maps are ``doc/images/strip_ir_vdd.png`` and ``strip_ir_vss.png``.
 
 DFT
 ---
