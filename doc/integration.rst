@@ -415,18 +415,27 @@ puts each cell on a legal site near its cluster's centre, so the final DEF
 gives the exact places. Each lane's clusters are the same in all eight
 instances, so the strip holds 64 lane clusters and 60 of the top's.
 
-The spare-cell check (``make checks-spares``) read these figures from the
-final layouts in the clean run ``623975a``. Each spare was in place with its
-own master, its inputs tied and its outputs open.
+Release 1.3 places the spares by the same rules. The spare-cell check
+(``make checks-spares``) reads the figures below from the final layouts,
+where every spare must be in place with its own master, its inputs tied and
+its outputs open.
 
-======= =============== ========================================== ==========
-Level   Spare area      Worst distance to a spare of each function Limit
-======= =============== ========================================== ==========
-lane    16.56 um2       22.2 um (``aoi22``)                         25 um
-top     124.22 um2      17.9 um (``xor2``)                          20 um
-======= =============== ========================================== ==========
+======= ================================ ================================ ================================ ==========
+Level   Spares in place, release 1.3     Worst distance, release 1.3      Worst distance, release 1.1      Limit
+======= ================================ ================================ ================================ ==========
+lane    (figure: run record Release 1.3) (figure: run record Release 1.3) 22.2 um (``aoi22``)              25 um
+top     (figure: run record Release 1.3) (figure: run record Release 1.3) 17.9 um (``xor2``)               20 um
+======= ================================ ================================ ================================ ==========
 
-Release 1.2 is a change in metal only on release 1.1's routed layouts, and
+The distance is to a spare of each function, and release 1.1's figures come
+from the clean run ``623975a``, where the spares took 16.56 um2 in a lane and
+124.22 um2 at the top.
+
+Release 1.3 is built from the RTL, which holds the ``PAIR_OFF`` register and
+the exit fields' load that release 1.2 made from spares, so every spare of
+its layouts is unused.
+
+Release 1.2 was a change in metal only on release 1.1's routed layouts, and
 it used eight of the top's spares and none of the lane's:
 
 ==================== ============================================================
@@ -442,16 +451,17 @@ Spare                Use in release 1.2
 ``spare_00_inv_a``   the same, true
 ==================== ============================================================
 
-So 952 of the top's 960 spares and all 128 of each lane's are left. Cluster
-00 has only its BUFx2, NAND2, NAND3, NOR3, AOI21, AOI22, OAI22, XOR2 and
-XNOR2 left, and cluster 05 has no NAND2 and one inverter. The spare check
+So 952 of the top's 960 spares and all 128 of each lane's were left. Cluster
+00 had only its BUFx2, NAND2, NAND3, NOR3, AOI21, AOI22, OAI22, XOR2 and
+XNOR2 left, and cluster 05 had no NAND2 and one inverter. The spare check
 reports, for each function that the change used, the distance to the nearest
 spare still unused.
 
 The routed databases with the spares are saved by ``make eco-base`` (which
 ``make handoff`` runs) as ``build/eco_base/lrb_lane_eco_base.odb`` and
 ``lrb_top_eco_base.odb``, with their DEF and SDC, as the start of a further
-change in metal only. Since release 1.2 these are the changed layouts.
+change in metal only. In release 1.3 these are its own layouts, built from
+the RTL.
 
 Fill
 ----
@@ -478,18 +488,19 @@ M1 to M7 at the top, with their vias from V1 upward. The cells' own shapes
 and every layer below M1, V0 included, stay as they are, and so does the
 power grid. A spare flop is not on a scan chain, so a change
 that uses one adds an unscanned register. Release 1.2's ``PAIR_OFF`` register
-is such a flop: scan can neither load nor observe it, so the manufacturing
-test does not cover it, its reset, write and read-back gates, or the
-short-body gate that it drives. A functional test that writes ``CTRL`` bit 3,
-reads it back and replays a short loop exercises them.
+was such a flop: scan could neither load nor observe it, so the manufacturing
+test did not cover it, its reset, write and read-back gates, or the
+short-body gate that it drives. In release 1.3 the register comes from the
+RTL and is on a chain like every other flop.
 
 Estimates
 ---------
 
 The fakeram_32x46 has only a typical timing view. Its timing is derated by 10%
 at every corner, so every path through a macro is an estimate. Its power is
-taken as the specification's 0.35 mW per macro at 800 MHz (8.4 mW for all 24),
-which is also an estimate and enters every power and IR figure above. The
+taken as the specification's 0.35 mW per macro at 800 MHz (8.4 mW for all 24)
+and 0.41 mW at 937.5 MHz (9.8 mW), which are also estimates and enter every
+power and IR figure above. The
 macro has no layout in the kit, so the GDS holds it as a black box, and DRC
 and LVS see it only as its LEF pins. Any layout of the macro has to be merged
 by the integration flow at the instance positions in the block's DEF.
@@ -526,7 +537,7 @@ final layouts of both levels, and ``make ir-maps`` draws the strip's IR maps.
      - each level at each corner
      - ``L_CORNER.spef`` for each level ``L`` and corner (``slow``, ``typical``, ``fast``). The three files of a level are equal, since one set of RC rules serves every corner.
    * - SDC
-     - each level in the ``func`` and ``shift`` modes, with every value in place
+     - each level in the ``func``, ``func938`` and ``shift`` modes, with every value in place
      - ``L_MODE_CORNER.sdc`` for each level, mode and corner, in ps and fF. A file is written for each corner because the port delays count from the registers' mean clock arrival, which differs by corner.
    * - IR maps and voltages
      - the strip at 1.25 times the workload, per rail
@@ -572,10 +583,10 @@ the macros, reads 53.1%.
      - Every draw passes both bars since 1.2's tests. Survivor no. 14 at the top's seed 7 stays open: it differs only when a fabric reset overlaps the core reset's window, a case that the interface does not settle.
    * - Exit map between strobes
      - the bench's strict map check fails on 1.1's and 1.2's RTL (run record *Bench checks of release 1.2*)
-     - The lanes load their map copies two cycles before the strobe, so the renamer must sample ``ren_exit_map`` only with ``ren_exit_valid``. The exit fields hold since 1.2.
+     - The lanes load their map copies two cycles before the strobe, so the renamer must sample ``ren_exit_map`` only with ``ren_exit_valid``. The exit fields hold since 1.2. Release 1.3 keeps the rule, since a held map would change the lanes and add area that they lack at 52%.
    * - Spares left near the top's changed logic
      - nearest unused spare of a used function up to 37.4 um (spare check, clean run ``7b92bff``)
-     - Release 1.2 used eight spares of clusters 00 and 05, so a later change near the ``CTRL`` register or the exit logic reaches further for an inverter, NOR2, AO22, OAI21 or flop.
+     - Release 1.2 used eight spares of clusters 00 and 05, so a later change near the ``CTRL`` register or the exit logic reaches further for an inverter, NOR2, AO22, OAI21 or flop. Release 1.3 is built from the RTL, so its spares are all unused.
    * - Macro views
      - typical only, 0.35 mW estimate
      - Every figure that involves a macro is an estimate.
