@@ -297,6 +297,11 @@ strip at the workload                   (figure: run record Release 1.3)        
 strip at 1.25 times the workload        (figure: run record Release 1.3)        (figure: run record Release 1.3)
 ======================================= ======================================= =======================================
 
+Leakage follows the share of SLVT cells, which synthesis and setup repair use
+where the faster grade needs them, up to the specification's 28% of the cells.
+In release 1.3 the share is (figure: run record Release 1.3) over the whole
+design, and the specification's Threshold mix section gives it by level.
+
 Releases 1.1 and 1.2 were judged at 800 MHz alone:
 
 ====================================== ========== ==========================================
