@@ -877,8 +877,8 @@ one edge once the synchronizer's output has fallen. The length is set by the
 crossing. The fabric side has to see the core's ready flag low through its own
 two-flop synchronizer whatever the phase of ``hclk``, so that an outstanding
 transfer is answered with ERROR rather than waiting for an acknowledge that the
-reset cleared. Four core cycles at 800 MHz are 5 ns, two fabric cycles, which is more than
-one ``hclk`` period plus the sampling window. The ready flag then stays low
+reset cleared. Four core cycles at 800 MHz are 5 ns, two fabric cycles,
+which is more than one ``hclk`` period plus the sampling window. The ready flag then stays low
 until the synchronized request has been seen low after the release, for the
 time given under Control registers in the interface document.
 
@@ -1207,8 +1207,9 @@ repair and hold buffers. Its final layout is at 51.7% (3,633 um2 of cells,
 taps and spares), and 53.1% by sign-off's measure.
 
 The faster grade keeps the outline, so 52% of the 7,024 um2 outside the
-macros, 3,652.5 um2, leaves only 19.5 um2 over release 1.2 for every register,
-upsized cell and clock buffer that it adds (R37). Its hold repair alone took
+macros, 3,652.5 um2, leaves only 19.5 um2 over release 1.2's 3,633 um2 for
+every register, upsized cell and clock buffer that the faster grade adds
+(R37). Its hold repair alone took
 the lane over the target with the 15 ps hold margin used until then. The
 lane's flow therefore repairs hold with 10 ps, which still covers the 4 to
 6 ps by which flat timing reads hold inside a block worse than the block
@@ -1329,10 +1330,10 @@ Lane ports                      Dir   ``func``   ``func938``  Derivation
 ``cap_data`` has the tightest output budget. The top makes its row 1 decision
 from lane 0's loop start bit in the cycle that the bit arrives (see Capture),
 so every ``cap_data`` bit must reach the lane's pin within about 350 ps of the
-clock edge, which leaves 900 ps outside the lane (716.6 ps in ``func938``). A path from the macro
-through the copy multiplexer to the pin would take about 380 ps, so
-``cap_data`` always leaves a register, and a copy word comes out one cycle
-after its read.
+clock edge, which leaves 900 ps outside the lane (716.6 ps in ``func938``). A
+path from the macro through the copy multiplexer to the pin would take about
+380 ps, so ``cap_data`` always leaves a register, and a copy word comes out
+one cycle after its read.
 
 ``cap_slot_valid`` is the slot's ``dec_valid``, fed through the lane from its
 north pin to the inner edge. It keeps the 550 ps of ``dec_valid`` before the
@@ -1381,8 +1382,8 @@ Threshold mix
 
 SLVT cells may make up at most 28% of the cells at each level and over the
 whole design, for the core's leakage budget. Synthesis maps every cone with
-the RVT, LVT and SLVT libraries at the faster grade's period, so a cone gets
-the faster flavours only where it needs them. RVT is the first library, so
+the RVT, LVT and SLVT libraries at the faster grade's period, so the faster
+flavours go to the cones that need them to meet it. RVT is the first library, so
 flops, the clock tree, ties and fill are RVT, and so are the spare cells.
 
 An SLVT cell has its RVT cell's footprint and is about a third faster at SS.
