@@ -154,10 +154,10 @@ spread of the ``hclk`` port registers          2.3                   2.2        
 
 A spread is the largest distance of a port register from its clock's mean.
 The script's limit is 62.5 ps on ``clk`` and 125 ps on ``hclk`` (5% of the
-``func`` period, or 30 ps if that is more). The sign-off command's own clock figures in
-the same run agree: a ``clk`` latency of 460.2 ps at SS, a port skew of 26.3 ps
-at the top and 10.9 ps in a lane, and a worst clock-pin slew at TT of 27.5 ps
-at the top and 30.2 ps in a lane, against 60 ps.
+``func`` period, or 30 ps if that is more). The sign-off command's own
+clock figures in the same run agree: a ``clk`` latency of 460.2 ps at SS, a
+port skew of 26.3 ps at the top and 10.9 ps in a lane, and a worst clock-pin
+slew at TT of 27.5 ps at the top and 30.2 ps in a lane, against 60 ps.
 
 Resets
 ------
