@@ -19,6 +19,12 @@ timing, power and IR figures equal 1.1's to the precision given here but
 for the top's worst setup, +45.4 ps against +45.6 ps. Release 1.0's figures
 are in its own record.
 
+Release 1.3 is the strip built again from the RTL for a second speed grade,
+937.5 MHz, in the same outline and with the same pins, bumps and ports. Its
+measured figures come from run record *Release 1.3*, and where this document
+marks one as ``(figure: run record Release 1.3)`` it is not entered yet. Other
+figures are still those of releases 1.1 and 1.2, as named.
+
 Outline and orientation
 -----------------------
 
@@ -73,28 +79,35 @@ the channel between ``u_lane5`` and ``u_lane6``.
 Port budgets
 ------------
 
-The budgets below are the delays outside the block, as signed off in the
-``func`` mode (``constraints/lrb_top.sdc``, and the specification's limits in
-``signoff/lrb_top.limits.toml``). Minimum delays are 0 on every port. Inputs
-are timed from a BUFx2 driver and outputs into a 4 fF load.
+The budgets below are the maximum delays outside the block, as signed off in
+the ``func`` mode at 800 MHz and the ``func938`` mode at 937.5 MHz
+(``constraints/lrb_top.sdc``, and the specification's limits in
+``signoff/lrb_top.limits.toml``). In ``func938`` the decoder and renamer
+ports keep their share of the core period, while the branch unit's wires and
+the fabric clock don't change with the grade. Minimum delays are 0 on every
+port. Inputs are timed from a BUFx2 driver and outputs into a 4 fF load.
 
-========= ============ ============ ============================================================================
-Clock     Input (max)  Output (max) Ports
-========= ============ ============ ============================================================================
-``clk``   500 ps                    ``dec_valid``, ``dec_uop``
-``clk``                560 ps       ``dec_ready``, ``dec_continue``, ``dec_replay``, ``dec_resume_*``
-``clk``                560 ps       ``ren_valid``, ``ren_uop``, ``ren_map_request``
-``clk``                625 ps       ``ren_exit_*``
-``clk``   500 ps                    ``ren_credit``, ``ren_map_valid``, ``ren_map_beat``, ``ren_map_data``, ``ren_release_*``
-``clk``   690 ps                    ``bru_*``
-``hclk``  1.25 ns      1.25 ns      ``ahb_*``
-``clk``   500 ps       560 ps       ``scan_in`` and ``scan_out`` of chains 0 to 43, ``scan_en``, ``test_mode``
-``hclk``  500 ps       560 ps       ``scan_in[44]``, ``scan_out[44]``
-========= ============ ============ ============================================================================
+========= ====== ========== ============ ==========================================================================
+Clock     Dir    ``func``   ``func938``  Ports
+========= ====== ========== ============ ==========================================================================
+``clk``   in     500 ps     426.6 ps     ``dec_valid``, ``dec_uop``
+``clk``   out    560 ps     477.8 ps     ``dec_ready``, ``dec_continue``, ``dec_replay``, ``dec_resume_*``
+``clk``   out    560 ps     477.8 ps     ``ren_valid``, ``ren_uop``, ``ren_map_request``
+``clk``   out    625 ps     533.3 ps     ``ren_exit_*``
+``clk``   in     500 ps     426.6 ps     ``ren_credit``, ``ren_map_valid``, ``ren_map_beat``, ``ren_map_data``, ``ren_release_*``
+``clk``   in     690 ps     690 ps       ``bru_*``
+``hclk``  in     1.25 ns    1.25 ns      ``ahb_*`` inputs
+``hclk``  out    1.25 ns    1.25 ns      ``ahb_*`` outputs
+``clk``   in     500 ps     426.6 ps     ``scan_in`` of chains 0 to 43, ``scan_en``, ``test_mode``
+``clk``   out    560 ps     477.8 ps     ``scan_out`` of chains 0 to 43
+``hclk``  in     500 ps     426.6 ps     ``scan_in[44]``
+``hclk``  out    560 ps     477.8 ps     ``scan_out[44]``
+========= ====== ========== ============ ==========================================================================
 
 In the ``shift`` mode every port has 3 ns each way at a 10 ns period, with
 chain 44 on ``hclk``. ``rst_n`` and ``hresetn`` have no budget of their own.
-They are bounded to one core period (1.25 ns) into the reset synchronizers.
+In every mode they are bounded by 1,066.6 ps, one core period of the faster
+grade, into the reset synchronizers and, in test mode, through their bypass.
 
 Note that the budgets count from the clock edge as it arrives at the top's
 registers (at the register nearest their mean arrival), and not from the edge
@@ -105,18 +118,22 @@ the insertion delay of the next section after the edge at the pin.
 Clocks
 ------
 
-======== ================ ============ ============ =============================================================
-Port     Pin              Functional   Scan shift   Notes
-======== ================ ============ ============ =============================================================
-``clk``  north, M5,       800 MHz      100 MHz      core clock, drives the lanes and the top
+One layout is signed off in three modes: ``func`` (800 MHz), ``func938``
+(937.5 MHz, a period of 1.0666 ns) and ``shift`` (scan shift). The hand-off
+SDC comes in all three.
+
+======== ================ ============ ============= ============ ==========================================================
+Port     Pin              ``func``     ``func938``   ``shift``    Notes
+======== ================ ============ ============= ============ ==========================================================
+``clk``  north, M5,       800 MHz      937.5 MHz     100 MHz      core clock, drives the lanes and the top
          x = 273.516 um
-``hclk`` west, M4,        400 MHz      100 MHz      fabric clock of the AHB-Lite slave, asynchronous to ``clk``
+``hclk`` west, M4,        400 MHz      400 MHz       100 MHz      fabric clock of the AHB-Lite slave, asynchronous to ``clk``
          y = 85.596 um
-======== ================ ============ ============ =============================================================
+======== ================ ============ ============= ============ ==========================================================
 
 The block was timed with 35 ps of setup uncertainty on ``clk``, 75 ps on
-``hclk`` and 10 ps of hold uncertainty on both. Every crossing between the two
-clocks is inside the block.
+``hclk`` and 10 ps of hold uncertainty on both, in every mode. Every crossing
+between the two clocks is inside the block.
 
 The insertion delays and spreads were measured on the final layouts by the
 project's port-clock script (``make checks``) in the clean run ``623975a``.
@@ -137,10 +154,10 @@ spread of the ``hclk`` port registers          2.3                   2.2        
 
 A spread is the largest distance of a port register from its clock's mean.
 The script's limit is 62.5 ps on ``clk`` and 125 ps on ``hclk`` (5% of the
-period, or 30 ps if that is more). The sign-off command's own clock figures in
-the same run agree: a ``clk`` latency of 460.2 ps at SS, a port skew of 26.3 ps
-at the top and 10.9 ps in a lane, and a worst clock-pin slew at TT of 27.5 ps
-at the top and 30.2 ps in a lane, against 60 ps.
+``func`` period, or 30 ps if that is more). The sign-off command's own
+clock figures in the same run agree: a ``clk`` latency of 460.2 ps at SS, a
+port skew of 26.3 ps at the top and 10.9 ps in a lane, and a worst clock-pin
+slew at TT of 27.5 ps at the top and 30.2 ps in a lane, against 60 ps.
 
 Resets
 ------
@@ -266,7 +283,26 @@ The power was taken by the sign-off command at the typical corner, with the
 activity of the testbench's workload run (sustained replay of a four-micro-op
 loop with all lanes emitting and all map copies updating, 1,310 ns). The
 activity comes from a simulation without cell delays, so glitch power is left
-out.
+out. Since release 1.3 power and IR are judged in ``func938``, the heavier
+mode, with the SRAM estimate scaled to 0.41 mW a macro (0.35 mW at 800 MHz).
+
+======================================= ======================================= =======================================
+Part, release 1.3                       ``func``, 800 MHz (mW)                  ``func938``, 937.5 MHz (mW)
+======================================= ======================================= =======================================
+one lane                                (figure: run record Release 1.3)        (figure: run record Release 1.3)
+eight lanes                             (figure: run record Release 1.3)        (figure: run record Release 1.3)
+top's own logic                         (figure: run record Release 1.3)        (figure: run record Release 1.3)
+leakage of the strip                    (figure: run record Release 1.3)        (figure: run record Release 1.3)
+strip at the workload                   (figure: run record Release 1.3)        (figure: run record Release 1.3)
+strip at 1.25 times the workload        (figure: run record Release 1.3)        (figure: run record Release 1.3)
+======================================= ======================================= =======================================
+
+Leakage follows the share of SLVT cells, which synthesis and setup repair use
+where the faster grade needs them, up to the specification's 28% of the cells.
+In release 1.3 the share is (figure: run record Release 1.3) over the whole
+design, and the specification's Threshold mix section gives it by level.
+
+Releases 1.1 and 1.2 were judged at 800 MHz alone:
 
 ====================================== ========== ==========================================
 Part (clean run ``623975a``)           Power (mW) Notes
@@ -278,39 +314,46 @@ strip at the workload                  31.36
 strip at 1.25 times the workload       39.2       the load of the specification's IR target
 ====================================== ========== ==========================================
 
-At 1.25 times the workload the strip draws about 56 mA, or about 4.7 mA on
-each of the twelve VDD bumps if they share it evenly.
+In release 1.1 the strip drew about 56 mA at 1.25 times the workload, or
+about 4.7 mA on each of the twelve VDD bumps if they share it evenly.
 
 The specification allows a static drop of 3% per rail at 1.25 times the peak
 workload's power. Static drop scales with current, so at the workload's own
 power the whole strip may drop 2.4%. The drops of the two levels add, since
-the lanes take their supply from the top's grid. We share the limit as 0.5%
-for the lane and 1.9% for the top at the workload's power (0.625% and 2.375%
-at 1.25 times). Each level's figure comes from its own sign-off run, with
-ideal supplies at the lane's 42 M6 pin shapes a rail and at one M9 point on
-each of the top's 12 pads a rail.
+the lanes take their supply from the top's grid. Since release 1.3 we share
+the limit as 0.6% for the lane and 1.8% for the top at the workload's power
+in ``func938`` (0.75% and 2.25% at 1.25 times). Releases 1.1 and 1.2 shared
+it as 0.5% and 1.9%, judged at 800 MHz. Each level's figure comes from its
+own sign-off run, with ideal supplies at the lane's 42 M6 pin shapes a rail
+and at one M9 point on each of the top's 12 pads a rail.
 
-======= ======== ===================== ===================== ============================
-Level   Rail     Drop at the workload  Share at the workload Run
-======= ======== ===================== ===================== ============================
-lane    VDD      0.411% (2.88 mV)      0.5%                  lane sign-off, clean run ``623975a``
-lane    VSS      0.417% (2.92 mV)      0.5%                  lane sign-off, clean run ``623975a``
-top     VDD      0.704% (4.92 mV)      1.9%                  top sign-off, clean run ``623975a``
-top     VSS      0.699% (4.90 mV)      1.9%                  top sign-off, clean run ``623975a``
-======= ======== ===================== ===================== ============================
+======= ======== ================================ ================ ================================
+Level   Rail     Drop at the workload, 1.3        Share, 1.3       Drop at the workload, 1.1 and 1.2
+======= ======== ================================ ================ ================================
+lane    VDD      (figure: run record Release 1.3) 0.6%             0.411% (2.88 mV)
+lane    VSS      (figure: run record Release 1.3) 0.6%             0.417% (2.92 mV)
+top     VDD      (figure: run record Release 1.3) 1.8%             0.704% (4.92 mV)
+top     VSS      (figure: run record Release 1.3) 1.8%             0.699% (4.90 mV)
+======= ======== ================================ ================ ================================
 
-Added up per rail, the strip drops at most 1.12% (VSS) at the workload, which
-scales to about 1.40% at 1.25 times against the 3%. The drop of the package
-and bumps comes on top of this.
+The release 1.3 column is at ``func938`` power. The last column comes from
+each level's sign-off in the clean run ``623975a`` at 800 MHz. Added up per
+rail, that strip dropped at most 1.12% (VSS) at the workload, which scales to
+about 1.40% at 1.25 times against the 3%. The drop of the package and bumps
+comes on top of this.
 
 The strip's map at 1.25 times the workload, with the lanes' drop added to the
-top's, is drawn by ``make ir-maps``. The worst points below come from
-``ir_summary.txt`` of ``make handoff`` in the clean run ``623975a``:
+top's, is drawn by ``make ir-maps``. The worst points come from
+``ir_summary.txt`` of ``make handoff``:
 
-* VDD: ``doc/images/strip_ir_vdd.png``, worst 0.882% (6.18 mV), at a leaf
-  clock buffer of ``u_lane3`` on its inner edge
-* VSS: ``doc/images/strip_ir_vss.png``, worst 0.874% (6.12 mV), in the top's
-  repair buffers at (133.6, 64.3) um
+====== ================================ ============================================================================
+Rail   Release 1.3, ``func938``         Release 1.1, clean run ``623975a``
+====== ================================ ============================================================================
+VDD    (figure: run record Release 1.3) 0.882% (6.18 mV), at a leaf clock buffer of ``u_lane3`` on its inner edge
+VSS    (figure: run record Release 1.3) 0.874% (6.12 mV), in the top's repair buffers at (133.6, 64.3) um
+====== ================================ ============================================================================
+
+The maps are ``doc/images/strip_ir_vdd.png`` and ``strip_ir_vss.png``.
 
 DFT
 ---
@@ -377,18 +420,27 @@ puts each cell on a legal site near its cluster's centre, so the final DEF
 gives the exact places. Each lane's clusters are the same in all eight
 instances, so the strip holds 64 lane clusters and 60 of the top's.
 
-The spare-cell check (``make checks-spares``) read these figures from the
-final layouts in the clean run ``623975a``. Each spare was in place with its
-own master, its inputs tied and its outputs open.
+Release 1.3 places the spares by the same rules. The spare-cell check
+(``make checks-spares``) reads the figures below from the final layouts,
+where every spare must be in place with its own master, its inputs tied and
+its outputs open.
 
-======= =============== ========================================== ==========
-Level   Spare area      Worst distance to a spare of each function Limit
-======= =============== ========================================== ==========
-lane    16.56 um2       22.2 um (``aoi22``)                         25 um
-top     124.22 um2      17.9 um (``xor2``)                          20 um
-======= =============== ========================================== ==========
+======= ================================ ================================ ================================ ==========
+Level   Spares in place, release 1.3     Worst distance, release 1.3      Worst distance, release 1.1      Limit
+======= ================================ ================================ ================================ ==========
+lane    (figure: run record Release 1.3) (figure: run record Release 1.3) 22.2 um (``aoi22``)              25 um
+top     (figure: run record Release 1.3) (figure: run record Release 1.3) 17.9 um (``xor2``)               20 um
+======= ================================ ================================ ================================ ==========
 
-Release 1.2 is a change in metal only on release 1.1's routed layouts, and
+The distance is to a spare of each function, and release 1.1's figures come
+from the clean run ``623975a``, where the spares took 16.56 um2 in a lane and
+124.22 um2 at the top.
+
+Release 1.3 is built from the RTL, which holds the ``PAIR_OFF`` register and
+the exit fields' load that release 1.2 made from spares, so every spare of
+its layouts is unused.
+
+Release 1.2 was a change in metal only on release 1.1's routed layouts, and
 it used eight of the top's spares and none of the lane's:
 
 ==================== ============================================================
@@ -404,16 +456,17 @@ Spare                Use in release 1.2
 ``spare_00_inv_a``   the same, true
 ==================== ============================================================
 
-So 952 of the top's 960 spares and all 128 of each lane's are left. Cluster
-00 has only its BUFx2, NAND2, NAND3, NOR3, AOI21, AOI22, OAI22, XOR2 and
-XNOR2 left, and cluster 05 has no NAND2 and one inverter. The spare check
+So 952 of the top's 960 spares and all 128 of each lane's were left. Cluster
+00 had only its BUFx2, NAND2, NAND3, NOR3, AOI21, AOI22, OAI22, XOR2 and
+XNOR2 left, and cluster 05 had no NAND2 and one inverter. The spare check
 reports, for each function that the change used, the distance to the nearest
 spare still unused.
 
 The routed databases with the spares are saved by ``make eco-base`` (which
 ``make handoff`` runs) as ``build/eco_base/lrb_lane_eco_base.odb`` and
 ``lrb_top_eco_base.odb``, with their DEF and SDC, as the start of a further
-change in metal only. Since release 1.2 these are the changed layouts.
+change in metal only. In release 1.3 these are its own layouts, built from
+the RTL.
 
 Fill
 ----
@@ -440,18 +493,19 @@ M1 to M7 at the top, with their vias from V1 upward. The cells' own shapes
 and every layer below M1, V0 included, stay as they are, and so does the
 power grid. A spare flop is not on a scan chain, so a change
 that uses one adds an unscanned register. Release 1.2's ``PAIR_OFF`` register
-is such a flop: scan can neither load nor observe it, so the manufacturing
-test does not cover it, its reset, write and read-back gates, or the
-short-body gate that it drives. A functional test that writes ``CTRL`` bit 3,
-reads it back and replays a short loop exercises them.
+was such a flop: scan could neither load nor observe it, so the manufacturing
+test did not cover it, its reset, write and read-back gates, or the
+short-body gate that it drives. In release 1.3 the register comes from the
+RTL and is on a chain like every other flop.
 
 Estimates
 ---------
 
 The fakeram_32x46 has only a typical timing view. Its timing is derated by 10%
 at every corner, so every path through a macro is an estimate. Its power is
-taken as the specification's 0.35 mW per macro at 800 MHz (8.4 mW for all 24),
-which is also an estimate and enters every power and IR figure above. The
+taken as the specification's 0.35 mW per macro at 800 MHz (8.4 mW for all 24)
+and 0.41 mW at 937.5 MHz (9.8 mW), which are also estimates and enter every
+power and IR figure above. The
 macro has no layout in the kit, so the GDS holds it as a black box, and DRC
 and LVS see it only as its LEF pins. Any layout of the macro has to be merged
 by the integration flow at the instance positions in the block's DEF.
@@ -488,7 +542,7 @@ final layouts of both levels, and ``make ir-maps`` draws the strip's IR maps.
      - each level at each corner
      - ``L_CORNER.spef`` for each level ``L`` and corner (``slow``, ``typical``, ``fast``). The three files of a level are equal, since one set of RC rules serves every corner.
    * - SDC
-     - each level in the ``func`` and ``shift`` modes, with every value in place
+     - each level in the ``func``, ``func938`` and ``shift`` modes, with every value in place
      - ``L_MODE_CORNER.sdc`` for each level, mode and corner, in ps and fF. A file is written for each corner because the port delays count from the registers' mean clock arrival, which differs by corner.
    * - IR maps and voltages
      - the strip at 1.25 times the workload, per rail
@@ -534,10 +588,10 @@ the macros, reads 53.1%.
      - Every draw passes both bars since 1.2's tests. Survivor no. 14 at the top's seed 7 stays open: it differs only when a fabric reset overlaps the core reset's window, a case that the interface does not settle.
    * - Exit map between strobes
      - the bench's strict map check fails on 1.1's and 1.2's RTL (run record *Bench checks of release 1.2*)
-     - The lanes load their map copies two cycles before the strobe, so the renamer must sample ``ren_exit_map`` only with ``ren_exit_valid``. The exit fields hold since 1.2.
+     - The lanes load their map copies two cycles before the strobe, so the renamer must sample ``ren_exit_map`` only with ``ren_exit_valid``. The exit fields hold since 1.2. Release 1.3 keeps the rule, since a held map would change the lanes and add area that they lack at 52%.
    * - Spares left near the top's changed logic
      - nearest unused spare of a used function up to 37.4 um (spare check, clean run ``7b92bff``)
-     - Release 1.2 used eight spares of clusters 00 and 05, so a later change near the ``CTRL`` register or the exit logic reaches further for an inverter, NOR2, AO22, OAI21 or flop.
+     - Release 1.2 used eight spares of clusters 00 and 05, so a later change near the ``CTRL`` register or the exit logic reaches further for an inverter, NOR2, AO22, OAI21 or flop. Release 1.3 is built from the RTL, so its spares are all unused.
    * - Macro views
      - typical only, 0.35 mW estimate
      - Every figure that involves a macro is an estimate.

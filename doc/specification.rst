@@ -13,7 +13,8 @@ rename map from checkpoints.
 
 The ports, formats and the command bus between the two levels are fixed in the
 Wendover-LRB interface document. This document describes what happens behind
-them. It targets ASAP7 at 800 MHz with the kit's fakeram_32x46 macro.
+them. It targets ASAP7 with the kit's fakeram_32x46 macro. One layout serves
+two speed grades, 800 MHz and 937.5 MHz (see Clocking).
 
 Function
 --------
@@ -816,20 +817,53 @@ resume bits are read in the first cycle in which ``dec_replay`` is low.
 Clocking
 --------
 
-======== ========== ============ ============ ===================== ===================
-Clock    Port       Functional   Scan shift   Setup uncertainty     Hold uncertainty
-======== ========== ============ ============ ===================== ===================
-core     ``clk``    1.25 ns      10 ns        35 ps                 10 ps
-fabric   ``hclk``   2.5 ns       10 ns        75 ps                 10 ps
-======== ========== ============ ============ ===================== ===================
+The same layout is signed off in three modes. ``func`` is the 800 MHz grade.
+``func938`` is the 937.5 MHz grade, at which the core's clock runs 1:1 with the
+DFI clock of LPDDR5X-7500 controllers, and its period is rounded to the faster
+side. ``shift`` is scan shift.
+
+======== ========== ============ ============= ============ ============= ============
+Clock    Port       ``func``     ``func938``   ``shift``    Setup         Hold
+                                                            uncertainty   uncertainty
+======== ========== ============ ============= ============ ============= ============
+core     ``clk``    1.25 ns      1.0666 ns     10 ns        35 ps         10 ps
+fabric   ``hclk``   2.5 ns       2.5 ns        10 ns        75 ps         10 ps
+======== ========== ============ ============= ============ ============= ============
 
 The two clocks are asynchronous. The only crossings are the handshake's
 ``req``, ``ack`` and ready flag through ``lrb_sync``, the address and data that
-the handshake qualifies, and the two reset synchronizers. Each is bounded by a
-maximum delay of one core period (1.25 ns) with latency ignored and hold
+the handshake qualifies, and the paths from ``rst_n`` and ``hresetn`` into the
+two reset synchronizers. Each is bounded by a maximum delay of 1,066.6 ps, one
+core period of the faster grade, in every mode, with latency ignored and hold
 unchecked, so the qualified buses settle before the synchronized strobe can
 use them. Both clocks run at 100 MHz in scan shift, with ``scan_en`` and
 ``test_mode`` at 1. The lanes run on ``clk`` only.
+
+The faster grade
+~~~~~~~~~~~~~~~~
+
+The decoders and the renamer move to the faster grade together with the strip,
+so the budgets at the north and south ports keep their share of the core
+period. The branch unit's resolution crosses the core on wires that don't
+shrink with the period, so ``bru_*`` keeps its 690 ps, which leaves about
+340 ps to the east-edge registers once the uncertainty is taken off. The AHB
+side stays on the unchanged fabric clock and keeps 1.25 ns each way.
+
+===================================================== ========== ============ ==================
+Ports of ``lrb_top``                                  ``func``   ``func938``  Budget
+===================================================== ========== ============ ==================
+``dec_*`` and ``ren_*`` inputs, ``scan_in``           500 ps     426.6 ps     40% of the period
+``dec_*`` outputs, ``ren_valid``, ``ren_uop``,        560 ps     477.8 ps     44.8% of the period
+``ren_map_request``, ``scan_out``
+``ren_exit_*``                                        625 ps     533.3 ps     50% of the period
+``bru_*``                                             690 ps     690 ps       fixed
+``ahb_*``, each way                                   1.25 ns    1.25 ns      fixed
+===================================================== ========== ============ ==================
+
+The SDC computes each share from the period instead of holding a rounded
+figure. For example, 50% of 1,066.6 ps is 533.3 ps, and an output delay of
+533 ps would fall 0.3 ps short of the budget and fail the sign-off's port
+check (R38).
 
 Resets
 ------
@@ -843,8 +877,8 @@ one edge once the synchronizer's output has fallen. The length is set by the
 crossing. The fabric side has to see the core's ready flag low through its own
 two-flop synchronizer whatever the phase of ``hclk``, so that an outstanding
 transfer is answered with ERROR rather than waiting for an acknowledge that the
-reset cleared. Four core cycles are 5 ns, two fabric cycles, which is more than
-one ``hclk`` period plus the sampling window. The ready flag then stays low
+reset cleared. Four core cycles at 800 MHz are 5 ns, two fabric cycles,
+which is more than one ``hclk`` period plus the sampling window. The ready flag then stays low
 until the synchronized request has been seen low after the release, for the
 time given under Control registers in the interface document.
 
@@ -854,6 +888,11 @@ through its synchronizer within three core edges (3.75 ns) and drops its
 acknowledge. Three fabric cycles (7.5 ns) cover that, so when the slave leaves
 reset the core side has already settled and the slave only waits for the
 acknowledge to read low through its synchronizer.
+
+The lengths count in cycles of each domain's own clock and hold in both
+grades. In ``func938`` four core cycles are 4.27 ns, which is still more than
+one ``hclk`` period plus the sampling window, and three core edges take
+3.2 ns, well inside the 7.5 ns of a fabric reset.
 
 A reset of one domain alone leaves the other running. A core reset answers
 AHB transfers with ERROR and keeps ``dec_ready`` low, and a fabric reset leaves
@@ -894,6 +933,13 @@ beats), the skid entries (one gate an entry, enabled by a push to it) and the
 top's capture registers (``lw`` and the C1 and C2 stages, enabled while a
 capture runs). ``test_mode`` bypasses both reset synchronizers, so the tester
 controls the resets directly, and it is held at 0 in functional mode.
+
+In shift mode the bypass takes ``rst_n`` and ``hresetn`` straight from the
+port to the reset of every register in their domains, and that path is
+bounded by 1,066.6 ps like the paths into the synchronizers. The top's flow
+sets no case analysis on ``test_mode`` and times none of the paths that start
+at it, since the port is static. Its repairs then see the bypass in the
+functional mode that the flow closes, and not only sign-off in shift mode.
 
 Spare cells
 -----------
@@ -977,9 +1023,11 @@ see it as a black box.
 
 The kit's Liberty for the macro also holds clock-pin energy and leakage worth
 2.15 mW at 800 MHz. The flow and the sign-off therefore read a run-time copy of
-the macro's Liberty with its power groups removed, and the 0.35 mW per macro
-(an estimate) stands as the whole SRAM power. No copy of the Liberty is kept in
-the repository.
+the macro's Liberty with its power groups removed, and our estimate stands as
+the whole SRAM power. It is 0.35 mW per macro at 800 MHz and scales with
+frequency to 0.41 mW at 937.5 MHz (0.35 x 937.5 / 800). Power and IR are
+judged in ``func938``, so 0.41 mW is the figure they use. No copy of the
+Liberty is kept in the repository.
 
 Floorplan
 ---------
@@ -1105,8 +1153,9 @@ an M7 strap of either net.
 Inside the lane, the M6 pairs (0.288 um straps at a 5.4 um pitch) fill the
 bands above and below the corridor, with the pair nearest the corridor 0.5 um
 from its edge. Every cell is then within about 25 um of an M6 pair, and the
-0.216 um M5 straps carry the corridor band's current that far. The routed lane
-drops 0.39% at the workload's power, against its 0.5% share (see IR drop).
+0.216 um M5 straps carry the corridor band's current that far. Release 1.2's
+routed lane dropped about 0.4% at the 800 MHz workload's power, and its share
+at the faster grade is 0.6% (see IR drop).
 
 The lane's south pins stand on the die edge, closer to the M5 straps' ends
 than the wide-metal spacing allows, so the grid is built with them lifted
@@ -1157,6 +1206,16 @@ at a density of 0.70, which shortens its wires and saves some 30 um2 of
 repair and hold buffers. Its final layout is at 51.7% (3,633 um2 of cells,
 taps and spares), and 53.1% by sign-off's measure.
 
+The faster grade keeps the outline, so 52% of the 7,024 um2 outside the
+macros, 3,652.5 um2, leaves only 19.5 um2 over release 1.2's 3,633 um2 for
+every register, upsized cell and clock buffer that the faster grade adds
+(R37). Its hold repair alone took
+the lane over the target with the 15 ps hold margin used until then. The
+lane's flow therefore repairs hold with 10 ps, which still covers the 4 to
+6 ps by which flat timing reads hold inside a block worse than the block
+alone. Release 1.3's lane is at (figure: run record Release 1.3) by the
+project's measure.
+
 Corridor
 ~~~~~~~~
 
@@ -1195,18 +1254,25 @@ IR drop
 The requirement allows 3% per rail at 1.25 times the peak workload's power.
 Static drop scales with current, so at the workload's own power the whole
 design may drop 3% / 1.25 = 2.4%. The drops of the two levels add, and we share
-them as 0.625% for the lane and 2.375% for the top at 1.25 times, which is
-0.5% (3.5 mV of 0.7 V) for the lane and 1.9% (13.3 mV) for the top at the
-workload's power. The lane's share is small because its grid is short, with
-every cell within about 25 um of an M6 supply pin, while the top carries the
-current of all eight lanes from two bump rows.
+them as 0.75% for the lane and 2.25% for the top at 1.25 times, which is
+0.6% (4.2 mV of 0.7 V) for the lane and 1.8% (12.6 mV) for the top at the
+workload's power. Both are judged in ``func938``, the heavier mode, with the
+SRAM estimate of 0.41 mW a macro. The lane's share is small because its grid
+is short, with every cell within about 25 um of an M6 supply pin, while the
+top carries the current of all eight lanes from two bump rows.
+
+Up to release 1.2 the split was 0.625% and 2.375% at 1.25 times (0.5% and
+1.9% at the workload), judged at 800 MHz. The faster grade raises dynamic
+power by about 17%, which would have left the lane at about 0.49% against
+0.5%, while the top stood at 0.70% against 1.9%. So we moved 0.1 points of
+the workload's 2.4% from the top to the lane.
 
 For the top, a peak of about 70 mW (an estimate until the workload's activity
 is read) puts about 8 mA on each of the twelve VDD bumps. Each bump feeds
 about 100 x 63 um of the strip. Spread by M8 and M7 at an effective 1 ohm a
 square, its farthest point is about one square away with the load spread along
 the path, so the drop is a few mV before vias and the top region's own rails,
-against 13.3 mV.
+against 12.6 mV.
 
 Port budgets of the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1232,35 +1298,49 @@ total                                         400
 Up to the lane's pin the path takes about 290 ps, which we round up to a
 400 ps input budget. That leaves about 800 ps for the replay row's macro
 address, which goes from the pin to the three macros inside the lane against
-55 ps of setup (50 ps and the typical-view derate).
+55 ps of setup (50 ps and the typical-view derate). The corridor's wires don't
+shrink with the period, so the budget stays 400 ps in ``func938``, and the
+macro address then has about 610 ps.
 
-================================== ============= ============ =================================================
-Lane ports                         Input (max)   Output (max) Derivation
-================================== ============= ============ =================================================
-``cmd_*``, ``dep_*``, ``rst_n``,   0.40 ns                    corridor path up to the pin, with margin
-``lane_index``, ``scan_en``,
-``test_mode``
-``cap_data``                                     0.90 ns      lane 0's loop start bit is used in the cycle it
-                                                              arrives
-``dec_valid``, ``dec_uop``         0.55 ns                    top's 500 ps and the 0.5 um wire to the inset pin
-``cap_slot_valid``                               0.50 ns      corridor and the top's take decision
-``ren_valid``, ``ren_uop``                       0.61 ns      top's 560 ps and the wire to the die edge
-``ren_exit_map``                                 0.675 ns     top's 625 ps and the wire to the die edge
-``scan_in``, ``scan_out``          0.50 ns       0.56 ns      the top's scan port budgets, straight above
-================================== ============= ============ =================================================
+The lane's other budgets add a fixed allowance to the top's budget at the same
+port, or take a fixed part of the lane's own path from the period. Both
+allowances keep their picoseconds in the faster grade, so the SDC computes
+these budgets from the period. The ``func938`` column gives them rounded down
+to 0.1 ps, as the sign-off configuration of the lane holds them.
+
+=============================== ===== ========== ============ ===================================================
+Lane ports                      Dir   ``func``   ``func938``  Derivation
+=============================== ===== ========== ============ ===================================================
+``cmd_*``, ``dep_*``,           in    0.40 ns    0.40 ns      corridor path up to the pin, with margin
+``rst_n``, ``lane_index``,
+``scan_en``, ``test_mode``
+``cap_data``                    out   0.90 ns    0.7166 ns    the period less 350 ps, since lane 0's loop start
+                                                              bit is used in the cycle it arrives
+``dec_valid``, ``dec_uop``      in    0.55 ns    0.4766 ns    the top's input budget (40%) and 50 ps for the
+                                                              wire to the inset pin
+``cap_slot_valid``              out   0.50 ns    0.3899 ns    the period less the north budget, 35 ps of
+                                                              uncertainty and the lane's 165 ps
+``ren_valid``, ``ren_uop``      out   0.61 ns    0.5278 ns    the top's output budget (44.8%) and 50 ps for the
+                                                              wire to the die edge
+``ren_exit_map``                out   0.675 ns   0.5833 ns    the top's exit budget (50%) and 50 ps for the wire
+``scan_in``                     in    0.50 ns    0.4266 ns    the top's scan port budget, straight above
+``scan_out``                    out   0.56 ns    0.4778 ns    the top's scan port budget, straight above
+=============================== ===== ========== ============ ===================================================
 
 ``cap_data`` has the tightest output budget. The top makes its row 1 decision
 from lane 0's loop start bit in the cycle that the bit arrives (see Capture),
 so every ``cap_data`` bit must reach the lane's pin within about 350 ps of the
-clock edge, which leaves 900 ps outside the lane. A path from the macro
-through the copy multiplexer to the pin would take about 380 ps, so
-``cap_data`` always leaves a register, and a copy word comes out one cycle
-after its read.
+clock edge, which leaves 900 ps outside the lane (716.6 ps in ``func938``). A
+path from the macro through the copy multiplexer to the pin would take about
+380 ps, so ``cap_data`` always leaves a register, and a copy word comes out
+one cycle after its read.
 
 ``cap_slot_valid`` is the slot's ``dec_valid``, fed through the lane from its
 north pin to the inner edge. It keeps the 550 ps of ``dec_valid`` before the
 lane and gets 500 ps after it for the corridor and the top's take decision.
 That leaves the lane about 165 ps once the 35 ps of uncertainty is taken off.
+The lane keeps its 165 ps in ``func938``, so 390 ps are left after it, and
+the whole 183.4 ps by which the period falls is taken outside the lane.
 
 Minimum delays are 0 on every lane port, as at the top, except on the north
 inputs (``dec_valid``, ``dec_uop`` and, in shift mode, ``scan_in``), which
@@ -1295,8 +1375,30 @@ the top about twice above it, mostly in the dependence analysis (the 64-entry
 last-writer table read by 24 sources and written by 8 destinations a cycle) and
 the allocator's 256-bit bitmaps with their range masks. The top's count was
 taken at 2 checkpoints, and its session records grow only a little with a
-third. The counts of every synthesis are recorded in the runs table. SLVT cells
-are at most 28% of the cells at each level and over the whole design.
+third. The counts of every synthesis are recorded in the runs table.
+
+Threshold mix
+~~~~~~~~~~~~~
+
+SLVT cells may make up at most 28% of the cells at each level and over the
+whole design, for the core's leakage budget. Synthesis maps every cone with
+the RVT, LVT and SLVT libraries at the faster grade's period, so the faster
+flavours go to the cones that need them to meet it. RVT is the first library, so
+flops, the clock tree, ties and fill are RVT, and so are the spare cells.
+
+An SLVT cell has its RVT cell's footprint and is about a third faster at SS.
+Setup repair therefore swaps thresholds, at no cost in area, as well as
+sizing cells and adding buffers. Hold repair uses RVT buffers and the kit's
+HB delay cells, so that a path that only needs delay takes no leaky cell.
+Release 1.2 used 0.2% SLVT in the lane and 1.0% over the whole design.
+
+============= =============================================
+Level         SLVT share of the cells, release 1.3
+============= =============================================
+lane          (figure: run record Release 1.3)
+top           (figure: run record Release 1.3)
+whole design  (figure: run record Release 1.3)
+============= =============================================
 
 Verification figures
 --------------------
