@@ -32,6 +32,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_32x46.lef"
 lib = { slow = "build/views/fakeram_32x46.lib", typical = "build/views/fakeram_32x46.lib", fast = "build/views/fakeram_32x46.lib" }
 model = ["tb/models/fakeram_32x46.sv"]
 
+# Power is judged in func938, so the workload runs the core clock at its
+# period.
+[power]
+workload = "+test=workload +period_ns=1.0666"
+
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]

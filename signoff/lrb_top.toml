@@ -50,8 +50,11 @@ name = "lrb_bump_vss"
 lef = "build/views/lrb_bump.lef"
 gds = "build/views/lrb_bump.gds"
 
-# one feed point a bump pad, on M9 over the V8 via nearest its centre
+# Power is judged in func938, so the workload runs the core clock at its
+# period; the fabric clock keeps 2.5 ns. One feed point a bump pad, on M9 over
+# the V8 via nearest its centre.
 [power]
+workload = "+test=workload +period_ns=1.0666"
 sources.VDD = [["M9", 32.756, 34.320], ["M9", 132.756, 34.320], ["M9", 232.756, 34.320], ["M9", 332.756, 34.320], ["M9", 432.756, 34.320], ["M9", 532.756, 34.320], ["M9", 82.756, 88.320], ["M9", 182.756, 88.320], ["M9", 282.756, 88.320], ["M9", 382.756, 88.320], ["M9", 482.756, 88.320], ["M9", 582.756, 88.320]]
 sources.VSS = [["M9", 82.756, 37.320], ["M9", 182.756, 37.320], ["M9", 282.756, 37.320], ["M9", 382.756, 37.320], ["M9", 482.756, 37.320], ["M9", 582.756, 37.320], ["M9", 32.756, 85.320], ["M9", 132.756, 85.320], ["M9", 232.756, 85.320], ["M9", 332.756, 85.320], ["M9", 432.756, 85.320], ["M9", 532.756, 85.320]]
 
