@@ -78,3 +78,20 @@ shows that no other ``rst_n`` path is left.
 
 The routed top has not been rebuilt with this change, so the crossings check
 on the final layout is still to run.
+
+Release 1.3
+-----------
+
+Release 1.3 is frozen on release 1.2's RTL. No file under ``rtl/``, ``tb/`` or
+``designs/`` differs from ``7b92bff`` (``git diff 7b92bff -- rtl tb designs``
+is empty), so the bench's runs list, coverage and mutant draws of 1.2
+(run record *Mutants*) stand for it. The timing reports of 1.2's layouts at
+1,066.6 ps (run record *Release 1.2 timed at 937.5 MHz*) called for the
+threshold mix and sizing first, and the layouts built again from this RTL
+met the faster grade without an RTL change, so none was made. The RTL's
+``ren_exit_map`` keeps the interface's rule that the map is valid at a strobe
+only. Making it hold between strobes would change the lanes' map copies and
+their area, which has no room at 52% (run record *Lane area at the faster
+grade*). The simulator's fail of ``random`` with seed 1 is a fault of the
+bench's model, with the RTL cycle-equal in both simulators (run record
+*Random run, seed 1, in the project's simulator*).
