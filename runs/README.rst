@@ -2,7 +2,7 @@ Runs
 ====
 
 One line a run that reached a stage worth recording. Slack is the worst at the
-slow corner in the functional mode, in ps, from the flow's own report of that
+slow corner in the functional mode (``func938`` from release 1.3 on), in ps, from the flow's own report of that
 stage unless the sign-off command is named. An STA 938 row times a routed
 layout again in mode ``func938`` on its own sign-off parasitics. DRC is the detailed router's
 count of violations on a route row, and on a sign-off or clean row the
@@ -57,4 +57,12 @@ lrb_lane   7b92bff   clean      22,271 placed     +81.3    0        +7.9    \-  
 lrb_top    7b92bff   clean      52,765 placed     +45.4    0        +9.6    0        0     6,966 cells  release_1_2.rst
 lrb_lane   7b92bff   STA 938    22,271 placed     -81.6    -1,267   +7.9    \-       \-    3,593 cells  timing_938_release_1_2.rst
 lrb_top    7b92bff   STA 938    52,765 placed     -109.4   -17,432  +9.6    \-       \-    6,966 cells  timing_938_release_1_2.rst
+lrb_lane   trial     route      24,360            +46.7    0        -18.6   \-       0     3,654 cells  lane_area_1_3.rst
+lrb_lane   trial     sign-off   \-                +59.0    0        +1.8    \-       \-    3,654 cells  lane_area_1_3.rst
+lrb_top    b7140fa   sign-off   63,547            \-       \-       -6.7    \-       \-    12,554 cells top_938.rst
+lrb_top    trial     route      \-                \-       \-       \-      1,323    11    \-           top_938.rst
+lrb_lane   4cb5e9b   route      23,990            +49.5    0        -18.5   \-       0     3,640 cells  lane_area_1_3.rst
+lrb_lane   4cb5e9b   sign-off   22,625 placed     +72.9    0        +2.6    \-       0     3,600 cells  lane_area_1_3.rst
+lrb_top    bf076ee   route      61,966            +12.1    0        +0.4    64       0     12,440 cells top_938.rst
+lrb_top    bf076ee   sign-off   61,966            +28.3    0        +0.9    \-       \-    12,440 cells top_938.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
