@@ -164,8 +164,20 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core -min 0 $test_inputs
   set_output_delay {*}$core -max $output_share $test_outputs
   set_output_delay {*}$core -min 0 $test_outputs
-  set_input_delay {*}$fabric -max $input_share $fabric_scan_inputs
+  # The fabric chain's ports are on hclk. In func938 their budgets are
+  # shares of its period, like every other port's there, and in func they
+  # keep the core's figures. The flow reads the core's figures in both, since
+  # with the fabric's its repairs moved cells of the routed top for two paths
+  # that keep over a nanosecond to spare either way.
+  if {$mode eq "func938" && !$flow_run} {
+    set fabric_scan_input [expr {0.400 * $fabric_period}]
+    set fabric_scan_output [expr {0.448 * $fabric_period}]
+  } else {
+    set fabric_scan_input $input_share
+    set fabric_scan_output $output_share
+  }
+  set_input_delay {*}$fabric -max $fabric_scan_input $fabric_scan_inputs
   set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
-  set_output_delay {*}$fabric -max $output_share $fabric_scan_outputs
+  set_output_delay {*}$fabric -max $fabric_scan_output $fabric_scan_outputs
   set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
 }
