@@ -136,20 +136,21 @@ The block was timed with 35 ps of setup uncertainty on ``clk``, 75 ps on
 between the two clocks is inside the block.
 
 The insertion delays and spreads were measured on the final layouts by the
-project's port-clock script (``make checks``) in the clean run ``623975a``.
-Times are in ps from the clock pin, as a mean with the range in parentheses.
+project's port-clock script (``make checks``) in the clean run of release 1.3
+(``d25ac7b``). Times are in ps from the clock pin, as a mean with the range in
+parentheses.
 
 ============================================== ===================== ===================== =====================
 Figure                                         SS                    TT                    FF
 ============================================== ===================== ===================== =====================
-``clk`` to the top's registers                 459.4 (427.1..475.5)  331.3 (306.9..340.6)  256.9 (237.8..265.9)
-``clk`` to the eight lanes' clock pins         234.9 (223.5..256.5)  173.0 (164.9..184.0)  136.6 (130.5..143.2)
-lane clock pin to the lane's registers         227.3 (216.3..236.0)  158.9 (150.7..166.2)  120.8 (114.1..127.3)
-lane registers after the top's, mean           2.8                   0.6                   0.5
-``hclk`` to the fabric registers               278.9 (277.7..281.3)  206.9 (205.9..209.2)  164.8 (163.8..167.0)
-spread of the top's ``clk`` port registers     20.9                  17.7                  15.3
-spread of a lane's port registers              8.3                   6.0                   4.8
-spread of the ``hclk`` port registers          2.3                   2.2                   2.2
+``clk`` to the top's registers                 515.7 (485.9..524.8)  369.2 (341.0..378.3)  286.1 (255.2..294.1)
+``clk`` to the eight lanes' clock pins         297.3 (280.9..312.6)  211.9 (204.7..222.1)  163.1 (159.2..170.2)
+lane clock pin to the lane's registers         229.0 (213.9..266.0)  160.0 (150.4..184.3)  121.5 (114.6..139.0)
+lane registers after the top's, mean           10.6                  2.8                   -1.5
+``hclk`` to the fabric registers               271.9 (271.0..272.6)  206.3 (205.2..207.2)  166.2 (165.1..167.1)
+spread of the top's ``clk`` port registers     20.5                  21.9                  23.6
+spread of a lane's port registers              36.6                  23.7                  16.9
+spread of the ``hclk`` port registers          0.8                   1.0                   1.1
 ============================================== ===================== ===================== =====================
 
 A spread is the largest distance of a port register from its clock's mean.
@@ -289,18 +290,20 @@ mode, with the SRAM estimate scaled to 0.41 mW a macro (0.35 mW at 800 MHz).
 ======================================= ======================================= =======================================
 Part, release 1.3                       ``func``, 800 MHz (mW)                  ``func938``, 937.5 MHz (mW)
 ======================================= ======================================= =======================================
-one lane                                (figure: run record Release 1.3)        (figure: run record Release 1.3)
-eight lanes                             (figure: run record Release 1.3)        (figure: run record Release 1.3)
-top's own logic                         (figure: run record Release 1.3)        (figure: run record Release 1.3)
-leakage of the strip                    (figure: run record Release 1.3)        (figure: run record Release 1.3)
-strip at the workload                   (figure: run record Release 1.3)        (figure: run record Release 1.3)
-strip at 1.25 times the workload        (figure: run record Release 1.3)        (figure: run record Release 1.3)
+one lane                                3.30 (estimate)                         3.86 (macros 1.23, clock 0.88, leakage 0.013)
+eight lanes                             26.4 (estimate)                         30.91
+top's own logic                         5.24 (estimate)                         6.12 (clock 2.10, leakage 0.093)
+leakage of the strip                    0.196                                   0.196
+strip at the workload                   31.6 (estimate)                         37.03
+strip at 1.25 times the workload        39.5 (estimate)                         46.3
 ======================================= ======================================= =======================================
 
 Leakage follows the share of SLVT cells, which synthesis and setup repair use
 where the faster grade needs them, up to the specification's 28% of the cells.
-In release 1.3 the share is (figure: run record Release 1.3) over the whole
-design, and the specification's Threshold mix section gives it by level.
+In release 1.3 the share is 3.0% over the whole design (lane 2.1%, top
+6.4%), and the specification's Threshold mix section gives it by level.
+Only ``func938`` was run. The ``func`` column is that run's dynamic power
+scaled by 800/937.5 with the same leakage, so it is an estimate.
 
 Releases 1.1 and 1.2 were judged at 800 MHz alone:
 
@@ -330,10 +333,10 @@ and at one M9 point on each of the top's 12 pads a rail.
 ======= ======== ================================ ================ ================================
 Level   Rail     Drop at the workload, 1.3        Share, 1.3       Drop at the workload, 1.1 and 1.2
 ======= ======== ================================ ================ ================================
-lane    VDD      (figure: run record Release 1.3) 0.6%             0.411% (2.88 mV)
-lane    VSS      (figure: run record Release 1.3) 0.6%             0.417% (2.92 mV)
-top     VDD      (figure: run record Release 1.3) 1.8%             0.704% (4.92 mV)
-top     VSS      (figure: run record Release 1.3) 1.8%             0.699% (4.90 mV)
+lane    VDD      0.484% (3.39 mV)                 0.6%             0.411% (2.88 mV)
+lane    VSS      0.480% (3.36 mV)                 0.6%             0.417% (2.92 mV)
+top     VDD      0.797% (5.58 mV)                 1.8%             0.704% (4.92 mV)
+top     VSS      0.766% (5.36 mV)                 1.8%             0.699% (4.90 mV)
 ======= ======== ================================ ================ ================================
 
 The release 1.3 column is at ``func938`` power. The last column comes from
@@ -428,8 +431,8 @@ its outputs open.
 ======= ================================ ================================ ================================ ==========
 Level   Spares in place, release 1.3     Worst distance, release 1.3      Worst distance, release 1.1      Limit
 ======= ================================ ================================ ================================ ==========
-lane    (figure: run record Release 1.3) (figure: run record Release 1.3) 22.2 um (``aoi22``)              25 um
-top     (figure: run record Release 1.3) (figure: run record Release 1.3) 17.9 um (``xor2``)               20 um
+lane    128 in 8 clusters, none used     22.0 um (``aoi22``)              22.2 um (``aoi22``)              25 um
+top     960 in 60 clusters, none used    17.8 um (``inv_a``)              17.9 um (``xor2``)               20 um
 ======= ================================ ================================ ================================ ==========
 
 The distance is to a spare of each function, and release 1.1's figures come

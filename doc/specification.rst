@@ -1213,8 +1213,8 @@ every register, upsized cell and clock buffer that the faster grade adds
 the lane over the target with the 15 ps hold margin used until then. The
 lane's flow therefore repairs hold with 10 ps, which still covers the 4 to
 6 ps by which flat timing reads hold inside a block worse than the block
-alone. Release 1.3's lane is at (figure: run record Release 1.3) by the
-project's measure.
+alone. Release 1.3's lane is at 51.8% (3,639.7 um2) by the project's
+measure.
 
 Corridor
 ~~~~~~~~
@@ -1395,9 +1395,9 @@ Release 1.2 used 0.2% SLVT in the lane and 1.0% over the whole design.
 ============= =============================================
 Level         SLVT share of the cells, release 1.3
 ============= =============================================
-lane          (figure: run record Release 1.3)
-top           (figure: run record Release 1.3)
-whole design  (figure: run record Release 1.3)
+lane          2.1% (466 of 22,625)
+top           6.4% (3,411 of 53,086)
+whole design  3.0% (7,139 of 234,086, eight lanes and the top)
 ============= =============================================
 
 Verification figures
