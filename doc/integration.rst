@@ -572,7 +572,7 @@ the macros, reads 53.1%.
      - 2,432 north and south ports with no buffer in the command's view (clean run ``7b92bff``)
      - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer or HB delay cell inside its lane, which ``make checks-edge-ports`` confirms from both netlists (2,432 checked, 0 unbuffered in the same run).
    * - DRC on a sample of windows
-     - release 1.2: lane 78 of 78 windows, top 322 of 806 (run record *DRC window coverage of releases 1.1 and 1.2*, section Release 1.2)
+     - release 1.2: lane 78 of 78 windows, top 322 of 806 (run record *DRC window coverage of releases 1.1 to 1.3*, section Release 1.2)
      - The sign-off deck draws a sample of windows, and further seeds draw others. Every lane window was checked, and 1.1's V5.M5.EN.1 marker is gone since 1.2's via. At the top all 130 windows of the top region were checked, but 233 of the 487 over the channels, the die's edges and lanes 3 and 4 were not, so the top's own wiring over the lanes was checked only in part. Markers of rules that stock blocks break too (308,190 at the top, 19,386 in a lane) are not judged.
    * - Hold margin at FF
      - lane +7.9 ps, top +9.6 ps, +7 ps flat (clean run ``623975a``)

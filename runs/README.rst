@@ -14,9 +14,10 @@ that was not committed as it stood, and its record says what it held. The
 slack of a sign-off row with no DRC count comes from the slack, electrical
 and clocks groups alone. A DRC draws row counts the judged markers over all
 the draws in its record. On the release 1.1 layouts these were 14 draws at the
-lane (every window) and 4 at the top (302 of 806 windows), and on the release
-1.2 layouts, the later pair of rows, 10 at the lane (every window) and 4 at
-the top (322 of 806 windows).
+lane (every window) and 4 at the top (302 of 806 windows), on the release
+1.2 layouts, the second pair of rows, 10 at the lane (every window) and 4 at
+the top (322 of 806 windows), and on the release 1.3 layouts, the third pair,
+8 at the lane (every window) and 3 at the top (274 of 806 windows).
 
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
 Level      Commit    Stage      Cells             WNS      TNS      Hold    Overflow DRC   Area (um2)   Record
@@ -57,4 +58,6 @@ lrb_lane   7b92bff   clean      22,271 placed     +81.3    0        +7.9    \-  
 lrb_top    7b92bff   clean      52,765 placed     +45.4    0        +9.6    0        0     6,966 cells  release_1_2.rst
 lrb_lane   7b92bff   STA 938    22,271 placed     -81.6    -1,267   +7.9    \-       \-    3,593 cells  timing_938_release_1_2.rst
 lrb_top    7b92bff   STA 938    52,765 placed     -109.4   -17,432  +9.6    \-       \-    6,966 cells  timing_938_release_1_2.rst
+lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
+lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

@@ -1,5 +1,5 @@
-DRC window coverage of releases 1.1 and 1.2
-===========================================
+DRC window coverage of releases 1.1 to 1.3
+==========================================
 
 The sign-off deck checks a sample of each die's 10 um windows, 36 of the
 lane's 78 and 162 of the top's 806 in every run, and ``--seed`` draws
@@ -336,3 +336,144 @@ drawn, so the top's deck has not looked at the changed via in place. Column
 Not run: further top draws. By their release 1.1 clips, the next four
 seeds of the same integer program (5, 26, 29 and 36) would raise the
 target's checked windows to 336 of 487.
+
+Release 1.3
+-----------
+
+Release 1.3 builds both levels again from the RTL for the faster grade, on
+the die of the earlier releases, from ``bf076ee``. We ran the drc group on
+those layouts with the two sign-off configurations as committed, eight draws
+of the lane and three of the top, two threads each. The commands were those
+of release 1.1. The top's deck takes the lane GDS as checked by the lane's
+own sign-off run on the same file, in which drc and lvs passed. Every report
+gives the GDS hashes, and both files were the same when the runs ended.
+
+===== ======================= =========================
+Level GDS SHA-256             Given by
+===== ======================= =========================
+lane  ``e4b21383ffd5d84d...`` reports of all 8 draws
+top   ``8d067ba833c55b0b...`` reports of all 3 draws
+===== ======================= =========================
+
+The seeds of release 1.2 don't draw the same windows here. Release 1.2
+changed the metal alone and each seed drew exactly its release 1.1 tiles,
+but on the rebuilt layouts the same seeds on the same dies give other
+samples, so a draw is not fixed by the seed and the die size alone. Within
+one layout it is: each of the eight lane seeds run whole checked exactly the
+windows whose clips its stopped start had cut. Seeds were therefore chosen
+again from clips of the 1.3 layouts. Those starts were stopped before the
+deck ran and checked nothing.
+
+Lane
+~~~~
+
+Release 1.2's ten seeds cut 77 of the 78 windows on the 1.3 lane, all but
+column 3 row 12 on the north edge. We then read the clips of seeds 1 to 38
+as well, 42 seeds in all. Only seed 22 draws that window. The smallest sets
+of the 42 whose clips hold all 78 windows have eight seeds (an exhaustive
+search over the clip listings), and of the two such sets we ran the one that
+keeps seven of release 1.2's seeds (19, 21, 22, 28, 49, 57, 62 and 96; the
+other has 38 in place of 21). Every window was checked and the deck found no
+marker.
+
+===== ======= ===== ======= ========== ============= ============
+Seed  Drawn   New   Union   Markers    Stock markers Run (s)
+===== ======= ===== ======= ========== ============= ============
+22    36      36    36      0          19,188        665
+57    36      18    54      0          19,063        671
+19    36      10    64      0          18,684        595
+21    36      4     68      0          18,836        595
+28    36      3     71      0          18,274        725
+49    36      5     76      0          19,427        707
+62    36      1     77      0          18,789        726
+96    36      1     78      0          19,202        745
+===== ======= ===== ======= ========== ============= ============
+
+The stock markers fell in the same 10 rules in every run: V2.M3.AUX.2 (9,128
+to 9,511 a run), LIG.S.4-5, M1.S.2, V5.M6.AUX.2, M4.S.5, M5.S.5, M4.S.3,
+M4.S.4, LIG.LISD.S.7 and V0.S.1. V3.M4.AUX.2, which release 1.2 showed in
+seed 57 alone on the via stacks of the narrow VSS strap, is gone. The
+rebuilt grid has no such strap, since every M5 wire of either supply in the
+final DEF is a 216 nm strap, and seed 57 draws the south-west corner window
+(column 0 row 0) on 1.3 too. The lane's default draw in its own sign-off run
+gave 19,705 stock markers in the same 10 rules.
+
+Each run had two threads, one or two lane runs at a time beside the top
+runs and other jobs on the machine.
+
+Top
+~~~
+
+Seeds 13, 30, 45 and 56 were started side by side as whole runs, and their
+clips were read once cut. On the 1.3 top they cut 315 windows where they had cut
+322 on 1.2, and 128 of the 130 windows of the top region where they had cut
+all of it. Column 27 row 5 and column 30 row 9 of the top logic were in none
+of the four samples. Four draws at two threads each would have held every
+thread we had for about 75 minutes, with the lane's 78 windows still to
+check in the time given. Seed 45, whose clips added the
+fewest windows of the top region that no other seed held (two), was
+therefore stopped 13 minutes in, with no report, and its threads given to
+the lane draws. The other three
+ran whole, started together, and passed with no marker.
+
+===== ======= ===== ======= ========== ============= ============
+Seed  Drawn   New   Union   Markers    Stock markers Run (s)
+===== ======= ===== ======= ========== ============= ============
+13    162     162   162     0          308,202       4,465
+30    162     64    226     0          310,988       4,609
+56    162     48    274     0          309,807       4,559
+===== ======= ===== ======= ========== ============= ============
+
+The stock markers fell in the same 15 rules in each run, over nine tenths of
+them in the via rules V7.M8.AUX.2 (157,191 to 159,015 a run), V4.M5.AUX.2,
+V5.M6.AUX.2, V6.M7.AUX.2 and V2.M3.AUX.2. By region, with release 1.2's
+first four draws for comparison:
+
+=========== ======== ============ ============== ==============
+Region      Windows  1.2, batch 1 1.3, 4 samples 1.3, checked
+=========== ======== ============ ============== ==============
+top         130      130          128            126
+channel     169      75           71             60
+edge        146      53           52             42
+bump        128      55           54             51
+u_lane0     78       25           24             22
+u_lane1     91       27           26             20
+u_lane2     91       26           26             16
+u_lane3     91       41           42             38
+u_lane4     91       34           33             28
+u_lane5     91       30           28             24
+u_lane6     91       27           26             21
+u_lane7     91       19           19             15
+needed      487      254          248            222
+all         806      322          315            274
+=========== ======== ============ ============== ==============
+
+The column *1.3, 4 samples* counts the windows in the clips of seeds 13, 30,
+45 and 56, and *1.3, checked* those of the three runs that finished.
+``make drc-windows`` with ``DRC_NEED=top,channel,edge,u_lane3,u_lane4``
+fails on those three::
+
+        needed      487      222   265  (top,channel,edge,u_lane3,u_lane4)
+    drc_windows: 265 of the 487 windows of top,channel,edge,u_lane3,u_lane4 were not checked: 0,0 0,1 0,2 ...
+
+Not covered
+~~~~~~~~~~~
+
+The lane was checked whole on its 1.3 layout, which the top places in all
+eight lane copies. At the top, 532 of the die's 806 windows were not
+checked, 265 of them in the target. Four lie in the top region: column 27
+row 5 and column 30 row 9, which none of the four seeds draws, and column 33
+row 12 and column 34 row 0, which only seed 45 draws. The top's shapes over
+the lanes, in the channels and along the die's edges were checked in part
+only, as the table gives.
+
+We also read the clips of top seeds 0 to 9, which with the four above make
+14 seeds. Column 27 row 5 is drawn only by seed 4, column 30 row 9 by seeds 1
+and 6, and column 34 row 0 only by seed 45. Added to the three runs, seeds
+45, 4 and 6 would check all 130 windows of the top region, 279 of the 487 in
+the target and 375 of the 806, and no two seeds of the 14 reach all 130 (an
+exhaustive search over the clip listings). 112 windows of the target were in
+none of the 14 samples.
+
+Not run: top seeds 45, 4 and 6, which would take about 75 minutes side by
+side at two threads each.

@@ -2,8 +2,8 @@ Lane grid marker V5.M5.EN.1
 ===========================
 
 The drc group at seed 57 found one marker in the lane, in every copy and
-already in release 1.0 (run record *DRC window coverage of releases 1.1 and
-1.2*, section Release 1.1)::
+already in release 1.0 (run record *DRC window coverage of releases 1.1 to
+1.3*, section Release 1.1)::
 
     fail rule/V5.M5.EN.1: 1 of 'Min. enclosure of V5 by M5 on at least two opposite sides : 11nm' at (7.36, 2.67) in lrb_lane; stock blocks have none
 
