@@ -14,9 +14,10 @@ that was not committed as it stood, and its record says what it held. The
 slack of a sign-off row with no DRC count comes from the slack, electrical
 and clocks groups alone. A DRC draws row counts the judged markers over all
 the draws in its record. On the release 1.1 layouts these were 14 draws at the
-lane (every window) and 4 at the top (302 of 806 windows), and on the release
-1.2 layouts, the later pair of rows, 10 at the lane (every window) and 4 at
-the top (322 of 806 windows).
+lane (every window) and 4 at the top (302 of 806 windows), on the release
+1.2 layouts, the second pair of rows, 10 at the lane (every window) and 4 at
+the top (322 of 806 windows), and on the release 1.3 layouts, the third pair,
+8 at the lane (every window) and 3 at the top (274 of 806 windows).
 
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
 Level      Commit    Stage      Cells             WNS      TNS      Hold    Overflow DRC   Area (um2)   Record
@@ -65,4 +66,6 @@ lrb_lane   4cb5e9b   route      23,990            +49.5    0        -18.5   \-  
 lrb_lane   4cb5e9b   sign-off   22,625 placed     +72.9    0        +2.6    \-       0     3,600 cells  lane_area_1_3.rst
 lrb_top    bf076ee   route      61,966            +12.1    0        +0.4    64       0     12,440 cells top_938.rst
 lrb_top    bf076ee   sign-off   61,966            +28.3    0        +0.9    \-       \-    12,440 cells top_938.rst
+lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
+lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
