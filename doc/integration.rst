@@ -572,16 +572,16 @@ the macros, reads 53.1%.
      - Figure (run)
      - Reason and what stands in
    * - Port buffers at the top (sign-off ``electrical``)
-     - 2,432 north and south ports with no buffer in the command's view (clean run ``7b92bff``)
+     - 2,432 north and south ports with no buffer in the command's view (clean run ``d25ac7b``)
      - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer or HB delay cell inside its lane, which ``make checks-edge-ports`` confirms from both netlists (2,432 checked, 0 unbuffered in the same run).
    * - DRC on a sample of windows
-     - release 1.2: lane 78 of 78 windows, top 322 of 806 (run record *DRC window coverage of releases 1.1 to 1.3*, section Release 1.2)
-     - The sign-off deck draws a sample of windows, and further seeds draw others. Every lane window was checked, and 1.1's V5.M5.EN.1 marker is gone since 1.2's via. At the top all 130 windows of the top region were checked, but 233 of the 487 over the channels, the die's edges and lanes 3 and 4 were not, so the top's own wiring over the lanes was checked only in part. Markers of rules that stock blocks break too (308,190 at the top, 19,386 in a lane) are not judged.
+     - release 1.3: lane 78 of 78 windows, top 375 of 806 (run record *DRC window coverage of releases 1.1 to 1.3*, section Release 1.3)
+     - The sign-off deck draws a sample of windows, and further seeds draw others. Every lane window was checked. At the top all 130 windows of the top region were checked, but 208 of the 487 over the channels, the die's edges and lanes 3 and 4 were not, so the top's own wiring over the lanes was checked only in part. No draw found a marker. Markers of rules that stock blocks break too (306,068 at the top, 19,705 in a lane in the release run) are not judged.
    * - Hold margin at FF
-     - lane +7.9 ps, top +9.6 ps, +7 ps flat (clean run ``623975a``)
-     - Passes with little margin. The lane's worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, and its register-to-register paths have +13.1 ps. Flat timing of the top with all eight lanes reads +7 ps at FF in both modes.
+     - lane +2.6 ps, top +0.9 ps, +1 ps flat (clean run ``d25ac7b``, every mode)
+     - Passes with little margin. The lane's worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, which the lane's flow can't pad without the setup that its own estimate of that path keeps. The top's is from ``cmd_load_beat`` to the capture ``word`` register, among the faster grade's longest setup paths. The lane repairs hold with 10 ps since 1.3, to stay at 52%.
    * - Lane global route
-     - 50 gcell edges over the router's adjusted capacity by 52 tracks in all (flow log, clean run ``623975a``)
+     - 200 gcell edges over the router's adjusted capacity by 209 tracks in all (flow log, clean run ``d25ac7b``; 50 in release 1.1)
      - All of those edges had free tracks and detailed routing ended with no violation. The denser placement that makes room for the spares leaves less routing room for a change in metal only.
    * - Longest scan chain
      - 1,025 flops on chains 40 to 42 (clean run ``623975a``)

@@ -475,5 +475,43 @@ the target and 375 of the 806, and no two seeds of the 14 reach all 130 (an
 exhaustive search over the clip listings). 112 windows of the target were in
 none of the 14 samples.
 
-Not run: top seeds 45, 4 and 6, which would take about 75 minutes side by
-side at two threads each.
+Seeds 45, 4 and 6 were then run whole, side by side at two threads each
+beside the release runs, and passed with no marker. With them every window
+of the top region is checked, and the target as a whole is still not reached:
+
+===== ======= ===== ======= ========== ============= ============
+Seed  Drawn   New   Union   Markers    Stock markers Run (s)
+===== ======= ===== ======= ========== ============= ============
+13    162     162   162     0          308,202       4,465
+30    162     64    226     0          310,988       4,609
+56    162     48    274     0          309,807       4,559
+45    162     41    315     0          310,231       4,407
+4     162     31    346     0          310,659       4,444
+6     162     29    375     0          308,037       4,383
+===== ======= ===== ======= ========== ============= ============
+
+=========== ======== ==============
+Region      Windows  1.3, 6 draws
+=========== ======== ==============
+top         130      130
+channel     169      84
+edge        146      60
+bump        128      62
+u_lane0     78       30
+u_lane1     91       30
+u_lane2     91       35
+u_lane3     91       47
+u_lane4     91       41
+u_lane5     91       42
+u_lane6     91       33
+u_lane7     91       25
+needed      487      279
+all         806      375
+=========== ======== ==============
+
+``make drc-windows`` passes with ``DRC_NEED=top`` and fails with
+``DRC_NEED=top,channel,edge,u_lane3,u_lane4``, on 208 of the 487 windows.
+The unchecked ones lie in the channels, along the die's edges and over
+lanes 3 and 4, where the top's wires over the lanes were checked only in
+part. No two of the 14 seeds whose clips we read reach all of them, and 112
+were in none of those samples.
