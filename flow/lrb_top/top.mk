@@ -61,5 +61,5 @@ lrb_top-ir:
 SIGNOFF_OUT ?= $(BUILD)/signoff/lrb_top
 lrb_top-ir-map:
 	$(PYTHON) $(FLOW_ROOT)/flow/lrb_top/ir_map.py --vdd $(SIGNOFF_OUT)/ir/VDD.voltage.csv \
-	  --vss $(SIGNOFF_OUT)/ir/VSS.voltage.csv --limit-mv 13.3 \
+	  --vss $(SIGNOFF_OUT)/ir/VSS.voltage.csv --limit-mv 12.6 \
 	  --gcells $(lrb_top_RESULTS)/3_place.gcells --picture $(FLOW_ROOT)/doc/images/lrb_top_ir.png
