@@ -17,7 +17,7 @@ the draws in its record. On the release 1.1 layouts these were 14 draws at the
 lane (every window) and 4 at the top (302 of 806 windows), on the release
 1.2 layouts, the second pair of rows, 10 at the lane (every window) and 4 at
 the top (322 of 806 windows), and on the release 1.3 layouts, the third pair,
-8 at the lane (every window) and 3 at the top (274 of 806 windows).
+8 at the lane (every window) and 6 at the top (375 of 806 windows).
 
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
 Level      Commit    Stage      Cells             WNS      TNS      Hold    Overflow DRC   Area (um2)   Record
@@ -68,4 +68,6 @@ lrb_top    bf076ee   route      61,966            +12.1    0        +0.4    64  
 lrb_top    bf076ee   sign-off   61,966            +28.3    0        +0.9    \-       \-    12,440 cells top_938.rst
 lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
+lrb_lane   d25ac7b   clean      22,625 placed     +72.9    0        +2.6    200      0     3,600 cells  release_1_3.rst
+lrb_top    d25ac7b   clean      53,086 placed     +28.3    0        +0.9    64       0     6,925 cells  release_1_3.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
