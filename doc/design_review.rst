@@ -395,7 +395,7 @@ placement, routing and sign-off results that close the budget findings.
      - The gaps are taken from 1.2's routed layouts timed at 1,066.6 ps on
        their own parasitics (lane about -102 ps, top about -65 ps), with every
        path class listed beside the gain it needs, before any change.
-     - run record *Release 1.2 timed at 937.5 MHz*
+     - run record *Release 1.2 layouts timed at 937.5 MHz*
    * - R37
      - A register after the macro read data is 138 scan flops, about
        50 um\ :sup:`2`. At 52% of the lane's 7,024 um\ :sup:`2` only
@@ -406,8 +406,9 @@ placement, routing and sign-off results that close the budget findings.
        RVT cell's footprint and is about a third faster at SS. Every register,
        upsized cell and clock buffer that 1.3 adds is paid for inside the
        lane's 52%.
-     - lane utilization by the project's script on the 1.3 layout; run record
-       *Release 1.3*, with the area added and recovered
+     - lane utilization by the project's script on the 1.3 layout (51.8%);
+       run record *Lane area at the faster grade*, with the area added and
+       recovered
    * - R38
      - Half of 1,066.6 ps is 533.3 ps. An SDC written with 533 ps sets the
        exit map's output delay 0.3 ps under its budget and fails.

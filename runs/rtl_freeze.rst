@@ -86,7 +86,7 @@ Release 1.3 is frozen on release 1.2's RTL. No file under ``rtl/``, ``tb/`` or
 ``designs/`` differs from ``7b92bff`` (``git diff 7b92bff -- rtl tb designs``
 is empty), so the bench's runs list, coverage and mutant draws of 1.2
 (run record *Mutants*) stand for it. The timing reports of 1.2's layouts at
-1,066.6 ps (run record *Release 1.2 timed at 937.5 MHz*) called for the
+1,066.6 ps (run record *Release 1.2 layouts timed at 937.5 MHz*) called for the
 threshold mix and sizing first, and the layouts built again from this RTL
 met the faster grade without an RTL change, so none was made. The RTL's
 ``ren_exit_map`` keeps the interface's rule that the map is valid at a strobe

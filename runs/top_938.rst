@@ -2,7 +2,7 @@ Top at the faster grade
 =======================
 
 Release 1.2's top timed at 1,066.6 ps missed setup by 109.4 ps, mostly inside
-the control logic (run record *Release 1.2 timed at 937.5 MHz*). Built again
+the control logic (run record *Release 1.2 layouts timed at 937.5 MHz*). Built again
 from the same RTL with the func938 constraints as the flow's default mode,
 the top met setup in the flow's first build, with SLVT cells on the long
 cones. Four builds, each judged by sign-off's slack, clocks and electrical
