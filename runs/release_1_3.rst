@@ -36,7 +36,7 @@ Run                                    Verdict                                  
 ``make signoff``, ``lrb_top``          ``SIGNOFF OPEN``, 28 passed, open: electrical    no
 ``make signoff``, project scripts      10 of 10 passed                                  \-
 ``signoff run --release``, lane        ``SIGNOFF PASS``, 29 passed, 23 min 55 s         yes
-``signoff run --release``, top         TOP_RELEASE
+``signoff run --release``, top         ``SIGNOFF FAIL``, 29 passed, 44 min 12 s         no
 ``make handoff``                       46 files, all listed views written, 19 min 36 s  \-
 CI (``.ci/run`` on a new clone)        passed on ``1465a93``, 20 min 27 s               \-
 ====================================== ================================================ ====================
@@ -45,8 +45,13 @@ The second ``make signoff`` took 61 minutes (10:02 to 11:03), beside three
 DRC draws. Each level's run checked all three modes. The lane's and top's
 runs have one check fewer than in 1.2, since nothing is frozen. The release
 runs also passed ``record``, which compared the figures that the clean run
-recorded (the lane's 17 items all held). ``make handoff`` wrote the SDC of
-both levels in ``func``, ``func938`` and ``shift`` at each corner; the list
+recorded (the lane's 17 items and the top's 18 all held). The top's release
+run fails on the port-buffer item alone, which a release does not admit as
+open::
+
+    SIGNOFF FAIL lrb_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` wrote the SDC of both levels in ``func``, ``func938`` and ``shift`` at each corner. The list
 of views that it checks at ``d25ac7b`` names the ``func`` and ``shift`` ones,
 and the later list names the ``func938`` ones too, which are in the folder.
 CI ran on ``1465a93``, whose code and constraints equal ``d25ac7b``'s.

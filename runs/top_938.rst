@@ -75,11 +75,11 @@ The worst hold at FF is inside the top, from ``cmd_load_beat`` to the capture
 so hold repair left it at the margin's edge. The same layout, built again
 from a clean checkout, is the release (run record *Release 1.3*).
 
-============================ ============== ============== ==============
-Figure (flow's final report) Release 1.1    First build    Fourth build
-============================ ============== ============== ==============
-standard cells               61,645         63,547         61,966
-cell area (um2)              12,480.9       12,553.7       12,440.1
-utilization                  72.1%          72.6%          71.9%
-RVT / LVT / SLVT             89.8/7.0/3.2%  75.2/13.9/10.9% 83.9/10.5/5.5%
-============================ ============== ============== ==============
+============================ =============== =============== ===============
+Figure (flow's final report) Release 1.1     First build     Fourth build
+============================ =============== =============== ===============
+standard cells               61,645          63,547          61,966
+cell area (um2)              12,480.9        12,553.7        12,440.1
+utilization                  72.1%           72.6%           71.9%
+RVT / LVT / SLVT             89.8/7.0/3.2%   75.2/13.9/10.9% 83.9/10.5/5.5%
+============================ =============== =============== ===============

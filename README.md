@@ -208,7 +208,7 @@ rebuilds 1.1's layouts from `623975a` first.
 | 1.0 ([runs/release.rst](runs/release.rst)) | `1aa39c1` | first release | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
 | 1.1 ([runs/release_1_1.rst](runs/release_1_1.rst)) | `623975a` | spare cells in both levels, denser lane placement, no buffers without loads at the top, review findings R25 to R31 | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
 | 1.2 ([runs/release_1_2.rst](runs/release_1_2.rst)) | `7b92bff` | a change in metal only on 1.1's layouts: exit fields that hold between strobes and `CTRL.PAIR_OFF` from eight of the top's spares, the lane's unenclosed supply via made legal, review findings R32 to R35 | `SIGNOFF PASS` (30 passed), signed off | `SIGNOFF FAIL` (30 passed, electrical failed on the port-buffer item), not signed off |
-| 1.3 ([runs/release_1_3.rst](runs/release_1_3.rst)) | `d25ac7b` | built again from 1.2's RTL for the 937.5 MHz grade (`func938`) beside 800 MHz, in 1.2's outline and pins; review findings R36 to R39 | `SIGNOFF PASS` (29 passed), signed off | (release run) |
+| 1.3 ([runs/release_1_3.rst](runs/release_1_3.rst)) | `d25ac7b` | built again from 1.2's RTL for the 937.5 MHz grade (`func938`) beside 800 MHz, in 1.2's outline and pins; review findings R36 to R39 | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
 
 A release admits nothing open, so the top's port-buffer item, which
 `make signoff` reports as `SIGNOFF OPEN`, fails its release run. A level that
