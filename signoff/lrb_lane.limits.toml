@@ -5,10 +5,11 @@ kit = "asap7"
 # planned size 23,000 cells at two checkpoints per map copy; ceiling twice that
 cells = 46000
 
-# 3% per rail at 1.25 times peak-workload power, shared as 0.75% lane and 2.25% top;
-# static drop scales with current, so the lane's share at the workload's power is 0.6%
+# 3% per rail at 1.25 times peak-workload power, shared as 1.125% lane and 1.875% top;
+# static drop scales with current, so the lane's share at the peak's power is 0.9%;
+# peak is sustained replay, the power check's window set to the replay's steady state
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.9
 
 # lanes route signals to M6; M7 to M9 belong to the top's grid and broadcast
 [routing]

@@ -6,10 +6,11 @@ kit = "asap7"
 # planned size of the top's own logic 16,000 cells; ceiling twice that
 cells = 32000
 
-# 3% per rail at 1.25 times peak-workload power, shared as 2.25% top and 0.75% lane;
-# static drop scales with current, so the top's share at the workload's power is 1.8%
+# 3% per rail at 1.25 times peak-workload power, shared as 1.875% top and 1.125% lane;
+# static drop scales with current, so the top's share at the peak's power is 1.5%;
+# peak is sustained replay, the power check's window set to the replay's steady state
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 1.5
 
 # power and IR at the faster grade, the heavier mode
 [power]
