@@ -29,6 +29,10 @@ help:
 	@echo "  gds-digest    compare GDS_A and GDS_B with the GDS writer's dates zeroed"
 	@echo "  gds-digest-test  the GDS comparison on its cases, equal but for dates, moved and cut"
 	@echo "  slack-histograms  setup slack histograms of both routed levels (HIST_BUILD, HIST_MODE, HIST_NAME)"
+	@echo "  enable-activity  load and change shares of every register bank in the power window (ENABLE_RTL)"
+	@echo "  enable-activity-test  the count on a window outside the run, which must fail"
+	@echo "  unit-equivalence  the clock-gated units against release 1.3's RTL"
+	@echo "  unit-equivalence-test  the same on a map copy with one enable term dropped, which must fail"
 	@echo "See tools/README.rst for the tools behind each step."
 
 include tools/flow.mk
@@ -43,13 +47,13 @@ lrb_lane_SYNTH_EFFORT := high
 
 $(eval $(call flow_level,lrb_lane))
 
-# The lane's IR map at the workload's own power, drawn from its sign-off run's
-# grid analysis, against its 0.6% share (4.2 mV of 0.7 V).
+# The lane's IR map at the peak's own power, drawn from its sign-off run's
+# grid analysis, against its 0.9% share at the peak (6.3 mV of 0.7 V).
 LANE_SIGNOFF_OUT ?= build/signoff/lrb_lane
 .PHONY: lrb_lane-ir-map
 lrb_lane-ir-map:
 	$(PYTHON) flow/lrb_top/ir_map.py --vdd $(LANE_SIGNOFF_OUT)/ir/VDD.voltage.csv \
-	  --vss $(LANE_SIGNOFF_OUT)/ir/VSS.voltage.csv --limit-mv 4.2 --die 58.968 122.58 --width 120 \
+	  --vss $(LANE_SIGNOFF_OUT)/ir/VSS.voltage.csv --limit-mv 6.3 --die 58.968 122.58 --width 120 \
 	  --picture doc/images/lrb_lane_ir.png
 
 # the lane's area by class
@@ -109,6 +113,9 @@ gds-digest-test:
 
 # project's own sign-off scripts
 -include tools/checks.mk
+
+# register enable activity in the power window
+-include flow/common/enable_activity.mk
 
 # endpoint slack histograms
 include flow/common/slack.mk

@@ -171,13 +171,13 @@ HANDOFF_SDCS :=
 $(foreach level,lrb_lane lrb_top,$(foreach mode,func func938 shift,$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner)))$(eval HANDOFF_SDCS += $(HANDOFF)/$(level)_$(mode)_$(corner).sdc))))
 
-# IR maps at 1.25 times the workload's power
+# IR maps at 1.25 times the peak's power
 # Static drop scales with current, so the sign-off runs' drop is scaled by
 # the factor. The runs solve the grid at 0.7 V, the supply of their power
-# corner. The limits are the specification's 3% per rail and its shares of
-# 2.25% for the top and 0.75% for the lane, in the func938 mode whose power
-# the runs judge. The titles name the runs and the commit (IR_COMMIT) of the
-# layouts they judged.
+# corner, with the power of the peak window (the steady state of the first
+# replay session) in func938. The limits are the specification's 3% per rail
+# and its shares of 1.875% for the top and 1.125% for the lane. The titles
+# name the runs and the commit (IR_COMMIT) of the layouts they judged.
 IR_COMMIT ?= $(shell git -C $(FLOW_ROOT) rev-parse --short HEAD)
 IR_SUPPLY := 0.7
 IR_OUT ?= $(HANDOFF)
@@ -186,7 +186,7 @@ handoff-ir: $(lrb_top_FINAL)/6_final.def handoff-runs handoff-lane-views
 	cd $(FLOW_ROOT) && $(PYTHON) flow/handoff/strip_ir.py \
 	  --top-run $(patsubst $(FLOW_ROOT)/%,%,$(TOP_SIGNOFF_RUN)) --lane-run $(patsubst $(FLOW_ROOT)/%,%,$(LANE_SIGNOFF_RUN)) \
 	  --def $(lrb_top_FINAL)/6_final.def --lane-lef $(VIEWS)/lrb_lane.lef --bump-lef $(VIEWS)/lrb_bump.lef \
-	  --supply $(IR_SUPPLY) --power-scale 1.25 --limit-pct 3 --top-share-pct 2.25 --lane-share-pct 0.75 \
+	  --supply $(IR_SUPPLY) --power-scale 1.25 --limit-pct 3 --top-share-pct 1.875 --lane-share-pct 1.125 \
 	  --commit $(IR_COMMIT) --out $(IR_OUT)
 
 # the strip's pictures in the documents

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop of the strip and of each level at a multiple of the workload's power."""
+"""Static IR drop of the strip and of each level at a multiple of the power in the runs' window."""
 
 import argparse
 import csv
@@ -268,7 +268,7 @@ def main():
     parser.add_argument("--bump-lef", required=True)
     parser.add_argument("--supply", type=float, required=True, help="supply of the runs' grid analysis in V")
     parser.add_argument("--power-scale", type=float, default=1.25,
-                        help="multiple of the workload's power; the drop is scaled by it")
+                        help="multiple of the power in the runs' window; the drop is scaled by it")
     parser.add_argument("--limit-pct", type=float, required=True, help="the strip's limit, % of the supply")
     parser.add_argument("--top-share-pct", type=float, required=True)
     parser.add_argument("--lane-share-pct", type=float, required=True)
@@ -299,7 +299,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     scale = args.power_scale
     runs = f"{args.top_run} and {args.lane_run}"
-    lines = [f"Static IR drop at {scale:g} times the workload's power, scaled from the sign-off runs "
+    lines = [f"Static IR drop at {scale:g} times the power in the runs' window, scaled from the sign-off runs "
              f"{runs} at {args.commit}, against {args.supply:g} V",
              f"{'rail':5} {'level':8} {'worst mV':>9} {'%':>7} {'limit %':>8}  at"]
     for rail in RAILS:
@@ -359,7 +359,7 @@ def main():
         limit_mv = args.limit_pct / 100 * args.supply * 1e3
         grid = raster(strip_points, die, args.pixels_per_um)
         draw(os.path.join(args.out, f"strip_ir_{rail.lower()}.png"), grid, die, args.pixels_per_um,
-             [f"{design} strip, {rail}: static drop at {scale:g} x the workload's power, both levels added, "
+             [f"{design} strip, {rail}: static drop at {scale:g} x the power in the runs' window, both levels added, "
               f"against the specification's {args.limit_pct:g} % ({limit_mv:.1f} mV)",
               f"Voltage-drop data of the sign-off runs {runs} at {args.commit}, scaled by {scale:g}. "
               f"Each lane's own drop is added to the top's drop at that lane's instance."],
@@ -374,7 +374,7 @@ def main():
                     lane_fill.append((step_x, step_y, scale * at_lane[name]))
         grid = raster(top_points + lane_fill, die, args.pixels_per_um)
         draw(os.path.join(args.out, f"{design}_ir_{rail.lower()}.png"), grid, die, args.pixels_per_um,
-             [f"{design} level, {rail}: static drop at {scale:g} x the workload's power, "
+             [f"{design} level, {rail}: static drop at {scale:g} x the power in the runs' window, "
               f"against its share of {args.top_share_pct:g} % ({top_limit_mv:.1f} mV)",
               f"Voltage-drop data of the sign-off run {args.top_run} at {args.commit}, scaled by {scale:g}. "
               f"Each lane is drawn at the drop that the run gives its instance."],
@@ -386,7 +386,7 @@ def main():
         lane_pixels = 1.5 * args.pixels_per_um
         grid = raster(lane_points, lane["size"], lane_pixels)
         draw(os.path.join(args.out, f"{lane_master}_ir_{rail.lower()}.png"), grid, lane["size"], lane_pixels,
-             [f"{lane_master}, {rail}: static drop at {scale:g} x the workload's power, "
+             [f"{lane_master}, {rail}: static drop at {scale:g} x the power in the runs' window, "
               f"against its share of {args.lane_share_pct:g} % ({lane_limit_mv:.2f} mV)",
               f"Sign-off run {args.lane_run} at {args.commit}, scaled by {scale:g}, with its supply pins ideal"],
              full_scale_for(worst["lane"][0]), args.supply, [], [], worst["lane"])

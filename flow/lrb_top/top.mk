@@ -55,11 +55,11 @@ lrb_top-ir:
 	  RUN_LOG_NAME_STEM=$(lrb_top_STAGE)_ir FLOW_STAGE=$(lrb_top_STAGE) PYTHON=$(PYTHON) \
 	  IR_PICTURE=$(FLOW_ROOT)/doc/images/lrb_top_ir.png
 
-# The IR map at the workload's own power, drawn from a sign-off run's grid
+# The IR map at the peak's own power, drawn from a sign-off run's grid
 # analysis (SIGNOFF_OUT, by default the whole run's folder), over the lanes
 # as the corridor report found them.
 SIGNOFF_OUT ?= $(BUILD)/signoff/lrb_top
 lrb_top-ir-map:
 	$(PYTHON) $(FLOW_ROOT)/flow/lrb_top/ir_map.py --vdd $(SIGNOFF_OUT)/ir/VDD.voltage.csv \
-	  --vss $(SIGNOFF_OUT)/ir/VSS.voltage.csv --limit-mv 12.6 \
+	  --vss $(SIGNOFF_OUT)/ir/VSS.voltage.csv --limit-mv 10.5 \
 	  --gcells $(lrb_top_RESULTS)/3_place.gcells --picture $(FLOW_ROOT)/doc/images/lrb_top_ir.png
