@@ -185,3 +185,37 @@ $(1)-clean:
 	rm -rf $$($(1)_WORK)
 
 endef
+
+# Equivalence of the units that release 1.4 clock-gated with their release
+# 1.3 RTL, one unit a job, with scan_en held at 0
+UNIT_BASELINE ?= d25ac7b
+UNIT_EQUIVALENCE := $(BUILD)/unit_equivalence
+UNIT_SHARED := lrb_pkg.sv lrb_clock_gate.sv
+GATED_UNITS := lrb_lane_map lrb_allocator lrb_capture lrb_predictor lrb_sequencer
+
+.PHONY: unit-equivalence unit-equivalence-test
+unit-equivalence:
+	mkdir -p $(UNIT_EQUIVALENCE)/baseline
+	for file in $(UNIT_SHARED) $(addsuffix .sv,$(GATED_UNITS)); do \
+	  git -C $(FLOW_ROOT) show $(UNIT_BASELINE):rtl/$$file > $(UNIT_EQUIVALENCE)/baseline/$$file || exit 1; \
+	done
+	cd $(FLOW_ROOT) && for unit in $(GATED_UNITS); do \
+	  UNIT=$$unit GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(FLOW_THREADS) \
+	    OLD_RTL="$(addprefix $(UNIT_EQUIVALENCE)/baseline/,$(UNIT_SHARED)) $(UNIT_EQUIVALENCE)/baseline/$$unit.sv" \
+	    NEW_RTL="$(addprefix rtl/,$(UNIT_SHARED)) rtl/$$unit.sv" \
+	    LIBS="$(SYNTH_LIBS)" LEFS="$(SYNTH_LEFS)" DONT_USE="$(filter-out ICG*,$(FLOW_DONT_USE))" \
+	    WORK=$(UNIT_EQUIVALENCE)/$$unit bash tools/eqcheck_units.sh || exit 1; \
+	done
+
+# The same on a copy of the gated map with entry 5's update term dropped,
+# which must fail.
+unit-equivalence-test:
+	mkdir -p $(UNIT_EQUIVALENCE)/baseline $(UNIT_EQUIVALENCE)/bad
+	for file in $(UNIT_SHARED) lrb_lane_map.sv; do \
+	  git -C $(FLOW_ROOT) show $(UNIT_BASELINE):rtl/$$file > $(UNIT_EQUIVALENCE)/baseline/$$file || exit 1; \
+	done
+	cd $(FLOW_ROOT) && ! UNIT=lrb_lane_map GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(FLOW_THREADS) \
+	    OLD_RTL="$(addprefix $(UNIT_EQUIVALENCE)/baseline/,$(UNIT_SHARED)) $(UNIT_EQUIVALENCE)/baseline/lrb_lane_map.sv" \
+	    NEW_RTL="$(addprefix rtl/,$(UNIT_SHARED)) tests/cases/lrb_lane_map_update_dropped.sv" \
+	    LIBS="$(SYNTH_LIBS)" LEFS="$(SYNTH_LEFS)" DONT_USE="$(filter-out ICG*,$(FLOW_DONT_USE))" \
+	    WORK=$(UNIT_EQUIVALENCE)/bad bash tools/eqcheck_units.sh
