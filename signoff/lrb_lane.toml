@@ -164,3 +164,10 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Release 1.4 takes power back at the faster grade: 10% under release 1.3's
+# routed lane at the peak, 4.8632 mW in the sign-off run of 407dfa4 on 1.3's
+# layout (d25ac7b), so 0.9 x 4.8632 rounded down. The goal stays as set.
+[[goal]]
+figure = "power_mw"
+max = 4.37

@@ -111,3 +111,11 @@ from = ["rst_n"]
 to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second"]
 modes = ["func", "func938"]
 reason = "rst_n asserts asynchronously and is released through the core reset synchronizer, whose output is the synchronous reset of every clk flop, the lanes' included"
+
+# Release 1.4 takes power back at the faster grade: 10% under release 1.3's
+# strip at the peak, 45.8477 mW (the top's own 6.9424 mW and eight lanes of
+# 4.8632 mW) in the sign-off runs of 407dfa4 on 1.3's layouts (d25ac7b), so
+# 0.9 x 45.8477 rounded down. The goal stays as set.
+[[goal]]
+figure = "power_mw"
+max = 41.26
