@@ -31,6 +31,8 @@ help:
 	@echo "  slack-histograms  setup slack histograms of both routed levels (HIST_BUILD, HIST_MODE, HIST_NAME)"
 	@echo "  enable-activity  load and change shares of every register bank in the power window (ENABLE_RTL)"
 	@echo "  enable-activity-test  the count on a window outside the run, which must fail"
+	@echo "  power-units   power of both levels by unit and group from their sign-off runs (POWER_RUNS)"
+	@echo "  power-units-test  the table reader on a bad table, which must fail"
 	@echo "  unit-equivalence  the clock-gated units against release 1.3's RTL"
 	@echo "  unit-equivalence-test  the same on a map copy with one enable term dropped, which must fail"
 	@echo "See tools/README.rst for the tools behind each step."
@@ -116,6 +118,20 @@ gds-digest-test:
 
 # register enable activity in the power window
 -include flow/common/enable_activity.mk
+
+# Power of both levels by unit and group, from their sign-off runs' tables
+# (POWER_RUNS, by default the whole runs' folder).
+POWER_RUNS ?= $(BUILD)/signoff
+.PHONY: power-units power-units-test
+power-units:
+	$(PYTHON) flow/common/power_units.py --instances $(POWER_RUNS)/lrb_lane/power/instances.tsv \
+	  --netlist $(POWER_RUNS)/lrb_lane/layout/final.v --depth 1 --title "lrb_lane, $(POWER_RUNS)/lrb_lane"
+	$(PYTHON) flow/common/power_units.py --instances $(POWER_RUNS)/lrb_top/power/instances.tsv \
+	  --netlist $(POWER_RUNS)/lrb_top/layout/final.v --depth 2 --title "lrb_top's own cells, $(POWER_RUNS)/lrb_top"
+
+power-units-test:
+	! $(PYTHON) flow/common/power_units.py --instances tests/cases/power_units_bad_header.tsv \
+	  --netlist $(POWER_RUNS)/lrb_lane/layout/final.v
 
 # endpoint slack histograms
 include flow/common/slack.mk
