@@ -10,8 +10,11 @@ third checkpoint, the wider top region, the east-edge registers moved between
 lanes 5 and 6, and the registered ``cap_data``). R24 came from a review of a
 proposed outline change after the first top sign-off, R25 to R31 from a
 review of release 1.0 and its clean rebuild, R32 to R35 from a review of
-release 1.1, and R36 to R39 from a review of the plan for the 937.5 MHz grade
-(release 1.3). Every one is fixed in the specification as listed here.
+release 1.1, R36 to R39 from a review of the plan for the 937.5 MHz grade
+(release 1.3), and R40 to R44 from a review of the plan for power at the peak
+and its recovery (release 1.4), with R45 for the gates that the enable
+activity added to that plan. Every one is fixed in the specification as
+listed here.
 
 Bench runs are named by the testbench's ``+test=NAME`` plusarg (``workload``,
 ``bodies``, ``mispredict``, ``tags``, ``flush``, ``credits``, ``registers``,
@@ -423,6 +426,81 @@ placement, routing and sign-off results that close the budget findings.
      - ``bru_*`` keeps 690 ps in ``func938``, which leaves about 340 ps to the
        east-edge registers.
      - sign-off port budgets in ``func938``
+   * - R40
+     - The power check's window was the whole workload run, 1,048 cycles of
+       which about 240 replay, so power and IR were run averages and not the
+       peak that the requirements define (sustained replay). A lever that
+       acts only outside replay would have counted in full while the peak
+       stayed.
+     - high
+     - The window is the steady state of the first replay session, the
+       bench's own throughput window (cycles 835 to 895, 889.5 to 954.5 ns),
+       in both configurations. Release 1.3's layouts were measured again
+       there as the baseline, the goals are 10% under it, and the IR split
+       is 0.9% lane and 1.5% top at the peak's power.
+     - run record *Power at the peak, release 1.3*; both levels' power and ir
+       checks in 1.4
+   * - R41
+     - Isolating the pool sums of entries that the offset table marks
+       unwritten breaks a restore across sessions. Session A writes r1,
+       session B's table leaves r1 unwritten, and A's mispredict restores
+       map[r1] from an isolated sum, a wrong tag.
+     - high
+     - A group's sums are isolated by its entries' own load conditions: any
+       restore opens every group, and an update opens the groups that hold a
+       written entry. The offset table's bits alone never close a group
+       during a restore.
+     - ``mispredict`` (R2's case: two loops, the first mispredicted after the
+       second started), and the unit equivalence of the map with 1.3's
+       (``make unit-equivalence``)
+   * - R42
+     - Isolation per entry needs about 512 gates a lane, 30 to 45 um\ :sup:`2`
+       that replace nothing, against 12.8 um\ :sup:`2` left under 52%.
+     - medium
+     - Isolation per group of eight entries (72 AND gates on the base), with
+       every gate's area counted. The per-entry clock gates replace the
+       entries' hold multiplexers.
+     - lane utilization by the project's script on the 1.4 layout; run record
+       *Power recovery at 937.5 MHz* with the area added and recovered
+   * - R43
+     - A lane hang or a lane tree that loses a buffer level once gating
+       removes its sinks moves the lane's registers 5 to 10 ps at FF, where
+       flat and top hold stood at +1 and +0.9 ps, and a shorter top spine
+       moves the published port-register insertion.
+     - high
+     - Clock power is saved by the sinks that gating removes and by sizing,
+       not by levels. Every port register and every lane keeps its insertion
+       at 1.3's value within the port-clock script's bound, and flat and
+       shift hold are timed after every clock-tree change.
+     - the port-clock script against 1.3's figures; flat hold in all three
+       modes (``make checks``)
+   * - R44
+     - A clock gate in front of a register with a synchronous reset (the
+       allocator's free and pending bitmaps clear on reset or a pool reset)
+       gives it no edge during a core reset in mid-replay. The held tags stay,
+       the pool shrinks at every reset, and at power-up the bits stay
+       unknown.
+     - high
+     - Every new gate's enable carries the register's reset and clear terms
+       from the RTL (``rst_n``, a pool reset, a pending release). The map,
+       the predictor's entries, the capture's row figures and the
+       sequencer's ranges have no reset, and their gates need none.
+     - the four-state reset simulation (``make checks``), bench run
+       ``resets`` (a core reset during replay), and the unit equivalence
+   * - R45
+     - The enable activity found further banks of the top that are clocked
+       in every replay cycle and load rarely or in one slot of eight: the
+       predictor's table (288 bits, loads only at a run's end, a retire or a
+       restore), the capture's row figures (loaded only as a row joins a
+       body), and the sequencer's eight tag ranges (one written a cycle).
+     - medium
+     - Each is clocked through gates whose enables come from registers: the
+       predictor per entry, opened where a run may end on it (the cycle after
+       a group end) or a retire or restore names it; the capture's figures on
+       the offset table's gate and its written bits on a gate that also opens
+       for reset; each sequencer range when the write pointer names it.
+     - bench runs (all twelve), the unit equivalence of the predictor,
+       capture and sequencer, and the enable activity of 1.4
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the
