@@ -8,6 +8,7 @@ module lrb_allocator
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [TAG_BITS-1:0]    pool_base,
   input  logic [OFFSET_BITS-1:0] pool_mask,
@@ -202,14 +203,66 @@ module lrb_allocator
   assign allocated = (grant_first ? mask_first : '0) | (grant_second ? mask_second : '0);
   assign unpresented = pending & ~present_mask;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || pool_reset) begin
-      free <= '1;
-      pending <= '0;
-    end else begin
-      free <= (free & ~allocated) | release_mask | (release_pending ? unpresented : '0);
-      pending <= release_pending ? '0 : (unpresented | allocated);
+  // Both bitmaps are clocked in groups of eight tags, and a group only in a
+  // cycle that can change it. Every enable carries the clear terms (rst_n and a
+  // pool reset) and the pending release, so a core reset in mid-replay still
+  // reaches every bit. A group can be taken only where a candidate mask has its
+  // bits, so the registered masks stand in for the grants.
+  localparam int GROUPS = POOL / 8;
+
+  logic [GROUPS-1:0] free_load;
+  logic [GROUPS-1:0] pending_load;
+  logic              clear;
+
+  assign clear = !rst_n || pool_reset || release_pending;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      free_load[g] = clear || |mask_first[8*g +: 8] || |mask_second[8*g +: 8] || |release_mask[8*g +: 8];
+      pending_load[g] = clear || |mask_first[8*g +: 8] || |mask_second[8*g +: 8]
+                        || |(pending[8*g +: 8] & present_mask[8*g +: 8]);
     end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic       free_clk;
+    logic       pending_clk;
+    logic [7:0] free_bits;
+    logic [7:0] pending_bits;
+
+    lrb_clock_gate u_free_gate (
+      .clk(clk),
+      .enable(free_load[g]),
+      .test_enable(scan_en),
+      .gated_clk(free_clk)
+    );
+
+    lrb_clock_gate u_pending_gate (
+      .clk(clk),
+      .enable(pending_load[g]),
+      .test_enable(scan_en),
+      .gated_clk(pending_clk)
+    );
+
+    always_ff @(posedge free_clk) begin
+      if (!rst_n || pool_reset) begin
+        free_bits <= '1;
+      end else begin
+        free_bits <= (free_bits & ~allocated[8*g +: 8]) | release_mask[8*g +: 8]
+                     | (release_pending ? unpresented[8*g +: 8] : '0);
+      end
+    end
+
+    always_ff @(posedge pending_clk) begin
+      if (!rst_n || pool_reset) begin
+        pending_bits <= '0;
+      end else begin
+        pending_bits <= release_pending ? '0 : (unpresented[8*g +: 8] | allocated[8*g +: 8]);
+      end
+    end
+
+    assign free[8*g +: 8] = free_bits;
+    assign pending[8*g +: 8] = pending_bits;
   end
 
   // every pool tag back

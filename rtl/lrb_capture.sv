@@ -247,10 +247,20 @@ module lrb_capture
     for (int r = 0; r < ARCH_REGS; r++)
       table_offset[r] <= table_value[r];
 
-  always_ff @(posedge clk) begin
+  // The written bits keep their reset, so their gate opens for it too.
+  logic written_clk;
+
+  lrb_clock_gate u_written_gate (
+    .clk(clk),
+    .enable(!rst_n || stage_join),
+    .test_enable(scan_en),
+    .gated_clk(written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
     if (!rst_n)
       table_written <= '0;
-    else if (stage_join)
+    else
       table_written <= first_row ? table_hit : (table_written | table_hit);
   end
 
@@ -262,12 +272,14 @@ module lrb_capture
       dests_total <= '0;
     else if (stage_join)
       dests_total <= dests_after;
-    if (stage_join) begin
-      dests_in_row[c1_row] <= prefix[LANES];
-      body_length <= {c1_row, 3'd0} + {6'd0, end_slot} + 9'd1;
-      branch_writes <= writes[end_slot];
-      branch_offset <= offset[end_slot];
-    end
+  end
+
+  // These load only as a row joins the body, on the table's gated clock.
+  always_ff @(posedge table_clk) begin
+    dests_in_row[c1_row] <= prefix[LANES];
+    body_length <= {c1_row, 3'd0} + {6'd0, end_slot} + 9'd1;
+    branch_writes <= writes[end_slot];
+    branch_offset <= offset[end_slot];
   end
 
   assign row_dests = dests_in_row[count_row];

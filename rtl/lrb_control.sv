@@ -594,6 +594,7 @@ module lrb_control
   lrb_predictor u_predictor (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .lookup_loop(stage_start_loop),
     .lookup_hit(lookup_hit),
     .lookup_count(lookup_count),
@@ -649,6 +650,7 @@ module lrb_control
   lrb_allocator u_allocator (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .pool_base(pool_base),
     .pool_mask(cmd_pool_mask),
     .pool_reset(pool_reset),
@@ -675,6 +677,7 @@ module lrb_control
   lrb_sequencer u_sequencer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .stop(stop),
     .stop_late(stop_1),
     .pass_sent(cmd_pass),

@@ -107,31 +107,70 @@ module lrb_lane_map
   end
 
   // map copy
+  // An entry is clocked only in a cycle that loads it: a restore, its beat of a
+  // session start, or an update of a register that the body writes. A loop body
+  // writes a few registers, so most entries see no clock edge while it replays.
+  // The map has no reset, so the enables carry no reset term.
   logic [TAG_BITS-1:0] sum_base;
+  logic [ARCH_REGS-1:0] entry_load;
+  logic [7:0] group_sum;
+  logic [7:0][TAG_BITS-1:0] group_base;
   logic [ARCH_REGS-1:0][TAG_BITS-1:0] sum;
 
   assign sum_base = restore ? restore_base : update_base;
 
   always_comb begin
     for (int r = 0; r < ARCH_REGS; r++) begin
+      entry_load[r] = restore || (load && !load_beat[3] && beat_select[r / BEAT_ENTRIES])
+                      || (update && table_written[r]);
+    end
+  end
+
+  // sum isolation
+  // The base changes every replayed cycle. A group of eight entries passes it to
+  // its sums only when one of them takes a sum: any restore, or an update of a
+  // written entry. A restore takes the sum by its image's flag, whatever the
+  // offset table says now, so the restore opens every group.
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_sum[g] = restore || (update && |table_written[BEAT_ENTRIES*g +: BEAT_ENTRIES]);
+      group_base[g] = sum_base & {TAG_BITS{group_sum[g]}};
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < ARCH_REGS; r++) begin
       if (restore) begin
-        sum[r] = pool_tag(sum_base, restore_image[r][OFFSET_BITS-1:0], pool_mask);
+        sum[r] = pool_tag(group_base[r / BEAT_ENTRIES], restore_image[r][OFFSET_BITS-1:0], pool_mask);
       end else begin
-        sum[r] = pool_tag(sum_base, table_offset[r], pool_mask);
+        sum[r] = pool_tag(group_base[r / BEAT_ENTRIES], table_offset[r], pool_mask);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < ARCH_REGS; r++) begin
+  for (genvar r = 0; r < ARCH_REGS; r++) begin : g_entry
+    logic entry_clk;
+
+    lrb_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_load[r]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [TAG_BITS-1:0] tag;
+
+    always_ff @(posedge entry_clk) begin
       if (restore) begin
-        map[r] <= restore_image[r][TAG_BITS] ? sum[r] : restore_image[r][TAG_BITS-1:0];
+        tag <= restore_image[r][TAG_BITS] ? sum[r] : restore_image[r][TAG_BITS-1:0];
       end else if (load && !load_beat[3] && beat_select[r / BEAT_ENTRIES]) begin
-        map[r] <= beat_data[r % BEAT_ENTRIES];
-      end else if (update && table_written[r]) begin
-        map[r] <= sum[r];
+        tag <= beat_data[r % BEAT_ENTRIES];
+      end else begin
+        tag <= sum[r];
       end
     end
+
+    assign map[r] = tag;
   end
 
   // read ports

@@ -2,6 +2,7 @@
 module lrb_predictor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [7:0]  lookup_loop,
   output logic        lookup_hit,
@@ -121,32 +122,56 @@ module lrb_predictor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (retire_q && entry_valid[retire_index] && entry_tag[retire_index] == retire_loop_q[7:4]
-        && entry_confidence[retire_index] != 2'd3)
-      entry_confidence[retire_index] <= entry_confidence[retire_index] + 2'd1;
+  // Each entry is clocked through its own gate. An entry can change only where
+  // a decode run may end on it (the cycle after a group end), a retire or a
+  // restore names it, so nothing else opens the gate; the entries have no reset.
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic       entry_clk;
+    logic       entry_load;
+    logic [3:0] tag;
+    logic [11:0] count;
+    logic [1:0] confidence;
 
-    if (run_ends) begin
-      if (entry_valid[run_index] && entry_tag[run_index] == run_loop[7:4]
-          && entry_count[run_index] == run_count) begin
-        if (entry_confidence[run_index] != 2'd3)
-          entry_confidence[run_index] <= entry_confidence[run_index] + 2'd1;
-      end else begin
-        entry_tag[run_index] <= run_loop[7:4];
-        entry_count[run_index] <= run_count;
-        entry_confidence[run_index] <= 2'd0;
+    assign entry_load = (after_end && run_index == 4'(e)) || (retire_q && retire_index == 4'(e))
+                        || (restore_q && restore_index == 4'(e));
+
+    lrb_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (retire_q && retire_index == 4'(e) && entry_valid[e] && tag == retire_loop_q[7:4]
+          && confidence != 2'd3)
+        confidence <= confidence + 2'd1;
+
+      if (run_ends && run_index == 4'(e)) begin
+        if (entry_valid[e] && tag == run_loop[7:4] && count == run_count) begin
+          if (confidence != 2'd3)
+            confidence <= confidence + 2'd1;
+        end else begin
+          tag <= run_loop[7:4];
+          count <= run_count;
+          confidence <= 2'd0;
+        end
+      end
+
+      if (restore_q && restore_index == 4'(e)) begin
+        if (restore_exit_q) begin
+          tag <= restore_loop_q[7:4];
+          count <= (restore_iteration_q == 12'hfff) ? 12'hfff : restore_iteration_q + 12'd1;
+          confidence <= 2'd0;
+        end else if (entry_valid[e] && tag == restore_loop_q[7:4]) begin
+          confidence <= 2'd0;
+        end
       end
     end
 
-    if (restore_q) begin
-      if (restore_exit_q) begin
-        entry_tag[restore_index] <= restore_loop_q[7:4];
-        entry_count[restore_index] <= (restore_iteration_q == 12'hfff) ? 12'hfff : restore_iteration_q + 12'd1;
-        entry_confidence[restore_index] <= 2'd0;
-      end else if (entry_valid[restore_index] && entry_tag[restore_index] == restore_loop_q[7:4]) begin
-        entry_confidence[restore_index] <= 2'd0;
-      end
-    end
+    assign entry_tag[e] = tag;
+    assign entry_count[e] = count;
+    assign entry_confidence[e] = confidence;
   end
 
 endmodule

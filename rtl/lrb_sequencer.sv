@@ -8,6 +8,7 @@ module lrb_sequencer
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      stop,
   input  logic                      stop_late,
   input  logic                      pass_sent,
@@ -241,12 +242,37 @@ module lrb_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (any_issue) begin
-      range_base[write_slot] <= base;
-      range_offset[write_slot] <= row_offset;
-      range_stop[write_slot] <= row_offset + (!issue ? 8'd0 : pair ? {4'd0, pair_dests} : {4'd0, row_dests});
+  // Only the slot under the write pointer can load, so each slot is clocked
+  // through a gate that the registered pointer opens, a cycle in eight.
+  logic [OFFSET_BITS-1:0] stop_next;
+
+  assign stop_next = row_offset + (!issue ? 8'd0 : pair ? {4'd0, pair_dests} : {4'd0, row_dests});
+
+  for (genvar s = 0; s < LANES; s++) begin : g_slot
+    logic slot_clk;
+
+    lrb_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_slot == 3'(s)),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    logic [TAG_BITS-1:0]    slot_base;
+    logic [OFFSET_BITS-1:0] slot_offset;
+    logic [OFFSET_BITS-1:0] slot_stop;
+
+    always_ff @(posedge slot_clk) begin
+      if (any_issue) begin
+        slot_base <= base;
+        slot_offset <= row_offset;
+        slot_stop <= stop_next;
+      end
     end
+
+    assign range_base[s] = slot_base;
+    assign range_offset[s] = slot_offset;
+    assign range_stop[s] = slot_stop;
   end
 
   logic [OFFSET_BITS-1:0] range_first;
