@@ -115,7 +115,8 @@ Offset table
 the last writer of each register within the body. They are loaded by the
 session-start beats 8 to 15 and used in pair mode (second iteration's loop
 carried sources), for the map update and for the image entries. The table is
-clock gated and keeps its value between session starts.
+clocked through one gate that opens on those beats, and keeps its value between
+session starts.
 
 Map copy
 ~~~~~~~~
@@ -131,9 +132,27 @@ the lane's own command register, so the one-cycle update loop never leaves the
 lane. Until the first iteration of a session ends, the map holds the renamer's
 values from the session start.
 
-The map copy has four sources, in priority order: a restore, a map load beat,
-the iteration update, and hold. The adders are shared between the update and
-the restore, which differ only in where the base and offset come from.
+The map copy has three sources, in priority order: a restore, a map load beat
+and the iteration update. The adders are shared between the update and the
+restore, which differ only in where the base and offset come from. Each entry
+is clocked through its own clock gate, whose enable is the entry's load
+condition: a restore, the map load beat that carries the entry, or an update
+while the entry's offset table bit is written. An entry that none of these
+names gets no clock edge and keeps its value.
+
+The base reaches the adders through AND gates, one set for each group of
+eight entries (entries ``8g`` to ``8g + 7``). Group ``g`` passes the base in a
+restore cycle, or when an update meets a written entry of the group, and
+otherwise its adders see base 0. Every restore opens every group, because a
+restore takes a sum wherever its image's flag is set, whatever the offset table
+holds by then. Isolating per group costs 72 gates a lane, where isolating each
+entry would cost about 512.
+
+In replay a loop body writes only a few registers while the base changes
+every cycle. In the workload's four-micro-op loop, 2 of the 64 entries load in
+a replay cycle. In release 1.3, where every entry was held by a multiplexer and
+every adder followed the base, the map's 576 flops took 0.677 mW and its sums
+0.620 mW at the peak, of the lane's 3.633 mW outside the macros.
 
 Checkpoint images
 ~~~~~~~~~~~~~~~~~
@@ -152,7 +171,7 @@ A restore to iteration ``k`` rebuilds the map in one cycle from the image alone:
 Because the image holds its own offsets, the restore is correct even when a
 later session has reloaded the offset table with another loop. Each image is
 640 flops, about 2,300 to 2,600 cells a lane with its write and read selection,
-and is clock gated.
+and is clocked through one gate that opens on the map beats for that image.
 
 Tag generation
 ~~~~~~~~~~~~~~
@@ -188,7 +207,8 @@ queues always hold the same rows and a row leaves the strip as one group. The
 top keeps its own count of occupied entries and rows in flight and never pushes
 a ninth row or pops an empty queue. A pop loads the output register, whose valid bit
 drives ``ren_valid`` for exactly one cycle and is cleared in every cycle
-without a pop. The entries are clock gated per entry.
+without a pop. Each entry is clocked through its own gate, which opens on a
+push to that entry.
 
 Exit map slice
 ~~~~~~~~~~~~~~
@@ -294,6 +314,15 @@ Keeping the ``lw`` read and write in the same stage means the next group needs
 no bypass. Forwarding inside the group is a 6-bit compare against up to seven
 earlier destinations in parallel with the 64-way table read.
 
+Each stage's registers are clocked only when a group or copy word passes
+through them. The C1 register's gate opens for a taken group or a copy word,
+and the C3 outputs' gate for a C2 entry or a copy word. The offsets of ``lw``,
+the C2 entries and the body figures (destinations per row, ``N``, and whether
+the closing branch writes a register and at which offset) load on the gate
+that opens as a group joins the body at C2 (``stage_join``). The written bits
+of ``lw`` have a gate of their own, which opens on ``stage_join`` or reset,
+because they are the only gated capture registers with a reset.
+
 Short-body copy
 ~~~~~~~~~~~~~~~
 
@@ -339,6 +368,12 @@ registers ``dec_ready``. ``REPLAYED`` counts the micro-ops of every issued
 row. The sequencer also drives ``cmd_pop`` whenever the queue holds a row and a
 credit is left, for pass-through and replay alike.
 
+The tag range of every row between its command and its pop is kept in eight
+slots, written in turn as rows issue and read in turn as they pop, so that the
+allocator learns which pending tags have been presented. Each slot is clocked
+through its own gate, which opens while the registered write pointer names the
+slot.
+
 Tag allocator
 ~~~~~~~~~~~~~
 
@@ -371,6 +406,16 @@ issued rows of the current iteration. Tags granted at E1 to a row that is then
 not sent are pending too and are freed with them, and nothing is allocated in
 the cycle between. Tags of micro-ops that were presented are freed by the
 core.
+
+Both bitmaps are clocked in 32 groups of eight bits, with one gate for a
+group's free bits and one for its pending bits. A group's free gate opens on
+reset, an applied ``POOL`` write, the release of the pending tags at E2, a bit
+of either registered candidate range in the group, or a tag released into the
+group. Its pending gate opens on the same reset and clear terms, a bit of
+either candidate range in the group, or a presented row that meets a pending
+bit of the group. A grant can take only tags of the two candidate ranges,
+which are registered a cycle ahead, so they stand in for the grants and no
+grant path reaches a gate enable.
 
 Capture aborts when ``2D`` exceeds the pool, so two consecutive ranges never
 overlap. If no range is found for the next iteration within ``TAGWAIT`` cycles,
@@ -410,6 +455,13 @@ Updates from a restore or a retire are registered and reach the table a cycle
 after the restore or retire is applied at E1. When a retire, the end of a
 decode run and a restore hit one entry in the same cycle, the restore wins,
 then the run end, then the retire.
+
+Each entry's tag, count and confidence are clocked through a gate of the
+entry's own. It opens while the last taken group was a loop end group and the
+run's loop identifier indexes the entry, since only then can a run end on it,
+and when a registered retire or restore update names the entry. These fields
+have no reset, because the valid bits guard them. The 16 valid bits keep their
+reset and stay on the free-running clock.
 
 With the reset ``CTRL`` value (``THRESHOLD`` = 2), a loop that runs five
 iterations every time is written with count 5 at its first run, reaches
@@ -839,6 +891,38 @@ unchecked, so the qualified buses settle before the synchronized strobe can
 use them. Both clocks run at 100 MHz in scan shift, with ``scan_en`` and
 ``test_mode`` at 1. The lanes run on ``clk`` only.
 
+Registers that load rarely are clocked through clock gates. Every gate is the
+kit's integrated clock gate (ICGx1, RVT) behind ``lrb_clock_gate``, with
+``scan_en`` on its test enable, so scan shift clocks every register. The
+enables are described with each unit.
+
+============== ======================================== =======
+Level          Bank                                     Gates
+============== ======================================== =======
+``lrb_lane``   offset table                             1
+``lrb_lane``   checkpoint images, one an image          3
+``lrb_lane``   skid queue, one an entry                 8
+``lrb_lane``   map copy, one an entry                   64
+``lrb_top``    capture C1, C2 and C3 registers          3
+``lrb_top``    ``lw`` offsets and body figures          1
+``lrb_top``    ``lw`` written bits                      1
+``lrb_top``    allocator, free and pending per group    64
+``lrb_top``    exit predictor, one an entry             16
+``lrb_top``    sequencer tag-range slots                8
+============== ======================================== =======
+
+A lane has 76 gates and the top 93 of its own. The map, the allocator, the
+predictor, the sequencer's slots and the ``lw`` written bits were gated in
+release 1.4, where the peak's power showed banks clocked in every replay cycle
+that load rarely.
+
+The kit's scan flops have no asynchronous reset, so a register with a
+synchronous reset or clear needs an edge to take it. Every gate's enable
+therefore carries its register's reset and clear terms, as the allocator's
+bitmaps and the ``lw`` written bits do. The other gated registers have no
+reset. A gate sits ahead of its flops in the clock tree, so its enable must
+settle earlier than their data by the insertion delay between them.
+
 The faster grade
 ~~~~~~~~~~~~~~~~
 
@@ -926,12 +1010,8 @@ dependence, S2, output and exit registers. The plan gave a lane four chains,
 which at three checkpoints would hold about 1,220 flops each, so a lane has
 five chains and the design 45 in all.
 
-Clock gates are ICG cells behind ``lrb_clock_gate`` with ``scan_en`` on the test
-enable, so every gated flop shifts. They gate the checkpoint images (one gate
-an image, enabled by a map beat for that image), the offset table (offset table
-beats), the skid entries (one gate an entry, enabled by a push to it) and the
-top's capture registers (``lw`` and the C1 and C2 stages, enabled while a
-capture runs). ``test_mode`` bypasses both reset synchronizers, so the tester
+Every clock gate is held open by ``scan_en`` (see Clocking), so every gated
+flop shifts. ``test_mode`` bypasses both reset synchronizers, so the tester
 controls the resets directly, and it is held at 0 in functional mode.
 
 In shift mode the bypass takes ``rst_n`` and ``hresetn`` straight from the
@@ -1154,8 +1234,8 @@ Inside the lane, the M6 pairs (0.288 um straps at a 5.4 um pitch) fill the
 bands above and below the corridor, with the pair nearest the corridor 0.5 um
 from its edge. Every cell is then within about 25 um of an M6 pair, and the
 0.216 um M5 straps carry the corridor band's current that far. Release 1.2's
-routed lane dropped about 0.4% at the 800 MHz workload's power, and its share
-at the faster grade is 0.6% (see IR drop).
+routed lane dropped about 0.4% at the 800 MHz workload's power (see IR drop
+for its share).
 
 The lane's south pins stand on the die edge, closer to the M5 straps' ends
 than the wide-metal spacing allows, so the grid is built with them lifted
@@ -1251,28 +1331,33 @@ their single beat.
 IR drop
 ~~~~~~~
 
-The requirement allows 3% per rail at 1.25 times the peak workload's power.
-Static drop scales with current, so at the workload's own power the whole
-design may drop 3% / 1.25 = 2.4%. The drops of the two levels add, and we share
-them as 0.75% for the lane and 2.25% for the top at 1.25 times, which is
-0.6% (4.2 mV of 0.7 V) for the lane and 1.8% (12.6 mV) for the top at the
-workload's power. Both are judged in ``func938``, the heavier mode, with the
-SRAM estimate of 0.41 mW a macro. The lane's share is small because its grid
+The requirement allows 3% per rail at 1.25 times the peak workload's power,
+and the peak is sustained replay. Power and IR are therefore judged in the
+steady state of the first replay session, the window of the testbench's
+throughput figure. In the workload run with Verilator's seed 1, which the
+sign-off's power check uses, that is cycles 835 to 895, or 889.5 to 954.5 ns
+at the simulated period of 1.066 ns.
+
+Static drop scales with current, so at the peak's own power the whole design
+may drop 3% / 1.25 = 2.4%. The drops of the two levels add, and we share them
+as 1.125% for the lane and 1.875% for the top at 1.25 times the peak, which is
+0.9% (6.3 mV of 0.7 V) for the lane and 1.5% (10.5 mV) for the top at the
+peak's power. Both are judged in ``func938``, the heavier mode, with the SRAM
+estimate of 0.41 mW a macro. The lane's share is the smaller because its grid
 is short, with every cell within about 25 um of an M6 supply pin, while the
-top carries the current of all eight lanes from two bump rows.
+top carries the current of all eight lanes from two bump rows. The strip's own
+map, with each lane's drop added at its place, is the measure of the
+requirement.
 
-Up to release 1.2 the split was 0.625% and 2.375% at 1.25 times (0.5% and
-1.9% at the workload), judged at 800 MHz. The faster grade raises dynamic
-power by about 17%, which would have left the lane at about 0.49% against
-0.5%, while the top stood at 0.70% against 1.9%. So we moved 0.1 points of
-the workload's 2.4% from the top to the lane.
+Releases 1.0 to 1.3 judged IR over the whole workload run, most of it outside
+replay, and split the 2.4% as 0.5% lane and 1.9% top up to release 1.2 and as
+0.6% and 1.8% in release 1.3.
 
-For the top, a peak of about 70 mW (an estimate until the workload's activity
-is read) puts about 8 mA on each of the twelve VDD bumps. Each bump feeds
-about 100 x 63 um of the strip. Spread by M8 and M7 at an effective 1 ohm a
-square, its farthest point is about one square away with the load spread along
-the path, so the drop is a few mV before vias and the top region's own rails,
-against 12.6 mV.
+Release 1.3's strip drew 45.8 mW at the peak, about 5.5 mA on each of the
+twelve VDD bumps. Each bump feeds about 100 x 63 um of the strip. Spread by M8
+and M7 at an effective 1 ohm a square, its farthest point is about one square
+away with the load spread along the path, so the drop is a few mV before vias
+and the top region's own rails, against 10.5 mV.
 
 Port budgets of the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1408,7 +1493,9 @@ all lanes emitting and all map copies updating. It prints
 ``FIGURE replay_uops_per_cycle X`` over its steady-state window, which must be
 8. Every run that injects exit mispredicts prints ``FIGURE recovery_cycles N``,
 its worst case from the edge sampling ``bru_valid`` to the renamer's sampling
-edge, which is 5 in this design against the bound of 6. The allocator's choice of range depends on when
+edge, which is 5 in this design against the bound of 6. The sign-off's power
+check counts activity only in the throughput window (see IR drop), while
+releases 1.0 to 1.3 counted the whole run. The allocator's choice of range depends on when
 releases arrive, so the reference model takes each iteration's base from the
 iteration itself (its first destination tag, or the closing branch's tag) and
 checks every other tag against it, together with the rule that a range is
