@@ -207,15 +207,22 @@ unit-equivalence:
 	    WORK=$(UNIT_EQUIVALENCE)/$$unit bash tools/eqcheck_units.sh || exit 1; \
 	done
 
-# The same on a copy of the gated map with entry 5's update term dropped,
-# which must fail.
+# The same on copies of the gated map with an enable term dropped (entry 5's
+# update) or widened (the gates open on the offset table's beats too), each
+# of which must fail.
+UNIT_BAD_CASES := lrb_lane_map_update_dropped lrb_lane_map_table_beat
 unit-equivalence-test:
-	mkdir -p $(UNIT_EQUIVALENCE)/baseline $(UNIT_EQUIVALENCE)/bad
+	mkdir -p $(UNIT_EQUIVALENCE)/baseline
 	for file in $(UNIT_SHARED) lrb_lane_map.sv; do \
 	  git -C $(FLOW_ROOT) show $(UNIT_BASELINE):rtl/$$file > $(UNIT_EQUIVALENCE)/baseline/$$file || exit 1; \
 	done
-	cd $(FLOW_ROOT) && ! UNIT=lrb_lane_map GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(FLOW_THREADS) \
+	cd $(FLOW_ROOT) && for case in $(UNIT_BAD_CASES); do \
+	  UNIT=lrb_lane_map GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(FLOW_THREADS) \
 	    OLD_RTL="$(addprefix $(UNIT_EQUIVALENCE)/baseline/,$(UNIT_SHARED)) $(UNIT_EQUIVALENCE)/baseline/lrb_lane_map.sv" \
-	    NEW_RTL="$(addprefix rtl/,$(UNIT_SHARED)) tests/cases/lrb_lane_map_update_dropped.sv" \
+	    NEW_RTL="$(addprefix rtl/,$(UNIT_SHARED)) tests/cases/$$case.sv" \
 	    LIBS="$(SYNTH_LIBS)" LEFS="$(SYNTH_LEFS)" DONT_USE="$(filter-out ICG*,$(FLOW_DONT_USE))" \
-	    WORK=$(UNIT_EQUIVALENCE)/bad bash tools/eqcheck_units.sh
+	    WORK=$(UNIT_EQUIVALENCE)/$$case bash tools/eqcheck_units.sh; status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "unit-equivalence-test: $$case ended with $$status, not a proved difference (1)"; exit 1; \
+	  fi; \
+	done
