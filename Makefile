@@ -132,6 +132,23 @@ power-units:
 power-units-test:
 	! $(PYTHON) flow/common/power_units.py --instances tests/cases/power_units_bad_header.tsv \
 	  --netlist $(POWER_RUNS)/lrb_lane/layout/final.v
+	! $(HIST_PYTHON) flow/common/power_units_picture.py --before tests/cases/power_units_bad_header.tsv \
+	  --after tests/cases/power_units_bad_header.tsv --title test --picture /dev/null
+
+# The pictures of power by unit before and after, from two folders of tables
+# that power-units printed (POWER_BEFORE and POWER_AFTER, each holding
+# lrb_lane.txt and lrb_top.txt); matplotlib comes from HIST_PYTHON.
+POWER_BEFORE ?=
+POWER_AFTER ?=
+POWER_LABELS ?= before after
+.PHONY: power-units-pictures
+power-units-pictures:
+	for level in lrb_lane lrb_top; do \
+	  $(HIST_PYTHON) flow/common/power_units_picture.py --before $(POWER_BEFORE)/$$level.txt \
+	    --after $(POWER_AFTER)/$$level.txt --label-before $(word 1,$(POWER_LABELS)) \
+	    --label-after $(word 2,$(POWER_LABELS)) --title "$$level, power by unit at the peak" \
+	    --picture doc/images/power_units_$$level.png || exit 1; \
+	done
 
 # endpoint slack histograms
 include flow/common/slack.mk
