@@ -166,10 +166,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -min 0 $test_outputs
   # The fabric chain's ports are on hclk. In func938 their budgets are
   # shares of its period, like every other port's there, and in func they
-  # keep the core's figures. The flow reads the core's figures in both, since
-  # with the fabric's its repairs moved cells of the routed top for two paths
-  # that keep over a nanosecond to spare either way.
-  if {$mode eq "func938" && !$flow_run} {
+  # keep the core's figures. The flow closes func938, so it reads the same
+  # shares as sign-off.
+  if {$mode eq "func938"} {
     set fabric_scan_input [expr {0.400 * $fabric_period}]
     set fabric_scan_output [expr {0.448 * $fabric_period}]
   } else {
