@@ -105,3 +105,25 @@ What was not done
 The counts are zero-delay and per clock edge, so glitches are not counted. Only
 the workload's window was measured, and no other test. The clock gate enables
 are quoted from the RTL text of each wrapper instance.
+
+Release 1.4
+-----------
+
+``make enable-activity`` on 1.4's RTL (``9e29955``) repeats the run exactly
+(``FIGURE cycles 1067``, ``replayed 960``, every register bit counted) and
+shows the new gates open in these shares of the window's 61 edges:
+
+=============================================== ====== ====== ========================================
+Bank                                            Bits   Load % Gate enables (share of edges open)
+=============================================== ====== ====== ========================================
+lane map entries (``u_map.g_entry[*].tag``)     576    3.1    64, one an entry: 2 always open, 62 never
+allocator free bits, 32 groups of 8             256    9.4    6.6 to 13.1, median 9.8
+allocator pending bits, 32 groups of 8          256    9.4    6.6 to 13.1, median 8.2
+sequencer range slots                           200    12.5   8, 11.5 to 13.1
+predictor entries (tag, count, confidence)      288    0      16, none open
+capture row figures and written bits            192    0      2, none open
+=============================================== ====== ====== ========================================
+
+The allocator's candidate masks (512 bits) still load in every edge and stay
+on the free clock, as do the lane's port registers that load every edge and
+never change here (340 bits a lane).

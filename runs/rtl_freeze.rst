@@ -95,3 +95,39 @@ their area, which has no room at 52% (run record *Lane area at the faster
 grade*). The simulator's fail of ``random`` with seed 1 is a fault of the
 bench's model, with the RTL cycle-equal in both simulators (run record
 *Random run, seed 1, in the project's simulator*).
+
+Release 1.4
+-----------
+
+Release 1.4 changes the RTL of five units, in ``9e29955``, to clock-gate the
+banks that the power report of 1.3's peak and the enable activity named (run
+records *Power at the peak, release 1.3* and *Register enable activity at the
+peak, release 1.3*, review rows R40 to R45). Nothing under ``tb/`` or
+``designs/`` changed, and the bench passes unchanged in both simulators'
+runs that sign-off and ``make checks`` make.
+
+================================== ===============================================================
+Unit                               Change
+================================== ===============================================================
+``lrb_lane_map``                   each map entry behind its own gate; base of the sums isolated
+                                   per group of eight entries
+``lrb_allocator``                  free and pending bitmaps behind gates per group of eight tags;
+                                   new input ``scan_en``
+``lrb_predictor``                  table entries behind gates per entry; new input ``scan_en``
+``lrb_capture``                    row figures on the offset table's gate; written bits behind a
+                                   gate that also opens for reset
+``lrb_sequencer``                  tag-range slots behind gates per slot; new input ``scan_en``
+``lrb_control``                    passes ``scan_en`` to the three units above
+================================== ===============================================================
+
+Each changed unit was proved equal to its release 1.3 RTL with ``scan_en``
+at 0 by the equivalence tool (``make unit-equivalence``), with the new gates
+read as the kit's clock-gate cells and the registers matched free, since a
+gate is a latch with no partner in 1.3. All five proofs end in exit 0 with no
+point left undecided. The capture's proof lets an unknown of the 1.3 RTL (an
+index that it leaves open) take any value, so it is weaker than the other
+four. ``make unit-equivalence-test`` runs the same proof on two bad copies of
+the map, one with entry 5's update term dropped and one whose gates also open
+on the offset table's beats, and both end in a proved difference. With the
+registers paired one to one the tool gives no answer (exit 2), so no
+register-by-register proof was made.
