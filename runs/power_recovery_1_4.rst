@@ -29,10 +29,14 @@ since they met both goals by a wide margin:
 4. The clock tree was left to the tree builder. Its power fell with the
    sinks that gating removed, and no level was taken out by hand (R43).
 
-The figures below are from the sign-off runs of the development build of
-``9e29955``, whose routed lane is byte-identical to the release's clean run
-(DEF and netlist compared), before and after, per lane and for the top's own
-cells (``make power-units``).
+The figures below are from the sign-off runs of release 1.4's clean run
+(``1c6dda4``, run record *Release 1.4*) against those of 1.3's layouts at the
+peak, per lane and for the top's own cells (``make power-units``). The clean
+run's lane is byte-identical to the development build of ``9e29955`` that the
+levers were judged on (DEF and netlist compared). Its top differs from that
+build by the fabric chain's scan budgets in the flow (``1c6dda4``), which
+moved the top's repairs and clock tree a little: the development top's own
+cells took 5.380 mW, the release's 5.598 mW.
 
 ======================== ========= ========= ========= =================================
 Lane, mW at the peak     1.3       1.4       Change    Lever
@@ -49,20 +53,24 @@ Total (``power_mw``)     4.863     3.517     -1.346    -27.7%
 ======================== ========= ========= ========= =================================
 Top's own cells, mW      1.3       1.4       Change    Lever
 ======================== ========= ========= ========= =================================
-Allocator                2.369     1.876     -0.493    bitmaps per group of eight tags
-Predictor                0.409     0.086     -0.323    table per entry
-Capture                  0.334     0.097     -0.238    row figures and written bits
-Sequencer                0.424     0.237     -0.187    range slots per slot
-Clock tree               2.051     1.728     -0.323    sinks behind the gates
+Allocator                2.369     1.897     -0.472    bitmaps per group of eight tags
+Predictor                0.409     0.087     -0.322    table per entry
+Capture                  0.334     0.113     -0.221    row figures and written bits
+Sequencer                0.424     0.238     -0.186    range slots per slot
+Clock tree               2.051     1.907     -0.144    sinks behind the gates
 Rest of the top          1.355     1.356     +0.001
-Total                    6.942     5.380     -1.562    -22.5%
+Total                    6.942     5.598     -1.344    -19.4%
 ======================== ========= ========= ========= =================================
+
+With eight lanes the strip went from 45.848 to 33.734 mW at the peak, 26.4%
+under 1.3 and under the goal of 41.26 mW.
 
 The allocator's flops fell from 1.306 to 0.810 mW: its bitmaps change in
 every replay cycle, but in a few groups of eight tags only. Its candidate
 masks (512 flops, 0.60 mW) load in every replay cycle and were left as they
-were. Leakage of the top rose from 0.096 to 0.120 mW, with SLVT at 9.7% of
-its cells against 6.4%.
+were. Leakage of the top rose from 0.096 to 0.145 mW, with SLVT at 12.7% of
+its cells against 6.4%. Which paths took the added SLVT cells was not
+traced.
 
 The reasons, as the power report of 1.3's peak gave them:
 
@@ -106,7 +114,7 @@ the isolating AND gates on the base (72 gates by the RTL, which synthesis
 may merge), and has lost the entries' 576 hold multiplexers, so it fell by
 50.9 um\ :sup:`2` in all. The lane has 52% at 3,652.5 um\ :sup:`2`, so 83.1
 um\ :sup:`2` are now left. The top's standard-cell area went from 12,440.1 to
-12,483.4 um\ :sup:`2` (flow figures of the final layouts).
+12,548.0 um\ :sup:`2` (flow figures of the final layouts).
 
 A body that writes every group
 ------------------------------
@@ -128,3 +136,34 @@ cycle but never change in the window (``north_uop_q``, ``pass_uop_q``,
 and the exit map register were left on the free clock, because a gate would
 move the port registers' clock insertion (R43). The top's candidate masks
 were left as they were.
+
+Clock insertion (R43)
+---------------------
+
+The port-clock script (``make checks``) on 1.3's final layouts and on the
+clean run of 1.4, in ps from the clock pin (mean of the registers):
+
+=========================================== ======== ======== ======== ========
+Figure                                      1.3 SS   1.4 SS   1.3 FF   1.4 FF
+=========================================== ======== ======== ======== ========
+``clk`` to the top's registers              515.7    431.9    286.1    239.8
+``clk`` to the eight lanes' clock pins      297.3    219.4    163.1    127.4
+lane clock pin to the lane's registers      229.0    231.9    121.5    121.8
+lane registers after the top's, mean        10.6     19.4     -1.5     9.3
+``hclk`` to the fabric registers            271.9    260.7    166.2    155.1
+=========================================== ======== ======== ======== ========
+
+The lane's own tree kept its insertion (+2.9 ps at SS). The top's did not:
+its registers now see the clock 83.8 ps earlier at SS, 59.4 ps at TT and
+46.3 ps at FF, and the lanes' clock pins 77.9, 50.8 and 35.7 ps earlier. The
+top's tree now reaches about 1,100 of its flops through 89 new gates rather
+than directly. Which of the tree builder's choices shortened it was not
+traced. The script's bound is 5% of
+the ``func`` period, 62.5 ps, so the move at SS is over it, and R43's rule
+that every port register keeps 1.3's insertion is not met at SS. Every port
+budget counts from the mean arrival of the port registers, so the
+sign-off's timing holds (flat and top hold at FF +8 ps and +8.9 ps, against
++1 and +0.9 in 1.3), but the core must balance its clock against the new
+figures, which the integration notes give. A fix would add the lost delay
+back at the root of the top's tree (a buffer chain ahead of the tree) and
+time flat and shift hold again. It was not made in this release.
