@@ -131,3 +131,30 @@ the map, one with entry 5's update term dropped and one whose gates also open
 on the offset table's beats, and both end in a proved difference. With the
 registers paired one to one the tool gives no answer (exit 2), so no
 register-by-register proof was made.
+
+The sign-off runs of 1.4's clean run (``1c6dda4``) and the draws at seeds 7
+and 11 (``signoff run ... --only lock,design,bench,mutants --seed N`` on
+``9e29955``'s RTL, the same as ``1c6dda4``'s) gave:
+
+============================== ================ ================ ================
+Figure                         Lane 1.4         Top 1.4          1.3 (lane, top)
+============================== ================ ================ ================
+bench, all runs                pass (11)        pass (16)        pass
+throughput, recovery           8.00, 5 cycles   8.00, 5 cycles   8.00, 5
+lines and branches covered     100%, 100%       98.8%, 98.0%     100/100, 98.7/98.0
+mutants, default draw          100%, 90%        93.3%, 85%       100/95, 90/85
+mutants, seed 7                90%, 85%         90%, 90%         93/100, 87/90
+mutants, seed 11               90%, 90%         90%, 90%         93/90, 93/95
+============================== ================ ================ ================
+
+Mutants are given as all and control, against bars of 85% and 70%. Every
+draw passes both. The new logic leaves one kind of survivor, in the lane's
+default draw and at both seeds: a map entry's gate opened on the offset
+table's beats as well (``!load_beat[3]`` stuck at 1 in ``entry_load``). On a
+table beat such an entry takes a sum, and the session start's map beats that
+follow overwrite every entry before anything reads the map, so the bench
+can't see it. The unit equivalence does: ``make unit-equivalence-test``
+includes that change and fails on it. At the top, seed 7 also leaves the
+predictor's saturation (``confidence != 2'd3`` stuck at 0) and seed 11 two
+faults in the map's sum and images, and no. 14 of seed 7 (the fabric reset's
+synchronizer) stays as in 1.2.
