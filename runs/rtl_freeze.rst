@@ -151,9 +151,10 @@ Mutants are given as all and control, against bars of 85% and 70%. Every
 draw passes both. The new logic leaves one kind of survivor, in the lane's
 default draw and at both seeds: a map entry's gate opened on the offset
 table's beats as well (``!load_beat[3]`` stuck at 1 in ``entry_load``). On a
-table beat such an entry takes a sum, and the session start's map beats that
-follow overwrite every entry before anything reads the map, so the bench
-can't see it. The unit equivalence does: ``make unit-equivalence-test``
+table beat such an entry takes a sum where it should hold. The session
+start's map beats that follow load every entry, and the bench does not see
+the change; whether any cycle can read such an entry in between was not
+traced. The unit equivalence sees it: ``make unit-equivalence-test``
 includes that change and fails on it. At the top, seed 7 also leaves the
 predictor's saturation (``confidence != 2'd3`` stuck at 0) and seed 11 two
 faults in the map's sum and images, and no. 14 of seed 7 (the fabric reset's
