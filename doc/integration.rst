@@ -21,9 +21,19 @@ are in its own record.
 
 Release 1.3 is the strip built again from the RTL for a second speed grade,
 937.5 MHz, in the same outline and with the same pins, bumps and ports. Its
-measured figures come from run record *Release 1.3*, and where this document
-marks one as ``(figure: run record Release 1.3)`` it is not entered yet. Other
-figures are still those of releases 1.1 and 1.2, as named.
+figures come from its clean run ``d25ac7b`` (run record *Release 1.3*) and,
+at the peak, from run record *Power at the peak, release 1.3*. Other figures
+are still those of releases 1.1 and 1.2, as named.
+
+Release 1.4 (clean run ``1c6dda4``) is the strip built again from an RTL that
+clock-gates the registers that replay rarely loads (run records *Power
+recovery at 937.5 MHz, release 1.4* and *RTL freeze*, section Release 1.4).
+Its outline, pins, bumps, ports and port budgets are 1.3's, so nothing
+changes at the block's boundary. The clock gates are inside both levels, and
+the specification's Clocking section lists them. The clock trees were built
+again around them, so the clock figures below are 1.4's, with 1.3's beside
+them. From 1.4 power and IR drop are judged at the peak instead of over the
+whole workload run.
 
 Outline and orientation
 -----------------------
@@ -100,8 +110,8 @@ Clock     Dir    ``func``   ``func938``  Ports
 ``hclk``  out    1.25 ns    1.25 ns      ``ahb_*`` outputs
 ``clk``   in     500 ps     426.6 ps     ``scan_in`` of chains 0 to 43, ``scan_en``, ``test_mode``
 ``clk``   out    560 ps     477.8 ps     ``scan_out`` of chains 0 to 43
-``hclk``  in     500 ps     426.6 ps     ``scan_in[44]``
-``hclk``  out    560 ps     477.8 ps     ``scan_out[44]``
+``hclk``  in     500 ps     1,000 ps     ``scan_in[44]``
+``hclk``  out    560 ps     1,120 ps     ``scan_out[44]``
 ========= ====== ========== ============ ==========================================================================
 
 In the ``shift`` mode every port has 3 ns each way at a 10 ns period, with
@@ -136,29 +146,59 @@ The block was timed with 35 ps of setup uncertainty on ``clk``, 75 ps on
 between the two clocks is inside the block.
 
 The insertion delays and spreads were measured on the final layouts by the
-project's port-clock script (``make checks``) in the clean run of release 1.3
-(``d25ac7b``). Times are in ps from the clock pin, as a mean with the range in
+project's port-clock script (``make checks``) in the clean run of release 1.4
+(``1c6dda4``). Times are in ps from the clock pin, as a mean with the range in
 parentheses.
 
 ============================================== ===================== ===================== =====================
-Figure                                         SS                    TT                    FF
+Figure, release 1.4                            SS                    TT                    FF
 ============================================== ===================== ===================== =====================
-``clk`` to the top's registers                 515.7 (485.9..524.8)  369.2 (341.0..378.3)  286.1 (255.2..294.1)
-``clk`` to the eight lanes' clock pins         297.3 (280.9..312.6)  211.9 (204.7..222.1)  163.1 (159.2..170.2)
-lane clock pin to the lane's registers         229.0 (213.9..266.0)  160.0 (150.4..184.3)  121.5 (114.6..139.0)
-lane registers after the top's, mean           10.6                  2.8                   -1.5
-``hclk`` to the fabric registers               271.9 (271.0..272.6)  206.3 (205.2..207.2)  166.2 (165.1..167.1)
-spread of the top's ``clk`` port registers     20.5                  21.9                  23.6
-spread of a lane's port registers              36.6                  23.7                  16.9
-spread of the ``hclk`` port registers          0.8                   1.0                   1.1
+``clk`` to the top's registers                 431.9 (404.8..448.3)  309.8 (290.4..319.0)  239.8 (224.8..247.1)
+``clk`` to the eight lanes' clock pins         219.4 (207.9..237.4)  161.1 (153.1..170.9)  127.4 (121.8..133.2)
+lane clock pin to the lane's registers         231.9 (219.1..244.0)  161.1 (151.8..171.1)  121.8 (113.7..130.5)
+lane registers after the top's, mean           19.4                  12.4                  9.3
+``hclk`` to the fabric registers               260.7 (259.9..261.6)  194.7 (194.1..195.3)  155.1 (154.6..155.6)
+spread of the top's ``clk`` port registers     14.9                  9.0                   7.3
+spread of a lane's port registers              17.9                  14.1                  11.9
+spread of the ``hclk`` port registers          0.9                   0.6                   0.5
 ============================================== ===================== ===================== =====================
 
 A spread is the largest distance of a port register from its clock's mean.
 The script's limit is 62.5 ps on ``clk`` and 125 ps on ``hclk`` (5% of the
-``func`` period, or 30 ps if that is more). The sign-off command's own
-clock figures in the same run agree: a ``clk`` latency of 460.2 ps at SS, a
-port skew of 26.3 ps at the top and 10.9 ps in a lane, and a worst clock-pin
-slew at TT of 27.5 ps at the top and 30.2 ps in a lane, against 60 ps.
+``func`` period, or 30 ps if that is more), and every spread of 1.4 is within
+it, the largest being a lane's 17.9 ps at SS.
+
+The core balances its clock against these figures, so here are release 1.3's
+means (clean run ``d25ac7b``) and how far each moved in 1.4:
+
+============================================== ============= ============= =============
+Figure, release 1.3 and change in 1.4          SS            TT            FF
+============================================== ============= ============= =============
+``clk`` to the top's registers                 515.7, -83.8  369.2, -59.4  286.1, -46.3
+``clk`` to the eight lanes' clock pins         297.3, -77.9  211.9, -50.8  163.1, -35.7
+lane clock pin to the lane's registers         229.0, +2.9   160.0, +1.1   121.5, +0.3
+lane registers after the top's, mean           10.6, +8.8    2.8, +9.6     -1.5, +10.8
+``hclk`` to the fabric registers               271.9, -11.2  206.3, -11.6  166.2, -11.1
+spread of the top's ``clk`` port registers     20.5, -5.6    21.9, -12.9   23.6, -16.3
+spread of a lane's port registers              36.6, -18.7   23.7, -9.6    16.9, -5.0
+spread of the ``hclk`` port registers          0.8, +0.1     1.0, -0.4     1.1, -0.6
+============================================== ============= ============= =============
+
+The ``clk`` tree of the top is shorter in 1.4. Its registers are clocked
+83.8 ps earlier at SS (59.4 ps at TT and 46.3 ps at FF) and the lanes' clock
+pins 77.9 ps earlier (50.8 and 35.7 ps). A lane's own tree moved by 3 ps at
+most, so the lanes' registers now trail the top's by 9 to 11 ps more than in
+1.3 (19.4 ps at SS). The ``hclk`` tree is 11 ps shorter at every corner. Since
+the port budgets count from the top's registers, the neighbouring units'
+registers must be clocked about 432 ps after the edge at the ``clk`` pin at
+SS, instead of 516 ps in 1.3. The spreads all fell but the ``hclk`` one at
+SS, which rose by 0.1 ps.
+
+The sign-off command's own clock figures in the same run agree: a ``clk``
+latency of 431.9 ps at SS (460.2 ps in 1.3), a port skew of 15.5 ps at the
+top and 12.7 ps in a lane (26.3 and 10.9 ps), and a worst clock-pin slew at
+TT of 28.2 ps at the top and 27.8 ps in a lane (27.5 and 30.2 ps), against
+60 ps.
 
 Resets
 ------
@@ -282,30 +322,59 @@ Power and IR drop
 
 The power was taken by the sign-off command at the typical corner, with the
 activity of the testbench's workload run (sustained replay of a four-micro-op
-loop with all lanes emitting and all map copies updating, 1,310 ns). The
-activity comes from a simulation without cell delays, so glitch power is left
-out. Since release 1.3 power and IR are judged in ``func938``, the heavier
-mode, with the SRAM estimate scaled to 0.41 mW a macro (0.35 mW at 800 MHz).
+loop with all lanes emitting and all map copies updating). From release 1.4
+the activity is counted only at the peak, the steady state of the first
+replay session, which is cycles 835 to 895 of the sign-off's run, or 889.5 to
+954.5 ns. Releases 1.0 to 1.3 counted the whole run, most of it outside
+replay (120 of its 1,067 cycles in 1.3), so their figures are run averages.
+The activity comes from a simulation without cell delays, so glitch power is
+left out. Since release 1.3 power and IR are judged in ``func938``, the
+heavier mode, with the SRAM estimate scaled to 0.41 mW a macro (0.35 mW at
+800 MHz).
 
-======================================= ======================================= =======================================
-Part, release 1.3                       ``func``, 800 MHz (mW)                  ``func938``, 937.5 MHz (mW)
-======================================= ======================================= =======================================
-one lane                                3.30 (estimate)                         3.86 (macros 1.23, clock 0.88, leakage 0.013)
-eight lanes                             26.4 (estimate)                         30.91
-top's own logic                         5.24 (estimate)                         6.12 (clock 2.10, leakage 0.093)
-leakage of the strip                    0.196                                   0.196
-strip at the workload                   31.6 (estimate)                         37.03
-strip at 1.25 times the workload        39.5 (estimate)                         46.3
-======================================= ======================================= =======================================
+========================== ================================= ================================= =================================
+Part, mW                   Release 1.4, peak                 Release 1.3, peak                 Release 1.3, run average
+========================== ================================= ================================= =================================
+one lane                   3.517 (macros 1.23, clock 0.744,  4.863 (macros 1.23, clock 0.934,  3.86 (macros 1.23, clock 0.88,
+                           leakage 0.008)                    leakage 0.013)                    leakage 0.013)
+eight lanes                28.14                             38.91                             30.91
+top's own cells            5.598 (clock 1.952,               6.942 (clock 2.053,               6.12 (clock 2.10, leakage 0.093)
+                           leakage 0.145)                    leakage 0.096)
+leakage of the strip       0.213                             0.198                             0.196
+strip                      33.73                             45.85                             37.03
+strip at 1.25 times        42.17                             57.31                             46.3
+========================== ================================= ================================= =================================
+
+Every figure in the table is ``func938`` at 937.5 MHz. Release 1.4's come
+from the sign-off runs of its clean run ``1c6dda4``, release 1.3's peak from
+run record *Power at the peak, release 1.3* and its run average from the
+clean run ``d25ac7b``. The strip is the top's own cells and eight lanes, each
+lane counted with its own run's power. At the peak, 1.4 draws 27.7% less than
+1.3 in a lane and 19.4% less in the top's own cells, and 26.4% less for the
+strip.
+
+Only ``func938`` was run. For ``func`` at 800 MHz we scale the dynamic power
+by 800/937.5 and keep the leakage, which gives an estimate, not a run:
+
+========================== ==================================
+Part, release 1.4, peak    ``func``, 800 MHz (mW, estimate)
+========================== ==================================
+one lane                   3.00
+eight lanes                24.02
+top's own cells            4.80
+strip                      28.82
+strip at 1.25 times        36.0
+========================== ==================================
 
 Leakage follows the share of SLVT cells, which synthesis and setup repair use
 where the faster grade needs them, up to the specification's 28% of the cells.
-In release 1.3 the share is 3.0% over the whole design (lane 2.1%, top
-6.4%), and the specification's Threshold mix section gives it by level.
-Only ``func938`` was run. The ``func`` column is that run's dynamic power
-scaled by 800/937.5 with the same leakage, so it is an estimate.
+In release 1.4 the share is 3.7% over the whole design (lane 0.9%, top
+12.7%), against 3.0% (2.1% and 6.4%) in release 1.3 (``make checks`` in each
+clean run). So a lane leaks less than in 1.3 and the top more, and the
+strip's leakage at the peak rose from 0.198 to 0.213 mW. The specification's
+Threshold mix section gives the share by level.
 
-Releases 1.1 and 1.2 were judged at 800 MHz alone:
+Releases 1.1 and 1.2 were judged at 800 MHz alone, over the whole run:
 
 ====================================== ========== ==========================================
 Part (clean run ``623975a``)           Power (mW) Notes
@@ -317,46 +386,69 @@ strip at the workload                  31.36
 strip at 1.25 times the workload       39.2       the load of the specification's IR target
 ====================================== ========== ==========================================
 
-In release 1.1 the strip drew about 56 mA at 1.25 times the workload, or
-about 4.7 mA on each of the twelve VDD bumps if they share it evenly.
+At 1.25 times the peak, release 1.4's strip draws about 60 mA, or about
+5.0 mA on each of the twelve VDD bumps if they share it evenly. Release 1.3
+drew about 82 mA at 1.25 times its peak (6.8 mA a bump) and release 1.1 about
+56 mA at 1.25 times its run average (4.7 mA a bump).
 
 The specification allows a static drop of 3% per rail at 1.25 times the peak
-workload's power. Static drop scales with current, so at the workload's own
-power the whole strip may drop 2.4%. The drops of the two levels add, since
-the lanes take their supply from the top's grid. Since release 1.3 we share
-the limit as 0.6% for the lane and 1.8% for the top at the workload's power
-in ``func938`` (0.75% and 2.25% at 1.25 times). Releases 1.1 and 1.2 shared
-it as 0.5% and 1.9%, judged at 800 MHz. Each level's figure comes from its
-own sign-off run, with ideal supplies at the lane's 42 M6 pin shapes a rail
-and at one M9 point on each of the top's 12 pads a rail.
+workload's power. Static drop scales with current, so at the peak's own power
+the whole strip may drop 2.4%. The drops of the two levels add, since the
+lanes take their supply from the top's grid. From release 1.4 we share the
+limit as 0.9% for the lane and 1.5% for the top at the peak's power in
+``func938`` (1.125% and 1.875% at 1.25 times). Releases 1.1 and 1.2 shared it
+as 0.5% and 1.9% at 800 MHz, and release 1.3 as 0.6% and 1.8% in
+``func938``, both over the whole run. Each level's figure comes from its own
+sign-off run, with ideal supplies at the lane's 42 M6 pin shapes a rail and
+at one M9 point on each of the top's 12 pads a rail.
 
-======= ======== ================================ ================ ================================
-Level   Rail     Drop at the workload, 1.3        Share, 1.3       Drop at the workload, 1.1 and 1.2
-======= ======== ================================ ================ ================================
-lane    VDD      0.484% (3.39 mV)                 0.6%             0.411% (2.88 mV)
-lane    VSS      0.480% (3.36 mV)                 0.6%             0.417% (2.92 mV)
-top     VDD      0.797% (5.58 mV)                 1.8%             0.704% (4.92 mV)
-top     VSS      0.766% (5.36 mV)                 1.8%             0.699% (4.90 mV)
-======= ======== ================================ ================ ================================
+======= ====== ========================= ====== ================ ================== ==================
+Level   Rail   Release 1.4, peak         Share  Release 1.3,     Release 1.3,       Releases 1.1
+                                                peak             run average        and 1.2, run
+                                                                                    average
+======= ====== ========================= ====== ================ ================== ==================
+lane    VDD    0.370% (2.59 mV)          0.9%   0.629%           0.484% (3.39 mV)   0.411% (2.88 mV)
+lane    VSS    0.392% (2.74 mV)          0.9%   0.619%           0.480% (3.36 mV)   0.417% (2.92 mV)
+top     VDD    0.877% (6.14 mV)          1.5%   0.830%           0.797% (5.58 mV)   0.704% (4.92 mV)
+top     VSS    0.884% (6.19 mV)          1.5%   0.891%           0.766% (5.36 mV)   0.699% (4.90 mV)
+======= ====== ========================= ====== ================ ================== ==================
 
-The release 1.3 column is at ``func938`` power. The last column comes from
-each level's sign-off in the clean run ``623975a`` at 800 MHz. Added up per
-rail, that strip dropped at most 1.12% (VSS) at the workload, which scales to
-about 1.40% at 1.25 times against the 3%. The drop of the package and bumps
-comes on top of this.
+Release 1.4's figures come from the sign-off runs of the clean run
+``1c6dda4``, 1.3's peak from run record *Power at the peak, release 1.3*, its
+run average from the clean run ``d25ac7b``, and the last column from the
+clean run ``623975a`` at 800 MHz. Both of the lane's worst points in 1.4 are
+at cell ``_19833_``, near (30.1, 61) um in the lane's own frame. The
+top's worst VDD point is the clock buffer ``clkbuf_2_1__f_clk`` at
+(413.9, 62.9) um, and its worst VSS point is the broadcast buffer
+``broadcast_4_cmd_base_1`` at (323.1, 0) um. At 1.25 times the peak the
+lane reads 0.462% and 0.490% against its 1.125%, and the top 1.097% and
+1.105% against its 1.875%. The top's drop is about that of 1.3 at its peak
+although the strip draws 26% less, while the lane's drop fell by about two
+fifths.
 
-The strip's map at 1.25 times the workload, with the lanes' drop added to the
-top's, is drawn by ``make ir-maps``. The worst points come from
+The strip's map at 1.25 times the peak, with each lane's drop added at its
+place in the top's, is drawn by ``make ir-maps``. The worst points come from
 ``ir_summary.txt`` of ``make handoff``:
 
-====== ================================ ============================================================================
-Rail   Release 1.3, ``func938``         Release 1.1, clean run ``623975a``
-====== ================================ ============================================================================
-VDD    (figure: run record Release 1.3) 0.882% (6.18 mV), at a leaf clock buffer of ``u_lane3`` on its inner edge
-VSS    (figure: run record Release 1.3) 0.874% (6.12 mV), in the top's repair buffers at (133.6, 64.3) um
-====== ================================ ============================================================================
+==== ========================================================================== ======================================================= ================================ =========================================================================
+Rail Release 1.4, peak                                                          Release 1.3, peak                                       Release 1.3, run average         Release 1.1, run average at 800 MHz
+==== ========================================================================== ======================================================= ================================ =========================================================================
+VDD  1.097% (7.68 mV), beside the top's clock buffer ``clkbuf_2_1__f_clk``      1.315% (9.20 mV), at a leaf clock buffer of ``u_lane7`` 1.027% (7.19 mV), in ``u_lane3`` 0.882% (6.18 mV), at a leaf clock buffer of ``u_lane3`` on its inner edge
+VSS  1.105% (7.74 mV), at the top's broadcast buffer ``broadcast_4_cmd_base_1`` 1.266% (8.86 mV), at a leaf clock buffer of ``u_lane4`` 0.996% (6.97 mV), in ``u_lane4`` 0.874% (6.12 mV), in the top's repair buffers at (133.6, 64.3) um
+==== ========================================================================== ======================================================= ================================ =========================================================================
 
-The maps are ``doc/images/strip_ir_vdd.png`` and ``strip_ir_vss.png``.
+Every figure is against the specification's 3%. Release 1.4's come from the
+hand-off of its clean run ``1c6dda4``, 1.3's peak from run record *Power at
+the peak, release 1.3*, its run average from the clean run ``d25ac7b`` and
+1.1's from the clean run ``623975a``. In 1.4 both worst points belong to the
+top alone, so no lane's drop adds to them. The VDD point lies in the channel
+between ``u_lane4`` and ``u_lane5`` at (413.9, 62.9) um, and the VSS point in
+the top region on the south edge at (323.1, 0) um. Adding the worst points
+of the two levels instead gives 1.559% on VDD and 1.595% on VSS, an upper
+bound of the map. The drop of the package and bumps comes on top of these
+figures. The maps of 1.4 are ``doc/images/strip_ir_vdd.png`` and
+``strip_ir_vss.png`` (also in the hand-off), and those of 1.3 at the peak
+``doc/images/strip_ir_vdd_peak_1_3.png`` and ``strip_ir_vss_peak_1_3.png``.
 
 DFT
 ---
@@ -423,25 +515,29 @@ puts each cell on a legal site near its cluster's centre, so the final DEF
 gives the exact places. Each lane's clusters are the same in all eight
 instances, so the strip holds 64 lane clusters and 60 of the top's.
 
-Release 1.3 places the spares by the same rules. The spare-cell check
-(``make checks-spares``) reads the figures below from the final layouts,
-where every spare must be in place with its own master, its inputs tied and
-its outputs open.
+Releases 1.3 and 1.4 place the spares by the same rules. The spare-cell
+check (``make checks-spares``) reads the figures below from the final
+layouts, where every spare must be in place with its own master, its inputs
+tied and its outputs open.
 
-======= ================================ ================================ ================================ ==========
-Level   Spares in place, release 1.3     Worst distance, release 1.3      Worst distance, release 1.1      Limit
-======= ================================ ================================ ================================ ==========
-lane    128 in 8 clusters, none used     22.0 um (``aoi22``)              22.2 um (``aoi22``)              25 um
-top     960 in 60 clusters, none used    17.8 um (``inv_a``)              17.9 um (``xor2``)               20 um
-======= ================================ ================================ ================================ ==========
+===== ======= ===================== =========== ================================= =====
+Level Release Run                   Spares used Worst distance                    Limit
+===== ======= ===================== =========== ================================= =====
+lane  1.4     clean run ``1c6dda4`` 0 of 128    22.0 um (``inv_b`` and ``aoi22``) 25 um
+lane  1.3     clean run ``d25ac7b`` 0 of 128    22.0 um (``aoi22``)               25 um
+lane  1.1     clean run ``623975a`` 0 of 128    22.2 um (``aoi22``)               25 um
+top   1.4     clean run ``1c6dda4`` 0 of 960    17.6 um (``inv_a``)               20 um
+top   1.3     clean run ``d25ac7b`` 0 of 960    17.8 um (``inv_a``)               20 um
+top   1.1     clean run ``623975a`` 0 of 960    17.9 um (``xor2``)                20 um
+===== ======= ===================== =========== ================================= =====
 
-The distance is to a spare of each function, and release 1.1's figures come
-from the clean run ``623975a``, where the spares took 16.56 um2 in a lane and
-124.22 um2 at the top.
+The distance is to a spare of each function. The spares stand in 8 clusters
+in a lane and 60 at the top, and they took 16.56 um2 in a lane and
+124.22 um2 at the top in the clean runs of both 1.1 and 1.4.
 
-Release 1.3 is built from the RTL, which holds the ``PAIR_OFF`` register and
-the exit fields' load that release 1.2 made from spares, so every spare of
-its layouts is unused.
+Releases 1.3 and 1.4 are built from the RTL, which holds the ``PAIR_OFF``
+register and the exit fields' load that release 1.2 made from spares, so
+every spare of their layouts is unused.
 
 Release 1.2 was a change in metal only on release 1.1's routed layouts, and
 it used eight of the top's spares and none of the lane's:
@@ -468,8 +564,8 @@ spare still unused.
 The routed databases with the spares are saved by ``make eco-base`` (which
 ``make handoff`` runs) as ``build/eco_base/lrb_lane_eco_base.odb`` and
 ``lrb_top_eco_base.odb``, with their DEF and SDC, as the start of a further
-change in metal only. In release 1.3 these are its own layouts, built from
-the RTL.
+change in metal only. Since release 1.3 these are the release's own
+layouts, built from the RTL.
 
 Fill
 ----
@@ -555,14 +651,15 @@ Open items
 ----------
 
 The lane is signed off. The top is not: its sign-off in the clean run
-``7b92bff`` (release 1.2) ended in ``SIGNOFF OPEN`` on the port-buffer item
-below, which the sign-off command cannot judge, as in 1.1. The strip is handed over from that routed
-layout with these items open.
+``1c6dda4`` (release 1.4) ended in ``SIGNOFF OPEN`` on the port-buffer item
+below, which the sign-off command cannot judge, as in every release since
+1.0. The strip is handed over from that routed layout with these items
+open.
 
 The lane's utilization with its spares meets the 52% target. The project's
-measure reads 51.7% in the clean run ``623975a`` (3,633.1 um2 of cells over
+measure reads 50.8% in the clean run ``1c6dda4`` (3,569.4 um2 of cells over
 7,024.0 um2 of free core). The sign-off command's own measure, which counts
-the macros, reads 53.1%.
+the macros, reads 52.2%.
 
 .. list-table::
    :header-rows: 1
@@ -572,29 +669,32 @@ the macros, reads 53.1%.
      - Figure (run)
      - Reason and what stands in
    * - Port buffers at the top (sign-off ``electrical``)
-     - 2,432 north and south ports with no buffer in the command's view (clean run ``d25ac7b``)
+     - 2,432 north and south ports with no buffer in the command's view (clean run ``1c6dda4``)
      - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer or HB delay cell inside its lane, which ``make checks-edge-ports`` confirms from both netlists (2,432 checked, 0 unbuffered in the same run).
    * - DRC on a sample of windows
      - release 1.3: lane 78 of 78 windows, top 375 of 806 (run record *DRC window coverage of releases 1.1 to 1.3*, section Release 1.3)
      - The sign-off deck draws a sample of windows, and further seeds draw others. Every lane window was checked. At the top all 130 windows of the top region were checked, but 208 of the 487 over the channels, the die's edges and lanes 3 and 4 were not, so the top's own wiring over the lanes was checked only in part. No draw found a marker. Markers of rules that stock blocks break too (306,068 at the top, 19,705 in a lane in the release run) are not judged.
    * - Hold margin at FF
-     - lane +2.6 ps, top +0.9 ps, +1 ps flat (clean run ``d25ac7b``, every mode)
-     - Passes with little margin. The lane's worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, which the lane's flow can't pad without the setup that its own estimate of that path keeps. The top's is from ``cmd_load_beat`` to the capture ``word`` register, among the faster grade's longest setup paths. The lane repairs hold with 10 ps since 1.3, to stay at 52%.
+     - lane +3.0 ps, top +8.9 ps, +8 ps flat (clean run ``1c6dda4``, every mode)
+     - The lane passes with little margin. Its worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, which the lane's flow can't pad without the setup that its own estimate of that path keeps. The top's worst is a north input into lane 2 (``dec_uop[260]``). The lane repairs hold with 10 ps since 1.3, to stay at 52%.
    * - Lane global route
-     - 200 gcell edges over the router's adjusted capacity by 209 tracks in all (flow log, clean run ``d25ac7b``; 50 in release 1.1)
+     - 61 gcell edges over the router's adjusted capacity by 62 tracks in all (flow log, clean run ``1c6dda4``; 200 in release 1.3, 50 in release 1.1); the top's 1,041 edges by 1,176 tracks (64 in 1.3)
      - All of those edges had free tracks and detailed routing ended with no violation. The denser placement that makes room for the spares leaves less routing room for a change in metal only.
    * - Longest scan chain
      - 1,025 flops on chains 40 to 42 (clean run ``623975a``)
      - The specification puts a chain at about 1,000 flops at most. The top's four core chains hold 1,023 to 1,025 flops, which sets the tester's shift time. Spare flops are kept off the chains, so no chain grew.
    * - Mutants at further draws
-     - release 1.2: top 87% at seed 7 and 93% at seed 11, lane 93% at both (run record *Mutant draws*)
+     - release 1.4: top 90% at seeds 7 and 11, lane 90% at both (run record *RTL freeze*, section Release 1.4)
      - Every draw passes both bars since 1.2's tests. Survivor no. 14 at the top's seed 7 stays open: it differs only when a fabric reset overlaps the core reset's window, a case that the interface does not settle.
+   * - Clock insertion moved at the top
+     - the top's registers 83.8 ps and the lanes' clock pins 77.9 ps earlier at SS than in 1.3 (port-clock script, clean run ``1c6dda4``)
+     - Over the script's 62.5 ps bound at SS, within it at TT and FF. Every port budget counts from the port registers' mean arrival, so the block's timing holds, but the core must balance its clock against the figures of the Clocks section, not 1.3's.
    * - Exit map between strobes
      - the bench's strict map check fails on 1.1's and 1.2's RTL (run record *Bench checks of release 1.2*)
      - The lanes load their map copies two cycles before the strobe, so the renamer must sample ``ren_exit_map`` only with ``ren_exit_valid``. The exit fields hold since 1.2. Release 1.3 keeps the rule, since a held map would change the lanes and add area that they lack at 52%.
    * - Spares left near the top's changed logic
      - nearest unused spare of a used function up to 37.4 um (spare check, clean run ``7b92bff``)
-     - Release 1.2 used eight spares of clusters 00 and 05, so a later change near the ``CTRL`` register or the exit logic reaches further for an inverter, NOR2, AO22, OAI21 or flop. Release 1.3 is built from the RTL, so its spares are all unused.
+     - Release 1.2 used eight spares of clusters 00 and 05, so a later change near the ``CTRL`` register or the exit logic reaches further for an inverter, NOR2, AO22, OAI21 or flop. Releases 1.3 and 1.4 are built from the RTL, so their spares are all unused.
    * - Macro views
      - typical only, 0.35 mW estimate
      - Every figure that involves a macro is an estimate.
