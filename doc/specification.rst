@@ -944,8 +944,10 @@ Ports of ``lrb_top``                                  ``func``   ``func938``  Bu
 ``ahb_*``, each way                                   1.25 ns    1.25 ns      fixed
 ===================================================== ========== ============ ==================
 
-The SDC computes each share from the period instead of holding a rounded
-figure. For example, 50% of 1,066.6 ps is 533.3 ps, and an output delay of
+The fabric chain's ``scan_in[44]`` and ``scan_out[44]`` are on ``hclk``, so
+in ``func938`` their shares are of its 2.5 ns period (1,000 ps in, 1,120 ps
+out), in sign-off and, from release 1.4, in the flow too. The SDC computes
+each share from the period instead of holding a rounded figure. For example, 50% of 1,066.6 ps is 533.3 ps, and an output delay of
 533 ps would fall 0.3 ps short of the budget and fail the sign-off's port
 check (R38).
 
