@@ -16,131 +16,138 @@ and 937.5 MHz, 1:1 with an LPDDR5X-7500 controller's DFI clock (mode
 ## Targets and results
 
 Unless a row names another run, the figures come from the whole `make signoff`
-on a clean checkout of `d25ac7b`, release 1.3 ([runs/release_1_3.rst](runs/release_1_3.rst)),
+on a clean checkout of `1c6dda4`, release 1.4 ([runs/release_1_4.rst](runs/release_1_4.rst)),
 through the sign-off command's reports of both levels and the project's
 scripts (`make checks`). Figures that involve the SRAM macros rest on its
 typical-only view and the 0.41 mW estimate, so they are estimates. Slack is
 in ps, setup at SS and hold at the worse of SS and FF. A figure that does not
 depend on the mode stands in the first column, since one layout serves all
-modes.
+modes. Power and IR are taken at the peak from release 1.4 on; releases 1.0
+to 1.3 judged them over the whole workload run.
 
 | Target | Limit | `func`, 800 MHz | `func938`, 937.5 MHz | Run |
 |---|---|---|---|---|
 | Replay throughput, four-micro-op loop | 8 micro-ops a cycle | 8.00 | 8.00 (the bench is cycle-based) | bench `workload` |
 | Exit mispredict in to restored map out | at most 6 cycles | 5 | 5 | every bench run |
-| Lane setup, hold | no negative slack | +94.0, +2.6 (FF, feed-through) | +72.9, +2.6 | lane sign-off |
-| Top setup, hold | no negative slack | +166.8, +0.9 (FF) | +28.3, +0.9 | top sign-off |
-| Shift mode setup, hold | no negative slack | lane +3,894, +9.6; top +140.3, +0.9; flat +141, +1 | | both sign-offs, `make checks` |
-| Flat timing, top with all eight lanes | no negative slack | +165, +1 (FF) | +25, +1 (FF) | `make checks` |
-| Power at the workload (TT) | none; IR is judged on it | lane 3.30, strip 31.6 mW (scaled from `func938`, an estimate) | lane 3.86, strip 37.03 mW | both sign-offs |
-| Static IR drop, lane (0.6% share at the workload) | 3% per rail at 1.25 times peak | | 0.484% VDD, 0.480% VSS (3.39 mV) | lane sign-off |
-| Static IR drop, top (1.8% share at the workload) | as above | | 0.797% VDD, 0.766% VSS (5.58 mV) | top sign-off |
-| Static IR drop, whole strip at 1.25 times peak | 3% per rail | | VDD 1.027% (7.19 mV), VSS 0.996% (6.97 mV) on the strip maps; at most 1.60% and 1.56% with the top's and a lane's worst points simply added | `make handoff` |
-| SLVT share | at most 28% of cells | lane 2.1%, top 6.4%, whole design 3.0% | | `make checks` |
-| Lane utilization, spares included | 52% | 51.8% (3,639.7 um2 of cells and taps over 7,024 um2) | | `make checks` |
-| Spare cells, distance to a spare of each function | lane 25 um, top 20 um | lane 8 clusters, 128 cells, 22.0 um; top 60 clusters, 960 cells, 17.8 um; none used | | `make checks` |
+| Lane setup, hold | no negative slack | +93.4, +3.0 (FF, feed-through) | +64.4, +3.0 | lane sign-off |
+| Top setup, hold | no negative slack | +141.1, +8.9 (FF) | +17.9, +8.9 | top sign-off |
+| Shift mode setup, hold | no negative slack | lane +3,893, +8.9; top +235.8, +8.9; flat +236, +8 | | both sign-offs, `make checks` |
+| Flat timing, top with all eight lanes | no negative slack | +137, +8 (FF) | +14, +8 (FF) | `make checks` |
+| Power at the peak (TT), the steady state of the first replay session | goals: lane 4.37 mW, strip 41.26 mW (10% under 1.3's peak) | lane 3.00, strip 28.8 mW (scaled from `func938`, an estimate) | lane 3.517, strip 33.734 mW (1.3 at the peak: 4.863 and 45.848) | both sign-offs (`goals`) |
+| Static IR drop, lane (0.9% share at the peak) | 3% per rail at 1.25 times peak | | 0.370% VDD, 0.392% VSS (2.74 mV) | lane sign-off |
+| Static IR drop, top (1.5% share at the peak) | as above | | 0.877% VDD, 0.884% VSS (6.19 mV) | top sign-off |
+| Static IR drop, whole strip at 1.25 times peak | 3% per rail | | VDD 1.097% (7.68 mV), VSS 1.105% (7.74 mV) on the strip maps; at most 1.56% and 1.60% with the top's and a lane's worst points simply added (1.3 at its peak: 1.315% and 1.266%) | `make handoff` |
+| SLVT share | at most 28% of cells | lane 0.9%, top 12.7%, whole design 3.7% | | `make checks` |
+| Lane utilization, spares included | 52% | 50.8% (3,569.4 um2 of cells and taps over 7,024 um2) | | `make checks` |
+| Spare cells, distance to a spare of each function | lane 25 um, top 20 um | lane 8 clusters, 128 cells, 22.0 um; top 60 clusters, 960 cells, 17.6 um; none used | | `make checks` |
 | Outline | 5:1, fixed at RTL freeze | 612.9 x 122.58 um, lane 58.968 x 122.58 um, both as in 1.2 | | sign-off |
-| Cells | about 200,000 | 191,402 over both levels (lane 19,838 and top 32,761 in synthesis) | | top sign-off |
-| Mutants caught, all and control | 85% and 70% | top 90% and 85%, lane 100% and 95% (default draw); seeds 7 and 11 on the same RTL and bench: [runs/mutants.rst](runs/mutants.rst) | | sign-off |
-| Coverage, lines and branches | 90% | top 98.7% and 98.0%, lane 100% and 100% | | sign-off |
+| Cells | about 200,000 | 185,257 over both levels (lane 18,934 and top 33,848 in synthesis) | | top sign-off |
+| Mutants caught, all and control | 85% and 70% | top 93.3% and 85%, lane 100% and 90% (default draw); seeds 7 and 11: top 90/90 and 90/90, lane 90/85 and 90/90 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) | | sign-off |
+| Coverage, lines and branches | 90% | top 98.8% and 98.0%, lane 100% and 100% | | sign-off |
 
-Release 1.3 is the strip built again from release 1.2's RTL for the faster
-grade, in 1.2's outline, lane outline, pins, bump pads and port list, so it
-drops into the same core floorplan. No RTL change was needed
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Timed at 1,066.6 ps, 1.2's
-routed layouts missed setup by 81.6 ps in the lane and 109.4 ps at the top
-([runs/timing_938_release_1_2.rst](runs/timing_938_release_1_2.rst),
-[doc/images/slack_938_1_2_top.png](doc/images/slack_938_1_2_top.png)).
-Synthesized and placed against the faster grade's constraints, with every
-cone free to take LVT and SLVT cells and the repairs free to swap
-thresholds, both levels met it with SLVT at 2.1% of the lane's cells and
-6.4% of the top's ([doc/images/slack_938_1_3_lane.png](doc/images/slack_938_1_3_lane.png),
-[doc/images/slack_938_1_3_top.png](doc/images/slack_938_1_3_top.png)). The
-lane's hold margin went from 15 to 10 ps to keep the lane at 52%
-([runs/lane_area_1_3.rst](runs/lane_area_1_3.rst)). At the top, the flow now
-times the reset synchronizers' test-mode bypass, which shift mode bounds at
-1,066.6 ps, and the lane clock trim after routing can also take delay
-buffers out ([runs/top_938.rst](runs/top_938.rst)). Leakage at TT rose from
-0.005 to 0.013 mW a lane and from 0.061 to 0.093 mW in the top's own logic.
+Release 1.4 takes power back at the faster grade in 1.3's outline, pins,
+bump pads, ports and cycle behaviour. Measured again at the peak, 1.3's
+layouts drew 4.863 mW a lane and 45.848 mW for the strip, 1.26 and 1.24
+times their run averages ([runs/power_peak_1_3.rst](runs/power_peak_1_3.rst)).
+The enable activity of every register bank in that window
+([runs/enable_activity_1_3.rst](runs/enable_activity_1_3.rst)) showed the
+lane's map copy clocked in every cycle with 2 of its 64 entries loading, and
+at the top the allocator's bitmaps, the predictor's table, the capture's row
+figures and the sequencer's range slots clocked far more often than they
+load. The RTL now clocks those banks through gates and isolates the map's
+sums per group of eight entries ([runs/rtl_freeze.rst](runs/rtl_freeze.rst),
+review rows R40 to R45). Each changed unit is proved equal to its 1.3 RTL
+(`make unit-equivalence`), and the locked bench passes unchanged. The lane
+fell by 27.7% and the strip by 26.4%, the lane's area by 70.3 um2
+([runs/power_recovery_1_4.rst](runs/power_recovery_1_4.rst),
+[doc/images/power_units_lrb_lane.png](doc/images/power_units_lrb_lane.png),
+[doc/images/power_units_lrb_top.png](doc/images/power_units_lrb_top.png)). On
+a body that writes registers in all eight groups of the map the lane saves
+7.3% ([runs/probe_all_groups.rst](runs/probe_all_groups.rst)).
 
-The strip's IR maps at 1.25 times the workload, with each lane's own drop
-added at its place, are [doc/images/strip_ir_vdd.png](doc/images/strip_ir_vdd.png)
-and [doc/images/strip_ir_vss.png](doc/images/strip_ir_vss.png). The maps of
-each level alone at the workload are
-[doc/images/lrb_top_ir.png](doc/images/lrb_top_ir.png) and
-[doc/images/lrb_lane_ir.png](doc/images/lrb_lane_ir.png).
+The strip's IR maps at 1.25 times the peak, with each lane's own drop added
+at its place, are [doc/images/strip_ir_vdd.png](doc/images/strip_ir_vdd.png)
+and [doc/images/strip_ir_vss.png](doc/images/strip_ir_vss.png), and 1.3's at
+its peak [doc/images/strip_ir_vdd_peak_1_3.png](doc/images/strip_ir_vdd_peak_1_3.png)
+and [doc/images/strip_ir_vss_peak_1_3.png](doc/images/strip_ir_vss_peak_1_3.png).
 
 ## What is closed and what is open
 
-The lane is signed off (`SIGNOFF PASS`) in all three modes. The top is not:
-it ends in `SIGNOFF OPEN` on one item, the port buffers, that the sign-off
-command cannot judge through a hardened lane. The rest of the top passed in
-all three modes.
+The lane is signed off (`SIGNOFF PASS`) in all three modes, with its power
+goal. The top is not: it ends in `SIGNOFF OPEN` on one item, the port
+buffers, that the sign-off command cannot judge through a hardened lane. The
+rest of the top passed in all three modes, its power goal and IR share
+included.
 
 Closed:
 
-- the specification, interface and review table (R1 to R39),
-- the full-size RTL, frozen for 1.3 on release 1.2's RTL
+- the specification, interface and review table (R1 to R45),
+- the full-size RTL, frozen for 1.4 with the clock gates of five units
   ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)),
 - the testbench of release 1.2 with its reference model, twelve runs,
   coverage and mutants in CI, and `CHECKPOINTS` = 3,
 - both levels routed to GDS from the RTL on the committed flow with their
   spare cells, the lanes and bump pads merged into the top,
 - every group of the lane's sign-off and every group but one of the top's,
-  in `func`, `func938` and `shift`,
+  in `func`, `func938` and `shift`, the power goals of both levels and the IR
+  shares at the peak among them,
 - the project's own scripts in [checks/](checks/), 10 of 10.
 
 The sign-off command and the project's scripts each left something out, as
-their reports say. In the clean run at `d25ac7b`:
+their reports say. In the clean run at `1c6dda4`:
 
 | Check | Result | What was not checked, or is an estimate |
 |---|---|---|
 | bench | pass | The lane has no testbench of its own. It is tested inside the top as `lrb_tb.dut.u_lane0` to `u_lane7`. The bench runs its clock at 1.25 ns except in the power check's workload, which runs it at 1.0666 ns. |
-| mutants | pass | Survivors of the default draw: lane 102 (control), top as in release 1.2 on the same RTL and bench ([runs/mutants.rst](runs/mutants.rst)). The draws at seeds 7 and 11, which are not part of `make signoff`, were run on this RTL and bench for release 1.2 and pass both bars. One survivor there, top seed 7 no. 14, stays open on a case that the interface leaves open (a fabric reset overlapping the core reset's window). |
+| mutants | pass | Survivors of the default draw: lane 96 and 108 (control); top 0 and 19 (all) and 92, 97 and 108 (control), in the images' beat selects and the allocator's rollback, logic that 1.4 did not change. Survivors of the new logic, in the draws at seeds 7 and 11 too, open the map's gates on the offset table's beats as well, which the bench doesn't see; the unit equivalence fails on that change (`make unit-equivalence-test`). Top seed 7 no. 14 stays open on a case that the interface leaves open (a fabric reset overlapping the core reset's window). |
 | size | pass | The top's count leaves out the cells inside the lanes and bump pads. |
 | equiv, rtl | pass | Compared with `scan_en` and `test_mode` at 0 only, and not on `scan_out`. The scan shift simulation covers the chains. |
 | structure | pass | Unread inputs that are listed with a reason: 1 in the lane (`test_mode`) and 33 at the top. |
 | crossings | pass | The shift mode was not searched. At the top only the structure is checked, and Gray coding, pulse widths and the data's stability are left to the bench. |
 | routing | pass | Nets with a non-default rule were held to the LEF's spacing, not to that rule's. |
 | antenna | not applicable | The kit has no antenna rules. |
-| power | pass | Judged in `func938` on the workload at 1.0666 ns. Activity from a simulation without cell delays, so glitch power is left out. The macro power is the 0.41 mW estimate. The `func` figures in the table above are the `func938` run's dynamic power scaled by 800/937.5 with its leakage, not a run of their own. |
+| power | pass | Judged in `func938` on the workload at 1.0666 ns, counted from 889.5 to 954.5 ns, the peak window. Activity from a simulation without cell delays, so glitch power is left out. The macro power is the 0.41 mW estimate. The `func` figures in the table above are the `func938` run's dynamic power scaled by 800/937.5 with its leakage, not a run of their own. |
 | ir | pass | Static, with ideal supplies at the lane's 42 M6 pin shapes a rail and at one point on each of the top's 12 bump pads a rail. |
-| drc | pass | The deck ran on a sample of windows: 36 of the lane's 78 and 162 of the top's 806. Further draws on the 1.3 layouts with other seeds ([runs/drc_coverage.rst](runs/drc_coverage.rst)) checked all 78 lane windows in 8 draws and 375 of the top's 806 in 6, all 130 of the top region among them, with no marker. The macro is a black box taken as its LEF pins. Markers in rules that stock blocks break too are not judged (19,705 in the lane, 306,068 at the top). |
+| drc | pass | The deck ran on a sample of windows: 36 of the lane's 78 and 162 of the top's 806. Further draws on the 1.4 layouts ([runs/drc_coverage.rst](runs/drc_coverage.rst)) checked all 78 lane windows in 10 draws with no marker; four top draws, whose clips hold all 130 windows of the top region and 317 of the die's 806, were still running at this commit. The macro is a black box taken as its LEF pins. Markers in rules that stock blocks break too are not judged (19,572 in the lane, 305,484 at the top). |
 | lvs | pass | The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. |
 | corners | pass | One set of RC rules serves the slow and the fast corner. |
 | slack | pass | Paths through the macro are estimates. The top is timed with the lane's Liberty views, each written in a session of its own, not flat, and the project's flat timing covers that. |
 | electrical | lane pass, top open | Fanout is not checked. The top's port-buffer item is open (below). |
-| frozen | not applicable | Release 1.3 changes the base layers, so nothing is frozen. `make eco-base` saves 1.3's routed databases for later changes in metal. |
+| frozen | not applicable | Release 1.4 changes the base layers, so nothing is frozen. `make eco-base` saves 1.4's routed databases for later changes in metal. |
 | record | not applicable | The clean run wrote its figures to `runs/signoff.csv` and compared none. |
-| bench, exit map | listed miss | The strict check that `ren_exit_map` holds between strobes (`exit_map_hold`) fails, since the lanes load their copies two cycles before the strobe. 1.3 keeps the interface's rule that the map is valid only at a strobe: making it hold would change the lanes' map copies and their area, which has no room at 52%. The check is not in the runs list. |
-| bench, random seed 1 | listed in [signoff/pending](signoff/pending) | The run fails in the project's simulator and passes in the sign-off command's Verilator. The RTL is cycle-equal in both; the model counts a capture and an abort that the specification and the RTL don't ([runs/simulator_seed1.rst](runs/simulator_seed1.rst)). The bench is locked for 1.3. |
+| bench, exit map | listed miss | The strict check that `ren_exit_map` holds between strobes (`exit_map_hold`) fails, since the lanes load their copies two cycles before the strobe. The interface's rule that the map is valid only at a strobe stands. The check is not in the runs list. |
+| bench, random seed 1 | listed in [signoff/pending](signoff/pending) | The run fails in the project's simulator and passes in the sign-off command's Verilator. The RTL is cycle-equal in both; the model counts a capture and an abort that the specification and the RTL don't ([runs/simulator_seed1.rst](runs/simulator_seed1.rst)). The bench is locked. A probe over `random` seeds 1 to 220 in Verilator saw 16 of them fail on 1.3's RTL in the same counters; whether all are the same model fault was not traced. |
 | project scripts | 10 of 10 pass | Scan shift through all 45 chains, four-state reset, lane utilization, SLVT share, flat timing in all three modes, port-register clocks, the lanes' buffers behind the top's edge ports, and the spare cells of both levels. |
 
-Open, each with its figure and cause in [signoff/pending](signoff/pending):
+Open, each with its figure and cause in [signoff/pending](signoff/pending) where
+the sign-off command reports it:
 
-- The sign-off command's port-buffer item at the top, tried again on the 1.3
+- The sign-off command's port-buffer item at the top, tried again on the 1.4
   layout. The lanes run the strip's full height, so the 2,432 north and
   south ports reach the lane pins over a 0.5 um wire, and each meets the
   lane's own port buffer right behind the pin. The command reads the lane as
   a box and can't see that buffer. The item is listed as a limit of the
   tool, and `make checks-edge-ports` confirms the lanes' buffers from both
   netlists in its place (2,432 ports, none unbuffered).
-- 208 of the 487 top windows that the DRC coverage target names (the
-  channels, the die's edges and lanes 3 and 4) were not checked. Six further
-  draws on the 1.3 top checked all 130 windows of the top region and 279 of
-  the 487 (375 of the die's 806), with no marker
-  ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
+- The top's clock insertion (review row R43): the top's registers see the
+  clock 83.8 ps earlier at SS than in 1.3 (59.4 ps at TT, 46.3 ps at FF), and
+  the lanes' clock pins 77.9 ps earlier, against the port-clock script's
+  bound of 62.5 ps. Timing holds, since every budget counts from the mean
+  arrival, but the core must balance its clock against 1.4's figures in
+  [doc/integration.rst](doc/integration.rst)
+  ([runs/power_recovery_1_4.rst](runs/power_recovery_1_4.rst)).
+- The top's DRC draws beyond the default sample: four draws that cover the top region and 253 of the 487 target windows were still running at this commit ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - The bench's model fault behind `random` seed 1 in the project's simulator,
   listed in [signoff/pending](signoff/pending) since the bench is locked.
 - The strict `ren_exit_map` hold check, a listed miss as above.
 - Mutant survivor no. 14 of the top's draw at seed 7.
 
-Thin margins, all passing: hold at FF (the lane's `dec_valid` to
-`cap_slot_valid` feed-through +2.6 ps, the top's capture `word` registers
-+0.9 ps, and +1 ps flat), the faster grade's setup at the top (+28.3 ps, +25
-ps flat), and the top's core scan chains of up to 1,025 flops against about
-1,000. The notes for chip integration in
-[doc/integration.rst](doc/integration.rst) give the figures and their runs.
+Thin margins, all passing: the faster grade's setup at the top (+17.9 ps,
++14 ps flat), hold at FF (the lane's `dec_valid` to `cap_slot_valid`
+feed-through +3.0 ps, the top +8.9 ps, flat +8 ps), and the top's core scan
+chains of up to 1,025 flops against about 1,000. The notes for chip
+integration in [doc/integration.rst](doc/integration.rst) give the figures
+and their runs.
 
 ## Documents
 
@@ -165,14 +172,19 @@ targets.
 `make signoff` builds each level from the RTL (`make L-final`, the flow's
 `base` variant, and the lane's views), runs the whole sign-off of the lane and
 then of the top in `func`, `func938` and `shift`, and then the project's own
-scripts (`make checks`). It takes about 65 minutes at eight jobs, and
+scripts (`make checks`). It took about 100 minutes at eight jobs in 1.4's clean run, most of it the top's sign-off, and
 `make signoff SIGNOFF_FLAGS=--record` also records the figures.
 `make slack-histograms` draws the setup slack of both routed levels in a mode
 (`HIST_MODE`, default `func938`) from the sign-off runs' netlists and
 parasitics, and needs Python's matplotlib (`HIST_PYTHON` can name a virtual
 environment that has it).
 `make fill-table` gives the decap, filler and tap cells of both final
-layouts.
+layouts. `make power-units` gives each level's power by unit and group from
+its sign-off run, and `make power-units-pictures` draws two releases side by
+side. `make enable-activity` counts, for every register bank of the RTL, the
+share of the power window's cycles in which it loads and changes (about 8
+minutes). `make unit-equivalence` proves each clock-gated unit equal to its
+release 1.3 RTL.
 
 `make handoff` then writes the views for chip integration into
 `build/handoff/`: the GDS of the strip with the lanes and bump pads merged,
@@ -180,7 +192,7 @@ LEF and Liberty (slow, typical, fast) of both levels and the lane's GDS, the
 final Verilog of each level, SPEF of each level at each corner, the SDC of
 each level in each mode with every value in place, and the IR maps with their
 voltage data. `make ir-maps` draws the strip's IR maps at 1.25 times the
-workload. The file of each view is listed in the integration notes
+peak's power. The file of each view is listed in the integration notes
 (Hand-off views), and `flow/handoff/views.txt` is the list that `make handoff`
 checks, failing on any view that is missing or empty. Its SDC come in all
 three modes. It also runs `make eco-base`, which checks the spare cells and
@@ -199,8 +211,8 @@ best a link to a cache folder.
 
 Each release is built and checked by `make signoff` on a clean checkout,
 followed by `make handoff` and `signoff run --release` on each level. A
-release stays buildable from its own commit: 1.0, 1.1 and 1.3 by their own
-`make signoff` from the RTL, and 1.2 by its own `make signoff`, which
+release stays buildable from its own commit: 1.0, 1.1, 1.3 and 1.4 by their
+own `make signoff` from the RTL, and 1.2 by its own `make signoff`, which
 rebuilds 1.1's layouts from `623975a` first.
 
 | Release | Commit | What changed | `lrb_lane` | `lrb_top` |
@@ -209,6 +221,7 @@ rebuilds 1.1's layouts from `623975a` first.
 | 1.1 ([runs/release_1_1.rst](runs/release_1_1.rst)) | `623975a` | spare cells in both levels, denser lane placement, no buffers without loads at the top, review findings R25 to R31 | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
 | 1.2 ([runs/release_1_2.rst](runs/release_1_2.rst)) | `7b92bff` | a change in metal only on 1.1's layouts: exit fields that hold between strobes and `CTRL.PAIR_OFF` from eight of the top's spares, the lane's unenclosed supply via made legal, review findings R32 to R35 | `SIGNOFF PASS` (30 passed), signed off | `SIGNOFF FAIL` (30 passed, electrical failed on the port-buffer item), not signed off |
 | 1.3 ([runs/release_1_3.rst](runs/release_1_3.rst)) | `d25ac7b` | built again from 1.2's RTL for the 937.5 MHz grade (`func938`) beside 800 MHz, in 1.2's outline and pins; review findings R36 to R39 | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
+| 1.4 ([runs/release_1_4.rst](runs/release_1_4.rst)) | `1c6dda4` | power and IR judged at the peak; clock gates in five units from the peak's enable activity, the map's sums isolated per group; power 27.7% lower a lane and 26.4% for the strip in 1.3's outline and pins; review findings R40 to R45 | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
 
 A release admits nothing open, so the top's port-buffer item, which
 `make signoff` reports as `SIGNOFF OPEN`, fails its release run. A level that
