@@ -672,8 +672,8 @@ the macros, reads 52.2%.
      - 2,432 north and south ports with no buffer in the command's view (clean run ``1c6dda4``)
      - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer or HB delay cell inside its lane, which ``make checks-edge-ports`` confirms from both netlists (2,432 checked, 0 unbuffered in the same run).
    * - DRC on a sample of windows
-     - release 1.3: lane 78 of 78 windows, top 375 of 806 (run record *DRC window coverage of releases 1.1 to 1.3*, section Release 1.3)
-     - The sign-off deck draws a sample of windows, and further seeds draw others. Every lane window was checked. At the top all 130 windows of the top region were checked, but 208 of the 487 over the channels, the die's edges and lanes 3 and 4 were not, so the top's own wiring over the lanes was checked only in part. No draw found a marker. Markers of rules that stock blocks break too (306,068 at the top, 19,705 in a lane in the release run) are not judged.
+     - release 1.4: lane 78 of 78 windows, top 317 of 806 (run record *DRC window coverage of releases 1.1 to 1.3*, section Release 1.4)
+     - The sign-off deck draws a sample of windows, and further seeds draw others. Every lane window was checked. At the top all 130 windows of the top region were checked, but 234 of the 487 over the channels, the die's edges and lanes 3 and 4 were not, so the top's own wiring over the lanes was checked only in part. No draw found a marker. Markers of rules that stock blocks break too (305,484 at the top, 19,572 in a lane in the clean run) are not judged.
    * - Hold margin at FF
      - lane +3.0 ps, top +8.9 ps, +8 ps flat (clean run ``1c6dda4``, every mode)
      - The lane passes with little margin. Its worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, which the lane's flow can't pad without the setup that its own estimate of that path keeps. The top's worst is a north input into lane 2 (``dec_uop[260]``). The lane repairs hold with 10 ps since 1.3, to stay at 52%.

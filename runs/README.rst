@@ -18,7 +18,8 @@ lane (every window) and 4 at the top (302 of 806 windows), on the release
 1.2 layouts, the second pair of rows, 10 at the lane (every window) and 4 at
 the top (322 of 806 windows), on the release 1.3 layouts, the third pair,
 8 at the lane (every window) and 6 at the top (375 of 806 windows), and on
-the release 1.4 layouts 10 at the lane (every window). From release 1.4 the
+the release 1.4 layouts, the fourth pair, 10 at the lane (every window) and
+4 at the top (317 of 806 windows). From release 1.4 the
 power behind the goals is taken at the peak (run record *Power at the peak,
 release 1.3*).
 
@@ -77,6 +78,7 @@ lrb_lane   9e29955   route      22,911            +46.2    0        -18.4   61  
 lrb_lane   9e29955   sign-off   21,546 placed     +64.4    0        +3.0    \-       0     3,530 cells  power_recovery_1_4.rst
 lrb_top    9e29955   route      61,652            +14.4    0        +5.1    \-       0     12,483 cells power_recovery_1_4.rst
 lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
+lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 lrb_lane   1c6dda4   clean      21,546 placed     +64.4    0        +3.0    61       0     3,530 cells  release_1_4.rst
 lrb_top    1c6dda4   clean      53,712 placed     +17.9    0        +8.9    1,041    0     7,033 cells  release_1_4.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

@@ -600,9 +600,20 @@ of the target, 317 of the die's 806. They then ran whole, side by side, three
 threads each, after the release runs had ended, and checked exactly the
 windows of their clips.
 
-The four runs were started together at 17:04 and were still running at this
-commit, with 57 of their 162 windows each done 24 minutes in and no marker
-reported yet.
+All four passed with no marker, started together at 17:04 and finished
+between 17:52 and 17:54.
+
+===== ======= ===== ======= ========== ============= ============
+Seed  Drawn   New   Union   Markers    Stock markers Run (s)
+===== ======= ===== ======= ========== ============= ============
+12    162     162   162     0          303,209       2,848
+13    162     61    223     0          306,820       2,887
+30    162     57    280     0          308,769       2,951
+56    162     37    317     0          308,556       2,927
+===== ======= ===== ======= ========== ============= ============
+
+The stock markers fell in 14 or 15 rules a run, those of release 1.3, and
+the top's default draws in its sign-off and release runs passed as well.
 
 By region, with release 1.3's six draws for comparison:
 

@@ -204,8 +204,10 @@ DRC windows
 
 Every lane window was checked in ten draws with no marker (run record *DRC
 window coverage of releases 1.1 to 1.3*, section Release 1.4). Four top
-draws, whose clips hold all 130 windows of the top region and 253 of the
-487 target windows, were still running at this commit.
+draws on this run's top, side by side after the release runs, checked all
+130 windows of the top region, 253 of the 487 target windows and 317 of the
+die's 806, with no marker. The other 234 target windows lie in the channels,
+along the die's edges and over lanes 3 and 4.
 
 What was not run or stays open
 ------------------------------

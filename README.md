@@ -108,7 +108,7 @@ their reports say. In the clean run at `1c6dda4`:
 | antenna | not applicable | The kit has no antenna rules. |
 | power | pass | Judged in `func938` on the workload at 1.0666 ns, counted from 889.5 to 954.5 ns, the peak window. Activity from a simulation without cell delays, so glitch power is left out. The macro power is the 0.41 mW estimate. The `func` figures in the table above are the `func938` run's dynamic power scaled by 800/937.5 with its leakage, not a run of their own. |
 | ir | pass | Static, with ideal supplies at the lane's 42 M6 pin shapes a rail and at one point on each of the top's 12 bump pads a rail. |
-| drc | pass | The deck ran on a sample of windows: 36 of the lane's 78 and 162 of the top's 806. Further draws on the 1.4 layouts ([runs/drc_coverage.rst](runs/drc_coverage.rst)) checked all 78 lane windows in 10 draws with no marker; four top draws, whose clips hold all 130 windows of the top region and 317 of the die's 806, were still running at this commit. The macro is a black box taken as its LEF pins. Markers in rules that stock blocks break too are not judged (19,572 in the lane, 305,484 at the top). |
+| drc | pass | The deck ran on a sample of windows: 36 of the lane's 78 and 162 of the top's 806. Further draws on the 1.4 layouts ([runs/drc_coverage.rst](runs/drc_coverage.rst)) checked all 78 lane windows in 10 draws and 317 of the top's 806 in 4, all 130 of the top region among them, with no marker. The macro is a black box taken as its LEF pins. Markers in rules that stock blocks break too are not judged (19,572 in the lane, 305,484 at the top). |
 | lvs | pass | The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. |
 | corners | pass | One set of RC rules serves the slow and the fast corner. |
 | slack | pass | Paths through the macro are estimates. The top is timed with the lane's Liberty views, each written in a session of its own, not flat, and the project's flat timing covers that. |
@@ -136,7 +136,7 @@ the sign-off command reports it:
   arrival, but the core must balance its clock against 1.4's figures in
   [doc/integration.rst](doc/integration.rst)
   ([runs/power_recovery_1_4.rst](runs/power_recovery_1_4.rst)).
-- The top's DRC draws beyond the default sample: four draws that cover the top region and 253 of the 487 target windows were still running at this commit ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
+- 234 of the 487 top windows that the DRC coverage target names (the channels, the die's edges and lanes 3 and 4) were not checked. Four draws on the 1.4 top checked all 130 windows of the top region and 253 of the 487 (317 of the die's 806), with no marker ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - The bench's model fault behind `random` seed 1 in the project's simulator,
   listed in [signoff/pending](signoff/pending) since the bench is locked.
 - The strict `ren_exit_map` hold check, a listed miss as above.
