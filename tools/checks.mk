@@ -7,7 +7,8 @@ CHECKS_TESTS := $(CHECKS_WORK)/tests
 # tools
 CHECK_SIMULATOR := poppy sim
 CHECK_TIMER := $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS)
-CHECK_RUN := cd $(FLOW_ROOT) && LAYOUT_VARIANT=$(LAYOUT_VARIANT) CHECK_SIMULATOR="$(CHECK_SIMULATOR)" CHECK_TIMER="$(CHECK_TIMER)" \
+CHECK_RUN := cd $(FLOW_ROOT) && LAYOUT_VARIANT=$(LAYOUT_VARIANT) LAYOUT_VARIANT_lrb_lane=$(lrb_lane_LAYOUT) \
+  LAYOUT_VARIANT_lrb_top=$(lrb_top_LAYOUT) CHECK_SIMULATOR="$(CHECK_SIMULATOR)" CHECK_TIMER="$(CHECK_TIMER)" \
   PLATFORM_DIR=$(ASAP7) $(PYTHON)
 
 # run-time views
@@ -177,13 +178,16 @@ CHECK_SPARE_LEFS := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CHECK_SPARES := checks/spares.py $(addprefix --lef ,$(CHECK_SPARE_LEFS))
 
 # Both levels run even when the lane fails, so the figures of both are recorded.
+# The spares that a change in metal used are listed with it.
+SPARES_USED_lrb_top := $(if $(filter eco,$(lrb_top_LAYOUT)),--used flow/lrb_top/spares_used.txt)
+
 checks-spares:
 	status=0; \
 	$(CHECK_RUN) $(CHECK_SPARES) --build $(BUILD) --level lrb_lane --cells flow/common/spare_cells.txt \
 	  --plan flow/lrb_lane/spares.txt --figures $(CHECKS_FIGURES) || status=1; \
 	$(CHECK_RUN) $(CHECK_SPARES) --build $(BUILD) --level lrb_top --cells flow/common/spare_cells.txt \
 	  --plan flow/lrb_top/spares.txt --lef $(VIEWS)/lrb_lane.lef --lef $(VIEWS)/lrb_bump.lef \
-	  --figures $(CHECKS_FIGURES) || status=1; \
+	  $(SPARES_USED_lrb_top) --figures $(CHECKS_FIGURES) || status=1; \
 	exit $$status
 
 # The bad layouts are patches of a small layout with two clusters, which
