@@ -17,6 +17,11 @@ help:
 	@echo "  L-images      layout pictures of a stage (STAGE, default 3_place)"
 	@echo "  L-orfs T=X    target X of the stock flow, such as clean_place"
 	@echo "  L-clean       remove the level's build folder"
+	@echo "Release 1.5's change in metal only on release 1.4's routed top:"
+	@echo "  eco-base      both levels' routed databases from the RTL (1.4's), saved in build/eco_base"
+	@echo "  eco-tree      the RTL and bench with the patches of eco/ applied, in build/eco"
+	@echo "  lrb_top-eco-synth  synthesis of the patched RTL, which the sign-off's equivalence reads"
+	@echo "  lrb_top-eco   the change on 1.4's routed top, to the final database, GDS and picture"
 	@echo "Hand-off to chip integration, after make signoff:"
 	@echo "  handoff       GDS, abstracts, netlists, SPEF, SDC by mode and the IR maps in build/handoff"
 	@echo "  ir-maps       IR maps at 1.25 times the workload's power, the strip's pictures into doc/images"
@@ -71,8 +76,8 @@ FILL_LEFS := $(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $(FILL_BUILD)/views/lr
 .PHONY: fill-table fill-table-test
 fill-table:
 	$(PYTHON) flow/common/fill_table.py --lef $(FILL_LEFS) \
-	  --level lrb_lane $(FILL_BUILD)/lrb_lane/results/asap7/lrb_lane/$(LAYOUT_VARIANT)/6_final.def \
-	  --level lrb_top $(FILL_BUILD)/lrb_top/results/asap7/lrb_top/$(LAYOUT_VARIANT)/6_final.def
+	  --level lrb_lane $(FILL_BUILD)/lrb_lane/results/asap7/lrb_lane/$(lrb_lane_LAYOUT)/6_final.def \
+	  --level lrb_top $(FILL_BUILD)/lrb_top/results/asap7/lrb_top/$(lrb_top_LAYOUT)/6_final.def
 
 # The table must refuse a layout without a COMPONENTS section.
 fill-table-test:
@@ -80,16 +85,16 @@ fill-table-test:
 	  --level lrb_lane tests/cases/fill_table_no_components.def
 
 # Routed databases with the spare cells, the start of later changes in metal
-# only. Each level's final database, DEF and SDC are saved under one name, and
-# the spare-cell check runs on them first.
+# only. Each level's final database, DEF and SDC of the flow from the RTL are
+# saved under one name, and the spare-cell check runs on them first.
 ECO_BASE := $(BUILD)/eco_base
 .PHONY: eco-base
 eco-base:
-	$(MAKE) --no-print-directory checks-spares
+	$(MAKE) --no-print-directory checks-spares lrb_top_LAYOUT=base
 	mkdir -p $(ECO_BASE)
 	for level in lrb_lane lrb_top; do \
 	  for kind in odb def sdc; do \
-	    cp $(BUILD)/$$level/results/asap7/$$level/$(LAYOUT_VARIANT)/6_final.$$kind $(ECO_BASE)/$${level}_eco_base.$$kind || exit 1; \
+	    cp $(BUILD)/$$level/results/asap7/$$level/base/6_final.$$kind $(ECO_BASE)/$${level}_eco_base.$$kind || exit 1; \
 	  done; \
 	done
 	cd $(ECO_BASE) && sha256sum *_eco_base.* | tee eco_base.sha256
@@ -109,6 +114,9 @@ gds-digest-test:
 	$(PYTHON) flow/common/gds_digest.py $(GDS_DIGEST_TESTS)/same.gds $(GDS_DIGEST_TESTS)/same_later.gds
 	! $(PYTHON) flow/common/gds_digest.py $(GDS_DIGEST_TESTS)/same.gds $(GDS_DIGEST_TESTS)/moved.gds
 	! $(PYTHON) flow/common/gds_digest.py $(GDS_DIGEST_TESTS)/cut.gds
+
+# release 1.5's change in metal only on 1.4's routed top
+include flow/common/eco.mk
 
 # windows covered by sampled DRC runs
 -include flow/common/drc.mk

@@ -7,7 +7,7 @@ STAGES = ["6_final", "5_route", "4_cts", "3_place", "3_3_place_gp"]
 
 
 def results_dir(build, level):
-    variant = os.environ.get("LAYOUT_VARIANT", "base")
+    variant = os.environ.get("LAYOUT_VARIANT_" + level, os.environ.get("LAYOUT_VARIANT", "base"))
     return os.path.join(build, level, "results", "asap7", level, variant)
 
 

@@ -1,8 +1,9 @@
 include = "signoff/lrb_lane.limits.toml"
-design = "designs/lrb_lane.json"
+design = "build/eco/designs/lrb_lane.json"
 
-# Release 1.3 is built again from the RTL for the faster grade, so the
-# layout is the flow's base variant.
+# The lane of release 1.5 is release 1.4's, the flow's base variant. Its
+# bench runs inside the top's, which is 1.4's with the patches of eco/
+# applied in build/eco.
 [vars]
 layout = "base"
 
@@ -171,3 +172,8 @@ load_ff = 4.0
 [[goal]]
 figure = "power_mw"
 max = 4.37
+
+[frozen]
+start = "build/eco_base/lrb_lane_eco_base.def"
+keep = ["netlist", "base_layers", "pins", "outline"]
+reason = "release 1.5 keeps release 1.4's routed lane as it is, so its netlist, cells, places, fill, pins and outline stay 1.4's"

@@ -1,13 +1,15 @@
 include = "signoff/lrb_top.limits.toml"
-design = "designs/lrb_top.json"
+design = "build/eco/designs/lrb_top.json"
 
-# Release 1.3 is built again from the RTL for the faster grade, so the
-# layout is the flow's base variant.
+# Release 1.5 is release 1.4's routed top changed in its metal layers alone
+# (the flow's eco variant), and its RTL and bench are 1.4's with the patches
+# of eco/ applied in build/eco. The lane is 1.4's (base).
 [vars]
-layout = "base"
+layout = "eco"
+lane_layout = "base"
 
 [files]
-synth = "build/lrb_top/results/asap7/lrb_top/base/1_2_yosys.v"
+synth = "build/eco/lrb_top_synth/1_2_yosys.v"
 def = "build/lrb_top/results/asap7/lrb_top/$layout/6_final.def"
 gds = "build/lrb_top/results/asap7/lrb_top/$layout/6_final.gds"
 
@@ -35,7 +37,7 @@ model = ["tb/models/fakeram_32x46.sv"]
 [[macro]]
 name = "lrb_lane"
 lef = "build/views/lrb_lane.lef"
-gds = "build/lrb_lane/results/asap7/lrb_lane/$layout/6_final.gds"
+gds = "build/lrb_lane/results/asap7/lrb_lane/$lane_layout/6_final.gds"
 lib = { slow = "build/views/lrb_lane_slow.lib", typical = "build/views/lrb_lane_typical.lib", fast = "build/views/lrb_lane_fast.lib" }
 report = "build/signoff/lrb_lane/report.json"
 
@@ -119,3 +121,8 @@ reason = "rst_n asserts asynchronously and is released through the core reset sy
 [[goal]]
 figure = "power_mw"
 max = 41.26
+
+[frozen]
+start = "build/eco_base/lrb_top_eco_base.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "release 1.5 changes release 1.4's routed top in metal only, so its cells, their places, the fill, the pins and the outline stay 1.4's"
