@@ -68,8 +68,9 @@ checks-scan-test checks-scan-lane-test checks-scan-top-test: $(CHECK_CELLS)
 	@echo "scan check failed on both broken chains, as expected"
 
 # four-state reset simulation of the RTL
-checks-reset: $(CHECK_CELLS)
-	$(CHECK_RUN) checks/reset.py --root $(FLOW_ROOT) --cells $(CHECK_CELLS) \
+# Since release 1.5 the RTL is 1.4's with the patches of eco/ applied.
+checks-reset: $(CHECK_CELLS) eco-tree
+	$(CHECK_RUN) checks/reset.py --root $(FLOW_ROOT) --cells $(CHECK_CELLS) --rtl $(ECO_TREE)/rtl \
 	  --work $(CHECKS_WORK)/reset --figures $(CHECKS_FIGURES)
 
 # The bad RTL is a copy with one control register's reset taken out.
