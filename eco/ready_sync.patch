@@ -7,7 +7,7 @@ the interface's transfer outcomes give ERROR, because the synchronizer's reset v
 core has not raised.
 
 diff --git a/rtl/lrb_ahb_slave.sv b/rtl/lrb_ahb_slave.sv
-index 8a214d4..902e54d 100644
+index 8a214d4..2d024e5 100644
 --- a/rtl/lrb_ahb_slave.sv
 +++ b/rtl/lrb_ahb_slave.sv
 @@ -51,9 +51,10 @@ module lrb_ahb_slave
@@ -32,8 +32,8 @@ index 8a214d4..902e54d 100644
 -    .RESET_VALUE(1'b1)
 -  ) u_ready_sync (
 +  // The ready synchronizer is left out of the fabric reset, so the core's
-+  // flag keeps its own timing through hresetn. A reset value of 1 showed a
-+  // flag that a core domain in reset had not raised. The flag settles here
++  // flag keeps its own timing through hresetn. A reset value of 1 would show
++  // a flag that a core domain in reset has not raised. The flag settles here
 +  // within hresetn's minimum of 3 cycles.
 +  lrb_sync u_ready_sync (
      .clk(hclk),
@@ -43,17 +43,18 @@ index 8a214d4..902e54d 100644
      .q(core_ready_sync)
    );
 diff --git a/tb/lrb_tb.sv b/tb/lrb_tb.sv
-index f4a794c..35c511b 100644
+index f4a794c..6e031c9 100644
 --- a/tb/lrb_tb.sv
 +++ b/tb/lrb_tb.sv
-@@ -2342,10 +2342,103 @@ module lrb_tb;
+@@ -2342,10 +2342,104 @@ module lrb_tb;
      model.set_tag_wait(32'h21);
    endtask
  
-+  // One read of the overlap sweep. The fabric reset starts fabric_offset fabric cycles after the
-+  // core reset (before it when negative), and the read's address phase is sampled read_delay cycles
-+  // after the first fabric edge out of reset. The read is handed to the master at a rising edge, so
-+  // that its address phase does not depend on how a simulator orders the falling-edge processes.
++  // One read of the overlap sweep. The fabric reset starts about fabric_offset fabric cycles after
++  // the core reset (half a cycle more at 400 MHz, and before it when negative), and the read's
++  // address phase is sampled read_delay cycles after the first fabric edge out of reset. The read
++  // is handed to the master at a rising edge, so that its address phase does not depend on how a
++  // simulator orders the falling-edge processes.
 +  // The outcome comes from the interface's figures. The ready flag rises at the fifth clk edge
 +  // after rst_n rises (2 to leave reset, 3 more), and the slave sees it 2 to 3 hclk cycles later,
 +  // so a read sampled less than 2 cycles after the rise gets ERROR and one 3 or more cycles after
@@ -150,7 +151,7 @@ index f4a794c..35c511b 100644
      set_control(1, 0);
      build_loop(0, 8'h91, 4, 3, 0, ALIGNED);
  
-@@ -2462,6 +2555,39 @@ module lrb_tb;
+@@ -2462,6 +2556,39 @@ module lrb_tb;
        expect_register(8'h00, 32'h5, "CTRL after both resets");
        expect_register(8'h0C, 32'h0000_0008, "STATUS after both resets");
      end
