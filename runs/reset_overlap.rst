@@ -141,20 +141,20 @@ items on the patched copy. The same runs were also made by hand in a Verilator
 build with the sign-off command's options and ``+verilator+seed+1``, and in
 the project's simulator with its seed 1, all with ``+period_ns=1.25``.
 
-========================= ====================== ====================== ====================
-Run                       1.4 RTL, 1.4 bench     1.4 RTL, sweep         Fix (b), sweep
-========================= ====================== ====================== ====================
-sign-off bench check      16 of 16 pass          15 of 16, ``resets``   16 of 16 pass
+========================= ====================== ========================= ======================
+Run                       1.4 RTL, 1.4 bench     1.4 RTL, sweep            Fix (b), sweep
+========================= ====================== ========================= ======================
+sign-off bench check      16 of 16 pass          15 of 16, ``resets``      16 of 16 pass
                                                  fails
-``resets``, sign-off      0.076 s                0.239 s                0.213 s
-12 runs, sign-off         7.80 s                 8.76 s                 8.11 s
-``resets``, Verilator     pass, 0.16 s           fail (10 reads), 0.45 s pass, 0.44 s
-12 runs, Verilator        12 pass, 15.8 s        only ``resets`` run    12 pass, 16.3 s
-``resets``, simulator     pass, 0.26 to 0.31 s   fail (10 reads)        pass, 0.45 to 0.88 s
-12 runs, simulator        11 pass                10 pass                11 pass
-sweep reads               none                   125 (54 ERROR, 48      127 (55 ERROR, 48
-                                                 OKAY, 23 either)       OKAY, 24 either)
-========================= ====================== ====================== ====================
+``resets``, sign-off      0.076 s                0.239 s                   0.213 s
+12 runs, sign-off         7.80 s                 8.76 s                    8.11 s
+``resets``, Verilator     pass, 0.16 s           fail (10 reads), 0.45 s   pass, 0.44 s
+12 runs, Verilator        12 pass, 15.8 s        only ``resets`` run       12 pass, 16.3 s
+``resets``, simulator     pass, 0.26 to 0.31 s   fail (10 reads)           pass, 0.45 to 0.88 s
+12 runs, simulator        11 pass                10 pass                   11 pass
+sweep reads               none                   125 (54 ERROR, 48 OKAY,   127 (55 ERROR, 48
+                                                 23 either)                OKAY, 24 either)
+========================= ====================== ========================= ======================
 
 The sweep adds 0.14 s to the ``resets`` run in the sign-off command's build
 (0.28 s in ours), 5 us of simulated time (2,472 to 6,385 core cycles), and the
@@ -168,13 +168,42 @@ this release), and every other run passes. The four-state reset check
 (``make checks-reset``) passes on 1.4's RTL and on the patched copy
 (``checks/reset.py --rtl``), with 128 samples and no unknown control output.
 
+Mutants at seed 7
+-----------------
+
+The top's draw at seed 7 (``signoff run signoff/lrb_top.toml --only mutants
+-j 4 --seed 7``) was run on the clean copy of 1.4 and on the patched copy. Both
+give 90% of all mutants (27 of 30) and 90% of control mutants (18 of 20), with
+the same survivors but one. The patch moves the draw in ``lrb_ahb_slave``:
+1.4's survivor no. 14 (the ready synchronizer's first stage without the fabric
+reset) has no counterpart, since that synchronizer has no reset now, its slot
+takes a lane mutant that ``flush`` catches, and the new no. 15 inverts the
+acknowledge synchronizer's first-stage reset value. Every mutant that 1.4's
+bench caught in this draw is still caught, three of them by another run.
+
+========= ================================================== ===================== =====================
+No.       Change                                              1.4                   Patched
+========= ================================================== ===================== =====================
+14        ``u_ready_sync.stage_first`` without the fabric     survived              (not drawn)
+          reset
+14 (new)  ``u_lane1.dep_data_q[0]`` stuck at 1                (was no. 15), caught  caught by ``flush``
+15        ``u_acknowledge_sync.stage_first`` resets to 0      (not drawn)           survived
+========= ================================================== ===================== =====================
+
+Survivor 15 is equivalent in use. The core drops its acknowledge within three
+core edges of seeing the request fall, which the minimum ``hresetn`` covers,
+so the acknowledge is low on both sides when the slave leaves reset, and the
+mutant only lets the first transfer after a fabric reset launch one cycle
+earlier. In a copy with that change the ``resets`` run passes, and the reads of
+the sweep that start in the first fabric cycle after a fabric reset hold
+``ahb_hreadyout`` low for 5 cycles where the design gives 6, both inside the
+interface's 5 or 6.
+
 Not run
 -------
 
-The sign-off command's coverage, mutant and gate-level groups were not run on
-the patched copy, so it is not known whether the mutant draws at the default
-seed and at seeds 7 and 11 keep 1.4's rates. The ``lrb_sync`` module itself is
-unchanged, so a mutant in it still reaches the other synchronizers. The
+The sign-off command's coverage and gate-level groups were not run on the
+patched copy, nor the mutant draws at the default seed and at seed 11. The
 clock-domain crossing check and the equivalence check were not run on a
 synthesis of the patched RTL. The sweep covers one phase between the clocks
 exactly and others by drift, never a tie between edges, and only reads, not
