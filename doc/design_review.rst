@@ -13,8 +13,9 @@ review of release 1.0 and its clean rebuild, R32 to R35 from a review of
 release 1.1, R36 to R39 from a review of the plan for the 937.5 MHz grade
 (release 1.3), and R40 to R44 from a review of the plan for power at the peak
 and its recovery (release 1.4), with R45 for the gates that the enable
-activity added to that plan. Every one is fixed in the specification as
-listed here.
+activity added to that plan, and R46 to R50 from a review of the plan that
+closes the random regression and fixes the RTL in metal (release 1.5). Every
+one is fixed in the specification as listed here.
 
 Bench runs are named by the testbench's ``+test=NAME`` plusarg (``workload``,
 ``bodies``, ``mispredict``, ``tags``, ``flush``, ``credits``, ``registers``,
@@ -501,6 +502,63 @@ placement, routing and sign-off results that close the budget findings.
        for reset; each sequencer range when the write pointer names it.
      - bench runs (all twelve), the unit equivalence of the predictor,
        capture and sequencer, and the enable activity of 1.4
+   * - R46
+     - The plan gave each traced cause a directed run of its own, but the
+       top's bench already has twelve runs, the most that the sign-off
+       command takes, so the design check would fail at the first landing.
+     - high
+     - Each cause becomes a check inside the run that covers its area
+       (``flush``, ``resets``), and the time it adds is counted against the
+       runs' shared budget of 40 seconds and CI's 20 minutes.
+     - the design and bench checks in CI and in both sign-offs, and each new
+       check seen to fail without its fix
+   * - R47
+     - The plan changed the bench's generator before the triage, so every
+       seed would have new stimulus, and 11 of the 16 failing Verilator seeds,
+       never traced, would be lost unread. Its mutant guard was met by a
+       single killed mutant.
+     - high
+     - The regression runs first on 1.4's RTL and bench and every failure is
+       traced, and only then does the generator change. Every mutant that
+       1.4's bench killed in the default draw and at seeds 7 and 11 is still
+       killed.
+     - run record *Random regression of release 1.4*, and the mutant draws at
+       the three seeds on the corrected bench
+   * - R48
+     - Seed 18 kills a record whose capture the same flush denies. The
+       interface's ``bru_flush_session`` names the oldest session with no
+       surviving closing branch, and that record never became a session that
+       a core could name, so the plan completed the interface to suit an
+       ECO in the top's session logic.
+     - high
+     - Each failure is classed by the interface as written. A kill outside
+       it is a bench cause, the RTL's answer to it is listed in the
+       integration notes, and hardening waits for a release in the base
+       layers.
+     - the triage record's class for seed 18, with the interface's lines
+   * - R49
+     - With a fabric reset one cycle into a core reset, a read in the first
+       or second fabric cycle after it gets OKAY, where the interface gives
+       ERROR before the slave sees the ready flag. The plan let the
+       interface be rewritten or the case go untested.
+     - medium
+     - A sweep of the overlap joins the ``resets`` run, checked against the
+       ERROR rule as written. The disagreement is an RTL cause, fixed in
+       metal, and the fix keeps the behaviour after a fabric reset alone.
+     - ``resets`` with the overlap sweep, on 1.4's RTL (fails) and on the
+       fixed RTL (passes); run record *Overlapping resets against the
+       interface*
+   * - R50
+     - The plan asked for all 487 target windows of the top in DRC, but five
+       are drawn by none of 57 seeds read, and the rest need about 34 top
+       draws of about 95 minutes.
+     - medium
+     - Every window that a change in metal touches is checked, seeds are
+       chosen from 1.4's top clips (a change in metal keeps each seed's
+       draw), unchecked target windows are added as the machine allows with
+       draws and hours stated, and the windows that no seed draws are listed
+       as unchecked.
+     - DRC coverage record, release 1.5
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the

@@ -541,7 +541,13 @@ request has been seen low, so a request left over from before a reset is never
 taken. The fabric side answers ERROR, with the two-cycle response that AHB-Lite
 requires, when the ready flag reads 0 at a new transfer or falls while a
 request is outstanding, and then drops the request. After ``hresetn`` the slave
-starts no request until the synchronized acknowledge reads 0. The registers,
+starts no request until the synchronized acknowledge reads 0. The ready flag's
+synchronizer has no reset, so it follows the core's flag through ``hresetn``,
+and a fabric reset that overlaps a core reset can't show the slave a flag that
+the core has not raised. It settles within two ``hclk`` edges, inside
+``hresetn``'s minimum of three. Release 1.4 reset it to 1, which answered OKAY
+to a read up to two fabric cycles after the flag rose when the two resets
+overlapped. Release 1.5 removes that reset by a change in metal. The registers,
 the access rules and the outcome of each collision are listed in the interface
 document.
 
