@@ -3,7 +3,9 @@ design = "build/eco/designs/lrb_lane.json"
 
 # The lane of release 1.5 is release 1.4's, the flow's base variant. Its
 # bench runs inside the top's, which is 1.4's with the patches of eco/
-# applied in build/eco.
+# applied in build/eco. It has no [frozen] table: its final DEF is 1.4's
+# byte for byte, and the sign-off command refuses a start that is the final
+# layout itself.
 [vars]
 layout = "base"
 
@@ -172,8 +174,3 @@ load_ff = 4.0
 [[goal]]
 figure = "power_mw"
 max = 4.37
-
-[frozen]
-start = "build/eco_base/lrb_lane_eco_base.def"
-keep = ["netlist", "base_layers", "pins", "outline"]
-reason = "release 1.5 keeps release 1.4's routed lane as it is, so its netlist, cells, places, fill, pins and outline stay 1.4's"
