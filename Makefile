@@ -35,6 +35,9 @@ help:
 	@echo "  power-units-test  the table reader on a bad table, which must fail"
 	@echo "  unit-equivalence  the clock-gated units against release 1.3's RTL"
 	@echo "  unit-equivalence-test  the same on a map copy with one enable term dropped, which must fail"
+	@echo "  regression    the bench's random run over seeds 1 to 1,000 in Verilator and 1 to 200 in the project's"
+	@echo "                simulator (REGRESSION_DESIGN, REGRESSION_THREADS), results in build/regression"
+	@echo "  regression-test  the regression on a bad bench in tests/cases, which must fail"
 	@echo "See tools/README.rst for the tools behind each step."
 
 include tools/flow.mk
@@ -115,6 +118,10 @@ gds-digest-test:
 
 # project's own sign-off scripts
 -include tools/checks.mk
+
+# random regression of the top bench
+include flow/common/regression.mk
+include tools/regression.mk
 
 # register enable activity in the power window
 -include flow/common/enable_activity.mk
