@@ -1,0 +1,244 @@
+Random regression of release 1.4
+================================
+
+The top bench's ``random`` run was listed as failing at seed 1 in the
+project's simulator, and an earlier probe saw 16 of 220 seeds fail in
+Verilator on release 1.3. Before the bench changes for release 1.5 we ran the
+run over a fixed seed range in both simulators on release 1.4's RTL and bench
+as they stand (``25d78ae``, unchanged at ``db062d9``), traced every failing
+seed to its first divergent cycle and put each in one class by the interface
+and the specification as written.
+
+Commands
+--------
+
+``make regression`` runs both halves. Each half writes one log a seed, a
+table of every seed and a summary with the failing seeds and the first failing
+line of each into ``build/regression/<simulator>``, and fails if any seed fails
+or ends without a verdict:
+
+.. code-block:: text
+
+   make regression-verilator   # seeds 1 to 1,000, the sign-off command's build, +verilator+seed+1
+   make regression-simulator   # seeds 1 to 200, the project's simulator with its own seed at 1
+   make regression-test        # a bad bench in tests/cases: seed 2 fails, 3 has no verdict, 4 hangs
+
+Every run is ``+test=random +seed=N +period_ns=1.25`` with the bench and RTL
+file lists of the top's design description, four seeds side by side.
+``make regression-test`` failed both halves on the bad bench, listing exactly
+seeds 2 to 4 (a mismatch, no verdict, a time-out after 20 s), and passed seed 1.
+
+============= ======== ================= ============== =========== =========
+Simulator     Seeds    Wall time         Run time       Seeds that  Share
+                       (build)           (all seeds)    fail
+============= ======== ================= ============== =========== =========
+Verilator     1-1,000  1,243 s (344 s)   3,589 s        107         10.7%
+Project's     1-200    140 s (none)      558 s          22          11.0%
+============= ======== ================= ============== =========== =========
+
+No seed hung or ended without a verdict. A seed takes 2.3 to 5.3 s.
+
+Tracing
+-------
+
+Each seed ran again with ``+verbose``, which makes the model print its
+capture starts and flushes, and with a second top module beside the bench
+(``tests/cases/regression_trace.sv``). That module prints at each rising edge
+where a flush or a start decision is seen the top's own view: the registered
+flush, ``decide``, ``accept_start``, ``deny_start``, the held records, the age
+rows and ``flush_kill``. Neither changes the stimulus. The first failing line
+of every failing seed was the same with and without them in both simulators.
+``flow/common/regression_signature.py`` then reads every traced log for the
+two conditions below and compares them with each seed's verdict:
+
+.. code-block:: text
+
+   python3 flow/common/regression.py --design <description with the trace top> --root . \
+     --cells build/checks/cells/asap7_cells.v --name trace --first 1 --last 1000 --threads 4 \
+     --out build/trace/verilator --run "<bench built without --top-module> +verilator+seed+1 {plusargs} +verbose"
+   python3 flow/common/regression_signature.py build/trace/verilator/logs \
+     --results build/regression/verilator/results.tsv
+
+A cycle number below is the bench's count of rising edges, read at the
+following falling edge, as the model prints it. A ``DUT`` line gives the
+values just before the rising edge that ends the printed cycle. The trace
+module prints four age rows, and with three records the fourth is outside the
+array (``xxx`` in the project's simulator, any value in Verilator).
+
+Causes
+------
+
+Every failing seed has one of two conditions at a flush in the cycle after a
+capture start, and many have both.
+
+===== =========================================================== ======== ===========
+Cause Condition                                                   Class    Failing
+                                                                           seeds
+===== =========================================================== ======== ===========
+1     a one-group body meets a flush at its start decision, and   model    96 and 21
+      the model counts a capture and an abort
+2     the flush kills the record whose start it denies, and the   bench    48 and 7
+      top frees a live record through that record's age row
+===== =========================================================== ======== ===========
+
+The failing seeds are given as Verilator's and then the project's simulator's,
+with 37 and 6 seeds counted under both causes.
+
+Cause 1: the model counts a one-group start that a flush denies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A loop whose body fits one group (start and end marks in the same group) has
+its loop start group taken at edge ``c+1``, and the core drives a flush in
+cycle ``c+1``, so the flush is sampled at edge ``c+2``, the edge at which the
+start is decided. The specification's *Capture* section lists the conditions
+of a capture start, the last being that "no flush is sampled at the same
+edge", and says that "the record is taken at capture start and ``CAPTURES``
+counts up". The interface's table of requests that meet gives the same case:
+"``bru_flush_valid`` in the cycle a capture starts: the flush wins and the
+capture does not start". So neither ``CAPTURES`` nor ``ABORTS`` counts, and no
+record is taken. The RTL denies the start and counts neither. The model takes
+the record and counts the capture when the group is taken, and its stop rule
+takes the start back only while it is still in ``CAPTURE``. A one-group body
+has already moved to ``START`` with its only group, so the model counts an
+abort as well and leaves the capture counted. The episode's counter check then
+reads ``CAPTURES`` one short. The class is **model**.
+
+Seed 108 in the project's simulator (a body of five, loop ``15``):
+
+.. code-block:: text
+
+   model 389: train valid 1f end 1 run 1 loop 15 count 1
+   model 389: capture of loop 15 starts in record 0
+   model 390: flush, kill 1 session 0, state 2, live 1
+   DUT 391 flush 1 kill 1 session 0 decide 1 accept 0 deny 1 phase 0 held 000 ... count_capture 0 count_abort 0
+   MISMATCH cycle 1041 (1303000): random episode 0: CAPTURES 3, expected 4
+   MISMATCH cycle 1057 (1323000): random episode 0: ABORTS 0, expected 1
+
+The first divergent cycle is the decision edge after cycle 390: the top
+denies with the flush, while the model holds a capture and an abort. Seed 10
+in Verilator is the same case with a body of two (cycles 19063 and 19064,
+``CAPTURES 235, expected 236`` at cycle 20431).
+
+Cause 2: a kill that names a record whose start the same flush denies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench picks the session for a killing flush from the model's live
+records, and where the model's oldest live record with no closing branch is
+older than the one named, or no record is named, the flush task kills that one
+instead. Both can name the record whose capture the model has just started. The interface describes ``bru_flush_session`` as "with
+``bru_flush_kill``: the oldest session with no surviving closing branch", and
+the core knows a session only by the loop fields of its replayed micro-ops
+(``bru_session``, "the branch's session (from its loop field)", and in the
+replayed form of the loop field, bits 89 to 88, "session (2 bits)"). A record whose capture
+the same flush denies never became a session, and no micro-op of it was ever
+replayed, so no core can name it. The stimulus is outside the interface, and
+the class is **bench**.
+
+The RTL's answer to this kill is outside the interface too. The named record
+is free, but ``flush_kill`` still follows its age row, which is left from the
+time the record was last held, and frees every record that row marks as
+younger. Seed 18 in the project's simulator (a body of more than one group,
+loop ``7a``):
+
+.. code-block:: text
+
+   model 16444: capture of loop 7a starts in record 1
+   model 16445: flush, kill 1 session 1, state 1, live 3
+   model 16445: capture in record 1 never starts
+   DUT 16446 flush 1 kill 1 session 1 decide 1 accept 0 deny 1 phase 0 held 001 older 000,001,000,xxx flush_kill 011
+   DUT 16447 flush 0 kill 0 session 1 decide 0 accept 0 deny 0 phase 0 held 000 older 000,001,000,xxx flush_kill 000
+   model 16453: capture of loop 7a starts in record 1
+   DUT 16456 ... held 001 ... count_capture 1
+   model 16457: session 0 retires
+   DUT 16459 ... held 000 ...
+   MISMATCH cycle 16493 (20616000): replayed slot 0, body 0, iteration 1: micro-op 80019d3a74f06f77d837b88, expected 90019d3a74f06f77d837b88
+
+The first divergent cycle is the decision edge after cycle 16445: record 1's
+row ``older[1]`` is ``001``, so the top frees the live record 0 with it, while
+the model keeps record 0. The next capture takes record 0 in the top and
+record 1 in the model. The bench then retires session 0, which frees the new
+capture's record in the top, and every replayed micro-op carries session 0
+where the model expects session 1 (bit 88).
+
+A lost record is not seen by every later check. Where the model retires the
+lost record before another capture needs it, the seed passes, as seeds 42,
+115, 198 and 199 in the project's simulator did. Where the flush names the
+denied record but its age row marks no live record, nothing diverges; the
+signature script lists those kills but counts them as no cause.
+
+Both causes in one seed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Where a one-group body meets the flush, the flush task's oldest live record
+with no closing branch is usually that body's own record, so most cause 1
+flushes also kill the denied record. Where its age row marked a live record,
+the top freed that record too, and the seed fails for both causes. In such a
+seed, whichever check reads its effect first gives the first failing line:
+the counters (cause 1) in 28 of Verilator's 37 and in all 6 of the project's
+simulator, a replayed micro-op's session field or an exit map's session
+(cause 2) in the other 9. Seed 396 in Verilator is one flush with both
+(cycle 13440: record 1's start denied, record 0 freed through ``older[1]``,
+the next capture in record 0 against the model's record 1, and
+``exit map of session 0, expected 1`` at cycle 13482). Fixing one cause alone
+leaves these seeds failing.
+
+Seeds by cause
+--------------
+
+=========== =============== ============================================================================
+Simulator   Cause           Seeds
+=========== =============== ============================================================================
+Verilator   1               13 28 38 39 63 92 93 96 102 104 129 145 149 156 166 208 221 261 288 336 379
+                            386 405 406 416 495 496 511 516 522 555 564 569 609 611 618 633 639 663 690
+                            696 697 759 783 785 811 815 853 891 894 897 913 931 938 941 943 965 970 985
+                            (59, every one first failing on ``CAPTURES``)
+Verilator   1 and 2         10 60 140 154 158 200 235 270 305 311 333 370 396 427 454 508 540 547 578 589
+                            592 629 640 679 721 734 774 782 804 839 844 858 867 871 955 956 999 (37,
+                            first failing on a replayed micro-op in 270 305 333 370 721 844 955 999 and
+                            on an exit map in 396)
+Verilator   2               124 213 408 446 450 480 493 527 658 725 879 (11, every one first failing on
+                            a replayed micro-op's session field)
+Project's   1               25 64 80 99 101 108 109 114 126 141 147 150 163 166 186 (15)
+Project's   1 and 2         1 9 21 85 91 164 (6, every one first failing on ``CAPTURES``)
+Project's   2               18
+=========== =============== ============================================================================
+
+Cause 2 also appears in passing seeds, where the model retired the lost
+record before anything read it: 33 in Verilator (20 57 77 107 177 183 214 238
+245 295 302 340 439 441 444 451 469 472 491 525 545 570 602 682 686 737 745 764
+826 880 925 953 961) and 4 in the project's simulator (42 115 198 199). No
+passing seed has a cause 1 flush, and every failing seed in both simulators
+has at least one of the two conditions. No seed needed a trace beyond the two
+signatures, and no RTL cause was found.
+
+Outcome
+-------
+
+No RTL cause was found, so the RTL needs no change in metal for the random
+regression. Cause 1 is fixed in the model, by the specification's capture
+rule, and cause 2 in the bench's flush stimulus, which must name only
+sessions whose replay has started. The top's answer to a kill that names a
+free record (its stale age row frees younger live records) is behaviour
+outside the interface. It belongs in the integration notes, and a guard on
+the held bit waits for a release in the base layers. Until both fixes are in
+the bench, the pending row ``bench_random_capture_stop`` stays.
+
+The two simulators gave every seed a different stimulus here, because the
+bench drew from each simulator's own generator, so a seed number names
+different runs in the two tables above. Both conditions were found in both
+simulators all the same.
+
+What was not traced
+-------------------
+
+Seeds 108 and 18 in the project's simulator and seeds 10 and 396 in
+Verilator were traced by hand, cycle by cycle, from the flush to the first
+failing line.
+Every other seed was assigned by the signature alone, which finds the
+condition at its flush and reads the top's answer at the decision edge, but
+does not follow the seed to its failing line. For the cause 2 seeds that fail
+on a replayed micro-op we did not check that the session field is the only
+field that differs. Restores that meet a capture start were not searched for,
+since the model's stop rule is shared with flushes and no seed's failure
+pointed there. Seeds beyond 1,000 in Verilator and beyond 200 in the project's
+simulator were not run.
