@@ -284,6 +284,42 @@ module lrb_tb;
     model.mismatch(text);
   endfunction
 
+  // The bench draws from its own generator, so that one +seed gives one
+  // stimulus in every simulator. Each process that draws has a stream of its
+  // own, which keeps the draws apart from the order in which the simulator
+  // runs processes at one edge.
+  localparam int MAIN_DRAWS = 0;
+  localparam int ENVIRONMENT_DRAWS = 1;
+  localparam int FLUSH_DRAWS = 2;
+  localparam int READ_DRAWS = 3;
+
+  bit [63:0] draw_state[4];
+
+  function automatic void seed_draws(int value);
+    for (int k = 0; k < 4; k++)
+      draw_state[k] = {32'(value), 32'(k)} ^ 64'h6A09_E667_F3BC_C908;
+  endfunction
+
+  // splitmix64, upper half
+  function automatic int unsigned draw(int stream);
+    bit [63:0] z;
+    draw_state[stream] = draw_state[stream] + 64'h9E37_79B9_7F4A_7C15;
+    z = draw_state[stream];
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    return z[63:32];
+  endfunction
+
+  // a value from the two bounds inclusive, in either order, as $urandom_range gives it
+  function automatic int draw_range(int stream, int first, int second);
+    int low;
+    longint span;
+    low = (first < second) ? first : second;
+    span = longint'((first < second) ? second : first) - low + 1;
+    return low + int'(longint'(draw(stream)) % span);
+  endfunction
+
   // micro-op construction
 
   function automatic int mix(int a, int b, int c);
@@ -604,7 +640,7 @@ module lrb_tb;
       for (int i = 7; i > 0; i--) begin
         int j;
         int t;
-        j = $urandom_range(i, 0);
+        j = draw_range(ENVIRONMENT_DRAWS, i, 0);
         t = beat_order[i];
         beat_order[i] = beat_order[j];
         beat_order[j] = t;
@@ -902,7 +938,7 @@ module lrb_tb;
     dec_valid = '0;
     if (decoder_mode != RUN || cycle < pause_until)
       return;
-    if (bubble_percent > 0 && $urandom_range(99, 0) < bubble_percent)
+    if (bubble_percent > 0 && draw_range(ENVIRONMENT_DRAWS, 99, 0) < bubble_percent)
       return;
 
     if (program_kind[segment] == STRAIGHT)
@@ -973,7 +1009,7 @@ module lrb_tb;
       ren_map_beat = 3'(b);
       ren_map_data = beat_map[72*b +: 72];
       beats_sent++;
-      beat_next = cycle + 1 + $urandom_range(2, 0);
+      beat_next = cycle + 1 + draw_range(ENVIRONMENT_DRAWS, 2, 0);
     end
 
     ren_release_valid = '0;
@@ -2683,29 +2719,33 @@ module lrb_tb;
       bit writes;
       int sources[3];
       bit valid[3];
+      int payload;
+      int dest;
       closing = (p == n - 1);
-      writes = closing ? branch_writes : ($urandom_range(99, 0) < write_percent);
+      writes = closing ? branch_writes : (draw_range(MAIN_DRAWS, 99, 0) < write_percent);
       for (int k = 0; k < 3; k++) begin
-        valid[k] = $urandom_range(99, 0) < 85 - 20 * k;
-        sources[k] = (low + $urandom_range(width - 1, 0)) & 63;
+        valid[k] = draw_range(MAIN_DRAWS, 99, 0) < 85 - 20 * k;
+        sources[k] = (low + draw_range(MAIN_DRAWS, width - 1, 0)) & 63;
       end
-      loop_body[index][p] = make_uop($urandom(), valid[0], sources[0], valid[1], sources[1], valid[2], sources[2],
-                                     writes, (low + $urandom_range(width - 1, 0)) & 63, p == 0, closing, loop_id);
+      payload = draw(MAIN_DRAWS);
+      dest = (low + draw_range(MAIN_DRAWS, width - 1, 0)) & 63;
+      loop_body[index][p] = make_uop(payload, valid[0], sources[0], valid[1], sources[1], valid[2], sources[2],
+                                     writes, dest, p == 0, closing, loop_id);
     end
   endfunction
 
   function automatic int random_length();
     int pick;
-    pick = $urandom_range(99, 0);
+    pick = draw_range(MAIN_DRAWS, 99, 0);
     if (pick < 30)
-      return $urandom_range(4, 1);
+      return draw_range(MAIN_DRAWS, 4, 1);
     if (pick < 60)
-      return $urandom_range(16, 5);
+      return draw_range(MAIN_DRAWS, 16, 5);
     if (pick < 85)
-      return $urandom_range(40, 17);
+      return draw_range(MAIN_DRAWS, 40, 17);
     if (pick < 97)
-      return $urandom_range(96, 41);
-    return $urandom_range(256, 200);
+      return draw_range(MAIN_DRAWS, 96, 41);
+    return draw_range(MAIN_DRAWS, 256, 200);
   endfunction
 
   task automatic random_flushes();
@@ -2714,7 +2754,7 @@ module lrb_tb;
       int target;
       int session;
       bit kill;
-      gap = $urandom_range(flush_gap_high, flush_gap_low);
+      gap = draw_range(FLUSH_DRAWS, flush_gap_high, flush_gap_low);
       while (gap > 0 && traffic_on) begin
         @(negedge clk);
         gap--;
@@ -2723,13 +2763,13 @@ module lrb_tb;
         break;
       kill = 0;
       session = 0;
-      if (model.live_mask() != 0 && $urandom_range(1, 0)) begin
+      if (model.live_mask() != 0 && draw_range(FLUSH_DRAWS, 1, 0)) begin
         do
-          session = $urandom_range(CHECKPOINTS - 1, 0);
+          session = draw_range(FLUSH_DRAWS, CHECKPOINTS - 1, 0);
         while (!model.records[session].live);
         kill = 1;
       end
-      target = segment + $urandom_range(1, 0);
+      target = segment + draw_range(FLUSH_DRAWS, 1, 0);
       if (target > program_kind.size())
         target = program_kind.size();
       flush_now(kill, session, target);
@@ -2740,7 +2780,7 @@ module lrb_tb;
   task automatic random_reads();
     while (traffic_on) begin
       int data;
-      case ($urandom_range(4, 0))
+      case (draw_range(READ_DRAWS, 4, 0))
         0: expect_register(8'h00, {29'd0, 2'(model.threshold), model.enable}, "CTRL during traffic");
         1: expect_register(8'h04, (model.size_log2 << 16) | model.pool_base, "POOL during traffic");
         2: expect_register(8'h08, model.tag_wait, "TAGWAIT during traffic");
@@ -2751,9 +2791,9 @@ module lrb_tb;
           if (model.pool_view != 2 && model.pool_view_changed < start - 8 && data[3] != (model.pool_view == 0))
             fail($sformatf("STATUS pool idle reads %0d during traffic, expected %0d", data[3], model.pool_view == 0));
         end
-        default: read_register(8'h10 + 4 * $urandom_range(4, 0), data);
+        default: read_register(8'h10 + 4 * draw_range(READ_DRAWS, 4, 0), data);
       endcase
-      repeat ($urandom_range(40, 0)) @(negedge hclk);
+      repeat (draw_range(READ_DRAWS, 40, 0)) @(negedge hclk);
     end
   endtask
 
@@ -2771,44 +2811,50 @@ module lrb_tb;
       // settings
       if (episode % 3 == 1) begin
         int size_log2;
-        size_log2 = $urandom_range(8, 4);
-        set_pool(256 | ($urandom_range(255, 0) & ~((1 << size_log2) - 1) & 255), size_log2);
+        size_log2 = draw_range(MAIN_DRAWS, 8, 4);
+        set_pool(256 | (draw_range(MAIN_DRAWS, 255, 0) & ~((1 << size_log2) - 1) & 255), size_log2);
       end
-      set_control(1, $urandom_range(3, 0) == 0 ? 1 : 0);
-      set_tag_wait($urandom_range(3, 0) == 0 ? 0 : $urandom_range(40, 1));
-      bubble_percent = $urandom_range(2, 0) == 0 ? $urandom_range(30, 5) : 0;
-      commit_lag = $urandom_range(30, 2);
-      commit_on = $urandom_range(5, 0) != 0;
-      bru_delay = $urandom_range(8, 1);
-      extra_releases = $urandom_range(1, 0);
-      wrong_path_resolve = $urandom_range(1, 0);
-      credit_mode = $urandom_range(4, 0) == 0 ? CREDIT_WITH_GROUP : CREDIT_STEADY;
+      set_control(1, draw_range(MAIN_DRAWS, 3, 0) == 0 ? 1 : 0);
+      set_tag_wait(draw_range(MAIN_DRAWS, 3, 0) == 0 ? 0 : draw_range(MAIN_DRAWS, 40, 1));
+      bubble_percent = draw_range(MAIN_DRAWS, 2, 0) == 0 ? draw_range(MAIN_DRAWS, 30, 5) : 0;
+      commit_lag = draw_range(MAIN_DRAWS, 30, 2);
+      commit_on = draw_range(MAIN_DRAWS, 5, 0) != 0;
+      bru_delay = draw_range(MAIN_DRAWS, 8, 1);
+      extra_releases = draw_range(MAIN_DRAWS, 1, 0);
+      wrong_path_resolve = draw_range(MAIN_DRAWS, 1, 0);
+      credit_mode = draw_range(MAIN_DRAWS, 4, 0) == 0 ? CREDIT_WITH_GROUP : CREDIT_STEADY;
 
       // loops
-      loops = $urandom_range(4, 2);
+      loops = draw_range(MAIN_DRAWS, 4, 2);
       for (int i = 0; i < loops; i++) begin
         int n;
         int width;
         int write_percent;
+        int loop_id;
+        int low;
+        bit branch_writes;
         n = random_length();
-        width = ($urandom_range(2, 0) == 0) ? 64 : $urandom_range(12, 2);
-        write_percent = $urandom_range(90, 10);
-        if (n * write_percent > 100 * model.pool_size / 2 && $urandom_range(7, 0) != 0)
+        width = (draw_range(MAIN_DRAWS, 2, 0) == 0) ? 64 : draw_range(MAIN_DRAWS, 12, 2);
+        write_percent = draw_range(MAIN_DRAWS, 90, 10);
+        if (n * write_percent > 100 * model.pool_size / 2 && draw_range(MAIN_DRAWS, 7, 0) != 0)
           write_percent = 50 * model.pool_size / n;
-        random_loop(i, $urandom_range(255, 0), n, write_percent, $urandom_range(63, 0), width, $urandom_range(3, 0) == 0);
-        trips[i] = (n > 100) ? $urandom_range(4, 2) : $urandom_range(14, 2);
+        loop_id = draw_range(MAIN_DRAWS, 255, 0);
+        low = draw_range(MAIN_DRAWS, 63, 0);
+        branch_writes = draw_range(MAIN_DRAWS, 3, 0) == 0;
+        random_loop(i, loop_id, n, write_percent, low, width, branch_writes);
+        trips[i] = (n > 100) ? draw_range(MAIN_DRAWS, 4, 2) : draw_range(MAIN_DRAWS, 14, 2);
       end
       clear_program();
-      count = $urandom_range(14, 8);
+      count = draw_range(MAIN_DRAWS, 14, 8);
       for (int segment_index = 0; segment_index < count; segment_index++) begin
         int i;
         int t;
-        i = $urandom_range(loops - 1, 0);
+        i = draw_range(MAIN_DRAWS, loops - 1, 0);
         t = trips[i];
-        if ($urandom_range(3, 0) == 0)
-          t = t + $urandom_range(6, 0) - 3;
+        if (draw_range(MAIN_DRAWS, 3, 0) == 0)
+          t = t + draw_range(MAIN_DRAWS, 6, 0) - 3;
         add_loop(i, t < 2 ? 2 : t);
-        add_straight($urandom_range(3, 1));
+        add_straight(draw_range(MAIN_DRAWS, 3, 1));
       end
 
       // background flushes and register reads
@@ -2820,7 +2866,7 @@ module lrb_tb;
           run_program(40000);
           traffic_on = 0;
         end
-        if ($urandom_range(1, 0))
+        if (draw_range(MAIN_DRAWS, 1, 0))
           random_flushes();
         random_reads();
       join
@@ -2851,6 +2897,7 @@ module lrb_tb;
     if ($value$plusargs("seed=%d", seed)) begin
     end
     void'($urandom(seed));
+    seed_draws(seed);
     model = new(CHECKPOINTS);
     model.verbose = $test$plusargs("verbose");
 
