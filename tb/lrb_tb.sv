@@ -1043,8 +1043,22 @@ module lrb_tb;
     end
   endfunction
 
+  // The environment and the AHB master act on copies of the clocks that fall
+  // after the clocks themselves, in the same time step. A test's writes at a
+  // falling edge (decoder_mode, a flush request, an AHB request) are then seen
+  // at that edge in every simulator, where the order of two processes woken by
+  // one edge is free.
+  logic clk_late = 0;
+  logic hclk_late = 0;
+
+  always @(clk)
+    clk_late <= clk;
+
+  always @(hclk)
+    hclk_late <= hclk;
+
   // one core cycle of the environment
-  always @(negedge clk) begin
+  always @(negedge clk_late) begin
     if (env_on) begin
       if (!rst_n || core_in_reset) begin
         // the synchronized reset clears dec_ready at the first edge after rst_n falls
@@ -1061,7 +1075,7 @@ module lrb_tb;
   end
 
   // AHB-Lite master on the fabric clock
-  always @(negedge hclk) begin
+  always @(negedge hclk_late) begin
     if (!hresetn) begin
       // the slave's flops take the synchronized reset at the first fabric edge of the reset
       if (env_on && fabric_reset_edges > 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
@@ -2862,9 +2876,11 @@ module lrb_tb;
       flush_gap_high = 1500;
       traffic_on = 1;
       fork
+        // Written after the edge, so that the reads and flushes waking at this
+        // edge all still see the traffic on.
         begin
           run_program(40000);
-          traffic_on = 0;
+          traffic_on <= 0;
         end
         if (draw_range(MAIN_DRAWS, 1, 0))
           random_flushes();
