@@ -1162,8 +1162,9 @@ class lrb_model;
     was_replaying = 0;
     if (state == START)
       start_stopped_e0 = cycle + 1;
-    // the start is decided two edges after its group is taken; a stop at that edge wins and nothing is counted
-    if (state == CAPTURE && capture_edge + 2 >= cycle + 2) begin
+    // The start is decided two edges after its group is taken, and a stop at that edge wins and nothing
+    // is counted. A one-group body is in START by then, since its only group closed the capture.
+    if ((state == CAPTURE || state == START) && capture_edge + 2 >= cycle + 2) begin
       if (verbose)
         $display("model %0d: capture in record %0d never starts", now, current);
       captures--;

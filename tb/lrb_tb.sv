@@ -2018,8 +2018,33 @@ module lrb_tb;
       run_program(3000);
       drain(300);
     end
+    check_flush_at_start_decision();
     check_counters("flush");
     check_flush_in_every_record_order();
+  endtask
+
+  // A one-group body met by a flush at its start decision. The loop start group, which also closes
+  // the capture, is taken at one edge and the flush is driven in the cycle after it, so the flush is
+  // sampled at the edge that decides the start. The flush wins, so no capture starts and neither
+  // CAPTURES nor ABORTS counts. Without a kill the flush still names the oldest session with no
+  // closing branch, which must not be the record whose start it denies.
+  task automatic check_flush_at_start_decision();
+    int start;
+    clear_program();
+    add_loop(2, 8);
+    add_straight(1);
+    add_loop(2, 8);
+    add_straight(2);
+    start_program();
+    start = cycle;
+    while (!(model.state == lrb_model::START && model.capture_edge == cycle) && cycle - start < 3000)
+      @(negedge clk);
+    if (cycle - start >= 3000)
+      fail("flush at the start decision: the one-group body started no capture");
+    flush_now(0, 0, 3);
+    run_program(3000);
+    drain(300);
+    check_counters("flush at the start decision of a one-group body");
   endtask
 
   // A killing flush ends the named record and the records younger than it, whatever the record
