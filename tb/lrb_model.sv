@@ -1301,7 +1301,13 @@ class lrb_model;
       $display("model %0d: session %0d retires", now, session);
   endfunction
 
-  // the oldest live session that has no closing branch in the core, which a flush must name
+  // A core knows a session by the loop fields of its replayed micro-ops, so it can name a live record
+  // only once the record's replay has started, never during its capture or session start.
+  function bit nameable(int r);
+    return records[r].live && !(r == current && (state == CAPTURE || state == START));
+  endfunction
+
+  // the oldest session that has no closing branch in the core, which a flush must name
   function int oldest_without_branch();
     int pick = -1;
     for (int i = 0; i < checkpoints; i++) begin
@@ -1310,7 +1316,7 @@ class lrb_model;
       serial = records[i].serial;
       count = (branches_open.exists(serial) ? branches_open[serial] : 0)
             + (branches_committed.exists(serial) ? branches_committed[serial] : 0);
-      if (records[i].live && count == 0 && (pick < 0 || records[i].age < records[pick].age))
+      if (nameable(i) && count == 0 && (pick < 0 || records[i].age < records[pick].age))
         pick = i;
     end
     return pick;

@@ -831,6 +831,16 @@ module lrb_tb;
     end
   endfunction
 
+  // live sessions that a core can name in a flush
+  function automatic int named_sessions();
+    int count;
+    count = 0;
+    for (int r = 0; r < CHECKPOINTS; r++)
+      if (model.nameable(r))
+        count++;
+    return count;
+  endfunction
+
   // branch unit drive: flushes first, then one resolution, then retires
 
   function automatic void branch_drive();
@@ -848,11 +858,24 @@ module lrb_tb;
     if (flush_request) begin
       int orphan;
       flush_request = 0;
+      if (flush_kill && flush_session < 0) begin
+        flush_kill = 0;
+        flush_session = 0;
+        if (named_sessions() != 0) begin
+          do
+            flush_session = draw_range(ENVIRONMENT_DRAWS, CHECKPOINTS - 1, 0);
+          while (!model.nameable(flush_session));
+          flush_kill = 1;
+        end
+      end
       orphan = model.oldest_without_branch();
       if (orphan >= 0 && (!flush_kill || model.records[orphan].age < model.records[flush_session].age)) begin
         flush_kill = 1;
         flush_session = orphan;
       end
+      if (flush_kill && !model.nameable(flush_session))
+        fail($sformatf("flush kills record %0d, which is no session that a core can name (live %0h, state %0d, record %0d)",
+                       flush_session, model.live_mask(), model.state, model.current));
       bru_flush_valid = 1;
       bru_flush_kill = flush_kill;
       bru_flush_session = 2'(flush_session);
@@ -2791,7 +2814,6 @@ module lrb_tb;
     while (traffic_on) begin
       int gap;
       int target;
-      int session;
       bit kill;
       gap = draw_range(FLUSH_DRAWS, flush_gap_high, flush_gap_low);
       while (gap > 0 && traffic_on) begin
@@ -2800,18 +2822,13 @@ module lrb_tb;
       end
       if (!traffic_on || decoder_mode == DONE)
         break;
-      kill = 0;
-      session = 0;
-      if (model.live_mask() != 0 && draw_range(FLUSH_DRAWS, 1, 0)) begin
-        do
-          session = draw_range(FLUSH_DRAWS, CHECKPOINTS - 1, 0);
-        while (!model.records[session].live);
-        kill = 1;
-      end
+      // The session to kill is picked where the flush is driven, since a session can end
+      // between here and there.
+      kill = named_sessions() != 0 && draw_range(FLUSH_DRAWS, 1, 0);
       target = segment + draw_range(FLUSH_DRAWS, 1, 0);
       if (target > program_kind.size())
         target = program_kind.size();
-      flush_now(kill, session, target);
+      flush_now(kill, -1, target);
     end
   endtask
 
