@@ -242,3 +242,129 @@ field that differs. Restores that meet a capture start were not searched for,
 since the model's stop rule is shared with flushes and no seed's failure
 pointed there. Seeds beyond 1,000 in Verilator and beyond 200 in the project's
 simulator were not run.
+
+The corrected bench
+-------------------
+
+After this record was committed the bench changed in four commits, each for
+one finding. Nothing in the RTL changed.
+
+==================================================== ===============================================
+Change                                               Finding it answers
+==================================================== ===============================================
+Stimulus from the bench's own generator (splitmix64) The two simulators gave one seed different
+with one stream for each process that draws (the     stimulus, and the environment's draws did not
+main run, the falling-edge environment, the random   follow ``+seed`` (the run record on seed 1 in
+flushes and the register reads), each seeded from    the project's simulator)
+``+seed``. Draws that one call made in an argument
+order the language leaves free are taken one
+statement each.
+The environment and the AHB master act on copies     The race between ``run_program``'s write of
+of the clocks that fall later in the same time       ``decoder_mode`` and the decoder process at one
+step, so that a test's writes at a falling edge      falling edge (same record). Flush and AHB
+reach them at that edge, and the random episode      requests had the same race.
+ends its traffic after the edge.
+The model's stop rule takes back a start that is     Cause 1 (model)
+still undecided in ``START`` as well as in
+``CAPTURE``, and the ``flush`` run gains a directed
+one-group body with a flush at its start decision,
+followed by a counter check.
+A killing flush names only a session whose replay    Cause 2 (bench)
+has started, picked in the cycle that drives it,
+and the flush task's oldest session with no closing
+branch skips a record in capture or session start.
+Every flush that kills checks that its record is
+such a session.
+==================================================== ===============================================
+
+The ``resets`` run still draws its wait before the overlapping resets from
+each simulator's own generator, since that run is not part of this change, so
+it is the one run that differs between the simulators (2,314 cycles in
+Verilator and 2,412 in the project's simulator). Every other run now gives the
+same cycle count in both.
+
+Each cause's check fails without its fix. On release 1.4's bench with only
+the two checks added, the ``flush`` run in the project's simulator fails on
+both: ``flush kills record 0, which is no session that a core can name (live
+1, state 1, record 0)`` from cycle 59, and ``flush at the start decision of a
+one-group body: CAPTURES 10, expected 11``. On the corrected bench with the
+model's old stop rule put back, the ``flush`` run fails with the same counter
+lines, and with the old choice of the oldest session with no closing branch it
+fails on the kill check from cycle 59. The corrected bench passes both.
+These probes ran in the project's simulator only.
+
+Regression on the corrected bench
+---------------------------------
+
+The same two targets ran again on ``439a4df`` (release 1.4's RTL, the
+corrected bench), over the same seed ranges.
+
+============= ======== ================ ================ ================ ===============
+Simulator     Seeds    Failing, 1.4     Failing,         Wall time (build) Run time,
+                       bench            corrected bench  corrected bench  corrected bench
+============= ======== ================ ================ ================ ===============
+Verilator     1-1,000  107              0                1,413 s (353 s)  4,233 s
+Project's     1-200    22               0                142 s            566 s
+============= ======== ================ ================ ================ ===============
+
+No seed failed, hung or ended without a verdict, so there was nothing new to
+trace. For seeds 1 to 200, the two simulators now print the same counter line
+and the same ``FIGURE cycles`` for every seed (for seed 1: ``captures 1079,
+aborts 150, sessions 929, restores 301``, 71,398 cycles), so a seed is one
+stimulus in both. The Verilator regression shared the machine with a mutant
+run for part of its time, so its run time is an upper bound. A seed now takes
+up to 6.6 s, against 5.3 s before.
+
+Time of the checks
+------------------
+
+The twelve runs of the top's design description, run one after another in the
+sign-off command's Verilator build (``+verilator+seed+1``), took:
+
+============================ ============================ ============================
+Run                          1.4 bench: cycles, seconds   Corrected bench: cycles,
+                                                          seconds
+============================ ============================ ============================
+``workload``                 1,048, 0.07                  1,042, 0.08
+``bodies``                   7,820, 0.49                  7,812, 0.56
+``mispredict``               4,968, 0.31                  4,964, 0.36
+``tags``                     15,012, 0.94                 15,010, 1.06
+``flush``                    1,850, 0.12                  1,968, 0.14
+``credits``                  674, 0.05                    672, 0.05
+``registers``                4,754, 0.38                  4,744, 0.44
+``resets``                   2,472, 0.15                  2,314, 0.16
+``random`` seeds 1 to 4      208,534, 12.93               226,202, 15.94
+All twelve                   15.4 s                       18.8 s
+============================ ============================ ============================
+
+The directed check of cause 1 adds 118 cycles to ``flush`` (about 0.02 s),
+and the kill check costs one comparison a flush. Most of the 3.4 s comes from
+the new draws of the four random seeds (17,668 more cycles) and from the late
+clock copies, which cost about 13% more time a cycle in the directed runs.
+All twelve runs stay under the 40 s that the sign-off command allows them
+together. In CI the bench, coverage and mutant checks repeat these runs, so
+they grow by about the same fifth. On the corrected bench the top's bench
+check took 75 s, its coverage 118 s and its mutant check 812 s with four jobs,
+beside the Verilator regression. We have no like-for-like CI time of 1.4's
+bench, since its checks ran here only beside other jobs.
+
+Bench checks, coverage and mutants
+----------------------------------
+
+The sign-off command's function checks ran on the corrected bench
+(``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``
+at ``439a4df``) and, for comparison, on release 1.4's bench in a copy of
+``36306a7`` (the same without ``lock``, which needs the project's own place).
+
+============================== ================== ================== ================== ==================
+Figure                         Top, 1.4 bench     Top, corrected     Lane, 1.4 bench    Lane, corrected
+============================== ================== ================== ================== ==================
+bench, all runs                pass (16 items)    pass (16 items)    pass (11 items)    pass (11 items)
+lines, branches covered        98.76%, 97.96%     98.76%, 97.96%     100%, 100%         100%, 100%
+mutants, default draw          93.3%, 85%         93.3%, 85%         100%, 90%          100%, 90%
+============================== ================== ================== ================== ==================
+
+Mutants are given as all and control. In the default draw every mutant has
+the same verdict on both benches at both levels (at the top 44 caught, 5
+survived, 3 equivalent, 2 set aside, 1 hung; at the lane 48 caught and 2
+survived), so every mutant that 1.4's bench killed there is still killed.
