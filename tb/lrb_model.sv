@@ -1162,8 +1162,9 @@ class lrb_model;
     was_replaying = 0;
     if (state == START)
       start_stopped_e0 = cycle + 1;
-    // the start is decided two edges after its group is taken; a stop at that edge wins and nothing is counted
-    if (state == CAPTURE && capture_edge + 2 >= cycle + 2) begin
+    // The start is decided two edges after its group is taken, and a stop at that edge wins and nothing
+    // is counted. A one-group body is in START by then, since its only group closed the capture.
+    if ((state == CAPTURE || state == START) && capture_edge + 2 >= cycle + 2) begin
       if (verbose)
         $display("model %0d: capture in record %0d never starts", now, current);
       captures--;
@@ -1300,7 +1301,13 @@ class lrb_model;
       $display("model %0d: session %0d retires", now, session);
   endfunction
 
-  // the oldest live session that has no closing branch in the core, which a flush must name
+  // A core knows a session by the loop fields of its replayed micro-ops, so it can name a live record
+  // only once the record's replay has started, never during its capture or session start.
+  function bit nameable(int r);
+    return records[r].live && !(r == current && (state == CAPTURE || state == START));
+  endfunction
+
+  // the oldest session that has no closing branch in the core, which a flush must name
   function int oldest_without_branch();
     int pick = -1;
     for (int i = 0; i < checkpoints; i++) begin
@@ -1309,7 +1316,7 @@ class lrb_model;
       serial = records[i].serial;
       count = (branches_open.exists(serial) ? branches_open[serial] : 0)
             + (branches_committed.exists(serial) ? branches_committed[serial] : 0);
-      if (records[i].live && count == 0 && (pick < 0 || records[i].age < records[pick].age))
+      if (nameable(i) && count == 0 && (pick < 0 || records[i].age < records[pick].age))
         pick = i;
     end
     return pick;
