@@ -368,3 +368,70 @@ Mutants are given as all and control. In the default draw every mutant has
 the same verdict on both benches at both levels (at the top 44 caught, 5
 survived, 3 equivalent, 2 set aside, 1 hung; at the lane 48 caught and 2
 survived), so every mutant that 1.4's bench killed there is still killed.
+
+At seed 7 (``--only lock,design,bench,mutants --seed 7``) the top's draw is
+not the same on both benches. Release 1.4's bench catches 45 of its mutants
+and the corrected bench 43, with all 26 of 30 and 17 of 20 control against
+27 and 18, so the corrected bench passes the bars but falls below 1.4's
+rates. Two mutants that 1.4's bench killed now survive:
+
+* No. 109 (control), ``core_ready_sync`` inverted in the ``HANDSHAKE`` branch
+  of ``ahb_hreadyout``'s logic in the AHB slave. 1.4's bench killed it only in
+  ``random`` seed 1, with ``CAPTURES 435, expected 436``. Run again with
+  ``+verbose``, that run has a one-group start flushed at cycle 26186 before
+  the mismatch, so the kill was cause 1: the mutant moved the register
+  traffic, the racy bench moved its stimulus with it, and the model fault
+  failed the run. The mutant's own effect, a data phase held one ``hclk``
+  cycle longer, passes the ``registers`` run, whose wait-state check allows
+  5 or 6 cycles as the interface does. A check that catches it needs the
+  exact count for each phase of the clocks, which the interface does not
+  give. It stays a survivor.
+* No. 6 (all), ``table_written[17]`` inverted where lane 7's map reads it.
+  1.4's bench killed it in ``random`` seed 4 on a replayed source of ``r17``
+  in pair mode (``source 0 (r17) tag 266, expected 142``), a real detection.
+  The corrected bench's seeds 1 to 4 draw other bodies and never replay such
+  a source in lane 7. The loss comes from the new draws, and no directed case
+  for it was added.
+
+At seed 11 the top's draw loses two more. Both benches catch 27 of 30 in
+all, but in control the corrected bench catches 16 of 20 against 18 (80%
+against 90%, with the bar at 70%):
+
+* No. 105, ``replay_restore`` inverted in ``dec_ready``'s logic, which holds
+  ``dec_ready`` low one cycle longer where a restore ends a replay. 1.4's bench
+  killed it only in ``random`` seed 1 through cause 1 (a one-group start
+  flushed at cycle 46189, then ``CAPTURES 594, expected 595``). The decoders
+  wait out the redirect's quiet cycles at that point, so no check sees the
+  late ``dec_ready``.
+* No. 97, ``beat_select[2]`` inverted in lane 6's offset table load. 1.4's
+  bench killed it in ``random`` seed 1 on a replayed source (``source 0 (r21)
+  tag 152, expected 369``), a real detection that the new draws do not repeat.
+
+=================== ================== ================== ================== ==================
+Mutant draw         Top, 1.4 bench     Top, corrected     Lane, 1.4 bench    Lane, corrected
+=================== ================== ================== ================== ==================
+default             93.3%, 85%         93.3%, 85%         100%, 90%          100%, 90%
+seed 7              90%, 90%           86.7%, 85%         90%, 85%           90%, 85%
+seed 11             90%, 90%           90%, 80%           90%, 90%           90%, 90%
+=================== ================== ================== ================== ==================
+
+The lane's draws at seeds 7 and 11 give every mutant the same verdict on
+both benches. So of the mutants that 1.4's bench killed in the six draws,
+four survive on the corrected bench, all at the top: nos. 109 and 105, whose
+only kill was the model fault of cause 1, and nos. 6 and 97, which 1.4's
+random draws reached and the new ones do not. Every draw still passes the
+sign-off command's bars, but the top's control rate at seeds 7 and 11 is
+below 1.4's, which the plan for this release does not allow. This is left
+open. Directed cases for nos. 6 and 97 (a replayed source in lanes 6 and 7
+that the mutated table bit misreads) would restore the two real kills.
+
+Not run
+-------
+
+The gate-level runs of the bench (``gatesim``) were not run, since no
+netlist was built here, and neither was the full ``make signoff``. The
+overlap sweep of the ``resets`` run is not part of this change, and that run
+still draws from each simulator's own generator. The checks' failures without
+their fixes were shown in the project's simulator only. The pending row
+``bench_random_capture_stop`` was removed at ``439a4df``, after seed 1 passed
+in both simulators.
