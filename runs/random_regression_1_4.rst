@@ -299,13 +299,13 @@ Regression on the corrected bench
 The same two targets ran again on ``439a4df`` (release 1.4's RTL, the
 corrected bench), over the same seed ranges.
 
-============= ======== ================ ================ ================ ===============
+============= ======== ================ ================ ================= ===============
 Simulator     Seeds    Failing, 1.4     Failing,         Wall time (build) Run time,
-                       bench            corrected bench  corrected bench  corrected bench
-============= ======== ================ ================ ================ ===============
-Verilator     1-1,000  107              0                1,413 s (353 s)  4,233 s
-Project's     1-200    22               0                142 s            566 s
-============= ======== ================ ================ ================ ===============
+                       bench            corrected bench  corrected bench   corrected bench
+============= ======== ================ ================ ================= ===============
+Verilator     1-1,000  107              0                1,413 s (353 s)   4,233 s
+Project's     1-200    22               0                142 s             566 s
+============= ======== ================ ================ ================= ===============
 
 No seed failed, hung or ended without a verdict, so there was nothing new to
 trace. For seeds 1 to 200, the two simulators now print the same counter line
