@@ -6,11 +6,9 @@ second fabric cycle after the fabric reset, 0.75 or 1.75 fabric cycles after the
 the interface's transfer outcomes give ERROR, because the synchronizer's reset value of 1 shows a flag that the
 core has not raised.
 
-diff --git a/rtl/lrb_ahb_slave.sv b/rtl/lrb_ahb_slave.sv
-index 8a214d4..2d024e5 100644
 --- a/rtl/lrb_ahb_slave.sv
 +++ b/rtl/lrb_ahb_slave.sv
-@@ -51,9 +51,10 @@ module lrb_ahb_slave
+@@ -51,9 +51,10 @@
    logic launch;
    logic finish;
  
@@ -24,7 +22,7 @@ index 8a214d4..2d024e5 100644
    lrb_sync #(
      .RESET_VALUE(1'b1)
    ) u_acknowledge_sync (
-@@ -63,11 +64,13 @@ module lrb_ahb_slave
+@@ -63,11 +64,13 @@
      .q(acknowledge_sync)
    );
  
@@ -42,11 +40,9 @@ index 8a214d4..2d024e5 100644
      .d(core_ready),
      .q(core_ready_sync)
    );
-diff --git a/tb/lrb_tb.sv b/tb/lrb_tb.sv
-index f4a794c..6e031c9 100644
 --- a/tb/lrb_tb.sv
 +++ b/tb/lrb_tb.sv
-@@ -2342,10 +2342,104 @@ module lrb_tb;
+@@ -2440,10 +2440,104 @@
      model.set_tag_wait(32'h21);
    endtask
  
@@ -151,7 +147,7 @@ index f4a794c..6e031c9 100644
      set_control(1, 0);
      build_loop(0, 8'h91, 4, 3, 0, ALIGNED);
  
-@@ -2462,6 +2556,39 @@ module lrb_tb;
+@@ -2560,6 +2654,39 @@
        expect_register(8'h00, 32'h5, "CTRL after both resets");
        expect_register(8'h0C, 32'h0000_0008, "STATUS after both resets");
      end

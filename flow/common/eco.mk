@@ -3,7 +3,8 @@
 # The RTL and bench stay release 1.4's, so that the flow still builds 1.4's
 # routed databases (make eco-base). The fixes are patches in eco/, applied in
 # name order to a copy of rtl/ and tb/ in build/eco, and the design
-# descriptions there name the copies.
+# descriptions there name the copies. A hunk may stand at another line, but
+# its context must match exactly.
 ECO_PATCHES := $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
 ECO_TREE := $(BUILD)/eco
 ECO_DESIGNS := $(ECO_TREE)/designs/lrb_lane.json $(ECO_TREE)/designs/lrb_top.json
@@ -15,9 +16,9 @@ $(ECO_DESIGNS) &: $(ECO_PATCHES) $(ECO_SOURCES) $(FLOW_ROOT)/flow/common/eco_des
 	mkdir -p $(ECO_TREE)/designs
 	cp -r $(FLOW_ROOT)/rtl $(FLOW_ROOT)/tb $(ECO_TREE)/
 	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -N -d $(ECO_TREE) -i $$patch || exit 1; \
+	  patch -p1 -s -N -F 0 --no-backup-if-mismatch -d $(ECO_TREE) -i $$patch || exit 1; \
 	done
-	! find $(ECO_TREE)/rtl $(ECO_TREE)/tb -name '*.rej' -o -name '*.orig' | grep .
+	! find $(ECO_TREE)/rtl $(ECO_TREE)/tb -name '*.rej' | grep .
 	for level in lrb_lane lrb_top; do \
 	  $(PYTHON) $(FLOW_ROOT)/flow/common/eco_design.py $(FLOW_ROOT)/designs/$$level.json \
 	    build/eco $(ECO_TREE)/designs/$$level.json || exit 1; \
@@ -94,3 +95,19 @@ lrb_top-eco-picture:
 	  PICTURE=$(FLOW_ROOT)/doc/images/lrb_top_eco.png \
 	  LEFS="$(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $(lrb_top_MACRO_LEFS)" \
 	  $(OPENROAD) -no_splash -gui $(FLOW_ROOT)/flow/lrb_top/eco_picture.tcl
+
+# The patch's check with release 1.4's RTL put back: the resets run's sweep
+# of overlapping resets must fail on 1.4's ready synchronizer with a read
+# answered OKAY before the slave could see the flag.
+ECO_UNFIXED := $(BUILD)/eco_unfixed
+.PHONY: eco-check-test
+eco-check-test: eco-tree
+	rm -rf $(ECO_UNFIXED)
+	mkdir -p $(ECO_UNFIXED)
+	sed 's#"build/eco/rtl/#"rtl/#' $(ECO_TREE)/designs/lrb_top.json > $(ECO_UNFIXED)/lrb_top.json
+	! grep -q build/eco/rtl $(ECO_UNFIXED)/lrb_top.json
+	! $(MAKE) --no-print-directory regression-verilator REGRESSION_DESIGN=$(ECO_UNFIXED)/lrb_top.json \
+	  REGRESSION_ROOT=$(FLOW_ROOT) REGRESSION_TEST=resets REGRESSION_VERILATOR_FIRST=1 REGRESSION_VERILATOR_LAST=1 \
+	  REGRESSION_OUT=$(ECO_UNFIXED)/run > $(ECO_UNFIXED)/run.log 2>&1
+	grep -q "overlap sweep: .*OKAY, expected ERROR" $(ECO_UNFIXED)/run/verilator/logs/*
+	@echo "the overlap sweep failed on release 1.4's RTL, as expected"
