@@ -218,6 +218,17 @@ earliest in the second cycle after that, and AHB transfers get ERROR until
 the core's ready flag has crossed. ``test_mode`` bypasses both synchronizers
 and must be held at 0 in functional operation.
 
+Release 1.5 changes what the AHB port answers when the two resets overlap.
+The fabric side's synchronizer of the core's ready flag had a reset to 1, so
+a fabric reset that ended up to two fabric cycles after the flag rose let
+the slave see the flag at once, and a read there got OKAY with the right
+data. The interface gives ERROR for a transfer before the slave sees the flag,
+and 1.5 answers ERROR: the synchronizer has no reset and follows the core's
+flag through ``hresetn``. After ``hresetn`` alone every answer is 1.4's. The
+synchronizer's value is known only once both clocks have run through the
+resets, as the rule above requires (run record *Overlapping resets against
+the interface*).
+
 Requirements on the core
 ------------------------
 
@@ -260,6 +271,18 @@ The branch unit:
 * sends ``bru_flush_valid`` on every core flush, with ``bru_flush_kill`` and
   ``bru_flush_session`` naming the oldest session that has no surviving closing
   branch.
+
+A kill that names a record which never became a session is outside the
+interface. The core learns a session only from the loop fields of replayed
+micro-ops, so it can't name, for example, a record whose capture start the
+same flush denies. Release 1.5 answers such a kill as 1.4 did: the kill
+follows the free record's age row, which is left from the last time the
+record was held, and frees every live record that the row marks as younger.
+A live session can then be lost, and its next capture takes another record
+than the core expects (run record *Random regression of release 1.4*, cause
+2, seed 18). A kill that names a free record will free nothing once the
+session logic changes in a release of the base layers, which a change in
+metal can't give.
 
 Control registers
 -----------------
@@ -324,8 +347,9 @@ The power was taken by the sign-off command at the typical corner, with the
 activity of the testbench's workload run (sustained replay of a four-micro-op
 loop with all lanes emitting and all map copies updating). From release 1.4
 the activity is counted only at the peak, the steady state of the first
-replay session, which is cycles 835 to 895 of the sign-off's run, or 889.5 to
-954.5 ns. Releases 1.0 to 1.3 counted the whole run, most of it outside
+replay session, which is cycles 830 to 890 of the sign-off's run on release
+1.5's bench, or 884.2 to 949.2 ns (cycles 835 to 895 on 1.4's bench, whose
+replay started five cycles later). Releases 1.0 to 1.3 counted the whole run, most of it outside
 replay (120 of its 1,067 cycles in 1.3), so their figures are run averages.
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Since release 1.3 power and IR are judged in ``func938``, the

@@ -1343,8 +1343,9 @@ The requirement allows 3% per rail at 1.25 times the peak workload's power,
 and the peak is sustained replay. Power and IR are therefore judged in the
 steady state of the first replay session, the window of the testbench's
 throughput figure. In the workload run with Verilator's seed 1, which the
-sign-off's power check uses, that is cycles 835 to 895, or 889.5 to 954.5 ns
-at the simulated period of 1.066 ns.
+sign-off's power check uses, that is cycles 830 to 890, or 884.2 to 949.2 ns
+at the simulated period of 1.066 ns. Release 1.4's bench replayed five cycles
+later, and its window was cycles 835 to 895 (889.5 to 954.5 ns).
 
 Static drop scales with current, so at the peak's own power the whole design
 may drop 3% / 1.25 = 2.4%. The drops of the two levels add, and we share them

@@ -40,14 +40,15 @@ model = ["tb/models/fakeram_32x46.sv"]
 # The window is the peak: the steady state of the first replay session, the
 # bench's own throughput window (run_workload takes the middle half of the
 # replay cycles, low = first + (last - first) / 4, high = last - (last - first) / 4).
-# With +verilator+seed+1 the loop replays from cycle 806 to 925, so the window
-# is cycles 835 to 895, 61 cycles. The simulated period is 1.066 ns (half
-# periods round to 533 ps), so posedge 835 is at 889.577 ns and posedge 896
-# at 954.603 ns.
+# With +verilator+seed+1 the loop replays from cycle 801 to 920 on release
+# 1.5's bench (806 to 925 on 1.4's, whose window was 835 to 895), so the
+# window is cycles 830 to 890, 61 cycles. The simulated period is 1.066 ns
+# (half periods round to 533 ps), so posedge 830 is at 884.247 ns and posedge
+# 891 at 949.273 ns.
 [power]
 workload = "+test=workload +period_ns=1.0666"
-from_ns = 889.5
-to_ns = 954.5
+from_ns = 884.2
+to_ns = 949.2
 
 [[allow]]
 what = "unread_input"

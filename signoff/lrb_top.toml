@@ -55,14 +55,15 @@ gds = "build/views/lrb_bump.gds"
 # Power is judged in func938, so the workload runs the core clock at its
 # period; the fabric clock keeps 2.5 ns. One feed point a bump pad, on M9 over
 # the V8 via nearest its centre.
-# The window is the peak, the same as the lane's: cycles 835 to 895 of the
-# workload run, the middle half of the first replay session (replay from
-# cycle 806 to 925, the bench's throughput window), posedge 835 at 889.577 ns
-# and posedge 896 at 954.603 ns at the simulated period of 1.066 ns.
+# The window is the peak, the same as the lane's: cycles 830 to 890 of the
+# workload run on release 1.5's bench, the middle half of the first replay
+# session (replay from cycle 801 to 920, the bench's throughput window),
+# posedge 830 at 884.247 ns and posedge 891 at 949.273 ns at the simulated
+# period of 1.066 ns.
 [power]
 workload = "+test=workload +period_ns=1.0666"
-from_ns = 889.5
-to_ns = 954.5
+from_ns = 884.2
+to_ns = 949.2
 sources.VDD = [["M9", 32.756, 34.320], ["M9", 132.756, 34.320], ["M9", 232.756, 34.320], ["M9", 332.756, 34.320], ["M9", 432.756, 34.320], ["M9", 532.756, 34.320], ["M9", 82.756, 88.320], ["M9", 182.756, 88.320], ["M9", 282.756, 88.320], ["M9", 382.756, 88.320], ["M9", 482.756, 88.320], ["M9", 582.756, 88.320]]
 sources.VSS = [["M9", 82.756, 37.320], ["M9", 182.756, 37.320], ["M9", 282.756, 37.320], ["M9", 382.756, 37.320], ["M9", 482.756, 37.320], ["M9", 582.756, 37.320], ["M9", 32.756, 85.320], ["M9", 132.756, 85.320], ["M9", 232.756, 85.320], ["M9", 332.756, 85.320], ["M9", 432.756, 85.320], ["M9", 532.756, 85.320]]
 
