@@ -279,6 +279,8 @@ module lrb_tb;
   int ahb_wait = 0;
   bit ahb_error_first = 0;
   int fabric_reset_edges = 0;
+  bit ahb_after_reset = 1;
+  bit ahb_timed = 0;
 
   function automatic void fail(string text);
     model.mismatch(text);
@@ -1097,6 +1099,17 @@ module lrb_tb;
     end
   end
 
+  // The interface gives the wait states of a transfer in normal operation. The first transfer
+  // after either reset is left out, because the slave may first settle a handshake from before it.
+  always @(negedge rst_n or negedge hresetn)
+    ahb_after_reset = 1;
+
+  function automatic void check_wait_states(int low);
+    if (ahb_timed && (low < 5 || low > 6))
+      fail($sformatf("AHB transfer to %02h held ahb_hreadyout low for %0d cycles, the interface gives 5 or 6",
+                     ahb_address[7:0], low));
+  endfunction
+
   // AHB-Lite master on the fabric clock
   always @(negedge hclk_late) begin
     if (!hresetn) begin
@@ -1129,6 +1142,8 @@ module lrb_tb;
             ahb_hsize <= ahb_size;
             ahb_state = 1;
             ahb_wait = 0;
+            ahb_timed = !ahb_after_reset;
+            ahb_after_reset = 0;
           end
         1: begin
           ahb_hsel <= 0;
@@ -1140,6 +1155,7 @@ module lrb_tb;
               fail("AHB ERROR response without its first cycle");
             ahb_error_first = 1;
           end else if (ahb_hreadyout) begin
+            check_wait_states(0);
             ahb_rdata = ahb_hrdata;
             ahb_done = 1;
             ahb_state = 0;
@@ -1153,6 +1169,8 @@ module lrb_tb;
             if (ahb_error_first && !ahb_hresp)
               fail("AHB ERROR response not held for its second cycle");
             ahb_error = ahb_hresp;
+            if (!ahb_hresp)
+              check_wait_states(ahb_wait);
             ahb_rdata = ahb_hrdata;
             ahb_done = 1;
             ahb_state = 0;
@@ -1476,6 +1494,40 @@ module lrb_tb;
     end
   endtask
 
+  // Every lane's map copy must give every register, written by the body or a live-in. Body k of n
+  // micro-ops writes k + 64p/n in slot p, and slot p reads its own destination and that of the slot
+  // after it, both carried from the previous iteration, and one register that the body leaves
+  // alone. Over k = 0 to 63 every slot reads every register in both ways. Bodies of four run in
+  // pair rows, where lanes 4 to 7 take a carried source from the offset table.
+  task automatic check_map_reads(int n);
+    int stride;
+    stride = 64 / n;
+    for (int chunk = 0; chunk < 4; chunk++) begin
+      clear_program();
+      for (int i = 0; i < 16; i++) begin
+        int k;
+        k = 16 * chunk + i;
+        loop_n[i] = n;
+        loop_misalign[i] = ALIGNED;
+        for (int p = 0; p < n; p++) begin
+          int written;
+          int next_written;
+          written = (k + stride * p) % 64;
+          next_written = (k + stride * ((p + 1 < n) ? p + 1 : p)) % 64;
+          loop_body[i][p] = make_uop(mix(i, p, k + 64 * n), 1, written, 1, next_written, 1, (written + stride / 2) % 64,
+                                     1, written, p == 0, p == n - 1, (n == 4 ? 8'h80 : 8'hC0) + k);
+        end
+        add_loop(i, 5);
+        add_straight(1);
+        add_loop(i, 5);
+        add_straight(1);
+      end
+      run_program(8000);
+      drain(300);
+      check_counters($sformatf("map reads, bodies of %0d, part %0d", n, chunk));
+    end
+  endtask
+
   task automatic run_bodies();
     int sizes[10] = '{1, 2, 3, 4, 8, 9, 12, 16, 24, 256};
     int dests[10] = '{0, 1, 3, 3, 5, 8, 9, 12, 10, 100};
@@ -1512,6 +1564,8 @@ module lrb_tb;
     check_counters("bodies");
     if (model.aborts < 6)
       fail($sformatf("bodies: %0d aborts, the 257-micro-op body and the misaligned passes must abort", model.aborts));
+    check_map_reads(4);
+    check_map_reads(8);
   endtask
 
   task automatic run_mispredict();
@@ -2541,7 +2595,7 @@ module lrb_tb;
       add_loop(0, 30);
       add_straight(3);
       start_program();
-      wait_cycles($urandom_range(200, 20));
+      wait_cycles(draw_range(MAIN_DRAWS, 200, 20));
       fork
         core_reset(4);
         fabric_reset(3);
