@@ -42,7 +42,7 @@ core has not raised.
    );
 --- a/tb/lrb_tb.sv
 +++ b/tb/lrb_tb.sv
-@@ -2440,10 +2440,104 @@
+@@ -2494,10 +2494,104 @@
      model.set_tag_wait(32'h21);
    endtask
  
@@ -147,7 +147,7 @@ core has not raised.
      set_control(1, 0);
      build_loop(0, 8'h91, 4, 3, 0, ALIGNED);
  
-@@ -2560,6 +2654,39 @@
+@@ -2614,6 +2708,39 @@
        expect_register(8'h00, 32'h5, "CTRL after both resets");
        expect_register(8'h0C, 32'h0000_0008, "STATUS after both resets");
      end

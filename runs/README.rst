@@ -81,4 +81,6 @@ lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-  
 lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 lrb_lane   1c6dda4   clean      21,546 placed     +64.4    0        +3.0    61       0     3,530 cells  release_1_4.rst
 lrb_top    1c6dda4   clean      53,712 placed     +17.9    0        +8.9    1,041    0     7,033 cells  release_1_4.rst
+lrb_top    0c36cfd   ECO        53,712 placed     \-       \-       \-      \-       0     7,033 cells  eco_1_5.rst
+lrb_top    f66f2af   sign-off   53,712 placed     +17.9    0        +8.8    \-       \-    7,033 cells  eco_1_5.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
