@@ -19,7 +19,9 @@ lane (every window) and 4 at the top (302 of 806 windows), on the release
 the top (322 of 806 windows), on the release 1.3 layouts, the third pair,
 8 at the lane (every window) and 6 at the top (375 of 806 windows), and on
 the release 1.4 layouts, the fourth pair, 10 at the lane (every window) and
-4 at the top (317 of 806 windows). From release 1.4 the
+4 at the top (317 of 806 windows). The last DRC draws row is of the release
+1.5 top, changed in metal only, with 6 draws (385 of 806 windows, 482 with
+release 1.4's four). From release 1.4 the
 power behind the goals is taken at the peak (run record *Power at the peak,
 release 1.3*).
 
@@ -81,4 +83,5 @@ lrb_lane   \-        DRC draws  \-                \-       \-       \-      \-  
 lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 lrb_lane   1c6dda4   clean      21,546 placed     +64.4    0        +3.0    61       0     3,530 cells  release_1_4.rst
 lrb_top    1c6dda4   clean      53,712 placed     +17.9    0        +8.9    1,041    0     7,033 cells  release_1_4.rst
+lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

@@ -651,3 +651,157 @@ checked, 234 of them in the target: the channels, the die's edges and the
 top's wiring over lanes 3 and 4. Every window of the top region was checked.
 The four draws of the development build's top, stopped 29 minutes in, are
 not counted. Not run: further top draws beyond these four.
+
+Release 1.5
+-----------
+
+Release 1.5 changes release 1.4's routed top in its metal layers alone: two
+spare inverters of cluster 12 now drive the D pins of the core-ready
+synchronizer's two flops in ``u_ahb_slave.u_ready_sync`` (run record
+*Overlapping resets against the interface (release 1.5)*). We ran the drc
+group on the changed top of ``f66f2af``, six draws, two at a time with six
+threads each, from a copy of its layouts. The command was::
+
+    signoff run signoff/lrb_top.toml --only drc --seed N --out OUT/top_seedN -j 6
+
+===================== ======================= ==========================================
+File                  SHA-256                 Note
+===================== ======================= ==========================================
+top GDS               ``b239eb841beed8ab...`` reports of all 6 draws
+top DEF               ``1bc7f5093aadc30f...`` reports of all 6 draws
+lane GDS              ``8eebb339cbafad5d...`` release 1.4's (``625c4c55885e8ba4...``)
+                                              but for dates, by ``make gds-digest``
+base DEF              ``80e90d662b8304a8...`` release 1.4's top DEF
+===================== ======================= ==========================================
+
+The copy was taken when the change was ready, and its top GDS and DEF were
+still equal to the build's when the draws had ended.
+
+Windows that the change touches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared the changed DEF with the base, net by net and cell by cell, on
+the grid of ``drc_windows.py`` (tiles of 9.885 by 9.429 um). No cell moved,
+and the special nets are the same. Eight nets changed: the seven of the
+change list (``flow/lrb_top/eco_changes.txt``, the cluster's tie net
+``spare_12_tie_lo`` among them) and ``port_buffer_ahb_hwdata_29_net``,
+which the router moved aside in one place (an M5 segment at x = 264.108 um split by an M3 and M4 jog between
+y = 90.876 and 91.260 um). The windows that hold a changed cell or any wire
+of those nets are these seven:
+
+=========== ============================================================ ============================
+Window      What it holds                                                Checked by 1.5 draws
+=========== ============================================================ ============================
+26,8        ``net10143``                                                 5, 9, 3, 8, 0, 45
+26,9        both synchronizer flops, the two unloaded NAND2s, the new    9, 45
+            D nets, ``_04171_``, ``net10143``, the port buffer's jog
+            and the removed wires of ``_34233_`` and ``_34203_``
+26,10       ``port_buffer_ahb_hwdata_29_net``, unchanged wire            9, 0
+26,11       ``port_buffer_ahb_hwdata_29_net``, unchanged wire            5, 3
+26,12       ``port_buffer_ahb_hwdata_29_net``, unchanged wire            5
+27,8        ``net10143``, ``spare_12_tie_lo``                            5, 9, 3, 8, 0, 45
+27,9        both spare inverters, the new D nets, ``_04171_``,           5, 9, 3, 8, 0, 45
+            ``net10143``, ``spare_12_tie_lo``
+=========== ============================================================ ============================
+
+An XOR of the two GDS files, layer by layer over the whole die, found
+differences in M2 to M7 and V1 to V6 within (263.78, 84.08) to
+(273.58, 92.27) um, in windows 26,8, 26,9, 27,8 and 27,9 alone. The GDS of
+the base was the rebuilt one, equal to release 1.4's but for dates. Every
+one of the seven windows was checked by at least one 1.5 draw.
+
+Seeds
+~~~~~
+
+First we started seeds 12 and 56 on the changed top and stopped them once
+their 162 clips were cut, before the deck ran. Each cut exactly the tiles of
+its release 1.4 run, with the same window extents, so the change in metal
+kept each seed's draw. Those two starts checked nothing. The union below
+also found no window whose extent differs between a 1.4 run and a 1.5 run.
+
+The other seeds were chosen from the clips of the 17 seeds that release 1.4
+had read (seeds 0 to 13, 30, 45 and 56). Those clips were cut on 1.4's
+development build, and on the changed top the six seeds run here drew 0 to 3
+windows other than their listings (seed 45 none). Seeds 5 and 9 ran first,
+as the pair of the 13 seeds not run in 1.4 that held all seven windows of
+the change with the most target windows that 1.4 left unchecked. The next
+pairs (3 and 8, then 0 and 45) were again those with the most such windows,
+counted on the clips of the runs already made. Every run checked exactly the
+windows that its clips, read four minutes in, held.
+
+===== ======= ===== ======= ========== ============= ============
+Seed  Drawn   New   Union   Markers    Stock markers Run (s)
+===== ======= ===== ======= ========== ============= ============
+5     162     162   162     0          309,506       1,945
+9     162     60    222     0          306,236       1,955
+3     162     51    273     0          309,073       1,705
+8     162     46    319     0          308,856       1,694
+0     162     34    353     0          305,486       2,390
+45    162     32    385     0          309,548       2,367
+===== ======= ===== ======= ========== ============= ============
+
+All six passed with no marker. The stock markers fell in the same 15 rules
+in each run, those of release 1.4. Within the changed area there are four
+more stock markers than 1.4's runs gave on the same windows, all on the new
+net ``eco_ready_second_d``: two M4.S.5 at the end of its M4 wire
+(270.965, 86.33 um) and two V5.M6.AUX.2 on its two V5 cuts
+(264.108, 91.02 and 265.836, 87.18 um). Both are rules that stock blocks
+break, and the sign-off deck does not judge them.
+
+The draws ran from 20:01 to 21:43, three pairs one after another with twelve
+threads in all, beside other jobs. That is 1.7 hours of wall time and 20.1
+thread-hours, and the two stopped starts took four minutes more. To keep the
+clips on disk small, each pair's clips were compressed with gzip in place
+once it had ended, which the window count reads unchanged.
+
+By region, with release 1.4's four draws and the union of both releases:
+
+=========== ======== ============ ============ =============
+Region      Windows  1.4, 4 draws 1.5, 6 draws 1.4 and 1.5
+=========== ======== ============ ============ =============
+top         130      130          126          130
+channel     169      77           85           116
+edge        146      55           60           84
+bump        128      55           62           78
+u_lane0     78       26           27           41
+u_lane1     91       23           33           42
+u_lane2     91       19           41           51
+u_lane3     91       41           43           55
+u_lane4     91       36           48           61
+u_lane5     91       30           31           47
+u_lane6     91       30           34           52
+u_lane7     91       22           39           46
+needed      487      253          282          343
+all         806      317          385          482
+=========== ======== ============ ============ =============
+
+``make drc-windows`` with ``DRC_NEED=top,channel,edge,u_lane3,u_lane4`` on
+release 1.4's four runs and the six of release 1.5 fails::
+
+        needed      487      343   144  (top,channel,edge,u_lane3,u_lane4)
+    drc_windows: 144 of the 487 windows of top,channel,edge,u_lane3,u_lane4 were not checked: 0,0 0,1 0,2 0,4 ...
+
+The six draws added 90 of the 234 target windows that 1.4 had left
+unchecked. A union over two layouts is fair here because the two differ
+only in the four windows of the change, which 1.5 checked.
+
+Not covered
+~~~~~~~~~~~
+
+The lane was not drawn again. The top places release 1.4's lane GDS, equal
+to the file that 1.4's lane draws checked whole but for dates. At the top,
+144 target windows and 324 of the die's 806 windows were not checked by
+either release: 53 in the channels, 62 along the die's edges, 36 over lane 3
+and 30 over lane 4 (the regions overlap), and none in the top region. Among
+them are the five target windows that no seed of the 57 read in release 1.2
+draws: column 0 row 10, column 14 row 0, column 24 row 3, column 25 row 6
+and column 55 row 0. Of the eight windows with a copy of the lane's former
+marker (row 0 of columns 6, 12, 19, 25, 36, 42, 49 and 55), column 19 was
+checked by seed 12 of release 1.4 and column 49 by seed 8 here, both with
+no marker, and the other six are still unchecked at the top.
+
+Not run: a fourth pair (seeds 1 and 7 would have added about 21 target
+windows by their 1.4 clips). Free disk had fallen to 13 GB with the other
+jobs, under the 30 GB that we keep free, and the pair would have ended
+close to the time set for this work. No further seeds were read on the
+changed top beyond seeds 12 and 56.
