@@ -685,9 +685,10 @@ the grid of ``drc_windows.py`` (tiles of 9.885 by 9.429 um). No cell moved,
 and the special nets are the same. Eight nets changed: the seven of the
 change list (``flow/lrb_top/eco_changes.txt``, the cluster's tie net
 ``spare_12_tie_lo`` among them) and ``port_buffer_ahb_hwdata_29_net``,
-which the router moved aside in one place (an M5 segment at x = 264.108 um split by an M3 and M4 jog between
-y = 90.876 and 91.260 um). The windows that hold a changed cell or any wire
-of those nets are these seven:
+which the router moved aside in one place (its M5 segment at
+x = 264.108 um is split by an M3 and M4 jog between y = 90.876 and
+91.260 um). The windows that hold a changed cell or any wire of those nets
+are these seven:
 
 =========== ============================================================ ============================
 Window      What it holds                                                Checked by 1.5 draws
