@@ -82,7 +82,10 @@ release record gives the clean run's own.
   on the top: all passed. ``equiv`` proves the changed netlist equal to the
   patched RTL's synthesis (``make lrb_top-eco-synth``), and ``rtl`` to the
   patched RTL. ``frozen`` gave 0 cells added, removed, resized or moved, and
-  8 nets rerouted. The bench passed its 16 items on the patched copy.
+  8 nets rerouted: the five that the script routed again, the two NAND2
+  outputs that it removed, and ``port_buffer_ahb_hwdata_29_net``, whose wire
+  the detailed router moved around a jog in window 26,9 to make room. The
+  bench passed its 16 items on the patched copy.
 * ``--only timing,layout,lvs`` on the top (power and IR aside, which need the
   lane's run): every timing group passed with the same slack as 1.4, setup
   +17.9 ps in ``func938`` and +141.1 ps in ``func`` at SS, hold +8.8 ps at FF
@@ -95,6 +98,11 @@ release record gives the clean run's own.
 
 What was not done
 -----------------
+
+Six DRC draws on this layout checked every window that the change touches
+with no marker (run record *DRC window coverage*, release 1.5). The new net
+``eco_ready_second_d`` brings four markers in rules that stock blocks break
+too (two M4.S.5 and two V5.M6.AUX.2), which the deck does not judge.
 
 The synchronizer's flops were never on a scan chain, so the inverters are
 reached only by functional patterns, as the NAND2s were. The lane was not
