@@ -1,4 +1,4 @@
-DRC window coverage of releases 1.1 to 1.3
+DRC window coverage of releases 1.1 to 1.5
 ==========================================
 
 The sign-off deck checks a sample of each die's 10 um windows, 36 of the
