@@ -431,7 +431,146 @@ Not run
 The gate-level runs of the bench (``gatesim``) were not run, since no
 netlist was built here, and neither was the full ``make signoff``. The
 overlap sweep of the ``resets`` run is not part of this change, and that run
-still draws from each simulator's own generator. The checks' failures without
+drew from each simulator's own generator until the change in the next
+section. The checks' failures without
 their fixes were shown in the project's simulator only. The pending row
 ``bench_random_capture_stop`` was removed at ``439a4df``, after seed 1 passed
 in both simulators.
+
+Mutants that release 1.4's bench killed
+---------------------------------------
+
+Four mutants of the top that 1.4's bench killed survived the corrected bench.
+The bench then changed once more (``5ea1882``), and every draw ran again on
+the released copy, which is 1.4's RTL and this bench with
+``eco/ready_sync.patch`` applied by ``make eco-tree`` (the patch still applies
+with exact context).
+
+Cases added
+~~~~~~~~~~~
+
+============================== ============================================================ ==============
+Check                          What it drives and checks                                    Kills
+============================== ============================================================ ==============
+Map reads through every lane   In the ``bodies`` run, 64 bodies of four micro-ops (pair     top seed 7
+                               rows) and 64 of eight (single rows). Body ``k`` writes       no. 6, top
+                               register ``k + 64p/n`` in slot ``p``, and slot ``p`` reads   seed 11 no. 97
+                               its own destination and the next slot's, both carried from
+                               the previous iteration, and one register that the body
+                               leaves alone. Over the 64 bodies every slot, so every lane's
+                               map copy, reads every register both ways, and in pair rows
+                               lanes 4 to 7 take the carried sources from the offset
+                               table. Each body runs twice (train, then capture and
+                               replay), and the model checks every replayed source. The
+                               counters are checked after each group of 16 bodies.
+Wait states of every transfer  The AHB master checks that every OKAY transfer holds         none drawn
+                               ``ahb_hreadyout`` low for 5 or 6 ``hclk`` cycles, as the
+                               interface's transfer outcomes give it. The first transfer
+                               after either reset is left out, since the slave may first
+                               settle a handshake from before the reset. Only the
+                               pipelined pair was checked before.
+============================== ============================================================ ==============
+
+Each case was first seen to fail in the project's simulator on a hand-made
+copy of the mutated RTL. With no. 6 (``table_written[17]`` inverted where lane
+7's map reads it) the ``bodies`` run fails with ``replayed slot 7 body 3
+iteration 2: source 2 (r17) tag 382, expected 86``, and with no. 97
+(``beat_select[2]`` inverted in lane 6's offset table load) with ``replayed
+slot 6 body 2 iteration 2: source 1 (r16) tag 136, expected 497``. The draws
+below then caught both in their own mutated netlists, in ``test=bodies``. The
+wait-state check fails on a slave whose handshake ends one cycle late and
+whose ``ahb_hreadyout`` rises one cycle after that (``AHB transfer to 04 held
+ahb_hreadyout low for 7 cycles, the interface gives 5 or 6`` in the
+``registers`` run).
+
+The ``resets`` run now draws its wait before both resets from the bench's own
+generator (main stream, default seed 1), so all twelve runs give the same
+cycle count in both simulators (6,305 cycles for ``resets``).
+
+Mutants left
+~~~~~~~~~~~~
+
+No. 109 (top, seed 7, now at line 126 of the patched slave) inverts
+``core_ready_sync`` in ``ahb_hreadyout``'s logic in ``HANDSHAKE``, so
+``ahb_hreadyout`` rises one ``hclk`` cycle late after every handshake. The
+interface's transfer outcomes say "A well-formed transfer holds
+``ahb_hreadyout`` low for 5 or 6 ``hclk`` cycles, depending on the phase
+between the clocks, and for 6 or 7 when it follows straight on another
+transfer". With the fabric clock 0.8% slow in the ``registers`` run, whose
+phase then moves across the core clock, every timed transfer of the design
+took 5 cycles at every phase reached, and with the mutant (a hand-made copy in
+the project's simulator) every one took 6. That is inside the bound, and the
+interface gives no count for a given phase, so the new wait-state check passes
+it. The mutant stays a survivor, equivalent in use.
+
+No. 105 (top, seed 11) inverts ``replay_restore`` in ``dec_ready``'s logic, so
+``dec_ready`` stays low one cycle longer where a restore ends a replay. The
+interface's flush timing says "Every group taken at E0 or E1 is dropped,
+``dec_ready`` is low at least from E1 to E3", and the specification's recovery
+table says that ``dec_ready`` is low "from E1 to E3, as for a flush", where
+the flush table gives at E3 "``dec_ready`` may rise". Neither document gives a
+cycle by which it must rise, and no throughput figure covers the cycles after
+a restore. The mutant stays a survivor, equivalent in use.
+
+Draws
+~~~~~
+
+Each draw ran from the worktree after ``make eco-tree``:
+
+.. code-block:: text
+
+   signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants --out DIR -j 4
+   signoff run signoff/LEVEL.toml --only lock,design,bench,mutants --seed 7 --out DIR -j 4
+   signoff run signoff/LEVEL.toml --only lock,design,bench,mutants --seed 11 --out DIR -j 4
+
+============ ================ ================ ================ ================
+Draw         Top, 1.4 bench   Top, this bench  Lane, 1.4 bench  Lane, this bench
+============ ================ ================ ================ ================
+default      93.3%, 85%       93.3%, 85%       100%, 90%        100%, 90%
+seed 7       90%, 90%         90%, 85%         90%, 85%         90%, 85%
+seed 11      90%, 90%         90%, 85%         90%, 90%         90%, 90%
+============ ================ ================ ================ ================
+
+Coverage stays at 1.4's figures: 98.76% of lines and 97.96% of branches at the
+top, and 100% of both at the lane. Every group that ran passed at both
+levels.
+
+Rates are all and control, with a hung mutant counted as caught, as the
+sign-off command counts it. Every mutant's verdict was compared with 1.4's draw
+by what it changes, since the patch moves the draw inside ``lrb_ahb_slave``
+and ``lrb_sync``. Nos. 6 and 97 are caught again, in ``test=bodies``. At the
+top the default draw gives every mutant 1.4's verdict, and at seeds 7 and 11 the only kills of
+1.4 still lost are nos. 109 and 105, the two mutants left above, which 1.4's
+bench killed only through the model fault of cause 1. They keep the top's
+control rate at seeds 7 and 11 at 85%, one mutant below 1.4's 90%. The plan
+for this release asks for 1.4's rates, so this stays open, and no check the
+documents give can close it. At seed 7, 1.4's survivor no. 14 (the reset of the
+ready synchronizer's first stage stuck off, a reset that the patch removes) is
+no longer drawn, and no. 15 (the acknowledge synchronizer's first stage reset
+to 0 instead of 1) survives in its place. The lane's three draws give every
+mutant 1.4's verdict.
+
+Time
+~~~~
+
+The twelve runs of the top, one after another in the sign-off command's
+Verilator build (``+verilator+seed+1``), took 9.36 s before this change
+(``1f3d232`` with the patch) and 9.55 s after it (9.51 s and 9.67 s in a second
+pass), on a machine less loaded than for the 18.8 s above. The ``bodies`` run
+grew from 7,812 to 16,926 cycles and from 0.28 s to 0.60 s. The ``resets``
+run went from 6,227 to 6,305 cycles with its new draw. In the sign-off command the top's bench check took 174 s
+beside the lane's checks, and 82 s in the seed 7 run beside the seed 11 run.
+The whole seed 7 and seed 11 runs of the top took 1,381 s and 1,388 s with
+four jobs each, side by side, and the default run with coverage 1,035 s.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The gate-level runs and the full ``make signoff`` were not run. The effect of
+no. 109 was read from a hand-made copy of the mutated RTL in the project's
+simulator, not from the draw's own netlist, and that of no. 105 from the RTL
+and the record above, without a simulation of its own. The wait-state check
+reached only the phases that the runs' clocks give (the fabric clock at 400 MHz
+and 0.8% slow). The project's simulator ran the twelve runs once on the
+released copy, before the histogram print used for the wait-state figures was
+taken out.
