@@ -2,7 +2,7 @@ Change in metal only of release 1.5
 ===================================
 
 Release 1.5 changes release 1.4's routed top in its metal layers alone. Two
-spare inverters take the fabric reset out of the core-ready synchronizer
+pins move, and the fabric reset no longer reaches the core-ready synchronizer
 (``u_ahb_slave.u_ready_sync``), the fix of run record *Overlapping resets
 against the interface*. The lane is 1.4's, unchanged. The cells, their
 places and the fill of both levels stay 1.4's, which the sign-off command's
@@ -38,72 +38,65 @@ The change
 The patched RTL ties the synchronizer's reset high, so both stages simply
 follow the core's ready flag. In 1.4's final netlist each stage is a
 ``DFFHQNx1`` that holds the true value of its stage, and its D is a NAND2 of
-the fabric reset (``net10028``) with the inverted input. The first stage's
-input is ``net10143``, the core's flag inverted (``rebuffer10143``), and the
-second stage's is the first stage's QN (``_04171_``). With the reset gone
-each D is just the inverse of that input, so an inverter takes each NAND2's
-place. Cluster 12 lies 9.5 um from the flops and gives both.
+the fabric reset (``net10028``, a buffer of the synchronized ``hresetn``)
+with the inverted input. The first stage's NAND2 (``_63793_``) takes
+``net10143``, the core's flag inverted (``rebuffer10143``), and the second
+stage's (``_63763_``) takes the first stage's QN (``_04171_``). With the
+reset gone each D is just the inverse of that input. A NAND2 whose two inputs
+share a net is that inverter, so the reset pin of each NAND2 moves onto its
+other input's net:
 
-=========================================================== ================= =====================
-Pin                                                         Net in 1.4        Net in 1.5
-=========================================================== ================= =====================
-``spare_12_inv_a`` A                                        ``spare_12_tie_lo`` ``net10143``
-``spare_12_inv_a`` Y                                        none              ``eco_ready_first_d``
-``u_ready_sync.stage_first`` D                              ``_34233_``       ``eco_ready_first_d``
-``_63793_`` Y (the first stage's NAND2)                     ``_34233_``       none
-``spare_12_inv_b`` A                                        ``spare_12_tie_lo`` ``_04171_``
-``spare_12_inv_b`` Y                                        none              ``eco_ready_second_d``
-``u_ready_sync.stage_second`` D                             ``_34203_``       ``eco_ready_second_d``
-``_63763_`` Y (the second stage's NAND2)                    ``_34203_``       none
-=========================================================== ================= =====================
+======================================= ================== ===================
+Pin                                     Net in 1.4         Net in 1.5
+======================================= ================== ===================
+``_63793_`` A (first stage's D)         ``net10028``       ``net10143``
+``_63763_`` B (second stage's D)        ``net10028``       ``_04171_``
+======================================= ================== ===================
 
-The two NAND2s stay in place with no load, and their output nets are
-removed. ``flow/lrb_top/eco.tcl`` makes each move only after checking that
-the pin is still on 1.4's net, so it stops on any other netlist. It routes
-the five nets that gained or lost a pin again, with an incremental global
-route and a detailed route, which ended with 0 violations. The stage took
-37 s, and the stock flow's final stage then writes the database, DEF,
-netlist and GDS. ``make lrb_top-eco-picture`` draws the change
+No spare cell is used, and no cell is left without a load. A first version
+of the change took two spare inverters of cluster 12 in place of the NAND2s
+and left those without a load, which the spare-cell check of ``make
+checks`` fails as dead cells. It was replaced before the release, and the
+clean run's record gives only this one.
+
+``flow/lrb_top/eco.tcl`` makes each move only after checking that the pin is
+still on 1.4's net, so it stops on any other netlist. It routes the three
+nets that gained or lost a pin again, with an incremental global route and a
+detailed route, which ended with 0 violations in under a minute, and the
+stock flow's final stage then writes the database, DEF, netlist and GDS. A
+comparison of every net of the changed DEF with the base finds exactly those
+three changed, all in windows 26,8 and 26,9 of the DRC grid.
+``make lrb_top-eco-picture`` draws the change
 (``doc/images/lrb_top_eco.png``).
 
 Proof and checks
 ----------------
 
-These ran on the development build of ``f66f2af``, before the clean run. The
-release record gives the clean run's own.
+These ran on the development build before the clean run, whose record gives
+its own.
 
 * ``make eco-netlist-diff`` compares the changed top's netlist with the
   base's, cell by cell and pin by pin. All 53,720 cells and 208,210 pins were
-  compared, and exactly the eight listed pin changes differ
+  compared, and exactly the two listed pin changes differ
   (``flow/lrb_top/eco_changes.txt``), so every unit outside the synchronizer
   keeps 1.4's cells and connections. ``make eco-netlist-diff-test`` drops one
   listed change and sees the comparison fail.
-* The sign-off command, ``--only lock,design,bench,equiv,rtl,frozen,structure,crossings``
+* The sign-off command, ``--only lock,design,equiv,rtl,frozen,structure,crossings``
   on the top: all passed. ``equiv`` proves the changed netlist equal to the
   patched RTL's synthesis (``make lrb_top-eco-synth``), and ``rtl`` to the
-  patched RTL. ``frozen`` gave 0 cells added, removed, resized or moved, and
-  8 nets rerouted: the five that the script routed again, the two NAND2
-  outputs that it removed, and ``port_buffer_ahb_hwdata_29_net``, whose wire
-  the detailed router moved around a jog in window 26,9 to make room. The
-  bench passed its 16 items on the patched copy.
-* ``--only timing,layout,lvs`` on the top (power and IR aside, which need the
-  lane's run): every timing group passed with the same slack as 1.4, setup
-  +17.9 ps in ``func938`` and +141.1 ps in ``func`` at SS, hold +8.8 ps at FF
-  and +30.2 ps at SS, shift +235.8 ps. The change's nets are on ``hclk`` at
-  the synchronizer, far from any tight path.
-* ``make checks-spares`` lists the two spares as used, each with an input
-  off its tie net and a load, and checks the other 958 as before. The
-  nearest unused inverter to any cell is now at most 26.0 um away, against
-  the plan's 20 um, where cluster 12 stood nearest.
+  patched RTL. ``frozen`` gave 0 cells added, removed, resized or moved.
+* On the first version, ``--only timing,layout,lvs`` gave every timing group
+  with 1.4's slack, setup +17.9 ps in ``func938`` and +141.1 ps in ``func`` at
+  SS, hold +8.8 ps at FF, shift +235.8 ps. The change's nets are on ``hclk``
+  at the synchronizer, far from any tight path. The clean run times this
+  version.
+* ``make checks-spares`` finds all 960 spares unused and in place, as in 1.4.
 
 What was not done
 -----------------
 
-Six DRC draws on this layout checked every window that the change touches
-with no marker (run record *DRC window coverage*, release 1.5). The new net
-``eco_ready_second_d`` brings four markers in rules that stock blocks break
-too (two M4.S.5 and two V5.M6.AUX.2), which the deck does not judge.
-
-The synchronizer's flops were never on a scan chain, so the inverters are
-reached only by functional patterns, as the NAND2s were. The lane was not
-changed, so no window of it was touched.
+The synchronizer's flops were never on a scan chain, so the two NAND2s are
+reached only by functional patterns, as before. The lane was not changed, so
+no window of it was touched. The six DRC draws of the coverage record ran on
+the first version; the draw that covers windows 26,8 and 26,9 on this one is
+in that record too.

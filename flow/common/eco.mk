@@ -80,18 +80,18 @@ eco-netlist-diff:
 
 eco-netlist-diff-test:
 	mkdir -p $(BUILD)/checks/tests
-	grep -v '^spare_12_inv_b A' $(ECO_CHANGES) > $(BUILD)/checks/tests/eco_changes_short.txt
+	grep -v '^_63763_ B' $(ECO_CHANGES) > $(BUILD)/checks/tests/eco_changes_short.txt
 	! $(PYTHON) $(FLOW_ROOT)/flow/common/netlist_diff.py $(lrb_top_RESULTS)/6_final.v $(lrb_top_FINAL)/6_final.v \
 	  --changes $(BUILD)/checks/tests/eco_changes_short.txt
 
 # a picture of the change's cells and wires, drawn by the open tool
-ECO_INSTANCES := spare_12_inv_a spare_12_inv_b u_ahb_slave.u_ready_sync.stage_first$$_SDFF_PP1_ \
+ECO_INSTANCES := u_ahb_slave.u_ready_sync.stage_first$$_SDFF_PP1_ \
   u_ahb_slave.u_ready_sync.stage_second$$_SDFF_PP1_ _63793_ _63763_
-ECO_NETS := eco_ready_first_d eco_ready_second_d net10143 _04171_
+ECO_NETS := net10143 _04171_ _34233_ _34203_
 .PHONY: lrb_top-eco-picture
 lrb_top-eco-picture:
 	cd $(lrb_top_FINAL) && QT_QPA_PLATFORM=offscreen \
-	  ECO_INSTANCES='$(ECO_INSTANCES)' ECO_NETS='$(ECO_NETS)' ECO_AREA="258 82 276 96" \
+	  ECO_INSTANCES='$(ECO_INSTANCES)' ECO_NETS='$(ECO_NETS)' ECO_AREA="255 85 273 99" \
 	  PICTURE=$(FLOW_ROOT)/doc/images/lrb_top_eco.png \
 	  LEFS="$(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $(lrb_top_MACRO_LEFS)" \
 	  $(OPENROAD) -no_splash -gui $(FLOW_ROOT)/flow/lrb_top/eco_picture.tcl
