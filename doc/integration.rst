@@ -561,7 +561,9 @@ in a lane and 60 at the top, and they took 16.56 um2 in a lane and
 
 Releases 1.3 and 1.4 are built from the RTL, which holds the ``PAIR_OFF``
 register and the exit fields' load that release 1.2 made from spares, so
-every spare of their layouts is unused.
+every spare of their layouts is unused. Release 1.5's change in metal moves
+two pins of the synchronizer's own gates and uses no spare, so all 128 of the
+lane and 960 of the top stay free for a later fix.
 
 Release 1.2 was a change in metal only on release 1.1's routed layouts, and
 it used eight of the top's spares and none of the lane's:

@@ -86,4 +86,5 @@ lrb_top    1c6dda4   clean      53,712 placed     +17.9    0        +8.9    1,04
 lrb_top    0c36cfd   ECO        53,712 placed     \-       \-       \-      \-       0     7,033 cells  eco_1_5.rst
 lrb_top    f66f2af   sign-off   53,712 placed     +17.9    0        +8.8    \-       \-    7,033 cells  eco_1_5.rst
 lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
+lrb_top    add22cc   ECO        53,712 placed     \-       \-       \-      \-       0     7,033 cells  eco_1_5.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
