@@ -20,8 +20,9 @@ the top (322 of 806 windows), on the release 1.3 layouts, the third pair,
 8 at the lane (every window) and 6 at the top (375 of 806 windows), and on
 the release 1.4 layouts, the fourth pair, 10 at the lane (every window) and
 4 at the top (317 of 806 windows). The last DRC draws row is of the release
-1.5 top, changed in metal only, with 6 draws (385 of 806 windows, 482 with
-release 1.4's four). From release 1.4 the
+1.5 top, changed in metal only, with 6 draws on the change's first version
+and seed 9 again on the released one (385 of 806 windows, 482 with release
+1.4's four). From release 1.4 the
 power behind the goals is taken at the peak (run record *Power at the peak,
 release 1.3*).
 

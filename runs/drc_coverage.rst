@@ -786,6 +786,39 @@ The six draws added 90 of the 234 target windows that 1.4 had left
 unchecked. A union over two layouts is fair here because the two differ
 only in the four windows of the change, which 1.5 checked.
 
+The released change
+~~~~~~~~~~~~~~~~~~~
+
+The six draws above ran on the first version of the change, which used two
+spare inverters and left the two NAND2s without a load. That version failed
+the project's spare check, and the released change (``add22cc``) instead
+moves one input pin of each NAND2 onto its other input's net (run record
+*Change in metal only of release 1.5*). Its DEF differs from the base in
+three nets alone (``net10028``, ``net10143`` and ``_04171_``), whose every
+wire lies in windows 26,8 and 26,9. Outside those two windows the released
+top equals release 1.4's top: the first version's other windows (26,10 to
+26,12, 27,8 and 27,9) hold 1.4's metal again, which 1.4's draws checked as
+part of the whole top region. The counts above therefore stand for the
+released top, but for windows 26,8 and 26,9.
+
+Seed 9 draws both. It ran again on the released change in the development
+build of ``add22cc`` (top GDS ``cedec510318194fe...``, DEF
+``4c9c89aa3eeef678...``), with four threads, beside the clean run's top
+sign-off, from 22:40 to 23:17:
+
+===== ======= ========== ============= ============ ==============================
+Seed  Drawn   Markers    Stock markers Run (s)      Windows of the change checked
+===== ======= ========== ============= ============ ==============================
+9     162     0          306,232       2,229        26,8 and 26,9
+===== ======= ========== ============= ============ ==============================
+
+It drew the same 162 windows as its run on the first version and passed
+with no marker, and its stock markers fell in the same 15 rules. The four
+stock markers of the first version's net ``eco_ready_second_d`` are gone
+with that net. ``make drc-windows`` on 1.4's four runs, the six above and
+this one gives again 343 of the 487 target windows and 482 of 806.
+@@GDSDIGEST@@
+
 Not covered
 ~~~~~~~~~~~
 
