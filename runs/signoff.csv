@@ -1,5 +1,5 @@
 name,figure,value
-lrb_lane,bench_cycles,1048
+lrb_lane,bench_cycles,1042
 lrb_lane,bench_recovery_cycles,5
 lrb_lane,bench_replay_uops_per_cycle,8
 lrb_lane,cell_area_um2,3529.61
@@ -9,24 +9,24 @@ lrb_lane,excepted_endpoints,0
 lrb_lane,exceptions,4
 lrb_lane,hold_slack_ns,0.003009
 lrb_lane,period_ns,1.25
-lrb_lane,power_mw,3.51699
+lrb_lane,power_mw,3.517
 lrb_lane,setup_slack_ns,0.064378
 lrb_lane,synth_cells,18934
 lrb_lane,timed_endpoints,30720
 lrb_lane,wire_length_um,182981
-lrb_top,bench_cycles,1048
+lrb_top,bench_cycles,1042
 lrb_top,bench_recovery_cycles,5
 lrb_top,bench_replay_uops_per_cycle,8
 lrb_top,cell_area_um2,7032.81
 lrb_top,core_area_um2,75129.3
 lrb_top,die_area_um2,75129.3
-lrb_top,excepted_endpoints,3886
+lrb_top,excepted_endpoints,3882
 lrb_top,exceptions,10
 lrb_top,hold_slack_ns,0.008849
 lrb_top,max_delays_ns,1.0666
 lrb_top,period_ns,1.25
 lrb_top,power_mw,33.7341
 lrb_top,setup_slack_ns,0.017918
-lrb_top,synth_cells,33848
+lrb_top,synth_cells,35039
 lrb_top,timed_endpoints,37537
 lrb_top,wire_length_um,608165
