@@ -817,7 +817,10 @@ with no marker, and its stock markers fell in the same 15 rules. The four
 stock markers of the first version's net ``eco_ready_second_d`` are gone
 with that net. ``make drc-windows`` on 1.4's four runs, the six above and
 this one gives again 343 of the 487 target windows and 482 of 806.
-@@GDSDIGEST@@
+The development build's top has the clean run's DEF byte for byte
+(``4c9c89aa3eeef678...``), and its GDS equals the clean run's
+(``fe4dc91a3e9e2b88...``) but for the dates that the GDS writer stamps
+(``make gds-digest``, 321 dated records).
 
 Not covered
 ~~~~~~~~~~~
