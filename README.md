@@ -184,7 +184,7 @@ the sign-off command reports it:
 
 Thin margins, all passing: the faster grade's setup at the top (+17.9 ps,
 +14 ps flat), hold at FF (the lane's `dec_valid` to `cap_slot_valid`
-feed-through +3.0 ps, the top +8.9 ps, flat +8 ps), and the top's core scan
+feed-through +3.0 ps, the top +8.8 ps, flat +8 ps), and the top's core scan
 chains of up to 1,025 flops against about 1,000. The notes for chip
 integration in [doc/integration.rst](doc/integration.rst) give the figures
 and their runs.
