@@ -150,7 +150,7 @@ project's port-clock script (``make checks``) in the clean run of release 1.4
 (``1c6dda4``). Times are in ps from the clock pin, as a mean with the range in
 parentheses. Release 1.5 changes only the metal of two gate inputs on the
 ``hclk`` synchronizer, and its clean run (``add22cc``) gave the same figures
-at SS to the tenth of a picosecond. The power, IR and timing figures below
+at every corner to the tenth of a picosecond. The power, IR and timing figures below
 are 1.4's as well, measured again in 1.5's clean run.
 
 ============================================== ===================== ===================== =====================
