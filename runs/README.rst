@@ -88,4 +88,6 @@ lrb_top    0c36cfd   ECO        53,712 placed     \-       \-       \-      \-  
 lrb_top    f66f2af   sign-off   53,712 placed     +17.9    0        +8.8    \-       \-    7,033 cells  eco_1_5.rst
 lrb_top    \-        DRC draws  \-                \-       \-       \-      \-       0     \-           drc_coverage.rst
 lrb_top    add22cc   ECO        53,712 placed     \-       \-       \-      \-       0     7,033 cells  eco_1_5.rst
+lrb_lane   add22cc   clean      21,546 placed     +64.4    0        +3.0    61       0     3,530 cells  release_1_5.rst
+lrb_top    add22cc   clean      53,712 placed     +17.9    0        +8.8    1,041    0     7,033 cells  release_1_5.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

@@ -146,7 +146,7 @@ their reports say. In the clean run at `add22cc`:
 | slack | pass | Paths through the macro are estimates. The top is timed with the lane's Liberty views, each written in a session of its own, not flat, and the project's flat timing covers that. |
 | electrical | lane pass, top open | Fanout is not checked. The top's port-buffer item is open (below). |
 | frozen | top pass, lane not applicable | The top is compared with 1.4's routed DEF (`build/eco_base`): 0 cells added, removed, resized or moved, 3 nets rerouted. The lane's final DEF is 1.4's byte for byte, and the command refuses a start that is the final layout itself, so the lane's configuration freezes nothing. |
-| record | not applicable | The clean run wrote its figures to `runs/signoff.csv` and compared none. |
+| record | not applicable | The clean run wrote its figures to `runs/signoff.csv` and compared none. The release runs compared them (17 and 18 items held). |
 | bench, exit map | listed miss | The strict check that `ren_exit_map` holds between strobes (`exit_map_hold`) fails, since the lanes load their copies two cycles before the strobe. The interface's rule that the map is valid only at a strobe stands. The check is not in the runs list. |
 | project scripts | 10 of 10 pass | Scan shift through all 45 chains, four-state reset, lane utilization, SLVT share, flat timing in all three modes, port-register clocks, the lanes' buffers behind the top's edge ports, and the spare cells of both levels. |
 
@@ -273,7 +273,7 @@ metal.
 | 1.2 ([runs/release_1_2.rst](runs/release_1_2.rst)) | `7b92bff` | a change in metal only on 1.1's layouts: exit fields that hold between strobes and `CTRL.PAIR_OFF` from eight of the top's spares, the lane's unenclosed supply via made legal, review findings R32 to R35 | `SIGNOFF PASS` (30 passed), signed off | `SIGNOFF FAIL` (30 passed, electrical failed on the port-buffer item), not signed off |
 | 1.3 ([runs/release_1_3.rst](runs/release_1_3.rst)) | `d25ac7b` | built again from 1.2's RTL for the 937.5 MHz grade (`func938`) beside 800 MHz, in 1.2's outline and pins; review findings R36 to R39 | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
 | 1.4 ([runs/release_1_4.rst](runs/release_1_4.rst)) | `1c6dda4` | power and IR judged at the peak; clock gates in five units from the peak's enable activity, the map's sums isolated per group; power 27.7% lower a lane and 26.4% for the strip in 1.3's outline and pins; review findings R40 to R45 | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (29 passed, electrical failed on the port-buffer item), not signed off |
-| 1.5 ([runs/release_1_5.rst](runs/release_1_5.rst)) | `add22cc` | random regression closed (bench and model faults traced and corrected); the AHB slave's answer to overlapping resets fixed by moving two pins on 1.4's routed top; review findings R46 to R50 | `SIGNOFF PASS` (28 passed) in `make signoff`, signed off | `SIGNOFF OPEN` (29 passed, open: the port-buffer item) in `make signoff`, not signed off |
+| 1.5 ([runs/release_1_5.rst](runs/release_1_5.rst)) | `add22cc` | random regression closed (bench and model faults traced and corrected); the AHB slave's answer to overlapping resets fixed by moving two pins on 1.4's routed top; review findings R46 to R50 | `SIGNOFF PASS` (29 passed), signed off | `SIGNOFF FAIL` (30 passed, electrical failed on the port-buffer item), not signed off |
 
 A release admits nothing open, so the top's port-buffer item, which
 `make signoff` reports as `SIGNOFF OPEN`, fails its release run. A level that
