@@ -17,12 +17,8 @@ help:
 	@echo "  L-images      layout pictures of a stage (STAGE, default 3_place)"
 	@echo "  L-orfs T=X    target X of the stock flow, such as clean_place"
 	@echo "  L-clean       remove the level's build folder"
-	@echo "Release 1.5's change in metal only on release 1.4's routed top:"
-	@echo "  eco-base      both levels' routed databases from the RTL (1.4's), saved in build/eco_base"
-	@echo "  eco-tree      the RTL and bench with the patches of eco/ applied, in build/eco"
-	@echo "  lrb_top-eco-synth  synthesis of the patched RTL, which the sign-off's equivalence reads"
-	@echo "  lrb_top-eco   the change on 1.4's routed top, to the final database, GDS and picture"
 	@echo "Hand-off to chip integration, after make signoff:"
+	@echo "  eco-base      both levels' routed databases with the spare cells checked, saved in build/eco_base"
 	@echo "  handoff       GDS, abstracts, netlists, SPEF, SDC by mode and the IR maps in build/handoff"
 	@echo "  ir-maps       IR maps at 1.25 times the workload's power, the strip's pictures into doc/images"
 	@echo "  handoff-check-test  the hand-off checks on their bad cases in tests/cases, which must fail"
@@ -117,9 +113,6 @@ gds-digest-test:
 	$(PYTHON) flow/common/gds_digest.py $(GDS_DIGEST_TESTS)/same.gds $(GDS_DIGEST_TESTS)/same_later.gds
 	! $(PYTHON) flow/common/gds_digest.py $(GDS_DIGEST_TESTS)/same.gds $(GDS_DIGEST_TESTS)/moved.gds
 	! $(PYTHON) flow/common/gds_digest.py $(GDS_DIGEST_TESTS)/cut.gds
-
-# release 1.5's change in metal only on 1.4's routed top
-include flow/common/eco.mk
 
 # windows covered by sampled DRC runs
 -include flow/common/drc.mk

@@ -7,23 +7,21 @@ SIGNOFF_FLAGS ?=
 LEVELS := lrb_lane lrb_top
 CI_OUT := build/signoff/ci
 LANE_GP_DEF := build/lrb_lane/results/asap7/lrb_lane/base/3_3_place_gp.def
-TOP_NETLIST := build/eco/lrb_top_synth/1_2_yosys.v
+TOP_NETLIST := build/lrb_top/results/asap7/lrb_top/base/1_2_yosys.v
 
 .PHONY: lock bench function ci ci-function ci-lane ci-early signoff signoff-lrb_lane signoff-lrb_top
 
 lock:
 	$(SIGNOFF) lock
 
-# RTL bench of both levels, as the sign-off command runs it. Since release
-# 1.5 both levels' design descriptions name the copy of the RTL and bench
-# with the patches of eco/ applied (make eco-tree).
-bench: eco-tree
+# RTL bench of both levels, as the sign-off command runs it
+bench:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level.bench -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 
 # bench, mutants and coverage of both levels, side by side
-function: eco-tree
+function:
 	mkdir -p $(CI_OUT)
 	$(SIGNOFF) run signoff/lrb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lrb_top.function -j $(SIGNOFF_JOBS) > $(CI_OUT)/lrb_top.function.log 2>&1 & top=$$!; \
 	$(SIGNOFF) run signoff/lrb_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lrb_lane.function -j $(SIGNOFF_JOBS) > $(CI_OUT)/lrb_lane.function.log 2>&1 & lane=$$!; \
@@ -42,7 +40,7 @@ ci-lane:
 
 ci-early: ci-lane
 	$(SIGNOFF) run signoff/lrb_lane.toml --early $(LANE_GP_DEF) --out $(CI_OUT)/lrb_lane.early -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory lrb_top-eco-synth
+	$(MAKE) --no-print-directory lrb_top-synth
 	$(SIGNOFF) run signoff/lrb_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/lrb_top.early -j $(SIGNOFF_JOBS)
 
 ci: function ci-lane ci-early
@@ -50,21 +48,13 @@ ci: function ci-lane ci-early
 # whole sign-off of every level from its final layout, lane first, then the
 # project's own scripts. A failing verdict doesn't stop the levels and scripts
 # after it, so one run reports on all of them; the target fails at the end.
-# Since release 1.5 the top is release 1.4's routed top from the RTL, saved
-# as the base (make eco-base), then changed in metal only (make lrb_top-eco),
-# and the sign-off's equivalence compares it with the patched RTL's
-# synthesis. The lane is 1.4's.
 signoff-lrb_lane:
-	$(MAKE) --no-print-directory eco-tree
 	$(MAKE) --no-print-directory lrb_lane-final
 	$(MAKE) --no-print-directory lrb_lane-views
 	$(SIGNOFF) run signoff/lrb_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-lrb_top:
 	$(MAKE) --no-print-directory lrb_top-final
-	$(MAKE) --no-print-directory eco-base
-	$(MAKE) --no-print-directory eco-tree lrb_top-eco-synth
-	$(MAKE) --no-print-directory lrb_top-eco
 	$(SIGNOFF) run signoff/lrb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
@@ -107,7 +97,7 @@ $(LANE_FINAL) &:
 	$(MAKE) --no-print-directory lrb_lane-final
 
 $(TOP_FINAL) &:
-	$(MAKE) --no-print-directory lrb_top-eco
+	$(MAKE) --no-print-directory lrb_top-final
 
 # The strip's abstract has no lane corridor to cut, and its supply pins are
 # the bump pads, so it is written by its own script, one corner a session.

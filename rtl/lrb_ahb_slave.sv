@@ -51,9 +51,10 @@ module lrb_ahb_slave
   logic launch;
   logic finish;
 
-  // Both synchronizers leave reset reading 1. A request is launched only
-  // after the acknowledge has been seen low, so a handshake left over from
-  // before hresetn settles first, and core_ready is checked again then.
+  // The acknowledge synchronizer leaves reset reading 1. A request is
+  // launched only after the acknowledge has been seen low, so a handshake
+  // left over from before hresetn settles first, and core_ready is checked
+  // again then.
   lrb_sync #(
     .RESET_VALUE(1'b1)
   ) u_acknowledge_sync (
@@ -63,11 +64,13 @@ module lrb_ahb_slave
     .q(acknowledge_sync)
   );
 
-  lrb_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_ready_sync (
+  // The ready synchronizer is left out of the fabric reset, so the core's
+  // flag keeps its own timing through hresetn. A reset value of 1 would show
+  // a flag that a core domain in reset has not raised. The flag settles here
+  // within hresetn's minimum of 3 cycles.
+  lrb_sync u_ready_sync (
     .clk(hclk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(core_ready),
     .q(core_ready_sync)
   );

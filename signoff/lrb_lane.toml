@@ -1,11 +1,8 @@
 include = "signoff/lrb_lane.limits.toml"
-design = "build/eco/designs/lrb_lane.json"
+design = "designs/lrb_lane.json"
 
-# The lane of release 1.5 is release 1.4's, the flow's base variant. Its
-# bench runs inside the top's, which is 1.4's with the patches of eco/
-# applied in build/eco. It has no [frozen] table: its final DEF is 1.4's
-# byte for byte, and the sign-off command refuses a start that is the final
-# layout itself.
+# Release 1.6 is built again from the RTL, so the layout is the flow's base
+# variant. The lane's bench runs inside the top's.
 [vars]
 layout = "base"
 

@@ -1,15 +1,14 @@
 include = "signoff/lrb_top.limits.toml"
-design = "build/eco/designs/lrb_top.json"
+design = "designs/lrb_top.json"
 
-# Release 1.5 is release 1.4's routed top changed in its metal layers alone
-# (the flow's eco variant), and its RTL and bench are 1.4's with the patches
-# of eco/ applied in build/eco. The lane is 1.4's (base).
+# Release 1.6 is built again from the RTL, so both levels are the flow's base
+# variant.
 [vars]
-layout = "eco"
+layout = "base"
 lane_layout = "base"
 
 [files]
-synth = "build/eco/lrb_top_synth/1_2_yosys.v"
+synth = "build/lrb_top/results/asap7/lrb_top/base/1_2_yosys.v"
 def = "build/lrb_top/results/asap7/lrb_top/$layout/6_final.def"
 gds = "build/lrb_top/results/asap7/lrb_top/$layout/6_final.gds"
 
@@ -123,7 +122,3 @@ reason = "rst_n asserts asynchronously and is released through the core reset sy
 figure = "power_mw"
 max = 41.26
 
-[frozen]
-start = "build/eco_base/lrb_top_eco_base.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 1.5 changes release 1.4's routed top in metal only, so its cells, their places, the fill, the pins and the outline stay 1.4's"

@@ -22,10 +22,6 @@ lrb_top_DONT_USE := $(filter-out DFFASRHQN*,$(FLOW_DONT_USE))
 # wider than a lane's.
 lrb_top_PICTURE_WIDTH := 2400
 
-# Since release 1.5 the released top is a change in metal only on 1.4's
-# routed top (flow/common/eco.mk).
-lrb_top_LAYOUT := eco
-
 $(eval $(call flow_level,lrb_top))
 
 # views
