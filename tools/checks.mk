@@ -68,9 +68,8 @@ checks-scan-test checks-scan-lane-test checks-scan-top-test: $(CHECK_CELLS)
 	@echo "scan check failed on both broken chains, as expected"
 
 # four-state reset simulation of the RTL
-# Since release 1.5 the RTL is 1.4's with the patches of eco/ applied.
-checks-reset: $(CHECK_CELLS) eco-tree
-	$(CHECK_RUN) checks/reset.py --root $(FLOW_ROOT) --cells $(CHECK_CELLS) --rtl $(ECO_TREE)/rtl \
+checks-reset: $(CHECK_CELLS)
+	$(CHECK_RUN) checks/reset.py --root $(FLOW_ROOT) --cells $(CHECK_CELLS) \
 	  --work $(CHECKS_WORK)/reset --figures $(CHECKS_FIGURES)
 
 # The bad RTL is a copy with one control register's reset taken out.
@@ -179,16 +178,13 @@ CHECK_SPARE_LEFS := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CHECK_SPARES := checks/spares.py $(addprefix --lef ,$(CHECK_SPARE_LEFS))
 
 # Both levels run even when the lane fails, so the figures of both are recorded.
-# The spares that a change in metal used are listed with it.
-SPARES_USED_lrb_top := $(if $(filter eco,$(lrb_top_LAYOUT)),--used flow/lrb_top/spares_used.txt)
-
 checks-spares:
 	status=0; \
 	$(CHECK_RUN) $(CHECK_SPARES) --build $(BUILD) --level lrb_lane --cells flow/common/spare_cells.txt \
 	  --plan flow/lrb_lane/spares.txt --figures $(CHECKS_FIGURES) || status=1; \
 	$(CHECK_RUN) $(CHECK_SPARES) --build $(BUILD) --level lrb_top --cells flow/common/spare_cells.txt \
 	  --plan flow/lrb_top/spares.txt --lef $(VIEWS)/lrb_lane.lef --lef $(VIEWS)/lrb_bump.lef \
-	  $(SPARES_USED_lrb_top) --figures $(CHECKS_FIGURES) || status=1; \
+	  --figures $(CHECKS_FIGURES) || status=1; \
 	exit $$status
 
 # The bad layouts are patches of a small layout with two clusters, which

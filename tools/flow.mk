@@ -20,7 +20,7 @@ LAYPNR_RUN := $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS)
 
 # The released layouts are the flow variant that LAYOUT_VARIANT names, the
 # flow from the RTL (base), unless a level names its own as L_LAYOUT, such as
-# release 1.5's top, a change in metal only on 1.4's routed top (eco).
+# a change in metal only on a routed base.
 LAYOUT_VARIANT ?= base
 
 # run-time views
@@ -186,25 +186,6 @@ $(1)-orfs:
 $(1)-clean:
 	rm -rf $$($(1)_WORK)
 
-endef
-
-# Synthesis of level $(1) from a copy of its RTL (files $(3), relative to the
-# repository, made by target $(2)) into folder $(4), with the level's own
-# constraints and settings, such as the patched RTL of a change in metal only
-define synth_copy
-$(4)/1_2_yosys.v: $(2) $$($(1)_SDC) $(FLOW_ROOT)/tools/synth.tcl $(MACRO_LIB) $$($(1)_MACRO_LIBS)
-	rm -rf $(4)
-	mkdir -p $(4)/reports $(4)/logs
-	cd $(FLOW_ROOT) && DESIGN_NAME=$(1) \
-	  SYNTH_RESULTS=$(4) SYNTH_REPORTS=$(4)/reports \
-	  SYNTH_STAGES=$(4)/synth_stages SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$$($(1)_SYNTH_EFFORT) \
-	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIB) $$($(1)_MACRO_LIBS)" \
-	  SYNTH_LEFS="$(SYNTH_LEFS) $(ASAP7)/lef/fakeram_32x46.lef $$($(1)_MACRO_LEFS)" \
-	  SYNTH_DONT_USE="$$(filter-out ICG*,$$($(1)_DONT_USE))" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
-	  SYNTH_RTL="$(3)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
-	  $(GATESYN) tools/synth.tcl 2>&1 | tee $(4)/logs/1_2_synth.log
-	cp $(FLOW_ROOT)/$$($(1)_SDC) $(4)/1_2_yosys.sdc
-	$(PYTHON) $(FLOW_ROOT)/flow/common/cell_counts.py $(4)/reports/synth_cells.txt | tee $(4)/reports/synth_counts.txt
 endef
 
 # Equivalence of the units that release 1.4 clock-gated with their release
