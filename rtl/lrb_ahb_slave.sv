@@ -9,6 +9,7 @@ module lrb_ahb_slave
 (
   input  logic        hclk,
   input  logic        rst_n,
+  input  logic        bus_rst_n,
 
   input  logic        ahb_hsel,
   input  logic [7:0]  ahb_haddr,
@@ -86,8 +87,13 @@ module lrb_ahb_slave
   assign finish = (state == HANDSHAKE) & core_ready_sync & acknowledge_sync;
 
   // transfer state and bus response
+  // The bus side leaves reset with hresetn itself, which AHB-Lite releases
+  // after an hclk edge, so that a transfer in the two cycles before the
+  // synchronized reset lets go is held with wait states, not answered OKAY
+  // and lost. No request is launched until the acknowledge synchronizer,
+  // which the synchronized reset holds at 1, has been seen low.
   always_ff @(posedge hclk) begin
-    if (!rst_n) begin
+    if (!bus_rst_n) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;

@@ -236,6 +236,23 @@ module lrb_control
     end
   end
 
+  // replayed groups that the core has received
+  // A row popped at edge P is sampled by the renamer at P+3. The core can name
+  // a session only from a group sampled before the cycle in which it asserts
+  // a flush, so a pop counts from the fourth edge after it. A session that
+  // stops with no such group is freed here, since no retire or kill can name it.
+  logic [4:0] popped;
+  logic       unnamed_release;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || phase == START)
+      popped <= '0;
+    else
+      popped <= {popped[3:0], popped[0] || pop};
+  end
+
+  assign unnamed_release = stop && (phase == REPLAY || phase == ENDING) && !popped[4];
+
   // aborts and answers
   logic       abort;
   logic       finish_abort;
@@ -277,7 +294,7 @@ module lrb_control
   assign map_done = map_beat && map_beats == 3'd7;
   assign ending_ready = phase == ENDING && ending_step != 2'd0 && drained;
   assign ending_release = ending_ready && ending_loop && last_iteration == '0;
-  assign release_record = (abort && phase != IDLE) || ending_release;
+  assign release_record = (abort && phase != IDLE) || ending_release || unnamed_release;
 
   // phase
   always_comb begin
@@ -396,55 +413,93 @@ module lrb_control
   assign replay_restore = dec_replay && restoring[3] && !bru_flush_valid;
   assign replay_end = ending_ready && !stop;
 
+  // A flush sampled at the edge that registers an exit strobe reaches this
+  // unit only through the east-edge register, a cycle too late to stop it.
+  // The strobe is therefore masked at the port in that cycle, the exit fields
+  // keep showing the last map sent, and a session end turns into a redirect.
+  logic strobe_late_flush;
+  logic end_late_flush;
+  logic replay_ended;
+  logic resume_loop;
+  logic resume_redirect;
+
+  assign end_late_flush = replay_ended && bru_flush_valid;
+  assign dec_resume_loop = resume_loop && !end_late_flush;
+  assign dec_resume_redirect = resume_redirect || end_late_flush;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_armed <= 1'b0;
       dec_ready <= 1'b0;
       dec_continue <= 1'b0;
       dec_replay <= 1'b0;
-      dec_resume_loop <= 1'b0;
-      dec_resume_redirect <= 1'b0;
+      replay_ended <= 1'b0;
+      resume_loop <= 1'b0;
+      resume_redirect <= 1'b0;
     end else begin
       ready_armed <= 1'b1;
       dec_ready <= ready_armed && !stop && !stop_1 && room
                    && (phase_next == IDLE || phase_next == CAPTURE)
                    && !(dec_replay && !replay_flush && !replay_restore && !replay_end);
       dec_continue <= !stop && ((stage_valid && stage_end && !join_capture) || late_answer[2]);
+      replay_ended <= replay_end;
       if (replay_rise) begin
         dec_replay <= 1'b1;
-        dec_resume_loop <= 1'b0;
-        dec_resume_redirect <= 1'b0;
-      end else if (replay_flush || replay_restore) begin
+        resume_loop <= 1'b0;
+        resume_redirect <= 1'b0;
+      end else if (replay_flush || replay_restore || end_late_flush) begin
         dec_replay <= 1'b0;
-        dec_resume_loop <= 1'b0;
-        dec_resume_redirect <= 1'b1;
+        resume_loop <= 1'b0;
+        resume_redirect <= 1'b1;
       end else if (replay_end) begin
         dec_replay <= 1'b0;
-        dec_resume_loop <= ending_loop;
-        dec_resume_redirect <= 1'b0;
+        resume_loop <= ending_loop;
+        resume_redirect <= 1'b0;
       end
     end
   end
 
   // exit maps to the renamer
+  logic                      exit_strobe;
+  logic                      exit_restore;
+  logic [SESSION_BITS-1:0]   exit_session;
+  logic [ITERATION_BITS-1:0] exit_iteration;
+  logic                      sent_restore;
+  logic [SESSION_BITS-1:0]   sent_session;
+  logic [ITERATION_BITS-1:0] sent_iteration;
+
+  assign strobe_late_flush = exit_strobe && bru_flush_valid;
+  assign ren_exit_valid = exit_strobe && !strobe_late_flush;
+  assign ren_exit_restore = ren_exit_valid ? exit_restore : sent_restore;
+  assign ren_exit_session = ren_exit_valid ? exit_session : sent_session;
+  assign ren_exit_iteration = ren_exit_valid ? exit_iteration : sent_iteration;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ren_exit_valid <= 1'b0;
+      exit_strobe <= 1'b0;
       ren_map_request <= 1'b0;
-      ren_exit_restore <= 1'b0;
-      ren_exit_session <= '0;
-      ren_exit_iteration <= '0;
+      exit_restore <= 1'b0;
+      exit_session <= '0;
+      exit_iteration <= '0;
+      sent_restore <= 1'b0;
+      sent_session <= '0;
+      sent_iteration <= '0;
     end else begin
-      ren_exit_valid <= (restoring[3] && !bru_flush_valid) || replay_end;
+      exit_strobe <= (restoring[3] && !bru_flush_valid) || replay_end;
       ren_map_request <= phase == START && start_beat == 4'd8 && drained && !requested && !stop;
       if (restoring[3] && !bru_flush_valid) begin
-        ren_exit_restore <= 1'b1;
-        ren_exit_session <= restore_session[3];
-        ren_exit_iteration <= restore_iteration[3];
+        exit_restore <= 1'b1;
+        exit_session <= restore_session[3];
+        exit_iteration <= restore_iteration[3];
       end else if (replay_end) begin
-        ren_exit_restore <= 1'b0;
-        ren_exit_session <= session;
-        ren_exit_iteration <= last_iteration;
+        exit_restore <= 1'b0;
+        exit_session <= session;
+        exit_iteration <= last_iteration;
+      end
+      if (ren_exit_valid) begin
+        sent_restore <= exit_restore;
+        sent_session <= exit_session;
+        sent_iteration <= exit_iteration;
       end
     end
   end

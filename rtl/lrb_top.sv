@@ -191,6 +191,7 @@ module lrb_top
   lrb_ahb_slave u_ahb_slave (
     .hclk(hclk),
     .rst_n(fabric_rst_n),
+    .bus_rst_n(hresetn),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr[7:0]),
     .ahb_htrans(ahb_htrans),
