@@ -41,8 +41,10 @@ def main():
 
         if stage not in ("6_final", "given"):
             notes.append(f"measured on {stage}, since the final layout does not exist yet")
-        side = "over" if utilization > TARGET_PCT else "under"
-        notes.append(f"utilization {utilization:.1f}% is {abs(utilization - TARGET_PCT):.1f} points {side} the {TARGET_PCT:.0f}% target")
+        if utilization > TARGET_PCT:
+            faults.append(f"utilization {utilization:.1f}% is {utilization - TARGET_PCT:.1f} points over the {TARGET_PCT:.0f}% target")
+        else:
+            notes.append(f"utilization {utilization:.1f}% is {TARGET_PCT - utilization:.1f} points under the {TARGET_PCT:.0f}% target")
         values = [
             (f"{name}_utilization_stage", stage),
             (f"{name}_cell_area_um2", f"{cell_area:.1f}"),
