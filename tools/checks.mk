@@ -93,7 +93,10 @@ checks-utilization-test:
 	$(CHECK_RUN) checks/utilization.py --build $(BUILD) --cells tests/cases/checks_utilization_no_core.txt \
 	  --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/utilization.log 2>&1; test $$? -eq 1
 	grep -q "no core area" $(CHECKS_TESTS)/utilization.log
-	@echo "utilization check failed on a cell table without a core area, as expected"
+	$(CHECK_RUN) checks/utilization.py --build $(BUILD) --cells tests/cases/checks_utilization_over.txt \
+	  --figures $(CHECKS_TESTS)/figures.txt > $(CHECKS_TESTS)/utilization_over.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL: utilization 53.0% is 1.0 points over the 52% target" $(CHECKS_TESTS)/utilization_over.log
+	@echo "utilization check failed on a cell table without a core area and on one at 53.0%, as expected"
 
 # SLVT share
 checks-slvt:
