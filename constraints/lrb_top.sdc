@@ -108,7 +108,9 @@ set fabric_scan_outputs [get_ports {scan_out[44]}]
 # rst_n and hresetn are asserted asynchronously and released through the
 # two-flop reset synchronizers, so they have no clock of their own. Their
 # paths to the synchronizers and, in test mode, through the bypass are bounded
-# like the crossings, without clock latency, and hold is not checked.
+# like the crossings, without clock latency, and hold is not checked. hresetn
+# also resets the AHB slave's bus side directly, since AHB-Lite releases it
+# after an hclk edge, and the same bound covers those paths.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay $crossing_bound -ignore_clock_latency -from $resets
