@@ -244,16 +244,23 @@ The decoders:
   ``dec_continue`` or a rising ``dec_replay`` answers it,
 * present nothing while ``dec_replay`` is high, and resume where
   ``dec_resume_loop`` and ``dec_resume_redirect`` say in the first cycle in
-  which it is low, and
+  which it is low,
+* put no loop end mark inside a body that is to be replayed except on its
+  closing branch (the first end mark after a loop start closes the capture,
+  whatever its loop identifier), and
 * present no group of the new path for two cycles after the cycle in which
-  ``bru_flush_valid`` is asserted.
+  ``bru_flush_valid`` or ``bru_valid`` is asserted.
 
 The renamer:
 
 * takes every presented group in its cycle and returns one ``ren_credit``
   pulse for each group it consumes (the buffer starts with 8 credits),
 * answers ``ren_map_request`` with the eight ``ren_map_*`` beats once it has
-  renamed every group presented before the request,
+  renamed every group presented before the request. A flush, or an exit
+  mispredict that squashes the captured pass, ends an open request, also one
+  raised in the cycle after the flush. The renamer sends no beat of it after
+  the cycle in which ``bru_flush_valid``, or that ``bru_valid``, is asserted,
+  and beats that come while no request is open are ignored,
 * replaces its map with ``ren_exit_map`` on every ``ren_exit_valid`` strobe,
   and samples the map only in that cycle (between strobes the map can
   change, while ``ren_exit_restore``, ``ren_exit_session`` and
@@ -269,8 +276,10 @@ The branch unit:
   differs from its predicted exit mark, with the session and iteration from its
   loop field and its own ``dest_tag`` on ``bru_tag``,
 * sends ``bru_retire_valid`` when the last surviving closing branch of a session
-  retires, and never for a session that a flush killed or whose session-end map
-  carries iteration 0, and
+  retires, and never for a session that a flush killed, whose session-end map
+  carries iteration 0, or none of whose replayed groups it had received when a
+  flush or restore stopped it (a group presented in the cycle of the flush or
+  later is not received), which the buffer frees itself, and
 * sends ``bru_flush_valid`` on every core flush, with ``bru_flush_kill`` and
   ``bru_flush_session`` naming the oldest session that has no surviving closing
   branch.
@@ -278,14 +287,13 @@ The branch unit:
 A kill that names a record which never became a session is outside the
 interface. The core learns a session only from the loop fields of replayed
 micro-ops, so it can't name, for example, a record whose capture start the
-same flush denies. Release 1.5 answers such a kill as 1.4 did: the kill
+same flush denies. Release 1.6 answers such a kill as 1.4 did: the kill
 follows the free record's age row, which is left from the last time the
 record was held, and frees every live record that the row marks as younger.
 A live session can then be lost, and its next capture takes another record
 than the core expects (run record *Random regression of release 1.4*, cause
-2, seed 18). A kill that names a free record will free nothing once the
-session logic changes in a release of the base layers, which a change in
-metal can't give.
+2, seed 18). Release 1.6 is limited to its three fixes, so a kill that names a
+free record frees nothing only from a later release.
 
 Control registers
 -----------------
@@ -304,7 +312,10 @@ Register    Reset       Setting
 
 To move the pool, clear ``CTRL.ENABLE``, wait until ``STATUS[7:4]`` reads 0
 (every session retired or flushed) and ``STATUS[3]`` reads 1 (every pool tag
-back from the renamer), write ``POOL`` and set ``CTRL.ENABLE`` again. The
+back from the renamer), write ``POOL`` and set ``CTRL.ENABLE`` again. A
+live-out's pool tag comes back only when its register is written again, so the
+core must first hold no pool tag in its map, for example by writing every
+architectural register once with captures disabled. The
 counters at 0x10 to 0x20 can be read and written at any time.
 
 ``CTRL.PAIR_OFF`` (bit 3, since release 1.2) is there to keep a fault in the

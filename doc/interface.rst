@@ -171,7 +171,11 @@ map is loaded, since it is data and not reset. A session-end map is
 strobed after the session's last replayed group has been presented and before
 the first group that the decoders send after it. The renamer answers
 ``ren_map_request`` with the eight beats, in any order and with any gaps, after
-it has renamed every group presented before the request.
+it has renamed every group presented before the request. A flush, or an exit
+mispredict that squashes the captured pass, ends an open request, also one
+raised in the cycle after the flush. The renamer sends no beat of it after the
+cycle in which ``bru_flush_valid``, or that ``bru_valid``, is asserted, and
+beats that come while no request is open are ignored.
 
 East edge, branch unit
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -199,6 +203,13 @@ killed, nor for one whose session-end map carries iteration 0 (a tag stop
 before any closing branch was sent), which the buffer frees itself. It sends
 ``bru_valid`` only for closing branches whose outcome
 differs from their predicted exit mark.
+
+The core knows a session only from replayed groups that the renamer sampled
+at an edge before a flush's E0. A group presented in the cycle in which the
+core asserts ``bru_flush_valid``, or later (such as one popped at E0), counts
+as not received. When a flush or restore stops a session none of whose groups
+was received, the buffer frees its record at E1, and the core names no such
+session in ``bru_flush_session`` and sends no retire for it.
 
 West edge, control registers (fabric clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,8 +272,8 @@ Offset  Register       Access Reset            Fields
 ======= ============== ====== ================ ==========================================================
 0x00    ``CTRL``       RW     0x0000_0005      [0] ``ENABLE`` new captures allowed; [2:1] ``THRESHOLD`` confidence needed to capture; [3] ``PAIR_OFF`` short bodies replay one iteration a cycle
 0x04    ``POOL``       RW     0x0008_0100      [8:0] ``BASE``; [19:16] ``SIZE_LOG2``, 4 to 8
-0x08    ``TAGWAIT``    RW     0x0000_0010      [7:0] cycles the allocator may wait for a range before a tag stop (a write of 0 is stored as 1)
-0x0C    ``STATUS``     RO     0x0000_0008      [0] capturing; [1] session starting; [2] replaying; [3] pool idle; [7:4] live session records
+0x08    ``TAGWAIT``    RW     0x0000_0010      [7:0] cycles the allocator may wait for a range before a tag stop (a write of 0 is stored as 1). A write takes effect at once, also during a wait, which ends at once if it has already lasted that long
+0x0C    ``STATUS``     RO     0x0000_0008      [0] capturing; [1] session starting; [2] replaying; [3] pool idle; [7:4] live bit of each session record, record r at bit 4 + r
 0x10    ``CAPTURES``   RW     0                captures started
 0x14    ``ABORTS``     RW     0                captures aborted
 0x18    ``SESSIONS``   RW     0                replay sessions started
@@ -294,23 +305,30 @@ until its exit map is sent.
 Transfer outcomes:
 
 * A well-formed transfer holds ``ahb_hreadyout`` low for 5 or 6 ``hclk``
-  cycles, depending on the phase between the clocks, and for 6 or 7 when it
-  follows straight on another transfer, because the slave first waits for the
-  previous acknowledge to fall.
+  cycles at a steady phase between the clocks, and for 6 or 7 when it follows
+  straight on another transfer, because the slave first waits for the previous
+  acknowledge to fall, with one more when a synchronizer resolves late near an
+  edge coincidence.
 * A transfer with ``ahb_hsize`` other than 2, or with ``ahb_haddr[1:0]`` not
   zero, gets a two-cycle ERROR response and has no effect.
 * A transfer while the core domain is in reset, or whose handshake is
   outstanding when the core domain enters reset, gets an ERROR response. A
   write that the core domain had already taken when its reset began may have
-  taken effect before the reset cleared it. If the core's ready flag is seen
-  low in the same cycle as the acknowledge, the ERROR wins.
+  taken effect before the reset cleared it. The slave decides at its own
+  edges: ERROR if it sees the ready flag low before or with the acknowledge,
+  OKAY if it saw the acknowledge first.
 * The core's ready flag rises 3 ``clk`` edges after the core domain leaves
   reset, and the slave sees it 2 to 3 ``hclk`` cycles later. A transfer in
   that window also gets ERROR, so an access in the first cycle after a core
   reset ends always does.
 * ``ahb_hreadyout`` and ``ahb_hresp`` are registers. They go to high and OKAY
   at the first ``hclk`` edge after ``hresetn`` falls and stay there while it is
-  low, and no transfer is taken meanwhile.
+  low, and no transfer is taken meanwhile. The slave's bus side leaves reset
+  with ``hresetn`` itself, which AHB-Lite releases after an ``hclk`` edge, so a
+  transfer sampled at the first edge after the release is taken. While the
+  fabric reset synchronizer still holds the handshake (its first two edges), it
+  takes wait states until the handshake has left reset, and then completes as
+  usual, with its effect.
 * A write to a counter in the cycle in which the core updates it wins: the
   counter holds the written value and the update is lost.
 
@@ -400,9 +418,10 @@ Case                                                         Outcome
 ============================================================ ==================================================================
 ``ren_credit`` in the cycle of a presented group             both count: the credit count is unchanged
 ``bru_valid`` during a restore (the next cycle)              handled in arrival order, one a cycle; an older iteration restores again, a younger one is ignored
-``bru_valid`` and ``bru_flush_valid`` in one cycle           the flush is applied; the resolution only if its session survives the flush
+``bru_valid`` and ``bru_flush_valid`` in one cycle           the flush is applied; the resolution only if its session survives the flush. The branch unit sends both only for a branch older than the flush point. The flush is applied, then the resolution, whose map is strobed at E4 and replaces the one that the renamer rebuilt
 ``bru_valid`` after a restore of the same session            ignored for the restored iteration and later ones, and for younger sessions
-``bru_flush_valid`` one to three cycles after a restore      the restored map is not strobed on ``ren_exit_valid``, since the renamer rebuilds its map after a flush, and the exit fields hold (the map may change)
+``bru_flush_valid`` one to four cycles after a restore       the restored map is not strobed on ``ren_exit_valid``, since the renamer rebuilds its map after a flush, and the exit fields hold (the map may change)
+``bru_flush_valid`` sampled at the edge of a session end      no strobe on ``ren_exit_valid``, the exit fields hold, and ``dec_replay`` falls with ``dec_resume_redirect``
 ``bru_retire_valid`` and ``bru_valid`` for one session       the resolution first, then the record is freed
 ``bru_flush_valid`` in the cycle a capture starts            the flush wins and the capture does not start
 ``ren_release_*`` for a tag that the allocator checks        the release takes effect at the next cycle; the allocator never takes a held tag
@@ -437,8 +456,8 @@ Flush timing
 A flush is sampled into the east-edge registers at edge E0. Every group taken
 at E0 or E1 is dropped, ``dec_ready`` is low at least from E1 to E3, and the
 pipeline and skid queues are empty from E3 on. The decoders present no group
-of the new path for two cycles after the cycle in which ``bru_flush_valid`` is
-asserted.
+of the new path for two cycles after the cycle in which ``bru_flush_valid`` or
+``bru_valid`` is asserted.
 
 Corridor wiring
 ---------------

@@ -247,7 +247,9 @@ identifier ``X`` when all of these hold:
 
 * ``CTRL.ENABLE`` is set,
 * no capture, session start or replay is in progress,
-* a session record is free (the lowest-numbered free record is taken),
+* a session record is free in the cycle before the start group is taken (a
+  retire counts if it is sampled at least two edges earlier), and the
+  lowest-numbered free record is taken,
 * the predictor entry of ``X`` is valid with a matching tag, its confidence is
   at least ``CTRL.THRESHOLD`` and its predicted count ``P`` is at least 2, and
 * no flush is sampled at the same edge.
@@ -440,7 +442,8 @@ run of one loop:
   the entry is valid with a matching tag and the same count, its confidence
   counts up, saturating at 3. Otherwise the entry is written as
   ``{1, tag, count, 0}``.
-* A replay start or a flush makes the run inactive without an update. The count
+* A replay start, a flush or a restore makes the run inactive without an
+  update. The count
   saturates at 4095.
 
 A flush wins over a run end as it does over a capture start. A run end decided
@@ -448,13 +451,16 @@ from the group taken one edge before a flush's E0 makes no training update.
 
 Replayed sessions train the entry through the branch unit instead. A retire of
 a session that was never restored adds one to the confidence. A restore with
-``bru_exit`` = 1 at iteration ``k`` sets the count to ``k + 1`` and the
-confidence to 0. A restore with ``bru_exit`` = 0 sets the confidence to 0.
+``bru_exit`` = 0 sets the confidence to 0. A retire, or a restore with
+``bru_exit`` = 0, changes the entry only while it is valid with the session's
+tag. A restore with ``bru_exit`` = 1 at iteration ``k`` writes the whole entry,
+``{1, tag, k + 1, 0}``.
 
 Updates from a restore or a retire are registered and reach the table a cycle
 after the restore or retire is applied at E1. When a retire, the end of a
 decode run and a restore hit one entry in the same cycle, the restore wins,
-then the run end, then the retire.
+then the run end, then the retire. Each field takes the value of the
+highest-ranked update that writes it.
 
 Each entry's tag, count and confidence are clocked through a gate of the
 entry's own. It opens while the last taken group was a loop end group and the
@@ -514,8 +520,12 @@ Flush
 ``bru_flush_valid`` stops capture, session start and replay, empties the
 pipeline and the skid queues, drops the groups taken at E0 and E1, frees the
 pending tags and makes the predictor's run inactive. With ``bru_flush_kill`` it
-frees record ``bru_flush_session`` and every younger one. No exit map is sent,
-because the renamer rebuilds its own map after a flush.
+frees record ``bru_flush_session`` and every younger one. No exit map is sent
+after the flush, because the renamer rebuilds its own map, except the restored
+map of a resolution sampled in the same cycle as the flush, which is strobed at
+its E4 and replaces the rebuilt one. A flush that stops a session before the
+core has received any of its replayed groups also frees that session's record
+(see *A session that never sends a closing branch*).
 
 Retire
 ~~~~~~
@@ -693,8 +703,9 @@ copy is done for ``N <= 4``, a successful capture starts the session:
    forwarded as a map beat (``cmd_load_beat`` 0 to 7) with ``cmd_checkpoint``
    set to the session. Each lane loads the map entries and forms the image
    entries.
-#. After the eighth map beat ``SESSIONS`` counts up, ``dec_replay`` rises and
-   the first row of iteration 1 is issued, at the earliest in the next cycle.
+#. After the eighth map beat ``SESSIONS`` counts up, ``dec_replay`` rises at
+   the edge that samples the eighth beat, and the first row of iteration 1 is
+   issued, at the earliest in the next cycle.
 
 The renamer's map at this point holds the last writers of iteration 0 and the
 live-ins, which is exactly what iteration 1's loop-carried and live-in sources
@@ -710,7 +721,10 @@ the map after that row's update. Once the last replayed group has been
 presented, the top in one cycle strobes ``ren_exit_valid`` (restore 0, the
 session, iteration ``P - 1``) and lets ``dec_replay`` fall with both resume
 bits low, and the decoders resume at the loop exit. The record stays live until
-the session's last closing branch retires.
+the session's last closing branch retires. A flush sampled at the edge that
+registers the strobe (e5 below) masks it at the port in that cycle. The exit
+fields keep the last map sent and ``dec_replay`` falls with
+``dec_resume_redirect``, since the renamer has already rebuilt its map.
 
 ====== ===========================================================
 Edge   Work
@@ -765,7 +779,8 @@ E2     lanes register the restore, top registers ``cmd_exit``, pending tags free
 E3     every map copy holds the restored map, pipeline and skid queues empty
 E4     exit registers loaded, top registers ``ren_exit_valid`` (restore 1, session, ``k``), ``dec_replay``
        falls with ``dec_resume_redirect`` if the session or a killed one was replaying. A flush
-       in this cycle cancels the strobe, and the exit fields are then left as they were
+       sampled at E1 to E3 cancels the strobe, and one sampled at E4 masks it at the port in the
+       cycle after E4. The exit fields then show the last map sent
 E5     renamer samples the restored map
 ====== ============================================================================================
 
@@ -837,7 +852,8 @@ group gets exactly one answer unless a flush or restore comes first:
   the capture that the group ends has aborted. For an end group that breaks the
   alignment rule that is ``t+5``, with ``t`` the edge that takes the group, and
   for ``2D`` larger than the pool, which is checked a cycle later, it is
-  ``t+6``,
+  ``t+6``. An end group taken after its capture has already aborted is
+  answered two edges after it is taken,
 * a rising ``dec_replay`` at the end of a successful session start.
 
 The testbench checks the one-answer rule on every loop end group and the
@@ -859,7 +875,12 @@ A session that never sends a closing branch
 A record is freed only by a retire, a flush that kills it or a restore of an
 older session, so a session whose last closing branch can never retire would
 hold its checkpoint for good. The buffer frees a session itself when it ends
-before any closing branch was sent (a tag stop before iteration 1). For every
+before any closing branch was sent (a tag stop before iteration 1), and when a
+flush or restore stops it before the core has received any of its replayed
+groups, since the core learns a session only from those groups. A group counts
+as received when the renamer samples it at an edge before the flush's E0, so a
+group presented in the cycle in which ``bru_flush_valid`` is asserted, or
+later, does not count. A row popped at edge ``P`` is sampled at ``P+3``. For every
 other session ``ren_exit_iteration`` tells the core the last iteration emitted,
 and the core sends ``bru_retire_valid`` when the last surviving closing branch
 of the session retires, which after a restore is that of iteration ``k``.
