@@ -201,3 +201,32 @@ if {[dict size $plan] > 0 || [dict size $removals] > 0 || [dict size $slew_nets]
 
 # port wires
 source [file join $::env(TOP_FLOW) port_wires.tcl]
+
+# setup after routing
+# The last setup misses on extracted wires, on the long wires from the east
+# pins to the east-edge registers, are closed by swapping the cells of their
+# paths to SLVT. The swaps are found on a copy in a session of its own, as
+# above, and change no wire.
+write_db $::env(RESULTS_DIR)/5_2_route_swap.odb
+set measured [exec env SWAP_STAGE=5_2_route_swap SWAP_SDC=5_1_grt.sdc SWAP_MARGIN=10 \
+  $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) $::env(TOP_FLOW)/setup_swap.tcl 2>@1]
+file delete $::env(RESULTS_DIR)/5_2_route_swap.odb
+if {![regexp {setup_swap_before (\S+) (\S+)} $measured -> setup hold]} {
+  error "route_done.tcl: no setup figures from the swap session"
+}
+utl::report "Setup swap: worst setup $setup ps, hold $hold ps before the swaps"
+set block [ord::get_db_block]
+set swapped 0
+foreach line [split $measured \n] {
+  if {[regexp {^setup_swap_round (\S+) (\S+) (\S+) (\S+)$} $line -> round count setup hold]} {
+    utl::report "Setup swap round $round: $count cells, worst setup $setup ps, hold $hold ps"
+  } elseif {[regexp {^setup_swap (\S+) (\S+)$} $line -> name master]} {
+    set inst [$block findInst $name]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
+    incr swapped
+  }
+}
+utl::report "Setup swap: $swapped cells swapped to SLVT"
