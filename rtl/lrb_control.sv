@@ -241,8 +241,11 @@ module lrb_control
   // a session only from a group sampled before the cycle in which it asserts
   // a flush, so a pop counts from the fourth edge after it. A session that
   // stops with no such group is freed here, since no retire or kill can name it.
+  // That includes a flush sampled at the edge of the session's end strobe,
+  // which then no longer reaches the renamer.
   logic [4:0] popped;
   logic       unnamed_release;
+  logic       replay_ended;
 
   always_ff @(posedge clk) begin
     if (!rst_n || phase == START)
@@ -251,7 +254,7 @@ module lrb_control
       popped <= {popped[3:0], popped[0] || pop};
   end
 
-  assign unnamed_release = stop && (phase == REPLAY || phase == ENDING) && !popped[4];
+  assign unnamed_release = stop && (phase == REPLAY || phase == ENDING || replay_ended) && !popped[4];
 
   // aborts and answers
   logic       abort;
@@ -419,7 +422,6 @@ module lrb_control
   // keep showing the last map sent, and a session end turns into a redirect.
   logic strobe_late_flush;
   logic end_late_flush;
-  logic replay_ended;
   logic resume_loop;
   logic resume_redirect;
 
