@@ -108,6 +108,13 @@ modes = ["func", "func938"]
 reason = "hresetn asserts asynchronously and is released through the fabric reset synchronizer, whose output is the synchronous reset of every hclk flop"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.state", "u_ahb_slave.ahb_hreadyout", "u_ahb_slave.ahb_hresp", "u_ahb_slave.request"]
+modes = ["func", "func938"]
+reason = "the AHB slave's bus side takes hresetn itself as its synchronous reset, so that it holds a transfer sampled at the first hclk edge after the release; AHB-Lite releases hresetn synchronously after an hclk edge, and the SDC bounds these paths as it does the synchronizers'; an asynchronous assertion only meets registers that hresetn then holds in reset, so a late value lasts no longer than the first cycle of the reset; the bench's resets run checks transfers at the first and second edges after the release"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second"]
