@@ -115,9 +115,14 @@ Clock     Dir    ``func``   ``func938``  Ports
 ========= ====== ========== ============ ==========================================================================
 
 In the ``shift`` mode every port has 3 ns each way at a 10 ns period, with
-chain 44 on ``hclk``. ``rst_n`` and ``hresetn`` have no budget of their own.
-In every mode they are bounded by 1,066.6 ps, one core period of the faster
-grade, into the reset synchronizers and, in test mode, through their bypass.
+chain 44 on ``hclk``. ``rst_n`` has no budget of its own. In every mode both
+resets are bounded by 1,066.6 ps, one core period of the faster grade, into
+the reset synchronizers and, in test mode, through their bypass. ``hresetn``
+also resets the AHB slave's bus side directly, within the same bound, so its
+release must come from a register on ``hclk`` and reach the block within the
+``ahb_*`` input budget of 1.25 ns, as AHB-Lite requires. A release that
+arrives later can let the slave's bus registers leave reset at different
+edges.
 
 Note that the budgets count from the clock edge as it arrives at the top's
 registers (at the register nearest their mean arrival), and not from the edge
@@ -210,13 +215,15 @@ Resets
 Port        Minimum length    Assertion and release
 =========== ================= ==================================================================
 ``rst_n``   4 ``clk`` cycles  asynchronous, active low, released through a two-flop synchronizer
-``hresetn`` 3 ``hclk`` cycles asynchronous, active low, released through a two-flop synchronizer
+``hresetn`` 3 ``hclk`` cycles asynchronous assertion, active low, released synchronously to ``hclk`` (the slave's bus side takes it directly, the rest through a two-flop synchronizer)
 =========== ================= ==================================================================
 
 Both clocks must run during a reset. Either reset may be asserted on its own,
 and the interface document's *Resets* section gives what each does alone. The
 specification's *Resets* section derives the lengths. A domain leaves reset at
-the second edge of its clock after the release. ``dec_ready`` rises at the
+the second edge of its clock after the release, except the AHB slave's bus
+side, which takes a transfer from the first ``hclk`` edge after it and holds it
+with wait states until the handshake has left reset. ``dec_ready`` rises at the
 earliest in the second cycle after that, and AHB transfers get ERROR until
 the core's ready flag has crossed. ``test_mode`` bypasses both synchronizers
 and must be held at 0 in functional operation.
@@ -227,7 +234,9 @@ a fabric reset that ended up to two fabric cycles after the flag rose let
 the slave see the flag at once, and a read there got OKAY with the right
 data. The interface gives ERROR for a transfer before the slave sees the flag,
 and 1.5 answers ERROR: the synchronizer has no reset and follows the core's
-flag through ``hresetn``. After ``hresetn`` alone every answer is 1.4's. The
+flag through ``hresetn``. After ``hresetn`` alone every answer was 1.4's; from
+release 1.6 a transfer at the first or second edge after the release takes
+wait states and completes, where 1.5 answered OKAY and lost it. The
 synchronizer's value is known only once both clocks have run through the
 resets, as the rule above requires (run record *Overlapping resets against
 the interface*).
@@ -275,6 +284,11 @@ The branch unit:
 * reports ``bru_valid`` only for a replayed loop-closing branch whose outcome
   differs from its predicted exit mark, with the session and iteration from its
   loop field and its own ``dest_tag`` on ``bru_tag``,
+* counts a replayed group as received from the edge at which the renamer
+  samples it, so a flush asserted in the next cycle names that group's session
+  in its kill when the session has no surviving closing branch. The rule for
+  received groups concerns naming alone: the renamer takes every presented
+  group as usual, with its credit and tags, whenever a flush comes,
 * sends ``bru_retire_valid`` when the last surviving closing branch of a session
   retires, and never for a session that a flush killed, whose session-end map
   carries iteration 0, or none of whose replayed groups it had received when a

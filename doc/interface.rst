@@ -328,7 +328,9 @@ Transfer outcomes:
   transfer sampled at the first edge after the release is taken. While the
   fabric reset synchronizer still holds the handshake (its first two edges), it
   takes wait states until the handshake has left reset, and then completes as
-  usual, with its effect.
+  usual, with its effect. At a steady phase between the clocks that is up to
+  three more wait states than usual for a transfer sampled at the first edge,
+  two more at the second and one more at the third.
 * A write to a counter in the cycle in which the core updates it wins: the
   counter holds the written value and the update is lost.
 
@@ -420,6 +422,7 @@ Case                                                         Outcome
 ``bru_valid`` during a restore (the next cycle)              handled in arrival order, one a cycle; an older iteration restores again, a younger one is ignored
 ``bru_valid`` and ``bru_flush_valid`` in one cycle           the flush is applied; the resolution only if its session survives the flush. The branch unit sends both only for a branch older than the flush point. The flush is applied, then the resolution, whose map is strobed at E4 and replaces the one that the renamer rebuilt
 ``bru_valid`` after a restore of the same session            ignored for the restored iteration and later ones, and for younger sessions
+``ren_exit_valid`` in the cycle of the core's flush           the renamer's flush wins: it rebuilds its map and does not take the strobe's map
 ``bru_flush_valid`` one to four cycles after a restore       the restored map is not strobed on ``ren_exit_valid``, since the renamer rebuilds its map after a flush, and the exit fields hold (the map may change)
 ``bru_flush_valid`` sampled at the edge of a session end      no strobe on ``ren_exit_valid``, the exit fields hold, and ``dec_replay`` falls with ``dec_resume_redirect``
 ``bru_retire_valid`` and ``bru_valid`` for one session       the resolution first, then the record is freed
@@ -436,6 +439,9 @@ Resets
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``hresetn`` for at
 least 3 ``hclk`` cycles. Each is released through a two-flop synchronizer, so
 its domain leaves reset at the second edge of its clock after the release.
+The AHB slave's bus side is the exception: it takes a transfer from the first
+``hclk`` edge after ``hresetn`` rises (see *Transfer outcomes*). ``hresetn``
+must be released synchronously to ``hclk``, within the ``ahb_*`` input budget.
 
 ================== =================================================================================================
 Reset              Effect

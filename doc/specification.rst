@@ -589,7 +589,13 @@ Reset synchronizers
 ``rst_n`` and ``hresetn`` each go through ``lrb_reset_sync``, which asserts
 asynchronously and releases on the second edge of its clock. Every other flop,
 including those in the lanes, uses the synchronized reset as a synchronous
-input, since the kit's scan flops have no asynchronous reset. In
+input, since the kit's scan flops have no asynchronous reset. The AHB slave's
+bus side (its state, ``ahb_hreadyout``, ``ahb_hresp`` and the request) is the
+exception. It takes ``hresetn`` itself as its synchronous reset, since
+AHB-Lite releases it after an ``hclk`` edge and a master may start a transfer
+at the next one. The synchronized reset still holds the acknowledge
+synchronizer at 1, so the slave holds such a transfer with wait states until
+the handshake side has left reset. In
 ``test_mode`` the synchronizer is bypassed, so the tester drives the reset
 directly. The bypass is built from kit cells in the wrapper (an AO22 and an
 inverter on ``test_mode``), so that every path from the reset port other than
