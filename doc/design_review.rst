@@ -13,9 +13,11 @@ review of release 1.0 and its clean rebuild, R32 to R35 from a review of
 release 1.1, R36 to R39 from a review of the plan for the 937.5 MHz grade
 (release 1.3), and R40 to R44 from a review of the plan for power at the peak
 and its recovery (release 1.4), with R45 for the gates that the enable
-activity added to that plan, and R46 to R50 from a review of the plan that
-closes the random regression and fixes the RTL in metal (release 1.5). Every
-one is fixed in the specification as listed here.
+activity added to that plan, R46 to R50 from a review of the plan that
+closes the random regression and fixes the RTL in metal (release 1.5), and
+R51 to R59 from a review of the plan for release 1.6, which fixes three RTL
+faults and builds both levels again. Every one is fixed in the specification
+as listed here.
 
 Bench runs are named by the testbench's ``+test=NAME`` plusarg (``workload``,
 ``bodies``, ``mispredict``, ``tags``, ``flush``, ``credits``, ``registers``,
@@ -559,6 +561,83 @@ placement, routing and sign-off results that close the budget findings.
        draws and hours stated, and the windows that no seed draws are listed
        as unchecked.
      - DRC coverage record, release 1.5
+   * - R51
+     - A session with one replayed row ends at the edge where the renamer
+       samples that row. A flush sampled at that edge masks the end strobe,
+       the core never received the row, and the phase is already idle at
+       E1, so the record that the plan frees at a stop in replay or its end
+       stays live for good (STATUS 0x10 forty cycles later).
+     - high
+     - The release also covers the cycle after the end strobe.
+     - a directed case in the bench: a one-row session with a flush at the
+       end edge, one edge earlier and one later
+   * - R52
+     - The plan left the bench out. With 1.5's bench the ``mispredict`` run
+       fails on the fixed RTL (a flush four cycles after a restore is no
+       longer strobed), the model neither masks the end strobe nor frees an
+       unnamed session, the branch unit can kill sessions that a core could
+       not name, and the first access after ``hresetn`` is at the third edge.
+     - high
+     - The bench and model follow the fixed rules, each fault gets a check
+       that fails on 1.5's RTL, and the branch unit names only what a core
+       can name.
+     - the twelve runs and the random regression on the fixed RTL, each new
+       check on 1.5's RTL
+   * - R53
+     - ``hresetn`` now reaches the slave's bus registers directly, which the
+       crossing check takes as an unlisted asynchronous crossing.
+     - medium
+     - The paths are listed with scheme ``other`` and their reason (AHB-Lite
+       releases ``hresetn`` after an ``hclk`` edge, the SDC bounds the
+       paths), and the bench covers transfers at the first and second edges.
+     - ``crossings`` in both functional modes; ``resets``
+   * - R54
+     - The release of ``hresetn`` becomes a requirement on the chip that no
+       document stated. A release that arrives late against the block's
+       first edge lets ``state`` leave reset while ``ahb_hreadyout`` is still
+       high, and a transfer is then answered OKAY and launched later.
+     - medium
+     - The integration notes, interface and specification require a release
+       synchronous to ``hclk`` within the ``ahb_*`` input budget.
+     - the documents; the SDC bound of the paths
+   * - R55
+     - A group sampled at E0 - 1 counts as received, so the core must name
+       its session in a flush asserted in the very next cycle.
+     - medium
+     - The integration notes state that duty. Widening the window was
+       considered and left out, since it would move a boundary the bench
+       and documents already fix.
+     - the integration notes, the bench's branch unit
+   * - R56
+     - A strobe in the cycle of the core's own flush (a flush five cycles
+       after a restore, or one cycle after a session end) is not specified.
+       A renamer that applies the strobe after its rebuild meets 1.5's fault
+       a cycle later.
+     - medium
+     - A row in *Where requests meet*: the renamer's flush wins and the
+       strobe's map is not taken.
+     - the interface
+   * - R57
+     - The wait states of a transfer right after ``hresetn`` are not bounded.
+       At a fixed phase they were 8, 7 and 6 at the first three edges
+       against 5 in steady state.
+     - low
+     - The interface gives the extra wait states (three, two, one).
+     - ``resets``
+   * - R58
+     - "Not received" could be read as the renamer dropping the group, which
+       would lose credits and tags.
+     - low
+     - The integration notes say the rule concerns naming alone.
+     - ``credits`` and the pool-idle checks after flushes
+   * - R59
+     - The plan's distance from the east-edge registers to the top region
+       (270 um) and its output allowance (533 ps) are off: the registers are
+       133 um from the top region, and the allowance is 498 ps for
+       ``ren_exit_*`` and 553.8 ps for ``dec_resume_*``.
+     - low
+     - None needed in the design. The routed paths are timed by sign-off.
+     - the top's sign-off ``slack``; flat timing
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the
