@@ -90,4 +90,10 @@ lrb_top    \-        DRC draws  \-                \-       \-       \-      \-  
 lrb_top    add22cc   ECO        53,712 placed     \-       \-       \-      \-       0     7,033 cells  eco_1_5.rst
 lrb_lane   add22cc   clean      21,546 placed     +64.4    0        +3.0    61       0     3,530 cells  release_1_5.rst
 lrb_top    add22cc   clean      53,712 placed     +17.9    0        +8.8    1,041    0     7,033 cells  release_1_5.rst
+lrb_top    6823212   route      61,687            -8.4     -27.9    +7.4    \-       0     12,469 cells top_route_1_6.rst
+lrb_top    6823212   sign-off   61,687            -8.7     -27.4    +7.4    \-       \-    12,469 cells top_route_1_6.rst
+lrb_top    eafea1f   route      61,687            +14.1    0        +7.4    \-       0     12,469 cells top_route_1_6.rst
+lrb_top    eafea1f   sign-off   61,687            +15.3    0        +7.4    \-       \-    12,469 cells top_route_1_6.rst
+lrb_top    ade31c2   route      61,654            +11.6    0        +3.3    \-       0     12,485 cells top_route_1_6.rst
+lrb_top    ade31c2   sign-off   61,654            +10.6    0        +0.0    \-       \-    12,485 cells top_route_1_6.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================
