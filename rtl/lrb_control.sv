@@ -555,8 +555,12 @@ module lrb_control
     cmd_iteration <= issue_iteration;
     cmd_session <= session;
     cmd_exit_mark <= issue_exit_mark;
-    cmd_load_beat <= offset_beat ? {1'b1, start_beat[2:0]} : {1'b0, ren_map_beat};
-    cmd_load_data <= offset_beat ? table_data : ren_map_data;
+    // The renamer may drive anything on the map bus between beats, so the
+    // broadcast takes it only on a beat and every lane's copy holds still.
+    if (offset_beat || map_beat) begin
+      cmd_load_beat <= offset_beat ? {1'b1, start_beat[2:0]} : {1'b0, ren_map_beat};
+      cmd_load_data <= offset_beat ? table_data : ren_map_data;
+    end
     cmd_checkpoint <= restore ? bru_session : session;
     cmd_copy_select <= 2'(finish_step - 3'd1);
   end
