@@ -16,7 +16,8 @@ and its recovery (release 1.4), with R45 for the gates that the enable
 activity added to that plan, R46 to R50 from a review of the plan that
 closes the random regression and fixes the RTL in metal (release 1.5), and
 R51 to R59 from a review of the plan for release 1.6, which fixes three RTL
-faults and builds both levels again. Every one is fixed in the specification
+faults and builds both levels again, with R60 from that release's first power
+run on the workload with a moving map bus. Every one is fixed in the specification
 as listed here.
 
 Bench runs are named by the testbench's ``+test=NAME`` plusarg (``workload``,
@@ -638,6 +639,17 @@ placement, routing and sign-off results that close the budget findings.
      - low
      - None needed in the design. The routed paths are timed by sign-off.
      - the top's sign-off ``slack``; flat timing
+   * - R60
+     - With the workload's renamer driving the map bus between beats, as
+       every other run does, the lane's power at the peak rises from 3.517
+       to 4.599 mW against its 4.37 mW goal, because the top registers
+       ``cmd_load_beat`` and ``cmd_load_data`` in every cycle and every lane
+       registers the broadcast again into its map and image multiplexers.
+     - medium
+     - The top registers the map bus only on a beat, so the broadcast and
+       every lane's copy hold still between beats.
+     - both levels' ``power`` and ``goals`` on the workload with the moving
+       bus
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the

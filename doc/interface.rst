@@ -392,7 +392,7 @@ Port                    Width   Meaning when set
 ``cmd_flush``           1       empty the pipeline and the skid queue
 ``cmd_load``            1       a session-start beat
 ``cmd_load_beat``       4       0 to 7: map entries ``8b`` to ``8b+7``; 8 to 15: offset table entries ``8(b-8)`` on
-``cmd_load_data``       72      nine bits an entry: a map tag, or {written, offset} for the offset table
+``cmd_load_data``       72      nine bits an entry: a map tag, or {written, offset} for the offset table; with ``cmd_load_beat``, changes only with a beat
 ``cmd_checkpoint``      2       checkpoint image written by map beats, or read by ``cmd_restore``
 ``cmd_restore``         1       rebuild the map copy from image ``cmd_checkpoint`` and base ``cmd_base``
 ``cmd_exit``            1       load the exit map register from the map copy
