@@ -96,4 +96,6 @@ lrb_top    eafea1f   route      61,687            +14.1    0        +7.4    \-  
 lrb_top    eafea1f   sign-off   61,687            +15.3    0        +7.4    \-       \-    12,469 cells top_route_1_6.rst
 lrb_top    ade31c2   route      61,654            +11.6    0        +3.3    \-       0     12,485 cells top_route_1_6.rst
 lrb_top    ade31c2   sign-off   61,654            +10.6    0        +0.0    \-       \-    12,485 cells top_route_1_6.rst
+lrb_top    68f464f   route      62,033            +14.4    0        +8.5    \-       0     12,527 cells top_route_1_6.rst
+lrb_top    68f464f   sign-off   62,033            +13.7    0        +7.2    \-       \-    12,527 cells top_route_1_6.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

@@ -78,8 +78,18 @@ straight into lane 7, whose clock the lane clock trim had left with one
 delay buffer in its hang. The trim's own extraction read that input's hold
 as +8.2 ps and its output's as +17.6 ps, so it kept the buffer. The next four
 paths have +2.5 to +3.6 ps. Runs repeat exactly at a fixed thread count, so
-the clean run of the release gives the same figure. It is listed among the
-thin margins.
+a rebuild of that RTL would give the same figure.
+
+Layout with the map bus held between beats (``68f464f``)
+---------------------------------------------------------
+
+The broadcast now takes the map bus only on a beat (review row R60), which
+changed the netlist once more. This routing came out at -7.3 ps before the
+swaps, 55 cells were swapped (+10.8 ps), and the lane clock trim took one of
+lane 2's two delay buffers out of its hang. Sign-off of the slack group gave
++13.7 ps of setup (``func938``, SS) and +7.2 ps of hold (FF, within
+``u_control``), so the thin hold of the layout before is gone. This is the
+layout that the release's clean run rebuilds.
 
 The electrical group stays open on the port-buffer item alone, the
 ``tool:`` row, tried again on this layout.
