@@ -1020,13 +1020,10 @@ module lrb_tb;
       default: ;
     endcase
 
-    // Beat and data are don't-care without ren_map_valid, so they carry junk,
-    // except in the workload run, whose activity gives the power and IR figures.
+    // beat and data are don't-care without ren_map_valid, so they carry junk
     ren_map_valid = 0;
-    if (test_name != "workload") begin
-      ren_map_beat = 3'(mix(cycle, 1, 88));
-      ren_map_data = {8'(mix(cycle, 2, 88)), 32'(mix(cycle, 3, 88)), 32'(mix(cycle, 4, 88))};
-    end
+    ren_map_beat = 3'(mix(cycle, 1, 88));
+    ren_map_data = {8'(mix(cycle, 2, 88)), 32'(mix(cycle, 3, 88)), 32'(mix(cycle, 4, 88))};
     if (beats_sent < 8 && cycle >= beat_next) begin
       int b;
       b = beat_order[beats_sent];
@@ -1488,6 +1485,7 @@ module lrb_tb;
         if (replay_cycle_at[i] >= low && replay_cycle_at[i] < high)
           uops += replay_uops_at[i];
       figure = real'(uops) / real'(high - low);
+      $display("workload: replayed groups from cycle %0d to %0d, throughput window %0d to %0d", first, last, low, high - 1);
       $display("FIGURE replay_uops_per_cycle %0.2f", figure);
       if (figure < 8.0)
         fail($sformatf("replay throughput %0.2f micro-ops a cycle, the specification gives 8", figure));
