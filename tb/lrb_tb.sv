@@ -2583,6 +2583,43 @@ module lrb_tb;
       fail($sformatf("overlap sweep: %s: CTRL %08h, expected 00000005", case_name, ahb_rdata));
   endtask
 
+  // AHB-Lite releases hresetn after an hclk edge (H0). A transfer whose address phase is sampled at
+  // H1 or H2, before the synchronized fabric reset lets go, is held with wait states and completes
+  // with its effect, with the core domain running. TAGWAIT reads 16 before each transfer.
+  task automatic check_transfers_after_fabric_reset();
+    for (int write = 0; write < 2; write++)
+      for (int phase_edge = 1; phase_edge <= 2; phase_edge++) begin
+        string what;
+        what = $sformatf("%s of TAGWAIT with its address phase at H%0d after hresetn", write ? "write" : "read", phase_edge);
+        set_tag_wait(16);
+        @(negedge hclk);
+        hresetn = 0;
+        repeat (3) @(negedge hclk);
+        hresetn = 1;
+        if (phase_edge == 2)
+          @(negedge hclk);
+        ahb_write_request = write;
+        ahb_address = 8'h08;
+        ahb_size = 3'd2;
+        ahb_wdata = 74;
+        ahb_done = 0;
+        ahb_go = 1;
+        @(negedge hclk);
+        while (!ahb_done)
+          @(negedge hclk);
+        if (ahb_error || ahb_aborted)
+          fail($sformatf("%s: answered ERROR", what));
+        else if (ahb_wait == 0)
+          fail($sformatf("%s: answered with no wait state", what));
+        if (write) begin
+          expect_register(8'h08, 74, what);
+          model.set_tag_wait(74);
+        end else if (ahb_rdata != 16)
+          fail($sformatf("%s: read %08h, expected 00000010", what, ahb_rdata));
+      end
+    set_tag_wait(32'h21);
+  endtask
+
   task automatic run_resets();
     int data;
     bit error;
@@ -2643,6 +2680,7 @@ module lrb_tb;
     run_program(3000);
     drain(300);
     expect_register(8'h00, 32'h0000_0001, "CTRL after the fabric reset");
+    check_transfers_after_fabric_reset();
 
     // the fabric reset in each cycle of a write across the crossing
     for (int offset = 0; offset < 8; offset++) begin
