@@ -37,6 +37,7 @@ class lrb_model;
     int serial;
     bit ended;
     int last_presented;
+    int first_presented;
   } record_t;
 
   localparam int IDLE = 0;
@@ -152,6 +153,7 @@ class lrb_model;
   bit branch_marked[$];
   int branches_open[int];
   int branches_committed[int];
+  int dropped_branches[$];
 
   // counters
   int captures;
@@ -232,6 +234,7 @@ class lrb_model;
     stopped_record = -1;
     stopped_e0 = -1;
     start_stopped_e0 = -1;
+    dropped_branches.delete();
     exit_restore_expected.delete();
     exit_due.delete();
     exit_session.delete();
@@ -474,6 +477,7 @@ class lrb_model;
         records[current].age = age_counter++;
         records[current].serial = ++serial_counter;
         records[current].last_presented = 0;
+        records[current].first_presented = -1;
         state = CAPTURE;
         capture_edge = taken_edge;
         captures++;
@@ -825,6 +829,8 @@ class lrb_model;
       for (int s = 0; s < 8; s++)
         if (valid[s])
           replayed_presented++;
+      if (records[rec].first_presented < 0)
+        records[rec].first_presented = now;
     end
 
     // advance
@@ -1134,6 +1140,22 @@ class lrb_model;
     keep = kill ? history_start_of(records[session].serial) : history.size();
     if (verbose)
       $display("model %0d: flush, kill %0b session %0d, state %0d, live %0h", now, kill, session, state, live_mask());
+
+    // A group presented in this cycle reaches the renamer at E0, together with the flush, so the core
+    // drops it. Closing branches among them are listed for the bench, which drops their resolutions.
+    foreach (history[i])
+      if (history[i].cycle >= cycle) begin
+        for (int j = i; j < history.size(); j++)
+          if (history[j].branch)
+            dropped_branches.push_back(history[j].serial * 4096 + history[j].iteration);
+        if (i < keep)
+          keep = i;
+        break;
+      end
+    for (int i = 0; i < checkpoints; i++)
+      if (records[i].first_presented >= cycle)
+        records[i].first_presented = -1;
+
     // a restore driven one to three cycles earlier sends no exit map, since the renamer rebuilds its own
     while (exit_drive.size() > 0 && exit_drive[exit_drive.size() - 1] >= cycle - 3) begin
       void'(exit_restore_expected.pop_back());
@@ -1143,7 +1165,14 @@ class lrb_model;
       void'(exit_map.pop_back());
       void'(exit_drive.pop_back());
     end
-    void'(stop_activity(cycle, cycle + 3, cycle + 4));
+
+    // A session stopped in replay, or before its end was strobed, with no group received is one that
+    // the core can neither name nor retire, so the buffer frees its record at E1.
+    if (stop_activity(cycle, cycle + 3, cycle + 4) && !received(stopped_record, cycle)) begin
+      if (verbose)
+        $display("model %0d: record %0d freed by the flush, no group of it received", now, stopped_record);
+      records[stopped_record].live = 0;
+    end
     if (kill) begin
       int age;
       bit alive;
@@ -1301,10 +1330,16 @@ class lrb_model;
       $display("model %0d: session %0d retires", now, session);
   endfunction
 
+  // A replayed group counts as received by the core once the renamer has sampled it at an edge
+  // before E0 of the flush, so one presented in the cycle that the flush is driven, or later, does not.
+  function bit received(int r, int cycle);
+    return records[r].first_presented >= 0 && records[r].first_presented < cycle;
+  endfunction
+
   // A core knows a session by the loop fields of its replayed micro-ops, so it can name a live record
-  // only once the record's replay has started, never during its capture or session start.
+  // only once it has received a replayed group of it, never during its capture or session start.
   function bit nameable(int r);
-    return records[r].live && !(r == current && (state == CAPTURE || state == START));
+    return records[r].live && received(r, now);
   endfunction
 
   // the oldest session that has no closing branch in the core, which a flush must name
@@ -1316,6 +1351,9 @@ class lrb_model;
       serial = records[i].serial;
       count = (branches_open.exists(serial) ? branches_open[serial] : 0)
             + (branches_committed.exists(serial) ? branches_committed[serial] : 0);
+      foreach (history[k])
+        if (history[k].branch && history[k].serial == serial && history[k].cycle >= now)
+          count--;
       if (nameable(i) && count == 0 && (pick < 0 || records[i].age < records[pick].age))
         pick = i;
     end

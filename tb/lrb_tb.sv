@@ -263,6 +263,7 @@ module lrb_tb;
   // figures
   int replay_uops_at[$];
   int replay_cycle_at[$];
+  int first_replayed_group = -1;
   bit previous_replay = 0;
 
   // AHB master
@@ -582,6 +583,8 @@ module lrb_tb;
       if (replayed) begin
         replay_uops_at.push_back(uops);
         replay_cycle_at.push_back(cycle);
+        if (first_replayed_group < 0)
+          first_replayed_group = cycle;
       end
       model.present(ren_valid, ren_uop, cycle);
     end
@@ -608,6 +611,7 @@ module lrb_tb;
     end
 
     if (dec_replay && !previous_replay) begin
+      first_replayed_group = -1;
       model.replay_rise(cycle);
       if (decoder_mode != WAIT_ANSWER)
         fail("dec_replay rose while the decoders were not waiting for an answer");
@@ -806,6 +810,25 @@ module lrb_tb;
     end
   endfunction
 
+  function automatic void drop_resolution(int i);
+    int serial;
+    serial = bru_serial_q[i];
+    if (pending_branch.exists(serial * 4096 + bru_iter[i])) begin
+      pending_branch.delete(serial * 4096 + bru_iter[i]);
+      pending_count[serial]--;
+    end
+    if (held_true_index == i)
+      held_true_index = -1;
+    else if (held_true_index > i)
+      held_true_index--;
+    bru_due.delete(i);
+    bru_sess.delete(i);
+    bru_iter.delete(i);
+    bru_exit_q.delete(i);
+    bru_tag_q.delete(i);
+    bru_serial_q.delete(i);
+  endfunction
+
   // A core never resolves a branch that a flush or a restore of an older session has squashed, and the
   // record may already belong to a new session, so the random runs drop such resolutions.
   function automatic void forget_squashed();
@@ -816,21 +839,24 @@ module lrb_tb;
       serial = bru_serial_q[i];
       if (model.records[session].live && model.records[session].serial == serial)
         continue;
-      if (pending_branch.exists(serial * 4096 + bru_iter[i])) begin
-        pending_branch.delete(serial * 4096 + bru_iter[i]);
-        pending_count[serial]--;
-      end
-      if (held_true_index == i)
-        held_true_index = -1;
-      else if (held_true_index > i)
-        held_true_index--;
-      bru_due.delete(i);
-      bru_sess.delete(i);
-      bru_iter.delete(i);
-      bru_exit_q.delete(i);
-      bru_tag_q.delete(i);
-      bru_serial_q.delete(i);
+      drop_resolution(i);
     end
+  endfunction
+
+  // closing branches presented in the cycle of a flush never reach the core, so they are not resolved
+  function automatic void forget_dropped_branches();
+    while (model.dropped_branches.size() > 0) begin
+      int key;
+      key = model.dropped_branches.pop_front();
+      for (int i = bru_due.size() - 1; i >= 0; i--)
+        if (bru_serial_q[i] * 4096 + bru_iter[i] == key)
+          drop_resolution(i);
+    end
+  endfunction
+
+  // whether a flush driven in this cycle may name record r
+  function automatic bit can_name(int r);
+    return model.records[r].live && model.received(r, cycle);
   endfunction
 
   // live sessions that a core can name in a flush
@@ -858,34 +884,7 @@ module lrb_tb;
 
     drive_restore_flush();
     if (flush_request) begin
-      int orphan;
-      flush_request = 0;
-      if (flush_kill && flush_session < 0) begin
-        flush_kill = 0;
-        flush_session = 0;
-        if (named_sessions() != 0) begin
-          do
-            flush_session = draw_range(ENVIRONMENT_DRAWS, CHECKPOINTS - 1, 0);
-          while (!model.nameable(flush_session));
-          flush_kill = 1;
-        end
-      end
-      orphan = model.oldest_without_branch();
-      if (orphan >= 0 && (!flush_kill || model.records[orphan].age < model.records[flush_session].age)) begin
-        flush_kill = 1;
-        flush_session = orphan;
-      end
-      if (flush_kill && !model.nameable(flush_session))
-        fail($sformatf("flush kills record %0d, which is no session that a core can name (live %0h, state %0d, record %0d)",
-                       flush_session, model.live_mask(), model.state, model.current));
-      bru_flush_valid = 1;
-      bru_flush_kill = flush_kill;
-      bru_flush_session = 2'(flush_session);
-      model.flush(cycle, flush_kill, flush_session);
-      last_stop_drive = cycle;
-      beats_sent = 8;
-      last_record_change = cycle;
-      redirect(flush_target, 0);
+      drive_flush();
       return;
     end
 
@@ -943,6 +942,39 @@ module lrb_tb;
         last_record_change = cycle;
       end
     end
+  endfunction
+
+  // the flush is driven in this cycle, so its E0 is the next edge
+  function automatic void drive_flush();
+    int orphan;
+    flush_request = 0;
+    if (flush_kill && flush_session < 0) begin
+      flush_kill = 0;
+      flush_session = 0;
+      if (named_sessions() != 0) begin
+        do
+          flush_session = draw_range(ENVIRONMENT_DRAWS, CHECKPOINTS - 1, 0);
+        while (!model.nameable(flush_session));
+        flush_kill = 1;
+      end
+    end
+    orphan = model.oldest_without_branch();
+    if (orphan >= 0 && (!flush_kill || model.records[orphan].age < model.records[flush_session].age)) begin
+      flush_kill = 1;
+      flush_session = orphan;
+    end
+    if (flush_kill && !model.nameable(flush_session))
+      fail($sformatf("flush kills record %0d, which is no session that a core can name (live %0h, state %0d, record %0d)",
+                     flush_session, model.live_mask(), model.state, model.current));
+    bru_flush_valid = 1;
+    bru_flush_kill = flush_kill;
+    bru_flush_session = 2'(flush_session);
+    model.flush(cycle, flush_kill, flush_session);
+    forget_dropped_branches();
+    last_stop_drive = cycle;
+    beats_sent = 8;
+    last_record_change = cycle;
+    redirect(flush_target, 0);
   endfunction
 
   // decoder drive
@@ -2057,7 +2089,8 @@ module lrb_tb;
     run_program(3000);
     drain(300);
 
-    // during replay, both modes, three times each; with and without killing the session
+    // During replay, both modes, three times each, with and without killing the session. A core
+    // kills only a session that it has received a group of, so an earlier flush goes without the kill.
     for (int round = 0; round < 3; round++) begin
       for (int index = 1; index <= 2; index++) begin
         clear_program();
@@ -2068,7 +2101,7 @@ module lrb_tb;
         start_program();
         wait_for_replay(2000);
         wait_cycles(4 + round);
-        flush_now(round != 1, model.generator_record, 3);
+        flush_now(round != 1 && can_name(model.generator_record), model.generator_record, 3);
         run_program(3000);
         drain(300);
       end
@@ -2096,6 +2129,82 @@ module lrb_tb;
     check_flush_at_start_decision();
     check_counters("flush");
     check_flush_in_every_record_order();
+    check_flush_before_first_group();
+  endtask
+
+  // A flush without a kill from the first cycle of replay on. A group counts as received once the
+  // renamer has sampled it before the flush's E0. While none has been, the core can neither name
+  // the session nor retire it, so the buffer frees the record at E1, STATUS shows no live record
+  // with every commit held back, and the next capture takes record 0 again. Once the first group
+  // (the whole iteration, closing branch included) has been received, the record stays live until
+  // its retire. The body is one group of eight with three writers, trained at 12 trips.
+  task automatic check_flush_before_first_group();
+    int freed_cases;
+    int kept_cases;
+    build_loop(3, 8'h6D, 8, 3, 0, ALIGNED);
+    clear_program();
+    add_loop(3, 12);
+    add_straight(2);
+    run_program(2000);
+    drain(300);
+    freed_cases = 0;
+    kept_cases = 0;
+    for (int offset = 0; offset <= 6; offset++) begin
+      int rise;
+      int flush_cycle;
+      bit freed;
+      int data;
+      clear_program();
+      add_loop(3, 12);
+      add_straight(2);
+      commit_on = 0;
+      start_program();
+      wait_for_replay(2000);
+      rise = cycle;
+      if (model.current != 0)
+        fail($sformatf("flush before the first group, offset %0d: session captured in record %0d, expected 0", offset,
+                       model.current));
+      wait_cycles(offset);
+      flush_cycle = cycle;
+      freed = !model.received(0, flush_cycle);
+      flush_now(0, 0, 1);
+      wait_cycles(60);
+      read_register(8'h0C, data);
+      $display("flush before the first group: dec_replay rose at edge R, first group sampled at %s, flush E0 at R+%0d, STATUS %02h",
+               first_replayed_group < 0 ? "none" : $sformatf("R+%0d", first_replayed_group + 1 - rise), flush_cycle + 1 - rise,
+               data[7:0]);
+      if (freed) begin
+        freed_cases++;
+        if (data[7:4] != 0)
+          fail($sformatf("flush at E0 = R+%0d, before any group was received: STATUS live records %0h, expected 0",
+                         flush_cycle + 1 - rise, data[7:4]));
+      end else begin
+        kept_cases++;
+        if (data[7:4] != 1)
+          fail($sformatf("flush at E0 = R+%0d, after a group was received: STATUS live records %0h, expected 1 until its retire",
+                         flush_cycle + 1 - rise, data[7:4]));
+      end
+      if (data[7:4] != 4'(model.live_mask()))
+        fail($sformatf("flush before the first group: STATUS live records %0h, model %0h", data[7:4], model.live_mask()));
+      commit_on = 1;
+      run_program(2000);
+      drain(300);
+    end
+    if (freed_cases == 0 || kept_cases == 0)
+      fail($sformatf("flush before the first group: %0d flushes freed the record and %0d kept it, expected both", freed_cases,
+                     kept_cases));
+
+    // the next trained loop is captured on record 0
+    clear_program();
+    add_loop(3, 12);
+    add_straight(2);
+    start_program();
+    wait_for_replay(2000);
+    if (model.current != 0)
+      fail($sformatf("flush before the first group: the next session took record %0d, expected 0", model.current));
+    run_program(2000);
+    drain(300);
+    check_counters("flush before the first group");
   endtask
 
   // A one-group body met by a flush at its start decision. The loop start group, which also closes
@@ -2176,6 +2285,8 @@ module lrb_tb;
       next_loop++;
       start_program();
       wait_for_replay(2000);
+      while (!can_name(step) && dec_replay)
+        @(negedge clk);
       if (model.live_mask() != 7 || !model.records[step].live
           || model.records[step].age < model.records[(step + 1) % 3].age || model.records[step].age < model.records[(step + 2) % 3].age)
         fail($sformatf("flush in every record order, step %0d: live records %0h, record %0d not the youngest", step,
@@ -3215,6 +3326,10 @@ module lrb_tb;
         run_exit_hold();
       end
       "pair_off": run_pair_off();
+      "flush_first_group": begin
+        set_control(1, 0);
+        check_flush_before_first_group();
+      end
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
