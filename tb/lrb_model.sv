@@ -130,6 +130,7 @@ class lrb_model;
   int worst_recovery;
   int stopped_record;
   int stopped_e0;
+  bit stopped_by_flush;
   int start_stopped_e0;
 
   // allocator view
@@ -233,6 +234,7 @@ class lrb_model;
     fall_expected = 0;
     stopped_record = -1;
     stopped_e0 = -1;
+    stopped_by_flush = 0;
     start_stopped_e0 = -1;
     dropped_branches.delete();
     exit_restore_expected.delete();
@@ -649,6 +651,9 @@ class lrb_model;
     if (resume_loop && resume_redirect)
       mismatch("dec_resume_loop and dec_resume_redirect both high");
     if (fall_expected == 3) begin
+      if (verbose && cycle == stopped_e0)
+        $display("model %0d: session %0d ended at E0 of a %s, record %s", now, stopped_record,
+                 stopped_by_flush ? "flush" : "restore", records[stopped_record].live ? "live" : "freed");
       if (!resume_redirect || resume_loop)
         mismatch($sformatf("dec_replay fell after a flush or restore with loop %0b redirect %0b, expected redirect", resume_loop, resume_redirect));
       if (cycle > fall_due)
@@ -1030,11 +1035,16 @@ class lrb_model;
           pass_queue[i].cutoff = cycle - 1;
       return;
     end
-    // A session end registered at E0 of a flush or restore was decided before the flush was sampled,
-    // so it stands and dec_replay has already fallen without a redirect.
+    // A session end registered at E0 of a restore was decided before the resolution was sampled, so
+    // it stands and dec_replay has already fallen without a redirect. At E0 of a flush the strobe is
+    // masked and dec_replay falls with dec_resume_redirect instead, which replay_fall checks.
     if (state != REPLAY && cycle == stopped_e0 && session == stopped_record && falling) begin
       if (verbose)
         $display("model %0d: session %0d ended at E0 of a flush or restore, iteration %0d", now, session, iteration);
+      if (stopped_by_flush) begin
+        mismatch($sformatf("session exit map of session %0d iteration %0d strobed at E0 of a flush", session, iteration));
+        return;
+      end
       records[session].ended = 1;
       if (iteration == 0)
         records[session].live = 0;
@@ -1156,8 +1166,9 @@ class lrb_model;
       if (records[i].first_presented >= cycle)
         records[i].first_presented = -1;
 
-    // a restore driven one to three cycles earlier sends no exit map, since the renamer rebuilds its own
-    while (exit_drive.size() > 0 && exit_drive[exit_drive.size() - 1] >= cycle - 3) begin
+    // a restore driven one to four cycles earlier sends no exit map, since the renamer rebuilds its own
+    while (exit_drive.size() > 0 && exit_drive[exit_drive.size() - 1] >= cycle - 4
+           && exit_drive[exit_drive.size() - 1] < cycle) begin
       void'(exit_restore_expected.pop_back());
       void'(exit_due.pop_back());
       void'(exit_session.pop_back());
@@ -1168,10 +1179,13 @@ class lrb_model;
 
     // A session stopped in replay, or before its end was strobed, with no group received is one that
     // the core can neither name nor retire, so the buffer frees its record at E1.
-    if (stop_activity(cycle, cycle + 3, cycle + 4) && !received(stopped_record, cycle)) begin
-      if (verbose)
-        $display("model %0d: record %0d freed by the flush, no group of it received", now, stopped_record);
-      records[stopped_record].live = 0;
+    if (stop_activity(cycle, cycle + 3, cycle + 4)) begin
+      stopped_by_flush = 1;
+      if (!received(stopped_record, cycle)) begin
+        if (verbose)
+          $display("model %0d: record %0d freed by the flush, no group of it received", now, stopped_record);
+        records[stopped_record].live = 0;
+      end
     end
     if (kill) begin
       int age;
@@ -1208,6 +1222,7 @@ class lrb_model;
       was_replaying = 1;
       stopped_record = current;
       stopped_e0 = cycle + 1;
+      stopped_by_flush = 0;
       fall_expected = 3;
       fall_due = fall_by;
       generator_cutoff = cutoff;

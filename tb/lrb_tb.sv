@@ -195,10 +195,10 @@ module lrb_tb;
   int exit_map_changes[$];
   int last_stop_drive = -100;
 
-  // exit fields hold between strobes, and a flush at a set distance after a restore
+  // exit fields hold between strobes, and a flush at a set distance after a restore (-1: none)
   bit exit_fields_known = 0;
   bit [14:0] exit_fields_last;
-  int restore_flush_distance = 0;
+  int restore_flush_distance = -1;
   int restore_flush_due = -1;
   int restore_flush_target = 0;
   bit exit_window_open = 0;
@@ -208,8 +208,14 @@ module lrb_tb;
   bit exit_window_failed;
   bit exit_map_strict = 0;
   bit [64*9+14:0] exit_window_outputs;
-  int exit_window_held[5] = '{default: 0};
-  int exit_window_strobes[5] = '{default: 0};
+  int exit_window_held[6] = '{default: 0};
+  int exit_window_strobes[6] = '{default: 0};
+
+  // session ends registered at E0 of a flush, by the flush's kill bit
+  int flush_e0 = -1;
+  bit flush_e0_replaying = 0;
+  bit flush_e0_kill = 0;
+  int ends_at_flush_e0[2] = '{default: 0};
 
   // sessions as the branch unit sees them
   int session_segment[int];
@@ -604,6 +610,18 @@ module lrb_tb;
                         dec_resume_redirect, cycle);
     end
 
+    // A session end registered at the flush's E0 is masked: no strobe, and the decoders follow the
+    // redirect.
+    if (falling && cycle == flush_e0 && flush_e0_replaying) begin
+      ends_at_flush_e0[flush_e0_kill]++;
+      if (strobe)
+        fail($sformatf("ren_exit_valid strobed (restore %0b, session %0d, iteration %0d) at E0 of a flush", ren_exit_restore,
+                       ren_exit_session, ren_exit_iteration));
+      if (!dec_resume_redirect || dec_resume_loop)
+        fail($sformatf("dec_replay fell at E0 of a flush with loop %0b redirect %0b, expected redirect", dec_resume_loop,
+                       dec_resume_redirect));
+    end
+
     if (falling) begin
       model.replay_fall(cycle, dec_resume_loop, dec_resume_redirect, strobe, strobe && ren_exit_restore);
       if (decoder_mode == HELD)
@@ -683,11 +701,18 @@ module lrb_tb;
     end
   endfunction
 
+  // A flush one to four cycles after a restore's resolution takes its strobe away. At four it is
+  // sampled at the restore's E4, the edge that registers the strobe, which is then masked at the port.
+  // A flush in the cycle of the resolution, or five cycles after it, leaves the strobe.
+  function automatic bit flush_cancels_strobe(int distance);
+    return distance >= 1 && distance <= 4;
+  endfunction
+
   // ren_exit_restore, ren_exit_session and ren_exit_iteration change only in a strobe cycle, in
   // every run. After a restore that a flush follows at restore_flush_distance, none of them may
-  // change until the window closes: up to three cycles the flush takes the strobe away, and at four
-  // the restored map is strobed. The map keeps the rule of check_exit_map_hold there, because it
-  // is loaded at E4 from a command registered at E2, unless exit_map_strict asks for it to hold too.
+  // change until the window closes, whether the flush takes the strobe away or not. The map keeps
+  // the rule of check_exit_map_hold there, because it is loaded at E4 from a command registered at
+  // E2, unless exit_map_strict asks for it to hold too.
   function automatic void check_exit_fields_hold(bit strobe);
     bit [14:0] fields;
     fields = {ren_exit_restore, ren_exit_session, ren_exit_iteration};
@@ -700,8 +725,13 @@ module lrb_tb;
 
     if (!exit_window_open)
       return;
+    // a session end registered at the restore's E0 stands, and its fields are the ones to hold
+    if (strobe && !ren_exit_restore) begin
+      exit_window_outputs[64*9 +: 15] = fields;
+      return;
+    end
     if (strobe) begin
-      if (exit_window_distance <= 3)
+      if (flush_cancels_strobe(exit_window_distance))
         fail($sformatf("restore strobed although a flush followed it by %0d cycles", exit_window_distance));
       exit_window_strobes[exit_window_distance]++;
       exit_window_open = 0;
@@ -718,7 +748,7 @@ module lrb_tb;
       exit_window_failed = 1;
     end
     if (cycle >= exit_window_end) begin
-      if (exit_window_distance > 3)
+      if (!flush_cancels_strobe(exit_window_distance))
         fail($sformatf("no restored exit map although the flush came %0d cycles after the restore", exit_window_distance));
       else if (!exit_window_failed)
         exit_window_held[exit_window_distance]++;
@@ -728,10 +758,12 @@ module lrb_tb;
 
   // Called where the branch unit drives a resolution that restores. The flush redirects to the
   // first iteration of its target, so only an early exit, which resumes after the loop, is followed.
+  // At distance 0 branch_drive has already driven the flush with the resolution.
   function automatic void arm_restore_flush();
-    if (restore_flush_distance == 0 || target_iteration != 0)
+    if (restore_flush_distance < 0 || target_iteration != 0)
       return;
-    restore_flush_due = cycle + restore_flush_distance;
+    if (restore_flush_distance > 0)
+      restore_flush_due = cycle + restore_flush_distance;
     restore_flush_target = target_segment;
     exit_window_open = 1;
     exit_window_distance = restore_flush_distance;
@@ -901,6 +933,13 @@ module lrb_tb;
       session = bru_sess[pick];
       iter = bru_iter[pick];
       exit_taken = bru_exit_q[pick];
+      // a flush in the cycle of the resolution, without a kill, is applied first
+      if (restore_flush_distance == 0 && exit_taken) begin
+        flush_kill = 0;
+        flush_session = 0;
+        flush_target = session_segment[serial] + 1;
+        drive_flush();
+      end
       bru_valid = 1;
       bru_session = 2'(session);
       bru_iteration = 12'(iter);
@@ -944,7 +983,8 @@ module lrb_tb;
     end
   endfunction
 
-  // the flush is driven in this cycle, so its E0 is the next edge
+  // The flush is driven in this cycle, so its E0 is the next edge. A flush that stops a replaying
+  // session is noted, so that observe() can tell a session end registered at that E0.
   function automatic void drive_flush();
     int orphan;
     flush_request = 0;
@@ -969,6 +1009,9 @@ module lrb_tb;
     bru_flush_valid = 1;
     bru_flush_kill = flush_kill;
     bru_flush_session = 2'(flush_session);
+    flush_e0 = cycle + 1;
+    flush_e0_replaying = model.state == lrb_model::REPLAY;
+    flush_e0_kill = flush_kill;
     model.flush(cycle, flush_kill, flush_session);
     forget_dropped_branches();
     last_stop_drive = cycle;
@@ -2130,6 +2173,7 @@ module lrb_tb;
     check_counters("flush");
     check_flush_in_every_record_order();
     check_flush_before_first_group();
+    check_flush_at_session_end(8'h6E, 4, 1);
   endtask
 
   // A flush without a kill from the first cycle of replay on. A group counts as received once the
@@ -2205,6 +2249,57 @@ module lrb_tb;
     run_program(2000);
     drain(300);
     check_counters("flush before the first group");
+  endtask
+
+  // A flush whose E0 is the edge that registers a session's end. The strobe of the exit map is
+  // masked, the exit fields keep the last map sent, and dec_replay falls with dec_resume_redirect.
+  // A body of two runs in pair mode. At P = 4 there is a pair row and then a single row, so the first
+  // row has been received when the flush meets the end, and the session can be killed or left to
+  // retire. At P = 2 the only row is presented in the cycle of that flush, so the core can't name
+  // the session and the record must be freed. The flush is swept over the cycles around the end,
+  // from the latest back, and observe() counts the ends that it met. STATUS is read after each flush
+  // with commits held.
+  task automatic check_flush_at_session_end(int loop_id, int trips, bit need_kill);
+    build_loop(3, loop_id, 2, 1, 0, ALIGNED);
+    clear_program();
+    add_loop(3, trips);
+    add_straight(2);
+    run_program(2000);
+    drain(300);
+    ends_at_flush_e0 = '{default: 0};
+    for (int kill = 0; kill < 2; kill++)
+      for (int offset = 10; offset >= 2; offset--) begin
+        int data;
+        int rise;
+        int met;
+        clear_program();
+        add_loop(3, trips);
+        add_straight(2);
+        commit_on = 0;
+        start_program();
+        wait_for_replay(2000);
+        rise = cycle;
+        wait_cycles(offset);
+        met = ends_at_flush_e0[0] + ends_at_flush_e0[1];
+        flush_now(kill && can_name(0), 0, 1);
+        wait_cycles(8);
+        read_register(8'h0C, data);
+        if (ends_at_flush_e0[0] + ends_at_flush_e0[1] != met)
+          $display("flush at a session end, P = %0d: dec_replay rose at edge R, first row sampled at R+%0d, flush E0 at R+%0d with kill %0b, STATUS %02h",
+                   trips, first_replayed_group + 1 - rise, offset + 1, flush_e0_kill, data[7:0]);
+        if (data[7:4] != 4'(model.live_mask()))
+          fail($sformatf("flush at a session end, P = %0d, flush %0d cycles after the rise: STATUS live records %0h, expected %0h",
+                         trips, offset, data[7:4], model.live_mask()));
+        commit_on = 1;
+        run_program(2000);
+        drain(300);
+      end
+    $display("flush at a session end, P = %0d: %0d ends met without a kill, %0d with a kill", trips, ends_at_flush_e0[0],
+             ends_at_flush_e0[1]);
+    if (ends_at_flush_e0[0] == 0 || (need_kill && ends_at_flush_e0[1] == 0))
+      fail($sformatf("flush at a session end, P = %0d: %0d ends met without a kill and %0d with one", trips,
+                     ends_at_flush_e0[0], ends_at_flush_e0[1]));
+    check_counters("flush at a session end");
   endtask
 
   // A one-group body met by a flush at its start decision. The loop start group, which also closes
@@ -2891,41 +2986,51 @@ module lrb_tb;
     model.set_control(1, 2);
   endtask
 
-  // A flush one to four cycles after a restore's resolution, in pair and single mode. The flush
-  // three cycles on meets the restore's last stage (E4), the case in which the exit fields used to
-  // load without their strobe. Each loop is trained at 9 trips and then leaves after 5 (pair mode)
-  // or 6, so that the restored iteration differs between the modes, and has a predictor entry of
-  // its own.
+  // A flush from the cycle of a restore's resolution to five cycles after it, in pair and single
+  // mode. The flush four cycles on is sampled at the restore's E4, the edge that registers the strobe,
+  // and the strobe is masked at the port. Three cycles on it meets the restore's last stage, where the
+  // exit fields used to load without their strobe. Each loop is trained at 9 trips and then leaves
+  // early, so that the restored iteration differs between the bodies, and has a predictor entry of its
+  // own. The body of nine leaves after iteration 3 of session 0.
   task automatic run_exit_hold();
     string outputs;
+    int bodies;
+    bodies = 3;
     set_control(1, 0);
-    for (int distance = 1; distance <= 4; distance++)
-      for (int index = 0; index < 2; index++) begin
+    for (int distance = 0; distance <= 5; distance++)
+      for (int index = 0; index < bodies; index++) begin
+        int loop_id;
+        loop_id = 8'hA0 + bodies * distance + index;
         if (index == 0)
-          build_loop(index, 8'hA0 + 2 * distance + index, 4, 3, 0, ALIGNED);
+          build_loop(index, loop_id, 4, 3, 0, ALIGNED);
+        else if (index == 1)
+          build_loop(index, loop_id, 12, 6, 1, ALIGNED);
         else
-          build_loop(index, 8'hA0 + 2 * distance + index, 12, 6, 1, ALIGNED);
+          build_loop(index, loop_id, 9, 4, 0, ALIGNED);
         restore_flush_distance = distance;
         clear_program();
         add_loop(index, 9);
         add_straight(2);
-        add_loop(index, 5 + index);
+        add_loop(index, index == 2 ? 4 : 5 + index);
         add_straight(2);
         run_program(3000);
-        restore_flush_distance = 0;
+        restore_flush_distance = -1;
         drain(300);
       end
     outputs = exit_map_strict ? "exit fields and map" : "exit fields";
-    for (int distance = 1; distance <= 3; distance++) begin
-      $display("exit hold: flush %0d cycles after a restore, %0d restores with the %s held", distance,
-               exit_window_held[distance], outputs);
-      if (exit_window_held[distance] < 2)
-        fail($sformatf("exit hold: %0d of 2 restores followed by a flush %0d cycles later were seen to hold",
-                       exit_window_held[distance], distance));
-    end
-    $display("exit hold: flush 4 cycles after a restore, %0d restores strobed", exit_window_strobes[4]);
-    if (exit_window_strobes[4] < 2)
-      fail($sformatf("exit hold: %0d of 2 restores followed by a flush 4 cycles later were strobed", exit_window_strobes[4]));
+    for (int distance = 0; distance <= 5; distance++)
+      if (flush_cancels_strobe(distance)) begin
+        $display("exit hold: flush %0d cycles after a restore, %0d restores with the %s held", distance,
+                 exit_window_held[distance], outputs);
+        if (exit_window_held[distance] < bodies)
+          fail($sformatf("exit hold: %0d of %0d restores followed by a flush %0d cycles later were seen to hold",
+                         exit_window_held[distance], bodies, distance));
+      end else begin
+        $display("exit hold: flush %0d cycles after a restore, %0d restores strobed", distance, exit_window_strobes[distance]);
+        if (exit_window_strobes[distance] < bodies)
+          fail($sformatf("exit hold: %0d of %0d restores followed by a flush %0d cycles later were strobed",
+                         exit_window_strobes[distance], bodies, distance));
+      end
     check_counters("exit hold");
   endtask
 
@@ -3329,6 +3434,14 @@ module lrb_tb;
       "flush_first_group": begin
         set_control(1, 0);
         check_flush_before_first_group();
+      end
+      "flush_session_end": begin
+        set_control(1, 0);
+        check_flush_at_session_end(8'h6E, 4, 1);
+      end
+      "flush_end_unnamed": begin
+        set_control(1, 0);
+        check_flush_at_session_end(8'h6F, 2, 0);
       end
       default: fail($sformatf("no run named %s", test_name));
     endcase
