@@ -651,9 +651,10 @@ class lrb_model;
     if (resume_loop && resume_redirect)
       mismatch("dec_resume_loop and dec_resume_redirect both high");
     if (fall_expected == 3) begin
-      if (verbose && cycle == stopped_e0)
-        $display("model %0d: session %0d ended at E0 of a %s, record %s", now, stopped_record,
-                 stopped_by_flush ? "flush" : "restore", records[stopped_record].live ? "live" : "freed");
+      if (verbose && cycle == stopped_e0 && stopped_by_flush && records[stopped_record].live)
+        $display("model %0d: session %0d ended at E0 of a flush, record live", now, stopped_record);
+      else if (verbose && cycle == stopped_e0 && stopped_by_flush)
+        $display("model %0d: session %0d ended at E0 of a flush, record freed", now, stopped_record);
       if (!resume_redirect || resume_loop)
         mismatch($sformatf("dec_replay fell after a flush or restore with loop %0b redirect %0b, expected redirect", resume_loop, resume_redirect));
       if (cycle > fall_due)

@@ -2795,8 +2795,12 @@ module lrb_tb;
   task automatic check_transfers_after_fabric_reset();
     for (int write = 0; write < 2; write++)
       for (int phase_edge = 1; phase_edge <= 2; phase_edge++) begin
+        string kind;
         string what;
-        what = $sformatf("%s of TAGWAIT with its address phase at H%0d after hresetn", write ? "write" : "read", phase_edge);
+        kind = "read";
+        if (write)
+          kind = "write";
+        what = $sformatf("%s of TAGWAIT with its address phase at H%0d after hresetn", kind, phase_edge);
         set_tag_wait(16);
         @(negedge hclk);
         hresetn = 0;
