@@ -1,0 +1,285 @@
+Bench of release 1.6
+====================
+
+Release 1.6 fixes three faults of release 1.5's RTL that are seen at the
+top's ports. We added a check for each to the top testbench, inside the run
+that covers its area, moved the reference model to the new rules, and ran
+every check on release 1.5's RTL (``29cc01d``), where the new checks must fail,
+and on release 1.6's RTL (``6823212``), where they pass. The workload run also
+drives the renamer's map bus between beats again, as every other run does.
+
+Checks
+------
+
+============================= ======================= ========================================================
+Check                         Run                     Behaviour it holds the design to
+============================= ======================= ========================================================
+Flush before the first group  ``flush``, alone as     A replayed group counts as received by the core once the
+                              ``flush_first_group``   renamer has sampled it at an edge before the flush's E0.
+                                                      A one-group body of eight (three writers, ``P`` = 12,
+                                                      ``THRESHOLD`` 0) is flushed without a kill at E0 = R+1
+                                                      to R+7, where R is the edge at which ``dec_replay``
+                                                      rises, with commits held. The first group is sampled at
+                                                      R+6, so up to E0 = R+6 ``STATUS[7:4]`` must read 0 and
+                                                      the next capture takes record 0 again. At R+7 the
+                                                      record stays live until its retire.
+Flush after a restore         ``mispredict``, alone   A flush follows an early exit's resolution by 0 to 5
+                              as ``exit_hold``        cycles, in pair mode (a body of 4), in single mode (a
+                                                      body of 12) and with a body of 9 with four writers that
+                                                      leaves after iteration 3 of session 0. At 1 to 4 cycles
+                                                      the restored map is not strobed and the exit fields
+                                                      hold. At 0 (the flush in the cycle of the resolution)
+                                                      and at 5 it is strobed. The run fails unless every
+                                                      distance happened with all three bodies.
+Flush at a session end        ``flush``, alone as     A body of 2 in pair mode at ``P`` = 4 (a pair row, then
+                              ``flush_session_end``   a single row) is flushed 10 down to 2 cycles after R,
+                                                      without and with a kill. Where the flush's E0 is the
+                                                      edge that registers the session's end (R+7), there is
+                                                      no strobe, the exit fields hold and ``dec_replay`` falls
+                                                      with ``dec_resume_redirect``. The run fails unless such
+                                                      an end happened with and without a kill. ``STATUS`` is
+                                                      compared with the model after every flush.
+Transfers right after         ``resets``              ``hresetn`` is held low for 3 ``hclk`` cycles and
+``hresetn``                                           released after edge H0. A read of ``TAGWAIT`` (16) and
+                                                      a write of 74, with the address phase at H1 and at H2,
+                                                      must take wait states and complete OKAY with their
+                                                      effect, while the core domain runs.
+============================= ======================= ========================================================
+
+The model now drops a group presented in the cycle in which a flush is
+driven, since the renamer samples it at E0 together with the flush. A closing
+branch in it is not resolved, and its tags go back to the pool. The core names
+in a kill only a session of which it has received a group, so the bench no
+longer kills a session at the very start of its replay. Where that happened
+before (the first replay round of the ``flush`` run, the record-order check),
+the flush now goes without the kill, or waits until the first group has been
+received. A session stopped in replay or before its end strobe with no group
+received is freed by the model at the flush, as the buffer now does at E1. The
+exit window of a flush after a restore runs from 1 to 4 cycles, where it ran
+from 1 to 3. A session-end strobe at E0 of a flush is a mismatch, while one at
+E0 of a restore still stands.
+
+Release 1.5's RTL
+-----------------
+
+The top's checks were run by the sign-off command in a copy of ``b0df9d9``
+whose ``rtl/`` came from ``29cc01d``
+(``signoff run signoff/lrb_top.toml --only design,bench``), and the parts
+that run alone with the bench that this run built. Seven of the twelve runs
+fail (``mispredict``, ``flush``, ``resets`` and ``random`` seeds 1 to 4), and
+``workload``, ``bodies``, ``tags``, ``credits`` and ``registers`` pass.
+
+Flush before the first group (``flush_first_group``)::
+
+   flush before the first group: dec_replay rose at edge R, first group sampled at none, flush E0 at R+1, STATUS 18
+   MISMATCH cycle 201 (253000): flush at E0 = R+1, before any group was received: STATUS live records 1, expected 0
+
+Record 0 stays live for good, and every later capture moves to another record.
+In the ``flush`` run the same fault shows first in the replay rounds, which now
+flush the first round without a kill (``MISMATCH cycle 403 (504000): replayed
+slot 0, body 0, iteration 1: micro-op 9001826a4c644681da23469, expected
+8001826a4c644681da23469``, session 1 where the model expects 0). The ``random``
+seeds fail in the same way, because the bench no longer kills the sessions
+that the core can't name.
+
+Flush after a restore (``mispredict``), one pair of lines for each body::
+
+   MISMATCH cycle 5391 (6740000): restore strobed although a flush followed it by 4 cycles
+   MISMATCH cycle 5392 (6740000): restored exit map of session 0 iteration 4 with no restore pending
+   MISMATCH cycle 5630 (7039000): restore strobed although a flush followed it by 4 cycles
+   MISMATCH cycle 5631 (7039000): restored exit map of session 0 iteration 3 with no restore pending
+   exit hold: flush 4 cycles after a restore, 0 restores with the exit fields held
+
+Flush at a session end (``flush_session_end``)::
+
+   MISMATCH cycle 459 (574000): ren_exit_valid strobed (restore 0, session 0, iteration 3) at E0 of a flush
+   MISMATCH cycle 459 (574000): dec_replay fell at E0 of a flush with loop 0 redirect 0, expected redirect
+
+Transfers right after hresetn (``resets``)::
+
+   MISMATCH cycle 649 (813000):  read of TAGWAIT with its address phase at H1 after hresetn: answered with no wait state
+   MISMATCH cycle 649 (813000):  read of TAGWAIT with its address phase at H1 after hresetn: read 00000000, expected 00000010
+   MISMATCH cycle 731 (915000): write of TAGWAIT with its address phase at H1 after hresetn: register 08 reads 00000010, expected 0000004a
+
+The reads and writes at H2 fail in the same way.
+
+Release 1.6's RTL
+-----------------
+
+All twelve runs pass in the sign-off command (``--only
+lock,design,bench,coverage,mutants`` at ``b0df9d9``, below). The new checks
+print::
+
+   flush before the first group: dec_replay rose at edge R, first group sampled at none, flush E0 at R+1, STATUS 08
+   flush before the first group: dec_replay rose at edge R, first group sampled at R+6, flush E0 at R+6, STATUS 08
+   flush before the first group: dec_replay rose at edge R, first group sampled at R+6, flush E0 at R+7, STATUS 10
+   flush at a session end, P = 4: dec_replay rose at edge R, first row sampled at R+6, flush E0 at R+7 with kill 0, STATUS 10
+   flush at a session end, P = 4: dec_replay rose at edge R, first row sampled at R+6, flush E0 at R+7 with kill 1, STATUS 00
+   exit hold: flush 0 cycles after a restore, 3 restores strobed
+   exit hold: flush 4 cycles after a restore, 3 restores with the exit fields held
+   exit hold: flush 5 cycles after a restore, 3 restores strobed
+
+R+1 to R+5 read ``STATUS`` 08 as well, and distances 1 to 3 hold with all
+three bodies. The first group is sampled at R+6 because its row is issued at
+R+1, the earliest after the eighth map beat, reaches the output register at
+R+5 (e4 of the replay pipeline) and is sampled by the renamer at the edge
+after.
+
+A flush at the end of a one-row session
+---------------------------------------
+
+A session whose only row is presented in the cycle of a flush, and whose end
+is registered at that flush's E0, is still left live on ``6823212``. No group
+of it was received, so the core can neither name it nor retire it. The release
+at E1 looks only at a session that is still replaying or ending, and at E1 this
+one has already ended, with its strobe masked. ``flush_end_unnamed`` runs the
+session-end sweep with a body of 2 at ``P`` = 2 and fails::
+
+   flush at a session end, P = 2: dec_replay rose at edge R, first row sampled at R+6, flush E0 at R+6 with kill 0, STATUS 10
+   MISMATCH cycle 555 (695000): flush at a session end, P = 2, flush 5 cycles after the rise: STATUS live records 1, expected 0
+
+It is not one of the twelve runs and stays in the bench as a listed miss until
+the RTL frees such a record. The random regression meets the same case (below).
+
+Workload
+--------
+
+The workload's renamer held ``ren_map_beat`` and ``ren_map_data`` still
+between beats, so the power figures left out the broadcast's load data. It now
+drives junk on them like every other run. In the workload run of
+``6823212`` the data changed in 1,023 of 1,042 cycles with ``ren_map_valid``
+low, against 1 before. The timing is unchanged, and the run now prints its
+windows:
+
+================ ============== ======================== ==========================
+Period           Cycles         Replayed groups          Throughput window
+================ ============== ======================== ==========================
+1.25 ns          1,042          798 to 917               827 to 887
+1.0666 ns        1,062          801 to 920               830 to 890
+================ ============== ======================== ==========================
+
+The power run uses 1.0666 ns, so its window of cycles 830 to 890 stands.
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4``
+at ``b0df9d9``, both levels side by side:
+
+============================== ================== ================== ================== ==================
+Figure                         Top, release 1.5   Top, 1.6           Lane, release 1.5  Lane, 1.6
+============================== ================== ================== ================== ==================
+bench                          pass               pass (16 items)    pass               pass (11 items)
+lines covered                  98.76%             98.78% (1,052 of   100%               100% (201 of 201)
+                                                  1,065)
+branches covered               97.96%             98.00% (442 of     100%               100% (73 of 73)
+                                                  451)
+mutants, all                   93.3%              93.3% (28 of 30)   100%               100% (30 of 30)
+mutants, control               85%                85% (17 of 20)     90%                90% (18 of 20)
+============================== ================== ================== ================== ==================
+
+The top's draw holds one mutant of the new logic, ``!end_late_flush``
+inverted in ``dec_resume_loop``, and the ``tags`` run catches it. Every
+survivor lies in logic that release 1.6 leaves alone:
+
+* Top, all: no. 0, bit 8 of lane 7's image entry stuck at 0
+  (``lrb_lane_map.sv`` line 88), and no. 19, the allocator's ``ready`` after a
+  rollback stuck at 1 (``lrb_allocator.sv`` line 115).
+* Top, control: nos. 92, 97 and 108, ``beat_select`` bits of lanes 6, 3 and 5
+  at the image's ``table_written`` condition (``lrb_lane_map.sv`` line 88).
+* Lane, control: no. 96, ``!load_beat[3]`` stuck at 1 (``lrb_lane_map.sv``
+  line 124), and no. 108, ``north_valid_q`` stuck at 1 in
+  ``capture_write_q`` (``lrb_lane.sv`` line 182).
+
+The bench check took 140 s at the top and 152 s at the lane. The new checks
+lengthen three of the twelve runs, and the new kill rule changes the draws of
+three random seeds (cycles on ``6823212``):
+
+=================== ================ ================
+Run                 1.5 bench        1.6 bench
+=================== ================ ================
+``mispredict``      4,964            6,104
+``flush``           1,968            4,772
+``resets``          6,305            6,549
+``random`` seed 1   71,398           68,556
+``random`` seed 3   48,238           46,862
+``random`` seed 4   51,246           51,368
+=================== ================ ================
+
+The other runs keep their counts. The sign-off command counted 17.5 s of
+simulation for the twelve runs at ``b0df9d9`` and 23.1 s for the same runs at
+``ac73fbc``, under its 40 s, and the spread comes from the machine's load.
+
+Random regression
+-----------------
+
+``make regression REGRESSION_THREADS=4`` ran at ``b0df9d9`` on release 1.6's
+RTL, four seeds side by side, and took 2,670 s in all:
+
+============= ======== ================= ============== =========== =========
+Simulator     Seeds    Wall time         Run time       Seeds that  Share
+                       (build)           (all seeds)    fail
+============= ======== ================= ============== =========== =========
+Verilator     1-1,000  2,414 s (597 s)   7,260 s        37          3.7%
+Project's     1-200    256 s (none)      1,020 s        7           3.5%
+============= ======== ================= ============== =========== =========
+
+No seed hung or ended without a verdict. The seven that fail in the project's
+simulator (9, 54, 144, 150, 163, 174 and 199) are the seven below 200 that
+fail in Verilator, with the same first failing line. Every failing seed was
+run again with ``+verbose`` and traced to its first divergent cycle. All 37
+meet the case of the section above: a flush without a kill is driven in the
+cycle in which a session's only row is presented, and the session's end is
+registered at that flush's E0, so ``dec_replay`` falls there with the redirect
+and no strobe. The model frees the record at E1, and the design keeps it live,
+which is the first divergence. The mismatch follows at the next capture, which
+the design puts in another record (``replayed slot 0, body 0, iteration 1:
+micro-op 9001..., expected 8001...``), or at a ``STATUS`` read. We put all of
+them in the RTL's class. In the table, Flush is the cycle in which the flush
+is driven (E0 is the next edge) and Record the session's record.
+
+======  =======  =======  ===============  ======  =======  =======  ===============
+Seed    Flush    Record   First mismatch   Seed    Flush    Record   First mismatch
+======  =======  =======  ===============  ======  =======  =======  ===============
+9       15029    0        15092            565     56750    1        56851
+54      66091    0        66137            604     47626    0        47671
+144     15945    0        15990            614     24062    1        24168
+150     24951    0        24995            624     16565    0        16611
+163     25574    1        25666            651     50400    1        50502
+174     37527    0        37576            739     45114    0        45271
+199     31475    1        31565            765     20436    1        20533
+210     50325    1        56780            791     533      0        579
+243     20505    0        20554            860     16312    0        56261
+249     15426    1        15594            882     15895    0        15941
+252     8537     0        8583             883     51056    0        51100
+301     43462    1        43553            914     31017    0        31065
+312     53368    1        53466            917     23439    0        23482
+403     2384     0        2525             920     12723    1        22546
+444     50333    1        50435            949     28627    0        28676
+448     17631    0        17677            975     30196    1        30297
+451     31856    0        31972            978     41753    0        41797
+467     1566     0        1612             998     46093    1        46179
+469     38057    0        38195
+======  =======  =======  ===============  ======  =======  =======  ===============
+
+For seed 791 the ports and the control unit show the case directly: the row
+is presented in cycle 533 with the flush, ``dec_replay`` falls at 534 with
+``dec_resume_redirect`` and no strobe, the phase is already idle at 534, and
+record 0 stays live from then on.
+
+In a copy of the RTL that was not committed, one more term in the release at
+E1 (``replay_ended``, a session end registered at E0) frees such a record.
+With it, ``flush_end_unnamed``, the directed runs and ``random`` seeds 1 to 4
+and all 37 failing seeds pass in the project's simulator. The fix belongs to
+the RTL and is not part of this change.
+
+Not run
+-------
+
+``make regression-test`` ran once more and failed the bad bench as expected.
+Gate-level runs, the power run and the rest of the sign-off groups were not
+run for this change. The coverage and mutant figures are of ``b0df9d9``. The
+commit after it (``ac73fbc``) only changes the text of two messages, and the
+top's ``lock``, ``design`` and ``bench`` groups passed again on it. The log
+lines of release 1.5's RTL above were printed at ``b0df9d9``, where the read's
+message still began with a blank.
