@@ -195,10 +195,10 @@ module lrb_tb;
   int exit_map_changes[$];
   int last_stop_drive = -100;
 
-  // exit fields hold between strobes, and a flush at a set distance after a restore
+  // exit fields hold between strobes, and a flush at a set distance after a restore (-1: none)
   bit exit_fields_known = 0;
   bit [14:0] exit_fields_last;
-  int restore_flush_distance = 0;
+  int restore_flush_distance = -1;
   int restore_flush_due = -1;
   int restore_flush_target = 0;
   bit exit_window_open = 0;
@@ -208,8 +208,14 @@ module lrb_tb;
   bit exit_window_failed;
   bit exit_map_strict = 0;
   bit [64*9+14:0] exit_window_outputs;
-  int exit_window_held[5] = '{default: 0};
-  int exit_window_strobes[5] = '{default: 0};
+  int exit_window_held[6] = '{default: 0};
+  int exit_window_strobes[6] = '{default: 0};
+
+  // session ends registered at E0 of a flush, by the flush's kill bit
+  int flush_e0 = -1;
+  bit flush_e0_replaying = 0;
+  bit flush_e0_kill = 0;
+  int ends_at_flush_e0[2] = '{default: 0};
 
   // sessions as the branch unit sees them
   int session_segment[int];
@@ -263,6 +269,7 @@ module lrb_tb;
   // figures
   int replay_uops_at[$];
   int replay_cycle_at[$];
+  int first_replayed_group = -1;
   bit previous_replay = 0;
 
   // AHB master
@@ -582,6 +589,8 @@ module lrb_tb;
       if (replayed) begin
         replay_uops_at.push_back(uops);
         replay_cycle_at.push_back(cycle);
+        if (first_replayed_group < 0)
+          first_replayed_group = cycle;
       end
       model.present(ren_valid, ren_uop, cycle);
     end
@@ -601,6 +610,18 @@ module lrb_tb;
                         dec_resume_redirect, cycle);
     end
 
+    // A session end registered at the flush's E0 is masked: no strobe, and the decoders follow the
+    // redirect.
+    if (falling && cycle == flush_e0 && flush_e0_replaying) begin
+      ends_at_flush_e0[flush_e0_kill]++;
+      if (strobe)
+        fail($sformatf("ren_exit_valid strobed (restore %0b, session %0d, iteration %0d) at E0 of a flush", ren_exit_restore,
+                       ren_exit_session, ren_exit_iteration));
+      if (!dec_resume_redirect || dec_resume_loop)
+        fail($sformatf("dec_replay fell at E0 of a flush with loop %0b redirect %0b, expected redirect", dec_resume_loop,
+                       dec_resume_redirect));
+    end
+
     if (falling) begin
       model.replay_fall(cycle, dec_resume_loop, dec_resume_redirect, strobe, strobe && ren_exit_restore);
       if (decoder_mode == HELD)
@@ -608,6 +629,7 @@ module lrb_tb;
     end
 
     if (dec_replay && !previous_replay) begin
+      first_replayed_group = -1;
       model.replay_rise(cycle);
       if (decoder_mode != WAIT_ANSWER)
         fail("dec_replay rose while the decoders were not waiting for an answer");
@@ -679,11 +701,18 @@ module lrb_tb;
     end
   endfunction
 
+  // A flush one to four cycles after a restore's resolution takes its strobe away. At four it is
+  // sampled at the restore's E4, the edge that registers the strobe, which is then masked at the port.
+  // A flush in the cycle of the resolution, or five cycles after it, leaves the strobe.
+  function automatic bit flush_cancels_strobe(int distance);
+    return distance >= 1 && distance <= 4;
+  endfunction
+
   // ren_exit_restore, ren_exit_session and ren_exit_iteration change only in a strobe cycle, in
   // every run. After a restore that a flush follows at restore_flush_distance, none of them may
-  // change until the window closes: up to three cycles the flush takes the strobe away, and at four
-  // the restored map is strobed. The map keeps the rule of check_exit_map_hold there, because it
-  // is loaded at E4 from a command registered at E2, unless exit_map_strict asks for it to hold too.
+  // change until the window closes, whether the flush takes the strobe away or not. The map keeps
+  // the rule of check_exit_map_hold there, because it is loaded at E4 from a command registered at
+  // E2, unless exit_map_strict asks for it to hold too.
   function automatic void check_exit_fields_hold(bit strobe);
     bit [14:0] fields;
     fields = {ren_exit_restore, ren_exit_session, ren_exit_iteration};
@@ -696,8 +725,13 @@ module lrb_tb;
 
     if (!exit_window_open)
       return;
+    // a session end registered at the restore's E0 stands, and its fields are the ones to hold
+    if (strobe && !ren_exit_restore) begin
+      exit_window_outputs[64*9 +: 15] = fields;
+      return;
+    end
     if (strobe) begin
-      if (exit_window_distance <= 3)
+      if (flush_cancels_strobe(exit_window_distance))
         fail($sformatf("restore strobed although a flush followed it by %0d cycles", exit_window_distance));
       exit_window_strobes[exit_window_distance]++;
       exit_window_open = 0;
@@ -714,7 +748,7 @@ module lrb_tb;
       exit_window_failed = 1;
     end
     if (cycle >= exit_window_end) begin
-      if (exit_window_distance > 3)
+      if (!flush_cancels_strobe(exit_window_distance))
         fail($sformatf("no restored exit map although the flush came %0d cycles after the restore", exit_window_distance));
       else if (!exit_window_failed)
         exit_window_held[exit_window_distance]++;
@@ -724,10 +758,12 @@ module lrb_tb;
 
   // Called where the branch unit drives a resolution that restores. The flush redirects to the
   // first iteration of its target, so only an early exit, which resumes after the loop, is followed.
+  // At distance 0 branch_drive has already driven the flush with the resolution.
   function automatic void arm_restore_flush();
-    if (restore_flush_distance == 0 || target_iteration != 0)
+    if (restore_flush_distance < 0 || target_iteration != 0)
       return;
-    restore_flush_due = cycle + restore_flush_distance;
+    if (restore_flush_distance > 0)
+      restore_flush_due = cycle + restore_flush_distance;
     restore_flush_target = target_segment;
     exit_window_open = 1;
     exit_window_distance = restore_flush_distance;
@@ -806,6 +842,25 @@ module lrb_tb;
     end
   endfunction
 
+  function automatic void drop_resolution(int i);
+    int serial;
+    serial = bru_serial_q[i];
+    if (pending_branch.exists(serial * 4096 + bru_iter[i])) begin
+      pending_branch.delete(serial * 4096 + bru_iter[i]);
+      pending_count[serial]--;
+    end
+    if (held_true_index == i)
+      held_true_index = -1;
+    else if (held_true_index > i)
+      held_true_index--;
+    bru_due.delete(i);
+    bru_sess.delete(i);
+    bru_iter.delete(i);
+    bru_exit_q.delete(i);
+    bru_tag_q.delete(i);
+    bru_serial_q.delete(i);
+  endfunction
+
   // A core never resolves a branch that a flush or a restore of an older session has squashed, and the
   // record may already belong to a new session, so the random runs drop such resolutions.
   function automatic void forget_squashed();
@@ -816,21 +871,24 @@ module lrb_tb;
       serial = bru_serial_q[i];
       if (model.records[session].live && model.records[session].serial == serial)
         continue;
-      if (pending_branch.exists(serial * 4096 + bru_iter[i])) begin
-        pending_branch.delete(serial * 4096 + bru_iter[i]);
-        pending_count[serial]--;
-      end
-      if (held_true_index == i)
-        held_true_index = -1;
-      else if (held_true_index > i)
-        held_true_index--;
-      bru_due.delete(i);
-      bru_sess.delete(i);
-      bru_iter.delete(i);
-      bru_exit_q.delete(i);
-      bru_tag_q.delete(i);
-      bru_serial_q.delete(i);
+      drop_resolution(i);
     end
+  endfunction
+
+  // closing branches presented in the cycle of a flush never reach the core, so they are not resolved
+  function automatic void forget_dropped_branches();
+    while (model.dropped_branches.size() > 0) begin
+      int key;
+      key = model.dropped_branches.pop_front();
+      for (int i = bru_due.size() - 1; i >= 0; i--)
+        if (bru_serial_q[i] * 4096 + bru_iter[i] == key)
+          drop_resolution(i);
+    end
+  endfunction
+
+  // whether a flush driven in this cycle may name record r
+  function automatic bit can_name(int r);
+    return model.records[r].live && model.received(r, cycle);
   endfunction
 
   // live sessions that a core can name in a flush
@@ -858,34 +916,7 @@ module lrb_tb;
 
     drive_restore_flush();
     if (flush_request) begin
-      int orphan;
-      flush_request = 0;
-      if (flush_kill && flush_session < 0) begin
-        flush_kill = 0;
-        flush_session = 0;
-        if (named_sessions() != 0) begin
-          do
-            flush_session = draw_range(ENVIRONMENT_DRAWS, CHECKPOINTS - 1, 0);
-          while (!model.nameable(flush_session));
-          flush_kill = 1;
-        end
-      end
-      orphan = model.oldest_without_branch();
-      if (orphan >= 0 && (!flush_kill || model.records[orphan].age < model.records[flush_session].age)) begin
-        flush_kill = 1;
-        flush_session = orphan;
-      end
-      if (flush_kill && !model.nameable(flush_session))
-        fail($sformatf("flush kills record %0d, which is no session that a core can name (live %0h, state %0d, record %0d)",
-                       flush_session, model.live_mask(), model.state, model.current));
-      bru_flush_valid = 1;
-      bru_flush_kill = flush_kill;
-      bru_flush_session = 2'(flush_session);
-      model.flush(cycle, flush_kill, flush_session);
-      last_stop_drive = cycle;
-      beats_sent = 8;
-      last_record_change = cycle;
-      redirect(flush_target, 0);
+      drive_flush();
       return;
     end
 
@@ -902,6 +933,13 @@ module lrb_tb;
       session = bru_sess[pick];
       iter = bru_iter[pick];
       exit_taken = bru_exit_q[pick];
+      // a flush in the cycle of the resolution, without a kill, is applied first
+      if (restore_flush_distance == 0 && exit_taken) begin
+        flush_kill = 0;
+        flush_session = 0;
+        flush_target = session_segment[serial] + 1;
+        drive_flush();
+      end
       bru_valid = 1;
       bru_session = 2'(session);
       bru_iteration = 12'(iter);
@@ -943,6 +981,43 @@ module lrb_tb;
         last_record_change = cycle;
       end
     end
+  endfunction
+
+  // The flush is driven in this cycle, so its E0 is the next edge. A flush that stops a replaying
+  // session is noted, so that observe() can tell a session end registered at that E0.
+  function automatic void drive_flush();
+    int orphan;
+    flush_request = 0;
+    if (flush_kill && flush_session < 0) begin
+      flush_kill = 0;
+      flush_session = 0;
+      if (named_sessions() != 0) begin
+        do
+          flush_session = draw_range(ENVIRONMENT_DRAWS, CHECKPOINTS - 1, 0);
+        while (!model.nameable(flush_session));
+        flush_kill = 1;
+      end
+    end
+    orphan = model.oldest_without_branch();
+    if (orphan >= 0 && (!flush_kill || model.records[orphan].age < model.records[flush_session].age)) begin
+      flush_kill = 1;
+      flush_session = orphan;
+    end
+    if (flush_kill && !model.nameable(flush_session))
+      fail($sformatf("flush kills record %0d, which is no session that a core can name (live %0h, state %0d, record %0d)",
+                     flush_session, model.live_mask(), model.state, model.current));
+    bru_flush_valid = 1;
+    bru_flush_kill = flush_kill;
+    bru_flush_session = 2'(flush_session);
+    flush_e0 = cycle + 1;
+    flush_e0_replaying = model.state == lrb_model::REPLAY;
+    flush_e0_kill = flush_kill;
+    model.flush(cycle, flush_kill, flush_session);
+    forget_dropped_branches();
+    last_stop_drive = cycle;
+    beats_sent = 8;
+    last_record_change = cycle;
+    redirect(flush_target, 0);
   endfunction
 
   // decoder drive
@@ -1020,13 +1095,10 @@ module lrb_tb;
       default: ;
     endcase
 
-    // Beat and data are don't-care without ren_map_valid, so they carry junk,
-    // except in the workload run, whose activity gives the power and IR figures.
+    // beat and data are don't-care without ren_map_valid, so they carry junk
     ren_map_valid = 0;
-    if (test_name != "workload") begin
-      ren_map_beat = 3'(mix(cycle, 1, 88));
-      ren_map_data = {8'(mix(cycle, 2, 88)), 32'(mix(cycle, 3, 88)), 32'(mix(cycle, 4, 88))};
-    end
+    ren_map_beat = 3'(mix(cycle, 1, 88));
+    ren_map_data = {8'(mix(cycle, 2, 88)), 32'(mix(cycle, 3, 88)), 32'(mix(cycle, 4, 88))};
     if (beats_sent < 8 && cycle >= beat_next) begin
       int b;
       b = beat_order[beats_sent];
@@ -1488,6 +1560,7 @@ module lrb_tb;
         if (replay_cycle_at[i] >= low && replay_cycle_at[i] < high)
           uops += replay_uops_at[i];
       figure = real'(uops) / real'(high - low);
+      $display("workload: replayed groups from cycle %0d to %0d, throughput window %0d to %0d", first, last, low, high - 1);
       $display("FIGURE replay_uops_per_cycle %0.2f", figure);
       if (figure < 8.0)
         fail($sformatf("replay throughput %0.2f micro-ops a cycle, the specification gives 8", figure));
@@ -2059,7 +2132,8 @@ module lrb_tb;
     run_program(3000);
     drain(300);
 
-    // during replay, both modes, three times each; with and without killing the session
+    // During replay, both modes, three times each, with and without killing the session. A core
+    // kills only a session that it has received a group of, so an earlier flush goes without the kill.
     for (int round = 0; round < 3; round++) begin
       for (int index = 1; index <= 2; index++) begin
         clear_program();
@@ -2070,7 +2144,7 @@ module lrb_tb;
         start_program();
         wait_for_replay(2000);
         wait_cycles(4 + round);
-        flush_now(round != 1, model.generator_record, 3);
+        flush_now(round != 1 && can_name(model.generator_record), model.generator_record, 3);
         run_program(3000);
         drain(300);
       end
@@ -2098,6 +2172,134 @@ module lrb_tb;
     check_flush_at_start_decision();
     check_counters("flush");
     check_flush_in_every_record_order();
+    check_flush_before_first_group();
+    check_flush_at_session_end(8'h6E, 4, 1);
+  endtask
+
+  // A flush without a kill from the first cycle of replay on. A group counts as received once the
+  // renamer has sampled it before the flush's E0. While none has been, the core can neither name
+  // the session nor retire it, so the buffer frees the record at E1, STATUS shows no live record
+  // with every commit held back, and the next capture takes record 0 again. Once the first group
+  // (the whole iteration, closing branch included) has been received, the record stays live until
+  // its retire. The body is one group of eight with three writers, trained at 12 trips.
+  task automatic check_flush_before_first_group();
+    int freed_cases;
+    int kept_cases;
+    build_loop(3, 8'h6D, 8, 3, 0, ALIGNED);
+    clear_program();
+    add_loop(3, 12);
+    add_straight(2);
+    run_program(2000);
+    drain(300);
+    freed_cases = 0;
+    kept_cases = 0;
+    for (int offset = 0; offset <= 6; offset++) begin
+      int rise;
+      int flush_cycle;
+      bit freed;
+      int data;
+      clear_program();
+      add_loop(3, 12);
+      add_straight(2);
+      commit_on = 0;
+      start_program();
+      wait_for_replay(2000);
+      rise = cycle;
+      if (model.current != 0)
+        fail($sformatf("flush before the first group, offset %0d: session captured in record %0d, expected 0", offset,
+                       model.current));
+      wait_cycles(offset);
+      flush_cycle = cycle;
+      freed = !model.received(0, flush_cycle);
+      flush_now(0, 0, 1);
+      wait_cycles(60);
+      read_register(8'h0C, data);
+      $display("flush before the first group: dec_replay rose at edge R, first group sampled at %s, flush E0 at R+%0d, STATUS %02h",
+               first_replayed_group < 0 ? "none" : $sformatf("R+%0d", first_replayed_group + 1 - rise), flush_cycle + 1 - rise,
+               data[7:0]);
+      if (freed) begin
+        freed_cases++;
+        if (data[7:4] != 0)
+          fail($sformatf("flush at E0 = R+%0d, before any group was received: STATUS live records %0h, expected 0",
+                         flush_cycle + 1 - rise, data[7:4]));
+      end else begin
+        kept_cases++;
+        if (data[7:4] != 1)
+          fail($sformatf("flush at E0 = R+%0d, after a group was received: STATUS live records %0h, expected 1 until its retire",
+                         flush_cycle + 1 - rise, data[7:4]));
+      end
+      if (data[7:4] != 4'(model.live_mask()))
+        fail($sformatf("flush before the first group: STATUS live records %0h, model %0h", data[7:4], model.live_mask()));
+      commit_on = 1;
+      run_program(2000);
+      drain(300);
+    end
+    if (freed_cases == 0 || kept_cases == 0)
+      fail($sformatf("flush before the first group: %0d flushes freed the record and %0d kept it, expected both", freed_cases,
+                     kept_cases));
+
+    // the next trained loop is captured on record 0
+    clear_program();
+    add_loop(3, 12);
+    add_straight(2);
+    start_program();
+    wait_for_replay(2000);
+    if (model.current != 0)
+      fail($sformatf("flush before the first group: the next session took record %0d, expected 0", model.current));
+    run_program(2000);
+    drain(300);
+    check_counters("flush before the first group");
+  endtask
+
+  // A flush whose E0 is the edge that registers a session's end. The strobe of the exit map is
+  // masked, the exit fields keep the last map sent, and dec_replay falls with dec_resume_redirect.
+  // A body of two runs in pair mode. At P = 4 there is a pair row and then a single row, so the first
+  // row has been received when the flush meets the end, and the session can be killed or left to
+  // retire. At P = 2 the only row is presented in the cycle of that flush, so the core can't name
+  // the session and the record must be freed. The flush is swept over the cycles around the end,
+  // from the latest back, and observe() counts the ends that it met. STATUS is read after each flush
+  // with commits held.
+  task automatic check_flush_at_session_end(int loop_id, int trips, bit need_kill);
+    build_loop(3, loop_id, 2, 1, 0, ALIGNED);
+    clear_program();
+    add_loop(3, trips);
+    add_straight(2);
+    run_program(2000);
+    drain(300);
+    ends_at_flush_e0 = '{default: 0};
+    for (int kill = 0; kill < 2; kill++)
+      for (int offset = 10; offset >= 2; offset--) begin
+        int data;
+        int rise;
+        int met;
+        clear_program();
+        add_loop(3, trips);
+        add_straight(2);
+        commit_on = 0;
+        start_program();
+        wait_for_replay(2000);
+        rise = cycle;
+        wait_cycles(offset);
+        met = ends_at_flush_e0[0] + ends_at_flush_e0[1];
+        flush_now(kill && can_name(0), 0, 1);
+        wait_cycles(8);
+        read_register(8'h0C, data);
+        if (ends_at_flush_e0[0] + ends_at_flush_e0[1] != met)
+          $display("flush at a session end, P = %0d: dec_replay rose at edge R, first row sampled at R+%0d, flush E0 at R+%0d with kill %0b, STATUS %02h",
+                   trips, first_replayed_group + 1 - rise, offset + 1, flush_e0_kill, data[7:0]);
+        if (data[7:4] != 4'(model.live_mask()))
+          fail($sformatf("flush at a session end, P = %0d, flush %0d cycles after the rise: STATUS live records %0h, expected %0h",
+                         trips, offset, data[7:4], model.live_mask()));
+        commit_on = 1;
+        run_program(2000);
+        drain(300);
+      end
+    $display("flush at a session end, P = %0d: %0d ends met without a kill, %0d with a kill", trips, ends_at_flush_e0[0],
+             ends_at_flush_e0[1]);
+    if (ends_at_flush_e0[0] == 0 || (need_kill && ends_at_flush_e0[1] == 0))
+      fail($sformatf("flush at a session end, P = %0d: %0d ends met without a kill and %0d with one", trips,
+                     ends_at_flush_e0[0], ends_at_flush_e0[1]));
+    check_counters("flush at a session end");
   endtask
 
   // A one-group body met by a flush at its start decision. The loop start group, which also closes
@@ -2178,6 +2380,8 @@ module lrb_tb;
       next_loop++;
       start_program();
       wait_for_replay(2000);
+      while (!can_name(step) && dec_replay)
+        @(negedge clk);
       if (model.live_mask() != 7 || !model.records[step].live
           || model.records[step].age < model.records[(step + 1) % 3].age || model.records[step].age < model.records[(step + 2) % 3].age)
         fail($sformatf("flush in every record order, step %0d: live records %0h, record %0d not the youngest", step,
@@ -2585,6 +2789,47 @@ module lrb_tb;
       fail($sformatf("overlap sweep: %s: CTRL %08h, expected 00000005", case_name, ahb_rdata));
   endtask
 
+  // AHB-Lite releases hresetn after an hclk edge (H0). A transfer whose address phase is sampled at
+  // H1 or H2, before the synchronized fabric reset lets go, is held with wait states and completes
+  // with its effect, with the core domain running. TAGWAIT reads 16 before each transfer.
+  task automatic check_transfers_after_fabric_reset();
+    for (int write = 0; write < 2; write++)
+      for (int phase_edge = 1; phase_edge <= 2; phase_edge++) begin
+        string kind;
+        string what;
+        kind = "read";
+        if (write)
+          kind = "write";
+        what = $sformatf("%s of TAGWAIT with its address phase at H%0d after hresetn", kind, phase_edge);
+        set_tag_wait(16);
+        @(negedge hclk);
+        hresetn = 0;
+        repeat (3) @(negedge hclk);
+        hresetn = 1;
+        if (phase_edge == 2)
+          @(negedge hclk);
+        ahb_write_request = write;
+        ahb_address = 8'h08;
+        ahb_size = 3'd2;
+        ahb_wdata = 74;
+        ahb_done = 0;
+        ahb_go = 1;
+        @(negedge hclk);
+        while (!ahb_done)
+          @(negedge hclk);
+        if (ahb_error || ahb_aborted)
+          fail($sformatf("%s: answered ERROR", what));
+        else if (ahb_wait == 0)
+          fail($sformatf("%s: answered with no wait state", what));
+        if (write) begin
+          expect_register(8'h08, 74, what);
+          model.set_tag_wait(74);
+        end else if (ahb_rdata != 16)
+          fail($sformatf("%s: read %08h, expected 00000010", what, ahb_rdata));
+      end
+    set_tag_wait(32'h21);
+  endtask
+
   task automatic run_resets();
     int data;
     bit error;
@@ -2645,6 +2890,7 @@ module lrb_tb;
     run_program(3000);
     drain(300);
     expect_register(8'h00, 32'h0000_0001, "CTRL after the fabric reset");
+    check_transfers_after_fabric_reset();
 
     // the fabric reset in each cycle of a write across the crossing
     for (int offset = 0; offset < 8; offset++) begin
@@ -2744,41 +2990,51 @@ module lrb_tb;
     model.set_control(1, 2);
   endtask
 
-  // A flush one to four cycles after a restore's resolution, in pair and single mode. The flush
-  // three cycles on meets the restore's last stage (E4), the case in which the exit fields used to
-  // load without their strobe. Each loop is trained at 9 trips and then leaves after 5 (pair mode)
-  // or 6, so that the restored iteration differs between the modes, and has a predictor entry of
-  // its own.
+  // A flush from the cycle of a restore's resolution to five cycles after it, in pair and single
+  // mode. The flush four cycles on is sampled at the restore's E4, the edge that registers the strobe,
+  // and the strobe is masked at the port. Three cycles on it meets the restore's last stage, where the
+  // exit fields used to load without their strobe. Each loop is trained at 9 trips and then leaves
+  // early, so that the restored iteration differs between the bodies, and has a predictor entry of its
+  // own. The body of nine leaves after iteration 3 of session 0.
   task automatic run_exit_hold();
     string outputs;
+    int bodies;
+    bodies = 3;
     set_control(1, 0);
-    for (int distance = 1; distance <= 4; distance++)
-      for (int index = 0; index < 2; index++) begin
+    for (int distance = 0; distance <= 5; distance++)
+      for (int index = 0; index < bodies; index++) begin
+        int loop_id;
+        loop_id = 8'hA0 + bodies * distance + index;
         if (index == 0)
-          build_loop(index, 8'hA0 + 2 * distance + index, 4, 3, 0, ALIGNED);
+          build_loop(index, loop_id, 4, 3, 0, ALIGNED);
+        else if (index == 1)
+          build_loop(index, loop_id, 12, 6, 1, ALIGNED);
         else
-          build_loop(index, 8'hA0 + 2 * distance + index, 12, 6, 1, ALIGNED);
+          build_loop(index, loop_id, 9, 4, 0, ALIGNED);
         restore_flush_distance = distance;
         clear_program();
         add_loop(index, 9);
         add_straight(2);
-        add_loop(index, 5 + index);
+        add_loop(index, index == 2 ? 4 : 5 + index);
         add_straight(2);
         run_program(3000);
-        restore_flush_distance = 0;
+        restore_flush_distance = -1;
         drain(300);
       end
     outputs = exit_map_strict ? "exit fields and map" : "exit fields";
-    for (int distance = 1; distance <= 3; distance++) begin
-      $display("exit hold: flush %0d cycles after a restore, %0d restores with the %s held", distance,
-               exit_window_held[distance], outputs);
-      if (exit_window_held[distance] < 2)
-        fail($sformatf("exit hold: %0d of 2 restores followed by a flush %0d cycles later were seen to hold",
-                       exit_window_held[distance], distance));
-    end
-    $display("exit hold: flush 4 cycles after a restore, %0d restores strobed", exit_window_strobes[4]);
-    if (exit_window_strobes[4] < 2)
-      fail($sformatf("exit hold: %0d of 2 restores followed by a flush 4 cycles later were strobed", exit_window_strobes[4]));
+    for (int distance = 0; distance <= 5; distance++)
+      if (flush_cancels_strobe(distance)) begin
+        $display("exit hold: flush %0d cycles after a restore, %0d restores with the %s held", distance,
+                 exit_window_held[distance], outputs);
+        if (exit_window_held[distance] < bodies)
+          fail($sformatf("exit hold: %0d of %0d restores followed by a flush %0d cycles later were seen to hold",
+                         exit_window_held[distance], bodies, distance));
+      end else begin
+        $display("exit hold: flush %0d cycles after a restore, %0d restores strobed", distance, exit_window_strobes[distance]);
+        if (exit_window_strobes[distance] < bodies)
+          fail($sformatf("exit hold: %0d of %0d restores followed by a flush %0d cycles later were strobed",
+                         exit_window_strobes[distance], bodies, distance));
+      end
     check_counters("exit hold");
   endtask
 
@@ -3179,6 +3435,18 @@ module lrb_tb;
         run_exit_hold();
       end
       "pair_off": run_pair_off();
+      "flush_first_group": begin
+        set_control(1, 0);
+        check_flush_before_first_group();
+      end
+      "flush_session_end": begin
+        set_control(1, 0);
+        check_flush_at_session_end(8'h6E, 4, 1);
+      end
+      "flush_end_unnamed": begin
+        set_control(1, 0);
+        check_flush_at_session_end(8'h6F, 2, 0);
+      end
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
