@@ -2174,6 +2174,7 @@ module lrb_tb;
     check_flush_in_every_record_order();
     check_flush_before_first_group();
     check_flush_at_session_end(8'h6E, 4, 1);
+    check_flush_at_session_end(8'h6F, 2, 0);
   endtask
 
   // A flush without a kill from the first cycle of replay on. A group counts as received once the
