@@ -2791,24 +2791,27 @@ module lrb_tb;
   endtask
 
   // AHB-Lite releases hresetn after an hclk edge (H0). A transfer whose address phase is sampled at
-  // H1 or H2, before the synchronized fabric reset lets go, is held with wait states and completes
-  // with its effect, with the core domain running. TAGWAIT reads 16 before each transfer.
+  // H1, H2 or H3 is taken, held with wait states while the fabric reset synchronizer still holds the
+  // handshake, and completes with its effect, with the core domain running. At the steady phase of
+  // this run the interface allows up to 3, 2 and 1 wait states more than the usual 5 or 6.
+  // TAGWAIT reads 16 before each transfer.
   task automatic check_transfers_after_fabric_reset();
     for (int write = 0; write < 2; write++)
-      for (int phase_edge = 1; phase_edge <= 2; phase_edge++) begin
+      for (int phase_edge = 1; phase_edge <= 3; phase_edge++) begin
         string kind;
         string what;
+        int most;
         kind = "read";
         if (write)
           kind = "write";
         what = $sformatf("%s of TAGWAIT with its address phase at H%0d after hresetn", kind, phase_edge);
+        most = 6 + 4 - phase_edge;
         set_tag_wait(16);
         @(negedge hclk);
         hresetn = 0;
         repeat (3) @(negedge hclk);
         hresetn = 1;
-        if (phase_edge == 2)
-          @(negedge hclk);
+        repeat (phase_edge - 1) @(negedge hclk);
         ahb_write_request = write;
         ahb_address = 8'h08;
         ahb_size = 3'd2;
@@ -2818,10 +2821,11 @@ module lrb_tb;
         @(negedge hclk);
         while (!ahb_done)
           @(negedge hclk);
+        $display("%s: %0d wait states, at most %0d", what, ahb_wait, most);
         if (ahb_error || ahb_aborted)
           fail($sformatf("%s: answered ERROR", what));
-        else if (ahb_wait == 0)
-          fail($sformatf("%s: answered with no wait state", what));
+        else if (ahb_wait < 5 || ahb_wait > most)
+          fail($sformatf("%s: %0d wait states, the interface gives 5 to %0d", what, ahb_wait, most));
         if (write) begin
           expect_register(8'h08, 74, what);
           model.set_tag_wait(74);
