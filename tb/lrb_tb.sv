@@ -211,6 +211,14 @@ module lrb_tb;
   int exit_window_held[6] = '{default: 0};
   int exit_window_strobes[6] = '{default: 0};
 
+  // a restore strobe met by a flush with a kill at the renamer's edge
+  bit restore_flush_kill = 0;
+  int restore_flush_session = 0;
+  int restore_strobe_cycle = -1;
+  bit [64*9-1:0] restore_strobe_map;
+  bit [64*9-1:0] start_image[4];
+  int rebuilt_map_checks = 0;
+
   // session ends registered at E0 of a flush, by the flush's kill bit
   int flush_e0 = -1;
   bit flush_e0_replaying = 0;
@@ -659,6 +667,7 @@ module lrb_tb;
 
     if (ren_map_request && model.map_request(cycle)) begin
       beat_map = model.map_image();
+      start_image[model.current] = beat_map;
       for (int i = 0; i < 8; i++)
         beat_order[i] = i;
       for (int i = 7; i > 0; i--) begin
@@ -734,6 +743,8 @@ module lrb_tb;
       if (flush_cancels_strobe(exit_window_distance))
         fail($sformatf("restore strobed although a flush followed it by %0d cycles", exit_window_distance));
       exit_window_strobes[exit_window_distance]++;
+      restore_strobe_cycle = cycle;
+      restore_strobe_map = ren_exit_map;
       exit_window_open = 0;
       return;
     end
@@ -759,9 +770,10 @@ module lrb_tb;
   // Called where the branch unit drives a resolution that restores. The flush redirects to the
   // first iteration of its target, so only an early exit, which resumes after the loop, is followed.
   // At distance 0 branch_drive has already driven the flush with the resolution.
-  function automatic void arm_restore_flush();
+  function automatic void arm_restore_flush(int session);
     if (restore_flush_distance < 0 || target_iteration != 0)
       return;
+    restore_flush_session = session;
     if (restore_flush_distance > 0)
       restore_flush_due = cycle + restore_flush_distance;
     restore_flush_target = target_segment;
@@ -778,9 +790,30 @@ module lrb_tb;
       return;
     restore_flush_due = -1;
     flush_request = 1;
-    flush_kill = 0;
-    flush_session = 0;
+    flush_kill = restore_flush_kill;
+    flush_session = restore_flush_kill ? restore_flush_session : 0;
     flush_target = restore_flush_target;
+  endfunction
+
+  // The renamer samples the restore's strobe and the flush at one edge, and its flush wins. It keeps
+  // the map rebuilt by the kill, which is the image it sent at the session's start, and drops the
+  // strobed one. The kill makes the two differ, so a renamer that took the strobe is told apart.
+  function automatic void check_rebuilt_map();
+    bit [64*9-1:0] image;
+    int differ;
+    image = model.map_image();
+    differ = 0;
+    for (int r = 0; r < 64; r++)
+      if (restore_strobe_map[9*r +: 9] != start_image[flush_session][9*r +: 9])
+        differ++;
+    $display("flush in the cycle of a restore strobe, kill of session %0d: the strobed map differs from the rebuilt one in %0d registers",
+             flush_session, differ);
+    if (differ == 0)
+      fail("flush in the cycle of a restore strobe: the strobed map equals the rebuilt one, so the case shows nothing");
+    if (image != start_image[flush_session])
+      fail($sformatf("flush in the cycle of a restore strobe: the renamer's map is not the one rebuilt to the start of session %0d",
+                     flush_session));
+    rebuilt_map_checks++;
   endfunction
 
   function automatic void decoders_resume(bit resume_loop, bit resume_redirect);
@@ -966,7 +999,7 @@ module lrb_tb;
           redirect(session_segment[serial] + 1, 0);
         else
           redirect(session_segment[serial], session_offset[serial] + iter + 1);
-        arm_restore_flush();
+        arm_restore_flush(session);
       end
       return;
     end
@@ -1013,6 +1046,8 @@ module lrb_tb;
     flush_e0_replaying = model.state == lrb_model::REPLAY;
     flush_e0_kill = flush_kill;
     model.flush(cycle, flush_kill, flush_session);
+    if (flush_kill && restore_strobe_cycle == cycle)
+      check_rebuilt_map();
     forget_dropped_branches();
     last_stop_drive = cycle;
     beats_sent = 8;
@@ -3026,6 +3061,37 @@ module lrb_tb;
         restore_flush_distance = -1;
         drain(300);
       end
+
+    // The same five cycles on, with a kill of the restored session, then a session on the rebuilt
+    // map. Commits are held until the flush, so that the session is still live to be named.
+    build_loop(1, 8'hC5, 12, 6, 1, ALIGNED);
+    clear_program();
+    add_loop(1, 9);
+    add_straight(2);
+    run_program(3000);
+    drain(300);
+    restore_flush_distance = 5;
+    restore_flush_kill = 1;
+    clear_program();
+    add_loop(1, 6);
+    add_straight(2);
+    commit_on = 0;
+    start_program();
+    for (int wait_count = 0; wait_count < 2000 && rebuilt_map_checks == 0; wait_count++)
+      @(negedge clk);
+    commit_on = 1;
+    run_program(3000);
+    restore_flush_distance = -1;
+    restore_flush_kill = 0;
+    drain(300);
+    clear_program();
+    add_loop(1, 9);
+    add_straight(2);
+    run_program(3000);
+    drain(300);
+    if (rebuilt_map_checks == 0)
+      fail("no flush with a kill met a restore strobe at the renamer's edge");
+
     outputs = exit_map_strict ? "exit fields and map" : "exit fields";
     for (int distance = 0; distance <= 5; distance++)
       if (flush_cancels_strobe(distance)) begin
