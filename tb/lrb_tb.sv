@@ -2210,6 +2210,66 @@ module lrb_tb;
     check_flush_before_first_group();
     check_flush_at_session_end(8'h6E, 4, 1);
     check_flush_at_session_end(8'h6F, 2, 0);
+    check_flush_near_replayed_groups();
+  endtask
+
+  // The renamer takes every group that is presented, so a replayed group sampled at a flush's E0,
+  // E0+1 or E0+2 still returns its credit, and its tags come back through the renamer's releases.
+  // The flush is swept over the first groups of a session's replay. After each flush the buffer
+  // must use exactly 8 credits while they are held, and once a sweep has retired, every pool tag
+  // must be free again (STATUS[3]).
+  task automatic check_flush_near_replayed_groups();
+    int met[3] = '{default: 0};
+    build_loop(3, 8'h6C, 8, 3, 0, ALIGNED);
+    clear_program();
+    add_loop(3, 12);
+    add_straight(2);
+    run_program(2000);
+    drain(300);
+    for (int offset = 3; offset <= 8; offset++) begin
+      int flush_cycle;
+      int first_seen;
+      clear_program();
+      add_loop(3, 12);
+      add_straight(2);
+      start_program();
+      wait_for_replay(2000);
+      wait_cycles(offset);
+      flush_cycle = cycle;
+      first_seen = replay_cycle_at.size();
+      flush_now(0, 0, 1);
+      wait_cycles(4);
+      for (int i = first_seen; i < replay_cycle_at.size(); i++)
+        if (replay_cycle_at[i] >= flush_cycle && replay_cycle_at[i] <= flush_cycle + 2)
+          met[replay_cycle_at[i] - flush_cycle]++;
+      run_program(2000);
+      drain(300);
+
+      // the buffer's credit count
+      clear_program();
+      add_straight(12);
+      credit_mode = CREDIT_HOLD;
+      start_program();
+      wait_cycles(40);
+      if (credits != 0)
+        fail($sformatf("flush %0d cycles into replay: %0d credits left unused while groups waited", offset, credits));
+      credit_mode = CREDIT_STEADY;
+      run_program(400);
+
+      // every pool tag back
+      clear_program();
+      add_sweep();
+      run_program(1000);
+      wait_for_commits(1000);
+      if (model.pool_held() > 0)
+        fail($sformatf("flush %0d cycles into replay: %0d pool tags still held by the renamer after the sweep", offset,
+                       model.pool_held()));
+      wait_pool_idle(200);
+    end
+    $display("flush near replayed groups: groups sampled at E0 %0d, at E0+1 %0d, at E0+2 %0d", met[0], met[1], met[2]);
+    if (met[0] == 0 || met[1] == 0 || met[2] == 0)
+      fail("flush near replayed groups: a position from E0 to E0+2 was never met");
+    check_counters("flush near replayed groups");
   endtask
 
   // A flush without a kill from the first cycle of replay on. A group counts as received once the
