@@ -283,3 +283,114 @@ commit after it (``ac73fbc``) only changes the text of two messages, and the
 top's ``lock``, ``design`` and ``bench`` groups passed again on it. The log
 lines of release 1.5's RTL above were printed at ``b0df9d9``, where the read's
 message still began with a blank.
+
+Four more checks on ``1bbbcb7``
+-------------------------------
+
+``1bbbcb7`` holds the release at E1 of a session whose end is registered at
+the flush's E0 (``ade31c2``) and registers the map bus only on a beat
+(``68f464f``). We added four checks to the top testbench, each inside one of
+the twelve runs, and left the ``random`` run alone. Its logs for seeds 1 to 4
+(seeds 3 and 4 with ``+verbose``) are identical, byte for byte, with and
+without the change.
+
+============================= ================ =========================================================
+Check                         Run              Behaviour it holds the design to
+============================= ================ =========================================================
+Flush at the end of a         ``flush``        The sweep of ``flush_end_unnamed`` (a body of 2 at ``P`` =
+one-row session                                2) now also runs in the ``flush`` run, so the record whose
+                                               only row is presented in the cycle of the flush must be
+                                               freed.
+Wait states after             ``resets``       Transfers with the address phase at H1, H2 and H3 after
+``hresetn``                                    ``hresetn`` rises must take 5 to 9, 5 to 8 and 5 to 7 wait
+                                               states (the usual 5 or 6, plus 3, 2 and 1).
+Restore strobe at a flush's   ``mispredict``   A body of 12 leaves early, a flush with a kill of the
+E0                                             restored session follows the resolution by 5 cycles, so
+                                               the renamer samples the strobe and the flush at one edge.
+                                               The renamer must keep its rebuilt map, the image that it
+                                               sent at the session's start. The kill makes that map
+                                               differ from the strobed one. A session on that map follows.
+Credits and tags after a      ``flush``        Flushes 3 to 8 cycles after ``dec_replay`` rises meet
+flush near replayed groups                     replayed groups sampled at E0, E0+1 and E0+2. After each,
+                                               the buffer must present exactly 8 groups while credits
+                                               are held, and ``STATUS[3]`` must read 1 once a sweep has
+                                               retired and every pool tag has been released.
+============================= ================ =========================================================
+
+The bench's renamer already let the flush win. Its map is the model's own,
+rebuilt from its rename history at every flush (``squash_after`` in
+``lrb_model.sv``), and a strobed exit map is only compared, never loaded
+(``exit_strobe``). The new check asserts that. The renamer also returned the
+credit of every presented group, flush or not, and released the tags of
+dropped groups through the same rebuild, but no run checked the buffer's own
+credit count or the pool after such flushes.
+
+Each check was seen to fail. On ``6823212``'s RTL the ``flush`` run fails at
+the new case and at nothing before it::
+
+   MISMATCH cycle 5295 (6620000): flush at a session end, P = 2, flush 5 cycles after the rise: STATUS live records 1, expected 0
+
+With the bound lowered by one (``most`` of 8, 7 and 6) the wait-state check
+still passes, because the counts are exactly 5 plus the extra ones. Lowered by
+two it fails at every edge::
+
+   MISMATCH cycle 665 (833000): read of TAGWAIT with its address phase at H1 after hresetn: 8 wait states, the interface gives 5 to 7
+
+On release 1.5's RTL (``29cc01d``) the transfers at H1 and H2 report 0 wait
+states and fail the lower bound. A bench whose renamer loads the strobed map
+at the flush fails the map check::
+
+   MISMATCH cycle 6126 (7658000): flush in the cycle of a restore strobe: the renamer's map is not the one rebuilt to the start of session 0
+
+A sequencer that sets its credit count back to 8 when the session stops
+(``credits <= stop ? 8 : ...``, not committed) fails the credit check, and no
+earlier part of the ``flush`` run notices it::
+
+   MISMATCH cycle 6619 (8275000): group presented with no credit (valid ff)
+   MISMATCH cycle 6646 (8309000): flush 3 cycles into replay: -2 credits left unused while groups waited
+
+On ``1bbbcb7``'s RTL the checks pass and print::
+
+   flush at a session end, P = 2: 2 ends met without a kill, 0 with a kill
+   flush near replayed groups: groups sampled at E0 4, at E0+1 5, at E0+2 5
+   read of TAGWAIT with its address phase at H1 after hresetn: 8 wait states, at most 9
+   read of TAGWAIT with its address phase at H2 after hresetn: 7 wait states, at most 8
+   read of TAGWAIT with its address phase at H3 after hresetn: 6 wait states, at most 7
+   flush in the cycle of a restore strobe, kill of session 0: the strobed map differs from the rebuilt one in 6 registers
+
+The writes print the same counts as the reads. The runs grow as follows:
+
+=================== ================ ================
+Run                 ``1bbbcb7``      With the checks
+=================== ================ ================
+``flush``           4,772            7,696
+``mispredict``      6,104            6,396
+``resets``          6,549            6,661
+=================== ================ ================
+
+The sign-off command counted 17.8 s of simulation for the twelve runs, under
+their 40 s. ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants -j 3`` ran on both levels side by side and
+passed every group:
+
+============================== ================== ================== ================== ==================
+Figure                         Top, ``1bbbcb7``   Top, with checks   Lane, ``1bbbcb7``  Lane, with checks
+============================== ================== ================== ================== ==================
+bench                          pass               pass (16 items)    pass               pass (11 items)
+lines covered                  98.78%             98.78% (1,053 of   100%               100% (201 of 201)
+                                                  1,066)
+branches covered               98.00%             98.01% (444 of     100%               100% (73 of 73)
+                                                  453)
+mutants, all                   93.3%              93.3% (28 of 30)   100%               100% (30 of 30)
+mutants, control               85%                85% (17 of 20)     90%                90% (18 of 20)
+============================== ================== ================== ================== ==================
+
+The survivors are the ones listed above for release 1.6. The
+``flush_end_unnamed`` case is no longer a listed miss, since the ``flush``
+run now holds it. The strict run ``exit_map_hold``, which is not one of the
+twelve, failed on ``1bbbcb7`` with 16 mismatches and now fails with 17,
+because the new case moves the exit map without a strobe, which the interface
+allows after a flush. No check of a pool tag that the buffer frees twice or
+never frees was seen to fail on a changed RTL, only the credit half of that
+check. Gate-level runs and the random regression were not run for these
+checks.
