@@ -390,7 +390,12 @@ The survivors are the ones listed above for release 1.6. The
 run now holds it. The strict run ``exit_map_hold``, which is not one of the
 twelve, failed on ``1bbbcb7`` with 16 mismatches and now fails with 17,
 because the new case moves the exit map without a strobe, which the interface
-allows after a flush. No check of a pool tag that the buffer frees twice or
-never frees was seen to fail on a changed RTL, only the credit half of that
-check. Gate-level runs and the random regression were not run for these
-checks.
+allows after a flush. The pool half of the last check was seen to fail on an
+allocator that ignores release slot 0 (not committed), with the new case run
+alone in a copy of the bench::
+
+   MISMATCH cycle 459 (575000): STATUS pool idle still 0 207 cycles after every pool tag was released
+
+In the whole ``flush`` run the model's allocation check meets that fault
+first. An allocator that frees a tag twice was not tried. Gate-level runs and
+the random regression were not run for these checks.
