@@ -1848,42 +1848,66 @@ module lrb_tb;
   endtask
 
   // A retire trains the retired session's loop even while a younger session of another loop is
-  // live. THRESHOLD 1 captures both loops after two runs, and the long retire lag keeps the first
-  // session's record live until the second loop has been captured. Only the first loop's own
-  // retire then brings its confidence to 2, which the next run needs under THRESHOLD 2.
+  // live, and it does so in every one of the 16 entries. Each entry gets its own loop with tag 7,
+  // which no earlier check of the run uses, and two decode runs under THRESHOLD 1 bring it to
+  // confidence 1. The loops are then captured in pairs (entries i and 15 - i, so the two indices
+  // differ in every bit), with a long retire lag that keeps the older record live until the
+  // younger loop has been captured. Only each loop's own retire brings it to confidence 2, which
+  // its next run needs to be captured under THRESHOLD 2.
   task automatic check_retire_trains_its_own_loop();
     int captures_before;
-    build_loop(12, 8'h4D, 4, 3, 0, ALIGNED);
-    build_loop(13, 8'h4E, 4, 2, 0, ALIGNED);
+    int trained;
     set_control(1, 1);
+    for (int e = 0; e < 16; e++)
+      build_loop(e, 8'h70 | e, 4, 3, 0, ALIGNED);
+
+    // Two decode runs of every loop. The sweep first moves the live-outs of the earlier checks back
+    // onto the renamer's own tags, since the last sweep loop's block of 64 held pool tags would
+    // otherwise end one of these sessions in a tag stop and capture its loop a second time.
     clear_program();
-    add_loop(12, 4);
-    add_straight(1);
-    add_loop(12, 4);
-    add_straight(1);
-    add_loop(13, 4);
-    add_straight(1);
-    add_loop(13, 4);
-    add_straight(1);
+    add_sweep();
+    for (int round = 0; round < 2; round++)
+      for (int e = 0; e < 16; e++) begin
+        add_loop(e, 4);
+        add_straight(1);
+      end
     run_program(3000);
     drain(300);
+
+    // one retired session of every loop, the older of each pair still live at the younger's capture
     commit_lag = 60;
-    clear_program();
-    add_loop(12, 4);
-    add_loop(13, 4);
-    add_straight(2);
-    run_program(3000);
-    drain(600);
+    for (int i = 0; i < 8; i++) begin
+      captures_before = model.captures;
+      clear_program();
+      add_loop(i, 4);
+      add_loop(15 - i, 4);
+      add_straight(2);
+      run_program(3000);
+      drain(600);
+      if (model.captures != captures_before + 2)
+        fail($sformatf("retire training: loops %02h and %02h were not both captured under THRESHOLD 1", 8'h70 | i,
+                       8'h70 | (15 - i)));
+    end
     commit_lag = 6;
+
+    // a capture of every loop on its retire's training alone
     set_control(1, 2);
-    captures_before = model.captures;
-    clear_program();
-    add_loop(12, 4);
-    add_straight(2);
-    run_program(3000);
-    drain(300);
-    if (model.captures != captures_before + 1)
-      fail("retire training: the loop whose session retired was not captured under THRESHOLD 2");
+    trained = 0;
+    for (int i = 0; i < 8; i++) begin
+      captures_before = model.captures;
+      clear_program();
+      add_loop(i, 4);
+      add_loop(15 - i, 4);
+      add_straight(2);
+      run_program(3000);
+      drain(300);
+      if (model.captures == captures_before + 2)
+        trained += 2;
+      else
+        fail($sformatf("retire training: loops %02h and %02h, whose sessions retired, were not both captured under THRESHOLD 2",
+                       8'h70 | i, 8'h70 | (15 - i)));
+    end
+    $display("retire training: %0d of 16 entries captured under THRESHOLD 2 after one retire", trained);
     set_control(1, 0);
   endtask
 
