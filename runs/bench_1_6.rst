@@ -399,3 +399,108 @@ alone in a copy of the bench::
 In the whole ``flush`` run the model's allocation check meets that fault
 first. An allocator that frees a tag twice was not tried. Gate-level runs and
 the random regression were not run for these checks.
+
+Retire training on every predictor entry
+----------------------------------------
+
+The top's mutant draw at seed 7 (``signoff run signoff/lrb_top.toml --only
+lock,design,bench,mutants --seed 7``) left no. 100 alive: ``confidence !=
+2'd3`` stuck at 0 in entry 7's retire update (``lrb_predictor.sv`` line 147),
+so a retire never raises entry 7's confidence. The specification's Exit
+predictor section says that a retire of a session that was never restored adds
+one to the confidence. The retire-training check of the ``mispredict`` run
+used loops 4D and 4E only, and only 4D's training decided its verdict, so only
+entry 13 was held to the rule.
+
+The check now gives every entry a loop of its own, 70 to 7F (tag 7, which no
+earlier check of the run uses). Two decode runs under ``THRESHOLD`` 1 bring
+each to confidence 1. The loops are then captured in pairs, entries ``i`` and
+15 - ``i``, whose indices differ in every bit, with the 60-cycle retire lag
+that keeps the older record live until the younger loop has been captured.
+Under ``THRESHOLD`` 2 every loop must be captured again, which only its own
+retire allows. The bench fails where a pair is not captured twice in either
+round, so the check can't pass without having run. It prints::
+
+   retire training: 16 of 16 entries captured under THRESHOLD 2 after one retire
+
+The first version failed its own count in the last round::
+
+   MISMATCH cycle 5540 (6926000): retire training: loops 72 and 7d, whose sessions retired, were not both captured under THRESHOLD 2
+
+The sweep loops of the table-reload check leave 64 contiguous pool tags held
+in the map. The session of 7D found no free range for ``TAGWAIT`` cycles,
+ended in a tag stop before iteration 1 (``tag stops 1, early stops 1``), and
+its loop was captured a second time. The model agreed with the design there.
+A sweep at the start of the check now moves every register back onto the
+renamer's own tags, and the run has no tag stop.
+
+In copies of the RTL with the retire increment stuck at 0 in one entry, the
+``mispredict`` run alone in the project's simulator gives:
+
+======================== ================================ ================================
+Entry stuck              Bench before (``3ce9722``)       With the new check (``8ee7bbb``)
+======================== ================================ ================================
+13                       fails at cycle 3757              fails at cycle 5422
+0 to 12, 14, 15          passes                           fails, cycles 5167 to 5958
+======================== ================================ ================================
+
+Every failure is ``dec_continue where the captured loop should have started
+replay``, entry 7's at cycle 5915. A copy in which ``retire_hit[1]`` is stuck
+at 1 in the session's retire select (no. 94 of the default draw, the mutant
+the check was first written for) fails at cycle 5167, in the new last round. A
+bench with one decode round instead of two fails both counts for every pair::
+
+   MISMATCH cycle 3803 (4755000): retire training: loops 70 and 7f were not both captured under THRESHOLD 1
+
+The ``mispredict`` run grows from 6,396 to 8,576 cycles and from 65 to 94
+captures, with 46 restores as before. The other eleven runs print the same
+lines as before, byte for byte apart from the simulator's own timing and the
+source line of ``$finish``. ``random`` seeds 1 and 3 also give identical logs
+in the project's simulator. Run times, with both benches run side by side by
+the sign-off command (``--only design,bench``) and three times each in the
+project's simulator:
+
+================================== ================ ================
+Figure                             ``3ce9722``      ``8ee7bbb``
+================================== ================ ================
+``mispredict``, sign-off command   0.527 s          0.629 s
+``mispredict``, project's          0.54 to 0.57 s   0.69 to 0.73 s
+simulator
+Twelve runs, sign-off command      19.2 s           17.6 s
+================================== ================ ================
+
+The twelve runs stay well under their 40 s, and the spread of the totals comes
+from the machine's load.
+
+The draw at seed 7 ran at ``8ee7bbb`` and, without the ``lock`` group, in a
+copy of ``3ce9722``. No. 100 is now caught by the ``mispredict`` run, and the
+other survivors are the same five (all: nos. 0, 15 and 24, control: nos. 93
+and 109):
+
+============================== ================== ==================
+Seed 7, top                    ``3ce9722``        ``8ee7bbb``
+============================== ================== ==================
+mutants, all                   90% (27 of 30)     90% (27 of 30)
+mutants, control               85% (17 of 20)     90% (18 of 20)
+no. 100                        survived           caught
+============================== ================== ==================
+
+``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants
+-j 3`` ran on both levels side by side at ``8ee7bbb`` and passed every group.
+No figure moved:
+
+============================== ================== ==================
+Figure                         Top                Lane
+============================== ================== ==================
+bench                          pass (16 items)    pass (11 items)
+lines covered                  98.78% (1,053 of   100% (201 of 201)
+                               1,066)
+branches covered               98.01% (444 of     100% (73 of 73)
+                               453)
+mutants, all                   93.3% (28 of 30)   100% (30 of 30)
+mutants, control               85% (17 of 20)     90% (18 of 20)
+============================== ================== ==================
+
+The default draws keep the survivors listed for release 1.6, and the top's
+no. 94 is caught by the ``mispredict`` run as before. Gate-level runs, the
+random regression and the draws at other seeds were not run for this check.
