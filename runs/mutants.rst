@@ -34,9 +34,11 @@ Restore after a table reload A restore rebuilds the map from the image's own off
                              branch that writes nothing) has started, and the round runs with the
                              sweep in records 0, 1 and 2.
 Retire training              A retire trains the retired session's loop while a younger session of
-                             another loop is live. Under ``THRESHOLD`` 1 both loops are captured, a
-                             60-cycle retire lag keeps the first record live, and under ``THRESHOLD``
-                             2 the first loop must be captured again.
+                             another loop is live, on every predictor entry. Sixteen loops, one an
+                             entry, are captured in pairs i and 15 - i under ``THRESHOLD`` 1, a
+                             60-cycle retire lag keeps the older record live, and under
+                             ``THRESHOLD`` 2 every loop must be captured again (since release 1.6,
+                             which found entry 7 untested at mutant seed 7).
 Map update in a small pool   Map updates and restores keep the pool base's bits above the mask. A
                              16-tag pool at 496 and eight loops of eight writers, each predicted at 3
                              iterations and leaving after 2, put every register on a pool tag in a
