@@ -17,16 +17,16 @@ lrb_lane,wire_length_um,182981
 lrb_top,bench_cycles,1042
 lrb_top,bench_recovery_cycles,5
 lrb_top,bench_replay_uops_per_cycle,8
-lrb_top,cell_area_um2,7032.81
+lrb_top,cell_area_um2,7011.48
 lrb_top,core_area_um2,75129.3
 lrb_top,die_area_um2,75129.3
-lrb_top,excepted_endpoints,3882
+lrb_top,excepted_endpoints,3948
 lrb_top,exceptions,10
-lrb_top,hold_slack_ns,0.008849
+lrb_top,hold_slack_ns,0.007152
 lrb_top,max_delays_ns,1.0666
 lrb_top,period_ns,1.25
-lrb_top,power_mw,33.7341
-lrb_top,setup_slack_ns,0.017918
-lrb_top,synth_cells,35039
-lrb_top,timed_endpoints,37537
-lrb_top,wire_length_um,608165
+lrb_top,power_mw,33.5812
+lrb_top,setup_slack_ns,0.013668
+lrb_top,synth_cells,33509
+lrb_top,timed_endpoints,37663
+lrb_top,wire_length_um,588881
