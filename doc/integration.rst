@@ -31,9 +31,27 @@ recovery at 937.5 MHz, release 1.4* and *RTL freeze*, section Release 1.4).
 Its outline, pins, bumps, ports and port budgets are 1.3's, so nothing
 changes at the block's boundary. The clock gates are inside both levels, and
 the specification's Clocking section lists them. The clock trees were built
-again around them, so the clock figures below are 1.4's, with 1.3's beside
-them. From 1.4 power and IR drop are judged at the peak instead of over the
-whole workload run.
+again around them. From 1.4 power and IR drop are judged at the peak
+instead of over the whole workload run.
+
+Release 1.5 (clean run ``add22cc``, run record *Release 1.5*) changed only
+the metal of two gate inputs on 1.4's top, in the synchronizer that brings the
+core's ready flag to ``hclk``, to fix the AHB port's answer when the two
+resets overlap (section Resets). Its clock, power and IR figures were 1.4's.
+
+Release 1.6 (clean run ``ffe4bb5``) is the strip built again from an RTL that
+fixes three faults at the ports (run record *Three RTL faults of release 1.5
+and their fixes*) and registers the map bus only on a beat, so the broadcast
+to the lanes holds still between beats (review row R60). Its outline, pins,
+bump pads, ports and port budgets are 1.4's, so nothing changes at the block's
+boundary. The lane's RTL and flow are unchanged, and its final DEF is that of
+1.4 and 1.5 byte for byte. The top is new from synthesis to routing, with
+55 cells swapped to SLVT after routing (run record *Routed top of release 1.6
+and the setup swap after routing*). So the clock, power, IR, SLVT, spare, scan
+and open-item figures below are 1.6's, with 1.4's beside them where a
+comparison helps. From 1.6 the workload run drives the renamer's map bus
+between beats, as every other run does, so its power and IR figures are taken
+with the bus moving. Earlier releases held it still in that run.
 
 Outline and orientation
 -----------------------
@@ -151,62 +169,62 @@ The block was timed with 35 ps of setup uncertainty on ``clk``, 75 ps on
 between the two clocks is inside the block.
 
 The insertion delays and spreads were measured on the final layouts by the
-project's port-clock script (``make checks``) in the clean run of release 1.4
-(``1c6dda4``). Times are in ps from the clock pin, as a mean with the range in
-parentheses. Release 1.5 changes only the metal of two gate inputs on the
-``hclk`` synchronizer, and its clean run (``add22cc``) gave the same figures
-at every corner to the tenth of a picosecond. The power, IR and timing figures below
-are 1.4's as well, measured again in 1.5's clean run.
+project's port-clock script (``make checks``) in the clean run of release 1.6
+(``ffe4bb5``). Times are in ps from the clock pin, as a mean with the range in
+parentheses.
 
 ============================================== ===================== ===================== =====================
-Figure, release 1.4                            SS                    TT                    FF
+Figure, release 1.6                            SS                    TT                    FF
 ============================================== ===================== ===================== =====================
-``clk`` to the top's registers                 431.9 (404.8..448.3)  309.8 (290.4..319.0)  239.8 (224.8..247.1)
-``clk`` to the eight lanes' clock pins         219.4 (207.9..237.4)  161.1 (153.1..170.9)  127.4 (121.8..133.2)
+``clk`` to the top's registers                 437.2 (411.9..455.2)  315.3 (297.2..326.1)  245.2 (230.3..256.9)
+``clk`` to the eight lanes' clock pins         223.3 (206.4..242.4)  163.7 (153.0..175.1)  129.2 (123.1..136.3)
 lane clock pin to the lane's registers         231.9 (219.1..244.0)  161.1 (151.8..171.1)  121.8 (113.7..130.5)
-lane registers after the top's, mean           19.4                  12.4                  9.3
-``hclk`` to the fabric registers               260.7 (259.9..261.6)  194.7 (194.1..195.3)  155.1 (154.6..155.6)
-spread of the top's ``clk`` port registers     14.9                  9.0                   7.3
+lane registers after the top's, mean           18.0                  9.5                   5.8
+``hclk`` to the fabric registers               237.3 (234.7..238.7)  179.8 (176.0..182.0)  145.2 (140.6..148.2)
+spread of the top's ``clk`` port registers     16.0                  9.2                   7.3
 spread of a lane's port registers              17.9                  14.1                  11.9
-spread of the ``hclk`` port registers          0.9                   0.6                   0.5
+spread of the ``hclk`` port registers          2.6                   4.0                   4.8
 ============================================== ===================== ===================== =====================
 
 A spread is the largest distance of a port register from its clock's mean.
 The script's limit is 62.5 ps on ``clk`` and 125 ps on ``hclk`` (5% of the
-``func`` period, or 30 ps if that is more), and every spread of 1.4 is within
+``func`` period, or 30 ps if that is more), and every spread of 1.6 is within
 it, the largest being a lane's 17.9 ps at SS.
 
-The core balances its clock against these figures, so here are release 1.3's
-means (clean run ``d25ac7b``) and how far each moved in 1.4:
+The core balances its clock against these figures, so here are release 1.4's
+means (clean run ``1c6dda4``, which 1.5's clean run ``add22cc`` repeated to
+the tenth of a picosecond) and how far each moved in 1.6:
 
 ============================================== ============= ============= =============
-Figure, release 1.3 and change in 1.4          SS            TT            FF
+Figure, release 1.4 and change in 1.6          SS            TT            FF
 ============================================== ============= ============= =============
-``clk`` to the top's registers                 515.7, -83.8  369.2, -59.4  286.1, -46.3
-``clk`` to the eight lanes' clock pins         297.3, -77.9  211.9, -50.8  163.1, -35.7
-lane clock pin to the lane's registers         229.0, +2.9   160.0, +1.1   121.5, +0.3
-lane registers after the top's, mean           10.6, +8.8    2.8, +9.6     -1.5, +10.8
-``hclk`` to the fabric registers               271.9, -11.2  206.3, -11.6  166.2, -11.1
-spread of the top's ``clk`` port registers     20.5, -5.6    21.9, -12.9   23.6, -16.3
-spread of a lane's port registers              36.6, -18.7   23.7, -9.6    16.9, -5.0
-spread of the ``hclk`` port registers          0.8, +0.1     1.0, -0.4     1.1, -0.6
+``clk`` to the top's registers                 431.9, +5.3   309.8, +5.5   239.8, +5.4
+``clk`` to the eight lanes' clock pins         219.4, +3.9   161.1, +2.6   127.4, +1.8
+lane clock pin to the lane's registers         231.9, 0.0    161.1, 0.0    121.8, 0.0
+lane registers after the top's, mean           19.4, -1.4    12.4, -2.9    9.3, -3.5
+``hclk`` to the fabric registers               260.7, -23.4  194.7, -14.9  155.1, -9.9
+spread of the top's ``clk`` port registers     14.9, +1.1    9.0, +0.2     7.3, 0.0
+spread of a lane's port registers              17.9, 0.0     14.1, 0.0     11.9, 0.0
+spread of the ``hclk`` port registers          0.9, +1.7     0.6, +3.4     0.5, +4.3
 ============================================== ============= ============= =============
 
-The ``clk`` tree of the top is shorter in 1.4. Its registers are clocked
-83.8 ps earlier at SS (59.4 ps at TT and 46.3 ps at FF) and the lanes' clock
-pins 77.9 ps earlier (50.8 and 35.7 ps). A lane's own tree moved by 3 ps at
-most, so the lanes' registers now trail the top's by 9 to 11 ps more than in
-1.3 (19.4 ps at SS). The ``hclk`` tree is 11 ps shorter at every corner. Since
-the port budgets count from the top's registers, the neighbouring units'
-registers must be clocked about 432 ps after the edge at the ``clk`` pin at
-SS, instead of 516 ps in 1.3. The spreads all fell but the ``hclk`` one at
-SS, which rose by 0.1 ps.
+The top's clock trees are new in 1.6. Its ``clk`` registers are clocked
+5.3 ps later than in 1.4 at SS (5.5 ps at TT and 5.4 ps at FF), and the
+lanes' clock pins 3.9 ps later (2.6 and 1.8 ps). A lane's own tree is 1.4's,
+so the lanes' registers now trail the top's by 1.4 to 3.5 ps less than in 1.4
+(18.0 ps at SS). The ``hclk`` tree is shorter by 23.4 ps at SS, 14.9 ps at TT
+and 9.9 ps at FF. Since the port budgets count from the top's registers, the
+neighbouring units' registers must be clocked about 437 ps after the edge at
+the ``clk`` pin at SS, instead of 432 ps in 1.4, and the fabric's registers
+about 237 ps after the edge at the ``hclk`` pin, instead of 261 ps. The
+spreads of the top's ``clk`` port registers and of the ``hclk`` ones grew by
+4.3 ps at most, and a lane's are unchanged.
 
 The sign-off command's own clock figures in the same run agree: a ``clk``
-latency of 431.9 ps at SS (460.2 ps in 1.3), a port skew of 15.5 ps at the
-top and 12.7 ps in a lane (26.3 and 10.9 ps), and a worst clock-pin slew at
-TT of 28.2 ps at the top and 27.8 ps in a lane (27.5 and 30.2 ps), against
-60 ps.
+latency of 436.4 ps at SS against the script's 437.2 ps (431.9 ps in 1.4), a
+``clk`` port skew of 18.2 ps at the top and 12.7 ps in a lane (15.5 and
+12.7 ps), an ``hclk`` port skew of 2.8 ps, and a worst clock-pin slew at TT of
+27.5 ps at the top and 27.8 ps in a lane (28.2 and 27.8 ps), against 60 ps.
 
 Resets
 ------
@@ -348,7 +366,8 @@ supply pins. The pads sit on a 50 um grid in two rows, twelve a row, with
 their origins rounded to the M9 tracks. Each pad is 14.8 um square, drawn as
 six 1.6 um bars on a 2.64 um pitch to meet the M9 width rule. The centres
 below are read from the top's final DEF in the clean run ``623975a`` (cell
-origin plus 7.4 um).
+origin plus 7.4 um), and the final DEF of release 1.6's clean run
+``ffe4bb5`` places the pads at the same points.
 
 ===== ============ ========= ============================================================
 Row   y (um)       Column    x of the centre (um)
@@ -375,56 +394,65 @@ The power was taken by the sign-off command at the typical corner, with the
 activity of the testbench's workload run (sustained replay of a four-micro-op
 loop with all lanes emitting and all map copies updating). From release 1.4
 the activity is counted only at the peak, the steady state of the first
-replay session, which is cycles 830 to 890 of the sign-off's run on release
-1.5's bench, or 884.2 to 949.2 ns (cycles 835 to 895 on 1.4's bench, whose
-replay started five cycles later). Releases 1.0 to 1.3 counted the whole run, most of it outside
-replay (120 of its 1,067 cycles in 1.3), so their figures are run averages.
-The activity comes from a simulation without cell delays, so glitch power is
-left out. Since release 1.3 power and IR are judged in ``func938``, the
-heavier mode, with the SRAM estimate scaled to 0.41 mW a macro (0.35 mW at
-800 MHz).
+replay session, which is cycles 830 to 890 of the sign-off's run on the
+benches of releases 1.5 and 1.6, or 884.2 to 949.2 ns (cycles 835 to 895 on
+1.4's bench, whose replay started five cycles later). Releases 1.0 to 1.3
+counted the whole run, most of it outside replay (120 of its 1,067 cycles in
+1.3), so their figures are run averages. In 1.6's bench the workload run
+drives the renamer's map bus between beats, as every other run does, while
+the benches of 1.5 and before held it still in that run. The activity comes
+from a simulation without cell delays, so glitch power is left out. Since
+release 1.3 power and IR are judged in ``func938``, the heavier mode, with
+the SRAM estimate scaled to 0.41 mW a macro (0.35 mW at 800 MHz).
 
-========================== ================================= ================================= =================================
-Part, mW                   Release 1.4, peak                 Release 1.3, peak                 Release 1.3, run average
-========================== ================================= ================================= =================================
-one lane                   3.517 (macros 1.23, clock 0.744,  4.863 (macros 1.23, clock 0.934,  3.86 (macros 1.23, clock 0.88,
-                           leakage 0.008)                    leakage 0.013)                    leakage 0.013)
-eight lanes                28.14                             38.91                             30.91
-top's own cells            5.598 (clock 1.952,               6.942 (clock 2.053,               6.12 (clock 2.10, leakage 0.093)
-                           leakage 0.145)                    leakage 0.096)
-leakage of the strip       0.213                             0.198                             0.196
-strip                      33.73                             45.85                             37.03
-strip at 1.25 times        42.17                             57.31                             46.3
-========================== ================================= ================================= =================================
+========================== ================================= ================================= ================================= =================================
+Part, mW                   Release 1.6, peak                 Release 1.4, peak                 Release 1.3, peak                 Release 1.3, run average
+========================== ================================= ================================= ================================= =================================
+one lane                   3.517 (macros 1.23, clock 0.744,  3.517 (macros 1.23, clock 0.744,  4.863 (macros 1.23, clock 0.934,  3.86 (macros 1.23, clock 0.88,
+                           leakage 0.008)                    leakage 0.008)                    leakage 0.013)                    leakage 0.013)
+eight lanes                28.14                             28.14                             38.91                             30.91
+top's own cells            5.445 (clock 1.687,               5.598 (clock 1.952,               6.942 (clock 2.053,               6.12 (clock 2.10, leakage 0.093)
+                           leakage 0.129)                    leakage 0.145)                    leakage 0.096)
+leakage of the strip       0.197                             0.213                             0.198                             0.196
+strip                      33.58                             33.73                             45.85                             37.03
+strip at 1.25 times        41.98                             42.17                             57.31                             46.3
+========================== ================================= ================================= ================================= =================================
 
-Every figure in the table is ``func938`` at 937.5 MHz. Release 1.4's come
-from the sign-off runs of its clean run ``1c6dda4``, release 1.3's peak from
-run record *Power at the peak, release 1.3* and its run average from the
-clean run ``d25ac7b``. The strip is the top's own cells and eight lanes, each
-lane counted with its own run's power. At the peak, 1.4 draws 27.7% less than
-1.3 in a lane and 19.4% less in the top's own cells, and 26.4% less for the
-strip.
+Every figure in the table is ``func938`` at 937.5 MHz. Release 1.6's come
+from the sign-off runs of its clean run ``ffe4bb5``, on the moving map bus.
+Release 1.4's come from the sign-off runs of its clean run ``1c6dda4``,
+release 1.3's peak from run record *Power at the peak, release 1.3* and its
+run average from the clean run ``d25ac7b``. The strip is the top's own cells
+and eight lanes, each lane counted with its own run's power. At the peak, 1.4
+drew 27.7% less than 1.3 in a lane, 19.4% less in the top's own cells and
+26.4% less for the strip. Release 1.6 draws exactly 1.4's power in a lane,
+2.7% less in the top's own cells (its new clock tree takes 1.687 mW against
+1.952 mW) and 0.4% less for the strip. The lane keeps its figure on the
+moving bus because the top now registers the bus only on a beat (review row
+R60). Without that change the same run gave 4.599 mW a lane
+(run record *Three RTL faults of release 1.5 and their fixes*).
 
 Only ``func938`` was run. For ``func`` at 800 MHz we scale the dynamic power
 by 800/937.5 and keep the leakage, which gives an estimate, not a run:
 
 ========================== ==================================
-Part, release 1.4, peak    ``func``, 800 MHz (mW, estimate)
+Part, release 1.6, peak    ``func``, 800 MHz (mW, estimate)
 ========================== ==================================
 one lane                   3.00
 eight lanes                24.02
-top's own cells            4.80
-strip                      28.82
-strip at 1.25 times        36.0
+top's own cells            4.67
+strip                      28.68
+strip at 1.25 times        35.9
 ========================== ==================================
 
 Leakage follows the share of SLVT cells, which synthesis and setup repair use
 where the faster grade needs them, up to the specification's 28% of the cells.
-In release 1.4 the share is 3.7% over the whole design (lane 0.9%, top
-12.7%), against 3.0% (2.1% and 6.4%) in release 1.3 (``make checks`` in each
-clean run). So a lane leaks less than in 1.3 and the top more, and the
-strip's leakage at the peak rose from 0.198 to 0.213 mW. The specification's
-Threshold mix section gives the share by level.
+In release 1.6 the share is 3.2% over the whole design (lane 0.9%, top
+10.6%), against 3.7% (0.9% and 12.7%) in release 1.4 and 3.0% (2.1% and
+6.4%) in release 1.3 (``make checks`` in each clean run). The top of 1.6
+holds 5,651 SLVT cells of its 53,153, the 55 that were swapped after routing
+included, so the strip's leakage at the peak fell from 1.4's 0.213 mW to
+0.197 mW. The specification's Threshold mix section gives the share by level.
 
 Releases 1.1 and 1.2 were judged at 800 MHz alone, over the whole run:
 
@@ -438,10 +466,10 @@ strip at the workload                  31.36
 strip at 1.25 times the workload       39.2       the load of the specification's IR target
 ====================================== ========== ==========================================
 
-At 1.25 times the peak, release 1.4's strip draws about 60 mA, or about
-5.0 mA on each of the twelve VDD bumps if they share it evenly. Release 1.3
-drew about 82 mA at 1.25 times its peak (6.8 mA a bump) and release 1.1 about
-56 mA at 1.25 times its run average (4.7 mA a bump).
+At 1.25 times the peak, release 1.6's strip draws about 60 mA, or about
+5.0 mA on each of the twelve VDD bumps if they share it evenly, as 1.4's did.
+Release 1.3 drew about 82 mA at 1.25 times its peak (6.8 mA a bump) and
+release 1.1 about 56 mA at 1.25 times its run average (4.7 mA a bump).
 
 The specification allows a static drop of 3% per rail at 1.25 times the peak
 workload's power. Static drop scales with current, so at the peak's own power
@@ -454,53 +482,77 @@ as 0.5% and 1.9% at 800 MHz, and release 1.3 as 0.6% and 1.8% in
 sign-off run, with ideal supplies at the lane's 42 M6 pin shapes a rail and
 at one M9 point on each of the top's 12 pads a rail.
 
-======= ====== ========================= ====== ================ ================== ==================
-Level   Rail   Release 1.4, peak         Share  Release 1.3,     Release 1.3,       Releases 1.1
-                                                peak             run average        and 1.2, run
-                                                                                    average
-======= ====== ========================= ====== ================ ================== ==================
-lane    VDD    0.370% (2.59 mV)          0.9%   0.629%           0.484% (3.39 mV)   0.411% (2.88 mV)
-lane    VSS    0.392% (2.74 mV)          0.9%   0.619%           0.480% (3.36 mV)   0.417% (2.92 mV)
-top     VDD    0.877% (6.14 mV)          1.5%   0.830%           0.797% (5.58 mV)   0.704% (4.92 mV)
-top     VSS    0.884% (6.19 mV)          1.5%   0.891%           0.766% (5.36 mV)   0.699% (4.90 mV)
-======= ====== ========================= ====== ================ ================== ==================
+======= ====== ========================= ====== ================= ================ ================== ==================
+Level   Rail   Release 1.6, peak         Share  Release 1.4,      Release 1.3,     Release 1.3,       Releases 1.1
+                                                peak              peak             run average        and 1.2, run
+                                                                                                      average
+======= ====== ========================= ====== ================= ================ ================== ==================
+lane    VDD    0.370% (2.59 mV)          0.9%   0.370% (2.59 mV)  0.629%           0.484% (3.39 mV)   0.411% (2.88 mV)
+lane    VSS    0.392% (2.74 mV)          0.9%   0.392% (2.74 mV)  0.619%           0.480% (3.36 mV)   0.417% (2.92 mV)
+top     VDD    0.890% (6.23 mV)          1.5%   0.877% (6.14 mV)  0.830%           0.797% (5.58 mV)   0.704% (4.92 mV)
+top     VSS    0.845% (5.91 mV)          1.5%   0.884% (6.19 mV)  0.891%           0.766% (5.36 mV)   0.699% (4.90 mV)
+======= ====== ========================= ====== ================= ================ ================== ==================
 
-Release 1.4's figures come from the sign-off runs of the clean run
-``1c6dda4``, 1.3's peak from run record *Power at the peak, release 1.3*, its
-run average from the clean run ``d25ac7b``, and the last column from the
-clean run ``623975a`` at 800 MHz. Both of the lane's worst points in 1.4 are
-at cell ``_19833_``, near (30.1, 61) um in the lane's own frame. The
-top's worst VDD point is the clock buffer ``clkbuf_2_1__f_clk`` at
-(413.9, 62.9) um, and its worst VSS point is the broadcast buffer
-``broadcast_4_cmd_base_1`` at (323.1, 0) um. At 1.25 times the peak the
-lane reads 0.462% and 0.490% against its 1.125%, and the top 1.097% and
-1.105% against its 1.875%. The top's drop is about that of 1.3 at its peak
-although the strip draws 26% less, while the lane's drop fell by about two
+Release 1.6's figures come from the sign-off runs of the clean run
+``ffe4bb5``, on the moving map bus, and 1.4's from those of the clean run
+``1c6dda4``. Release 1.3's peak comes from run record *Power at the peak,
+release 1.3*, its run average from the clean run ``d25ac7b``, and the last
+column from the clean run ``623975a`` at 800 MHz. Both of the lane's worst
+points are at cell ``_19833_``, near (30.1, 61) um in the lane's own frame,
+in 1.6 as in 1.4. The top's worst point in 1.6 is the clock buffer
+``clkbuf_2_0__f_clk`` on both rails, at (199.7, 60.8) um for VDD and
+(199.7, 60.5) um for VSS, in the channel between ``u_lane2`` and ``u_lane3``.
+At 1.25 times the peak the lane reads 0.462% and 0.490% against its 1.125%,
+and the top 1.113% and 1.056% against its 1.875%. Against 1.4 the top's VDD
+drop rose by 0.013 points and its VSS drop fell by 0.039 points, and the
+lane's is unchanged. In 1.4 the top's drop was about that of 1.3 at its peak
+although the strip drew 26% less, while the lane's drop fell by about two
 fifths.
 
 The strip's map at 1.25 times the peak, with each lane's drop added at its
 place in the top's, is drawn by ``make ir-maps``. The worst points come from
 ``ir_summary.txt`` of ``make handoff``:
 
-==== ========================================================================== ======================================================= ================================ =========================================================================
-Rail Release 1.4, peak                                                          Release 1.3, peak                                       Release 1.3, run average         Release 1.1, run average at 800 MHz
-==== ========================================================================== ======================================================= ================================ =========================================================================
-VDD  1.097% (7.68 mV), beside the top's clock buffer ``clkbuf_2_1__f_clk``      1.315% (9.20 mV), at a leaf clock buffer of ``u_lane7`` 1.027% (7.19 mV), in ``u_lane3`` 0.882% (6.18 mV), at a leaf clock buffer of ``u_lane3`` on its inner edge
-VSS  1.105% (7.74 mV), at the top's broadcast buffer ``broadcast_4_cmd_base_1`` 1.266% (8.86 mV), at a leaf clock buffer of ``u_lane4`` 0.996% (6.97 mV), in ``u_lane4`` 0.874% (6.12 mV), in the top's repair buffers at (133.6, 64.3) um
-==== ========================================================================== ======================================================= ================================ =========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 20 20 14 20
 
-Every figure is against the specification's 3%. Release 1.4's come from the
-hand-off of its clean run ``1c6dda4``, 1.3's peak from run record *Power at
-the peak, release 1.3*, its run average from the clean run ``d25ac7b`` and
-1.1's from the clean run ``623975a``. In 1.4 both worst points belong to the
-top alone, so no lane's drop adds to them. The VDD point lies in the channel
-between ``u_lane4`` and ``u_lane5`` at (413.9, 62.9) um, and the VSS point in
-the top region on the south edge at (323.1, 0) um. Adding the worst points
-of the two levels instead gives 1.559% on VDD and 1.595% on VSS, an upper
-bound of the map. The drop of the package and bumps comes on top of these
-figures. The maps of 1.4 are ``doc/images/strip_ir_vdd.png`` and
-``strip_ir_vss.png`` (also in the hand-off), and those of 1.3 at the peak
-``doc/images/strip_ir_vdd_peak_1_3.png`` and ``strip_ir_vss_peak_1_3.png``.
+   * - Rail
+     - Release 1.6, peak
+     - Release 1.4, peak
+     - Release 1.3, peak
+     - Release 1.3, run average
+     - Release 1.1, run average at 800 MHz
+   * - VDD
+     - 1.113% (7.79 mV), at the top's clock buffer ``clkbuf_2_0__f_clk``
+     - 1.097% (7.68 mV), beside the top's clock buffer ``clkbuf_2_1__f_clk``
+     - 1.315% (9.20 mV), at a leaf clock buffer of ``u_lane7``
+     - 1.027% (7.19 mV), in ``u_lane3``
+     - 0.882% (6.18 mV), at a leaf clock buffer of ``u_lane3`` on its inner edge
+   * - VSS
+     - 1.056% (7.39 mV), at the same clock buffer
+     - 1.105% (7.74 mV), at the top's broadcast buffer ``broadcast_4_cmd_base_1``
+     - 1.266% (8.86 mV), at a leaf clock buffer of ``u_lane4``
+     - 0.996% (6.97 mV), in ``u_lane4``
+     - 0.874% (6.12 mV), in the top's repair buffers at (133.6, 64.3) um
+
+Every figure is against the specification's 3%. Release 1.6's come from the
+hand-off of its clean run ``ffe4bb5``, on the moving map bus, and 1.4's from
+the hand-off of the clean run ``1c6dda4``. Release 1.3's peak comes from run
+record *Power at the peak, release 1.3*, its run average from the clean run
+``d25ac7b`` and 1.1's from the clean run ``623975a``. In 1.6 both worst points
+belong to the top alone, as in 1.4, so no lane's drop adds to them. Both lie
+at ``clkbuf_2_0__f_clk`` in the channel between ``u_lane2`` and ``u_lane3``,
+at (199.7, 60.8) um on VDD and (199.7, 60.5) um on VSS. In 1.4 the VDD point
+lay in the channel between ``u_lane4`` and ``u_lane5`` at (413.9, 62.9) um,
+and the VSS point in the top region on the south edge at (323.1, 0) um.
+Adding the worst points of the two levels instead gives 1.575% on VDD and
+1.546% on VSS in 1.6 (1.559% and 1.595% in 1.4), an upper bound of the map.
+The drop of the package and bumps comes on top of these figures. The maps of
+1.6 are ``strip_ir_vdd.png`` and ``strip_ir_vss.png`` in its hand-off.
+``doc/images/strip_ir_vdd.png`` and ``strip_ir_vss.png`` still show 1.4's
+maps, and ``doc/images/strip_ir_vdd_peak_1_3.png`` and
+``strip_ir_vss_peak_1_3.png`` those of 1.3 at the peak.
 
 DFT
 ---
@@ -515,18 +567,20 @@ block has 45 chains on ``scan_in[44:0]`` and ``scan_out[44:0]``. For shift,
 Chains       Pins                       Clock      Flops                     ``scan_out`` against ``scan_in``
 ============ ========================== ========== ========================= ==================================
 0 to 39      north, above their lane    ``clk``    976, or 972 on ``5l + 4`` not inverted
-40 to 42     north, top region          ``clk``    1,025                     inverted
-43           north, top region          ``clk``    1,023                     inverted
+40 to 43     north, top region          ``clk``    1,030                     not inverted
 44           north, top region          ``hclk``   77                        inverted
 ============ ========================== ========== ========================= ==================================
 
 Lane ``l`` holds chains ``5l`` to ``5l + 4``, whose pins stand above it.
 
 The lengths were read from the final netlists by the project's scan shift
-simulation (``make checks``) in the clean run ``623975a``, which shifted
-through all 45 chains (43,183 flops) with no mismatch and found the 124 spare
-flops off them. The longest chain has
-1,025 flops, so a full load takes 1,025 shift cycles, or 10.25 us at 100 MHz.
+simulation (``make checks``) in the clean run ``ffe4bb5`` of release 1.6,
+which shifted through all 45 chains (43,205 flops) with no mismatch and found
+the 124 spare flops off them. The longest chain has 1,030 flops, so a full
+load takes 1,030 shift cycles, or 10.30 us at 100 MHz. In release 1.1
+(clean run ``623975a``) chains 40 to 42 held 1,025 flops and chain 43 held
+1,023, and all four were inverted, so the length and the polarity of the
+top's chains can change with every layout of the top.
 A chain marked inverted passes an odd number of inversions, so its
 ``scan_out`` shows the complement of what was shifted in. The chains are
 stitched again after the clock tree in the order of its leaves, so only the
@@ -567,7 +621,7 @@ puts each cell on a legal site near its cluster's centre, so the final DEF
 gives the exact places. Each lane's clusters are the same in all eight
 instances, so the strip holds 64 lane clusters and 60 of the top's.
 
-Releases 1.3 and 1.4 place the spares by the same rules. The spare-cell
+Releases 1.3, 1.4 and 1.6 place the spares by the same rules. The spare-cell
 check (``make checks-spares``) reads the figures below from the final
 layouts, where every spare must be in place with its own master, its inputs
 tied and its outputs open.
@@ -575,9 +629,11 @@ tied and its outputs open.
 ===== ======= ===================== =========== ================================= =====
 Level Release Run                   Spares used Worst distance                    Limit
 ===== ======= ===================== =========== ================================= =====
+lane  1.6     clean run ``ffe4bb5`` 0 of 128    22.0 um (``inv_b`` and ``aoi22``) 25 um
 lane  1.4     clean run ``1c6dda4`` 0 of 128    22.0 um (``inv_b`` and ``aoi22``) 25 um
 lane  1.3     clean run ``d25ac7b`` 0 of 128    22.0 um (``aoi22``)               25 um
 lane  1.1     clean run ``623975a`` 0 of 128    22.2 um (``aoi22``)               25 um
+top   1.6     clean run ``ffe4bb5`` 0 of 960    17.7 um (``flop``)                20 um
 top   1.4     clean run ``1c6dda4`` 0 of 960    17.6 um (``inv_a``)               20 um
 top   1.3     clean run ``d25ac7b`` 0 of 960    17.8 um (``inv_a``)               20 um
 top   1.1     clean run ``623975a`` 0 of 960    17.9 um (``xor2``)                20 um
@@ -585,13 +641,13 @@ top   1.1     clean run ``623975a`` 0 of 960    17.9 um (``xor2``)              
 
 The distance is to a spare of each function. The spares stand in 8 clusters
 in a lane and 60 at the top, and they took 16.56 um2 in a lane and
-124.22 um2 at the top in the clean runs of both 1.1 and 1.4.
+124.22 um2 at the top in the clean runs of 1.1, 1.4 and 1.6.
 
-Releases 1.3 and 1.4 are built from the RTL, which holds the ``PAIR_OFF``
-register and the exit fields' load that release 1.2 made from spares, so
-every spare of their layouts is unused. Release 1.5's change in metal moves
-two pins of the synchronizer's own gates and uses no spare, so all 128 of the
-lane and 960 of the top stay free for a later fix.
+Releases 1.3, 1.4 and 1.6 are built from the RTL, which holds the
+``PAIR_OFF`` register and the exit fields' load that release 1.2 made from
+spares, so every spare of their layouts is unused. Release 1.5's change in
+metal used no spare either. In 1.6 all 128 of the lane and 960 of the top are
+free for a later fix.
 
 Release 1.2 was a change in metal only on release 1.1's routed layouts, and
 it used eight of the top's spares and none of the lane's:
@@ -705,13 +761,13 @@ Open items
 ----------
 
 The lane is signed off. The top is not: its sign-off in the clean run
-``1c6dda4`` (release 1.4) ended in ``SIGNOFF OPEN`` on the port-buffer item
+``ffe4bb5`` (release 1.6) ended in ``SIGNOFF OPEN`` on the port-buffer item
 below, which the sign-off command cannot judge, as in every release since
 1.0. The strip is handed over from that routed layout with these items
 open.
 
 The lane's utilization with its spares meets the 52% target. The project's
-measure reads 50.8% in the clean run ``1c6dda4`` (3,569.4 um2 of cells over
+measure reads 50.8% in the clean run ``ffe4bb5`` (3,569.4 um2 of cells over
 7,024.0 um2 of free core). The sign-off command's own measure, which counts
 the macros, reads 52.2%.
 
@@ -723,32 +779,32 @@ the macros, reads 52.2%.
      - Figure (run)
      - Reason and what stands in
    * - Port buffers at the top (sign-off ``electrical``)
-     - 2,432 north and south ports with no buffer in the command's view (clean run ``1c6dda4``)
+     - 2,432 north and south ports with no buffer in the command's view (clean run ``ffe4bb5``)
      - The sign-off command reads each lane as a box and sees no buffer behind the lane pins. Every such port meets exactly one buffer or HB delay cell inside its lane, which ``make checks-edge-ports`` confirms from both netlists (2,432 checked, 0 unbuffered in the same run).
    * - DRC on a sample of windows
-     - release 1.4: lane 78 of 78 windows, top 317 of 806 (run record *DRC window coverage of releases 1.1 to 1.3*, section Release 1.4)
-     - The sign-off deck draws a sample of windows, and further seeds draw others. Every lane window was checked. At the top all 130 windows of the top region were checked, but 234 of the 487 over the channels, the die's edges and lanes 3 and 4 were not, so the top's own wiring over the lanes was checked only in part. No draw found a marker. Markers of rules that stock blocks break too (305,484 at the top, 19,572 in a lane in the clean run) are not judged.
+     - release 1.6: top 162 of 806 windows (clean run ``ffe4bb5``), lane 78 of 78 on the same layout in release 1.4 (run record *DRC window coverage of releases 1.1 to 1.5*, section Release 1.4)
+     - The sign-off deck draws a sample of windows, and further seeds draw others. The lane's final DEF is 1.4's byte for byte, and every lane window of that layout was checked. The top's layout is new in 1.6, and only the clean run's own draw checked it, so 644 of its 806 windows were not checked. No draw found a marker. Markers of rules that stock blocks break too (298,135 at the top and 19,572 in a lane in the clean run ``ffe4bb5``) are not judged.
    * - Hold margin at FF
-     - lane +3.0 ps, top +8.9 ps, +8 ps flat (clean run ``1c6dda4``, every mode)
-     - The lane passes with little margin. Its worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, which the lane's flow can't pad without the setup that its own estimate of that path keeps. The top's worst is a north input into lane 2 (``dec_uop[260]``). The lane repairs hold with 10 ps since 1.3, to stay at 52%.
+     - lane +3.0 ps, top +7.2 ps, +6.9 ps flat (clean run ``ffe4bb5``, every mode)
+     - The lane passes with little margin. Its worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, which the lane's flow can't pad without the setup that its own estimate of that path keeps. The top's worst is a scan path inside ``u_control``, from ``copy_read_select[1]`` into ``u_capture.entry[7][0]``. The lane repairs hold with 10 ps since 1.3, to stay at 52%.
    * - Lane global route
-     - 61 gcell edges over the router's adjusted capacity by 62 tracks in all (flow log, clean run ``1c6dda4``; 200 in release 1.3, 50 in release 1.1); the top's 1,041 edges by 1,176 tracks (64 in 1.3)
+     - 61 gcell edges over the router's adjusted capacity by 62 tracks in all (flow log, clean run ``ffe4bb5``, as in 1.4; 200 in release 1.3, 50 in release 1.1); the top's 47 edges by 47 tracks (1,041 edges by 1,176 tracks in 1.4, 64 edges in 1.3)
      - All of those edges had free tracks and detailed routing ended with no violation. The denser placement that makes room for the spares leaves less routing room for a change in metal only.
    * - Longest scan chain
-     - 1,025 flops on chains 40 to 42 (clean run ``623975a``)
-     - The specification puts a chain at about 1,000 flops at most. The top's four core chains hold 1,023 to 1,025 flops, which sets the tester's shift time. Spare flops are kept off the chains, so no chain grew.
+     - 1,030 flops on chains 40 to 43 (clean run ``ffe4bb5``)
+     - The specification puts a chain at about 1,000 flops at most. The top's four core chains hold 1,030 flops each, which sets the tester's shift time. Spare flops are kept off the chains, so they add no length.
    * - Mutants at further draws
-     - release 1.4: top 90% at seeds 7 and 11, lane 90% at both (run record *RTL freeze*, section Release 1.4)
-     - Every draw passes both bars since 1.2's tests. Survivor no. 14 at the top's seed 7 stays open: it differs only when a fabric reset overlaps the core reset's window, a case that the interface does not settle.
+     - default draw of the clean run ``ffe4bb5``: top 93.3% of all mutants and 85% of control ones, lane 100% and 90%. At seeds 7 and 11 the figures on record are release 1.5's: top 90% and 85% at both, lane 90% and 85% at seed 7, 90% and 90% at seed 11 (run record *Random regression of release 1.4*)
+     - Every draw passes both bars since 1.2's tests. At seeds 7 and 11 the top's control rate is one mutant below 1.4's 90%. Nos. 109 (every AHB transfer one ``hclk`` cycle later) and 105 (``dec_ready`` one cycle later after a restore) change timing that the interface leaves free, so no check it gives can catch them, and 1.4's bench killed them only through a fault of its model. The clean run of 1.6 did not draw these seeds.
    * - Clock insertion moved at the top
-     - the top's registers 83.8 ps and the lanes' clock pins 77.9 ps earlier at SS than in 1.3 (port-clock script, clean run ``1c6dda4``)
-     - Over the script's 62.5 ps bound at SS, within it at TT and FF. Every port budget counts from the port registers' mean arrival, so the block's timing holds, but the core must balance its clock against the figures of the Clocks section, not 1.3's.
+     - the top's ``clk`` registers 5.3 ps and the lanes' clock pins 3.9 ps later at SS than in 1.4, the ``hclk`` registers 23.4 ps earlier (port-clock script, clean run ``ffe4bb5``)
+     - The top's clock trees are new in 1.6. Every port budget counts from the port registers' mean arrival, so the block's timing holds, but the core must balance its clocks against the figures of the Clocks section, not 1.4's. The moves are much smaller than those from 1.3 to 1.4 (83.8 ps at SS for the top's registers).
    * - Exit map between strobes
      - the bench's strict map check fails on 1.1's and 1.2's RTL (run record *Bench checks of release 1.2*)
-     - The lanes load their map copies two cycles before the strobe, so the renamer must sample ``ren_exit_map`` only with ``ren_exit_valid``. The exit fields hold since 1.2. Release 1.3 keeps the rule, since a held map would change the lanes and add area that they lack at 52%.
+     - The lanes load their map copies two cycles before the strobe, so the renamer must sample ``ren_exit_map`` only with ``ren_exit_valid``. The exit fields hold since 1.2. Release 1.3 and every later release keep the rule, since a held map would change the lanes and add area that they lack at 52%.
    * - Spares left near the top's changed logic
      - nearest unused spare of a used function up to 37.4 um (spare check, clean run ``7b92bff``)
-     - Release 1.2 used eight spares of clusters 00 and 05, so a later change near the ``CTRL`` register or the exit logic reaches further for an inverter, NOR2, AO22, OAI21 or flop. Releases 1.3 and 1.4 are built from the RTL, so their spares are all unused.
+     - Release 1.2 used eight spares of clusters 00 and 05, so a later change near the ``CTRL`` register or the exit logic reaches further for an inverter, NOR2, AO22, OAI21 or flop. Releases 1.3, 1.4 and 1.6 are built from the RTL and 1.5 used no spare, so the spares of every later release are all unused (0 of 128 in the lane and 0 of 960 at the top in the clean run ``ffe4bb5``).
    * - Macro views
      - typical only, 0.35 mW estimate
      - Every figure that involves a macro is an estimate.
