@@ -549,10 +549,10 @@ and the VSS point in the top region on the south edge at (323.1, 0) um.
 Adding the worst points of the two levels instead gives 1.575% on VDD and
 1.546% on VSS in 1.6 (1.559% and 1.595% in 1.4), an upper bound of the map.
 The drop of the package and bumps comes on top of these figures. The maps of
-1.6 are ``strip_ir_vdd.png`` and ``strip_ir_vss.png`` in its hand-off.
-``doc/images/strip_ir_vdd.png`` and ``strip_ir_vss.png`` still show 1.4's
-maps, and ``doc/images/strip_ir_vdd_peak_1_3.png`` and
-``strip_ir_vss_peak_1_3.png`` those of 1.3 at the peak.
+1.6 are ``strip_ir_vdd.png`` and ``strip_ir_vss.png`` in its hand-off and in
+``doc/images`` (``make ir-maps`` in the clean run), and
+``doc/images/strip_ir_vdd_peak_1_3.png`` and ``strip_ir_vss_peak_1_3.png``
+those of 1.3 at the peak.
 
 DFT
 ---
@@ -794,8 +794,8 @@ the macros, reads 52.2%.
      - 1,030 flops on chains 40 to 43 (clean run ``ffe4bb5``)
      - The specification puts a chain at about 1,000 flops at most. The top's four core chains hold 1,030 flops each, which sets the tester's shift time. Spare flops are kept off the chains, so they add no length.
    * - Mutants at further draws
-     - default draw of the clean run ``ffe4bb5``: top 93.3% of all mutants and 85% of control ones, lane 100% and 90%. At seeds 7 and 11 the figures on record are release 1.5's: top 90% and 85% at both, lane 90% and 85% at seed 7, 90% and 90% at seed 11 (run record *Random regression of release 1.4*)
-     - Every draw passes both bars since 1.2's tests. At seeds 7 and 11 the top's control rate is one mutant below 1.4's 90%. Nos. 109 (every AHB transfer one ``hclk`` cycle later) and 105 (``dec_ready`` one cycle later after a restore) change timing that the interface leaves free, so no check it gives can catch them, and 1.4's bench killed them only through a fault of its model. The clean run of 1.6 did not draw these seeds.
+     - default draw of the clean run ``ffe4bb5``: top 93.3% of all mutants and 85% of control ones, lane 100% and 90%. At seeds 7 and 11, drawn on the bench of ``1bbbcb7`` with the released RTL: top 90% and 85% at both, lane 90% and 85% at seed 7, 90% and 90% at seed 11, 1.5's rates. The bench of ``8ee7bbb``, after the release, brings the top's seed 7 to 90% and 90% (run records *Release 1.6* and *Bench of release 1.6*)
+     - Every draw passes both bars since 1.2's tests. At seeds 7 and 11 the top's control rate is one mutant below 1.4's 90%. Nos. 109 (every AHB transfer one ``hclk`` cycle later) and 105 (``dec_ready`` one cycle later after a restore) change timing that the interface leaves free, so no check it gives can catch them, and 1.4's bench killed them only through a fault of its model. At seed 7 the later bench's check of retire training on every predictor entry makes up for no. 109.
    * - Clock insertion moved at the top
      - the top's ``clk`` registers 5.3 ps and the lanes' clock pins 3.9 ps later at SS than in 1.4, the ``hclk`` registers 23.4 ps earlier (port-clock script, clean run ``ffe4bb5``)
      - The top's clock trees are new in 1.6. Every port budget counts from the port registers' mean arrival, so the block's timing holds, but the core must balance its clocks against the figures of the Clocks section, not 1.4's. The moves are much smaller than those from 1.3 to 1.4 (83.8 ps at SS for the top's registers).
