@@ -795,7 +795,7 @@ the macros, reads 52.2%.
      - The specification puts a chain at about 1,000 flops at most. The top's four core chains hold 1,030 flops each, which sets the tester's shift time. Spare flops are kept off the chains, so they add no length.
    * - Mutants at further draws
      - default draw of the clean run ``ffe4bb5``: top 93.3% of all mutants and 85% of control ones, lane 100% and 90%. At seeds 7 and 11, drawn on the bench of ``1bbbcb7`` with the released RTL: top 90% and 85% at both, lane 90% and 85% at seed 7, 90% and 90% at seed 11, 1.5's rates. The bench of ``8ee7bbb``, after the release, brings the top's seed 7 to 90% and 90% (run records *Release 1.6* and *Bench of release 1.6*)
-     - Every draw passes both bars since 1.2's tests. At seeds 7 and 11 the top's control rate is one mutant below 1.4's 90%. Nos. 109 (every AHB transfer one ``hclk`` cycle later) and 105 (``dec_ready`` one cycle later after a restore) change timing that the interface leaves free, so no check it gives can catch them, and 1.4's bench killed them only through a fault of its model. At seed 7 the later bench's check of retire training on every predictor entry makes up for no. 109.
+     - Every draw passes both bars since 1.2's tests. At seeds 7 and 11 the top's control rate is one mutant below 1.4's 90%. Nos. 109 (every AHB transfer one ``hclk`` cycle later) and 105 (``dec_ready`` one cycle later after a restore) change timing that the interface leaves free, so no check it gives can catch them, and 1.4's bench killed them only through a fault of its model. At seed 7 the later bench's check of retire training on every predictor entry catches no. 100, so the rate there is 90% with no. 109 still surviving.
    * - Clock insertion moved at the top
      - the top's ``clk`` registers 5.3 ps and the lanes' clock pins 3.9 ps later at SS than in 1.4, the ``hclk`` registers 23.4 ps earlier (port-clock script, clean run ``ffe4bb5``)
      - The top's clock trees are new in 1.6. Every port budget counts from the port registers' mean arrival, so the block's timing holds, but the core must balance its clocks against the figures of the Clocks section, not 1.4's. The moves are much smaller than those from 1.3 to 1.4 (83.8 ps at SS for the top's registers).
