@@ -30,7 +30,9 @@ Run                                    Verdict                                  
 ``make signoff``, ``lrb_lane``         ``SIGNOFF PASS``, 28 passed                      yes
 ``make signoff``, ``lrb_top``          ``SIGNOFF OPEN``, 28 passed, open: electrical    no
 ``make signoff``, project scripts      10 of 10 passed                                  \-
-RELEASE_ROWS
+``signoff run --release``, lane        ``SIGNOFF PASS``, 29 passed, 22 min              yes
+``signoff run --release``, top         ``SIGNOFF FAIL``, 29 passed, 49 min              no
+``make handoff``                       46 files, all listed views written, 22 min       \-
 ====================================== ================================================ ====================
 
 ``make signoff`` took 68 minutes (15:27 to 16:35) at eight jobs: the lane's
@@ -45,6 +47,20 @@ its ``goals``::
         power_mw: 3.517 (at most 4.37)
     PASS  goals        4 of 4 items passed
         power_mw: 33.581 (at most 41.26)
+
+The release runs held every recorded figure (record 17 of 17 at the lane and
+18 of 18 at the top). The top's release run failed on the port-buffer item
+alone, which ``make signoff`` reports as open, since a release admits nothing
+open::
+
+    FAIL  electrical   18 of 19 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF FAIL lrb_top (not signed off): 29 passed; failed: electrical
+
+The two release runs ran side by side with ``make ci`` of a later commit
+(``1007b62``, two jobs for each level's bench), which passed in 41 minutes
+under that load.
 
 Figures
 -------
