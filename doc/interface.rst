@@ -195,6 +195,14 @@ Port                      Dir   Width   Description
 ``bru_retire_session``    in    2
 ========================= ===== ======= ========================================================
 
+The buffer reads each field only in a cycle of its strobe: ``bru_session``,
+``bru_iteration``, ``bru_exit`` and ``bru_tag`` with ``bru_valid``,
+``bru_flush_kill`` with ``bru_flush_valid``, ``bru_flush_session`` with both
+``bru_flush_valid`` and ``bru_flush_kill``, and ``bru_retire_session`` with
+``bru_retire_valid``. In every other cycle they may carry any value, such as
+the next branch's fields on a shared result bus, and a restore's exit map
+takes its session and iteration from the cycle of ``bru_valid`` alone.
+
 The last surviving closing branch of a session is, for the core, the youngest
 replayed closing branch of that session that has not been squashed, once the
 session has ended. The buffer tells the core the last iteration it emitted on

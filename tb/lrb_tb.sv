@@ -941,8 +941,17 @@ module lrb_tb;
     pick = -1;
     bru_valid = 0;
     bru_flush_valid = 0;
-    bru_flush_kill = 0;
     bru_retire_valid = 0;
+    // Each field is read only with its strobe (bru_flush_session only with bru_flush_kill), so
+    // between strobes the fields carry junk, as a branch unit's result buses do. A field that the
+    // buffer samples in another cycle than its strobe's then shows at the outputs.
+    bru_session = 2'(mix(cycle, 5, 77));
+    bru_iteration = 12'(mix(cycle, 6, 77));
+    bru_exit = 1'(mix(cycle, 7, 77));
+    bru_tag = 9'(mix(cycle, 8, 77));
+    bru_flush_kill = 1'(mix(cycle, 9, 77));
+    bru_flush_session = 2'(mix(cycle, 10, 77));
+    bru_retire_session = 2'(mix(cycle, 11, 77));
 
     if (drop_squashed)
       forget_squashed();
@@ -1041,7 +1050,8 @@ module lrb_tb;
                      flush_session, model.live_mask(), model.state, model.current));
     bru_flush_valid = 1;
     bru_flush_kill = flush_kill;
-    bru_flush_session = 2'(flush_session);
+    if (flush_kill)
+      bru_flush_session = 2'(flush_session);
     flush_e0 = cycle + 1;
     flush_e0_replaying = model.state == lrb_model::REPLAY;
     flush_e0_kill = flush_kill;
