@@ -20,10 +20,11 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level.bench -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 
-# bench, mutants and coverage of both levels, side by side
+# bench, mutants and coverage of both levels, side by side, and the top's
+# planted faults, which its bench must catch
 function:
 	mkdir -p $(CI_OUT)
-	$(SIGNOFF) run signoff/lrb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lrb_top.function -j $(SIGNOFF_JOBS) > $(CI_OUT)/lrb_top.function.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/lrb_top.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/lrb_top.function -j $(SIGNOFF_JOBS) > $(CI_OUT)/lrb_top.function.log 2>&1 & top=$$!; \
 	$(SIGNOFF) run signoff/lrb_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lrb_lane.function -j $(SIGNOFF_JOBS) > $(CI_OUT)/lrb_lane.function.log 2>&1 & lane=$$!; \
 	wait $$top; top_status=$$?; wait $$lane; lane_status=$$?; \
 	cat $(CI_OUT)/lrb_top.function.log $(CI_OUT)/lrb_lane.function.log; \

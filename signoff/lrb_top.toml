@@ -129,3 +129,8 @@ reason = "rst_n asserts asynchronously and is released through the core reset sy
 figure = "power_mw"
 max = 41.26
 
+
+# faults that the testbench must catch, each planted in a copy of the project
+[[fault]]
+patch = "tests/cases/fault_exit_session_stage.patch"
+fails = "bench:run/test=mispredict"
