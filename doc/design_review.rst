@@ -17,7 +17,8 @@ activity added to that plan, R46 to R50 from a review of the plan that
 closes the random regression and fixes the RTL in metal (release 1.5), and
 R51 to R59 from a review of the plan for release 1.6, which fixes three RTL
 faults and builds both levels again, with R60 from that release's first power
-run on the workload with a moving map bus. Every one is fixed in the specification
+run on the workload with a moving map bus, and R61 from a one-line fault that
+passed every run of 1.6's bench. Every one is fixed in the specification
 as listed here.
 
 Bench runs are named by the testbench's ``+test=NAME`` plusarg (``workload``,
@@ -650,6 +651,19 @@ placement, routing and sign-off results that close the budget findings.
        every lane's copy hold still between beats.
      - both levels' ``power`` and ``goals`` on the workload with the moving
        bus
+   * - R61
+     - The interface did not say in which cycles the branch unit's fields are
+       read, and the bench held ``bru_session`` and ``bru_iteration`` from
+       one resolution to the next. An exit map register that takes the
+       restored session one stage early in the restore pipeline
+       (``restore_session[2]`` for ``[3]``) then names the same session, and
+       every run passes on it.
+     - medium
+     - The interface reads each east-edge field only with its strobe and lets
+       the core drive any value in other cycles; the bench drives junk on
+       every field between its strobes, in every run.
+     - nine of the twelve runs fail on that fault, ``mispredict`` among them;
+       the sign-off's ``faults`` group plants it
 
 The recovery latency was also counted edge by edge. With the lane-edge command
 register it is 5 cycles from the edge that samples ``bru_valid`` to the

@@ -311,10 +311,13 @@ The branch unit:
   retires, and never for a session that a flush killed, whose session-end map
   carries iteration 0, or none of whose replayed groups it had received when a
   flush or restore stopped it (a group presented in the cycle of the flush or
-  later is not received), which the buffer frees itself, and
+  later is not received), which the buffer frees itself,
 * sends ``bru_flush_valid`` on every core flush, with ``bru_flush_kill`` and
   ``bru_flush_session`` naming the oldest session that has no surviving closing
-  branch.
+  branch, and
+* may drive any value on a field outside the cycles of its strobe (the
+  interface lists which strobe each east-edge field goes with), so the fields
+  can come straight from a result bus that other branches share.
 
 A kill that names a record which never became a session is outside the
 interface. The core learns a session only from the loop fields of replayed
