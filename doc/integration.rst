@@ -403,26 +403,32 @@ benches of releases 1.5 and 1.6, or 884.2 to 949.2 ns (cycles 835 to 895 on
 counted the whole run, most of it outside replay (120 of its 1,067 cycles in
 1.3), so their figures are run averages. In 1.6's bench the workload run
 drives the renamer's map bus between beats, as every other run does, while
-the benches of 1.5 and before held it still in that run. The activity comes
+the benches of 1.5 and before held it still in that run. From ``2e6811a`` the
+bench also drives junk on the branch unit's fields between their strobes in
+every run, the workload included, as a branch unit whose fields come from a
+shared result bus would. The activity comes
 from a simulation without cell delays, so glitch power is left out. Since
 release 1.3 power and IR are judged in ``func938``, the heavier mode, with
 the SRAM estimate scaled to 0.41 mW a macro (0.35 mW at 800 MHz).
 
-========================== ================================= ================================= ================================= =================================
-Part, mW                   Release 1.6, peak                 Release 1.4, peak                 Release 1.3, peak                 Release 1.3, run average
-========================== ================================= ================================= ================================= =================================
-one lane                   3.517 (macros 1.23, clock 0.744,  3.517 (macros 1.23, clock 0.744,  4.863 (macros 1.23, clock 0.934,  3.86 (macros 1.23, clock 0.88,
-                           leakage 0.008)                    leakage 0.008)                    leakage 0.013)                    leakage 0.013)
-eight lanes                28.14                             28.14                             38.91                             30.91
-top's own cells            5.445 (clock 1.687,               5.598 (clock 1.952,               6.942 (clock 2.053,               6.12 (clock 2.10, leakage 0.093)
-                           leakage 0.129)                    leakage 0.145)                    leakage 0.096)
-leakage of the strip       0.197                             0.213                             0.198                             0.196
-strip                      33.58                             33.73                             45.85                             37.03
-strip at 1.25 times        41.98                             42.17                             57.31                             46.3
-========================== ================================= ================================= ================================= =================================
+========================== ================================= ================================= ================================= ================================= =================================
+Part, mW                   Release 1.6, peak, fields moving  Release 1.6, peak                 Release 1.4, peak                 Release 1.3, peak                 Release 1.3, run average
+========================== ================================= ================================= ================================= ================================= =================================
+one lane                   3.517 (macros 1.23, clock 0.744,  3.517 (macros 1.23, clock 0.744,  3.517 (macros 1.23, clock 0.744,  4.863 (macros 1.23, clock 0.934,  3.86 (macros 1.23, clock 0.88,
+                           leakage 0.008)                    leakage 0.008)                    leakage 0.008)                    leakage 0.013)                    leakage 0.013)
+eight lanes                28.14                             28.14                             28.14                             38.91                             30.91
+top's own cells            6.003 (clock 1.687,               5.445 (clock 1.687,               5.598 (clock 1.952,               6.942 (clock 2.053,               6.12 (clock 2.10, leakage 0.093)
+                           leakage 0.127)                    leakage 0.129)                    leakage 0.145)                    leakage 0.096)
+leakage of the strip       0.194                             0.197                             0.213                             0.198                             0.196
+strip                      34.14                             33.58                             33.73                             45.85                             37.03
+strip at 1.25 times        42.67                             41.98                             42.17                             57.31                             46.3
+========================== ================================= ================================= ================================= ================================= =================================
 
-Every figure in the table is ``func938`` at 937.5 MHz. Release 1.6's come
-from the sign-off runs of its clean run ``ffe4bb5``, on the moving map bus.
+Every figure in the table is ``func938`` at 937.5 MHz. The first column comes
+from the sign-off runs of the clean run ``2e6811a``, release 1.6's layouts
+with the branch unit's fields moving, and is the figure to plan with. The
+second comes from the sign-off runs of 1.6's clean run ``ffe4bb5``, on the
+moving map bus with the branch fields held between resolutions.
 Release 1.4's come from the sign-off runs of its clean run ``1c6dda4``,
 release 1.3's peak from run record *Power at the peak, release 1.3* and its
 run average from the clean run ``d25ac7b``. The strip is the top's own cells
@@ -430,7 +436,11 @@ and eight lanes, each lane counted with its own run's power. At the peak, 1.4
 drew 27.7% less than 1.3 in a lane, 19.4% less in the top's own cells and
 26.4% less for the strip. Release 1.6 draws exactly 1.4's power in a lane,
 2.7% less in the top's own cells (its new clock tree takes 1.687 mW against
-1.952 mW) and 0.4% less for the strip. The lane keeps its figure on the
+1.952 mW) and 0.4% less for the strip, with the branch fields held. Moving
+them adds 0.558 mW to the top's own cells and nothing to a lane, nearly all
+in the large repeaters that carry the fields from the east pins to the
+east-edge registers between ``u_lane5`` and ``u_lane6`` and on to the control
+logic (run record *Branch unit fields between strobes*). The lane keeps its figure on the
 moving bus because the top now registers the bus only on a beat (review row
 R60). Without that change the same run gave 4.599 mW a lane
 (run record *Three RTL faults of release 1.5 and their fixes*).
@@ -439,13 +449,13 @@ Only ``func938`` was run. For ``func`` at 800 MHz we scale the dynamic power
 by 800/937.5 and keep the leakage, which gives an estimate, not a run:
 
 ========================== ==================================
-Part, release 1.6, peak    ``func``, 800 MHz (mW, estimate)
+Part, 1.6, fields moving   ``func``, 800 MHz (mW, estimate)
 ========================== ==================================
 one lane                   3.00
 eight lanes                24.02
-top's own cells            4.67
-strip                      28.68
-strip at 1.25 times        35.9
+top's own cells            5.14
+strip                      29.16
+strip at 1.25 times        36.5
 ========================== ==================================
 
 Leakage follows the share of SLVT cells, which synthesis and setup repair use
@@ -469,8 +479,9 @@ strip at the workload                  31.36
 strip at 1.25 times the workload       39.2       the load of the specification's IR target
 ====================================== ========== ==========================================
 
-At 1.25 times the peak, release 1.6's strip draws about 60 mA, or about
-5.0 mA on each of the twelve VDD bumps if they share it evenly, as 1.4's did.
+At 1.25 times the peak, release 1.6's strip draws about 61 mA with the
+branch fields moving (60 mA with them held), or about 5.1 mA on each of the
+twelve VDD bumps if they share it evenly (5.0 mA in 1.4).
 Release 1.3 drew about 82 mA at 1.25 times its peak (6.8 mA a bump) and
 release 1.1 about 56 mA at 1.25 times its run average (4.7 mA a bump).
 
@@ -485,30 +496,36 @@ as 0.5% and 1.9% at 800 MHz, and release 1.3 as 0.6% and 1.8% in
 sign-off run, with ideal supplies at the lane's 42 M6 pin shapes a rail and
 at one M9 point on each of the top's 12 pads a rail.
 
-======= ====== ========================= ====== ================= ================ ================== ==================
-Level   Rail   Release 1.6, peak         Share  Release 1.4,      Release 1.3,     Release 1.3,       Releases 1.1
-                                                peak              peak             run average        and 1.2, run
-                                                                                                      average
-======= ====== ========================= ====== ================= ================ ================== ==================
-lane    VDD    0.370% (2.59 mV)          0.9%   0.370% (2.59 mV)  0.629%           0.484% (3.39 mV)   0.411% (2.88 mV)
-lane    VSS    0.392% (2.74 mV)          0.9%   0.392% (2.74 mV)  0.619%           0.480% (3.36 mV)   0.417% (2.92 mV)
-top     VDD    0.890% (6.23 mV)          1.5%   0.877% (6.14 mV)  0.830%           0.797% (5.58 mV)   0.704% (4.92 mV)
-top     VSS    0.845% (5.91 mV)          1.5%   0.884% (6.19 mV)  0.891%           0.766% (5.36 mV)   0.699% (4.90 mV)
-======= ====== ========================= ====== ================= ================ ================== ==================
+======= ====== ================================= ====== ================= ================ ================== ==================
+Level   Rail   Release 1.6, peak, fields         Share  Release 1.4,      Release 1.3,     Release 1.3,       Releases 1.1
+               moving (held as in ffe4bb5)              peak              peak             run average        and 1.2, run
+                                                                                                              average
+======= ====== ================================= ====== ================= ================ ================== ==================
+lane    VDD    0.370% (2.59 mV) (0.370%)         0.9%   0.370% (2.59 mV)  0.629%           0.484% (3.39 mV)   0.411% (2.88 mV)
+lane    VSS    0.392% (2.74 mV) (0.392%)         0.9%   0.392% (2.74 mV)  0.619%           0.480% (3.36 mV)   0.417% (2.92 mV)
+top     VDD    1.388% (9.71 mV) (0.890%)         1.5%   0.877% (6.14 mV)  0.830%           0.797% (5.58 mV)   0.704% (4.92 mV)
+top     VSS    1.354% (9.48 mV) (0.845%)         1.5%   0.884% (6.19 mV)  0.891%           0.766% (5.36 mV)   0.699% (4.90 mV)
+======= ====== ================================= ====== ================= ================ ================== ==================
 
-Release 1.6's figures come from the sign-off runs of the clean run
-``ffe4bb5``, on the moving map bus, and 1.4's from those of the clean run
+Release 1.6's figures with the branch fields moving come from the sign-off
+runs of the clean run ``2e6811a``, and those in brackets, with the fields
+held, from the clean run ``ffe4bb5``; both on the moving map bus and on the
+same layouts. 1.4's come from those of the clean run
 ``1c6dda4``. Release 1.3's peak comes from run record *Power at the peak,
 release 1.3*, its run average from the clean run ``d25ac7b``, and the last
 column from the clean run ``623975a`` at 800 MHz. Both of the lane's worst
 points are at cell ``_19833_``, near (30.1, 61) um in the lane's own frame,
-in 1.6 as in 1.4. The top's worst point in 1.6 is the clock buffer
-``clkbuf_2_0__f_clk`` on both rails, at (199.7, 60.8) um for VDD and
-(199.7, 60.5) um for VSS, in the channel between ``u_lane2`` and ``u_lane3``.
-At 1.25 times the peak the lane reads 0.462% and 0.490% against its 1.125%,
-and the top 1.113% and 1.056% against its 1.875%. Against 1.4 the top's VDD
-drop rose by 0.013 points and its VSS drop fell by 0.039 points, and the
-lane's is unchanged. In 1.4 the top's drop was about that of 1.3 at its peak
+in 1.6 as in 1.4. With the branch fields moving, the top's worst point is
+the clock buffer ``clkbuf_6_5__f_clk`` on both rails, at (476.9, 53.7) um for
+VDD and (476.9, 53.5) um for VSS, in the channel between ``u_lane5`` and
+``u_lane6`` beside the east-edge registers, where the repeaters of the
+branch fields run. With the fields held it was ``clkbuf_2_0__f_clk`` at
+(199.7, 60.8) um, between ``u_lane2`` and ``u_lane3``. The top keeps 0.11
+points of its 1.5% share on VDD. At 1.25 times the peak the lane reads
+0.462% and 0.490% against its 1.125%, and the top 1.735% and 1.693% against
+its 1.875% (1.113% and 1.056% with the fields held). With the fields held,
+against 1.4, the top's VDD drop rose by 0.013 points and its VSS drop fell by
+0.039 points, and the lane's is unchanged. In 1.4 the top's drop was about that of 1.3 at its peak
 although the strip drew 26% less, while the lane's drop fell by about two
 fifths.
 
@@ -518,42 +535,50 @@ place in the top's, is drawn by ``make ir-maps``. The worst points come from
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 20 20 20 14 20
+   :widths: 6 17 17 17 17 12 14
 
    * - Rail
-     - Release 1.6, peak
+     - Release 1.6, peak, fields moving
+     - Release 1.6, peak, fields held
      - Release 1.4, peak
      - Release 1.3, peak
      - Release 1.3, run average
      - Release 1.1, run average at 800 MHz
    * - VDD
+     - 1.735% (12.14 mV), at the top's clock buffer ``clkbuf_6_5__f_clk``
      - 1.113% (7.79 mV), at the top's clock buffer ``clkbuf_2_0__f_clk``
      - 1.097% (7.68 mV), beside the top's clock buffer ``clkbuf_2_1__f_clk``
      - 1.315% (9.20 mV), at a leaf clock buffer of ``u_lane7``
      - 1.027% (7.19 mV), in ``u_lane3``
      - 0.882% (6.18 mV), at a leaf clock buffer of ``u_lane3`` on its inner edge
    * - VSS
+     - 1.693% (11.85 mV), at the same clock buffer
      - 1.056% (7.39 mV), at the same clock buffer
      - 1.105% (7.74 mV), at the top's broadcast buffer ``broadcast_4_cmd_base_1``
      - 1.266% (8.86 mV), at a leaf clock buffer of ``u_lane4``
      - 0.996% (6.97 mV), in ``u_lane4``
      - 0.874% (6.12 mV), in the top's repair buffers at (133.6, 64.3) um
 
-Every figure is against the specification's 3%. Release 1.6's come from the
-hand-off of its clean run ``ffe4bb5``, on the moving map bus, and 1.4's from
-the hand-off of the clean run ``1c6dda4``. Release 1.3's peak comes from run
+Every figure is against the specification's 3%. Release 1.6's with the
+branch fields moving come from the hand-off of the clean run ``2e6811a``, and
+with them held from the hand-off of 1.6's clean run ``ffe4bb5``, both on the
+moving map bus, and 1.4's from the hand-off of the clean run ``1c6dda4``. Release 1.3's peak comes from run
 record *Power at the peak, release 1.3*, its run average from the clean run
 ``d25ac7b`` and 1.1's from the clean run ``623975a``. In 1.6 both worst points
-belong to the top alone, as in 1.4, so no lane's drop adds to them. Both lie
-at ``clkbuf_2_0__f_clk`` in the channel between ``u_lane2`` and ``u_lane3``,
-at (199.7, 60.8) um on VDD and (199.7, 60.5) um on VSS. In 1.4 the VDD point
+belong to the top alone, as in 1.4, so no lane's drop adds to them. With the
+branch fields moving both lie at ``clkbuf_6_5__f_clk`` in the channel between
+``u_lane5`` and ``u_lane6``, at (476.9, 53.7) um on VDD and (476.9, 53.5) um
+on VSS; with them held, at ``clkbuf_2_0__f_clk`` in the channel between
+``u_lane2`` and ``u_lane3``, at (199.7, 60.8) um and (199.7, 60.5) um. In 1.4 the VDD point
 lay in the channel between ``u_lane4`` and ``u_lane5`` at (413.9, 62.9) um,
 and the VSS point in the top region on the south edge at (323.1, 0) um.
-Adding the worst points of the two levels instead gives 1.575% on VDD and
-1.546% on VSS in 1.6 (1.559% and 1.595% in 1.4), an upper bound of the map.
-The drop of the package and bumps comes on top of these figures. The maps of
-1.6 are ``strip_ir_vdd.png`` and ``strip_ir_vss.png`` in its hand-off and in
-``doc/images`` (``make ir-maps`` in the clean run), and
+Adding the worst points of the two levels instead gives 2.197% on VDD and
+2.183% on VSS with the branch fields moving, 1.575% and 1.546% with them held
+(1.559% and 1.595% in 1.4), an upper bound of the map.
+The drop of the package and bumps comes on top of these figures. The maps
+with the branch fields moving are ``strip_ir_vdd.png`` and
+``strip_ir_vss.png`` in the hand-off of ``2e6811a`` and in ``doc/images``,
+and
 ``doc/images/strip_ir_vdd_peak_1_3.png`` and ``strip_ir_vss_peak_1_3.png``
 those of 1.3 at the peak.
 
@@ -790,6 +815,9 @@ the macros, reads 52.2%.
    * - Hold margin at FF
      - lane +3.0 ps, top +7.2 ps, +6.9 ps flat (clean run ``ffe4bb5``, every mode)
      - The lane passes with little margin. Its worst hold path at FF is the ``dec_valid`` to ``cap_slot_valid`` feed-through, which the lane's flow can't pad without the setup that its own estimate of that path keeps. The top's worst is a scan path inside ``u_control``, from ``copy_read_select[1]`` into ``u_capture.entry[7][0]``. The lane repairs hold with 10 ps since 1.3, to stay at 52%.
+   * - The top's static IR drop at the peak
+     - 1.388% on VDD and 1.354% on VSS against the 1.5% share, with the branch unit's fields moving between strobes (clean run ``2e6811a``); 0.890% and 0.845% with them held (clean run ``ffe4bb5``)
+     - The worst point lies in the channel between ``u_lane5`` and ``u_lane6``, where the repeaters of the branch fields run to the east-edge registers. The junk draws every field bit at random in every cycle, so each bit toggles in about half of the cycles. The strip stays inside the specification's 3% at 1.25 times the peak (Power and IR drop).
    * - Lane global route
      - 61 gcell edges over the router's adjusted capacity by 62 tracks in all (flow log, clean run ``ffe4bb5``, as in 1.4; 200 in release 1.3, 50 in release 1.1); the top's 47 edges by 47 tracks (1,041 edges by 1,176 tracks in 1.4, 64 edges in 1.3)
      - All of those edges had free tracks and detailed routing ended with no violation. The denser placement that makes room for the spares leaves less routing room for a change in metal only.
@@ -797,7 +825,7 @@ the macros, reads 52.2%.
      - 1,030 flops on chains 40 to 43 (clean run ``ffe4bb5``)
      - The specification puts a chain at about 1,000 flops at most. The top's four core chains hold 1,030 flops each, which sets the tester's shift time. Spare flops are kept off the chains, so they add no length.
    * - Mutants at further draws
-     - default draw of the clean run ``ffe4bb5``: top 93.3% of all mutants and 85% of control ones, lane 100% and 90%. At seeds 7 and 11, drawn on the bench of ``1bbbcb7`` with the released RTL: top 90% and 85% at both, lane 90% and 85% at seed 7, 90% and 90% at seed 11, 1.5's rates. The bench of ``8ee7bbb``, after the release, brings the top's seed 7 to 90% and 90% (run records *Release 1.6* and *Bench of release 1.6*)
+     - default draw of the clean run ``2e6811a``: top 93.3% of all mutants and 80% of control ones, lane 100% and 90% (``ffe4bb5``: top 93.3% and 85%; no. 101 survived in ``2e6811a`` with its proof undecided, and the bench of ``86f6738`` does not catch it either, run record *Branch unit fields between strobes*). At seeds 7 and 11, drawn on the bench of ``1bbbcb7`` with the released RTL: top 90% and 85% at both, lane 90% and 85% at seed 7, 90% and 90% at seed 11, 1.5's rates. The bench of ``8ee7bbb``, after the release, brings the top's seed 7 to 90% and 90% (run records *Release 1.6* and *Bench of release 1.6*)
      - Every draw passes both bars since 1.2's tests. At seeds 7 and 11 the top's control rate is one mutant below 1.4's 90%. Nos. 109 (every AHB transfer one ``hclk`` cycle later) and 105 (``dec_ready`` one cycle later after a restore) change timing that the interface leaves free, so no check it gives can catch them, and 1.4's bench killed them only through a fault of its model. At seed 7 the later bench's check of retire training on every predictor entry catches no. 100, so the rate there is 90% with no. 109 still surviving.
    * - Clock insertion moved at the top
      - the top's ``clk`` registers 5.3 ps and the lanes' clock pins 3.9 ps later at SS than in 1.4, the ``hclk`` registers 23.4 ps earlier (port-clock script, clean run ``ffe4bb5``)

@@ -100,4 +100,6 @@ lrb_top    68f464f   route      62,033            +14.4    0        +8.5    \-  
 lrb_top    68f464f   sign-off   62,033            +13.7    0        +7.2    \-       \-    12,527 cells top_route_1_6.rst
 lrb_lane   ffe4bb5   clean      21,546 placed     +64.4    0        +3.0    61       0     3,530 cells  release_1_6.rst
 lrb_top    ffe4bb5   clean      53,153 placed     +13.7    0        +7.2    47       0     7,011 cells  release_1_6.rst
+lrb_lane   2e6811a   clean      21,546 placed     +64.4    0        +3.0    \-       0     3,530 cells  bench_branch_fields.rst
+lrb_top    2e6811a   clean      53,153 placed     +13.7    0        +7.2    \-       0     7,011 cells  bench_branch_fields.rst
 ========== ========= ========== ================= ======== ======== ======= ======== ===== ============ =========================

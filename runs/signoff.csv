@@ -25,7 +25,7 @@ lrb_top,exceptions,10
 lrb_top,hold_slack_ns,0.007152
 lrb_top,max_delays_ns,1.0666
 lrb_top,period_ns,1.25
-lrb_top,power_mw,33.5812
+lrb_top,power_mw,34.1389
 lrb_top,setup_slack_ns,0.013668
 lrb_top,synth_cells,33509
 lrb_top,timed_endpoints,37663
