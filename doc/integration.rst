@@ -51,7 +51,12 @@ and the setup swap after routing*). So the clock, power, IR, SLVT, spare, scan
 and open-item figures below are 1.6's, with 1.4's beside them where a
 comparison helps. From 1.6 the workload run drives the renamer's map bus
 between beats, as every other run does, so its power and IR figures are taken
-with the bus moving. Earlier releases held it still in that run.
+with the bus moving. Earlier releases held it still in that run. From
+``2e6811a`` (clean run of the same layouts, run record *Branch unit fields
+between strobes*) the bench also drives junk on the branch unit's fields
+between their strobes, which the interface allows, and the power and IR
+sections give the figures both with those fields moving and with them held.
+The fields move nothing at the block's boundary but the top's power and IR.
 
 Outline and orientation
 -----------------------
