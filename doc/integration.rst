@@ -56,7 +56,7 @@ with the bus moving. Earlier releases held it still in that run. From
 between strobes*) the bench also drives junk on the branch unit's fields
 between their strobes, which the interface allows, and the power and IR
 sections give the figures both with those fields moving and with them held.
-The fields move nothing at the block's boundary but the top's power and IR.
+Nothing at the block's boundary changes; only the top's power and IR figures do.
 
 Outline and orientation
 -----------------------
