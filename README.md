@@ -12,9 +12,10 @@ and 937.5 MHz, 1:1 with an LPDDR5X-7500 controller's DFI clock (mode
 `func938`), with scan shift at 100 MHz (mode `shift`). Release 1.6 is built
 again from the RTL with three fixes, at flushes and after `hresetn`, and its
 power and IR are measured with the renamer's map bus moving between beats.
-Since `2e6811a` the bench also drives junk on the branch unit's fields between
-their strobes, which catches a planted fault that every earlier run passed,
-and moves the top's power and IR up by the repeaters of those fields.
+The bench drives junk on the branch unit's fields between their strobes, so
+a buffer that samples a field in another cycle fails it (the sign-off plants
+one such fault), and the top's power and IR include the repeaters of those
+fields.
 
 <img src="doc/images/lrb_top_routed.png" alt="The routed strip, lanes 0 to 3 west and 4 to 7 east of the top region" width="720">
 
