@@ -150,6 +150,10 @@ CI and the regression
   design, bench (16 of 16), coverage, mutants (93.3% and 80%) and faults
   (1 of 1); the lane's passed lock, design, bench (11 of 11), coverage and
   mutants (100% and 90%).
+* ``.ci/run`` again on a new clone of ``cf8f79b`` (documents and
+  ``runs/signoff.csv`` after ``2e6811a``), the same way: rc 0 in 2,034 s,
+  with the same verdicts and rates (top faults 1 of 1, mutants 93.3% and
+  80%).
 * ``make regression REGRESSION_THREADS=4`` on the bench of ``f6ac013``
   (working tree of ``720c22a``, whose RTL and bench are ``2e6811a``'s):
   Verilator 1,000 of 1,000 seeds pass (3,155 s wall), the project's
